@@ -1,0 +1,261 @@
+Receive unpack-and-scatter engine: interface
+============================================
+
+This is what the engine's neighbours see: the ports of ``scatter_engine`` and
+of its hardened partition ``scatter_slice``, the status that they can read,
+and the outcome wherever two requests meet on one address or resource. The
+formats of messages and table entries are in the specification.
+
+Every stream is valid/ready: a word moves in each cycle in which both are
+high, and a source holds its word and ``valid`` until it moves. All ``clk``
+ports are synchronous to the rising edge of ``clk``.
+
+Engine ports
+------------
+
+.. list-table:: ``scatter_engine``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock, 1.5625 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - reset, active low, asserted asynchronously, at least 4 cycles
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1
+     - south
+     - ingress handshake
+   * - ``in_data``
+     - in
+     - 512
+     - south
+     - beat, byte ``i`` at bits ``8i+7:8i``
+   * - ``in_last``
+     - in
+     - 1
+     - south
+     - last beat of a message
+   * - ``in_empty``
+     - in
+     - 6
+     - south
+     - unused bytes at the top of the last beat
+   * - ``in_flush_done``
+     - out
+     - 1
+     - south
+     - one-cycle pulse when a flush has completed
+   * - ``host_wr_valid``, ``host_wr_ready``
+     - out, in
+     - 1
+     - north
+     - host write handshake
+   * - ``host_wr_addr``
+     - out
+     - 58
+     - north
+     - line address (byte address bits 63:6)
+   * - ``host_wr_data``
+     - out
+     - 512
+     - north
+     - line, byte ``i`` at bits ``8i+7:8i``
+   * - ``host_wr_be``
+     - out
+     - 64
+     - north
+     - byte enables, constant high
+   * - ``host_rd_valid``, ``host_rd_ready``
+     - out, in
+     - 1
+     - north
+     - host read request handshake
+   * - ``host_rd_addr``
+     - out
+     - 58
+     - north
+     - line address
+   * - ``host_rd_tag``
+     - out
+     - 5
+     - north
+     - tag, ``slice * 4 + buffer``
+   * - ``host_rsp_valid``, ``host_rsp_ready``
+     - in, out
+     - 1
+     - north
+     - read response handshake
+   * - ``host_rsp_data``
+     - in
+     - 512
+     - north
+     - line read
+   * - ``host_rsp_tag``
+     - in
+     - 5
+     - north
+     - tag of the read
+   * - ``host_rsp_stray``
+     - out
+     - 1
+     - north
+     - sticky: a response arrived whose tag had no read outstanding
+   * - ``tck``, ``trst_n``
+     - in
+     - 1
+     - west
+     - JTAG clock (50 MHz) and reset
+   * - ``tms``, ``tdi``, ``tdo``
+     - in, in, out
+     - 1
+     - west
+     - JTAG
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 80
+     - west
+     - scan chains, slice ``s`` at bits ``10s+9:10s``, the top's at 79:60
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - test mode: bypasses the reset synchronizers
+
+Slice ports
+-----------
+
+.. list-table:: ``scatter_slice``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - west
+     - clock, and the engine's ``rst_n`` pin, synchronized in the slice
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1
+     - south
+     - chunk handshake; ``in_ready`` is a register output
+   * - ``in_data``
+     - in
+     - 128
+     - south
+     - 16-byte chunk
+   * - ``in_last``, ``in_empty``
+     - in
+     - 1, 4
+     - south
+     - last chunk of a message and its unused bytes
+   * - ``req_valid``
+     - out
+     - 1
+     - north
+     - a request beat; the top always takes it (credits)
+   * - ``req_merge``
+     - out
+     - 1
+     - north
+     - 0: ordered stream, 1: merge stream
+   * - ``req_read``
+     - out
+     - 1
+     - north
+     - eviction read (ordered stream, one beat, no data)
+   * - ``req_high``
+     - out
+     - 1
+     - north
+     - high half of a line write (the low half comes first)
+   * - ``req_addr``
+     - out
+     - 58
+     - north
+     - line address
+   * - ``req_tag``
+     - out
+     - 2
+     - north
+     - merge buffer, for reads and merged writes
+   * - ``req_data``
+     - out
+     - 256
+     - north
+     - half-line of a write
+   * - ``req_credit``
+     - in
+     - 2
+     - north
+     - one-cycle pulses, bit 0 for the ordered and bit 1 for the merge
+       stream, each returning one beat; a slice starts with 4 each
+   * - ``req_flush_done``
+     - out
+     - 1
+     - north
+     - one-cycle pulse: the slice has sent every request of a flush
+   * - ``rsp_valid``
+     - in
+     - 1
+     - north
+     - response beat; the slice takes one in every cycle
+   * - ``rsp_tag``
+     - in
+     - 2
+     - north
+     - merge buffer
+   * - ``rsp_high``
+     - in
+     - 1
+     - north
+     - high half (the low half comes in the cycle before)
+   * - ``rsp_data``
+     - in
+     - 256
+     - north
+     - half-line read
+   * - ``bist_start``
+     - in
+     - 1
+     - west
+     - one-cycle pulse starting a BIST run
+   * - ``bist_done``
+     - out
+     - 1
+     - west
+     - run finished, held
+   * - ``bist_fail``
+     - out
+     - 7
+     - west
+     - fail flag of each macro, stable before ``bist_done`` rises
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10
+     - west
+     - scan chains
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - west
+     - as at the engine

@@ -1,0 +1,484 @@
+Receive unpack-and-scatter engine: specification
+================================================
+
+The engine takes reassembled messages from the transport layer at 64 bytes a
+cycle, pulls packed 1- to 8-byte fields out of each record, converts them and
+writes them to host memory as an array of structs. It runs at 1.5625 GHz
+(640 ps) in ASAP7. The top level, ``scatter_engine``, spreads whole messages
+over six copies of one hardened partition, ``scatter_slice`` (``u_slice0`` to
+``u_slice5``), and merges their host traffic. Each slice holds seven SRAM
+macros, so the engine has 42.
+
+The ports and what is seen at them are in the interface document. This
+document gives the formats, the units, the ordering rules, the resets, the
+test modes and the budgets. Sizes and codes that the RTL shares stand in
+``rtl/common/scatter_pkg.sv``.
+
+Messages
+--------
+
+A message is a run of 64-byte beats on the ingress stream. Byte ``i`` of a beat
+is ``in_data[8*i+7:8*i]``. The last beat has ``in_last`` set and
+``in_empty`` gives the number of unused bytes at its top (0 to 63), so a message
+of ``B`` beats holds ``64*B - in_empty`` bytes. Every message starts with a
+16-byte header in bytes 0 to 15 of its first beat. Multi-byte fields are little
+endian.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - bytes
+     - data message (opcode 0x01)
+     - descriptor write (0x02)
+     - flush (0x03)
+   * - 0
+     - opcode
+     - opcode
+     - opcode
+   * - 1
+     - layout index (table address of the head entry)
+     - start index
+     - ignored
+   * - 2 to 3
+     - record count
+     - word count
+     - ignored
+   * - 4 to 7
+     - ignored
+     - ignored
+     - ignored
+   * - 8 to 15
+     - base address of struct 0
+     - ignored
+     - ignored
+
+The payload is the message's bytes after the header. A message with any other
+opcode is consumed and dropped, as is a message shorter than 16 bytes.
+
+Data messages
+~~~~~~~~~~~~~
+
+The records are packed back to back in the payload. Record ``r`` starts at
+payload byte ``r * record_size``. Within a record, field ``j`` starts at the
+sum of the source sizes of fields 0 to ``j-1``. The sum of the source sizes
+must not exceed the record size, and bytes beyond the sum are skipped.
+
+Struct ``r`` is written at ``base + r * stride``, and field ``j`` of it at
+``base + r * stride + dst_offset[j]``, modulo 2\ :sup:`64`. A field takes its
+source bytes ``b0`` (lowest address) to ``b(s-1)``. Without byte swap the value
+is little endian as it stands, and with byte swap the bytes are taken in
+reverse order. The value is then extended to the destination size ``d``: the
+bytes from ``s`` to ``d-1`` are 0xFF if sign extension is set and the top bit
+of byte ``s-1`` of the (swapped) value is 1, and 0x00 otherwise. If ``d`` is
+less than ``s`` (which the table must not hold) the value is cut to its low
+``d`` bytes. The ``d`` bytes are written little endian.
+
+A field whose source bytes are not all inside the payload is not written, and
+the message ends there. Payload bytes after the last record are skipped. Where
+two fields of one message write the same byte, the later field in record and
+field order wins.
+
+Descriptor writes
+~~~~~~~~~~~~~~~~~
+
+Word ``k`` of the payload (bytes ``4k`` to ``4k+3``) is written to table entry
+``(start + k) mod 256`` for ``k`` from 0 to ``word count - 1``. Words that are
+not wholly inside the payload are not written. Every slice applies the write
+between the same two data messages, in ingress order.
+
+Flush
+~~~~~
+
+A flush writes back every line that any slice still holds from the messages
+ahead of it. When the last of those writes has been accepted on the host write
+channel, the engine raises ``in_flush_done`` for one cycle. Flushes complete in
+order, one pulse each. The ingress accepts no beat from the cycle after the
+flush's last beat until the cycle after ``in_flush_done``.
+
+Field-descriptor table
+----------------------
+
+Each slice holds the same 256-entry table of 32-bit words, written only by
+descriptor writes. A layout is a head entry at index ``h`` followed by its
+field entries at ``h+1`` to ``h+field_count`` (modulo 256). The table has no
+reset value, so a layout must be written before a data message names it.
+
+.. list-table:: Head entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - stride in bytes
+   * - 24:16
+     - record size in bytes (1 to 256; 0 reads as 256)
+   * - 29:25
+     - field count minus 1 (1 to 32 fields)
+   * - 31:30
+     - reserved, ignored
+
+.. list-table:: Field entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 2:0
+     - source size minus 1 (1 to 8 bytes)
+   * - 4:3
+     - destination size code: 0, 1, 2, 3 for 1, 2, 4, 8 bytes
+   * - 5
+     - byte swap
+   * - 6
+     - sign extension (0: zero extension)
+   * - 7
+     - reserved, ignored
+   * - 23:8
+     - destination offset within the struct, in bytes
+   * - 31:24
+     - reserved, ignored
+
+Host traffic
+------------
+
+The host sees only whole 64-byte lines, addressed by line (byte address bits
+63 to 6). A line that a slice fills completely is written once. A partial line
+is written back by a read of that line, a byte merge in the slice and a full
+write, so every write carries all 64 byte enables and ``host_wr_be`` is
+constant high. Data becomes visible in host memory when its line is written:
+a partial line can stay in a slice until it is evicted by another line or
+flushed.
+
+Ordering contract
+~~~~~~~~~~~~~~~~~
+
+Two slices can hold the same line when neighbouring messages share it. These
+rules keep a read-merge-write from losing another slice's bytes.
+
+1. Each slice sends the top two request streams at 256 bits. The ordered
+   stream carries full-line writes and eviction reads in the slice's own
+   order. The merge stream carries the full writes that finish a
+   read-merge-write. A line crosses in two beats, low half first.
+2. The top keeps a lock table of lines with a read-merge-write in flight. A
+   line enters it when its read is granted into the host read output stage,
+   and leaves it when its merged write is accepted by the host. A request of
+   the ordered stream to a locked line waits at the head of its slice's
+   stream. So does a read whose tag still has an entry. The merge stream
+   never waits on the lock table.
+3. No read of a line is granted while a write of that line is granted and not
+   yet accepted by the host, or is being granted in the same cycle.
+4. A slice accepts a read response for any read that it has outstanding, in
+   every cycle. The evicted line waits in a merge buffer in flops, where the
+   response merges.
+5. The host orders requests to one line by the cycle in which it accepted
+   them, reads against writes included, and may return read responses in any
+   order (they are tagged). It is reset together with the engine. A response
+   whose tag has no read outstanding is dropped by the top and sets the sticky
+   status output ``host_rsp_stray``.
+
+Messages are in flight from their acceptance until the next flush completes.
+Where two messages in flight write the same byte, the final value is either
+one. Where a completed flush separates them, the later one wins.
+
+Read tags are ``slice * 4 + buffer`` (0 to 23). Tags 24 to 31 are never
+issued.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``ingress_dispatch``
+     - input register, opcode peek, slice choice, broadcast of descriptor
+       writes and flushes, one 4-beat FIFO and 512-to-128 serializer a slice,
+       flush completion
+   * - ``host_merge``
+     - per-slice request queues, the lock table, read tags, arbitration of
+       six merge and six ordered streams, line assembly from 256-bit beats,
+       registered host outputs, response intake and fan-out, the stray
+       response flag
+   * - ``jtag_tap``
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and the MBIST instructions
+   * - ``mbist_top``
+     - synchronizes the BIST start into ``clk``, collects each slice's done
+       and fail flags back into ``tck``
+
+Dispatch
+~~~~~~~~
+
+A data message goes to one slice. The top takes the first slice, in
+round-robin order after the last one chosen, whose FIFO and serializer are
+empty, and waits while there is none. After reset slice 0 is first. Descriptor
+writes and flushes go to all six slices, each beat entering all six FIFOs in
+the same cycle. A slice takes 16 bytes a cycle, so a message of ``B`` beats
+holds its FIFO for about ``4B`` cycles. With six slices the ingress keeps
+line rate for messages of up to five beats, and longer messages slow it to
+what their slice takes.
+
+Each 64-byte beat is split into four 16-byte chunks in byte order. Chunks that
+lie wholly in the empty bytes of the last beat are not sent. The slice's
+``in_last`` marks the last chunk and its ``in_empty`` gives the unused bytes
+of that chunk (0 to 15). The first chunk of every message is its header.
+
+Host merge
+~~~~~~~~~~
+
+Each slice's two streams enter queues of their own in the top, which return a
+credit to the slice for each beat that leaves them. The two slices of a column
+are merged first, and the columns pass 256-bit half-lines along the north band
+to the host output registers, where lines are assembled. The top can grant a
+host write and a host read every cycle. The host outputs are registered at
+the north edge.
+
+Read responses arrive as 512-bit lines and are passed to the slice that the
+tag names as two 256-bit beats, low half first, in consecutive cycles.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - memory
+   * - ``slice_ingress``
+     - 128-bit input port, header decode, message queue
+     - flops
+   * - ``staging_buffer``
+     - 2 KB ring of 16-byte entries between the port and the extractor
+     - two ``fakeregfile_128x64``
+   * - ``descriptor_table``
+     - layout store, two layout register files that feed the lanes
+     - one ``fakeram7_256x32``
+   * - ``field_sequencer``
+     - walks records and fields, gives each lane its window offset and
+       destination address
+     - flops
+   * - ``field_extractor``
+     - 64-byte window, an 8-byte byte select a lane
+     - flops
+   * - ``convert_lane`` (``LANES`` copies)
+     - byte swap, sign or zero extension to the destination size
+     - none
+   * - ``pack_shifter``
+     - places lane results in a two-half-line window, emits 32-byte
+       half-lines with byte masks
+     - flops
+   * - ``write_combine``
+     - open line, 64 direct-mapped slots, four merge buffers
+     - two ``fakeram7_64x256`` (data), two ``fakeregfile_64x64`` (tags,
+       masks)
+   * - ``host_request``
+     - ordered and merge streams at 256 bits, response intake
+     - flops
+   * - ``mbist_controller``
+     - March C- over the seven macros at speed
+     - none
+
+``LANES`` is the sizing parameter, planned 4 and accepted 2 to 5. It sets the
+extractor, the conversion lanes, the layout register read ports and the
+packer's input width.
+
+Payload chunks of data messages and descriptor writes are written to the
+staging ring, each message's payload starting at a new entry. The next
+message's layout is loaded into the idle layout register file while the
+current message runs, and a loaded layout is kept for later messages with the
+same index until a descriptor write touches one of its entries. Each cycle the
+sequencer hands up to ``LANES`` fields, in order and across record ends, to
+the lanes. The pack shifter merges them into 32-byte half-lines. The open line
+of the write-combining buffer merges back-to-back half-line writes to one line
+in a single cycle. A full line leaves from the open line straight to the
+ordered stream. A partial line is stored in its slot (line address bits 5 to
+0), and a later write to the same line reloads it into the open line. When
+another line needs a slot that holds a partial line, the slot is copied into a
+free merge buffer, its eviction read is issued and the slot is free at once.
+The response merges in the buffer, which then leaves by the merge stream.
+Evictions stall only while all four merge buffers are busy. A flush evicts
+every held line the same way.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+The units that different files hold meet at these signals. A stream moves a
+word in each cycle in which both ``valid`` and ``ready`` are high.
+
+.. list-table:: Half-line stream, ``pack_shifter`` to ``write_combine``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``hl_valid``, ``hl_ready``
+     - 1
+     - handshake
+   * - ``hl_addr``
+     - 59
+     - byte address bits 63 to 5
+   * - ``hl_data``
+     - 256
+     - byte ``i`` goes to address ``hl_addr*32 + i``
+   * - ``hl_mask``
+     - 32
+     - bytes written, never all zero
+
+.. list-table:: Flush, ``field_sequencer`` and ``write_combine``
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``wc_flush``
+     - raised once every half-line ahead of the flush has been accepted, held
+       until ``wc_flush_done``
+   * - ``wc_flush_done``
+     - one-cycle pulse once every held line has been evicted, every merge
+       buffer has left and ``host_request`` has sent every beat
+
+Each memory is reached through a wrapper (``sram_*``) that ``scatter_slice``
+instantiates. A unit drives the wrapper's functional port. For a read issued
+in cycle ``t`` the data is valid from cycle ``t+2`` (the macro's output is
+registered in the wrapper) and holds until the next read's data. A read and a
+write of the same address in one cycle return the old data.
+
+.. list-table:: Memory ports of the units
+   :header-rows: 1
+
+   * - unit
+     - memory
+     - signals
+   * - ``staging_buffer``
+     - staging ring, 128 x 128 bits, two-port
+     - ``stg_we``, ``stg_waddr[6:0]``, ``stg_wdata[127:0]``, ``stg_re``,
+       ``stg_raddr[6:0]``, ``stg_rdata[127:0]``
+   * - ``descriptor_table``
+     - table, 256 x 32 bits, single-port
+     - ``tbl_ce``, ``tbl_we``, ``tbl_addr[7:0]``, ``tbl_wdata[31:0]``,
+       ``tbl_rdata[31:0]``
+   * - ``write_combine``
+     - slot data, 64 x 512 bits, single-port (both data macros at once)
+     - ``wcd_ce``, ``wcd_we``, ``wcd_addr[5:0]``, ``wcd_wdata[511:0]``,
+       ``wcd_rdata[511:0]``
+   * - ``write_combine``
+     - slot tags, 64 x 64 bits, two-port
+     - ``tag_we``, ``tag_waddr[5:0]``, ``tag_wdata[63:0]``, ``tag_re``,
+       ``tag_raddr[5:0]``, ``tag_rdata[63:0]``
+   * - ``write_combine``
+     - slot masks, 64 x 64 bits, two-port
+     - ``msk_we``, ``msk_waddr[5:0]``, ``msk_wdata[63:0]``, ``msk_re``,
+       ``msk_raddr[5:0]``, ``msk_rdata[63:0]``
+
+Macro numbering within a slice, used by BIST and the status register: 0 and 1
+the staging macros (low and high 64 bits), 2 the descriptor table, 3 and 4 the
+slot data (low and high halves), 5 the tags, 6 the masks.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock, 640 ps. ``tck`` is 50 MHz and asynchronous to
+``clk``, and clocks only the TAP and the ``tck`` side of ``mbist_top``.
+
+The ``clk`` logic has synchronous resets, because the scan flops of ASAP7 have
+no asynchronous reset. ``rst_n`` is asserted asynchronously and enters the top
+and each slice through a two-flop synchronizer of its own, so the logic enters
+and leaves reset two to three cycles after the pin changes. In ``test_mode``
+the synchronizer is bypassed and ``rst_n`` drives the reset directly.
+
+``rst_n`` must be held low for at least 4 ``clk`` cycles. It clears every
+``clk`` register of the engine: queues, pointers, the write-combining buffer's
+slot valid bits, merge buffers, credits, the lock table and the stray
+response flag. Lines held in the write-combining buffer are lost. The table
+and the other macros keep their contents. While the logic behind them is in
+reset, ``in_ready`` and ``host_rsp_ready`` are low and no valid output is
+raised. A BIST run in progress is stopped and its done and fail flags clear.
+The TAP is not reset by ``rst_n``.
+
+``trst_n`` resets the TAP asynchronously to Test-Logic-Reset, with IDCODE in
+the instruction register, and clears the ``tck`` side of ``mbist_top``. It
+must be held low for at least one ``tck`` period. It does not reset the
+``clk`` logic, and a BIST run in progress goes on to its end.
+
+Test
+----
+
+Every ``clk`` flop is a scan flop. The TAP and the ``tck`` registers of
+``mbist_top`` stay out of the chains, because they set up the test modes.
+Chains hold at most 1,500 flops, are ordered by placement and are within 5% of
+each other at each level. A slice has ``SLICE_SCAN_CHAINS`` chains and the top
+``TOP_SCAN_CHAINS`` of its own, so the engine's ``scan_in`` and ``scan_out``
+have ``6 * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS`` bits, the slices' first (slice
+``s`` at bits ``s*SLICE_SCAN_CHAINS`` upward). The RTL declares the scan ports
+and ties ``scan_out`` low; the chains are stitched after placement. Clock
+gates take ``scan_en`` as their test enable.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``scan_en``
+     - ``test_mode``
+     - BIST select
+   * - ``func``
+     - 640 ps
+     - 0
+     - 0
+     - functional
+   * - ``shift``
+     - 10 ns (100 MHz)
+     - free
+     - 1
+     - functional
+   * - ``capture``
+     - 640 ps
+     - 0
+     - 1
+     - functional
+   * - ``bist``
+     - 640 ps
+     - 0
+     - 0
+     - BIST
+
+Memory BIST
+~~~~~~~~~~~
+
+Each slice's ``mbist_controller`` runs March C- (up or down w0; up r0 w1; up
+r1 w0; down r0 w1; down r1 w0; up or down r0) over its seven macros at once,
+each over its own depth, with all-zero and all-one words. On ``bist_start`` it
+takes the macros from the functional logic, runs, records a fail flag for
+each macro, and raises ``bist_done`` one cycle after the fail flags have
+settled. The flags hold until the next start or reset. The functional logic
+must be idle during a run, and the macros' contents are lost, so the table
+must be written again afterwards.
+
+The TAP's instruction register has 4 bits and captures 0b0001.
+
+.. list-table:: TAP instructions
+   :header-rows: 1
+
+   * - code
+     - name
+     - data register
+   * - 0001
+     - IDCODE (after reset)
+     - 32 bits, 0x10005001
+   * - 1000
+     - MBIST_RUN
+     - 1-bit bypass. While it is the current instruction the run request is
+       high, and its rising edge starts one run in all six slices.
+   * - 1001
+     - MBIST_STATUS
+     - 48 bits captured in Capture-DR: bits 5:0 the done flag of slices 0 to
+       5, bit ``6 + 7*s + m`` the fail flag of macro ``m`` of slice ``s``.
+       A slice's fail flags read 0 until its done flag has been seen.
+   * - 1111 and all others
+     - BYPASS
+     - 1-bit bypass
+
+Only done crosses into ``tck`` through a synchronizer. The fail flags are
+stable before done rises and are sampled after it, as a qualified crossing.
+The start request crosses into ``clk`` through a synchronizer and an edge
+detector whose register resets to 1, so a reset of ``clk`` alone does not
+start a run.

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before any design work by three passes that had no part
+in writing it and read only the requirements and the plan. Each worked concrete
+cases through it and reported faults that it could show. A second reading of
+the plan later added three cases (R1 to R3). Every finding below changed the
+plan, the specification or both, and none eases a requirement.
+
+A finding is closed when the test or run named for it exists and passes. The
+status column gives the state at the commit that last touched this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 20 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - 1
+     - Slice B's full write of line L waits in the host write output stage
+       with ``host_wr_ready`` low, and slice A's eviction read of L is
+       granted and accepted first. A merges old data and its write later
+       erases B's bytes. Two reads of L granted in consecutive cycles fail
+       the same way.
+     - serious
+     - A line is locked when its read is granted. No read of a line is
+       granted while a write of it is granted and not yet accepted, or is
+       being granted in the same cycle (ordering rules 2 and 3).
+     - ``line_protocol`` model, with a variant without rule 3 that must fail;
+       bench run ``test=share``
+     - open
+   * - 2
+     - A flush of 64 partial lines returns 64 responses in 64 cycles, each
+       needing a slot read and a write back, about 117 macro cycles in 64.
+     - serious
+     - Four merge buffers in flops. The slot is copied into a buffer when
+       its read is issued and is free at once, and the response merges in
+       the buffer.
+     - bench run ``test=flush_all``; ``write_combine`` model
+     - open
+   * - 3
+     - Loading a layout one word a cycle into a single register file costs
+       F+3 cycles that cannot overlap, so two layouts in turn need 35 to 39
+       cycles a message against 30.
+     - serious
+     - Two layout register files, the next layout loaded during the current
+       message, a loaded layout kept until a descriptor write touches it.
+     - bench run ``test=line_rate``, goal ``bench_line_rate_pct``
+     - open
+   * - 4
+     - After 64 messages each new partial line finds its slot full, and the
+       slot stayed busy for a host round trip, so line rate fell to 21 to
+       75%.
+     - serious
+     - The slot is freed when its line moves into a merge buffer, and
+       evictions stall only while all four buffers are busy.
+     - bench run ``test=evict`` (100-cycle read latency, stall count)
+     - open
+   * - 5
+     - Full 5-beat messages at 2.7 bytes carry 4.75 lines each and need the
+       host write channel every cycle.
+     - serious
+     - The line-rate run uses a 16-byte header and 256 bytes of records, so
+       the write channel is 80% busy. The specification states that
+       full-beat messages at 2.7 bytes are bound by the host port.
+     - bench run ``test=line_rate``
+     - open
+   * - 6
+     - A response held by the host across ``rst_n`` and presented in the
+       first cycle after it meets an empty lock table or a reused tag.
+     - serious
+     - The host controller is reset with the engine. A response whose tag
+       has no read outstanding is dropped and sets ``host_rsp_stray``.
+     - bench run ``test=reset``
+     - open
+   * - 7
+     - A fault found by the last March element flips fail and done in one
+       ``clk`` cycle, and a ``tck`` edge can catch done before fail.
+     - moderate
+     - Fail settles before done. Only done is synchronized, and fail is
+       sampled after it as a qualified crossing.
+     - bench run ``test=bist_fault``; netlist BIST simulation with a faulty
+       macro; sign-off crossings check
+     - open
+   * - 8
+     - With 512-bit slice streams each south-row slice sends about 1,670
+       nets over a north-row slice that has about 1,830 free M7 tracks.
+     - serious
+     - Slice streams and responses at 256 bits, lines assembled in the top,
+       the two slices of a column merged first.
+     - trial global route of the top with the slice's abstract, M7 and band
+       usage recorded in runs/
+     - open
+   * - 9
+     - A square slice at 62% is about 133 um wide, and one edge had to hold
+       about 150 um of macros.
+     - serious
+     - Staging pair back to back on the south centre line, descriptor table
+       inboard, one data and one tag or mask macro at the north end of each
+       side edge (about 75 um).
+     - slice floorplan, held by the floorplan check in CI
+     - open
+   * - 10
+     - With each rail fed from one bump per 5,000 um2 and about 2 W/mm2 in
+       the macros alone, the top's static drop scales to 3.8 to 7.8%
+       against its 1.8% share.
+     - serious
+     - A trial IR analysis on the first placed design sizes M8 and M9.
+       Sources spread over each bump's pad, macro clocks gated when idle,
+       register banks clock-gated.
+     - trial IR runs at both levels, then sign-off's ir check
+     - open
+   * - 11
+     - About 1,100 macro inputs a slice need 50 ps of hold, which at several
+       buffers an input reaches 7.7 to 9.1% of cell area.
+     - moderate
+     - Macro clock pins hang on the register tree after it is built, write
+       masks are tied high, delay cells used where they beat buffers.
+     - hold-buffer share measured after the first clock tree
+     - open
+   * - R1
+     - Message A leaves a partial line L in a busy slice, a flush follows,
+       and message B rewrites L on an idle slice. The idle slice writes L
+       at once, the busy one flushes later and merges A's older bytes over
+       B's. Nothing told the user when a flush had finished.
+     - serious
+     - The ingress holds every message after a flush until all its writes
+       are accepted by the host, then pulses ``in_flush_done``. Messages are
+       in flight until the next flush completes.
+     - bench run ``test=random`` with messages that overwrite a line across
+       a flush
+     - open
+   * - R2
+     - The adapter's two engines each keep their own lock table. If message
+       A on port 0 ends in bytes 0 to 31 of line L and message B on port 1
+       starts at byte 32, both engines read L, and the second full write
+       erases the first engine's bytes.
+     - serious
+     - The interface states that a line belongs to one engine until that
+       engine's flush of it completes, so buffers must be allocated or
+       messages steered accordingly. One engine cannot check this.
+     - ``line_protocol`` model variant with two lock tables, expected to
+       fail
+     - open
+   * - R3
+     - With 512-bit lines merged within a column first, each boundary
+       between columns in a 12 um north band carries about 880 wires
+       against about 770 tracks on M2, M4 and M6.
+     - serious
+     - Columns pass 256-bit half-lines, lines are assembled at the output
+       registers, and the north band, which is not a channel between
+       slices, is sized from a track count at each column boundary.
+     - trial global route of the top, band usage at each column boundary
+     - open

@@ -1,0 +1,47 @@
+// Behavioural model of the fakeram7_256x32 single-port RAM
+module fakeram7_256x32 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  localparam int DEPTH = 256;
+
+  logic [31:0] memory [DEPTH];
+  bit fault_on;
+
+  // Coupling fault for the BIST test
+  function automatic bit path_matches(string path, string pattern);
+    for (int i = 0; i + pattern.len() <= path.len(); i++) begin
+      if (path.substr(i, i + pattern.len() - 1) == pattern) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string pattern;
+    fault_on = 1'b0;
+    if ($value$plusargs("bist_fault=%s", pattern)) begin
+      fault_on = path_matches($sformatf("%m"), pattern);
+    end
+  end
+
+  // One access a cycle; the output holds through writes
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      if (fault_on && !wd_in[0] && int'(addr_in) < DEPTH - 1) begin
+        memory[addr_in + 1'b1][0] <= 1'b1;
+      end
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+// Behavioural model of the fakeregfile_64x64 two-port register file
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  localparam int DEPTH = 64;
+
+  logic [63:0] memory [DEPTH];
+  bit fault_on;
+
+  // Coupling fault for the BIST test
+  function automatic bit path_matches(string path, string pattern);
+    for (int i = 0; i + pattern.len() <= path.len(); i++) begin
+      if (path.substr(i, i + pattern.len() - 1) == pattern) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string pattern;
+    fault_on = 1'b0;
+    if ($value$plusargs("bist_fault=%s", pattern)) begin
+      fault_on = path_matches($sformatf("%m"), pattern);
+    end
+  end
+
+  // Write port
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (fault_on && !wdata_in[0] && int'(waddr_in) < DEPTH - 1) begin
+        memory[waddr_in + 1'b1][0] <= 1'b1;
+      end
+    end
+  end
+
+  // Read port, old data on a write to the same word
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule

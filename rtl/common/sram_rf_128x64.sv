@@ -1,0 +1,91 @@
+// Two-port 64-bit register file (fakeregfile_128x64) with clock gate, output register and BIST port
+module sram_rf_128x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        we,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        re,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        bist_active,
+  input  logic        bist_we,
+  input  logic        bist_re,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_value,
+  output logic        bist_mismatch
+);
+
+  localparam int ADDR_BITS = 7;
+  localparam int WIDTH = 64;
+
+  logic                 macro_we;
+  logic [ADDR_BITS-1:0] macro_waddr;
+  logic [WIDTH-1:0]     macro_wdata;
+  logic                 macro_re;
+  logic [ADDR_BITS-1:0] macro_raddr;
+  logic [WIDTH-1:0]     macro_rdata;
+  logic                 macro_clk;
+  logic                 read_issued;
+  logic [WIDTH-1:0]     rdata_q;
+  logic                 check_issued;
+  logic                 expect_issued;
+  logic                 check_ready;
+  logic                 expect_ready;
+  logic                 mismatch_q;
+
+  // Macro inputs, functional or BIST
+  assign macro_we = bist_active ? bist_we : we;
+  assign macro_waddr = bist_active ? bist_addr[ADDR_BITS-1:0] : waddr;
+  assign macro_wdata = bist_active ? {WIDTH{bist_value}} : wdata;
+  assign macro_re = bist_active ? bist_re : re;
+  assign macro_raddr = bist_active ? bist_addr[ADDR_BITS-1:0] : raddr;
+
+  // Macro clock runs only in a cycle with an access
+  clock_gate u_macro_gate (
+    .clk        (clk),
+    .enable     (macro_we | macro_re),
+    .test_enable(scan_en),
+    .gclk       (macro_clk)
+  );
+
+  // Words are written whole, so the write mask is tied high.
+  fakeregfile_128x64 u_macro (
+    .rclk     (macro_clk),
+    .ren_in   (macro_re),
+    .raddr_in (macro_raddr),
+    .rdata_out(macro_rdata),
+    .wclk     (macro_clk),
+    .wen_in   (macro_we),
+    .waddr_in (macro_waddr),
+    .wdata_in (macro_wdata),
+    .wmask_in ({WIDTH{1'b1}})
+  );
+
+  // Output register, loaded in the cycle after a read
+  always_ff @(posedge clk) begin
+    read_issued <= macro_re;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issued) begin
+      rdata_q <= macro_rdata;
+    end
+  end
+
+  assign rdata = rdata_q;
+
+  // BIST compare
+  // The expected value travels with the read, and bist_mismatch is high
+  // exactly three cycles after the read was issued.
+  always_ff @(posedge clk) begin
+    check_issued <= bist_active & bist_re;
+    expect_issued <= bist_value;
+    check_ready <= check_issued;
+    expect_ready <= expect_issued;
+    mismatch_q <= check_ready & (rdata_q != {WIDTH{expect_ready}});
+  end
+
+  assign bist_mismatch = mismatch_q;
+
+endmodule

@@ -31,7 +31,7 @@ module fakeram7_256x32 (
     end
   end
 
-  // One access a cycle; the output holds through writes
+  // Single port, output held through writes
   always @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;

@@ -1,0 +1,183 @@
+// Request and response ports of a slice
+// The ordered stream and the merge stream share one 256-bit request path, and a
+// beat of either is sent only against a credit of its own stream. The ordered
+// stream passes through a one-line register in the order it was pushed, while
+// merge beats come straight from the leaving merge buffer and go first.
+module host_request
+  import scatter_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   bist_active,
+
+  // Ordered stream from the write-combining buffer
+  input  logic                   ord_valid,
+  output logic                   ord_ready,
+  input  logic                   ord_read,
+  input  logic [LINE_ADDR_W-1:0] ord_addr,
+  input  logic [BUF_W-1:0]       ord_tag,
+  input  logic [LINE_W-1:0]      ord_data,
+
+  // Merge stream from the write-combining buffer
+  input  logic                   mrg_valid,
+  output logic                   mrg_ready,
+  input  logic                   mrg_high,
+  input  logic [LINE_ADDR_W-1:0] mrg_addr,
+  input  logic [BUF_W-1:0]       mrg_tag,
+  input  logic [HALF_W-1:0]      mrg_data,
+
+  // Read responses to the write-combining buffer
+  output logic                   resp_valid,
+  output logic [BUF_W-1:0]       resp_tag,
+  output logic                   resp_high,
+  output logic [HALF_W-1:0]      resp_data,
+
+  // Flush
+  output logic                   req_idle,
+  input  logic                   wc_flush_done,
+
+  // Slice ports
+  output logic                   req_valid,
+  output logic                   req_merge,
+  output logic                   req_read,
+  output logic                   req_high,
+  output logic [LINE_ADDR_W-1:0] req_addr,
+  output logic [BUF_W-1:0]       req_tag,
+  output logic [HALF_W-1:0]      req_data,
+  output logic                   req_flush_done,
+  input  logic [1:0]             req_credit,
+  input  logic                   rsp_valid,
+  input  logic [BUF_W-1:0]       rsp_tag,
+  input  logic                   rsp_high,
+  input  logic [HALF_W-1:0]      rsp_data
+);
+
+  localparam int CREDIT_W = $clog2(REQ_CREDITS + 1);
+
+  logic                   credit_ordered;
+  logic                   credit_merge;
+  logic [CREDIT_W-1:0]    ordered_credits;
+  logic [CREDIT_W-1:0]    merge_credits;
+
+  logic                   line_valid;
+  logic                   line_read;
+  logic                   line_high;
+  logic [LINE_ADDR_W-1:0] line_addr;
+  logic [BUF_W-1:0]       line_tag;
+  logic [LINE_W-1:0]      line_data;
+
+  logic                   send_merge;
+  logic                   send_ordered;
+  logic                   line_last;
+
+  // Port input registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_ordered <= 1'b0;
+      credit_merge <= 1'b0;
+      resp_valid <= 1'b0;
+    end else begin
+      credit_ordered <= req_credit[0];
+      credit_merge <= req_credit[1];
+      resp_valid <= rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_valid) begin
+      resp_tag <= rsp_tag;
+      resp_high <= rsp_high;
+      resp_data <= rsp_data;
+    end
+  end
+
+  // Beat choice
+  // Merge beats go first because they free merge buffers, which the ordered
+  // stream may be waiting for. They never wait on anything but their credits.
+  assign send_merge = !bist_active && mrg_valid && merge_credits != '0;
+  assign send_ordered = !bist_active && line_valid && ordered_credits != '0 && !send_merge;
+  assign line_last = line_read || line_high;
+
+  assign mrg_ready = send_merge;
+  assign ord_ready = !line_valid || (send_ordered && line_last);
+  assign req_idle = !line_valid;
+
+  // Credits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ordered_credits <= CREDIT_W'(REQ_CREDITS);
+      merge_credits <= CREDIT_W'(REQ_CREDITS);
+    end else begin
+      ordered_credits <= ordered_credits + CREDIT_W'(credit_ordered) - CREDIT_W'(send_ordered);
+      merge_credits <= merge_credits + CREDIT_W'(credit_merge) - CREDIT_W'(send_merge);
+    end
+  end
+
+  // Ordered line register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_valid <= 1'b0;
+      line_high <= 1'b0;
+    end else if (ord_valid && ord_ready) begin
+      line_valid <= 1'b1;
+      line_high <= 1'b0;
+    end else if (send_ordered) begin
+      line_valid <= !line_last;
+      line_high <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ord_valid && ord_ready) begin
+      line_read <= ord_read;
+      line_addr <= ord_addr;
+      line_tag <= ord_tag;
+      if (!ord_read) begin
+        line_data <= ord_data;
+      end
+    end
+  end
+
+  // Port output registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid <= 1'b0;
+      req_flush_done <= 1'b0;
+    end else begin
+      req_valid <= send_merge || send_ordered;
+      req_flush_done <= wc_flush_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_merge <= 1'b0;
+      req_read <= 1'b0;
+      req_high <= 1'b0;
+      req_tag <= '0;
+    end else if (send_merge) begin
+      req_merge <= 1'b1;
+      req_read <= 1'b0;
+      req_high <= mrg_high;
+      req_tag <= mrg_tag;
+    end else if (send_ordered) begin
+      req_merge <= 1'b0;
+      req_read <= line_read;
+      req_high <= line_high;
+      req_tag <= line_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_merge) begin
+      req_addr <= mrg_addr;
+      req_data <= mrg_data;
+    end else if (send_ordered) begin
+      req_addr <= line_addr;
+      if (!line_read) begin
+        req_data <= line_high ? line_data[LINE_W-1:HALF_W] : line_data[HALF_W-1:0];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,112 @@
+# scatter_engine: flow constraints, also sourced by each sign-off mode
+
+if {![info exists sdc_mode]} {
+    set sdc_mode flow
+}
+
+# Core clock
+# Shift runs the tester's 100 MHz clock on the same pin.
+if {$sdc_mode eq "shift"} {
+    set clk_period 10000
+} else {
+    set clk_period 640
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 19 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# JTAG clock
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 19 [get_clocks tck]
+set_clock_uncertainty -hold 8 [get_clocks tck]
+
+# Test controls by mode
+# The flow leaves scan_en and test_mode free, so that it repairs the shift paths as well.
+if {$sdc_mode in {func bist}} {
+    # Functional and BIST operation never shift.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional and BIST operation keep the reset synchronizers in the path.
+    set_case_analysis 0 [get_ports test_mode]
+}
+if {$sdc_mode eq "shift"} {
+    # Shift runs with the reset synchronizers bypassed; scan_en stays free, so its own paths are timed.
+    set_case_analysis 1 [get_ports test_mode]
+}
+if {$sdc_mode eq "capture"} {
+    # Capture pulses are functional cycles of the scan flops.
+    set_case_analysis 0 [get_ports scan_en]
+    # Capture runs with the reset synchronizers bypassed.
+    set_case_analysis 1 [get_ports test_mode]
+    # The tester holds the reset inactive during capture, so the bypassed reset carries no transition.
+    set_case_analysis 1 [get_ports rst_n]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+# Timing views are written with sdc_views set: write_timing_model would add the clock pin's driver to every arc.
+if {![info exists sdc_views] || !$sdc_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [get_ports -filter "direction == output" host_*]
+set_load 5 [get_ports -filter "direction == output" {in_* scan_out* tdo}]
+
+# Port budgets, from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_reference [at_mean_arrival clk]
+set tck_reference [at_mean_arrival tck]
+
+proc port_budget {reference delay pattern} {
+    set inputs [get_ports -quiet -filter "direction == input" $pattern]
+    set outputs [get_ports -quiet -filter "direction == output" $pattern]
+    if {[llength $inputs]} {
+        set_input_delay {*}$reference -max $delay $inputs
+        set_input_delay {*}$reference -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$reference -max $delay $outputs
+        set_output_delay {*}$reference -min 0 $outputs
+    }
+}
+
+# Ingress, south edge
+port_budget $clk_reference [expr {0.45 * $clk_period}] in_*
+
+# Host port, north edge
+port_budget $clk_reference [expr {0.65 * $clk_period}] host_*
+
+# Scan and test control, west edge
+port_budget $clk_reference [expr {0.40 * $clk_period}] {scan_* test_mode}
+
+# JTAG, west edge
+port_budget $tck_reference 8000 {tms tdi tdo}
+
+# Resets
+# rst_n is asserted asynchronously and reaches only the reset synchronizers (or their bypass in test_mode), so it is bounded to one cycle instead of given a budget.
+set_max_delay 640 -ignore_clock_latency -from [get_ports rst_n]
+# The synchronizers settle the release of rst_n, so its hold is not checked.
+set_false_path -hold -from [get_ports rst_n]
+# trst_n clears the TAP asynchronously and is released while tck is quiet, so it is bounded to one clk cycle like rst_n.
+set_max_delay 640 -ignore_clock_latency -from [get_ports trst_n]
+# The release of trst_n is not timed against tck, so its hold is not checked.
+set_false_path -hold -from [get_ports trst_n]
+
+# Crossings between clk and tck
+# The BIST run request and done flags cross through two-flop synchronizers and the fail flags are sampled after done, so one clk period bounds every path between the clocks.
+set_max_delay 640 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+# Same bound in the other direction, for the run request.
+set_max_delay 640 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# The two clocks have no phase relation, so hold between them means nothing.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+# Same for the run request into clk.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# Scan outputs
+# Outside shift nothing reads scan_out, and a slice's chain reaches it through a lockup latch that opens half a cycle late, so only its hold is kept there.
+if {$sdc_mode ne "shift"} {
+    set_false_path -setup -to [get_ports scan_out*]
+}

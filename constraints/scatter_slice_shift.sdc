@@ -1,0 +1,3 @@
+# scatter_slice, scan shift at 100 MHz
+set sdc_mode shift
+source [file join [file dirname [info script]] scatter_slice.sdc]

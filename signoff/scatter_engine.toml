@@ -1,0 +1,112 @@
+# Engine top level: the implementation's side of sign-off
+# The power sources are generated from the bump array by the layout flow.
+include = ["signoff/scatter_engine.limits.toml", "signoff/scatter_engine.power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/scatter_engine/synth/synth.v"
+def = "build/scatter_engine/final/final.def"
+gds = "build/scatter_engine/final/final.gds"
+
+# Modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/scatter_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scatter_engine_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/scatter_engine_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/scatter_engine_bist.sdc"]
+
+# The hardened slice, from its own build
+[[macro]]
+name = "scatter_slice"
+lef = "build/scatter_slice/views/scatter_slice.lef"
+gds = "build/scatter_slice/final/final.gds"
+lib = { SS = "build/scatter_slice/views/scatter_slice_SS.lib", TT = "build/scatter_slice/views/scatter_slice_TT.lib", FF = "build/scatter_slice/views/scatter_slice_FF.lib" }
+
+# SRAM macros inside the slices, as at the slice's own level
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the reset pin, asserted asynchronously, enters the top and each slice through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets straight from the pin"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 reset: clears the TAP and the tck side of mbist_top asynchronously, and is released while tck is quiet"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.run_q"]
+reason = "the MBIST run request from the TAP, synchronized into clk before its edge is taken"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_slice*/bist_done"]
+reason = "each slice's done flag, synchronized into tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slice*/bist_fail"]
+gated_by = ["u_mbist.u_done_sync.second_stage*"]
+reason = "the fail flags stand still before done rises and are sampled only in the tck cycle in which the synchronized done rises"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are put in after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "DLLx1 lockup latches where a chain crosses clock branches that are not balanced together"
+
+[[allow]]
+what = "constant_output"
+names = ["host_wr_be"]
+reason = "every host write is a whole line, so all 64 byte enables are always high"
+
+[power]
+workload = "test=workload"

@@ -13,7 +13,7 @@ module fakeram7_256x32 (
   logic [31:0] memory [DEPTH];
   bit fault_on;
 
-  // Coupling fault for the BIST test
+  // Fault injection for the BIST test
   function automatic bit path_matches(string path, string pattern);
     for (int i = 0; i + pattern.len() <= path.len(); i++) begin
       if (path.substr(i, i + pattern.len() - 1) == pattern) begin
@@ -35,6 +35,7 @@ module fakeram7_256x32 (
   always @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
+      // Coupling fault: a 0 written to bit 0 of word a sets bit 0 of word a+1
       if (fault_on && !wd_in[0] && int'(addr_in) < DEPTH - 1) begin
         memory[addr_in + 1'b1][0] <= 1'b1;
       end

@@ -16,7 +16,7 @@ module fakeregfile_128x64 (
   logic [63:0] memory [DEPTH];
   bit fault_on;
 
-  // Coupling fault for the BIST test
+  // Fault injection for the BIST test
   function automatic bit path_matches(string path, string pattern);
     for (int i = 0; i + pattern.len() <= path.len(); i++) begin
       if (path.substr(i, i + pattern.len() - 1) == pattern) begin
@@ -38,6 +38,7 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      // Coupling fault: a 0 written to bit 0 of word a sets bit 0 of word a+1
       if (fault_on && !wdata_in[0] && int'(waddr_in) < DEPTH - 1) begin
         memory[waddr_in + 1'b1][0] <= 1'b1;
       end

@@ -127,8 +127,11 @@ module host_request
     end
   end
 
+  // The fields load whenever the register is free or emptying, valid or not, to
+  // keep the push decision off the enables of the line. The data loads only for
+  // a write.
   always_ff @(posedge clk) begin
-    if (ord_valid && ord_ready) begin
+    if (ord_ready) begin
       line_read <= ord_read;
       line_addr <= ord_addr;
       line_tag <= ord_tag;

@@ -85,6 +85,13 @@ module write_combine
   logic [SLOT_W-1:0]      s0_slot;
   logic                   s0_half;
   logic [LINE_BYTES-1:0]  s0_line_mask;
+  logic                   s0_same_line;
+  logic                   s0_same_slot;
+  logic                   s0_slot_valid;
+  logic                   s0_load;
+  logic [HALF_ADDR_W-1:0] in_addr;
+  logic [LINE_ADDR_W-1:0] in_line;
+  logic [SLOT_W-1:0]      in_slot;
 
   logic                   open_valid;
   logic                   open_full;
@@ -117,7 +124,7 @@ module write_combine
   logic                   merge_now;
   logic                   new_line;
   logic                   slot_clash;
-  logic                   s0_slot_valid;
+  logic                   slot_clear;
   logic                   open_vacant;
   logic                   write_want;
   logic                   evict_s0_want;
@@ -136,6 +143,8 @@ module write_combine
   logic                   read_s0;
   logic                   read_sweep;
   logic                   read_now;
+  logic                   read_side;
+  logic [SLOT_W-1:0]      read_slot;
   logic                   flush_finish;
   logic                   open_load;
   logic [LINE_BYTES-1:0]  open_mask_next;
@@ -152,7 +161,7 @@ module write_combine
     if (rst) begin
       s0_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (!s0_valid || s0_take) begin
+    end else if (s0_load) begin
       s0_valid <= skid_valid || hl_fire;
       skid_valid <= 1'b0;
     end else if (hl_fire) begin
@@ -160,17 +169,21 @@ module write_combine
     end
   end
 
+  assign s0_load = !s0_valid || s0_take;
+  assign in_addr = skid_valid ? skid_addr : hl_addr;
+  assign in_line = in_addr[HALF_ADDR_W-1:1];
+  assign in_slot = in_addr[SLOT_W:1];
+
   always_ff @(posedge clk) begin
-    if (!s0_valid || s0_take) begin
+    if (s0_load) begin
       if (skid_valid) begin
-        s0_addr <= skid_addr;
         s0_data <= skid_data;
         s0_mask <= skid_mask;
-      end else if (hl_fire) begin
-        s0_addr <= hl_addr;
+      end else begin
         s0_data <= hl_data;
         s0_mask <= hl_mask;
       end
+      s0_addr <= in_addr;
     end
   end
 
@@ -187,11 +200,38 @@ module write_combine
   assign s0_half = s0_addr[0];
   assign s0_line_mask = s0_half ? {s0_mask, {HALF_BYTES{1'b0}}} : {{HALF_BYTES{1'b0}}, s0_mask};
 
+  // Input stage against the open line
+  // The comparisons are made as a half-line enters the input stage, against the
+  // open line as it will be in the next cycle, and the slot's valid bit follows
+  // the writes and evictions of that cycle. The open line only changes when the
+  // input stage is taken, so the flags hold while it waits.
+  always_ff @(posedge clk) begin
+    if (s0_load) begin
+      s0_same_line <= open_load ? in_line == s0_line : in_line == open_addr;
+      s0_same_slot <= open_load ? in_slot == s0_slot : in_slot == open_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_load) begin
+      if (park && in_slot == open_slot) begin
+        s0_slot_valid <= 1'b1;
+      end else if (slot_clear && in_slot == s0_slot) begin
+        s0_slot_valid <= 1'b0;
+      end else if (sweep_evict && in_slot == lookup_slot) begin
+        s0_slot_valid <= 1'b0;
+      end else begin
+        s0_slot_valid <= slot_valid[in_slot];
+      end
+    end else if (park && s0_slot == open_slot) begin
+      s0_slot_valid <= 1'b1;
+    end
+  end
+
   // Line status
   assign open_slot = open_addr[SLOT_W-1:0];
   assign open_partial = open_valid && !open_full;
-  assign same_line = open_valid && s0_line == open_addr;
-  assign s0_slot_valid = slot_valid[s0_slot];
+  assign same_line = open_valid && s0_same_line;
   assign tag_hit = tag_rdata == {{(64 - LINE_ADDR_W){1'b0}}, s0_line};
 
   // The open line never has its own slot valid, so a half-line of another line
@@ -199,7 +239,7 @@ module write_combine
   // the slot up like any other.
   assign merge_now = run && s0_valid && same_line && !open_full;
   assign new_line = run && s0_valid && !(same_line && !open_full);
-  assign slot_clash = open_partial && s0_slot == open_slot;
+  assign slot_clash = open_partial && s0_same_slot;
 
   // Ordered stream
   // A full open line leaves ahead of an eviction read, which waits a cycle.
@@ -230,6 +270,7 @@ module write_combine
   assign park = retire_s0 || retire_flush || (promote && open_partial);
 
   assign sweep_evict = evict_sweep_want && ord_ready;
+  assign slot_clear = promote_reload || promote_evict;
   assign alloc = promote_evict || sweep_evict;
 
   // Slot reads
@@ -260,27 +301,33 @@ module write_combine
 
   always_ff @(posedge clk) begin
     if (read_now) begin
-      lookup_slot <= read_sweep ? sweep_slot : s0_slot;
+      lookup_slot <= read_slot;
     end
   end
 
   // Memory ports
+  // The data address is chosen by a short condition under which no slot can be
+  // written, rather than by the read decision itself, which is too late for the
+  // macro's setup.
+  assign read_slot = s0_valid ? s0_slot : sweep_slot;
+  assign read_side = !lookup_wait && !lookup_ready && (s0_valid ? s0_slot_valid : !open_valid);
+
   assign wcd_ce = park || read_now;
   assign wcd_we = park;
-  assign wcd_addr = park ? open_slot : (read_sweep ? sweep_slot : s0_slot);
+  assign wcd_addr = read_side ? read_slot : open_slot;
   assign wcd_wdata = open_data;
 
   assign tag_we = park;
   assign tag_waddr = open_slot;
   assign tag_wdata = {{(64 - LINE_ADDR_W){1'b0}}, open_addr};
   assign tag_re = read_now;
-  assign tag_raddr = read_sweep ? sweep_slot : s0_slot;
+  assign tag_raddr = read_slot;
 
   assign msk_we = park;
   assign msk_waddr = open_slot;
   assign msk_wdata = open_mask;
   assign msk_re = read_now;
-  assign msk_raddr = read_sweep ? sweep_slot : s0_slot;
+  assign msk_raddr = read_slot;
 
   // Slot valid bits
   always_ff @(posedge clk) begin
@@ -290,7 +337,7 @@ module write_combine
       for (int s = 0; s < SLOTS; s++) begin
         if (park && open_slot == SLOT_W'(s)) begin
           slot_valid[s] <= 1'b1;
-        end else if ((promote_reload || promote_evict) && s0_slot == SLOT_W'(s)) begin
+        end else if (slot_clear && s0_slot == SLOT_W'(s)) begin
           slot_valid[s] <= 1'b0;
         end else if (sweep_evict && lookup_slot == SLOT_W'(s)) begin
           slot_valid[s] <= 1'b0;

@@ -1,0 +1,332 @@
+#!/usr/bin/env python3
+"""Size the die of a level from its netlist and write the floorplan as Tcl."""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+ROW = 0.27
+SITE = 0.054
+
+# Grid that a slice corner keeps at the top: sites and M5 pins across, rows
+# and M4 pins up, so that the slice's own pins stay on the top's tracks.
+BLOCK_STEP_X = 0.432
+BLOCK_STEP_Y = 2.16
+
+# A macro's M4 pins sit on the track grid when its corner is on this step.
+MACRO_STEP_Y = 0.048
+
+SCAN_TWIN = {
+    "DFFHQNx1": "SDFHx1",
+    "DFFHQNx2": "SDFHx2",
+    "DFFHQNx3": "SDFHx3",
+}
+
+SLICE_MACROS = ["u_stage_lo", "u_stage_hi", "u_table", "u_data_lo", "u_data_hi", "u_tags", "u_masks"]
+
+
+def env_float(name):
+    return float(os.environ[name])
+
+
+def env_list(name):
+    return os.environ.get(name, "").split()
+
+
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-9) * step, 4)
+
+
+def snap_down(value, step):
+    return round(math.floor(value / step + 1e-9) * step, 4)
+
+
+def snap(value, step):
+    return round(round(value / step) * step, 4)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[:2] == ["END", macro]:
+                    macro = None
+    return sizes
+
+
+def read_instances(netlist):
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
+    keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+    instances = []
+    with open(netlist) as text:
+        for line in text:
+            found = pattern.match(line)
+            if found and found.group(1) not in keywords:
+                instances.append((found.group(1), found.group(2).lstrip("\\")))
+    return instances
+
+
+def cell_budget(instances, sizes):
+    cells = 0.0
+    scan = 0.0
+    flops = 0
+    macros = {}
+    missing = set()
+    for master, name in instances:
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        if height > ROW + 1e-6:
+            macros[name] = master
+            continue
+        cells += width * height
+        stem, _, flavour = master.partition("_ASAP7_75t_")
+        if stem in SCAN_TWIN:
+            flops += 1
+            twin = sizes[f"{SCAN_TWIN[stem]}_ASAP7_75t_{flavour}"]
+            scan += (twin[0] - width) * height
+    if missing:
+        sys.exit(f"floorplan: no LEF for {', '.join(sorted(missing))}")
+    return cells, scan, flops, macros
+
+
+def tap_area(core_width, core_height, distance, sizes):
+    # Endcaps at both row ends and a tap every other distance per row
+    tap = sizes["TAPCELL_ASAP7_75t_R"]
+    rows = core_height / ROW
+    per_row = 2 + core_width / (2 * distance)
+    return rows * per_row * tap[0] * tap[1]
+
+
+def slice_plan(args, sizes, instances):
+    cells, scan, flops, macros = cell_budget(instances, sizes)
+    growth = cells * env_float("PLACE_GROWTH_PCT") / 100
+    latches = int(os.environ["SCAN_CHAINS"]) * sizes["DLLx1_ASAP7_75t_R"][0] * ROW
+    macro_area = sum(sizes[m][0] * sizes[m][1] for m in macros.values())
+    utilization = env_float("CORE_UTILIZATION") / 100
+    margin = env_float("CORE_MARGIN")
+    aspect = env_float("CORE_ASPECT_RATIO")
+
+    # The taps depend on the core, so settle the size in a few rounds.
+    need = cells + scan + growth + latches + macro_area
+    core_area = need / utilization
+    for _ in range(4):
+        height = math.sqrt(core_area * aspect)
+        width = core_area / height
+        taps = tap_area(width, height, env_float("TAP_DISTANCE"), sizes)
+        core_area = (need + taps) / utilization
+
+    die_height = snap(math.sqrt(core_area * aspect) + 2 * margin, BLOCK_STEP_Y)
+    die_width = snap_up(core_area / (die_height - 2 * margin) + 2 * margin, BLOCK_STEP_X)
+    core = [margin, margin, round(die_width - margin, 4), round(die_height - margin, 4)]
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    taps = tap_area(core_width, core_height, env_float("TAP_DISTANCE"), sizes)
+
+    placed = {}
+    for inst, master in macros.items():
+        for role in SLICE_MACROS:
+            if inst.startswith(role + ".") or inst.startswith(role + "/"):
+                placed[role] = master
+    absent = [role for role in SLICE_MACROS if role not in placed]
+    if absent:
+        sys.exit(f"floorplan: no macro found under {', '.join(absent)}")
+
+    def size(role):
+        return sizes[placed[role]]
+
+    centre = core[0] + core_width / 2
+    strip = env_float("HOST_STRIP")
+    table_channel = env_float("TABLE_CHANNEL")
+
+    # Staging pair back to back on the centre line, pins facing out
+    stage_width = size("u_stage_lo")[0]
+    stage_x = snap(centre - stage_width, SITE)
+    stage_y = snap_up(core[1], MACRO_STEP_Y)
+    places = [
+        ("u_stage_lo", stage_x, stage_y, "R0"),
+        ("u_stage_hi", round(stage_x + stage_width, 4), stage_y, "MY"),
+    ]
+
+    # Descriptor table east of the pair, pins toward the sequencer
+    table_x = snap(stage_x + 2 * stage_width + table_channel, SITE)
+    places.append(("u_table", table_x, stage_y, "MY"))
+
+    # Side edges: data macro under the host strip, tags or masks below it
+    data_width, data_height = size("u_data_lo")
+    tag_height = size("u_tags")[1]
+    data_y = snap_down(core[3] - strip - data_height, MACRO_STEP_Y)
+    tag_y = snap_down(data_y - tag_height, MACRO_STEP_Y)
+    east_data_x = snap_down(core[2] - data_width, SITE)
+    east_tag_x = snap_down(core[2] - size("u_masks")[0], SITE)
+    places += [
+        ("u_data_lo", core[0], data_y, "MY"),
+        ("u_tags", core[0], tag_y, "MY"),
+        ("u_data_hi", east_data_x, data_y, "R0"),
+        ("u_masks", east_tag_x, tag_y, "R0"),
+    ]
+
+    # West pins below the west macros, south pins clear of the staging pair
+    halo_x, halo_y = (float(v) for v in env_list("MACRO_HALO"))
+    west_top = tag_y - halo_y
+    pins = [
+        ("south", env_list("PINS_SOUTH"), core[0], core[2]),
+        ("north", env_list("PINS_NORTH"), core[0], core[2]),
+        ("west", env_list("PINS_WEST"), core[1], west_top),
+    ]
+
+    budget = {
+        "std_cell_area_um2": round(cells, 1),
+        "flops": flops,
+        "scan_growth_um2": round(scan, 1),
+        "tree_repair_growth_um2": round(growth, 1),
+        "lockup_area_um2": round(latches, 1),
+        "tap_area_um2": round(taps, 1),
+        "macro_area_um2": round(macro_area, 1),
+        "core_area_um2": round(core_width * core_height, 1),
+        "planned_utilization_pct": round(100 * (cells + scan + growth + latches + taps + macro_area)
+                                         / (core_width * core_height), 1),
+        "netlist_utilization_pct": round(100 * (cells + taps + macro_area) / (core_width * core_height), 1),
+    }
+    macro_list = [(role, placed[role], x, y, orient) for role, x, y, orient in places]
+    return [0, 0, die_width, die_height], core, macro_list, pins, budget, []
+
+
+def engine_plan(args, sizes, instances):
+    cells, scan, flops, macros = cell_budget(instances, sizes)
+    block = os.environ["BLOCK"]
+    block_width, block_height = sizes[block]
+    margin = env_float("CORE_MARGIN")
+    west = env_float("WEST_STRIP")
+    channel = env_float("SLICE_CHANNEL")
+    south = env_float("SOUTH_BAND")
+    middle = env_float("MIDDLE_CHANNEL")
+    for name, width in (("WEST_STRIP", west), ("SLICE_CHANNEL", channel),
+                        ("SOUTH_BAND", south), ("MIDDLE_CHANNEL", middle)):
+        if width > 12.0:
+            sys.exit(f"floorplan: {name} of {width} um is wider than 12 um")
+
+    # North band from the tracks that cross each column boundary
+    wires = env_float("BAND_CROSSING_WIRES")
+    track_share = {layer: float(share) for layer, share in
+                   (item.split(":") for item in env_list("BAND_TRACK_SHARE"))}
+    pitches = {"M2": ROW / 7, "M4": 0.048, "M6": 0.064}
+    # M2 keeps six of its seven tracks a row, since one lies on the rail.
+    free = {"M2": 6 / 7}
+    per_um = sum(track_share[layer] * free.get(layer, 1.0) / pitches[layer] for layer in track_share)
+    band_for_tracks = wires / per_um
+
+    # North band also from the cells that the other regions can't hold
+    growth = cells * env_float("PLACE_GROWTH_PCT") / 100
+    utilization = env_float("CHANNEL_UTILIZATION") / 100
+    columns_width = 3 * block_width + 2 * channel
+    die_width = snap_up(2 * margin + west + columns_width, BLOCK_STEP_X)
+    core_width = die_width - 2 * margin
+    other = (core_width * (south + middle) + west * (2 * block_height + middle)
+             + 2 * channel * 2 * block_height)
+    overflow = (cells + scan + growth) / utilization - other
+    band_for_cells = max(0.0, overflow / core_width)
+    north = snap_up(max(band_for_tracks, band_for_cells), BLOCK_STEP_Y)
+
+    die_height = snap_up(2 * margin + south + 2 * block_height + middle + north, BLOCK_STEP_Y)
+    core = [margin, margin, round(die_width - margin, 4), round(die_height - margin, 4)]
+
+    places = []
+    x0 = snap_up(core[0] + west, BLOCK_STEP_X)
+    y_rows = [snap_up(core[1] + south, BLOCK_STEP_Y)]
+    y_rows.append(snap_up(y_rows[0] + block_height + middle, BLOCK_STEP_Y))
+    for row, y in enumerate(y_rows):
+        for column in range(3):
+            x = snap_up(x0 + column * (block_width + channel), BLOCK_STEP_X)
+            places.append((f"u_slice{3 * row + column}", block, x, y, "R0"))
+
+    regions = [
+        ("west_strip", core[0], core[1], x0, y_rows[1] + block_height),
+        ("south_band", core[0], core[1], core[2], y_rows[0]),
+        ("middle_channel", x0, y_rows[0] + block_height, core[2], y_rows[1]),
+        ("north_band", core[0], y_rows[1] + block_height, core[2], core[3]),
+    ]
+    for column in range(2):
+        left = places[column][2] + block_width
+        regions.append((f"column_channel{column}", left, core[1], places[column + 1][2], y_rows[1] + block_height))
+
+    west_pins_top = y_rows[1] + block_height
+    pins = [
+        ("south", env_list("PINS_SOUTH"), core[0], core[2]),
+        ("north", env_list("PINS_NORTH"), core[0], core[2]),
+        ("west", env_list("PINS_WEST"), core[1], west_pins_top),
+    ]
+    budget = {
+        "std_cell_area_um2": round(cells, 1),
+        "flops": flops,
+        "scan_growth_um2": round(scan, 1),
+        "tree_repair_growth_um2": round(growth, 1),
+        "block_size_um": [block_width, block_height],
+        "band_tracks_per_um": round(per_um, 1),
+        "north_band_for_tracks_um": round(band_for_tracks, 2),
+        "north_band_for_cells_um": round(band_for_cells, 2),
+        "north_band_um": round(core[3] - y_rows[1] - block_height, 2),
+        "aspect_ratio": round(die_width / die_height, 3),
+    }
+    return [0, 0, die_width, die_height], core, places, pins, budget, regions
+
+
+def write_tcl(path, die, core, places, pins, halo):
+    with open(path, "w") as out:
+        out.write("# Generated by flow/common/floorplan.py\n")
+        out.write(f"set die_area {{{' '.join(f'{v:g}' for v in die)}}}\n")
+        out.write(f"set core_area {{{' '.join(f'{v:g}' for v in core)}}}\n")
+        out.write(f"set macro_halo {{{halo}}}\n")
+        out.write("set macro_places {\n")
+        for role, master, x, y, orient in places:
+            out.write(f"  {{{role} {master} {x:g} {y:g} {orient}}}\n")
+        out.write("}\n")
+        out.write("set pin_sides {\n")
+        for side, patterns, begin, end in pins:
+            out.write(f"  {{{side} {{{' '.join(patterns)}}} {begin:g} {end:g}}}\n")
+        out.write("}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=["scatter_slice", "scatter_engine"])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+
+    sizes = read_lef_sizes(args.lef)
+    instances = read_instances(args.netlist)
+    plan = slice_plan if args.level == "scatter_slice" else engine_plan
+    die, core, places, pins, budget, regions = plan(args, sizes, instances)
+
+    halo = os.environ.get("MACRO_HALO", "0 0")
+    write_tcl(args.tcl, die, core, places, pins, halo)
+    with open(args.json, "w") as out:
+        json.dump({
+            "die": die,
+            "core": core,
+            "macros": [dict(zip(("role", "master", "x", "y", "orient"), p)) for p in places],
+            "pins": [dict(zip(("side", "patterns", "begin", "end"), p)) for p in pins],
+            "regions": [dict(zip(("name", "x0", "y0", "x1", "y1"), r)) for r in regions],
+            "budget": budget,
+        }, out, indent=1)
+    for key, value in budget.items():
+        print(f"floorplan: {key} {value}")
+    print(f"floorplan: die {die[2]:g} x {die[3]:g} um, core {core[2] - core[0]:g} x {core[3] - core[1]:g} um")
+
+
+if __name__ == "__main__":
+    main()

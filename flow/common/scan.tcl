@@ -1,0 +1,263 @@
+# Scan insertion by odb: swap flops for their scan twins after the floorplan,
+# and stitch the chains by location after global placement.
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# Follow a clock pin back through buffers, inverters and clock gates to its
+# port. Anything else on the way ends the walk with that cell's name.
+proc scan_clock_root {iterm} {
+  global scan_root_cache
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    return {}
+  }
+  set key [$net getName]
+  if {[info exists scan_root_cache($key)]} {
+    return $scan_root_cache($key)
+  }
+  set root {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set root [$bterm getName]
+    }
+  }
+  if {$root eq ""} {
+    set driver [scan_driver $net]
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(ICG|BUF|INV|HB)} $master]} {
+        set input [$inst findITerm [expr {[regexp {^ICG} $master] ? "CLK" : "A"}]]
+        set root [scan_clock_root $input]
+      } else {
+        set root "cell:[$inst getName]"
+      }
+    }
+  }
+  set scan_root_cache($key) $root
+  return $root
+}
+
+proc scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || $bterm eq ""} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_swap {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set clock $::env(SCAN_CLOCK)
+  set scan_en [scan_port_net $block scan_en]
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF\w*|SDF\w*|DLL\w*|DHL\w*)_ASAP7_75t_(\w+)$} $master -> stem flavour]} {
+      continue
+    }
+    set root [scan_clock_root [$inst findITerm CLK]]
+    if {$root ne $clock} {
+      lappend kept "[$inst getName] ($master, clock $root)"
+      continue
+    }
+    # SDFH has only QN, like DFFHQN, so the swap keeps the logic's polarity.
+    if {![regexp {^DFFHQNx([123])$} $stem -> strength]} {
+      error "scan: [$inst getName] is a $master, which has no scan twin of the same polarity"
+    }
+    set twin [$db findMaster "SDFHx${strength}_ASAP7_75t_${flavour}"]
+
+    # The twin has two more pins, which swapMaster refuses: rebuild the cell.
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL" && $net ne ""} {
+        [$inst findITerm $pin] connect $net
+      }
+    }
+    [$inst findITerm SE] connect $scan_en
+    incr swapped
+  }
+  puts "scan: $swapped flops on $clock swapped for scan flops"
+  puts "scan: [llength $kept] registers left out of the chains"
+  foreach line $kept {
+    puts "scan:   $line"
+  }
+  if {$swapped == 0} {
+    error "scan: no flop found on $clock"
+  }
+}
+
+proc scan_stitch {description} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set chains $::env(SCAN_CHAINS)
+  set first_bit $::env(SCAN_FIRST_BIT)
+  set limit $::env(SCAN_MAX_LENGTH)
+  set first_pattern $::env(SCAN_SYNC_FIRST)
+  set second_pattern $::env(SCAN_SYNC_SECOND)
+  set dbu [$block getDefUnits]
+
+  # Scan flops, with each synchronizer's first stage tied to its second
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+      dict set flops [$inst getName] $inst
+    }
+  }
+  set units {}
+  set partnered {}
+  dict for {name inst} $flops {
+    if {[dict exists $partnered $name]} {
+      continue
+    }
+    if {[string first $first_pattern $name] >= 0} {
+      set second [string map [list $first_pattern $second_pattern] $name]
+      if {![dict exists $flops $second]} {
+        error "scan: no second stage $second for $name"
+      }
+      dict set partnered $second 1
+      lappend units [list $inst [dict get $flops $second]]
+    } elseif {[string first $second_pattern $name] < 0} {
+      lappend units [list $inst]
+    }
+  }
+  dict for {name inst} $flops {
+    if {[string first $second_pattern $name] >= 0 && ![dict exists $partnered $name]} {
+      lappend units [list $inst]
+    }
+  }
+  set total [dict size $flops]
+  if {$total > $chains * $limit} {
+    error "scan: $total flops do not fit $chains chains of $limit"
+  }
+
+  # Snake through bands of the die, two bands a chain, so that every chain
+  # starts and ends near the west edge where its ports are.
+  set die [$block getDieArea]
+  set band [expr {double([$die yMax] - [$die yMin]) / (2 * $chains)}]
+  set keyed {}
+  foreach unit $units {
+    lassign [[lindex $unit end] getLocation] x y
+    set row [expr {int(($y - [$die yMin]) / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $unit]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+
+  # Cut into chains of equal length; a unit never straddles a cut
+  set chain_list {}
+  set current {}
+  set done 0
+  set index 0
+  foreach unit $ordered {
+    foreach inst $unit {
+      lappend current $inst
+    }
+    set target [expr {round(double($total) * ($index + 1) / $chains)}]
+    if {$done + [llength $current] >= $target && $index < $chains - 1} {
+      lappend chain_list $current
+      incr done [llength $current]
+      set current {}
+      incr index
+    }
+  }
+  lappend chain_list $current
+
+  set lockup [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+  set out [open $description w]
+  puts $out "\{\n \"chains\": \["
+  set lengths {}
+  for {set i 0} {$i < [llength $chain_list]} {incr i} {
+    set chain [lindex $chain_list $i]
+    set bit [expr {$first_bit + $i}]
+    set scan_in [scan_port_net $block "scan_in\[$bit\]"]
+
+    # Chain input, then each QN into the next SI
+    set previous $scan_in
+    set entries {}
+    set position 0
+    foreach inst $chain {
+      [$inst findITerm SI] connect $previous
+      set qn [$inst findITerm QN]
+      set net [$qn getNet]
+      if {$net eq "NULL" || $net eq ""} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        $qn connect $net
+      }
+      lappend entries "   \{\"flop\": \"[string map {\\ \\\\ \" \\\"} [$inst getName]]\", \"inversions_in\": $position, \"inversions_out\": [expr {[llength $chain] - $position}]\}"
+      set previous $net
+      incr position
+    }
+
+    # Lockup latch at the end, on the last flop's clock
+    set last [lindex $chain end]
+    set latch [odb::dbInst_create $block $lockup "scan_lockup_$bit"]
+    [$latch findITerm D] connect $previous
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    lassign [$last getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+
+    # The port was tied low in the RTL: give it a net of its own
+    set port [$block findBTerm "scan_out\[$bit\]"]
+    set old [$port getNet]
+    if {$old ne "NULL" && $old ne ""} {
+      $port disconnect
+      set loads 0
+      foreach iterm [$old getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+        foreach iterm [$old getITerms] {
+          set tie [$iterm getInst]
+          if {[regexp {^TIE} [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+          }
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+    set chain_out [odb::dbNet_create $block "scan_out_$bit"]
+    $port connect $chain_out
+    [$latch findITerm Q] connect $chain_out
+
+    lappend lengths [llength $chain]
+    set comma [expr {$i < [llength $chain_list] - 1 ? "," : ""}]
+    puts $out "  \{\"scan_in\": \"scan_in\[$bit\]\", \"scan_out\": \"scan_out\[$bit\]\", \"lockup\": \"[$latch getName]\", \"length\": [llength $chain], \"flops\": \["
+    puts $out "[join $entries ",\n"]\n  \]\}$comma"
+  }
+  puts $out " \]\n\}"
+  close $out
+
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  puts "scan: $total flops in [llength $lengths] chains of $shortest to $longest"
+  if {$longest > $limit || $longest > 1.05 * $shortest} {
+    error "scan: chain lengths $shortest to $longest break the limits"
+  }
+}

@@ -1,0 +1,123 @@
+# Stages of one level: make -f flow/common/stages.mk LEVEL=scatter_slice place
+#
+# A stage runs again only when the content of its inputs changes. Each stage
+# has a key file holding a hash of its scripts and settings, rewritten only
+# when that hash changes, so a fresh checkout over an old build/ finds every
+# stage up to date.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+ifeq ($(LEVEL),)
+$(error LEVEL is not set)
+endif
+
+include tools/flow.mk
+include flow/common/platform.mk
+include flow/$(LEVEL)/config.mk
+
+OUT ?= build/$(LEVEL)
+PYTHON ?= python3
+COMMON = flow/common/load.tcl flow/common/timing.tcl flow/common/platform.mk \
+  flow/$(LEVEL)/config.mk tools/flow.mk
+
+# key FILE, INPUTS
+define key
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sha256sum | cut -c1-64 > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# run STAGE, SCRIPT: the router on a stage script, with its log kept
+define run
+	@mkdir -p $(OUT)/$(1)
+	@echo "$(LEVEL): $(1)"
+	@STAGE_DIR=$(OUT)/$(1) $(PNR) $(2) > $(OUT)/$(1)/$(1).log 2>&1 \
+	  || { tail -n 30 $(OUT)/$(1)/$(1).log; echo "$(LEVEL): $(1) failed, see $(OUT)/$(1)/$(1).log"; exit 1; }
+endef
+
+.PHONY: synth floorplan scan place views image FORCE
+
+synth: $(OUT)/synth/synth.v
+floorplan: $(OUT)/floorplan/floorplan.odb
+scan: $(OUT)/scan/scan.odb
+place: $(OUT)/place/placed.def
+views: $(OUT)/views/$(LEVEL).lef
+
+# Synthesis
+RTL = rtl/common/*.sv $(if $(filter scatter_slice,$(LEVEL)),rtl/slice/*.sv,rtl/top/*.sv rtl/slice/scatter_slice.sv)
+SYNTH_INPUTS = $(wildcard $(RTL)) $(SDC_FILE) tools/synth.tcl tools/flow.mk
+
+$(OUT)/synth/key: FORCE
+	$(call key,$@,$(SYNTH_INPUTS))
+
+$(OUT)/synth/synth.v: $(OUT)/synth/key $(SYNTH_BLOCK_VIEWS)
+	@echo "$(LEVEL): synthesis"
+	@rm -rf $(OUT)/synth/stages
+	@$(SYNTH) $(LEVEL) $(OUT)/synth $(THREADS) > $(OUT)/synth/synth.log 2>&1 \
+	  || { tail -n 30 $(OUT)/synth/synth.log; echo "$(LEVEL): synthesis failed"; exit 1; }
+	@test -s $@
+
+# Floorplan: sizes from the netlist, then die, macros, taps, grid and pins
+FLOORPLAN_INPUTS = flow/common/floorplan.py flow/common/floorplan.tcl flow/common/pins.tcl \
+  $(PDN_TCL) $(SDC_FILE) $(COMMON)
+
+$(OUT)/floorplan/key: FORCE
+	$(call key,$@,$(FLOORPLAN_INPUTS))
+
+$(OUT)/floorplan/floorplan.odb: $(OUT)/floorplan/key $(OUT)/synth/synth.v $(BLOCK_LEF)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/common/floorplan.py --level $(LEVEL) --netlist $(OUT)/synth/synth.v \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(BLOCK_LEF) \
+	  --tcl $(@D)/plan.tcl --json $(@D)/plan.json > $(@D)/plan.log
+	@cat $(@D)/plan.log
+	$(call run,floorplan,flow/common/floorplan.tcl)
+
+# Scan flops in place of plain ones
+SCAN_INPUTS = flow/common/scan.tcl flow/common/scan_swap.tcl $(COMMON)
+
+$(OUT)/scan/key: FORCE
+	$(call key,$@,$(SCAN_INPUTS))
+
+$(OUT)/scan/scan.odb: $(OUT)/scan/key $(OUT)/floorplan/floorplan.odb
+	$(call run,scan,flow/common/scan_swap.tcl)
+
+# Global placement, chains, repair and legal placement
+PLACE_INPUTS = flow/common/place.tcl flow/common/scan.tcl $(SDC_FILE) $(COMMON)
+
+$(OUT)/place/key: FORCE
+	$(call key,$@,$(PLACE_INPUTS))
+
+$(OUT)/place/placed.def: $(OUT)/place/key $(OUT)/scan/scan.odb
+	$(call run,place,flow/common/place.tcl)
+	@test -s $(OUT)/place/placed.odb
+
+# Abstract and timing views of a block, one session a corner
+VIEWS_INPUTS = flow/common/views.tcl $(SDC_FILE) $(COMMON)
+
+$(OUT)/views/key: FORCE
+	$(call key,$@,$(VIEWS_INPUTS))
+
+$(OUT)/views/$(LEVEL).lef: $(OUT)/views/key $(OUT)/place/placed.def
+	$(call run,views,flow/common/views.tcl)
+	@for corner in FAST TYPICAL; do \
+	  CORNER=$$corner STAGE_DIR=$(OUT)/views $(PNR) flow/common/views.tcl > $(OUT)/views/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(OUT)/views/views_$$corner.log; exit 1; }; \
+	done
+	@test -s $@
+
+# Picture of the latest stage
+image:
+	@test -s $(IMAGE_DEF)
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(IMAGE_PNG) IMAGE_WIDTH=1200 $(VIEWER) flow/common/image.tcl
+
+# Stage inputs between the stages
+export NETLIST = $(OUT)/synth/synth.v
+export PLAN_TCL = $(OUT)/floorplan/plan.tcl
+$(OUT)/scan/scan.odb: export STAGE_IN = $(OUT)/floorplan/floorplan.odb
+$(OUT)/place/placed.def: export STAGE_IN = $(OUT)/scan/scan.odb
+$(OUT)/views/$(LEVEL).lef: export STAGE_IN = $(OUT)/place/placed.odb
+IMAGE_DEF ?= $(OUT)/place/placed.def
+IMAGE_PNG ?= $(OUT)/place/placed.png

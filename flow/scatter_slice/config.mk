@@ -1,0 +1,43 @@
+# Slice partition settings, by stage
+
+export DESIGN_NAME = scatter_slice
+export PLATFORM = asap7
+
+# Synthesis
+export SDC_FILE = constraints/scatter_slice.sdc
+
+# Floorplan
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 1.0
+export CORE_MARGIN = 1.08
+# Scan flops and lockup latches are costed from the netlist. Tree, repair and
+# hold buffers are not in it yet, so the core is sized for this much more.
+export PLACE_GROWTH_PCT = 14
+export MACRO_HALO = 2.16 1.08
+export HOST_STRIP = 17.28
+export TABLE_CHANNEL = 19.44
+export TAP_DISTANCE = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PIN_LAYER_HOR = M4
+export PIN_LAYER_VER = M5
+export PINS_SOUTH = in_*
+export PINS_NORTH = req_* rsp_*
+export PINS_WEST = clk rst_n scan_* test_mode bist_*
+
+# Power grid
+export PDN_TCL = flow/scatter_slice/pdn.tcl
+export SUPPLY_PIN_LAYER = M6
+
+# Scan
+export SCAN_CHAINS = 10
+export SCAN_MAX_LENGTH = 1500
+export SCAN_CLOCK = clk
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_FIRST_BIT = 0
+export SCAN_SYNC_FIRST = first_stage
+export SCAN_SYNC_SECOND = second_stage
+
+# Placement
+export PLACE_DENSITY = 0.68
+export OCV_DERATE = 0.05

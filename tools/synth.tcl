@@ -62,8 +62,16 @@ if {$level eq "scatter_slice"} {
 }
 read_rtl -top $level {*}$rtl_files
 
+# Cells are grouped by unit, which the cell counts and the layout's reports go by, and logic is still
+# optimized across the units' borders.
+set_keep_hierarchy -all -across
+
 # Clock gates of the RTL stay as placed, also where an enable is constant.
-set_dont_touch [get_cells *u_icg]
+set_dont_touch [get_cells -quiet *u_icg]
+
+# Port budgets count from the registers' mean clock arrival, in the flow as at sign-off, so the
+# estimate must not add the depth of the clock tree at the ports.
+set_layout_estimate -figures {latency 0}
 
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
@@ -74,4 +82,4 @@ report_cell_usage > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -group_path_count 50 -format end > $out_dir/endpoints.txt
 report_checks -group_path_count 5 > $out_dir/paths.txt
-write_netlist $out_dir/synth.v
+write_netlist -flat -paths $out_dir/synth.v

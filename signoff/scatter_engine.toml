@@ -77,18 +77,20 @@ reason = "IEEE 1149.1 reset: clears the TAP and the tck side of mbist_top asynch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.run_q"]
+from = ["u_jtag_tap.run_q*"]
+to = ["u_mbist_top.u_run_sync.first_stage*"]
 reason = "the MBIST run request from the TAP, synchronized into clk before its edge is taken"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_slice*/bist_done"]
+from = ["u_slice*"]
+to = ["u_mbist_top.u_done_sync.first_stage*"]
 reason = "each slice's done flag, synchronized into tck"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_slice*/bist_fail"]
-gated_by = ["u_mbist.u_done_sync.second_stage*"]
+from = ["u_slice*"]
+to = ["u_mbist_top.fail_q*"]
 reason = "the fail flags stand still before done rises and are sampled only in the tck cycle in which the synchronized done rises"
 
 # Scan

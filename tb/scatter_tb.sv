@@ -1,0 +1,1146 @@
+`timescale 1ns / 1ps
+
+// Self-checking testbench of the scatter engine
+module scatter_tb;
+  import scatter_pkg::*;
+
+  localparam int MAX_BEATS = 1024;
+  localparam int MAX_RULES = 4096;
+  localparam int TAGS = 32;
+  localparam int ISSUED_TAGS = SLICES * MERGE_BUFFERS;
+  localparam int IDLE_LIMIT = 6000;
+  localparam int CYCLE_LIMIT = 200000;
+  localparam real TCK_HALF_NS = 10.0;
+
+  // Cycles from a line's arrival in the open line to host_wr_valid of that line, with no
+  // contention. The first-field figure is the measured port latency less this depth.
+  localparam int OPEN_LINE_TO_HOST = 6;
+
+  // Case file layout
+  localparam int BEAT_W = 528;
+  localparam int RULE_W = 728;
+  localparam logic [7:0] FLUSH_LAST = 8'h01;
+  localparam logic [7:0] SEGMENT_START = 8'h02;
+  localparam logic [7:0] MEASURE = 8'h04;
+  localparam logic [7:0] WAIT_QUIET = 8'h08;
+  localparam logic [15:0] NO_DUE = 16'hFFFF;
+
+  // Design ports
+  logic                          clk = 1'b0;
+  logic                          rst_n = 1'b0;
+  logic                          in_valid = 1'b0;
+  logic                          in_ready;
+  logic [IN_W-1:0]               in_data = '0;
+  logic                          in_last = 1'b0;
+  logic [IN_EMPTY_W-1:0]         in_empty = '0;
+  logic                          in_flush_done;
+  logic                          host_wr_valid;
+  logic                          host_wr_ready = 1'b0;
+  logic [LINE_ADDR_W-1:0]        host_wr_addr;
+  logic [LINE_W-1:0]             host_wr_data;
+  logic [LINE_BYTES-1:0]         host_wr_be;
+  logic                          host_rd_valid;
+  logic                          host_rd_ready = 1'b0;
+  logic [LINE_ADDR_W-1:0]        host_rd_addr;
+  logic [TAG_W-1:0]              host_rd_tag;
+  logic                          host_rsp_valid = 1'b0;
+  logic                          host_rsp_ready;
+  logic [LINE_W-1:0]             host_rsp_data = '0;
+  logic [TAG_W-1:0]              host_rsp_tag = '0;
+  logic                          host_rsp_stray;
+  logic                          tck = 1'b0;
+  logic                          trst_n = 1'b0;
+  logic                          tms = 1'b1;
+  logic                          tdi = 1'b0;
+  logic                          tdo;
+  logic [ENGINE_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [ENGINE_SCAN_CHAINS-1:0] scan_out;
+  logic                          scan_en = 1'b0;
+  logic                          test_mode = 1'b0;
+
+  scatter_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_data        (in_data),
+    .in_last        (in_last),
+    .in_empty       (in_empty),
+    .in_flush_done  (in_flush_done),
+    .host_wr_valid  (host_wr_valid),
+    .host_wr_ready  (host_wr_ready),
+    .host_wr_addr   (host_wr_addr),
+    .host_wr_data   (host_wr_data),
+    .host_wr_be     (host_wr_be),
+    .host_rd_valid  (host_rd_valid),
+    .host_rd_ready  (host_rd_ready),
+    .host_rd_addr   (host_rd_addr),
+    .host_rd_tag    (host_rd_tag),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_data  (host_rsp_data),
+    .host_rsp_tag   (host_rsp_tag),
+    .host_rsp_stray (host_rsp_stray),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode)
+  );
+
+  // Clocks
+  real period_ns = 0.64;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.64;
+    end
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(TCK_HALF_NS) tck = ~tck;
+    end
+  end
+
+  // Case and knobs
+  string test_name = "random";
+  int    seed = 1;
+  string case_name = "random1";
+
+  int valid_pct = 100;
+  int wr_ready_pct = 100;
+  int rd_ready_pct = 100;
+  int rsp_gap_pct = 0;
+  int latency_min = 2;
+  int latency_max = 6;
+  bit wr_windows = 1'b0;
+
+  logic [BEAT_W-1:0] beats [MAX_BEATS];
+  logic [RULE_W-1:0] rules [MAX_RULES];
+  logic [31:0]       info [8];
+  int                beat_count = 0;
+  int                rule_count = 0;
+  int                flush_total = 0;
+  int                flush_ordinal [MAX_BEATS];
+
+  int rule_first [logic [LINE_ADDR_W-1:0]];
+  int rule_lines [logic [LINE_ADDR_W-1:0]];
+
+  // Bench state
+  int unsigned cycle = 0;
+  int          errors = 0;
+  bit          checking = 1'b0;
+  bit          hold_transport = 1'b1;
+  bit          traffic_done = 1'b0;
+
+  int  beat_index = 0;
+  bit  mid_message = 1'b0;
+  int  flush_queue [$];
+  int  flushes_sent = 0;
+  int  flushes_done = 0;
+  int  flushes_cancelled = 0;
+  int  messages_started = 0;
+  int  segments_started = 0;
+  int  segments_allowed = 1000;
+
+  logic [LINE_W-1:0] memory [logic [LINE_ADDR_W-1:0]];
+  int  writes_seen = 0;
+  int  reads_seen = 0;
+
+  bit                     pending [TAGS];
+  bit                     presented [TAGS];
+  bit                     answered [TAGS];
+  logic [LINE_ADDR_W-1:0] pending_line [TAGS];
+  logic [LINE_W-1:0]      pending_data [TAGS];
+  int unsigned            pending_due [TAGS];
+  bit                     rsp_holding = 1'b0;
+  bit                     live;
+  bit                     steady;
+  int                     rmw_tag [logic [LINE_ADDR_W-1:0]];
+
+  int  low_run = 0;
+  int  high_run = 0;
+  bit  reset_armed = 1'b0;
+  bit  reset_seen = 1'b0;
+  bit  quiet;
+
+  bit          stray_expected = 1'b0;
+  int unsigned stray_presented = 0;
+  int          stray_injections = 0;
+  int          stray_rises = 0;
+  logic        stray_before = 1'b0;
+  int          held_tag = -1;
+
+  int unsigned idle_cycles = 0;
+  int unsigned stall_cycles = 0;
+
+  logic                   wr_waiting = 1'b0;
+  logic [LINE_ADDR_W-1:0] wr_addr_before = '0;
+  logic [LINE_W-1:0]      wr_data_before = '0;
+  logic                   rd_waiting = 1'b0;
+  logic [LINE_ADDR_W-1:0] rd_addr_before = '0;
+  logic [TAG_W-1:0]       rd_tag_before = '0;
+
+  int unsigned measure_start = 0;
+  bit          measuring = 1'b0;
+  logic [LINE_ADDR_W-1:0] measure_line = '0;
+  int          worst_latency = -1;
+  int          latency_samples = 0;
+
+  int unsigned rate_start = 0;
+  int unsigned rate_end = 0;
+  int          rate_beats = 0;
+  int          rate_first = 16;
+  int          rate_last = 80;
+
+  int unsigned workload_start = 0;
+  int unsigned workload_end = 0;
+
+  int unsigned wr_window_left = 0;
+  bit          wr_window_low = 1'b0;
+
+  // Errors
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  // Host memory before the run, as the model computes it
+  function automatic logic [7:0] initial_byte(logic [63:0] address);
+    logic [63:0] mixed;
+    mixed = address ^ (address >> 8) ^ (address >> 19) ^ (address >> 37);
+    return 8'(mixed[7:0] * 167 + 91);
+  endfunction
+
+  function automatic logic [LINE_W-1:0] initial_line(logic [LINE_ADDR_W-1:0] line);
+    logic [LINE_W-1:0] data;
+    for (int b = 0; b < LINE_BYTES; b++) begin
+      data[8*b +: 8] = initial_byte({line, 6'(b)});
+    end
+    return data;
+  endfunction
+
+  function automatic logic [LINE_W-1:0] memory_line(logic [LINE_ADDR_W-1:0] line);
+    if (memory.exists(line)) begin
+      return memory[line];
+    end
+    return initial_line(line);
+  endfunction
+
+  // Rule fields
+  function automatic logic [LINE_W-1:0] rule_data(int i);
+    return rules[i][511:0];
+  endfunction
+
+  function automatic logic [63:0] rule_allowed(int i);
+    return rules[i][575:512];
+  endfunction
+
+  function automatic logic [63:0] rule_final(int i);
+    return rules[i][639:576];
+  endfunction
+
+  function automatic logic [LINE_ADDR_W-1:0] rule_line(int i);
+    return rules[i][640 +: LINE_ADDR_W];
+  endfunction
+
+  function automatic logic [15:0] rule_due(int i);
+    return rules[i][719:704];
+  endfunction
+
+  function automatic bit rule_loose(int i);
+    return rules[i][720];
+  endfunction
+
+  // A write may carry, for each byte, the value before the run or any value a field gives it
+  function automatic bit byte_allowed(int first, int count, int b, logic [7:0] value, logic [63:0] address);
+    if (value == initial_byte(address)) begin
+      return 1'b1;
+    end
+    for (int i = first; i < first + count; i++) begin
+      if (rule_allowed(i)[b] && rule_data(i)[8*b +: 8] == value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_write(logic [LINE_ADDR_W-1:0] line, logic [LINE_W-1:0] data);
+    int first;
+    int count;
+    if (!rule_first.exists(line)) begin
+      fail($sformatf("write of line %h, which no message touches", line));
+      return;
+    end
+    first = rule_first[line];
+    count = rule_lines[line];
+    for (int b = 0; b < LINE_BYTES; b++) begin
+      if (!byte_allowed(first, count, b, data[8*b +: 8], {line, 6'(b)})) begin
+        fail($sformatf("write of line %h byte %0d is %h, which no field gives it", line, b, data[8*b +: 8]));
+        return;
+      end
+    end
+  endfunction
+
+  // Final content: one of the values the model allows, or the old byte where nothing wrote
+  function automatic void check_final(int first);
+    logic [LINE_ADDR_W-1:0] line;
+    logic [LINE_W-1:0]      data;
+    int                     count;
+    bit                     has_final;
+    bit                     matched;
+    bit                     touched;
+    line = rule_line(first);
+    count = rule_lines[line];
+    data = memory_line(line);
+    for (int b = 0; b < LINE_BYTES; b++) begin
+      has_final = 1'b0;
+      matched = 1'b0;
+      touched = 1'b0;
+      for (int i = first; i < first + count; i++) begin
+        touched |= rule_allowed(i)[b];
+        if (rule_final(i)[b]) begin
+          has_final = 1'b1;
+          matched |= rule_data(i)[8*b +: 8] == data[8*b +: 8];
+        end
+      end
+      if (has_final && !matched) begin
+        fail($sformatf("line %h byte %0d ends as %h, not as the model gives", line, b, data[8*b +: 8]));
+        return;
+      end
+      if (!touched && data[8*b +: 8] != initial_byte({line, 6'(b)})) begin
+        fail($sformatf("line %h byte %0d changed to %h, though no field writes it", line, b, data[8*b +: 8]));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void check_due(int ordinal);
+    for (int i = 0; i < rule_count; i++) begin
+      if (rule_first[rule_line(i)] == i && !rule_loose(i) && rule_due(i) == 16'(ordinal)) begin
+        check_final(i);
+      end
+    end
+  endfunction
+
+  // Transport
+  function automatic bit beat_waits();
+    logic [7:0] control;
+    control = beats[beat_index][527:520];
+    if (hold_transport || beat_index >= beat_count) begin
+      return 1'b1;
+    end
+    if (!mid_message && (control & SEGMENT_START) != 0 && segments_started >= segments_allowed) begin
+      return 1'b1;
+    end
+    if (!mid_message && (control & WAIT_QUIET) != 0) begin
+      return flush_queue.size() != 0 || idle_cycles < 40;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void skip_to_segment();
+    if (!mid_message && beat_index < beat_count && (beats[beat_index][527:520] & SEGMENT_START) != 0) begin
+      return;
+    end
+    beat_index++;
+    while (beat_index < beat_count && (beats[beat_index][527:520] & SEGMENT_START) == 0) begin
+      beat_index++;
+    end
+    mid_message = 1'b0;
+  endfunction
+
+  // Reset window: the logic is in reset from a few cycles after the pin falls to a few after it rises
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      low_run <= low_run + 1;
+      high_run <= 0;
+    end
+    else begin
+      high_run <= high_run + 1;
+      low_run <= 0;
+    end
+  end
+
+  always_comb begin
+    quiet = (!rst_n && low_run >= 3) || (rst_n && reset_armed && high_run < 2);
+  end
+
+  // Host and transport, one step a cycle
+  always @(posedge clk) begin
+    logic [LINE_ADDR_W-1:0] line;
+    bit progress;
+    int choice;
+    int ready_count;
+    cycle <= cycle + 1;
+    progress = 1'b0;
+
+    if (!rst_n && low_run >= 3) begin
+      reset_armed <= 1'b1;
+      reset_seen <= 1'b1;
+      checking <= 1'b1;
+    end
+    else if (rst_n && high_run >= 2) begin
+      reset_armed <= 1'b0;
+    end
+
+    // Nothing moves in reset
+    if (checking && quiet) begin
+      if (in_ready) fail("in_ready high in reset");
+      if (host_rsp_ready) fail("host_rsp_ready high in reset");
+      if (host_wr_valid) fail("host_wr_valid high in reset");
+      if (host_rd_valid) fail("host_rd_valid high in reset");
+      if (in_flush_done) fail("in_flush_done high in reset");
+      if (host_rsp_stray) fail("host_rsp_stray not cleared by reset");
+    end
+
+    // Handshakes are taken up to the first cycle of a reset, and checked only outside it
+    live = checking && !quiet && (rst_n || low_run == 0);
+    steady = live && rst_n;
+
+    if (live) begin
+      // Ingress
+      if (in_valid && in_ready) begin
+        logic [7:0] control;
+        progress = 1'b1;
+        control = beats[beat_index][527:520];
+        if (flush_queue.size() != 0) begin
+          fail("ingress took a beat while a flush was open");
+        end
+        if (!mid_message) begin
+          messages_started++;
+          if (messages_started == 1) begin
+            workload_start <= cycle;
+          end
+          if (messages_started == rate_first) begin
+            rate_start <= cycle;
+            rate_beats <= 0;
+          end
+          else if (messages_started == rate_last) begin
+            rate_end <= cycle;
+          end
+          if ((control & MEASURE) != 0) begin
+            measuring <= 1'b1;
+            measure_start <= cycle;
+            measure_line <= beats[beat_index][127:70];
+          end
+        end
+        if (messages_started >= rate_first && messages_started < rate_last) begin
+          rate_beats <= rate_beats + 1;
+        end
+        if ((control & FLUSH_LAST) != 0) begin
+          flush_queue.push_back(flush_ordinal[beat_index]);
+          flushes_sent++;
+        end
+        if ((control & SEGMENT_START) != 0) begin
+          segments_started++;
+        end
+        mid_message = !beats[beat_index][518];
+        beat_index++;
+        in_valid <= 1'b0;
+      end
+      if (in_valid && !in_ready) begin
+        stall_cycles <= stall_cycles + 1;
+      end
+
+      // Host writes
+      if (host_wr_valid) begin
+        if (host_rd_valid && host_rd_addr == host_wr_addr) begin
+          fail($sformatf("read and write of line %h valid together", host_wr_addr));
+        end
+        if (steady && wr_waiting && (host_wr_addr != wr_addr_before || host_wr_data != wr_data_before)) begin
+          fail("host write changed before it was accepted");
+        end
+        if (measuring && host_wr_addr == measure_line) begin
+          int latency;
+          latency = int'(cycle - measure_start) - OPEN_LINE_TO_HOST;
+          measuring <= 1'b0;
+          latency_samples++;
+          if (latency > worst_latency) begin
+            worst_latency = latency;
+          end
+        end
+      end
+      else if (steady && wr_waiting) begin
+        fail("host_wr_valid fell before the write was accepted");
+      end
+      if (host_wr_valid && host_wr_ready) begin
+        progress = 1'b1;
+        writes_seen++;
+        line = host_wr_addr;
+        if (host_wr_be != '1) begin
+          fail($sformatf("write of line %h without every byte enable: %h", line, host_wr_be));
+        end
+        if (rmw_tag.exists(line)) begin
+          if (!answered[rmw_tag[line]]) begin
+            fail($sformatf("write of line %h while its read is unanswered", line));
+          end
+          rmw_tag.delete(line);
+        end
+        check_write(line, host_wr_data);
+        memory[line] = host_wr_data;
+      end
+      wr_waiting <= host_wr_valid && !host_wr_ready;
+      wr_addr_before <= host_wr_addr;
+      wr_data_before <= host_wr_data;
+
+      // Host reads
+      if (host_rd_valid) begin
+        if (steady && rd_waiting && (host_rd_addr != rd_addr_before || host_rd_tag != rd_tag_before)) begin
+          fail("host read changed before it was accepted");
+        end
+        if (!rd_waiting && rmw_tag.exists(host_rd_addr)) begin
+          fail($sformatf("second read of line %h before its merged write", host_rd_addr));
+        end
+      end
+      else if (steady && rd_waiting) begin
+        fail("host_rd_valid fell before the read was accepted");
+      end
+      if (host_rd_valid && host_rd_ready) begin
+        int t;
+        progress = 1'b1;
+        reads_seen++;
+        t = int'(host_rd_tag);
+        line = host_rd_addr;
+        if (t >= ISSUED_TAGS) begin
+          fail($sformatf("read tag %0d is never issued", t));
+        end
+        else if (pending[t] || t == held_tag) begin
+          fail($sformatf("read tag %0d reused while outstanding", t));
+        end
+        else begin
+          if (!rule_first.exists(line)) begin
+            fail($sformatf("read of line %h, which no message touches", line));
+          end
+          pending[t] = 1'b1;
+          presented[t] = 1'b0;
+          answered[t] = 1'b0;
+          pending_line[t] = line;
+          pending_data[t] = memory_line(line);
+          pending_due[t] = cycle + $urandom_range(latency_max, latency_min);
+          rmw_tag[line] = t;
+        end
+      end
+      rd_waiting <= host_rd_valid && !host_rd_ready;
+      rd_addr_before <= host_rd_addr;
+      rd_tag_before <= host_rd_tag;
+
+      // Responses, in any order once due
+      if (host_rsp_valid && host_rsp_ready) begin
+        int t;
+        progress = 1'b1;
+        t = int'(host_rsp_tag);
+        if (t == held_tag) begin
+          pending[t] = 1'b0;
+          held_tag = -1;
+          stray_expected <= 1'b1;
+          stray_presented <= cycle;
+          stray_injections++;
+        end
+        else begin
+          pending[t] = 1'b0;
+          answered[t] = 1'b1;
+        end
+        host_rsp_valid <= 1'b0;
+        rsp_holding = 1'b0;
+      end
+      if (!rsp_holding) begin
+        ready_count = 0;
+        choice = -1;
+        for (int t = 0; t < ISSUED_TAGS; t++) begin
+          if (pending[t] && !presented[t] && t != held_tag && cycle >= pending_due[t]) begin
+            ready_count++;
+            if ($urandom_range(ready_count - 1) == 0) begin
+              choice = t;
+            end
+          end
+        end
+        if (choice >= 0 && int'($urandom_range(99)) >= rsp_gap_pct) begin
+          host_rsp_valid <= 1'b1;
+          host_rsp_tag <= TAG_W'(choice);
+          host_rsp_data <= pending_data[choice];
+          presented[choice] = 1'b1;
+          rsp_holding = 1'b1;
+        end
+        else begin
+          host_rsp_valid <= 1'b0;
+          host_rsp_data <= {16{$urandom}};
+          host_rsp_tag <= TAG_W'($urandom);
+        end
+      end
+
+      // Flush completions
+      if (in_flush_done) begin
+        progress = 1'b1;
+        if (flush_queue.size() == 0) begin
+          fail("in_flush_done with no flush open");
+        end
+        else begin
+          check_due(flush_queue.pop_front());
+          flushes_done++;
+          workload_end <= cycle;
+        end
+      end
+
+      // Stray flag
+      if (host_rsp_stray && !stray_before) begin
+        stray_rises++;
+      end
+      if (host_rsp_stray && !stray_expected) begin
+        fail("host_rsp_stray set with no stray response");
+      end
+      if (!host_rsp_stray && stray_expected && cycle > stray_presented + 8) begin
+        fail("host_rsp_stray not set after a stray response");
+      end
+    end
+    stray_before <= host_rsp_stray;
+
+    // A reset of the engine resets the host controller and the transport
+    if (!rst_n && low_run == 0) begin
+      flushes_cancelled += flush_queue.size();
+      flush_queue.delete();
+      for (int t = 0; t < TAGS; t++) begin
+        if (t != held_tag) begin
+          pending[t] = 1'b0;
+        end
+      end
+      rmw_tag.delete();
+      host_rsp_valid <= 1'b0;
+      rsp_holding = 1'b0;
+      stray_expected <= 1'b0;
+      measuring <= 1'b0;
+      if (mid_message || in_valid) begin
+        skip_to_segment();
+      end
+    end
+    if (!steady) begin
+      wr_waiting <= 1'b0;
+      rd_waiting <= 1'b0;
+    end
+
+    // Next beat
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end
+    else if (!in_valid || (in_valid && in_ready && live)) begin
+      if (!beat_waits() && int'($urandom_range(99)) < valid_pct) begin
+        in_valid <= 1'b1;
+        in_data <= beats[beat_index][511:0];
+        in_last <= beats[beat_index][518];
+        in_empty <= beats[beat_index][517:512];
+      end
+      else begin
+        in_valid <= 1'b0;
+        in_data <= {16{$urandom}};
+        in_last <= 1'(($urandom));
+        in_empty <= IN_EMPTY_W'($urandom);
+      end
+    end
+
+    // Host back-pressure
+    if (!rst_n) begin
+      host_wr_ready <= 1'b0;
+    end
+    else if (wr_windows) begin
+      if (wr_window_left == 0) begin
+        wr_window_low <= !wr_window_low;
+        wr_window_left <= wr_window_low ? $urandom_range(80, 30) : $urandom_range(10, 2);
+        host_wr_ready <= wr_window_low;
+      end
+      else begin
+        wr_window_left <= wr_window_left - 1;
+      end
+    end
+    else begin
+      host_wr_ready <= int'($urandom_range(99)) < wr_ready_pct;
+    end
+    host_rd_ready <= rst_n && int'($urandom_range(99)) < rd_ready_pct;
+
+    // Watchdog
+    if (progress || traffic_idle()) begin
+      idle_cycles <= progress ? 0 : idle_cycles + 1;
+    end
+    else begin
+      idle_cycles <= idle_cycles + 1;
+      if (idle_cycles == IDLE_LIMIT) begin
+        fail($sformatf("no progress for %0d cycles at beat %0d of %0d", IDLE_LIMIT, beat_index, beat_count));
+      end
+    end
+    if (cycle == CYCLE_LIMIT) begin
+      fail("run did not finish");
+      finish_run();
+    end
+  end
+
+  function automatic bit traffic_idle();
+    bit outstanding;
+    outstanding = 1'b0;
+    for (int t = 0; t < ISSUED_TAGS; t++) begin
+      outstanding |= pending[t];
+    end
+    return beat_waits() && flush_queue.size() == 0 && !outstanding;
+  endfunction
+
+  // Case files
+  task automatic load_case();
+    string path;
+    int ordinal;
+    path = {"tests/cases/", case_name};
+    for (int i = 0; i < 8; i++) begin
+      info[i] = '0;
+    end
+    $readmemh({path, ".info.hex"}, info);
+    beat_count = int'(info[0]);
+    rule_count = int'(info[1]);
+    flush_total = int'(info[2]);
+    if (beat_count == 0 || beat_count > MAX_BEATS || rule_count > MAX_RULES) begin
+      fail($sformatf("case %s: %0d beats and %0d rules do not fit", case_name, beat_count, rule_count));
+      finish_run();
+    end
+    $readmemh({path, ".beats.hex"}, beats, 0, beat_count - 1);
+    if (rule_count > 0) begin
+      $readmemh({path, ".rules.hex"}, rules, 0, rule_count - 1);
+    end
+    ordinal = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      flush_ordinal[i] = ordinal;
+      if ((beats[i][527:520] & FLUSH_LAST) != 0) begin
+        ordinal++;
+      end
+    end
+    for (int i = 0; i < rule_count; i++) begin
+      if (!rule_first.exists(rule_line(i))) begin
+        rule_first[rule_line(i)] = i;
+        rule_lines[rule_line(i)] = 0;
+      end
+      rule_lines[rule_line(i)] = rule_lines[rule_line(i)] + 1;
+    end
+    for (int t = 0; t < TAGS; t++) begin
+      pending[t] = 1'b0;
+      presented[t] = 1'b0;
+      answered[t] = 1'b0;
+      pending_due[t] = 0;
+    end
+  endtask
+
+  // JTAG: inputs change on the falling edge of tck, tdo is read just before the rising one
+  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    #(TCK_HALF_NS - 1.0);
+    tdo_value = tdo;
+    @(posedge tck);
+  endtask
+
+  task automatic tap_idle(int count);
+    logic unused;
+    for (int i = 0; i < count; i++) begin
+      tap_step(1'b0, 1'b0, unused);
+    end
+  endtask
+
+  task automatic tap_instruction(input logic [IR_W-1:0] code, output logic [IR_W-1:0] captured);
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < IR_W; i++) begin
+      tap_step(i == IR_W - 1, code[i], captured[i]);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_data(input int length, input logic [63:0] shifted_in, output logic [63:0] shifted_out);
+    logic unused;
+    shifted_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, shifted_in[i], shifted_out[i]);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic load_instruction(input logic [IR_W-1:0] code);
+    logic [IR_W-1:0] captured;
+    tap_instruction(code, captured);
+    if (captured != IR_IDCODE) begin
+      fail($sformatf("instruction register captured %b, not 0001", captured));
+    end
+  endtask
+
+  task automatic check_idcode(string when);
+    logic [63:0] value;
+    tap_data(32, 64'h0, value);
+    if (value[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %s reads %h", when, value[31:0]));
+    end
+  endtask
+
+  task automatic check_bypass(input logic [IR_W-1:0] code);
+    logic [63:0] pattern;
+    logic [63:0] value;
+    load_instruction(code);
+    pattern = {$urandom, $urandom};
+    tap_data(40, pattern, value);
+    if (value[0] != 1'b0 || value[39:1] != pattern[38:0]) begin
+      fail($sformatf("instruction %b is not a one-bit bypass: sent %h, read %h", code, pattern[39:0], value[39:0]));
+    end
+  endtask
+
+  task automatic read_status(output logic [47:0] status);
+    logic [63:0] value;
+    load_instruction(IR_MBIST_STATUS);
+    tap_data(48, 64'h0, value);
+    status = value[47:0];
+  endtask
+
+  // Reset pins
+  task automatic pulse_rst_n();
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic pulse_trst_n();
+    @(negedge tck);
+    trst_n = 1'b0;
+    @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_traffic();
+    while (!(beat_index >= beat_count && traffic_idle() && idle_cycles > 20)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_segment_end();
+    while (!(beat_index >= beat_count || (!mid_message && (beats[beat_index][527:520] & SEGMENT_START) != 0))
+           || !traffic_idle() || idle_cycles < 20) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_beats(int count);
+    int target;
+    target = beat_index + count;
+    while (beat_index < target && beat_index < beat_count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_read_outstanding(int min_beats);
+    bit outstanding;
+    outstanding = 1'b0;
+    while (!outstanding || beat_index < min_beats) begin
+      @(posedge clk);
+      outstanding = 1'b0;
+      for (int t = 0; t < ISSUED_TAGS; t++) begin
+        outstanding |= pending[t] && !presented[t];
+      end
+    end
+  endtask
+
+  // Start of every run: both resets, then the transport is released
+  task automatic start_run();
+    rst_n <= 1'b0;
+    trst_n = 1'b0;
+    wait_cycles(2);
+    @(negedge tck);
+    trst_n = 1'b1;
+    wait_cycles(4);
+    rst_n <= 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // BIST through the TAP
+  task automatic run_bist(input logic [47:0] expected);
+    logic [47:0] status;
+    read_status(status);
+    if (status != '0) begin
+      fail($sformatf("MBIST_STATUS before the run reads %h", status));
+    end
+    load_instruction(IR_MBIST_RUN);
+    tap_idle(160);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      read_status(status);
+      if (status[5:0] == '1) begin
+        break;
+      end
+      tap_idle(40);
+    end
+    if (status != expected) begin
+      fail($sformatf("MBIST_STATUS reads %h, expected %h", status, expected));
+    end
+    else begin
+      $display("MBIST_STATUS %h", status);
+    end
+  endtask
+
+  // Resets in each clk cycle of the BIST start's crossing
+  task automatic reset_during_start(int which, int offset);
+    logic [47:0] status;
+    load_instruction(IR_MBIST_RUN);
+    @(posedge clk);
+    repeat (offset) @(posedge clk);
+    if (which == 0 || which == 2) begin
+      rst_n <= 1'b0;
+    end
+    if (which >= 1) begin
+      trst_n = 1'b0;
+    end
+    fork
+      begin
+        if (which == 0 || which == 2) begin
+          repeat (4) @(posedge clk);
+          rst_n <= 1'b1;
+        end
+      end
+      begin
+        if (which >= 1) begin
+          #(2.0 * TCK_HALF_NS);
+          trst_n = 1'b1;
+        end
+      end
+    join
+    if (which >= 1) begin
+      check_idcode("after trst_n");
+    end
+    if (which == 1) begin
+      tap_idle(160);
+    end
+    read_status(status);
+    if (which == 1) begin
+      if (!(status == '0 || status == 48'h3F)) begin
+        fail($sformatf("MBIST_STATUS after trst_n in the start's crossing (cycle %0d) reads %h", offset, status));
+      end
+    end
+    else if (status != '0) begin
+      fail($sformatf("MBIST_STATUS after reset %0d in the start's crossing (cycle %0d) reads %h", which, offset, status));
+    end
+  endtask
+
+  // Run sequences
+  task automatic run_traffic();
+    hold_transport <= 1'b0;
+    wait_traffic();
+  endtask
+
+  task automatic run_tap(input logic [47:0] expected);
+    check_idcode("after trst_n");
+    check_bypass(IR_BYPASS);
+    check_bypass(4'b0101);
+    load_instruction(IR_IDCODE);
+    check_idcode("loaded");
+    run_bist(expected);
+    load_instruction(IR_IDCODE);
+    pulse_rst_n();
+    wait_cycles(4);
+    run_traffic();
+  endtask
+
+  task automatic run_reset();
+    // rst_n alone, with a response held through it and presented in the first cycle after
+    segments_allowed = 1;
+    latency_min = 60;
+    latency_max = 120;
+    hold_transport <= 1'b0;
+    wait_read_outstanding(20);
+    for (int t = 0; t < ISSUED_TAGS; t++) begin
+      if (pending[t] && !presented[t] && held_tag < 0) begin
+        held_tag = t;
+      end
+    end
+    segments_allowed = 2;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    host_rsp_valid <= 1'b1;
+    host_rsp_tag <= TAG_W'(held_tag);
+    host_rsp_data <= pending_data[held_tag];
+    rsp_holding = 1'b1;
+    latency_min = 2;
+    latency_max = 40;
+
+    // trst_n alone in mid-traffic, then a TAP access at once
+    wait_beats(20);
+    pulse_trst_n();
+    check_idcode("after trst_n in traffic");
+    wait_segment_end();
+
+    // Both together in mid-traffic
+    latency_min = 30;
+    latency_max = 80;
+    segments_allowed = 3;
+    wait_read_outstanding(beat_index + 10);
+    segments_allowed = 4;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    trst_n = 1'b0;
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        #(2.0 * TCK_HALF_NS);
+        trst_n = 1'b1;
+      end
+    join
+    check_idcode("after both resets");
+    latency_min = 2;
+    latency_max = 40;
+    wait_segment_end();
+
+    // Each reset in each cycle of the BIST start's crossing, on an idle engine
+    for (int which = 0; which < 3; which++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        reset_during_start(which, offset);
+      end
+    end
+    load_instruction(IR_IDCODE);
+
+    // The macros may have been overwritten: reset, then the last segment writes the table again
+    pulse_rst_n();
+    segments_allowed = 5;
+    wait_traffic();
+  endtask
+
+  task automatic finish_run();
+    int due;
+    if (errors == 0) begin
+      for (int i = 0; i < rule_count; i++) begin
+        if (rule_first[rule_line(i)] == i && !rule_loose(i)) begin
+          check_final(i);
+        end
+      end
+      due = flushes_sent - flushes_cancelled;
+      if (flushes_done != due) begin
+        fail($sformatf("%0d flushes completed, %0d expected", flushes_done, due));
+      end
+      if (beat_index < beat_count) begin
+        fail($sformatf("only %0d of %0d beats were taken", beat_index, beat_count));
+      end
+      if (stray_rises != stray_injections) begin
+        fail($sformatf("host_rsp_stray rose %0d times for %0d stray responses", stray_rises, stray_injections));
+      end
+    end
+    $display("%s: %0d beats, %0d writes, %0d reads, %0d flushes, %0d stall cycles, %0d cycles",
+             case_name, beat_index, writes_seen, reads_seen, flushes_done, stall_cycles, cycle);
+    if (test_name == "line_rate") begin
+      if (rate_end <= rate_start) begin
+        fail("the line-rate window was not reached");
+      end
+      else begin
+        $display("FIGURE line_rate_pct %0.1f", 100.0 * real'(rate_beats) / real'(rate_end - rate_start));
+      end
+    end
+    if (test_name == "latency") begin
+      if (latency_samples != 10) begin
+        fail($sformatf("%0d of 10 latency samples taken", latency_samples));
+      end
+      $display("FIGURE first_field_cycles %0d", worst_latency);
+    end
+    if (test_name == "evict") begin
+      $display("FIGURE evict_stall_cycles %0d", stall_cycles);
+    end
+    if (test_name == "workload") begin
+      $display("FIGURE workload_start_ns %0.1f", real'(workload_start) * period_ns);
+      $display("FIGURE workload_end_ns %0.1f", real'(workload_end) * period_ns);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Sequencer
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    case_name = test_name;
+    case (test_name)
+      "random": begin
+        case_name = $sformatf("random%0d", seed);
+        valid_pct = 70;
+        wr_ready_pct = 70;
+        rd_ready_pct = 60;
+        rsp_gap_pct = 30;
+        latency_min = 1;
+        latency_max = 60;
+      end
+      "share": begin
+        wr_windows = 1'b1;
+        rd_ready_pct = 80;
+        latency_min = 5;
+        latency_max = 30;
+      end
+      "flush_all": begin
+        latency_min = 1;
+        latency_max = 1;
+      end
+      "evict": begin
+        latency_min = 100;
+        latency_max = 100;
+      end
+      "workload": begin
+        latency_min = 4;
+        latency_max = 20;
+      end
+      "reset": begin
+        valid_pct = 90;
+        rd_ready_pct = 90;
+        wr_ready_pct = 90;
+      end
+      "tap", "bist_fault", "line_rate", "latency": begin
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    load_case();
+    start_run();
+
+    case (test_name)
+      "reset": run_reset();
+      "tap": run_tap(48'h0000_0000_003F);
+      "bist_fault": run_tap(48'h0001_0000_003F);
+      default: run_traffic();
+    endcase
+    wait_cycles(50);
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+"""Writes the testbench's cases: message beats, expected lines and counts, for each run."""
+
+import random
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1] / "model"))
+
+import scatter_model as model  # noqa: E402
+
+BEAT_BYTES = 64
+MADE_BY = "// Made by tests/cases/generate.py; run it again rather than editing this file"
+
+# Control flags carried beside each beat
+FLUSH_LAST = 0x01
+SEGMENT_START = 0x02
+MEASURE = 0x04
+WAIT_QUIET = 0x08
+
+# Flags of a line's rule
+LOOSE = 0x01
+NO_DUE = 0xFFFF
+
+
+def head_word(stride, record_size, field_count, rng=None):
+    word = stride | (record_size & 0x1FF) << 16 | (field_count - 1) << 25
+    if rng is not None:
+        word |= rng.randrange(4) << 30
+    return word
+
+
+def field_word(source, dest, offset, swap=False, sign=False, rng=None):
+    code = {1: 0, 2: 1, 4: 2, 8: 3}[dest]
+    word = (source - 1) | code << 3 | int(swap) << 5 | int(sign) << 6 | offset << 8
+    if rng is not None:
+        word |= rng.randrange(2) << 7 | rng.randrange(256) << 24
+    return word
+
+
+class Layout:
+    """A layout as table words: the head and one entry a field."""
+
+    def __init__(self, stride, fields, record_size=None, rng=None):
+        self.stride = stride
+        self.fields = fields
+        self.record_size = record_size or sum(entry[0] for entry in fields)
+        encoded = self.record_size
+        if encoded == 256 and rng is not None and rng.random() < 0.5:
+            encoded = 0
+        self.words = [head_word(stride, encoded, len(fields), rng)]
+        self.words += [field_word(*entry, rng=rng) for entry in fields]
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.messages = []
+        self.flags = []
+        self.loose = set()
+
+    def add(self, message, flags=0):
+        self.messages.append(bytes(message))
+        self.flags.append(flags)
+
+    def header(self, opcode, index, count, base=0):
+        garbage = bytes(self.rng.randrange(256) for _ in range(4))
+        return bytes([opcode, index]) + count.to_bytes(2, "little") + garbage + (base % (1 << 64)).to_bytes(8, "little")
+
+    def descriptor(self, start, words, count=None, tail=b"", flags=0):
+        count = len(words) if count is None else count
+        payload = b"".join(word.to_bytes(4, "little") for word in words) + tail
+        self.add(self.header(model.OP_DESC, start, count) + payload, flags)
+
+    def layout(self, index, layout, flags=0):
+        self.descriptor(index, layout.words, flags=flags)
+
+    def data(self, index, layout, count, base, extra=0, records=None, flags=0):
+        """A data message of count records; extra adds (or, if negative, cuts) payload bytes."""
+        if records is None:
+            size = layout.record_size * count + extra
+            records = bytes(self.rng.randrange(256) for _ in range(max(0, size)))
+        self.add(self.header(model.OP_DATA, index, count, base) + records, flags)
+
+    def flush(self, flags=0):
+        self.add(self.header(model.OP_FLUSH, self.rng.randrange(256), self.rng.randrange(1 << 16)), flags | FLUSH_LAST)
+
+    def beats(self):
+        for message, flags in zip(self.messages, self.flags):
+            count = max(1, -(-len(message) // BEAT_BYTES))
+            padded = message + bytes(self.rng.randrange(256) for _ in range(count * BEAT_BYTES - len(message)))
+            for k in range(count):
+                last = k == count - 1
+                empty = count * BEAT_BYTES - len(message) if last else 0
+                control = flags & (SEGMENT_START | MEASURE | WAIT_QUIET) if k == 0 else 0
+                if last and flags & FLUSH_LAST and len(message) >= model.HEADER_BYTES:
+                    control |= FLUSH_LAST
+                data = int.from_bytes(padded[k * BEAT_BYTES:(k + 1) * BEAT_BYTES], "little")
+                yield control << 520 | int(last) << 518 | empty << 512 | data
+
+    def rules(self, result):
+        """One entry a value layer of each line: data, bytes it may hold at a write, bytes it may end with."""
+        lines = {}
+        for address, values in result.seen.items():
+            lines.setdefault(model.line_of(address), {})[address % model.LINE_BYTES] = sorted(values)
+        for line in sorted(lines):
+            seen = lines[line]
+            due = NO_DUE
+            loose = line in self.loose
+            finals = {}
+            for offset in seen:
+                address = line * model.LINE_BYTES + offset
+                finals[offset] = result.final.get(address, set())
+                epoch = result.epoch.get(address)
+                if not loose and epoch is not None:
+                    due = epoch if due == NO_DUE else max(due, epoch)
+            depth = max(len(values) for values in seen.values())
+            for layer in range(depth):
+                data = allowed = final = 0
+                for offset, values in seen.items():
+                    if layer < len(values):
+                        data |= values[layer] << 8 * offset
+                        allowed |= 1 << offset
+                        if not loose and values[layer] in finals[offset]:
+                            final |= 1 << offset
+                flags = LOOSE if loose else 0
+                yield flags << 720 | due << 704 | line << 640 | final << 576 | allowed << 512 | data
+
+    def write(self):
+        result = model.run(self.messages)
+        beats = list(self.beats())
+        rules = list(self.rules(result))
+        flushes = sum(1 for beat in beats if beat >> 520 & FLUSH_LAST)
+        lines = len({rule >> 640 & ((1 << 64) - 1) for rule in rules})
+        _write_hex(HERE / f"{self.name}.beats.hex", beats, 132)
+        _write_hex(HERE / f"{self.name}.rules.hex", rules, 182)
+        _write_hex(HERE / f"{self.name}.info.hex", [len(beats), len(rules), flushes, len(self.messages), lines], 8)
+        print(f"{self.name}: {len(self.messages)} messages, {len(beats)} beats, {lines} lines, {len(rules)} rules, "
+              f"{flushes} flushes, {result.dropped} dropped")
+        return result
+
+    def mark_loose(self, start):
+        """Lines written by messages from start on may be lost to a reset."""
+        result = model.run(self.messages[start:], table=model.run(self.messages[:start]).table)
+        self.loose |= {model.line_of(address) for address in result.seen}
+
+
+def _write_hex(path, words, digits):
+    with open(path, "w") as out:
+        out.write(MADE_BY + "\n")
+        for word in words:
+            out.write(f"{word:0{digits}x}\n")
+
+
+def random_layout(rng, max_fields=12):
+    fields = []
+    count = rng.randint(1, max_fields)
+    for _ in range(count):
+        source = rng.randint(1, 8)
+        dest = rng.choice([size for size in (1, 2, 4, 8) if size >= source] or [8])
+        if rng.random() < 0.05:
+            dest = rng.choice((1, 2, 4, 8))
+        fields.append([source, dest, 0, rng.random() < 0.4, rng.random() < 0.4])
+    span = 0
+    for entry in fields:
+        if rng.random() < 0.15 and span > 0:
+            entry[2] = rng.randrange(span)
+        else:
+            entry[2] = span
+        span = max(span, entry[2] + entry[1])
+    span += rng.choice((0, 0, 0, 3, 8))
+    record_size = sum(entry[0] for entry in fields) + rng.choice((0, 0, 0, 1, 5))
+    stride = rng.choice((span, span, span, span + rng.randrange(1, 40), max(1, span - 3), 0, 64))
+    return Layout(stride, [tuple(entry) for entry in fields], record_size, rng)
+
+
+def random_case(name, seed):
+    """Data messages, descriptor writes, flushes and dropped messages in random order."""
+    case = Case(name, seed)
+    rng = case.rng
+    slots = [10, 40, 77, 120, 170, 250]
+    layouts = {index: random_layout(rng) for index in slots}
+    for index, layout in layouts.items():
+        case.layout(index, layout)
+    regions = [0x1000_0000 + 0x2000 * k for k in range(6)] + [0x7FFF_FFFF_FFFF_F000, (1 << 64) - 300]
+    for _ in range(90):
+        pick = rng.random()
+        if pick < 0.70:
+            index = rng.choice(slots)
+            layout = layouts[index]
+            count = rng.randint(1, 24)
+            extra = rng.choice((0, 0, 0, rng.randint(1, 30), -rng.randint(1, 6)))
+            base = rng.choice(regions) + rng.randrange(0x1800)
+            case.data(index, layout, count, base, extra)
+        elif pick < 0.80:
+            index = rng.choice(slots)
+            layouts[index] = random_layout(rng)
+            case.layout(index, layouts[index])
+        elif pick < 0.90:
+            case.flush()
+        elif pick < 0.95:
+            opcode = rng.choice((0x00, 0x04, 0x7F, 0xFF))
+            case.add(bytes([opcode]) + bytes(rng.randrange(256) for _ in range(rng.randint(15, 150))))
+        else:
+            opcode = rng.choice((model.OP_DATA, model.OP_DESC, model.OP_FLUSH))
+            case.add(bytes([opcode]) + bytes(rng.randrange(256) for _ in range(rng.randint(0, 14))))
+    index = rng.choice(slots)
+    case.descriptor(index, layouts[index].words + [0xFFFF_FFFF] * 3, count=len(layouts[index].words) + 5, tail=b"\xff\xff")
+    case.flush()
+    case.write()
+
+
+def share_case():
+    """Two or more slices writing parts of the same lines, flushed while the host holds writes back."""
+    case = Case("share", 11)
+    head8 = Layout(64, [(8, 8, 0)])
+    full = Layout(64, [(8, 8, 8 * k) for k in range(8)])
+    case.layout(10, head8)
+    case.layout(20, full)
+    rng = case.rng
+    region = 0x2000_0000
+    for round_ in range(12):
+        base = region + round_ * 0x400
+        lines = rng.randint(2, 6)
+        case.data(10, head8, lines, base + 8 * rng.randrange(8))
+        case.data(20, full, lines, base)
+        for part in range(rng.randint(1, 4)):
+            case.data(10, head8, lines, base + 8 * rng.randrange(8))
+        if round_ % 3 == 2:
+            case.flush()
+    case.flush()
+    case.write()
+
+
+def flush_all_case():
+    """Every slot of two slices partial, then one flush."""
+    case = Case("flush_all", 12)
+    head8 = Layout(64, [(8, 8, 0)])
+    case.layout(5, head8)
+    for round_ in range(2):
+        for part in range(2):
+            base = 0x3000_0000 + round_ * 0x10_0000 + part * 0x1000 + 24
+            case.data(5, head8, 64, base)
+        case.flush()
+    case.write()
+
+
+def evict_case():
+    """A partial line at each end of every message, so slots keep evicting."""
+    case = Case("evict", 13)
+    full = Layout(64, [(8, 8, 8 * k, k % 2 == 1, k % 3 == 0) for k in range(8)])
+    case.layout(30, full)
+    region = 0x4000_0000
+    for message in range(96):
+        case.data(30, full, 4, region + message * 5 * 64 + 32)
+    case.flush()
+    case.write()
+
+
+def line_rate_case():
+    """Five-beat messages of 256 bytes of records, two layouts in turn, line-aligned dense arrays."""
+    case = Case("line_rate", 14)
+    sizes_a = [4, 2, 2, 4, 2, 2]
+    sizes_b = [8, 1, 1, 2, 4, 2, 2, 4, 2, 2, 2, 2]
+    layouts = {}
+    for index, sizes in ((60, sizes_a), (90, sizes_b)):
+        offsets = [sum(sizes[:k]) for k in range(len(sizes))]
+        layouts[index] = Layout(sum(sizes), [(size, size, offset) for size, offset in zip(sizes, offsets)])
+        case.layout(index, layouts[index])
+    region = 0x5000_0000
+    for message in range(96):
+        index = 60 if message % 2 == 0 else 90
+        layout = layouts[index]
+        case.data(index, layout, 256 // layout.record_size, region + message * 256)
+    case.flush()
+    case.write()
+
+
+def latency_case():
+    """Single messages on an idle engine, each with a full first line after two lane cycles."""
+    case = Case("latency", 15)
+    wide = Layout(64, [(1, 8, 8 * k, False, k % 2 == 1) for k in range(8)])
+    other = Layout(128, [(1, 8, 8 * k, k % 3 == 0, False) for k in range(8)] + [(2, 2, 70)])
+    case.layout(100, wide)
+    case.layout(200, other)
+    case.flush()
+    region = 0x6000_0000
+    for message in range(10):
+        if message == 6:
+            case.layout(100, wide)
+            case.flush()
+        index, layout = (100, wide) if message % 3 != 2 else (200, other)
+        case.data(index, layout, 6, region + message * 0x1000, flags=WAIT_QUIET | MEASURE)
+        case.flush()
+    case.write()
+
+
+def workload_case():
+    """Back-to-back 1-byte fields widened to 8 bytes, every line left partial."""
+    case = Case("workload", 16)
+    wide = Layout(64, [(1, 8, 8 * k, False, k % 2 == 0) for k in range(7)])
+    case.layout(1, wide)
+    region = 0x7000_0000
+    for message in range(72):
+        case.data(1, wide, 41, region + message * 41 * 64)
+    case.flush()
+    case.write()
+
+
+def reset_case():
+    """Traffic in segments: each reset lands in one of them, and the bench skips to the next."""
+    case = Case("reset", 17)
+    rng = case.rng
+    head8 = Layout(64, [(8, 8, 0)])
+    full = Layout(64, [(8, 8, 8 * k) for k in range(8)])
+    region = 0x0800_0000
+
+    def segment(number, messages):
+        case.layout(10, head8, flags=SEGMENT_START)
+        case.layout(20, full)
+        for message in range(messages):
+            base = region + number * 0x10_0000 + message * 0x1000
+            case.data(10, head8, rng.randint(3, 6), base + 8 * rng.randrange(8))
+            case.data(20, full, 2, base + 0x100)
+        case.flush()
+
+    # rst_n alone, trst_n alone, both, then one after the BIST crossings, and a last one
+    for number, loose in enumerate((True, False, True, False, False)):
+        start = len(case.messages)
+        segment(number, 12 if number < 4 else 6)
+        if loose:
+            case.mark_loose(start)
+    case.write()
+
+
+def tap_case(name, seed):
+    """Table and traffic written after the BIST run has cleared the macros."""
+    case = Case(name, seed)
+    wide = Layout(64, [(1, 8, 8 * k, False, True) for k in range(8)])
+    head8 = Layout(64, [(8, 8, 16)])
+    case.layout(7, wide, flags=SEGMENT_START)
+    case.layout(9, head8)
+    for message in range(6):
+        case.data(7, wide, 4, 0x0900_0000 + message * 0x400)
+        case.data(9, head8, 5, 0x0900_0000 + message * 0x400 + 0x100)
+    case.flush()
+    case.write()
+
+
+def main():
+    random_case("random1", 1)
+    random_case("random2", 2)
+    share_case()
+    flush_all_case()
+    evict_case()
+    line_rate_case()
+    latency_case()
+    workload_case()
+    reset_case()
+    tap_case("tap", 18)
+    tap_case("bist_fault", 19)
+
+
+if __name__ == "__main__":
+    main()

@@ -38,8 +38,12 @@ place-top: views-slice
 
 # Floorplan and scan targets on the placed design of each level
 check-floorplan: place-slice place-top
-	python3 scripts/check_floorplan.py scatter_slice
-	python3 scripts/check_floorplan.py scatter_engine
+	$(SLICE) check
+	$(TOP) check
+
+# Bump feed points of the top, rewritten into signoff/ for commit
+power-sources: views-slice
+	$(TOP) power-sources
 
 # Pictures of the placed levels
 image: place-slice place-top

@@ -227,41 +227,44 @@ def engine_plan(args, sizes, instances):
     per_um = sum(track_share[layer] * free.get(layer, 1.0) / pitches[layer] for layer in track_share)
     band_for_tracks = wires / per_um
 
+    # Slice corners, kept on the grid that keeps their pins on the top's tracks
+    x0 = snap_up(west, BLOCK_STEP_X)
+    pitch_x = snap_up(block_width + channel, BLOCK_STEP_X)
+    y0 = snap_up(south, BLOCK_STEP_Y)
+    y1 = snap_up(y0 + block_height + middle, BLOCK_STEP_Y)
+    die_width = snap_up(x0 + 2 * pitch_x + block_width + margin, BLOCK_STEP_X)
+
     # North band also from the cells that the other regions can't hold
     growth = cells * env_float("PLACE_GROWTH_PCT") / 100
     utilization = env_float("CHANNEL_UTILIZATION") / 100
-    columns_width = 3 * block_width + 2 * channel
-    die_width = snap_up(2 * margin + west + columns_width, BLOCK_STEP_X)
     core_width = die_width - 2 * margin
-    other = (core_width * (south + middle) + west * (2 * block_height + middle)
-             + 2 * channel * 2 * block_height)
+    rows_height = y1 + block_height - margin
+    other = (core_width * rows_height - 6 * block_width * block_height)
     overflow = (cells + scan + growth) / utilization - other
     band_for_cells = max(0.0, overflow / core_width)
-    north = snap_up(max(band_for_tracks, band_for_cells), BLOCK_STEP_Y)
-
-    die_height = snap_up(2 * margin + south + 2 * block_height + middle + north, BLOCK_STEP_Y)
+    north = snap_up(max(band_for_tracks, band_for_cells) + margin, BLOCK_STEP_Y)
+    die_height = snap_up(y1 + block_height + north, BLOCK_STEP_Y)
     core = [margin, margin, round(die_width - margin, 4), round(die_height - margin, 4)]
 
     places = []
-    x0 = snap_up(core[0] + west, BLOCK_STEP_X)
-    y_rows = [snap_up(core[1] + south, BLOCK_STEP_Y)]
-    y_rows.append(snap_up(y_rows[0] + block_height + middle, BLOCK_STEP_Y))
+    y_rows = [y0, y1]
     for row, y in enumerate(y_rows):
         for column in range(3):
-            x = snap_up(x0 + column * (block_width + channel), BLOCK_STEP_X)
+            x = round(x0 + column * pitch_x, 4)
             places.append((f"u_slice{3 * row + column}", block, x, y, "R0"))
 
+    top = y1 + block_height
     regions = [
-        ("west_strip", core[0], core[1], x0, y_rows[1] + block_height),
-        ("south_band", core[0], core[1], core[2], y_rows[0]),
-        ("middle_channel", x0, y_rows[0] + block_height, core[2], y_rows[1]),
-        ("north_band", core[0], y_rows[1] + block_height, core[2], core[3]),
+        ("west_strip", 0, y0, x0, top),
+        ("south_band", 0, 0, die_width, y0),
+        ("middle_channel", x0, y0 + block_height, die_width, y1),
+        ("north_band", 0, top, die_width, die_height),
     ]
     for column in range(2):
-        left = places[column][2] + block_width
-        regions.append((f"column_channel{column}", left, core[1], places[column + 1][2], y_rows[1] + block_height))
+        left = round(places[column][2] + block_width, 4)
+        regions.append((f"column_channel{column}", left, y0, places[column + 1][2], top))
 
-    west_pins_top = y_rows[1] + block_height
+    west_pins_top = top
     pins = [
         ("south", env_list("PINS_SOUTH"), core[0], core[2]),
         ("north", env_list("PINS_NORTH"), core[0], core[2]),
@@ -276,7 +279,9 @@ def engine_plan(args, sizes, instances):
         "band_tracks_per_um": round(per_um, 1),
         "north_band_for_tracks_um": round(band_for_tracks, 2),
         "north_band_for_cells_um": round(band_for_cells, 2),
-        "north_band_um": round(core[3] - y_rows[1] - block_height, 2),
+        "north_band_um": round(die_height - top, 2),
+        "channel_cells_planned_pct": round(100 * (cells + scan + growth)
+                                           / (core_width * (die_height - 2 * margin) - 6 * block_width * block_height), 1),
         "aspect_ratio": round(die_width / die_height, 3),
     }
     return [0, 0, die_width, die_height], core, places, pins, budget, regions

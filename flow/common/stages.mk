@@ -38,7 +38,7 @@ define run
 	  || { tail -n 30 $(OUT)/$(1)/$(1).log; echo "$(LEVEL): $(1) failed, see $(OUT)/$(1)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan scan place views image FORCE
+.PHONY: synth floorplan scan place views check power-sources image FORCE
 
 synth: $(OUT)/synth/synth.v
 floorplan: $(OUT)/floorplan/floorplan.odb
@@ -107,6 +107,19 @@ $(OUT)/views/$(LEVEL).lef: $(OUT)/views/key $(OUT)/place/placed.def
 	    || { tail -n 30 $(OUT)/views/views_$$corner.log; exit 1; }; \
 	done
 	@test -s $@
+
+# Floorplan and scan targets on the placed design
+check: $(OUT)/place/placed.def
+	$(PYTHON) scripts/check_floorplan.py $(LEVEL) --out $(OUT)
+ifeq ($(LEVEL),scatter_engine)
+	@$(PYTHON) flow/scatter_engine/bumps.py --def $(OUT)/floorplan/floorplan.def --out $(OUT)/floorplan/power.toml
+	@cmp -s $(OUT)/floorplan/power.toml signoff/scatter_engine.power.toml \
+	  || { echo "signoff/scatter_engine.power.toml is not the floorplan's: make power-sources"; exit 1; }
+endif
+
+# Bump feed points for sign-off, committed with the floorplan that they fit
+power-sources: $(OUT)/floorplan/floorplan.odb
+	$(PYTHON) flow/scatter_engine/bumps.py --def $(OUT)/floorplan/floorplan.def --out signoff/scatter_engine.power.toml
 
 # Picture of the latest stage
 image:

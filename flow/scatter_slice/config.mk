@@ -33,11 +33,10 @@ export SUPPLY_PIN_LAYER = M6
 export SCAN_CHAINS = 10
 export SCAN_MAX_LENGTH = 1500
 export SCAN_CLOCK = clk
-export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_FIRST_BIT = 0
 export SCAN_SYNC_FIRST = first_stage
 export SCAN_SYNC_SECOND = second_stage
 
 # Placement
 export PLACE_DENSITY = 0.68
-export OCV_DERATE = 0.05

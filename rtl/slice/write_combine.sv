@@ -175,7 +175,7 @@ module write_combine
   assign in_slot = in_addr[SLOT_W:1];
 
   always_ff @(posedge clk) begin
-    if (s0_load) begin
+    if (s0_load && (skid_valid || hl_valid)) begin
       if (skid_valid) begin
         s0_data <= skid_data;
         s0_mask <= skid_mask;
@@ -217,8 +217,6 @@ module write_combine
       if (park && in_slot == open_slot) begin
         s0_slot_valid <= 1'b1;
       end else if (slot_clear && in_slot == s0_slot) begin
-        s0_slot_valid <= 1'b0;
-      end else if (sweep_evict && in_slot == lookup_slot) begin
         s0_slot_valid <= 1'b0;
       end else begin
         s0_slot_valid <= slot_valid[in_slot];

@@ -1,0 +1,98 @@
+{
+  "top": "scatter_slice",
+  "files": [
+    "rtl/common/scatter_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_rf_128x64.sv",
+    "rtl/common/sram_rf_64x64.sv",
+    "rtl/common/sram_sp_256x32.sv",
+    "rtl/common/sram_sp_64x256.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/slice/convert_lane.sv",
+    "rtl/slice/descriptor_table.sv",
+    "rtl/slice/field_extractor.sv",
+    "rtl/slice/field_sequencer.sv",
+    "rtl/slice/host_request.sv",
+    "rtl/slice/mbist_controller.sv",
+    "rtl/slice/pack_shifter.sv",
+    "rtl/slice/slice_ingress.sv",
+    "rtl/slice/staging_buffer.sv",
+    "rtl/slice/wc_merge_buffers.sv",
+    "rtl/slice/write_combine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.64,
+      "target_ns": 0.64
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "scatter_tb",
+    "files": [
+      "rtl/top/dispatch_slice_fifo.sv",
+      "rtl/top/host_merge.sv",
+      "rtl/top/ingress_dispatch.sv",
+      "rtl/top/jtag_tap.sv",
+      "rtl/top/mbist_top.sv",
+      "rtl/top/merge_stream_queue.sv",
+      "rtl/top/scatter_engine.sv",
+      "tb/scatter_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/scatter_model.py",
+  "macros": [
+    {
+      "name": "fakeregfile_128x64",
+      "model": [
+        "tb/macros/fakeregfile_128x64.sv"
+      ]
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": [
+        "tb/macros/fakeregfile_64x64.sv"
+      ]
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": [
+        "tb/macros/fakeram7_256x32.sv"
+      ]
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": [
+        "tb/macros/fakeram7_64x256.sv"
+      ]
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/scatter_slice/config.mk",
+    "sdc": [
+      "constraints/scatter_slice.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

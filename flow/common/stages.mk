@@ -38,7 +38,7 @@ define run
 	  || { tail -n 30 $(OUT)/$(1)/$(1).log; echo "$(LEVEL): $(1) failed, see $(OUT)/$(1)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan scan place views check power-sources image FORCE
+.PHONY: synth floorplan scan place views check power-sources ir image FORCE
 
 synth: $(OUT)/synth/synth.v
 floorplan: $(OUT)/floorplan/floorplan.odb
@@ -120,6 +120,24 @@ endif
 # Bump feed points for sign-off, committed with the floorplan that they fit
 power-sources: $(OUT)/floorplan/floorplan.odb
 	$(PYTHON) flow/scatter_engine/bumps.py --def $(OUT)/floorplan/floorplan.def --out signoff/scatter_engine.power.toml
+
+# Trial static drop on the placed design, with estimated power. Each macro
+# gets its 4 mW as leakage in a copy of its view, and at the top each slice
+# gets the power of its own trial, so that the current enters at its pins.
+ir: $(OUT)/place/placed.def
+	@rm -rf $(OUT)/ir && mkdir -p $(OUT)/ir
+ifeq ($(LEVEL),scatter_slice)
+	@for lib in $(MACRO_LIBS); do \
+	  $(PYTHON) flow/common/ir_libs.py --lib $$lib --out $(OUT)/ir/$$(basename $$lib) --add-mw 4; done
+	STAGE_IN=$(OUT)/place/placed.odb STAGE_DIR=$(OUT)/ir $(PNR) flow/common/ir_trial.tcl > $(OUT)/ir/ir.log 2>&1
+else
+	@for lib in $(MACRO_LIBS); do cp $$lib $(OUT)/ir/; done
+	$(PYTHON) flow/common/ir_libs.py --lib $(BLOCK_LIB_TYPICAL) --out $(OUT)/ir/$(BLOCK)_TT.lib \
+	  --add-from-log build/$(BLOCK)/ir/ir.log
+	$(PYTHON) flow/scatter_engine/bumps.py --def $(OUT)/floorplan/floorplan.def --out $(OUT)/ir/power.toml --vsrc-dir $(OUT)/ir
+	IR_SOURCES=1 STAGE_IN=$(OUT)/place/placed.odb STAGE_DIR=$(OUT)/ir $(PNR) flow/common/ir_trial.tcl > $(OUT)/ir/ir.log 2>&1
+endif
+	@grep -E "^Total|PSM-0|Worstcase|Average|drop" $(OUT)/ir/ir.log || true
 
 # Picture of the latest stage
 image:

@@ -57,6 +57,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--vsrc-dir", help="also write each net's bumps as sources for a drop trial")
+    parser.add_argument("--volts", type=float, default=0.7)
     args = parser.parse_args()
 
     pitch = float(os.environ["BUMP_PITCH"])
@@ -95,6 +97,13 @@ def main():
             for x, y in sources[net]:
                 out.write(f'  ["M9", {x:.3f}, {y:.3f}],\n')
             out.write("]\n")
+    if args.vsrc_dir:
+        for net in NETS:
+            volts = args.volts if net == "VDD" else 0.0
+            with open(os.path.join(args.vsrc_dir, f"{net}.vsrc"), "w") as out:
+                for name, x, y in bump_sites(die, pitch, pad):
+                    if name == net:
+                        out.write(f"{x:.3f}, {y:.3f}, {pad:g}, {volts:g}\n")
     bumps = sum(1 for _ in bump_sites(die, pitch, pad))
     print(f"bumps: {bumps} bumps, {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS points")
 

@@ -52,3 +52,6 @@ export SCAN_SYNC_SECOND = second_stage
 
 # Placement
 export PLACE_DENSITY = 0.65
+
+# Trial drop: activity per cycle of the peak workload, an estimate
+export IR_ACTIVITY = 0.2

@@ -40,3 +40,6 @@ export SCAN_SYNC_SECOND = second_stage
 
 # Placement
 export PLACE_DENSITY = 0.68
+
+# Trial drop: activity per cycle of the peak workload, an estimate
+export IR_ACTIVITY = 0.2

@@ -10,7 +10,7 @@ SLICE = $(STAGES) LEVEL=scatter_slice
 TOP = $(STAGES) LEVEL=scatter_engine
 
 .PHONY: flow synth-slice synth-top floorplan-slice floorplan-top scan-slice scan-top \
-  place-slice place-top views-slice check-floorplan power-sources image model signoff ci
+  place-slice place-top views-slice check-floorplan power-sources ir-trial early image model ci
 
 flow: place-slice place-top
 
@@ -44,6 +44,21 @@ check-floorplan: place-slice place-top
 # Bump feed points of the top, rewritten into signoff/ for commit
 power-sources: views-slice
 	$(TOP) power-sources
+
+# Trial static drop with estimated power, slice first
+ir-trial: place-slice place-top
+	$(SLICE) ir
+	$(TOP) ir
+
+# Constraints and taps of the placed levels
+early: place-slice place-top
+	signoff run signoff/scatter_slice.toml --early build/scatter_slice/place/placed.def
+	signoff run signoff/scatter_engine.toml --early build/scatter_engine/place/placed.def
+
+# Continuous integration
+ci: flow check-floorplan early
+	signoff run signoff/scatter_slice.toml --only lock,design
+	signoff run signoff/scatter_engine.toml --only lock,design,bench
 
 # Pictures of the placed levels
 image: place-slice place-top

@@ -133,7 +133,7 @@ ifeq ($(LEVEL),scatter_slice)
 else
 	@for lib in $(MACRO_LIBS); do cp $$lib $(OUT)/ir/; done
 	$(PYTHON) flow/common/ir_libs.py --lib $(BLOCK_LIB_TYPICAL) --out $(OUT)/ir/$(BLOCK)_TT.lib \
-	  --add-from-log build/$(BLOCK)/ir/ir.log
+	  --add-from-log $(BLOCK_IR_LOG)
 	$(PYTHON) flow/scatter_engine/bumps.py --def $(OUT)/floorplan/floorplan.def --out $(OUT)/ir/power.toml --vsrc-dir $(OUT)/ir
 	IR_SOURCES=1 STAGE_IN=$(OUT)/place/placed.odb STAGE_DIR=$(OUT)/ir $(PNR) flow/common/ir_trial.tcl > $(OUT)/ir/ir.log 2>&1
 endif

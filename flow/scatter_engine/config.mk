@@ -55,3 +55,4 @@ export PLACE_DENSITY = 0.65
 
 # Trial drop: activity per cycle of the peak workload, an estimate
 export IR_ACTIVITY = 0.2
+export BLOCK_IR_LOG = build/scatter_slice/ir/ir.log

@@ -31,4 +31,4 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) \
-  -min_distance 2 -min_distance_in_tracks
+  -min_distance $::env(PIN_MIN_DISTANCE)

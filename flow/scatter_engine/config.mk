@@ -32,6 +32,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PIN_LAYER_HOR = M4
 export PIN_LAYER_VER = M5
+export PIN_MIN_DISTANCE = 0.384
 export PINS_SOUTH = in_*
 export PINS_NORTH = host_*
 export PINS_WEST = clk rst_n tck tms tdi tdo trst_n scan_* test_mode

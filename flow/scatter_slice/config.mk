@@ -21,6 +21,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PIN_LAYER_HOR = M4
 export PIN_LAYER_VER = M5
+# Spreads the 583 north pins over the whole edge, so that the top's wires
+# over the north row take about a quarter of its M7.
+export PIN_MIN_DISTANCE = 0.24
 export PINS_SOUTH = in_*
 export PINS_NORTH = req_* rsp_*
 export PINS_WEST = clk rst_n scan_* test_mode bist_*

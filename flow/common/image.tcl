@@ -7,12 +7,14 @@ if {[info exists ::env(BLOCK_LEF)]} {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M5 M6 M7 M8 M9} {
-  gui::set_display_controls "Layers/$layer" visible true
+# Cells and macros over the upper straps; the rails would hide the cells
+set options {}
+foreach layer {M1 M2 M3 M4} {
+  lappend options [list "Layers/$layer" false]
 }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+lappend options {"Nets/Power" false} {"Nets/Ground" false}
+set args {}
+foreach option $options {
+  lappend args -display_option $option
+}
+save_image {*}$args -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)

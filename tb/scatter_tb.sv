@@ -453,6 +453,10 @@ module scatter_tb;
         stall_cycles <= stall_cycles + 1;
       end
 
+      if (host_wr_be != '1) begin
+        fail($sformatf("host_wr_be is %h", host_wr_be));
+      end
+
       // Host writes
       if (host_wr_valid) begin
         if (host_rd_valid && host_rd_addr == host_wr_addr) begin
@@ -478,9 +482,6 @@ module scatter_tb;
         progress = 1'b1;
         writes_seen++;
         line = host_wr_addr;
-        if (host_wr_be != '1) begin
-          fail($sformatf("write of line %h without every byte enable: %h", line, host_wr_be));
-        end
         if (rmw_tag.exists(line)) begin
           if (!answered[rmw_tag[line]]) begin
             fail($sformatf("write of line %h while its read is unanswered", line));
@@ -674,6 +675,7 @@ module scatter_tb;
       idle_cycles <= idle_cycles + 1;
       if (idle_cycles == IDLE_LIMIT) begin
         fail($sformatf("no progress for %0d cycles at beat %0d of %0d", IDLE_LIMIT, beat_index, beat_count));
+        finish_run();
       end
     end
     if (cycle == CYCLE_LIMIT) begin
@@ -750,7 +752,8 @@ module scatter_tb;
     end
   endtask
 
-  task automatic tap_instruction(input logic [IR_W-1:0] code, output logic [IR_W-1:0] captured);
+  // Leaves the TAP in Update-IR; the instruction takes effect on the next falling edge
+  task automatic tap_instruction_to_update(input logic [IR_W-1:0] code, output logic [IR_W-1:0] captured);
     logic unused;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
@@ -760,6 +763,11 @@ module scatter_tb;
       tap_step(i == IR_W - 1, code[i], captured[i]);
     end
     tap_step(1'b1, 1'b0, unused);
+  endtask
+
+  task automatic tap_instruction(input logic [IR_W-1:0] code, output logic [IR_W-1:0] captured);
+    logic unused;
+    tap_instruction_to_update(code, captured);
     tap_step(1'b0, 1'b0, unused);
   endtask
 
@@ -818,9 +826,11 @@ module scatter_tb;
     rst_n <= 1'b1;
   endtask
 
+  // tms is low as trst_n ends, so the first rising edge after it moves the TAP to Run-Test/Idle
   task automatic pulse_trst_n();
     @(negedge tck);
     trst_n = 1'b0;
+    tms = 1'b0;
     @(negedge tck);
     trst_n = 1'b1;
   endtask
@@ -866,6 +876,8 @@ module scatter_tb;
   task automatic start_run();
     rst_n <= 1'b0;
     trst_n = 1'b0;
+    tms = 1'b0;
+    tdi = 1'b0;
     wait_cycles(2);
     @(negedge tck);
     trst_n = 1'b1;
@@ -898,16 +910,19 @@ module scatter_tb;
     end
   endtask
 
-  // Resets in each clk cycle of the BIST start's crossing
+  // Resets in each clk cycle of the BIST start's crossing. trst_n is moved off the tck edges.
   task automatic reset_during_start(int which, int offset);
-    logic [47:0] status;
-    load_instruction(IR_MBIST_RUN);
-    @(posedge clk);
-    repeat (offset) @(posedge clk);
+    logic [IR_W-1:0] captured;
+    logic [47:0]     status;
+    tap_instruction_to_update(IR_MBIST_RUN, captured);
+    @(negedge tck);
+    tms = 1'b0;
+    repeat (offset + 1) @(posedge clk);
     if (which == 0 || which == 2) begin
       rst_n <= 1'b0;
     end
     if (which >= 1) begin
+      #(0.1);
       trst_n = 1'b0;
     end
     fork
@@ -925,7 +940,7 @@ module scatter_tb;
       end
     join
     if (which >= 1) begin
-      check_idcode("after trst_n");
+      check_idcode("after trst_n in the BIST start's crossing");
     end
     if (which == 1) begin
       tap_idle(160);
@@ -933,11 +948,12 @@ module scatter_tb;
     read_status(status);
     if (which == 1) begin
       if (!(status == '0 || status == 48'h3F)) begin
-        fail($sformatf("MBIST_STATUS after trst_n in the start's crossing (cycle %0d) reads %h", offset, status));
+        fail($sformatf("MBIST_STATUS after trst_n in cycle %0d of the BIST start's crossing reads %h", offset, status));
       end
     end
     else if (status != '0) begin
-      fail($sformatf("MBIST_STATUS after reset %0d in the start's crossing (cycle %0d) reads %h", which, offset, status));
+      fail($sformatf("MBIST_STATUS after %s in cycle %0d of the BIST start's crossing reads %h",
+                     which == 0 ? "rst_n" : "both resets", offset, status));
     end
   endtask
 
@@ -998,6 +1014,7 @@ module scatter_tb;
     segments_allowed = 4;
     @(posedge clk);
     rst_n <= 1'b0;
+    #(0.1);
     trst_n = 1'b0;
     fork
       begin

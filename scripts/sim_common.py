@@ -1,0 +1,145 @@
+# Shared steps of the netlist simulations and the target scripts
+
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build" / "checks"
+LEVELS = ("scatter_slice", "scatter_engine")
+FLAVOURS = ("R", "L", "SL")
+MACROS = ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_256x32", "fakeram7_64x256")
+
+
+class CheckError(Exception):
+    pass
+
+
+def main_guard(name, body):
+    """Run body(); a CheckError or a missing file ends the script with a failure line."""
+    try:
+        passed = body()
+    except (CheckError, OSError, KeyError, ValueError) as error:
+        print(f"{name}: FAIL ({error})")
+        sys.exit(1)
+    print(f"{name}: {'PASS' if passed else 'FAIL'}")
+    sys.exit(0 if passed else 1)
+
+
+def need_file(path, what):
+    path = Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        raise CheckError(f"no {what} at {path}")
+    return path
+
+
+def tool_command(variable):
+    """The command line of a tool, from the environment that the make include sets."""
+    value = os.environ.get(variable, "").strip()
+    if not value:
+        raise CheckError(f"{variable} is not set; run through make or set it as tools/flow.mk does")
+    return shlex.split(value)
+
+
+def platform_dir():
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        raise CheckError("FLOW_HOME is not set")
+    path = Path(flow_home) / "platforms" / "asap7"
+    if not path.is_dir():
+        raise CheckError(f"no ASAP7 platform at {path}")
+    return path
+
+
+def work_dir(*parts):
+    path = BUILD.joinpath(*parts)
+    path.mkdir(parents=True, exist_ok=True)
+    return path
+
+
+def run(command, log, cwd=ROOT, env=None):
+    """Run a command with its output in log; returns the exit code and the text."""
+    merged = dict(os.environ)
+    if env:
+        merged.update(env)
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=cwd, env=merged, stdout=handle, stderr=subprocess.STDOUT)
+    return result.returncode, Path(log).read_text(errors="replace")
+
+
+def cell_models():
+    """The kit's cell models in every flavour that the netlists use.
+
+    The kit ships them for RVT only. The other flavours have the same function,
+    so each file is copied with the flavour suffix changed. The UDP tables are
+    guarded by defines, so they are declared once over all the copies.
+    """
+    source = platform_dir() / "verilog" / "stdcell"
+    out = work_dir("cells")
+    files = []
+    originals = sorted(source.glob("asap7sc7p5t_*.v")) + [source / "empty.v"]
+    for original in originals:
+        need_file(original, "cell model")
+        text = original.read_text()
+        for flavour in FLAVOURS:
+            copy = out / f"{original.stem}_{flavour}.v"
+            body = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
+            if not copy.exists() or copy.read_text() != body:
+                copy.write_text(body)
+            files.append(copy)
+    return files
+
+
+def macro_models():
+    return [need_file(ROOT / "tb" / "macros" / f"{name}.sv", "macro model") for name in MACROS]
+
+
+def rtl_files(level):
+    """RTL of a level, the slice's included at the top."""
+    files = [ROOT / "rtl" / "common" / "scatter_pkg.sv"]
+    files += sorted(p for p in (ROOT / "rtl" / "common").glob("*.sv") if p.name != "scatter_pkg.sv")
+    files += sorted((ROOT / "rtl" / "slice").glob("*.sv"))
+    if level == "scatter_engine":
+        files += sorted((ROOT / "rtl" / "top").glob("*.sv"))
+    need_file(ROOT / "rtl" / "slice" / "scatter_slice.sv", "slice RTL")
+    return files
+
+
+def signoff_netlist(level):
+    return ROOT / "build" / "signoff" / level / "layout" / "final.v"
+
+
+def def_to_netlist(def_file, netlist, log_dir):
+    """Write the Verilog netlist of a placed or routed DEF, for a stage that has no final.v yet."""
+    need_file(def_file, "DEF")
+    platform = platform_dir()
+    lefs = [platform / "lef" / "asap7_tech_1x_201209.lef"]
+    lefs += [platform / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in ("L", "R", "SL")]
+    lefs += [platform / "lef" / f"{name}.lef" for name in MACROS]
+    block_lef = ROOT / "build" / "scatter_slice" / "views" / "scatter_slice.lef"
+    if block_lef.is_file():
+        lefs.append(block_lef)
+    script = Path(log_dir) / "write_netlist.tcl"
+    lines = [f"read_lef {lef}" for lef in lefs]
+    lines += [f"read_def {Path(def_file).resolve()}", f"write_verilog {Path(netlist).resolve()}"]
+    script.write_text("\n".join(lines) + "\n")
+    code, text = run(tool_command("PNR") + [str(script)], Path(log_dir) / "write_netlist.log")
+    if code != 0 or not Path(netlist).is_file():
+        raise CheckError(f"the netlist of {def_file} could not be written, see {log_dir}/write_netlist.log")
+    return Path(netlist)
+
+
+def write_file_list(path, files):
+    Path(path).write_text("".join(f"{Path(f).resolve()}\n" for f in files))
+    return Path(path)
+
+
+def simulate(top, files, plusargs, work, name):
+    """Compile and run a bench in the four-state simulator; returns its exit code and log."""
+    file_list = write_file_list(work / f"{name}.f", files)
+    command = tool_command("SIM") + ["-f", str(file_list), "--top", top] + list(plusargs)
+    (work / f"{name}.cmd").write_text(shlex.join(command) + "\n")
+    return run(command, work / f"{name}.log", cwd=work)

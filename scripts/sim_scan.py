@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+# Scan shift simulation through every chain of a level's netlist
+
+import argparse
+import json
+import re
+from pathlib import Path
+
+import sim_common as common
+
+SLICE_CHAINS = 10
+TOP_CHAINS = 20
+TOP_FIRST_BIT = 60
+MAX_LENGTH = 1500
+
+
+def read_chains(path, first_bit, count):
+    """Chains of one level by scan_in bit: length, inversion, flops and lockup latch."""
+    data = json.loads(common.need_file(path, "chain description").read_text())
+    chains = {}
+    for chain in data["chains"]:
+        match = re.fullmatch(r"scan_in\[(\d+)\]", chain["scan_in"])
+        if not match or chain["scan_out"] != f"scan_out[{match.group(1)}]":
+            raise common.CheckError(f"{path}: chain {chain['scan_in']} ends on {chain['scan_out']}")
+        bit = int(match.group(1))
+        flops = [entry["flop"] for entry in chain["flops"]]
+        length = chain["length"]
+        if length != len(flops) or length == 0:
+            raise common.CheckError(f"{path}: chain {bit} lists {len(flops)} flops for length {length}")
+        for position, entry in enumerate(chain["flops"]):
+            if entry["inversions_in"] != position or entry["inversions_out"] != length - position:
+                raise common.CheckError(f"{path}: chain {bit} flop {position} has inconsistent inversions")
+        chains[bit] = {
+            "length": length,
+            "inverted": chain["flops"][0]["inversions_out"] % 2,
+            "flops": [normal(name) for name in flops],
+            "lockup": normal(chain.get("lockup", "")),
+        }
+    expected = set(range(first_bit, first_bit + count))
+    if set(chains) != expected:
+        raise common.CheckError(f"{path}: chains {sorted(chains)} where bits {first_bit} to {first_bit + count - 1} were expected")
+    return chains
+
+
+def normal(name):
+    return name.replace("\\", "")
+
+
+def module_cells(netlist, module):
+    """Instances of one module of a netlist: name to (master, pin to net)."""
+    text = common.need_file(netlist, "netlist").read_text()
+    match = re.search(rf"^module\s+{module}\b(.*?)^endmodule", text, re.S | re.M)
+    if not match:
+        raise common.CheckError(f"{netlist} has no module {module}")
+    cells = {}
+    for master, name, pins in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", match.group(1), re.S | re.M):
+        cells[normal(name)] = (master, {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^)]*)\)", pins)})
+    return cells
+
+
+def trace_chain(cells, drivers, chain):
+    """Flops from the lockup latch back to scan_in, through buffers and inverters."""
+    net = cells[chain["lockup"]][1].get("D", "")
+    order = []
+    inversions = 0
+    while net in drivers:
+        name = drivers[net]
+        master, pins = cells[name]
+        if master.startswith("SDFH"):
+            order.append(name)
+            inversions += 1
+            net = pins.get("SI", "")
+        elif re.match(r"(BUF|HB|INV)", master):
+            inversions += master.startswith("INV")
+            net = pins.get("A", "")
+        else:
+            break
+    order.reverse()
+    return order, inversions, net
+
+
+def check_structure(netlist, module, chains):
+    """Every scan flop is in one chain, and each chain is wired in the described order."""
+    cells = module_cells(netlist, module)
+    drivers = {}
+    for name, (master, pins) in cells.items():
+        for pin in ("QN", "Q", "Y"):
+            if pin in pins:
+                drivers[pins[pin]] = name
+    scan_flops = {name for name, (master, pins) in cells.items() if master.startswith("SDFH")}
+    listed = [flop for chain in chains.values() for flop in chain["flops"]]
+    problems = []
+    missing = [flop for flop in listed if flop not in scan_flops]
+    if missing:
+        problems.append(f"{len(missing)} chained flops are not scan flops of the netlist, first {missing[0]}")
+    doubled = len(listed) - len(set(listed))
+    if doubled:
+        problems.append(f"{doubled} flops stand in two chains")
+    left_out = scan_flops - set(listed)
+    if left_out:
+        problems.append(f"{len(left_out)} scan flops are in no chain, first {sorted(left_out)[0]}")
+    wired = 0
+    for bit, chain in sorted(chains.items()):
+        if not cells.get(chain["lockup"], ("",))[0].startswith("DLL"):
+            problems.append(f"chain {bit} has no lockup latch {chain['lockup']}")
+            continue
+        order, inversions, start = trace_chain(cells, drivers, chain)
+        if order != chain["flops"] or start != f"scan_in[{bit}]" or inversions % 2 != chain["inverted"]:
+            first = next((i for i, pair in enumerate(zip(order, chain["flops"])) if pair[0] != pair[1]), min(len(order), len(chain["flops"])))
+            problems.append(f"chain {bit} is wired as {len(order)} flops from {start or 'nothing'}, "
+                            f"apart from its description from position {first}")
+        else:
+            wired += 1
+    print(f"scan_structure {module} scan_flops {len(scan_flops)} chained {len(set(listed))} "
+          f"chains_as_described {wired} of {len(chains)}")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="scan shift simulation through every chain of a level")
+    parser.add_argument("level", choices=common.LEVELS)
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--netlist", help="netlist of the level (default: its sign-off final.v)")
+    source.add_argument("--def", dest="def_file", help="placed or routed DEF of the level, in place of a netlist")
+    parser.add_argument("--chains", help="chain description (default: build/LEVEL/place/scan_chains.json)")
+    parser.add_argument("--slice-netlist", help="the slice's netlist, for the top level")
+    parser.add_argument("--slice-def", help="the slice's DEF, in place of its netlist")
+    parser.add_argument("--slice-chains", help="the slice's chain description, for the top level")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    def body():
+        work = common.work_dir("scan", args.level)
+        netlist = level_netlist(args.level, args.netlist, args.def_file, work)
+        chains_file = args.chains or common.ROOT / "build" / args.level / "place" / "scan_chains.json"
+        files = [common.ROOT / "rtl" / "common" / "scatter_pkg.sv"]
+        files += common.cell_models() + common.macro_models()
+
+        if args.level == "scatter_slice":
+            chains = read_chains(chains_file, 0, SLICE_CHAINS)
+            problems = check_structure(netlist, "scatter_slice", chains)
+            table = [chains[bit] for bit in range(SLICE_CHAINS)]
+            files += [netlist]
+            bench = "slice_scan_tb"
+        else:
+            top_chains = read_chains(chains_file, TOP_FIRST_BIT, TOP_CHAINS)
+            slice_work = common.work_dir("scan", "scatter_slice")
+            slice_netlist = level_netlist("scatter_slice", args.slice_netlist, args.slice_def, slice_work)
+            slice_chains_file = args.slice_chains or common.ROOT / "build" / "scatter_slice" / "place" / "scan_chains.json"
+            slice_chains = read_chains(slice_chains_file, 0, SLICE_CHAINS)
+            problems = check_structure(netlist, "scatter_engine", top_chains)
+            problems += check_structure(slice_netlist, "scatter_slice", slice_chains)
+            # Slice s drives engine bits 10s to 10s+9 through the top's wiring
+            table = [slice_chains[bit % SLICE_CHAINS] for bit in range(6 * SLICE_CHAINS)]
+            table += [top_chains[bit] for bit in range(TOP_FIRST_BIT, TOP_FIRST_BIT + TOP_CHAINS)]
+            files += [slice_netlist, netlist]
+            bench = "engine_scan_tb"
+        for problem in problems:
+            print(f"scan_structure: {problem}")
+
+        longest = max(chain["length"] for chain in table)
+        if longest > MAX_LENGTH:
+            problems.append(f"a chain of {longest} flops is over the specification's {MAX_LENGTH}")
+        table_file = work / "chains.hex"
+        table_file.write_text("".join(f"{chain['inverted'] << 16 | chain['length']:05x}\n" for chain in table))
+
+        files += [common.ROOT / "tb" / "netlist" / "scan_checker.sv", common.ROOT / "tb" / "netlist" / f"{bench}.sv"]
+        plusargs = [f"+chains={table_file}", f"+seed={args.seed}"]
+        code, log = common.simulate(bench, files, plusargs, work, "scan")
+        results = re.findall(r"scan: chain (\d+) length (\d+) inverted (\d) first_known (-?\d+) mismatches (\d+)", log)
+        if len(results) != len(table):
+            raise common.CheckError(f"the simulation reported {len(results)} of {len(table)} chains, see {work}/scan.log")
+        failed = 0
+        for bit, length, inverted, first_known, mismatches in results:
+            good = int(first_known) == int(length) and int(mismatches) == 0
+            failed += not good
+            print(f"scan_chain {bit} length {length} inverted {inverted} first_out {first_known} "
+                  f"mismatches {mismatches} {'ok' if good else 'FAIL'}")
+        passed = code == 0 and failed == 0 and not problems and "chains passed" in log
+        if code != 0 and failed == 0:
+            print(f"scan: the simulation ended with code {code}, see {work}/scan.log")
+        return passed
+
+    common.main_guard(f"sim_scan {args.level}", body)
+
+
+def level_netlist(level, netlist, def_file, work):
+    if def_file:
+        return common.def_to_netlist(def_file, work / f"{level}.v", work)
+    return common.need_file(netlist or common.signoff_netlist(level), f"{level} netlist")
+
+
+if __name__ == "__main__":
+    main()

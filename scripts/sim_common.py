@@ -104,7 +104,6 @@ def rtl_files(level):
     files += sorted((ROOT / "rtl" / "slice").glob("*.sv"))
     if level == "scatter_engine":
         files += sorted((ROOT / "rtl" / "top").glob("*.sv"))
-    need_file(ROOT / "rtl" / "slice" / "scatter_slice.sv", "slice RTL")
     return files
 
 

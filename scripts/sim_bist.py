@@ -22,24 +22,6 @@ def macro_path(index):
     return f"u_slice{index // len(MACRO_NAMES)}.{MACRO_NAMES[index % len(MACRO_NAMES)]}"
 
 
-def design_files(stage, netlist, slice_netlist):
-    if stage == "rtl":
-        # The clock gate wrapper instantiates the kit's cell, so the cell models come along.
-        files = common.cell_models()
-        files += [f for f in common.rtl_files("scatter_engine") if f.name != "scatter_slice.sv"]
-        files.append(common.need_file(slice_netlist or common.ROOT / "rtl" / "slice" / "scatter_slice.sv", "slice RTL"))
-        return files
-    if stage == "synth":
-        top = netlist or common.ROOT / "build" / "scatter_engine" / "synth" / "synth.v"
-        block = slice_netlist or common.ROOT / "build" / "scatter_slice" / "synth" / "synth.v"
-    else:
-        top = netlist or common.signoff_netlist("scatter_engine")
-        block = slice_netlist or common.signoff_netlist("scatter_slice")
-    files = [common.ROOT / "rtl" / "common" / "scatter_pkg.sv"] + common.cell_models()
-    files += [common.need_file(block, "slice netlist"), common.need_file(top, "engine netlist")]
-    return files
-
-
 def main():
     parser = argparse.ArgumentParser(description="netlist BIST simulation through the TAP")
     parser.add_argument("--stage", choices=("final", "synth", "rtl"), default="final")
@@ -50,7 +32,7 @@ def main():
 
     def body():
         work = common.work_dir("bist", args.stage)
-        files = design_files(args.stage, args.netlist, args.slice_netlist)
+        files = common.engine_files(args.stage, args.netlist, args.slice_netlist)
         files += common.macro_models() + [common.ROOT / "tb" / "netlist" / "engine_bist_tb.sv"]
         fault_bit = macro_index(args.fault)
 

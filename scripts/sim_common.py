@@ -131,6 +131,25 @@ def def_to_netlist(def_file, netlist, log_dir):
     return Path(netlist)
 
 
+def engine_files(stage, netlist, slice_netlist=None):
+    """The engine at one stage: RTL, synthesized or final netlists, with the cells they need."""
+    if stage == "rtl":
+        # The clock gate wrapper instantiates the kit's cell, so the cell models come along.
+        files = cell_models()
+        files += [f for f in rtl_files("scatter_engine") if f.name != "scatter_slice.sv"]
+        files.append(need_file(slice_netlist or ROOT / "rtl" / "slice" / "scatter_slice.sv", "slice RTL"))
+        return files
+    if stage == "synth":
+        top = netlist or ROOT / "build" / "scatter_engine" / "synth" / "synth.v"
+        block = slice_netlist or ROOT / "build" / "scatter_slice" / "synth" / "synth.v"
+    else:
+        top = netlist or signoff_netlist("scatter_engine")
+        block = slice_netlist or signoff_netlist("scatter_slice")
+    files = [ROOT / "rtl" / "common" / "scatter_pkg.sv"] + cell_models()
+    files += [need_file(block, "slice netlist"), need_file(top, "engine netlist")]
+    return files
+
+
 def write_file_list(path, files):
     Path(path).write_text("".join(f"{Path(f).resolve()}\n" for f in files))
     return Path(path)

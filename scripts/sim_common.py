@@ -111,14 +111,17 @@ def signoff_netlist(level):
     return ROOT / "build" / "signoff" / level / "layout" / "final.v"
 
 
-def def_to_netlist(def_file, netlist, log_dir):
+SLICE_LEF = ROOT / "build" / "scatter_slice" / "views" / "scatter_slice.lef"
+
+
+def def_to_netlist(def_file, netlist, log_dir, slice_lef=None):
     """Write the Verilog netlist of a placed or routed DEF, for a stage that has no final.v yet."""
     need_file(def_file, "DEF")
     platform = platform_dir()
     lefs = [platform / "lef" / "asap7_tech_1x_201209.lef"]
     lefs += [platform / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in ("L", "R", "SL")]
     lefs += [platform / "lef" / f"{name}.lef" for name in MACROS]
-    block_lef = ROOT / "build" / "scatter_slice" / "views" / "scatter_slice.lef"
+    block_lef = Path(slice_lef or SLICE_LEF)
     if block_lef.is_file():
         lefs.append(block_lef)
     script = Path(log_dir) / "write_netlist.tcl"

@@ -126,12 +126,13 @@ def main():
     parser.add_argument("--slice-netlist", help="the slice's netlist, for the top level")
     parser.add_argument("--slice-def", help="the slice's DEF, in place of its netlist")
     parser.add_argument("--slice-chains", help="the slice's chain description, for the top level")
+    parser.add_argument("--slice-lef", help="the slice's abstract, to read the top's DEF")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
     def body():
         work = common.work_dir("scan", args.level)
-        netlist = level_netlist(args.level, args.netlist, args.def_file, work)
+        netlist = level_netlist(args.level, args.netlist, args.def_file, work, args.slice_lef)
         chains_file = args.chains or common.ROOT / "build" / args.level / "place" / "scan_chains.json"
         files = [common.ROOT / "rtl" / "common" / "scatter_pkg.sv"]
         files += common.cell_models() + common.macro_models()
@@ -184,9 +185,9 @@ def main():
     common.main_guard(f"sim_scan {args.level}", body)
 
 
-def level_netlist(level, netlist, def_file, work):
+def level_netlist(level, netlist, def_file, work, slice_lef=None):
     if def_file:
-        return common.def_to_netlist(def_file, work / f"{level}.v", work)
+        return common.def_to_netlist(def_file, work / f"{level}.v", work, slice_lef)
     return common.need_file(netlist or common.signoff_netlist(level), f"{level} netlist")
 
 

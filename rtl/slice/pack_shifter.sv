@@ -110,7 +110,10 @@ module pack_shifter
       fits[l] = at_half_0[l] | at_half_1[l] | (at_half_2[l] & ~spill[l]);
       spread[l] = {8'h00, pattern} << field_pos[l][2:0];
       for (int b = 0; b < 8; b++) begin
-        rotated[l][b] = value[8*(3'(b) - field_pos[l][2:0]) +: 8];
+        logic [2:0] source_byte;
+
+        source_byte = 3'(b) - field_pos[l][2:0];
+        rotated[l][b] = value[8*source_byte +: 8];
       end
     end
   end

@@ -1,0 +1,361 @@
+// Field-descriptor table and the two layout register files
+// A loader walks the message queue in order. A data message gets a layout file
+// that already holds its layout, or a free one that is loaded from the table one
+// word a cycle, and is then passed to the sequencer as a job. A descriptor write
+// copies its words from the staging ring into the table and clears every file
+// whose layout it touches. Each stored field also keeps its offset in the record.
+module descriptor_table
+  import scatter_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    bist_active,
+
+  // Table macro
+  output logic                    tbl_ce,
+  output logic                    tbl_we,
+  output logic [TABLE_ADDR_W-1:0] tbl_addr,
+  output logic [31:0]             tbl_wdata,
+  input  logic [31:0]             tbl_rdata,
+
+  // Message queue
+  input  logic                    mq_valid,
+  input  logic [1:0]              mq_kind,
+  input  logic [2:0]              mq_slot,
+  input  logic [7:0]              mq_index,
+  input  logic [15:0]             mq_count,
+  input  logic [ADDR_W-1:0]       mq_base,
+  input  logic [7:0]              mq_start,
+  output logic                    mq_pop,
+  input  logic [7:0]              msg_complete,
+  input  logic [8*25-1:0]         msg_length,
+
+  // Descriptor words from the staging ring
+  input  logic [7:0]              stage_written,
+  output logic                    word_read,
+  output logic [7:0]              word_entry,
+  input  logic                    word_valid,
+  input  logic [SLICE_IN_W-1:0]   read_data,
+
+  // Jobs for the sequencer
+  output logic                    job_valid,
+  input  logic                    job_ready,
+  output logic [1:0]              job_kind,
+  output logic [2:0]              job_slot,
+  output logic                    job_file,
+  output logic [15:0]             job_count,
+  output logic [ADDR_W-1:0]       job_base,
+  output logic [7:0]              job_start,
+  input  logic                    file_release,
+  input  logic                    release_file,
+
+  // Layout head of one file
+  input  logic                    head_file,
+  output logic [5:0]              head_fields,
+  output logic [2:0]              head_lane_mod,
+  output logic [2:0]              head_lane_div,
+  output logic [LANES*5-1:0]      head_init_field,
+  output logic [LANES*3-1:0]      head_init_step,
+  output logic [(LANES+1)*12-1:0] head_size_mult,
+  output logic [(LANES+1)*19-1:0] head_stride_mult,
+
+  // Field entries for the lanes
+  input  logic                    lane_file,
+  input  logic [LANES*5-1:0]      lane_index,
+  output logic [LANES*32-1:0]     lane_entry
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOAD,
+    DESC_READ,
+    DESC_WAIT,
+    DESC_WRITE
+  } state_t;
+
+  state_t            state;
+
+  // Layout files
+  logic [31:0]       file_entry [2][MAX_FIELDS];
+  logic [1:0]        file_valid;
+  logic [7:0]        file_index [2];
+  logic [5:0]        file_fields [2];
+  logic [8:0]        file_record [2];
+  logic [15:0]       file_stride [2];
+  logic [2:0]        file_lane_mod [2];
+  logic [2:0]        file_lane_div [2];
+  logic [LANES*5-1:0] file_init_field [2];
+  logic [LANES*3-1:0] file_init_step [2];
+  logic [(LANES+1)*12-1:0] file_size_mult [2];
+  logic [(LANES+1)*19-1:0] file_stride_mult [2];
+  logic [1:0]        file_pins [2];
+
+  // Loader
+  logic              load_file;
+  logic [5:0]        read_count;
+  logic              head_seen;
+  logic              derive;
+  logic [8:0]        record_offset;
+  logic [1:0]        read_pipe;
+  logic [5:0]        read_tag [2];
+  logic [5:0]        field_slot;
+
+  logic [15:0]       word_count;
+  logic [127:0]      word_data;
+  logic [24:0]       desc_length;
+  logic              desc_complete;
+  logic [7:0]        desc_entry;
+  logic [7:0]        entry_lag;
+  logic [1:0]        pin_add [2];
+  logic [1:0]        pin_drop [2];
+  logic              entry_ready;
+  logic              word_outside;
+
+  logic [1:0]        match;
+  logic              free_0;
+  logic              free_1;
+  logic              give_job;
+  logic              table_read;
+  logic              table_write;
+  logic [7:0]        write_addr;
+
+  assign match[0] = file_valid[0] & (file_index[0] == mq_index);
+  assign match[1] = file_valid[1] & (file_index[1] == mq_index);
+  assign free_0 = (file_pins[0] == 2'd0);
+  assign free_1 = (file_pins[1] == 2'd0);
+
+  // Descriptor word position
+  assign desc_length = msg_length[25*mq_slot +: 25];
+  assign desc_complete = msg_complete[mq_slot];
+  assign desc_entry = mq_start + 8'(word_count[15:2]);
+  assign entry_lag = stage_written - desc_entry;
+  assign entry_ready = (entry_lag != 8'd0) & (entry_lag <= 8'd128);
+  assign word_outside = desc_complete & ({7'd0, word_count, 2'b00} + 25'd4 > desc_length);
+
+  // Table port
+  assign table_read = (state == LOAD) & (read_count <= 6'd32) & (~head_seen | (read_count <= file_fields[load_file]));
+  assign table_write = (state == DESC_WRITE) & ~word_outside & (word_count != mq_count);
+  assign write_addr = mq_index + word_count[7:0];
+
+  assign tbl_ce = (table_read | table_write) & ~bist_active;
+  assign tbl_we = table_write;
+  assign tbl_addr = table_write ? write_addr : mq_index + 8'(read_count);
+  assign tbl_wdata = word_data[32*word_count[1:0] +: 32];
+
+  assign word_read = (state == DESC_READ) & (word_count != mq_count) & entry_ready & ~word_outside & ~bist_active;
+  assign word_entry = desc_entry;
+
+  // Loader state
+  always_ff @(posedge clk) begin
+    if (rst | bist_active) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (mq_valid & (~job_valid | job_ready)) begin
+            if (mq_kind == OP_DESC[1:0]) begin
+              state <= DESC_READ;
+            end else if ((mq_kind == OP_DATA[1:0]) & (match == 2'b00) & (free_0 | free_1)) begin
+              state <= LOAD;
+            end
+          end
+        end
+        LOAD: begin
+          if (give_job) begin
+            state <= IDLE;
+          end
+        end
+        DESC_READ: begin
+          if ((word_count == mq_count) | word_outside) begin
+            if (~job_valid | job_ready) begin
+              state <= IDLE;
+            end
+          end else if (word_read) begin
+            state <= DESC_WAIT;
+          end
+        end
+        DESC_WAIT: begin
+          if (word_valid) begin
+            state <= DESC_WRITE;
+          end
+        end
+        DESC_WRITE: begin
+          if (~table_write | (word_count[1:0] == 2'd3) | (word_count + 16'd1 == mq_count)) begin
+            state <= DESC_READ;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      word_count <= '0;
+      read_count <= '0;
+      head_seen <= 1'b0;
+      load_file <= free_0 ? 1'b0 : 1'b1;
+    end else begin
+      if (table_write) begin
+        word_count <= word_count + 16'd1;
+      end
+      if (table_read & ~bist_active) begin
+        read_count <= read_count + 6'd1;
+      end
+      if (read_pipe[1] & (read_tag[1] == 6'd0)) begin
+        head_seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      word_data <= read_data;
+    end
+  end
+
+  // Table read returns
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pipe <= '0;
+    end else begin
+      read_pipe <= {read_pipe[0], table_read & ~bist_active};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_tag[0] <= read_count;
+    read_tag[1] <= read_tag[0];
+  end
+
+  assign field_slot = read_tag[1] - 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (read_pipe[1] & (read_tag[1] == 6'd0)) begin
+      file_stride[load_file] <= tbl_rdata[15:0];
+      file_record[load_file] <= (tbl_rdata[24:16] == 9'd0) ? 9'd256 : tbl_rdata[24:16];
+      file_fields[load_file] <= {1'b0, tbl_rdata[29:25]} + 6'd1;
+      record_offset <= '0;
+    end else if (read_pipe[1] & (field_slot < file_fields[load_file]) & head_seen) begin
+      file_entry[load_file][field_slot[4:0]] <= {record_offset, tbl_rdata[23:8], tbl_rdata[6:0]};
+      record_offset <= record_offset + {5'd0, tbl_rdata[2:0]} + 9'd1;
+    end
+  end
+
+  // Multiples and lane start pattern, one cycle after the head
+  always_ff @(posedge clk) begin
+    derive <= read_pipe[1] & (read_tag[1] == 6'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (derive) begin
+      for (int k = 0; k <= LANES; k++) begin
+        file_size_mult[load_file][12*k +: 12] <= 12'(k) * {3'd0, file_record[load_file]};
+        file_stride_mult[load_file][19*k +: 19] <= 19'(k) * {3'd0, file_stride[load_file]};
+      end
+      file_lane_mod[load_file] <= 3'(LANES);
+      file_lane_div[load_file] <= 3'd0;
+      for (int i = 0; i < LANES; i++) begin
+        file_init_field[load_file][5*i +: 5] <= 5'(i);
+        file_init_step[load_file][3*i +: 3] <= 3'd0;
+      end
+      for (int f = 1; f <= LANES; f++) begin
+        if (file_fields[load_file] == 6'(f)) begin
+          file_lane_mod[load_file] <= 3'(LANES % f);
+          file_lane_div[load_file] <= 3'(LANES / f);
+          for (int i = 0; i < LANES; i++) begin
+            file_init_field[load_file][5*i +: 5] <= 5'(i % f);
+            file_init_step[load_file][3*i +: 3] <= 3'(i / f);
+          end
+        end
+      end
+    end
+  end
+
+  // Job out
+  assign give_job = ((state == IDLE) & mq_valid & (~job_valid | job_ready) & ~bist_active &
+                     ((mq_kind == OP_FLUSH[1:0]) | ((mq_kind == OP_DATA[1:0]) & (match != 2'b00)))) |
+                    ((state == LOAD) & read_pipe[1] & head_seen & (field_slot + 6'd1 == file_fields[load_file])) |
+                    ((state == DESC_READ) & ((word_count == mq_count) | word_outside) & (~job_valid | job_ready));
+
+  assign mq_pop = give_job;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_valid <= 1'b0;
+    end else if (give_job) begin
+      job_valid <= 1'b1;
+    end else if (job_ready) begin
+      job_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (give_job) begin
+      job_kind <= mq_kind;
+      job_slot <= mq_slot;
+      job_file <= (state == LOAD) ? load_file : match[1];
+      job_count <= mq_count;
+      job_base <= mq_base;
+      job_start <= mq_start;
+    end
+  end
+
+  // File ownership
+  always_ff @(posedge clk) begin
+    if (rst | bist_active) begin
+      file_valid <= '0;
+    end else begin
+      if ((state == IDLE) & mq_valid & (mq_kind == OP_DATA[1:0]) & (match == 2'b00) & (free_0 | free_1) &
+          (~job_valid | job_ready)) begin
+        file_valid[free_0 ? 0 : 1] <= 1'b0;
+        file_index[free_0 ? 0 : 1] <= mq_index;
+      end
+      if ((state == LOAD) & give_job) begin
+        file_valid[load_file] <= 1'b1;
+      end
+      for (int f = 0; f < 2; f++) begin
+        if (table_write & (8'(write_addr - file_index[f]) <= {2'b00, file_fields[f]})) begin
+          file_valid[f] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      pin_add[f] = {1'b0, give_job & (mq_kind == OP_DATA[1:0]) & (((state == LOAD) ? load_file : match[1]) == 1'(f))};
+      pin_drop[f] = {1'b0, file_release & (release_file == 1'(f))};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      file_pins[0] <= '0;
+      file_pins[1] <= '0;
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        file_pins[f] <= file_pins[f] + pin_add[f] - pin_drop[f];
+      end
+    end
+  end
+
+  // Head of the sequencer's file
+  assign head_fields = file_fields[head_file];
+  assign head_lane_mod = file_lane_mod[head_file];
+  assign head_lane_div = file_lane_div[head_file];
+  assign head_init_field = file_init_field[head_file];
+  assign head_init_step = file_init_step[head_file];
+  assign head_size_mult = file_size_mult[head_file];
+  assign head_stride_mult = file_stride_mult[head_file];
+
+  // Lane read ports
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_entry[32*l +: 32] = file_entry[lane_file][lane_index[5*l +: 5]];
+    end
+  end
+
+endmodule

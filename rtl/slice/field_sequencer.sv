@@ -1,0 +1,500 @@
+// Field sequencer
+// A generator turns each job into groups of LANES consecutive fields, running
+// across record ends, and steps the record's payload offset and struct address
+// by multiples of the record size and stride instead of multiplying. The groups
+// pass a descriptor read stage and an address stage, and the issue stage hands
+// each lane to the extractor once its bytes are in the window, in lane order.
+// The same stages carry markers that retire descriptor writes and run flushes in
+// message order. The sequencer also runs the window's fetches from the ring.
+module field_sequencer
+  import scatter_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    bist_active,
+
+  // Jobs from the table loader
+  input  logic                    job_valid,
+  output logic                    job_ready,
+  input  logic [1:0]              job_kind,
+  input  logic [2:0]              job_slot,
+  input  logic                    job_file,
+  input  logic [15:0]             job_count,
+  input  logic [ADDR_W-1:0]       job_base,
+  input  logic [7:0]              job_start,
+  output logic                    file_release,
+  output logic                    release_file,
+
+  // Layout of the generator's file
+  output logic                    head_file,
+  input  logic [5:0]              head_fields,
+  input  logic [2:0]              head_lane_mod,
+  input  logic [2:0]              head_lane_div,
+  input  logic [LANES*5-1:0]      head_init_field,
+  input  logic [LANES*3-1:0]      head_init_step,
+  input  logic [(LANES+1)*12-1:0] head_size_mult,
+  input  logic [(LANES+1)*19-1:0] head_stride_mult,
+  output logic                    lane_file,
+  output logic [LANES*5-1:0]      lane_index,
+  input  logic [LANES*32-1:0]     lane_entry,
+
+  // Message queue
+  input  logic [7:0]              msg_complete,
+  input  logic [8*25-1:0]         msg_length,
+  input  logic [8*8-1:0]          msg_end,
+  output logic                    msg_retire,
+
+  // Staging ring
+  input  logic [7:0]              stage_written,
+  output logic [7:0]              stage_tail,
+  output logic                    fetch_valid,
+  output logic [STAGE_ADDR_W-1:0] fetch_entry,
+  input  logic                    fetch_grant,
+
+  // Issued fields
+  input  logic                    advance,
+  output logic [LANES-1:0]        issue_valid,
+  output logic [LANES*6-1:0]      issue_offset,
+  output logic [LANES*3-1:0]      issue_size,
+  output logic [LANES*2-1:0]      issue_dst,
+  output logic [LANES-1:0]        issue_swap,
+  output logic [LANES-1:0]        issue_sign,
+  output logic [LANES*ADDR_W-1:0] issue_addr,
+  output logic                    issue_end,
+
+  // Flush
+  input  logic                    pack_idle,
+  output logic                    wc_flush,
+  input  logic                    wc_flush_done
+);
+
+  localparam logic [1:0] KIND_DATA = OP_DATA[1:0];
+  localparam logic [1:0] KIND_DESC = OP_DESC[1:0];
+  localparam logic [1:0] KIND_FLUSH = OP_FLUSH[1:0];
+
+  // Generator
+  logic              gen_active;
+  logic [1:0]        gen_kind;
+  logic [2:0]        gen_slot;
+  logic              gen_file;
+  logic [1:0]        gen_tag;
+  logic [16:0]       gen_count;
+  logic [7:0]        gen_start;
+  logic [16:0]       gen_record;
+  logic [4:0]        gen_field [LANES];
+  logic [2:0]        gen_step [LANES];
+  logic [24:0]       gen_pay;
+  logic [ADDR_W-1:0] gen_dest;
+  logic [1:0]        next_tag;
+
+  logic [LANES-1:0]  carry;
+  logic [2:0]        records_step;
+  logic [11:0]       size_step;
+  logic [18:0]       stride_step;
+  logic [11:0]       lane_size_step [LANES];
+  logic [18:0]       lane_stride_step [LANES];
+  logic [16:0]       next_record;
+  logic              gen_last;
+  logic [LANES-1:0]  gen_lanes;
+
+  // Descriptor stage
+  logic              desc_valid;
+  logic [1:0]        desc_kind;
+  logic [2:0]        desc_slot;
+  logic              desc_file;
+  logic [1:0]        desc_tag;
+  logic              desc_last;
+  logic [7:0]        desc_start;
+  logic [24:0]       desc_pay;
+  logic [ADDR_W-1:0] desc_dest;
+  logic [LANES-1:0]  desc_lanes;
+  logic [31:0]       desc_entry [LANES];
+  logic [11:0]       desc_size_off [LANES];
+  logic [18:0]       desc_stride_off [LANES];
+
+  // Address stage, where lanes are issued
+  logic              addr_valid;
+  logic [1:0]        addr_kind;
+  logic [2:0]        addr_slot;
+  logic              addr_file;
+  logic [1:0]        addr_tag;
+  logic              addr_last;
+  logic [LANES-1:0]  addr_pending;
+  logic [11:0]       addr_pos [LANES];
+  logic [7:0]        addr_last_entry [LANES];
+  logic [24:0]       addr_pay_last [LANES];
+  logic [ADDR_W-1:0] addr_dest [LANES];
+  logic [6:0]        addr_control [LANES];
+
+  // Issue
+  logic              complete;
+  logic [24:0]       length;
+  logic [LANES-1:0]  resident;
+  logic [LANES-1:0]  outside;
+  logic [LANES-1:0]  issue_mask;
+  logic              abort;
+  logic              addr_done;
+  logic              message_end;
+  logic              flush_wait;
+  logic              flush_finish;
+  logic              pipe_empty;
+  logic              extract_busy_1;
+  logic              extract_busy_2;
+  logic [7:0]        issue_entry [LANES];
+
+  logic              addr_free;
+  logic              desc_move;
+  logic              desc_free;
+  logic              kill_desc;
+  logic              kill_gen;
+  logic              gen_emit;
+
+  // Fetch
+  logic [7:0]        fetch_ptr;
+  logic [7:0]        ready_limit;
+  logic              guard_valid;
+  logic [7:0]        guard;
+  logic              bound_valid;
+  logic [2:0]        bound_slot;
+  logic              bound_done;
+  logic [7:0]        bound_end;
+  logic [7:0]        limit;
+  logic [7:0]        guard_gap;
+  logic [7:0]        ahead;
+  logic              fetch_jump;
+  logic              desc_retire;
+  logic [7:0]        desc_end;
+  logic [7:0]        desc_gap;
+  logic              desc_drain;
+  logic [7:0]        jump_gap;
+  logic [7:0]        jump_target;
+
+  // Generator step
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      carry[l] = ({1'b0, gen_field[l]} + {3'd0, head_lane_mod}) >= head_fields;
+      gen_lanes[l] = (gen_record + 17'(gen_step[l])) < gen_count;
+    end
+    records_step = head_lane_div + 3'(carry[0]);
+    size_step = '0;
+    stride_step = '0;
+    for (int k = 0; k <= LANES; k++) begin
+      if (records_step == 3'(k)) begin
+        size_step = head_size_mult[12*k +: 12];
+        stride_step = head_stride_mult[19*k +: 19];
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_size_step[l] = '0;
+      lane_stride_step[l] = '0;
+      for (int k = 0; k <= LANES; k++) begin
+        if (gen_step[l] == 3'(k)) begin
+          lane_size_step[l] = head_size_mult[12*k +: 12];
+          lane_stride_step[l] = head_stride_mult[19*k +: 19];
+        end
+      end
+    end
+    next_record = gen_record + 17'(records_step);
+    gen_last = (gen_kind != KIND_DATA) | (next_record >= gen_count);
+  end
+
+  assign head_file = gen_active ? gen_file : job_file;
+  assign job_ready = ~gen_active & ~bist_active;
+  assign next_tag = gen_tag + 2'd1;
+  assign gen_emit = gen_active & desc_free & ~kill_gen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gen_active <= 1'b0;
+      gen_tag <= '0;
+    end else if (job_valid & job_ready) begin
+      gen_active <= 1'b1;
+      gen_tag <= next_tag;
+    end else if (kill_gen | (gen_emit & gen_last)) begin
+      gen_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid & job_ready) begin
+      gen_kind <= job_kind;
+      gen_slot <= job_slot;
+      gen_file <= job_file;
+      gen_count <= {1'b0, job_count};
+      gen_start <= job_start;
+      gen_record <= '0;
+      gen_pay <= '0;
+      gen_dest <= job_base;
+      for (int l = 0; l < LANES; l++) begin
+        gen_field[l] <= head_init_field[5*l +: 5];
+        gen_step[l] <= head_init_step[3*l +: 3];
+      end
+    end else if (gen_emit) begin
+      gen_record <= next_record;
+      gen_pay <= gen_pay + 25'(size_step);
+      gen_dest <= gen_dest + 64'(stride_step);
+      for (int l = 0; l < LANES; l++) begin
+        if (carry[l]) begin
+          gen_field[l] <= 5'({1'b0, gen_field[l]} + {3'd0, head_lane_mod} - head_fields);
+        end else begin
+          gen_field[l] <= gen_field[l] + {2'd0, head_lane_mod};
+        end
+        gen_step[l] <= gen_step[l] + 3'(carry[l]) - 3'(carry[0]);
+      end
+    end
+  end
+
+  // Descriptor stage
+  assign lane_file = gen_file;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_index[5*l +: 5] = gen_field[l];
+    end
+  end
+
+  assign kill_desc = abort & desc_valid & (desc_tag == addr_tag);
+  assign kill_gen = abort & gen_active & (gen_tag == addr_tag);
+  assign desc_move = desc_valid & addr_free & ~kill_desc;
+  assign desc_free = ~desc_valid | desc_move | kill_desc;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_valid <= 1'b0;
+    end else if (gen_emit) begin
+      desc_valid <= 1'b1;
+    end else if (desc_free) begin
+      desc_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gen_emit) begin
+      desc_kind <= gen_kind;
+      desc_slot <= gen_slot;
+      desc_file <= gen_file;
+      desc_tag <= gen_tag;
+      desc_last <= gen_last;
+      desc_start <= gen_start;
+      desc_pay <= gen_pay;
+      desc_dest <= gen_dest;
+      desc_lanes <= (gen_kind == KIND_DATA) ? gen_lanes : '0;
+      for (int l = 0; l < LANES; l++) begin
+        desc_entry[l] <= lane_entry[32*l +: 32];
+        desc_size_off[l] <= lane_size_step[l];
+        desc_stride_off[l] <= lane_stride_step[l];
+      end
+    end
+  end
+
+  // Address stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      addr_valid <= 1'b0;
+    end else if (desc_move) begin
+      addr_valid <= 1'b1;
+    end else if (addr_free) begin
+      addr_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_move) begin
+      addr_kind <= desc_kind;
+      addr_slot <= desc_slot;
+      addr_file <= desc_file;
+      addr_tag <= desc_tag;
+      addr_last <= desc_last;
+      addr_pending <= desc_lanes;
+      for (int l = 0; l < LANES; l++) begin
+        logic [8:0] source_offset;
+        logic [9:0] source_last;
+
+        source_offset = desc_entry[l][31:23];
+        source_last = {1'b0, source_offset} + {7'd0, desc_entry[l][2:0]};
+        addr_pos[l] <= {desc_start, 4'd0} + desc_pay[11:0] + desc_size_off[l] + {3'd0, source_offset};
+        addr_last_entry[l] <= 8'(({desc_start, 4'd0} + desc_pay[11:0] + desc_size_off[l] + {2'd0, source_last}) >> 4);
+        addr_pay_last[l] <= desc_pay + 25'(desc_size_off[l]) + 25'(source_last);
+        addr_dest[l] <= desc_dest + 64'(desc_stride_off[l]) + 64'(desc_entry[l][22:7]);
+        addr_control[l] <= desc_entry[l][6:0];
+      end
+    end else begin
+      addr_pending <= addr_pending & ~issue_mask;
+    end
+  end
+
+  // Issue check
+  assign complete = msg_complete[addr_slot];
+  assign length = msg_length[25*addr_slot +: 25];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [7:0] room;
+
+      room = ready_limit - addr_last_entry[l];
+      resident[l] = (room != 8'd0) & (room <= 8'd128);
+      outside[l] = complete & (addr_pay_last[l] >= length);
+    end
+  end
+
+  always_comb begin
+    logic open;
+
+    open = addr_valid & (addr_kind == KIND_DATA) & advance;
+    issue_mask = '0;
+    abort = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (open & addr_pending[l]) begin
+        if (outside[l]) begin
+          abort = 1'b1;
+          open = 1'b0;
+        end else if (resident[l]) begin
+          issue_mask[l] = 1'b1;
+        end else begin
+          open = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign flush_wait = addr_valid & (addr_kind == KIND_FLUSH);
+  assign flush_finish = flush_wait & wc_flush & wc_flush_done;
+  assign message_end = addr_valid & (addr_kind == KIND_DATA) & advance &
+                       (abort | (addr_last & ((addr_pending & ~issue_mask) == '0)));
+  assign addr_done = addr_valid & (desc_retire | flush_finish | abort |
+                                   ((addr_kind == KIND_DATA) & advance & ((addr_pending & ~issue_mask) == '0)));
+  assign addr_free = ~addr_valid | addr_done;
+
+  // Retire in message order
+  assign desc_retire = addr_valid & (addr_kind == KIND_DESC) & complete;
+  assign msg_retire = message_end | desc_retire | flush_finish;
+  assign file_release = message_end;
+  assign release_file = addr_file;
+
+  // Issue register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= '0;
+      issue_end <= 1'b0;
+    end else if (advance) begin
+      issue_valid <= issue_mask;
+      issue_end <= message_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int l = 0; l < LANES; l++) begin
+        issue_offset[6*l +: 6] <= addr_pos[l][5:0];
+        issue_size[3*l +: 3] <= addr_control[l][2:0];
+        issue_dst[2*l +: 2] <= addr_control[l][4:3];
+        issue_swap[l] <= addr_control[l][5];
+        issue_sign[l] <= addr_control[l][6];
+        issue_addr[ADDR_W*l +: ADDR_W] <= addr_dest[l];
+        issue_entry[l] <= addr_pos[l][11:4];
+      end
+    end
+  end
+
+  // Flush handshake
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      extract_busy_1 <= 1'b0;
+      extract_busy_2 <= 1'b0;
+    end else if (advance) begin
+      extract_busy_1 <= (|issue_valid) | issue_end;
+      extract_busy_2 <= extract_busy_1;
+    end
+  end
+
+  assign pipe_empty = ~(|issue_valid) & ~issue_end & ~extract_busy_1 & ~extract_busy_2 & pack_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wc_flush <= 1'b0;
+    end else if (wc_flush & wc_flush_done) begin
+      wc_flush <= 1'b0;
+    end else if (flush_wait & pipe_empty) begin
+      wc_flush <= 1'b1;
+    end
+  end
+
+  // Window guard: the earliest entry that a waiting field may still read
+  always_comb begin
+    guard_valid = 1'b0;
+    guard = '0;
+    if (gen_active & (gen_kind == KIND_DATA)) begin
+      guard_valid = 1'b1;
+      guard = 8'(({gen_start, 4'd0} + gen_pay[11:0]) >> 4);
+    end
+    if (desc_valid & (desc_kind == KIND_DATA)) begin
+      guard_valid = 1'b1;
+      guard = 8'(({desc_start, 4'd0} + desc_pay[11:0]) >> 4);
+    end
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (addr_valid & addr_pending[l]) begin
+        guard_valid = 1'b1;
+        guard = addr_pos[l][11:4];
+      end
+    end
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (issue_valid[l]) begin
+        guard_valid = 1'b1;
+        guard = issue_entry[l];
+      end
+    end
+  end
+
+  // Fetch pointer
+  // The bound message's queue slot can be reused once it retires, so its end
+  // entry is kept here as soon as it is known.
+  assign limit = bound_done ? bound_end : stage_written;
+  assign ahead = limit - fetch_ptr;
+  assign guard_gap = fetch_ptr - guard;
+  assign fetch_jump = guard_valid & guard_gap[7];
+  assign jump_gap = limit - guard;
+
+  // Skip only what has been written, so the tail never passes the head
+  assign jump_target = (jump_gap >= 8'd128) ? limit : guard;
+  assign fetch_valid = bound_valid & (ahead != 8'd0) & ~ahead[7] & ~fetch_jump &
+                       (~guard_valid | (guard_gap <= 8'd3)) & ~bist_active;
+  assign fetch_entry = fetch_ptr[STAGE_ADDR_W-1:0];
+  assign stage_tail = fetch_ptr;
+
+  // A descriptor write whose words are all in the table gives up the rest of
+  // its payload as it arrives, so a long one cannot fill the ring.
+  assign desc_drain = addr_valid & (addr_kind == KIND_DESC) & ~complete & ~(|issue_valid);
+  assign desc_end = msg_end[8*addr_slot +: 8];
+  assign desc_gap = desc_end - fetch_ptr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_ptr <= '0;
+      ready_limit <= '0;
+      bound_valid <= 1'b0;
+      bound_slot <= '0;
+      bound_done <= 1'b0;
+      bound_end <= '0;
+    end else begin
+      ready_limit <= fetch_ptr;
+      if (desc_retire & (desc_gap != 8'd0) & ~desc_gap[7]) begin
+        fetch_ptr <= desc_end;
+      end else if (desc_drain) begin
+        fetch_ptr <= stage_written;
+      end else if (fetch_jump) begin
+        fetch_ptr <= jump_target;
+      end else if (fetch_grant) begin
+        fetch_ptr <= fetch_ptr + 8'd1;
+      end
+      if (job_valid & job_ready & (job_kind == KIND_DATA)) begin
+        bound_valid <= 1'b1;
+        bound_slot <= job_slot;
+        bound_done <= 1'b0;
+      end else if (bound_valid & ~bound_done & msg_complete[bound_slot]) begin
+        bound_done <= 1'b1;
+        bound_end <= msg_end[8*bound_slot +: 8];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,199 @@
+// Slice ingress
+// Chunks are registered at the port, the first chunk of each message is decoded
+// into an eight-slot message queue and payload chunks of data messages and
+// descriptor writes go to the staging ring one entry each. The table loader reads
+// the queue in order, and the sequencer frees a slot when its message retires.
+// A slot's length and end entry are filled in when the message's last chunk has
+// been written.
+module slice_ingress
+  import scatter_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     bist_active,
+
+  // Slice input port
+  input  logic                     in_valid,
+  output logic                     in_ready,
+  input  logic [SLICE_IN_W-1:0]    in_data,
+  input  logic                     in_last,
+  input  logic [SLICE_EMPTY_W-1:0] in_empty,
+
+  // Staging ring
+  output logic                     stage_write,
+  output logic [SLICE_IN_W-1:0]    stage_wdata,
+  input  logic [7:0]               stage_written,
+  input  logic                     stage_room,
+
+  // Queue head for the table loader
+  output logic                     mq_valid,
+  output logic [1:0]               mq_kind,
+  output logic [2:0]               mq_slot,
+  output logic [7:0]               mq_index,
+  output logic [15:0]              mq_count,
+  output logic [ADDR_W-1:0]        mq_base,
+  output logic [7:0]               mq_start,
+  input  logic                     mq_pop,
+
+  // Completion of every slot
+  output logic [7:0]               msg_complete,
+  output logic [8*25-1:0]          msg_length,
+  output logic [8*8-1:0]           msg_end,
+  input  logic                     msg_retire
+);
+
+  logic                     chunk_valid;
+  logic [SLICE_IN_W-1:0]    chunk_data;
+  logic                     chunk_last;
+  logic [SLICE_EMPTY_W-1:0] chunk_empty;
+
+  logic                     first;
+  logic                     keep;
+  logic                     track;
+  logic [2:0]               current_slot;
+  logic [24:0]              current_length;
+  logic [24:0]              next_length;
+  logic [4:0]               chunk_bytes;
+
+  logic [3:0]               push_ptr;
+  logic [3:0]               load_ptr;
+  logic [3:0]               retire_ptr;
+  logic [3:0]               occupancy;
+
+  logic [1:0]               slot_kind [8];
+  logic [7:0]               slot_index [8];
+  logic [15:0]              slot_count [8];
+  logic [ADDR_W-1:0]        slot_base [8];
+  logic [7:0]               slot_start [8];
+
+  logic [7:0]               opcode;
+  logic                     header;
+  logic                     known;
+  logic                     accepted;
+  logic                     push;
+  logic                     finish;
+
+  // Input register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chunk_valid <= 1'b0;
+    end else begin
+      chunk_valid <= in_valid & in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid & in_ready) begin
+      chunk_data <= in_data;
+      chunk_last <= in_last;
+      chunk_empty <= in_empty;
+    end
+  end
+
+  // Header decode
+  assign opcode = chunk_data[7:0];
+  assign header = chunk_valid & first;
+  assign known = (opcode == OP_DATA) | (opcode == OP_DESC) | (opcode == OP_FLUSH);
+  assign accepted = known & ~(chunk_last & (chunk_empty != '0));
+  assign push = header & accepted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first <= 1'b1;
+      keep <= 1'b0;
+      track <= 1'b0;
+    end else if (chunk_valid) begin
+      first <= chunk_last;
+      if (header) begin
+        keep <= accepted & (opcode != OP_FLUSH);
+        track <= accepted;
+      end
+    end
+  end
+
+  // Payload to the ring
+  assign stage_write = chunk_valid & ~first & keep;
+  assign stage_wdata = chunk_data;
+
+  assign chunk_bytes = chunk_last ? 5'd16 - {1'b0, chunk_empty} : 5'd16;
+  assign next_length = (current_length > 25'h1ff_ffef) ? 25'h1ff_ffff : current_length + 25'(chunk_bytes);
+  assign finish = chunk_valid & chunk_last & (header ? accepted : track);
+
+  always_ff @(posedge clk) begin
+    if (header) begin
+      current_length <= '0;
+      current_slot <= push_ptr[2:0];
+    end else if (chunk_valid) begin
+      current_length <= next_length;
+    end
+  end
+
+  // Message queue
+  always_ff @(posedge clk) begin
+    if (push) begin
+      slot_kind[push_ptr[2:0]] <= opcode[1:0];
+      slot_index[push_ptr[2:0]] <= chunk_data[15:8];
+      slot_count[push_ptr[2:0]] <= chunk_data[31:16];
+      slot_base[push_ptr[2:0]] <= chunk_data[127:64];
+      slot_start[push_ptr[2:0]] <= stage_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      msg_complete <= '0;
+    end else begin
+      if (push) begin
+        msg_complete[push_ptr[2:0]] <= 1'b0;
+      end
+      if (finish) begin
+        msg_complete[header ? push_ptr[2:0] : current_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      if (header) begin
+        msg_length[25*push_ptr[2:0] +: 25] <= '0;
+        msg_end[8*push_ptr[2:0] +: 8] <= stage_written;
+      end else begin
+        msg_length[25*current_slot +: 25] <= keep ? next_length : '0;
+        msg_end[8*current_slot +: 8] <= stage_written + 8'(keep);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_ptr <= '0;
+      load_ptr <= '0;
+      retire_ptr <= '0;
+    end else begin
+      push_ptr <= push_ptr + 4'(push);
+      load_ptr <= load_ptr + 4'(mq_pop);
+      retire_ptr <= retire_ptr + 4'(msg_retire);
+    end
+  end
+
+  assign occupancy = push_ptr - retire_ptr;
+
+  assign mq_valid = (load_ptr != push_ptr);
+  assign mq_slot = load_ptr[2:0];
+  assign mq_kind = slot_kind[load_ptr[2:0]];
+  assign mq_index = slot_index[load_ptr[2:0]];
+  assign mq_count = slot_count[load_ptr[2:0]];
+  assign mq_base = slot_base[load_ptr[2:0]];
+  assign mq_start = slot_start[load_ptr[2:0]];
+
+  // Ready for the next cycle
+  // Three headers can be past the check when it is made, as with the ring.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= ~bist_active & stage_room & (occupancy <= 4'd5);
+    end
+  end
+
+endmodule

@@ -114,9 +114,7 @@ def signoff_netlist(level):
 SLICE_LEF = ROOT / "build" / "scatter_slice" / "views" / "scatter_slice.lef"
 
 
-def def_to_netlist(def_file, netlist, log_dir, slice_lef=None):
-    """Write the Verilog netlist of a placed or routed DEF, for a stage that has no final.v yet."""
-    need_file(def_file, "DEF")
+def kit_lefs(slice_lef=None):
     platform = platform_dir()
     lefs = [platform / "lef" / "asap7_tech_1x_201209.lef"]
     lefs += [platform / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in ("L", "R", "SL")]
@@ -124,13 +122,44 @@ def def_to_netlist(def_file, netlist, log_dir, slice_lef=None):
     block_lef = Path(slice_lef or SLICE_LEF)
     if block_lef.is_file():
         lefs.append(block_lef)
-    script = Path(log_dir) / "write_netlist.tcl"
-    lines = [f"read_lef {lef}" for lef in lefs]
-    lines += [f"read_def {Path(def_file).resolve()}", f"write_verilog {Path(netlist).resolve()}"]
+    return lefs
+
+
+def corner_libs(corner):
+    """Cells of every flavour at one corner, then the macros' typical views."""
+    lib_dir = platform_dir() / "lib" / "NLDM"
+    libs = []
+    for family in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
+        for flavour in ("LVT", "RVT", "SLVT"):
+            found = sorted(lib_dir.glob(f"asap7sc7p5t_{family}_{flavour}_{corner}_nldm_*.lib*"))
+            found = [f for f in found if "FAKE" not in f.name]
+            if not found:
+                raise CheckError(f"no {family} {flavour} Liberty at {corner} in {lib_dir}")
+            libs.append(found[0])
+    libs += [need_file(lib_dir / f"{name}.lib", "macro Liberty") for name in MACROS]
+    return libs
+
+
+def def_to_netlist(def_file, netlist, log_dir, slice_lef=None, spef=None):
+    """Write the Verilog netlist of a placed or routed DEF, for a stage that has no final.v yet.
+
+    With spef, the parasitics estimated from the placement are written too, at
+    the slow corner's wire settings of the platform.
+    """
+    need_file(def_file, "DEF")
+    lines = [f"read_lef {lef}" for lef in kit_lefs(slice_lef)]
+    lines.append(f"read_def {Path(def_file).resolve()}")
+    lines.append(f"write_verilog {Path(netlist).resolve()}")
+    if spef:
+        lines += [f"read_liberty {lib}" for lib in corner_libs("SS")]
+        lines.append(f"source {platform_dir() / 'setRC.tcl'}")
+        lines.append(f"estimate_parasitics -placement -spef_file {Path(spef).resolve()}")
+    stem = Path(netlist).stem
+    script = Path(log_dir) / f"{stem}_def.tcl"
     script.write_text("\n".join(lines) + "\n")
-    code, text = run(tool_command("PNR") + [str(script)], Path(log_dir) / "write_netlist.log")
-    if code != 0 or not Path(netlist).is_file():
-        raise CheckError(f"the netlist of {def_file} could not be written, see {log_dir}/write_netlist.log")
+    code, text = run(tool_command("PNR") + [str(script)], Path(log_dir) / f"{stem}_def.log")
+    if code != 0 or not Path(netlist).is_file() or (spef and not Path(spef).is_file()):
+        raise CheckError(f"{def_file} could not be converted, see {log_dir}/{stem}_def.log")
     return Path(netlist)
 
 

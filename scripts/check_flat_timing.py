@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+# Flat timing across the hierarchy: the top and six slice copies, every mode at SS and FF
+
+import argparse
+import re
+
+import sim_common as common
+
+MODES = ("func", "shift", "capture", "bist")
+CORNERS = ("SS", "FF")
+
+
+def placed_inputs(level, def_file, work, slice_lef):
+    def_file = def_file or common.ROOT / "build" / level / "place" / "placed.def"
+    netlist = work / f"{level}.v"
+    spef = work / f"{level}.spef"
+    common.def_to_netlist(def_file, netlist, work, slice_lef, spef)
+    return netlist, {corner: spef for corner in CORNERS}
+
+
+def final_inputs(level):
+    out = common.ROOT / "build" / "signoff" / level
+    netlist = common.need_file(out / "layout" / "final.v", f"{level} final netlist")
+    spefs = {corner: common.need_file(out / "parasitics" / f"{corner}.spef", f"{level} {corner} parasitics")
+             for corner in CORNERS}
+    return netlist, spefs
+
+
+def main():
+    parser = argparse.ArgumentParser(description="flat timing of the engine with every slice copy")
+    parser.add_argument("--stage", choices=("final", "placed"), default="final",
+                        help="sign-off outputs, or placed DEFs with estimated parasitics and ideal clocks")
+    parser.add_argument("--def", dest="def_file", help="the top's placed DEF in place of the flow's")
+    parser.add_argument("--slice-def", help="the slice's placed DEF in place of the flow's")
+    parser.add_argument("--slice-lef", help="the slice's abstract, to read the top's DEF")
+    parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
+    args = parser.parse_args()
+
+    def body():
+        work = common.work_dir("flat_timing", args.stage)
+        if args.stage == "final":
+            top, top_spefs = final_inputs("scatter_engine")
+            block, block_spefs = final_inputs("scatter_slice")
+        else:
+            top, top_spefs = placed_inputs("scatter_engine", args.def_file, work, args.slice_lef)
+            block, block_spefs = placed_inputs("scatter_slice", args.slice_def, work, None)
+
+        passed = True
+        for mode in args.modes:
+            sdc = common.need_file(common.ROOT / "constraints" / f"scatter_engine_{mode}.sdc", f"{mode} constraints")
+            for corner in CORNERS:
+                env = {
+                    "FLAT_LIBS": " ".join(str(lib) for lib in common.corner_libs(corner)),
+                    "FLAT_TOP_NETLIST": str(top),
+                    "FLAT_SLICE_NETLIST": str(block),
+                    "FLAT_TOP_SPEF": str(top_spefs[corner]),
+                    "FLAT_SLICE_SPEF": str(block_spefs[corner]),
+                    "FLAT_SDC": str(sdc),
+                    "FLAT_CLOCK_TREE": "1" if args.stage == "final" else "0",
+                }
+                log_file = work / f"{mode}_{corner}.log"
+                script = common.ROOT / "scripts" / "check_flat_timing.tcl"
+                code, log = common.run(common.tool_command("PNR") + [str(script)], log_file, env=env)
+                setup = re.search(r"worst slack max (\S+)", log)
+                hold = re.search(r"worst slack min (\S+)", log)
+                tns_setup = re.search(r"tns max (\S+)", log)
+                tns_hold = re.search(r"tns min (\S+)", log)
+                instances = re.search(r"flat: instances (\d+)", log)
+                bare = re.search(r"(\d+) nets have no parasitics", log)
+                unannotated = int(bare.group(1)) if bare else 0
+                if code != 0 or not (setup and hold and instances):
+                    print(f"flat_timing {mode} {corner}: no result, see {log_file}")
+                    passed = False
+                    continue
+                # The constraints count in ps
+                worst_setup = float(setup.group(1)) / 1000
+                worst_hold = float(hold.group(1)) / 1000
+                # Sign-off's parasitics cover every loaded net, so a bare net here means a copy was read wrongly.
+                good = worst_setup >= 0 and worst_hold >= 0 and (args.stage == "placed" or unannotated == 0)
+                print(f"flat_timing {mode} {corner}: setup_ns {worst_setup:.4f} hold_ns {worst_hold:.4f} "
+                      f"tns_setup_ns {float(tns_setup.group(1)) / 1000 if tns_setup else float('nan'):.3f} "
+                      f"tns_hold_ns {float(tns_hold.group(1)) / 1000 if tns_hold else float('nan'):.3f} "
+                      f"instances {instances.group(1)} nets_without_parasitics {unannotated} {'ok' if good else 'FAIL'}")
+                passed &= good
+        return passed
+
+    common.main_guard(f"check_flat_timing {args.stage}", body)
+
+
+if __name__ == "__main__":
+    main()

@@ -137,11 +137,15 @@ module pack_shifter
     end
   end
 
-  assign slide = |(accept & reaches_next);
   assign all_taken = head_valid & ((queue_pending[0] & ~accept) == '0);
 
+  // Besides reaching H+2, a full low half and the end of a message also slide
+  // the window, so a half leaves as soon as nothing more can be added to it.
+  assign slide = (|(accept & reaches_next)) |
+                 (out_free & ~draining & ((low_mask == '1) | (all_taken & queue_end[0])));
+
   // A field that fits nowhere moves the window once nothing was taken
-  assign move = head_valid & (accept == '0) & ~all_taken & ~blocked & (out_free | (low_mask == '0));
+  assign move = head_valid & (accept == '0) & ~all_taken & ~blocked & ~slide & (out_free | (low_mask == '0));
 
   always_comb begin
     first_half = field_half[LANES-1];

@@ -1,9 +1,10 @@
 // Write-combining buffer of a slice
-// Half-lines wait in an input stage while the slot of their line is looked up,
-// then merge into the open line. A full open line leaves as an ordered write, and
-// a partial one is parked whole in its direct-mapped slot. A line that finds its
-// own copy in the slot reloads it, and one that finds another partial line sends
-// that line to a merge buffer with an eviction read. A flush empties everything.
+// Half-lines merge into the open line, and a half-line of a new line replaces it
+// at once while the new line's slot is looked up behind it. A full open line
+// leaves as an ordered write and never needs its slot. A partial one is parked
+// whole in its slot, after reloading its own older copy from there or after
+// sending another partial line from there to a merge buffer with an eviction
+// read. A flush parks the open line and then evicts every slot the same way.
 module write_combine
   import scatter_pkg::*;
 (
@@ -70,6 +71,20 @@ module write_combine
   input  logic                   req_idle
 );
 
+  typedef enum logic [2:0] {
+    LOOKUP_FREE,
+    LOOKUP_ISSUE,
+    LOOKUP_WAIT,
+    LOOKUP_READY,
+    LOOKUP_OTHER
+  } lookup_t;
+
+  typedef enum logic [1:0] {
+    SWEEP_IDLE,
+    SWEEP_WAIT,
+    SWEEP_READY
+  } sweep_t;
+
   logic                   run;
 
   logic                   skid_valid;
@@ -86,8 +101,8 @@ module write_combine
   logic                   s0_half;
   logic [LINE_BYTES-1:0]  s0_line_mask;
   logic                   s0_same_line;
-  logic                   s0_same_slot;
   logic                   s0_slot_valid;
+  logic                   s0_slot_held;
   logic                   s0_load;
   logic [HALF_ADDR_W-1:0] in_addr;
   logic [LINE_ADDR_W-1:0] in_line;
@@ -100,54 +115,56 @@ module write_combine
   logic [LINE_BYTES-1:0]  open_mask;
   logic [SLOT_W-1:0]      open_slot;
   logic                   open_partial;
+  lookup_t                lookup;
 
   logic [SLOTS-1:0]       slot_valid;
+  logic                   tag_match;
+  logic                   lookup_hit;
+  logic                   lookup_done;
 
-  logic                   lookup_wait;
-  logic                   lookup_ready;
-  logic                   lookup_sweep;
-  logic [SLOT_W-1:0]      lookup_slot;
-  logic                   tag_hit;
+  localparam int SWEEP_GROUPS = SLOTS / 8;
+
+  sweep_t                 sweep;
+  logic [SWEEP_GROUPS-1:0] group_any;
+  logic [2:0]             group_low [SWEEP_GROUPS];
+  logic                   sweep_any;
+  logic [SLOT_W-1:0]      sweep_slot;
 
   logic                   flush_busy;
   logic                   flush_armed;
-  logic                   flush_input_empty;
-  logic                   sweep_any;
-  logic [SLOT_W-1:0]      sweep_slot;
+  logic                   flush_finish;
 
   logic                   free_any;
   logic [BUF_W-1:0]       free_index;
   logic                   all_free;
 
   logic                   hl_fire;
-  logic                   same_line;
   logic                   merge_now;
   logic                   new_line;
-  logic                   slot_clash;
-  logic                   slot_clear;
-  logic                   open_vacant;
+  logic                   leave_asked;
   logic                   write_want;
-  logic                   evict_s0_want;
-  logic                   evict_sweep_want;
-  logic                   open_leave;
-  logic                   promote_empty;
-  logic                   promote_reload;
-  logic                   promote_evict;
+  logic                   evict_want;
+  logic                   sweep_want;
+  logic                   leave_full;
+  logic                   park_free;
+  logic                   park_evict;
+  logic                   park;
   logic                   promote;
   logic                   s0_take;
-  logic                   retire_s0;
-  logic                   retire_flush;
-  logic                   park;
   logic                   sweep_evict;
   logic                   alloc;
-  logic                   read_s0;
+  logic                   read_promote;
+  logic                   read_issue;
   logic                   read_sweep;
   logic                   read_now;
-  logic                   read_side;
-  logic [SLOT_W-1:0]      read_slot;
-  logic                   flush_finish;
+  logic [SLOT_W-1:0]      port_slot;
+  logic                   reload;
   logic                   open_load;
   logic [LINE_BYTES-1:0]  open_mask_next;
+  logic                   open_full_next;
+  logic                   full_merge;
+  logic                   full_reload;
+  logic                   full_both;
 
   assign run = !bist_active;
 
@@ -201,14 +218,14 @@ module write_combine
   assign s0_line_mask = s0_half ? {s0_mask, {HALF_BYTES{1'b0}}} : {{HALF_BYTES{1'b0}}, s0_mask};
 
   // Input stage against the open line
-  // The comparisons are made as a half-line enters the input stage, against the
-  // open line as it will be in the next cycle, and the slot's valid bit follows
-  // the writes and evictions of that cycle. The open line only changes when the
-  // input stage is taken, so the flags hold while it waits.
+  // Both flags are taken as a half-line enters the input stage, against the open
+  // line and the slot valid bits as they will be in the next cycle. The open
+  // line only changes when the input stage is taken, and a slot is only parked
+  // in then or during a flush, so while the half-line waits only a reload of the
+  // open line can empty its slot.
   always_ff @(posedge clk) begin
     if (s0_load) begin
-      s0_same_line <= open_load ? in_line == s0_line : in_line == open_addr;
-      s0_same_slot <= open_load ? in_slot == s0_slot : in_slot == open_slot;
+      s0_same_line <= promote ? in_line == s0_line : in_line == open_addr;
     end
   end
 
@@ -216,118 +233,118 @@ module write_combine
     if (s0_load) begin
       if (park && in_slot == open_slot) begin
         s0_slot_valid <= 1'b1;
-      end else if (slot_clear && in_slot == s0_slot) begin
+      end else if (lookup_hit && in_slot == open_slot) begin
         s0_slot_valid <= 1'b0;
       end else begin
         s0_slot_valid <= slot_valid[in_slot];
       end
-    end else if (park && s0_slot == open_slot) begin
-      s0_slot_valid <= 1'b1;
+    end else if (lookup_hit && s0_slot == open_slot) begin
+      s0_slot_valid <= 1'b0;
     end
   end
 
-  // Line status
+  // The new line's slot is held if the input stage saw it valid and the old
+  // line's hit does not empty it now, or if the old line is parked in it now.
+  assign s0_slot_held = (s0_slot_valid && !(lookup_hit && s0_slot == open_slot)) || (park && s0_slot == open_slot);
+
+  assign merge_now = run && s0_valid && open_valid && s0_same_line && !open_full;
+  assign new_line = run && s0_valid && !(open_valid && s0_same_line && !open_full);
+
+  // Slot status of the open line
+  // A slot is read only when it is held, and nothing but the open line's own
+  // reload empties it while the line is open, so the lookup needs no valid bit.
   assign open_slot = open_addr[SLOT_W-1:0];
   assign open_partial = open_valid && !open_full;
-  assign same_line = open_valid && s0_same_line;
-  assign tag_hit = tag_rdata == {{(64 - LINE_ADDR_W){1'b0}}, s0_line};
+  assign tag_match = tag_rdata == {{(64 - LINE_ADDR_W){1'b0}}, open_addr};
+  assign lookup_hit = lookup == LOOKUP_READY && tag_match;
+  assign lookup_done = lookup == LOOKUP_FREE || lookup == LOOKUP_OTHER || lookup == LOOKUP_READY;
 
-  // The open line never has its own slot valid, so a half-line of another line
-  // that maps to the same slot first parks the open line there and then looks
-  // the slot up like any other.
-  assign merge_now = run && s0_valid && same_line && !open_full;
-  assign new_line = run && s0_valid && !(same_line && !open_full);
-  assign slot_clash = open_partial && s0_same_slot;
+  // Leaving the open line
+  // A full line may leave once its lookup is back, because an older copy of it
+  // in the slot must be dropped. A partial line leaves only when a new line or a
+  // flush asks, and only from a settled lookup, which keeps the tag comparison
+  // off the macro enables and the input stage.
+  assign leave_asked = new_line || (flush_busy && !s0_valid);
+  assign write_want = run && open_valid && open_full && lookup_done;
+  assign evict_want = run && open_partial && lookup == LOOKUP_OTHER && leave_asked && free_any;
+  assign sweep_want = run && sweep == SWEEP_READY && free_any;
+
+  assign leave_full = write_want && ord_ready;
+  assign park_free = run && open_partial && lookup == LOOKUP_FREE && leave_asked;
+  assign park_evict = evict_want && ord_ready;
+  assign park = park_free || park_evict;
+  assign sweep_evict = sweep_want && ord_ready;
+  assign alloc = park_evict || sweep_evict;
+
+  assign promote = new_line && (!open_valid || leave_full || park);
+  assign s0_take = merge_now || promote;
+  assign reload = lookup_hit && !promote;
 
   // Ordered stream
-  // A full open line leaves ahead of an eviction read, which waits a cycle.
-  assign write_want = run && open_valid && open_full;
-  assign evict_s0_want = new_line && !slot_clash && lookup_ready && !lookup_sweep && !tag_hit && free_any && !write_want;
-  assign evict_sweep_want = run && lookup_ready && lookup_sweep && free_any && !write_want;
-
-  assign ord_valid = write_want || evict_s0_want || evict_sweep_want;
+  assign ord_valid = write_want || evict_want || sweep_want;
   assign ord_read = !write_want;
   assign ord_addr = write_want ? open_addr : tag_rdata[LINE_ADDR_W-1:0];
   assign ord_tag = free_index;
   assign ord_data = open_data;
 
-  assign open_leave = write_want && ord_ready;
-
-  // Moving the input stage into the open line
-  // A partial open line goes to its slot in the same cycle, which never is the
-  // slot that the new line reads.
-  assign open_vacant = !open_valid || open_partial || open_leave;
-  assign promote_empty = new_line && !slot_clash && !s0_slot_valid && open_vacant;
-  assign promote_reload = new_line && !slot_clash && lookup_ready && !lookup_sweep && tag_hit && open_vacant;
-  assign promote_evict = evict_s0_want && ord_ready;
-  assign promote = promote_empty || promote_reload || promote_evict;
-  assign s0_take = merge_now || promote;
-
-  assign retire_s0 = new_line && slot_clash;
-  assign retire_flush = run && flush_busy && !s0_valid && open_partial;
-  assign park = retire_s0 || retire_flush || (promote && open_partial);
-
-  assign sweep_evict = evict_sweep_want && ord_ready;
-  assign slot_clear = promote_reload || promote_evict;
-  assign alloc = promote_evict || sweep_evict;
-
-  // Slot reads
-  // Reads are issued only from the registered input stage or the sweep, never
-  // in a cycle that writes a slot, so a slot written in one cycle reads back new
-  // in the next and no bypass is needed.
-  assign read_s0 = new_line && !slot_clash && s0_slot_valid && !lookup_wait && !lookup_ready;
-  assign read_sweep = run && flush_input_empty && !open_valid && sweep_any && !lookup_wait && !lookup_ready;
-  assign read_now = read_s0 || read_sweep;
+  // Slot lookup
+  // A new line reads its slot in the cycle it enters the open line, unless the
+  // old line is parked in that cycle, in which case it reads in the next. A
+  // slot written in one cycle therefore always reads back new. The read may be
+  // issued for a slot that the old line's reload empties in that cycle, and its
+  // data is then not used, since the lookup starts free. The read data of
+  // the open line's lookup is held in the wrapper until the line leaves, since
+  // no other read is issued meanwhile.
+  assign read_promote = promote && s0_slot_valid && !park;
+  assign read_issue = run && lookup == LOOKUP_ISSUE;
+  assign read_now = read_promote || read_issue || read_sweep;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lookup_wait <= 1'b0;
-      lookup_ready <= 1'b0;
-      lookup_sweep <= 1'b0;
-    end else begin
-      lookup_wait <= read_now;
-      if (lookup_wait) begin
-        lookup_ready <= 1'b1;
-      end else if (promote || sweep_evict) begin
-        lookup_ready <= 1'b0;
+      lookup <= LOOKUP_FREE;
+    end else if (promote) begin
+      if (!s0_slot_held) begin
+        lookup <= LOOKUP_FREE;
+      end else if (park) begin
+        lookup <= LOOKUP_ISSUE;
+      end else begin
+        lookup <= LOOKUP_WAIT;
       end
-      if (read_now) begin
-        lookup_sweep <= read_sweep;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_now) begin
-      lookup_slot <= read_slot;
+    end else if (read_issue) begin
+      lookup <= LOOKUP_WAIT;
+    end else if (lookup == LOOKUP_WAIT) begin
+      lookup <= LOOKUP_READY;
+    end else if (lookup == LOOKUP_READY) begin
+      lookup <= tag_match ? LOOKUP_FREE : LOOKUP_OTHER;
     end
   end
 
   // Memory ports
-  // The data address is chosen by a short condition under which no slot can be
-  // written, rather than by the read decision itself, which is too late for the
-  // macro's setup.
-  assign read_slot = s0_valid ? s0_slot : sweep_slot;
-  assign read_side = !lookup_wait && !lookup_ready && (s0_valid ? s0_slot_valid : !open_valid);
+  // The port address is chosen from flops alone. A partial open line is the only
+  // one that parks or issues a delayed read, and otherwise a read is for the
+  // input stage or, with both empty, for the sweep.
+  assign port_slot = open_partial ? open_slot : (s0_valid ? s0_slot : sweep_slot);
 
   assign wcd_ce = park || read_now;
   assign wcd_we = park;
-  assign wcd_addr = read_side ? read_slot : open_slot;
+  assign wcd_addr = port_slot;
   assign wcd_wdata = open_data;
 
   assign tag_we = park;
   assign tag_waddr = open_slot;
   assign tag_wdata = {{(64 - LINE_ADDR_W){1'b0}}, open_addr};
   assign tag_re = read_now;
-  assign tag_raddr = read_slot;
+  assign tag_raddr = port_slot;
 
   assign msk_we = park;
   assign msk_waddr = open_slot;
   assign msk_wdata = open_mask;
   assign msk_re = read_now;
-  assign msk_raddr = read_slot;
+  assign msk_raddr = port_slot;
 
   // Slot valid bits
+  // An evicted line's slot stays valid, since the open line is parked in it in
+  // the same cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
@@ -335,9 +352,9 @@ module write_combine
       for (int s = 0; s < SLOTS; s++) begin
         if (park && open_slot == SLOT_W'(s)) begin
           slot_valid[s] <= 1'b1;
-        end else if (slot_clear && s0_slot == SLOT_W'(s)) begin
+        end else if (lookup_hit && open_slot == SLOT_W'(s)) begin
           slot_valid[s] <= 1'b0;
-        end else if (sweep_evict && lookup_slot == SLOT_W'(s)) begin
+        end else if (sweep_evict && sweep_slot == SLOT_W'(s)) begin
           slot_valid[s] <= 1'b0;
         end
       end
@@ -345,15 +362,35 @@ module write_combine
   end
 
   // Open line
-  assign open_load = merge_now || promote;
+  assign open_load = merge_now || promote || reload;
 
   always_comb begin
-    if (merge_now) begin
-      open_mask_next = open_mask | s0_line_mask;
-    end else if (promote_reload) begin
-      open_mask_next = msk_rdata | s0_line_mask;
-    end else begin
+    open_mask_next = open_mask;
+    if (promote) begin
       open_mask_next = s0_line_mask;
+    end else begin
+      if (merge_now) begin
+        open_mask_next = open_mask_next | s0_line_mask;
+      end
+      if (reload) begin
+        open_mask_next = open_mask_next | msk_rdata;
+      end
+    end
+  end
+
+  // Full flags for each way the mask can grow, so that the late decision only
+  // picks one. A promoted half-line alone is never full.
+  assign full_merge = &(open_mask | s0_line_mask);
+  assign full_reload = &(open_mask | msk_rdata);
+  assign full_both = &(open_mask | s0_line_mask | msk_rdata);
+
+  always_comb begin
+    if (promote) begin
+      open_full_next = 1'b0;
+    end else if (merge_now) begin
+      open_full_next = reload ? full_both : full_merge;
+    end else begin
+      open_full_next = full_reload;
     end
   end
 
@@ -363,43 +400,70 @@ module write_combine
       open_full <= 1'b0;
     end else if (open_load) begin
       open_valid <= 1'b1;
-      open_full <= &open_mask_next;
-    end else if (open_leave || retire_s0 || retire_flush) begin
+      open_full <= open_full_next;
+    end else if (leave_full || park) begin
       open_valid <= 1'b0;
       open_full <= 1'b0;
     end
   end
 
-  // Bytes that the half-line does not write keep the old open line, or take the
-  // slot's copy on a reload. After a plain promotion they are don't-care, since
-  // their mask bits are clear.
+  // On a reload the slot's copy fills only the bytes that the open line has not
+  // written since it entered. After a promotion the bytes outside the half-line
+  // are don't-care, since their mask bits are clear, so the reload need not
+  // wait for the promotion decision.
   always_ff @(posedge clk) begin
-    if (open_load) begin
+    if (promote) begin
       open_addr <= s0_line;
+    end
+    if (open_load) begin
       open_mask <= open_mask_next;
-      for (int b = 0; b < LINE_BYTES; b++) begin
-        if (s0_line_mask[b]) begin
-          open_data[8*b +: 8] <= s0_data[8*(b % HALF_BYTES) +: 8];
-        end else if (promote_reload) begin
-          open_data[8*b +: 8] <= wcd_rdata[8*b +: 8];
-        end
+    end
+    for (int b = 0; b < LINE_BYTES; b++) begin
+      if (s0_take && s0_line_mask[b]) begin
+        open_data[8*b +: 8] <= s0_data[8*(b % HALF_BYTES) +: 8];
+      end else if (lookup_hit && !open_mask[b]) begin
+        open_data[8*b +: 8] <= wcd_rdata[8*b +: 8];
       end
     end
   end
 
   // Flush sweep
+  // The lowest held slot is found in groups of eight, to keep the search off a
+  // 64-long priority chain in front of the macro address.
   always_comb begin
+    for (int g = 0; g < SWEEP_GROUPS; g++) begin
+      group_any[g] = |slot_valid[8*g +: 8];
+      group_low[g] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (slot_valid[8*g + i]) begin
+          group_low[g] = 3'(i);
+        end
+      end
+    end
     sweep_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_valid[s]) begin
-        sweep_slot = SLOT_W'(s);
+    for (int g = SWEEP_GROUPS - 1; g >= 0; g--) begin
+      if (group_any[g]) begin
+        sweep_slot = {3'(g), group_low[g]};
       end
     end
   end
 
-  assign sweep_any = |slot_valid;
-  assign flush_input_empty = flush_busy && !s0_valid;
-  assign flush_finish = run && flush_input_empty && !open_valid && !sweep_any && !lookup_wait && !lookup_ready && all_free && req_idle;
+  assign sweep_any = |group_any;
+  assign read_sweep = run && flush_busy && !s0_valid && !open_valid && sweep_any && sweep == SWEEP_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep <= SWEEP_IDLE;
+    end else if (read_sweep) begin
+      sweep <= SWEEP_WAIT;
+    end else if (sweep == SWEEP_WAIT) begin
+      sweep <= SWEEP_READY;
+    end else if (sweep_evict) begin
+      sweep <= SWEEP_IDLE;
+    end
+  end
+
+  assign flush_finish = run && flush_busy && !s0_valid && !open_valid && !sweep_any && sweep == SWEEP_IDLE && all_free && req_idle;
 
   // A flush is taken once per rise of wc_flush, so a request still held in the
   // cycle after wc_flush_done does not start a second one.

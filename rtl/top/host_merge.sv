@@ -1,0 +1,743 @@
+// Host request merge, lock table and response fan-out
+// Every slice stream beat enters a queue of its own. A central arbiter picks
+// one write line and one read candidate a cycle from the queue heads, checks
+// them a cycle later against the lock table and the writes in flight, and
+// grants them. A granted line crosses from its column in two half-line beats
+// and is assembled in front of the host write register, while a granted read
+// goes straight to the host read register and locks its line.
+module host_merge
+  import scatter_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst,
+
+  // Slice request streams
+  input  logic [SLICES-1:0]                  req_valid,
+  input  logic [SLICES-1:0]                  req_merge,
+  input  logic [SLICES-1:0]                  req_read,
+  input  logic [SLICES-1:0]                  req_high,
+  input  logic [SLICES-1:0][LINE_ADDR_W-1:0] req_addr,
+  input  logic [SLICES-1:0][BUF_W-1:0]       req_tag,
+  input  logic [SLICES-1:0][HALF_W-1:0]      req_data,
+  output logic [SLICES-1:0][1:0]             req_credit,
+
+  // Slice responses
+  output logic [SLICES-1:0]                  rsp_valid,
+  output logic [SLICES-1:0][BUF_W-1:0]       rsp_tag,
+  output logic [SLICES-1:0]                  rsp_high,
+  output logic [SLICES-1:0][HALF_W-1:0]      rsp_data,
+
+  // Host write channel
+  output logic                               host_wr_valid,
+  input  logic                               host_wr_ready,
+  output logic [LINE_ADDR_W-1:0]             host_wr_addr,
+  output logic [LINE_W-1:0]                  host_wr_data,
+  output logic [LINE_BYTES-1:0]              host_wr_be,
+
+  // Host read requests
+  output logic                               host_rd_valid,
+  input  logic                               host_rd_ready,
+  output logic [LINE_ADDR_W-1:0]             host_rd_addr,
+  output logic [TAG_W-1:0]                   host_rd_tag,
+
+  // Host read responses
+  input  logic                               host_rsp_valid,
+  output logic                               host_rsp_ready,
+  input  logic [LINE_W-1:0]                  host_rsp_data,
+  input  logic [TAG_W-1:0]                   host_rsp_tag,
+  output logic                               host_rsp_stray,
+
+  output logic                               idle
+);
+
+  localparam int STREAMS = 2 * SLICES;
+  localparam int STREAM_W = 4;
+  localparam int COLUMNS = 3;
+  localparam int COLUMN_W = 2;
+  localparam int TAGS = SLICES * MERGE_BUFFERS;
+
+  // Lines granted and not yet seen accepted. Six keep a line a cycle going
+  // over the four-cycle grant-to-output latency plus the registered accept.
+  localparam int LINE_SLOTS = 6;
+  localparam int BUFFER_LINES = LINE_SLOTS - 1;
+  localparam int BUFFER_W = 3;
+  localparam int SLOT_COUNT_W = 3;
+
+  function automatic logic [COLUMN_W-1:0] stream_column(int stream);
+    return COLUMN_W'((stream / 2) % COLUMNS);
+  endfunction
+
+  // Stream queues
+  logic [STREAMS-1:0]                  head_valid;
+  logic [STREAMS-1:0]                  head_read;
+  logic [STREAMS-1:0][LINE_ADDR_W-1:0] head_addr;
+  logic [STREAMS-1:0][BUF_W-1:0]       head_tag;
+  logic [STREAMS-1:0]                  head_line;
+  logic [STREAMS-1:0][HALF_W-1:0]      head_data;
+  logic [STREAMS-1:0]                  pop;
+  logic [STREAMS-1:0]                  credit;
+
+  // Candidates
+  logic [STREAMS-1:0]                  write_eligible;
+  logic                                write_found;
+  logic [STREAM_W-1:0]                 write_pick;
+  logic [STREAM_W-1:0]                 write_last;
+  logic [STREAM_W-1:0]                 write_later;
+  logic                                write_later_found;
+  logic [LINE_ADDR_W-1:0]              write_pick_addr;
+  logic [BUF_W-1:0]                    write_pick_tag;
+  logic                                write_cand_valid;
+  logic [STREAM_W-1:0]                 write_cand_stream;
+  logic [COLUMN_W-1:0]                 write_cand_column;
+  logic                                write_cand_merge;
+  logic [LINE_ADDR_W-1:0]              write_cand_addr;
+  logic [TAG_W-1:0]                    write_cand_tag;
+
+  logic [SLICES-1:0]                   read_eligible;
+  logic                                read_found;
+  logic [SLICE_BITS-1:0]               read_pick;
+  logic [SLICE_BITS-1:0]               read_last;
+  logic [SLICE_BITS-1:0]               read_later;
+  logic                                read_later_found;
+  logic [LINE_ADDR_W-1:0]              read_pick_addr;
+  logic [BUF_W-1:0]                    read_pick_tag;
+  logic                                read_cand_valid;
+  logic [SLICE_BITS-1:0]               read_cand_slice;
+  logic [LINE_ADDR_W-1:0]              read_cand_addr;
+  logic [TAG_W-1:0]                    read_cand_tag;
+
+  // Grants
+  logic [TAGS-1:0]                     lock_valid;
+  logic [LINE_ADDR_W-1:0]              lock_addr [TAGS];
+  logic [TAGS-1:0]                     read_outstanding;
+  logic [2**TAG_W-1:0]                 lock_valid_padded;
+  logic [2**TAG_W-1:0]                 outstanding_padded;
+  logic [TAGS-1:0]                     write_lock_hit;
+  logic [TAGS-1:0]                     read_lock_hit;
+  logic                                read_inflight_hit;
+  logic                                write_grant;
+  logic                                read_grant;
+  logic [STREAMS-1:0]                  write_grant_q;
+  logic [STREAMS-1:0]                  write_grant_qq;
+  logic [STREAMS-1:0]                  read_grant_q;
+  logic [STREAMS-1:0]                  busy;
+  logic                                write_cand_locked;
+  logic                                read_cand_conflict;
+  logic [STREAMS-1:0]                  write_blocked;
+  logic [SLICES-1:0]                   read_blocked;
+  logic [SLOT_COUNT_W-1:0]             line_count;
+
+  // Write path
+  logic [COLUMNS-1:0][HALF_W-1:0]      column_data;
+  logic [2:0]                          pipe_valid;
+  logic [LINE_ADDR_W-1:0]              pipe_addr [3];
+  logic                                pipe_merge [3];
+  logic [TAG_W-1:0]                    pipe_tag [3];
+  logic [COLUMN_W-1:0]                 pipe_column [3];
+  logic [HALF_W-1:0]                   low_source;
+  logic [HALF_W-1:0]                   high_source;
+  logic [HALF_W-1:0]                   low_half;
+  logic                                landing;
+  logic [LINE_W-1:0]                   landing_data;
+
+  logic [BUFFER_LINES-1:0]             buffer_valid;
+  logic [LINE_ADDR_W-1:0]              buffer_addr [BUFFER_LINES];
+  logic                                buffer_merge [BUFFER_LINES];
+  logic [TAG_W-1:0]                    buffer_tag [BUFFER_LINES];
+  logic [LINE_W-1:0]                   buffer_data [BUFFER_LINES];
+  logic [LINE_ADDR_W-1:0]              buffer_head_addr;
+  logic                                buffer_head_merge;
+  logic [TAG_W-1:0]                    buffer_head_tag;
+  logic [LINE_W-1:0]                   buffer_head_data;
+  logic [BUFFER_W-1:0]                 buffer_read_ptr;
+  logic [BUFFER_W-1:0]                 buffer_write_ptr;
+  logic                                buffer_empty;
+  logic                                buffer_push;
+  logic                                buffer_pop;
+
+  logic                                write_merge;
+  logic [TAG_W-1:0]                    write_tag;
+  logic                                write_free;
+  logic                                accepted_q;
+  logic                                accepted_merge_q;
+  logic [TAG_W-1:0]                    accepted_tag_q;
+
+  // Read path
+  logic                                read_free;
+  logic                                read_skid_valid;
+  logic [LINE_ADDR_W-1:0]              read_skid_addr;
+  logic [TAG_W-1:0]                    read_skid_tag;
+
+  // Responses
+  logic                                intake_valid;
+  logic                                intake_high;
+  logic [LINE_W-1:0]                   intake_data;
+  logic [TAG_W-1:0]                    intake_tag;
+  logic                                intake_stray;
+  logic                                emit_low;
+  logic                                emit_high;
+  logic                                beat_valid;
+  logic [SLICE_BITS-1:0]               beat_slice;
+  logic [BUF_W-1:0]                    beat_tag;
+  logic                                beat_high;
+  logic [HALF_W-1:0]                   beat_data;
+  logic [COLUMNS-1:0][1:0]             column_rsp_valid;
+  logic [COLUMNS-1:0][BUF_W-1:0]       column_rsp_tag;
+  logic [COLUMNS-1:0]                  column_rsp_high;
+  logic [COLUMNS-1:0][HALF_W-1:0]      column_rsp_data;
+
+  // Stream queues
+  for (genvar s = 0; s < SLICES; s++) begin : gen_slice
+    for (genvar m = 0; m < 2; m++) begin : gen_stream
+      merge_stream_queue u_queue (
+        .clk       (clk),
+        .rst       (rst),
+        .push      (req_valid[s] && req_merge[s] == 1'(m)),
+        .push_read (req_read[s]),
+        .push_high (req_high[s]),
+        .push_addr (req_addr[s]),
+        .push_tag  (req_tag[s]),
+        .push_data (req_data[s]),
+        .head_valid(head_valid[2*s+m]),
+        .head_read (head_read[2*s+m]),
+        .head_addr (head_addr[2*s+m]),
+        .head_tag  (head_tag[2*s+m]),
+        .head_line (head_line[2*s+m]),
+        .head_data (head_data[2*s+m]),
+        .pop       (pop[2*s+m]),
+        .credit    (credit[2*s+m])
+      );
+    end
+
+    assign req_credit[s] = {credit[2*s+1], credit[2*s]};
+  end
+
+  // Write candidate
+  // A column sends a line in two cycles, so the candidate's column sits out
+  // the next pick whether or not the candidate is granted.
+  always_comb begin
+    for (int k = 0; k < STREAMS; k++) begin
+      write_eligible[k] = head_line[k] && !busy[k] && !write_blocked[k]
+                        && !(write_cand_valid && write_cand_column == stream_column(k));
+    end
+  end
+
+  always_comb begin
+    write_pick = '0;
+    write_found = 1'b0;
+    write_later = '0;
+    write_later_found = 1'b0;
+    for (int k = STREAMS - 1; k >= 0; k--) begin
+      if (write_eligible[k]) begin
+        write_pick = STREAM_W'(k);
+        write_found = 1'b1;
+        if (k > int'(write_last)) begin
+          write_later = STREAM_W'(k);
+          write_later_found = 1'b1;
+        end
+      end
+    end
+    if (write_later_found) begin
+      write_pick = write_later;
+    end
+  end
+
+  always_comb begin
+    write_pick_addr = '0;
+    write_pick_tag = '0;
+    for (int k = 0; k < STREAMS; k++) begin
+      if (write_pick == STREAM_W'(k)) begin
+        write_pick_addr = head_addr[k];
+        write_pick_tag = head_tag[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_cand_valid <= 1'b0;
+      write_last <= STREAM_W'(STREAMS - 1);
+    end else begin
+      write_cand_valid <= write_found;
+      if (write_found) begin
+        write_last <= write_pick;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_found) begin
+      write_cand_stream <= write_pick;
+      write_cand_column <= stream_column(int'(write_pick));
+      write_cand_merge <= write_pick[0];
+      write_cand_addr <= write_pick_addr;
+      write_cand_tag <= {write_pick[STREAM_W-1:1], write_pick_tag};
+    end
+  end
+
+  // Read candidate
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      read_eligible[s] = head_valid[2*s] && head_read[2*s] && !busy[2*s] && !read_blocked[s]
+                       && !(read_cand_valid && read_cand_slice == SLICE_BITS'(s))
+                       && !lock_valid_padded[s*MERGE_BUFFERS + int'(head_tag[2*s])];
+    end
+  end
+
+  always_comb begin
+    read_pick = '0;
+    read_found = 1'b0;
+    read_later = '0;
+    read_later_found = 1'b0;
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      if (read_eligible[s]) begin
+        read_pick = SLICE_BITS'(s);
+        read_found = 1'b1;
+        if (s > int'(read_last)) begin
+          read_later = SLICE_BITS'(s);
+          read_later_found = 1'b1;
+        end
+      end
+    end
+    if (read_later_found) begin
+      read_pick = read_later;
+    end
+  end
+
+  always_comb begin
+    read_pick_addr = '0;
+    read_pick_tag = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (read_pick == SLICE_BITS'(s)) begin
+        read_pick_addr = head_addr[2*s];
+        read_pick_tag = head_tag[2*s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_cand_valid <= 1'b0;
+      read_last <= SLICE_BITS'(SLICES - 1);
+    end else begin
+      read_cand_valid <= read_found;
+      if (read_found) begin
+        read_last <= read_pick;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_found) begin
+      read_cand_slice <= read_pick;
+      read_cand_addr <= read_pick_addr;
+      read_cand_tag <= {read_pick, read_pick_tag};
+    end
+  end
+
+  // Lock and in-flight checks
+  always_comb begin
+    for (int e = 0; e < TAGS; e++) begin
+      write_lock_hit[e] = lock_valid[e] && lock_addr[e] == write_cand_addr;
+      read_lock_hit[e] = lock_valid[e] && lock_addr[e] == read_cand_addr;
+    end
+  end
+
+  // A read waits for every write of its line from grant to acceptance: the
+  // candidate being granted now, the grant pipeline, the line buffer and the
+  // host write register.
+  always_comb begin
+    read_inflight_hit = write_cand_valid && write_cand_addr == read_cand_addr;
+    for (int p = 0; p < 3; p++) begin
+      if (pipe_valid[p] && pipe_addr[p] == read_cand_addr) begin
+        read_inflight_hit = 1'b1;
+      end
+    end
+    for (int b = 0; b < BUFFER_LINES; b++) begin
+      if (buffer_valid[b] && buffer_addr[b] == read_cand_addr) begin
+        read_inflight_hit = 1'b1;
+      end
+    end
+    if (host_wr_valid && host_wr_addr == read_cand_addr) begin
+      read_inflight_hit = 1'b1;
+    end
+  end
+
+  // Grants
+  // Tags 24 to 31 are never issued, and read as having no lock and no read.
+  assign lock_valid_padded = {{(2**TAG_W-TAGS){1'b0}}, lock_valid};
+  assign outstanding_padded = {{(2**TAG_W-TAGS){1'b0}}, read_outstanding};
+
+  assign write_cand_locked = !write_cand_merge && write_lock_hit != '0;
+  assign read_cand_conflict = read_lock_hit != '0 || read_inflight_hit;
+
+  assign write_grant = write_cand_valid
+                     && !write_cand_locked
+                     && line_count < SLOT_COUNT_W'(LINE_SLOTS);
+
+  assign read_grant = read_cand_valid
+                    && !read_cand_conflict
+                    && !lock_valid_padded[read_cand_tag]
+                    && !read_skid_valid;
+
+  // A candidate stopped by a lock or a write in flight sits out the picks
+  // until the next host write is accepted, because only that can free it.
+  // Without this, two stopped candidates can take every pick in turn.
+  always_ff @(posedge clk) begin
+    if (rst || accepted_q) begin
+      write_blocked <= '0;
+      read_blocked <= '0;
+    end else begin
+      for (int k = 0; k < STREAMS; k++) begin
+        if (write_cand_valid && write_cand_locked && write_cand_stream == STREAM_W'(k)) begin
+          write_blocked[k] <= 1'b1;
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (read_cand_valid && read_cand_conflict && read_cand_slice == SLICE_BITS'(s)) begin
+          read_blocked[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_grant_q <= '0;
+      write_grant_qq <= '0;
+      read_grant_q <= '0;
+    end else begin
+      write_grant_q <= write_grant ? STREAMS'(1) << write_cand_stream : '0;
+      write_grant_qq <= write_grant_q;
+      read_grant_q <= read_grant ? STREAMS'(1) << (2 * int'(read_cand_slice)) : '0;
+    end
+  end
+
+  // A granted write pops its low half, then its high half; a read pops once.
+  assign pop = write_grant_q | write_grant_qq | read_grant_q;
+  assign busy = pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_count <= '0;
+    end else begin
+      line_count <= line_count + SLOT_COUNT_W'(write_grant) - SLOT_COUNT_W'(accepted_q);
+    end
+  end
+
+  // Lock table and read tags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock_valid <= '0;
+      read_outstanding <= '0;
+    end else begin
+      for (int e = 0; e < TAGS; e++) begin
+        if (read_grant && read_cand_tag == TAG_W'(e)) begin
+          lock_valid[e] <= 1'b1;
+          read_outstanding[e] <= 1'b1;
+        end else begin
+          if (accepted_q && accepted_merge_q && accepted_tag_q == TAG_W'(e)) begin
+            lock_valid[e] <= 1'b0;
+          end
+          if (emit_low && intake_tag == TAG_W'(e)) begin
+            read_outstanding[e] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TAGS; e++) begin
+      if (read_grant && read_cand_tag == TAG_W'(e)) begin
+        lock_addr[e] <= read_cand_addr;
+      end
+    end
+  end
+
+  // Column half-line registers
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int k = 0; k < STREAMS; k++) begin
+        if (stream_column(k) == COLUMN_W'(c) && (write_grant_q[k] || write_grant_qq[k])) begin
+          column_data[c] <= head_data[k];
+        end
+      end
+    end
+  end
+
+  // Grant pipeline
+  // The low half reaches the centre two cycles after the grant and the high
+  // half one cycle later, whatever the column.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pipe_valid <= '0;
+    end else begin
+      pipe_valid <= {pipe_valid[1:0], write_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_addr[0] <= write_cand_addr;
+    pipe_merge[0] <= write_cand_merge;
+    pipe_tag[0] <= write_cand_tag;
+    pipe_column[0] <= write_cand_column;
+    for (int p = 1; p < 3; p++) begin
+      pipe_addr[p] <= pipe_addr[p-1];
+      pipe_merge[p] <= pipe_merge[p-1];
+      pipe_tag[p] <= pipe_tag[p-1];
+      pipe_column[p] <= pipe_column[p-1];
+    end
+  end
+
+  always_comb begin
+    low_source = '0;
+    high_source = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (pipe_column[1] == COLUMN_W'(c)) begin
+        low_source = column_data[c];
+      end
+      if (pipe_column[2] == COLUMN_W'(c)) begin
+        high_source = column_data[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pipe_valid[1]) begin
+      low_half <= low_source;
+    end
+  end
+
+  assign landing = pipe_valid[2];
+  assign landing_data = {high_source, low_half};
+
+  // Line buffer and host write register
+  assign write_free = !host_wr_valid || host_wr_ready;
+  assign buffer_empty = buffer_valid == '0;
+  assign buffer_pop = write_free && !buffer_empty;
+  assign buffer_push = landing && !(write_free && buffer_empty);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_valid <= '0;
+      buffer_read_ptr <= '0;
+      buffer_write_ptr <= '0;
+    end else begin
+      for (int b = 0; b < BUFFER_LINES; b++) begin
+        if (buffer_push && buffer_write_ptr == BUFFER_W'(b)) begin
+          buffer_valid[b] <= 1'b1;
+        end else if (buffer_pop && buffer_read_ptr == BUFFER_W'(b)) begin
+          buffer_valid[b] <= 1'b0;
+        end
+      end
+      if (buffer_push) begin
+        buffer_write_ptr <= buffer_write_ptr == BUFFER_W'(BUFFER_LINES - 1) ? '0 : buffer_write_ptr + 1'b1;
+      end
+      if (buffer_pop) begin
+        buffer_read_ptr <= buffer_read_ptr == BUFFER_W'(BUFFER_LINES - 1) ? '0 : buffer_read_ptr + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BUFFER_LINES; b++) begin
+      if (buffer_push && buffer_write_ptr == BUFFER_W'(b)) begin
+        buffer_addr[b] <= pipe_addr[2];
+        buffer_merge[b] <= pipe_merge[2];
+        buffer_tag[b] <= pipe_tag[2];
+        buffer_data[b] <= landing_data;
+      end
+    end
+  end
+
+  always_comb begin
+    buffer_head_addr = '0;
+    buffer_head_merge = 1'b0;
+    buffer_head_tag = '0;
+    buffer_head_data = '0;
+    for (int b = 0; b < BUFFER_LINES; b++) begin
+      if (buffer_read_ptr == BUFFER_W'(b)) begin
+        buffer_head_addr = buffer_addr[b];
+        buffer_head_merge = buffer_merge[b];
+        buffer_head_tag = buffer_tag[b];
+        buffer_head_data = buffer_data[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_wr_valid <= 1'b0;
+    end else if (write_free) begin
+      host_wr_valid <= !buffer_empty || landing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_free) begin
+      if (!buffer_empty) begin
+        host_wr_addr <= buffer_head_addr;
+        host_wr_data <= buffer_head_data;
+        write_merge <= buffer_head_merge;
+        write_tag <= buffer_head_tag;
+      end else if (landing) begin
+        host_wr_addr <= pipe_addr[2];
+        host_wr_data <= landing_data;
+        write_merge <= pipe_merge[2];
+        write_tag <= pipe_tag[2];
+      end
+    end
+  end
+
+  assign host_wr_be = '1;
+
+  // The accept is registered before it frees a slot or a lock, to keep the
+  // host ready input off those paths.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted_q <= 1'b0;
+    end else begin
+      accepted_q <= host_wr_valid && host_wr_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accepted_merge_q <= write_merge;
+    accepted_tag_q <= write_tag;
+  end
+
+  // Host read register and skid
+  assign read_free = !host_rd_valid || host_rd_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_rd_valid <= 1'b0;
+      read_skid_valid <= 1'b0;
+    end else if (read_free) begin
+      host_rd_valid <= read_skid_valid || read_grant;
+      read_skid_valid <= 1'b0;
+    end else begin
+      read_skid_valid <= read_skid_valid || read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_free) begin
+      if (read_skid_valid) begin
+        host_rd_addr <= read_skid_addr;
+        host_rd_tag <= read_skid_tag;
+      end else if (read_grant) begin
+        host_rd_addr <= read_cand_addr;
+        host_rd_tag <= read_cand_tag;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!read_free && read_grant) begin
+      read_skid_addr <= read_cand_addr;
+      read_skid_tag <= read_cand_tag;
+    end
+  end
+
+  // Response intake
+  // The intake register loads whenever host_rsp_ready is high, so the host's
+  // valid input steers only the valid bit. A response is taken at most every
+  // other cycle because its fan-out takes two.
+  assign intake_stray = intake_valid && !intake_high
+                      && !outstanding_padded[intake_tag];
+  assign emit_low = intake_valid && !intake_high && !intake_stray;
+  assign emit_high = intake_valid && intake_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_rsp_ready <= 1'b0;
+      intake_valid <= 1'b0;
+      intake_high <= 1'b0;
+      host_rsp_stray <= 1'b0;
+    end else begin
+      host_rsp_ready <= !host_rsp_ready || !host_rsp_valid;
+      intake_valid <= host_rsp_ready ? host_rsp_valid : emit_low;
+      intake_high <= !host_rsp_ready;
+      host_rsp_stray <= host_rsp_stray || intake_stray;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_rsp_ready) begin
+      intake_data <= host_rsp_data;
+      intake_tag <= host_rsp_tag;
+    end
+  end
+
+  // Response fan-out
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= emit_low || emit_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_low || emit_high) begin
+      beat_slice <= intake_tag[TAG_W-1:BUF_W];
+      beat_tag <= intake_tag[BUF_W-1:0];
+      beat_high <= emit_high;
+      beat_data <= emit_high ? intake_data[LINE_W-1:HALF_W] : intake_data[HALF_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_rsp_valid <= '0;
+    end else begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        column_rsp_valid[c][0] <= beat_valid && beat_slice == SLICE_BITS'(c);
+        column_rsp_valid[c][1] <= beat_valid && beat_slice == SLICE_BITS'(c + COLUMNS);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (beat_valid && (beat_slice == SLICE_BITS'(c) || beat_slice == SLICE_BITS'(c + COLUMNS))) begin
+        column_rsp_tag[c] <= beat_tag;
+        column_rsp_high[c] <= beat_high;
+        column_rsp_data[c] <= beat_data;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_rsp
+    assign rsp_valid[s] = column_rsp_valid[s % COLUMNS][s / COLUMNS];
+    assign rsp_tag[s] = column_rsp_tag[s % COLUMNS];
+    assign rsp_high[s] = column_rsp_high[s % COLUMNS];
+    assign rsp_data[s] = column_rsp_data[s % COLUMNS];
+  end
+
+  // Idle for flush completion
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= head_valid == '0
+           && pop == '0
+           && !write_cand_valid
+           && !read_cand_valid
+           && pipe_valid == '0
+           && buffer_empty
+           && line_count == '0
+           && !host_wr_valid
+           && !host_rd_valid
+           && !read_skid_valid
+           && lock_valid == '0
+           && read_outstanding == '0
+           && !intake_valid
+           && !beat_valid
+           && column_rsp_valid == '0;
+    end
+  end
+
+endmodule

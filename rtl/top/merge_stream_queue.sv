@@ -1,0 +1,79 @@
+// Four-beat queue of one slice request stream, with its credit return
+module merge_stream_queue
+  import scatter_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // Beats from the slice
+  input  logic                   push,
+  input  logic                   push_read,
+  input  logic                   push_high,
+  input  logic [LINE_ADDR_W-1:0] push_addr,
+  input  logic [BUF_W-1:0]       push_tag,
+  input  logic [HALF_W-1:0]      push_data,
+
+  // Head for the arbiter
+  output logic                   head_valid,
+  output logic                   head_read,
+  output logic [LINE_ADDR_W-1:0] head_addr,
+  output logic [BUF_W-1:0]       head_tag,
+  output logic                   head_line,
+  output logic [HALF_W-1:0]      head_data,
+  input  logic                   pop,
+
+  output logic                   credit
+);
+
+  localparam int DEPTH = REQ_CREDITS;
+
+  logic                   entry_read [DEPTH];
+  logic                   entry_high [DEPTH];
+  logic [LINE_ADDR_W-1:0] entry_addr [DEPTH];
+  logic [BUF_W-1:0]       entry_tag [DEPTH];
+  logic [HALF_W-1:0]      entry_data [DEPTH];
+  logic [1:0]             write_ptr;
+  logic [1:0]             read_ptr;
+  logic [2:0]             count;
+
+  // Storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_read[write_ptr] <= push_read;
+      entry_high[write_ptr] <= push_high;
+      entry_addr[write_ptr] <= push_addr;
+      entry_tag[write_ptr] <= push_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && !push_read) begin
+      entry_data[write_ptr] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+      credit <= 1'b0;
+    end else begin
+      write_ptr <= write_ptr + 2'(push);
+      read_ptr <= read_ptr + 2'(pop);
+      count <= count + 3'(push) - 3'(pop);
+      credit <= pop;
+    end
+  end
+
+  // Head
+  // A write is offered only once both of its halves are queued, so the
+  // column can send them in two consecutive cycles.
+  assign head_valid = count != 3'd0;
+  assign head_read = entry_read[read_ptr];
+  assign head_addr = entry_addr[read_ptr];
+  assign head_tag = entry_tag[read_ptr];
+  assign head_data = entry_data[read_ptr];
+  assign head_line = count >= 3'd2 && !entry_read[read_ptr] && !entry_high[read_ptr];
+
+endmodule

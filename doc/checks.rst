@@ -1,0 +1,247 @@
+Checks beside sign-off
+======================
+
+Sign-off judges timing, layout, the testbench and equivalence at each level,
+but it does not shift the scan chains, run the BIST through the TAP, time the
+two levels flat or measure a few of the plan's targets. Short scripts in
+``scripts/`` cover those. Each one prints a line per figure, ends with
+``NAME: PASS`` or ``NAME: FAIL`` and exits non-zero on a miss. A missing
+netlist, chain description, report line or tool setting is a failure, never a
+skip. Work files go to ``build/checks/``.
+
+The scripts take the simulator and the router from the environment (``SIM``
+and ``PNR``), which the make include in ``tools/`` sets, so they hold no tool's
+own command line. The simulator must run four-state, with the cells' timing
+checks off, because every netlist run starts from X. Cell models are the
+kit's, copied at run time into ``build/checks/cells/`` for the LVT and SLVT
+flavours, which the kit ships only as RVT. The macros are the models in
+``tb/macros/``.
+
+Unless told otherwise, the scripts read sign-off's own outputs of each level
+(``build/signoff/LEVEL/layout/final.v`` and ``parasitics/CORNER.spef``), the
+chain descriptions that scan insertion writes
+(``build/LEVEL/place/scan_chains.json``) and the final DEF
+(``build/LEVEL/final/final.def``). Options point them at earlier stages.
+
+Scan shift
+----------
+
+``scripts/sim_scan.py LEVEL`` shifts a random pattern through every chain of
+a level at once, with ``test_mode`` and ``scan_en`` high and the functional
+inputs idle. Every flop starts unknown, so a chain of length ``L`` must show
+its first known bit just before rising edge ``L``, and from then on the bit
+that entered ``L`` edges earlier. The expected polarity is the chain's own,
+since each SDFH flop inverts and the lockup latch does not. The benches are
+``tb/netlist/slice_scan_tb.sv`` and ``tb/netlist/engine_scan_tb.sv``, which
+share ``scan_checker.sv``.
+
+At the top, the engine's 80 chains run through the slices' netlists, so bits
+0 to 59 take each slice's chain lengths and bits 60 to 79 the top's own.
+
+Before simulating, the script traces every chain in the netlist from its
+lockup latch back to ``scan_in`` through buffers and inverters. The order
+must match the description flop for flop, every scan flop must be in exactly
+one chain, and the inversion count must agree. The description is what test
+engineering receives, so a layout that drifts from it fails here even when
+the shift still works.
+
+.. code-block:: text
+
+   scripts/sim_scan.py scatter_slice
+   scripts/sim_scan.py scatter_engine
+   scripts/sim_scan.py scatter_slice --def build/scatter_slice/place/placed.def
+
+Memory BIST through the TAP
+---------------------------
+
+``scripts/sim_bist.py`` runs ``tb/netlist/engine_bist_tb.sv`` on the engine
+with its six slices. The bench resets both domains, reads IDCODE, reads
+MBIST_STATUS (all zero before a run), loads MBIST_RUN, waits 200 ``tck``
+cycles in Run-Test/Idle, then loads MBIST_STATUS and polls it until all six
+done flags are set. The instruction codes and the status layout are those of
+the specification (Memory BIST).
+
+The script runs the bench twice. The first run must report all 42 macros
+passing. The second gives the macro models ``+bist_fault=u_slice3.u_tags.u_macro``,
+whose coupling fault March C- finds only in its last element, and must report
+exactly that macro failing (status bit 32). ``--stage`` selects the final
+netlists (default), the synthesized ones or the RTL.
+
+.. code-block:: text
+
+   scripts/sim_bist.py
+   scripts/sim_bist.py --stage synth
+
+Control outputs after reset
+---------------------------
+
+``scripts/sim_reset_x.py`` runs ``tb/netlist/engine_reset_tb.sv`` in four
+states from an unknown start. ``rst_n`` is held low for 8 cycles and
+``trst_n`` is pulsed. From six cycles after ``rst_n`` falls, ``in_ready``,
+``in_flush_done``, ``host_wr_valid``, ``host_rd_valid``, ``host_rsp_ready``
+and ``host_rsp_stray`` must be 0 or 1 in every cycle, and ``tdo`` from the
+end of the ``trst_n`` pulse. To give the outputs something to do, the bench
+sends a flush, which must complete, and then a read response with tag 31,
+which must set ``host_rsp_stray``. By default it runs on the RTL and on the
+final netlists.
+
+.. code-block:: text
+
+   scripts/sim_reset_x.py
+   scripts/sim_reset_x.py --stage rtl synth
+
+Flat timing
+-----------
+
+Sign-off times the top with the slice's Liberty view, so paths that cross
+into a slice are only as good as that view. ``scripts/check_flat_timing.py``
+links both levels' final netlists flat, reads the top's parasitics and the
+slice's for each copy (``read_spef -path u_sliceN``), and times each mode
+(``func``, ``shift``, ``capture``, ``bist``) at SS and FF with the top's
+constraints and propagated clocks. The macros inside the slices get the 10%
+derate for their typical-only views, as in the slice's own constraints. The
+run fails on negative setup or hold slack in any mode at either corner, and
+on any net without parasitics, which would mean a copy was read under the
+wrong path. Each of the eight sessions takes a few seconds at 385,000
+instances.
+
+With ``--stage placed`` it reads the placed DEFs instead, writes their
+netlists and parasitics estimated from the placement, and times with ideal
+clocks. That only tests the script and the constraints, since there is no
+tree.
+
+.. code-block:: text
+
+   scripts/check_flat_timing.py
+   scripts/check_flat_timing.py --stage placed
+
+Layout targets
+--------------
+
+``scripts/check_layout_targets.py LEVEL`` reads a level's DEF and the LEF
+sizes and checks the targets of the statement of work that sign-off does not
+judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - level
+     - limit
+     - how it is counted
+   * - utilization
+     - slice
+     - at most 62%
+     - cells, taps and macros over the core (the rows' extent), fillers and
+       decaps left out
+   * - region widths
+     - top
+     - at most 12 um
+     - west strip and south band from the die edge, both channels of each
+       row, and the middle channel, between slice outlines
+   * - outline
+     - top
+     - 1.35 to 1.65
+     - die width over height, 3:2 within 10%
+   * - SLVT share
+     - both
+     - at most 32%
+     - SLVT cells over standard cells by count, taps, fillers and decaps left
+       out
+   * - hold buffers
+     - both
+     - under 7%
+     - area of the cells that hold repair inserted (named ``holdN``) over the
+       standard cell area
+
+The north band is reported and not judged, because it is sized from the
+track count at the column boundaries and is not a channel between slices. Each
+level is held to the shares alone, which bounds the engine as a whole.
+
+.. code-block:: text
+
+   scripts/check_layout_targets.py scatter_slice
+   scripts/check_layout_targets.py scatter_engine
+
+Clock tree
+----------
+
+``scripts/check_clock_tree.py LEVEL`` times a level's tree at SS and FF with
+the functional constraints, propagated clocks and no derates, and reports
+the insertion delay to every clock pin and the spread between the earliest
+and latest one. At the top, the slices count through their timing views.
+
+The specification gives no figure for either, so these are our own targets.
+A slice may have at most 400 ps of insertion. With the 5% derates, the part
+of a slice's tree that a path into the slice does not share with its launch
+costs up to 10% of it, which is 40 ps or about 6% of the period. The top may
+have 550 ps, which leaves 150 ps for the trunk from the west pin to the
+furthest slice. The spread may be at most 50 ps at each level.
+
+The constraints set no ``set_max_transition -clock_path``, so the clock-pin
+slew is not measured. The script fails if one ever appears, until a
+measurement is added.
+
+.. code-block:: text
+
+   scripts/check_clock_tree.py scatter_slice
+   scripts/check_clock_tree.py scatter_engine
+
+Runs so far
+-----------
+
+No level had sign-off outputs or a final DEF when these scripts were
+written, so each was run on the inputs that existed and on a broken copy of
+them. The slice RTL was not yet written, so the BIST and reset runs used a
+throw-away slice that holds only the BIST controller, the seven wrappers and
+their macros. The layout runs used trial placements of a scratch slice and of
+the top around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - scan shift
+     - trial slice, placed (10 chains of 848)
+     - pass, every chain's first bit at 848
+   * - scan shift
+     - trial top with six trial slices (80 chains)
+     - pass, 60 chains of 848, 20 of 276 or 277
+   * - scan shift
+     - trial slice with the SI nets of flops 100 and 400 of chain 3 swapped
+     - fail: traced as 548 flops, first bit at 548, 139 mismatches
+   * - BIST
+     - engine RTL with the BIST-only slice
+     - pass, 42 of 42 clean, only ``u_slice3.u_tags`` with the fault
+   * - BIST
+     - the same slice with the tags wrapper's mismatch output tied low
+     - fail: the fault run reports no failing macro
+   * - reset
+     - engine RTL with the BIST-only slice
+     - pass
+   * - reset
+     - the same slice with its ``in_ready`` register never reset
+     - fail: ``in_ready`` unknown at cycle 82, ``in_flush_done`` at 81
+   * - flat timing
+     - trial placements, estimated parasitics, ideal clocks
+     - fail: ``func`` SS setup -0.973 ns on the scratch slice's logic
+   * - layout targets
+     - trial slice and trial top, placed
+     - pass (utilization 55.4%, channels 11.664 um, aspect 1.398)
+   * - layout targets
+     - trial slice with 24,133 hold buffers added
+     - fail: hold buffers 20.4%, utilization 64.3%
+   * - layout targets
+     - trial slice with every RVT cell made SLVT
+     - fail: SLVT 53.4%
+   * - layout targets
+     - trial top with the middle column moved 2 um east
+     - fail: two channels 13.664 um
+   * - clock tree
+     - trial slice with a quick tree
+     - pass, insertion up to 382.6 ps, spread 45.2 ps at SS
+   * - clock tree
+     - trial top with a quick tree (81 levels deep)
+     - fail: insertion up to 4,065 ps, spread 1,095 ps at SS

@@ -33,7 +33,7 @@ module host_request
   output logic [HALF_W-1:0]      resp_data,
 
   // Flush
-  output logic                   req_idle,
+  output logic                   request_idle,
   input  logic                   wc_flush_done,
 
   // Slice ports
@@ -100,7 +100,7 @@ module host_request
 
   assign mrg_ready = send_merge;
   assign ord_ready = !line_valid || (send_ordered && line_last);
-  assign req_idle = !line_valid;
+  assign request_idle = !line_valid;
 
   // Credits
   always_ff @(posedge clk) begin

@@ -22,6 +22,7 @@ module write_combine
   // Flush
   input  logic                   wc_flush,
   output logic                   wc_flush_done,
+  input  logic                   request_idle,
 
   // Slot data
   output logic                   wcd_ce,
@@ -66,9 +67,7 @@ module write_combine
   input  logic                   resp_valid,
   input  logic [BUF_W-1:0]       resp_tag,
   input  logic                   resp_high,
-  input  logic [HALF_W-1:0]      resp_data,
-
-  input  logic                   req_idle
+  input  logic [HALF_W-1:0]      resp_data
 );
 
   typedef enum logic [2:0] {
@@ -463,7 +462,7 @@ module write_combine
     end
   end
 
-  assign flush_finish = run && flush_busy && !s0_valid && !open_valid && !sweep_any && sweep == SWEEP_IDLE && all_free && req_idle;
+  assign flush_finish = run && flush_busy && !s0_valid && !open_valid && !sweep_any && sweep == SWEEP_IDLE && all_free && request_idle;
 
   // A flush is taken once per rise of wc_flush, so a request still held in the
   // cycle after wc_flush_done does not start a second one.

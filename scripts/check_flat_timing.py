@@ -45,6 +45,7 @@ def main():
             top, top_spefs = placed_inputs("scatter_engine", args.def_file, work, args.slice_lef)
             block, block_spefs = placed_inputs("scatter_slice", args.slice_def, work, None)
 
+        top = common.without_module(top, "scatter_slice", work)
         passed = True
         for mode in args.modes:
             sdc = common.need_file(common.ROOT / "constraints" / f"scatter_engine_{mode}.sdc", f"{mode} constraints")

@@ -163,6 +163,17 @@ def def_to_netlist(def_file, netlist, log_dir, slice_lef=None, spef=None):
     return Path(netlist)
 
 
+def without_module(netlist, module, work):
+    """The netlist, or a copy without its own definition of module (a black box of the slice at the top)."""
+    text = need_file(netlist, "netlist").read_text()
+    pattern = re.compile(rf"^module\s+{module}\b.*?^endmodule\s*$", re.S | re.M)
+    if not pattern.search(text):
+        return Path(netlist)
+    copy = Path(work) / f"{Path(netlist).stem}_without_{module}.v"
+    copy.write_text(pattern.sub("", text))
+    return copy
+
+
 def engine_files(stage, netlist, slice_netlist=None):
     """The engine at one stage: RTL, synthesized or final netlists, with the cells they need."""
     if stage == "rtl":
@@ -178,7 +189,7 @@ def engine_files(stage, netlist, slice_netlist=None):
         top = netlist or signoff_netlist("scatter_engine")
         block = slice_netlist or signoff_netlist("scatter_slice")
     files = [ROOT / "rtl" / "common" / "scatter_pkg.sv"] + cell_models()
-    files += [need_file(block, "slice netlist"), need_file(top, "engine netlist")]
+    files += [need_file(block, "slice netlist"), without_module(top, "scatter_slice", work_dir("netlists", stage))]
     return files
 
 

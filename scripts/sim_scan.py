@@ -154,7 +154,7 @@ def main():
             # Slice s drives engine bits 10s to 10s+9 through the top's wiring
             table = [slice_chains[bit % SLICE_CHAINS] for bit in range(6 * SLICE_CHAINS)]
             table += [top_chains[bit] for bit in range(TOP_FIRST_BIT, TOP_FIRST_BIT + TOP_CHAINS)]
-            files += [slice_netlist, netlist]
+            files += [slice_netlist, common.without_module(netlist, "scatter_slice", work)]
             bench = "engine_scan_tb"
         for problem in problems:
             print(f"scan_structure: {problem}")

@@ -86,6 +86,18 @@ module field_sequencer
   logic [24:0]       gen_pay;
   logic [ADDR_W-1:0] gen_dest;
   logic [1:0]        next_tag;
+  logic              job_take;
+  logic [1:0]        cur_kind;
+  logic [2:0]        cur_slot;
+  logic              cur_file;
+  logic [1:0]        cur_tag;
+  logic [16:0]       cur_count;
+  logic [7:0]        cur_start;
+  logic [16:0]       cur_record;
+  logic [24:0]       cur_pay;
+  logic [ADDR_W-1:0] cur_dest;
+  logic [4:0]        cur_field [LANES];
+  logic [2:0]        cur_step [LANES];
 
   logic [LANES-1:0]  carry;
   logic [2:0]        records_step;
@@ -157,6 +169,8 @@ module field_sequencer
   logic              bound_valid;
   logic [2:0]        bound_slot;
   logic              bound_done;
+  logic              take_data;
+  logic [7:0]        take_limit;
   logic [7:0]        bound_end;
   logic [7:0]        limit;
   logic [7:0]        guard_gap;
@@ -169,11 +183,47 @@ module field_sequencer
   logic [7:0]        jump_gap;
   logic [7:0]        jump_target;
 
+  // A job starts its first group in the cycle it is taken
+  assign job_take = job_valid & job_ready;
+  assign job_ready = ~gen_active & ~bist_active;
+  assign next_tag = gen_tag + 2'd1;
+  assign head_file = cur_file;
+
+  always_comb begin
+    if (gen_active) begin
+      cur_kind = gen_kind;
+      cur_slot = gen_slot;
+      cur_file = gen_file;
+      cur_tag = gen_tag;
+      cur_count = gen_count;
+      cur_start = gen_start;
+      cur_record = gen_record;
+      cur_pay = gen_pay;
+      cur_dest = gen_dest;
+      cur_field = gen_field;
+      cur_step = gen_step;
+    end else begin
+      cur_kind = job_kind;
+      cur_slot = job_slot;
+      cur_file = job_file;
+      cur_tag = next_tag;
+      cur_count = {1'b0, job_count};
+      cur_start = job_start;
+      cur_record = '0;
+      cur_pay = '0;
+      cur_dest = job_base;
+      for (int l = 0; l < LANES; l++) begin
+        cur_field[l] = head_init_field[5*l +: 5];
+        cur_step[l] = head_init_step[3*l +: 3];
+      end
+    end
+  end
+
   // Generator step
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      carry[l] = ({1'b0, gen_field[l]} + {3'd0, head_lane_mod}) >= head_fields;
-      gen_lanes[l] = (gen_record + 17'(gen_step[l])) < gen_count;
+      carry[l] = ({1'b0, cur_field[l]} + {3'd0, head_lane_mod}) >= head_fields;
+      gen_lanes[l] = (cur_record + 17'(cur_step[l])) < cur_count;
     end
     records_step = head_lane_div + 3'(carry[0]);
     size_step = '0;
@@ -188,68 +238,69 @@ module field_sequencer
       lane_size_step[l] = '0;
       lane_stride_step[l] = '0;
       for (int k = 0; k <= LANES; k++) begin
-        if (gen_step[l] == 3'(k)) begin
+        if (cur_step[l] == 3'(k)) begin
           lane_size_step[l] = head_size_mult[12*k +: 12];
           lane_stride_step[l] = head_stride_mult[19*k +: 19];
         end
       end
     end
-    next_record = gen_record + 17'(records_step);
-    gen_last = (gen_kind != KIND_DATA) | (next_record >= gen_count);
+    next_record = cur_record + 17'(records_step);
+    gen_last = (cur_kind != KIND_DATA) | (next_record >= cur_count);
   end
 
-  assign head_file = gen_active ? gen_file : job_file;
-  assign job_ready = ~gen_active & ~bist_active;
-  assign next_tag = gen_tag + 2'd1;
-  assign gen_emit = gen_active & desc_free & ~kill_gen;
+  assign gen_emit = (gen_active | job_take) & desc_free & ~kill_gen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       gen_active <= 1'b0;
       gen_tag <= '0;
-    end else if (job_valid & job_ready) begin
-      gen_active <= 1'b1;
-      gen_tag <= next_tag;
-    end else if (kill_gen | (gen_emit & gen_last)) begin
-      gen_active <= 1'b0;
+    end else begin
+      if (job_take) begin
+        gen_tag <= next_tag;
+      end
+      if (kill_gen | (gen_emit & gen_last)) begin
+        gen_active <= 1'b0;
+      end else if (job_take) begin
+        gen_active <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (job_valid & job_ready) begin
+    if (job_take) begin
       gen_kind <= job_kind;
       gen_slot <= job_slot;
       gen_file <= job_file;
       gen_count <= {1'b0, job_count};
       gen_start <= job_start;
-      gen_record <= '0;
-      gen_pay <= '0;
-      gen_dest <= job_base;
-      for (int l = 0; l < LANES; l++) begin
-        gen_field[l] <= head_init_field[5*l +: 5];
-        gen_step[l] <= head_init_step[3*l +: 3];
-      end
-    end else if (gen_emit) begin
+    end
+    if (gen_emit) begin
       gen_record <= next_record;
-      gen_pay <= gen_pay + 25'(size_step);
-      gen_dest <= gen_dest + 64'(stride_step);
+      gen_pay <= cur_pay + 25'(size_step);
+      gen_dest <= cur_dest + 64'(stride_step);
       for (int l = 0; l < LANES; l++) begin
         if (carry[l]) begin
-          gen_field[l] <= 5'({1'b0, gen_field[l]} + {3'd0, head_lane_mod} - head_fields);
+          gen_field[l] <= 5'({1'b0, cur_field[l]} + {3'd0, head_lane_mod} - head_fields);
         end else begin
-          gen_field[l] <= gen_field[l] + {2'd0, head_lane_mod};
+          gen_field[l] <= cur_field[l] + {2'd0, head_lane_mod};
         end
-        gen_step[l] <= gen_step[l] + 3'(carry[l]) - 3'(carry[0]);
+        gen_step[l] <= cur_step[l] + 3'(carry[l]) - 3'(carry[0]);
       end
+    end else if (job_take) begin
+      gen_record <= cur_record;
+      gen_pay <= cur_pay;
+      gen_dest <= cur_dest;
+      gen_field <= cur_field;
+      gen_step <= cur_step;
     end
   end
 
   // Descriptor stage
-  assign lane_file = gen_file;
+  assign lane_file = cur_file;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_index[5*l +: 5] = gen_field[l];
+      lane_index[5*l +: 5] = cur_field[l];
     end
   end
 
@@ -270,15 +321,15 @@ module field_sequencer
 
   always_ff @(posedge clk) begin
     if (gen_emit) begin
-      desc_kind <= gen_kind;
-      desc_slot <= gen_slot;
-      desc_file <= gen_file;
-      desc_tag <= gen_tag;
+      desc_kind <= cur_kind;
+      desc_slot <= cur_slot;
+      desc_file <= cur_file;
+      desc_tag <= cur_tag;
       desc_last <= gen_last;
-      desc_start <= gen_start;
-      desc_pay <= gen_pay;
-      desc_dest <= gen_dest;
-      desc_lanes <= (gen_kind == KIND_DATA) ? gen_lanes : '0;
+      desc_start <= cur_start;
+      desc_pay <= cur_pay;
+      desc_dest <= cur_dest;
+      desc_lanes <= (cur_kind == KIND_DATA) ? gen_lanes : '0;
       for (int l = 0; l < LANES; l++) begin
         desc_entry[l] <= lane_entry[32*l +: 32];
         desc_size_off[l] <= lane_size_step[l];
@@ -448,7 +499,9 @@ module field_sequencer
   // Fetch pointer
   // The bound message's queue slot can be reused once it retires, so its end
   // entry is kept here as soon as it is known.
-  assign limit = bound_done ? bound_end : stage_written;
+  assign take_data = job_take & (job_kind == KIND_DATA);
+  assign take_limit = msg_complete[job_slot] ? msg_end[8*job_slot +: 8] : stage_written;
+  assign limit = take_data ? take_limit : (bound_done ? bound_end : stage_written);
   assign ahead = limit - fetch_ptr;
   assign guard_gap = fetch_ptr - guard;
   assign fetch_jump = guard_valid & guard_gap[7];
@@ -456,7 +509,7 @@ module field_sequencer
 
   // Skip only what has been written, so the tail never passes the head
   assign jump_target = (jump_gap >= 8'd128) ? limit : guard;
-  assign fetch_valid = bound_valid & (ahead != 8'd0) & ~ahead[7] & ~fetch_jump &
+  assign fetch_valid = (bound_valid | take_data) & (ahead != 8'd0) & ~ahead[7] & ~fetch_jump &
                        (~guard_valid | (guard_gap <= 8'd3)) & ~bist_active;
   assign fetch_entry = fetch_ptr[STAGE_ADDR_W-1:0];
   assign stage_tail = fetch_ptr;
@@ -486,7 +539,7 @@ module field_sequencer
       end else if (fetch_grant) begin
         fetch_ptr <= fetch_ptr + 8'd1;
       end
-      if (job_valid & job_ready & (job_kind == KIND_DATA)) begin
+      if (take_data) begin
         bound_valid <= 1'b1;
         bound_slot <= job_slot;
         bound_done <= 1'b0;

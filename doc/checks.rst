@@ -216,13 +216,19 @@ the top around it.
      - engine RTL with the BIST-only slice
      - pass, 42 of 42 clean, only ``u_slice3.u_tags`` with the fault
    * - BIST
-     - the same slice with the tags wrapper's mismatch output tied low
+     - synthesized top with the synthesized BIST-only slice, from X
+     - pass, as on the RTL
+   * - BIST
+     - the BIST-only slice with the tags wrapper's mismatch output tied low
      - fail: the fault run reports no failing macro
    * - reset
      - engine RTL with the BIST-only slice
      - pass
    * - reset
-     - the same slice with its ``in_ready`` register never reset
+     - synthesized top with the synthesized BIST-only slice
+     - pass
+   * - reset
+     - the BIST-only slice with its ``in_ready`` register never reset
      - fail: ``in_ready`` unknown at cycle 82, ``in_flush_done`` at 81
    * - flat timing
      - trial placements, estimated parasitics, ideal clocks

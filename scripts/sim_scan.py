@@ -156,12 +156,12 @@ def main():
             table += [top_chains[bit] for bit in range(TOP_FIRST_BIT, TOP_FIRST_BIT + TOP_CHAINS)]
             files += [slice_netlist, common.without_module(netlist, "scatter_slice", work)]
             bench = "engine_scan_tb"
-        for problem in problems:
-            print(f"scan_structure: {problem}")
-
         longest = max(chain["length"] for chain in table)
         if longest > MAX_LENGTH:
             problems.append(f"a chain of {longest} flops is over the specification's {MAX_LENGTH}")
+        for problem in problems:
+            print(f"scan_structure: {problem}")
+
         table_file = work / "chains.hex"
         table_file.write_text("".join(f"{chain['inverted'] << 16 | chain['length']:05x}\n" for chain in table))
 

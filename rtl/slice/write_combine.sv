@@ -341,6 +341,11 @@ module write_combine
   assign msk_re = read_now;
   assign msk_raddr = port_slot;
 
+  // Port rules
+  assert property (@(posedge clk) disable iff (rst) !(park && read_now));
+  assert property (@(posedge clk) disable iff (rst) !(write_want && evict_want) && !(write_want && sweep_want) && !(evict_want && sweep_want));
+  assert property (@(posedge clk) disable iff (rst) lookup == LOOKUP_READY && open_valid |-> slot_valid[open_slot]);
+
   // Slot valid bits
   // An evicted line's slot stays valid, since the open line is parked in it in
   // the same cycle.

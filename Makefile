@@ -10,7 +10,7 @@ SLICE = $(STAGES) LEVEL=scatter_slice
 TOP = $(STAGES) LEVEL=scatter_engine
 
 .PHONY: flow synth-slice synth-top floorplan-slice floorplan-top scan-slice scan-top \
-  place-slice place-top views-slice check-floorplan power-sources ir-trial early image model ci
+  place-slice place-top views-slice check-floorplan power-sources ir-trial groute-trial early image model ci
 
 flow: place-slice place-top
 
@@ -49,6 +49,10 @@ power-sources: views-slice
 ir-trial: place-slice place-top
 	$(SLICE) ir
 	$(TOP) ir
+
+# Trial global route of the top over the slice's abstract
+groute-trial: place-top
+	$(TOP) groute
 
 # Constraints and taps of the placed levels
 early: place-slice place-top

@@ -38,7 +38,7 @@ define run
 	  || { tail -n 30 $(OUT)/$(1)/$(1).log; echo "$(LEVEL): $(1) failed, see $(OUT)/$(1)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan scan place views check power-sources ir image FORCE
+.PHONY: synth floorplan scan place views check power-sources ir groute image FORCE
 
 synth: $(OUT)/synth/synth.v
 floorplan: $(OUT)/floorplan/floorplan.odb
@@ -138,6 +138,16 @@ else
 	IR_SOURCES=1 STAGE_IN=$(OUT)/place/placed.odb STAGE_DIR=$(OUT)/ir $(PNR) flow/common/ir_trial.tcl > $(OUT)/ir/ir.log 2>&1
 endif
 	@grep -E "^Total|PSM-0|Worstcase|Average|drop" $(OUT)/ir/ir.log || true
+
+# Trial global route of the placed design, with layer use by region at the top
+groute: $(OUT)/place/placed.def
+	@rm -rf $(OUT)/groute && mkdir -p $(OUT)/groute
+	STAGE_IN=$(OUT)/place/placed.odb STAGE_DIR=$(OUT)/groute $(PNR) flow/common/groute_trial.tcl > $(OUT)/groute/groute.log 2>&1
+	@sed -n '/Final congestion report/,/^Total/p' $(OUT)/groute/groute.log
+ifeq ($(LEVEL),scatter_engine)
+	$(PYTHON) flow/scatter_engine/band_usage.py --guides $(OUT)/groute/route.guide \
+	  --plan $(OUT)/floorplan/plan.json --json $(OUT)/groute/band_usage.json
+endif
 
 # Picture of the latest stage
 image:

@@ -1,0 +1,142 @@
+// Beat FIFO, 512-to-128 serializer and output register of one slice feed
+// Beats wait in a four-entry FIFO and leave it as 16-byte chunks in byte
+// order, skipping chunks that lie wholly in the empty bytes of a last beat.
+// The slice input is driven from a register backed by a one-chunk skid, so
+// the serializer advances on registered state alone and never looks at the
+// slice's in_ready.
+module dispatch_slice_fifo
+  import scatter_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+
+  // Beats from the dispatch stage
+  input  logic                     push,
+  input  logic [IN_W-1:0]          push_data,
+  input  logic                     push_last,
+  input  logic [IN_EMPTY_W-1:0]    push_empty,
+  output logic                     empty,
+  output logic                     full,
+
+  // Slice input
+  output logic                     out_valid,
+  input  logic                     out_ready,
+  output logic [SLICE_IN_W-1:0]    out_data,
+  output logic                     out_last,
+  output logic [SLICE_EMPTY_W-1:0] out_empty
+);
+
+  localparam int DEPTH = 4;
+  localparam int CHUNKS = IN_W / SLICE_IN_W;
+
+  logic [IN_W-1:0]          beat_data [DEPTH];
+  logic                     beat_last [DEPTH];
+  logic [IN_EMPTY_W-1:0]    beat_empty [DEPTH];
+  logic [1:0]               write_ptr;
+  logic [1:0]               read_ptr;
+  logic [2:0]               count;
+  logic [1:0]               chunk;
+
+  logic [IN_W-1:0]          head_data;
+  logic                     head_last;
+  logic [IN_EMPTY_W-1:0]    head_empty;
+  logic [1:0]               last_chunk;
+  logic                     chunk_is_last;
+  logic                     emit;
+  logic                     pop;
+  logic [SLICE_IN_W-1:0]    emit_data;
+  logic                     emit_last;
+  logic [SLICE_EMPTY_W-1:0] emit_empty;
+
+  logic                     skid_valid;
+  logic [SLICE_IN_W-1:0]    skid_data;
+  logic                     skid_last;
+  logic [SLICE_EMPTY_W-1:0] skid_empty;
+  logic                     out_free;
+
+  assign empty = count == 3'd0;
+  assign full = count == 3'(DEPTH) && !pop;
+
+  // Beat storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      beat_data[write_ptr] <= push_data;
+      beat_last[write_ptr] <= push_last;
+      beat_empty[write_ptr] <= push_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      write_ptr <= write_ptr + 2'(push);
+      read_ptr <= read_ptr + 2'(pop);
+      count <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // Chunk selection
+  assign head_data = beat_data[read_ptr];
+  assign head_last = beat_last[read_ptr];
+  assign head_empty = beat_empty[read_ptr];
+
+  // A last beat with E empty bytes ends in chunk 3 - E/16, and that chunk
+  // has E mod 16 empty bytes.
+  assign last_chunk = head_last ? ~head_empty[5:4] : 2'(CHUNKS - 1);
+  assign chunk_is_last = chunk == last_chunk;
+
+  assign emit = !empty && !skid_valid;
+  assign pop = emit && chunk_is_last;
+  assign emit_data = head_data[chunk*SLICE_IN_W +: SLICE_IN_W];
+  assign emit_last = head_last && chunk_is_last;
+  assign emit_empty = emit_last ? head_empty[SLICE_EMPTY_W-1:0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chunk <= '0;
+    end else if (emit) begin
+      chunk <= chunk_is_last ? 2'd0 : chunk + 2'd1;
+    end
+  end
+
+  // Output register and skid
+  assign out_free = !out_valid || out_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= skid_valid || emit;
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid || emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+        out_last <= skid_last;
+        out_empty <= skid_empty;
+      end else if (emit) begin
+        out_data <= emit_data;
+        out_last <= emit_last;
+        out_empty <= emit_empty;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_free && emit) begin
+      skid_data <= emit_data;
+      skid_last <= emit_last;
+      skid_empty <= emit_empty;
+    end
+  end
+
+endmodule

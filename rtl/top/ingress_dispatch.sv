@@ -1,0 +1,263 @@
+// Ingress register, message dispatch to the slices and flush completion
+// Beats are registered at the port and peeked on the first beat of each
+// message: a data message goes whole to the next slice in round-robin order
+// whose FIFO is empty, descriptor writes and flushes go to all six FIFOs at
+// once, and anything else is dropped. After a flush the ingress stays closed
+// until every slice has reported the flush done and the host side is idle.
+module ingress_dispatch
+  import scatter_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst,
+
+  // Ingress stream
+  input  logic                                 in_valid,
+  output logic                                 in_ready,
+  input  logic [IN_W-1:0]                      in_data,
+  input  logic                                 in_last,
+  input  logic [IN_EMPTY_W-1:0]                in_empty,
+  output logic                                 in_flush_done,
+
+  // Slice inputs
+  output logic [SLICES-1:0]                    slice_valid,
+  input  logic [SLICES-1:0]                    slice_ready,
+  output logic [SLICES-1:0][SLICE_IN_W-1:0]    slice_data,
+  output logic [SLICES-1:0]                    slice_last,
+  output logic [SLICES-1:0][SLICE_EMPTY_W-1:0] slice_empty,
+
+  // Flush completion
+  input  logic [SLICES-1:0]                    slice_flush_done,
+  input  logic                                 host_idle
+);
+
+  // Cycles that a slice's last request beat needs to show up in host_idle
+  localparam int SETTLE_CYCLES = 3;
+
+  // A message must hold its 16-byte header, so a single beat with more than
+  // 48 empty bytes is dropped.
+  localparam logic [IN_EMPTY_W-1:0] SHORT_EMPTY = IN_EMPTY_W'(IN_W / 8 - 16);
+
+  logic                     accept;
+  logic                     in_first;
+  logic                     in_flush_message;
+  logic                     beat_is_flush;
+  logic                     flush_hold;
+  logic                     flush_hold_next;
+
+  logic                     head_valid;
+  logic [IN_W-1:0]          head_data;
+  logic                     head_last;
+  logic [IN_EMPTY_W-1:0]    head_empty;
+  logic                     head_first;
+  logic                     skid_valid;
+  logic [IN_W-1:0]          skid_data;
+  logic                     skid_last;
+  logic [IN_EMPTY_W-1:0]    skid_empty;
+  logic                     skid_first;
+  logic                     head_free;
+  logic                     head_valid_next;
+  logic                     skid_valid_next;
+
+  logic [7:0]               head_opcode;
+  logic                     head_short;
+  logic                     head_data_message;
+  logic                     head_broadcast;
+  logic [SLICES-1:0]        fifo_empty;
+  logic [SLICES-1:0]        fifo_full;
+  logic [SLICE_BITS-1:0]    later_slice;
+  logic                     later_found;
+  logic [SLICE_BITS-1:0]         last_slice;
+  logic [SLICE_BITS-1:0]         chosen_slice;
+  logic                     slice_found;
+  logic [SLICES-1:0]        message_target;
+  logic [SLICES-1:0]        target;
+  logic                     dispatch;
+
+  logic [SLICES-1:0]        flush_done_q;
+  logic [SLICES-1:0]        flush_done_seen;
+  logic [1:0]               settle_count;
+  logic                     host_idle_q;
+
+  // Ingress side
+  assign accept = in_valid && in_ready;
+  assign beat_is_flush = in_first
+                       ? in_data[7:0] == OP_FLUSH && !(in_last && in_empty > SHORT_EMPTY)
+                       : in_flush_message;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_first <= 1'b1;
+      in_flush_message <= 1'b0;
+    end else if (accept) begin
+      in_first <= in_last;
+      in_flush_message <= beat_is_flush;
+    end
+  end
+
+  // The ingress closes from the cycle after the flush's last beat and opens
+  // in the cycle after in_flush_done.
+  assign flush_hold_next = (flush_hold && !in_flush_done) || (accept && in_last && beat_is_flush);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_hold <= 1'b0;
+    end else begin
+      flush_hold <= flush_hold_next;
+    end
+  end
+
+  // Input register and skid
+  assign head_free = !head_valid || dispatch;
+  assign head_valid_next = head_free ? skid_valid || accept : 1'b1;
+  assign skid_valid_next = !head_free && (skid_valid || accept);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      skid_valid <= skid_valid_next;
+      in_ready <= !flush_hold_next && !skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      if (skid_valid) begin
+        head_data <= skid_data;
+        head_last <= skid_last;
+        head_empty <= skid_empty;
+        head_first <= skid_first;
+      end else if (accept) begin
+        head_data <= in_data;
+        head_last <= in_last;
+        head_empty <= in_empty;
+        head_first <= in_first;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!head_free && accept) begin
+      skid_data <= in_data;
+      skid_last <= in_last;
+      skid_empty <= in_empty;
+      skid_first <= in_first;
+    end
+  end
+
+  // Opcode peek
+  assign head_opcode = head_data[7:0];
+  assign head_short = head_last && head_empty > SHORT_EMPTY;
+  assign head_data_message = head_opcode == OP_DATA && !head_short;
+  assign head_broadcast = (head_opcode == OP_DESC || head_opcode == OP_FLUSH) && !head_short;
+
+  // Round robin over empty FIFOs, starting after the last slice chosen
+  always_comb begin
+    chosen_slice = '0;
+    slice_found = 1'b0;
+    later_slice = '0;
+    later_found = 1'b0;
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      if (fifo_empty[s]) begin
+        chosen_slice = SLICE_BITS'(s);
+        slice_found = 1'b1;
+        if (s > int'(last_slice)) begin
+          later_slice = SLICE_BITS'(s);
+          later_found = 1'b1;
+        end
+      end
+    end
+    if (later_found) begin
+      chosen_slice = later_slice;
+    end
+  end
+
+  // Slice choice
+  always_comb begin
+    target = '0;
+    dispatch = 1'b0;
+    if (head_valid) begin
+      if (!head_first) begin
+        target = message_target;
+        dispatch = (fifo_full & message_target) == '0;
+      end else if (head_data_message) begin
+        target = SLICES'(1) << chosen_slice;
+        dispatch = slice_found;
+      end else if (head_broadcast) begin
+        target = '1;
+        dispatch = fifo_full == '0;
+      end else begin
+        dispatch = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_slice <= SLICE_BITS'(SLICES - 1);
+      message_target <= '0;
+    end else if (dispatch && head_first) begin
+      message_target <= target;
+      if (head_data_message) begin
+        last_slice <= chosen_slice;
+      end
+    end
+  end
+
+  // Slice FIFOs
+  for (genvar s = 0; s < SLICES; s++) begin : gen_fifo
+    dispatch_slice_fifo u_fifo (
+      .clk       (clk),
+      .rst       (rst),
+      .push      (dispatch && target[s]),
+      .push_data (head_data),
+      .push_last (head_last),
+      .push_empty(head_empty),
+      .empty     (fifo_empty[s]),
+      .full      (fifo_full[s]),
+      .out_valid (slice_valid[s]),
+      .out_ready (slice_ready[s]),
+      .out_data  (slice_data[s]),
+      .out_last  (slice_last[s]),
+      .out_empty (slice_empty[s])
+    );
+  end
+
+  // Flush completion
+  // The slices' done pulses and host_idle come from the far side of the die
+  // and are registered on arrival. After the last pulse we wait a few cycles
+  // so that host_idle already counts the slice's last request beats.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_done_q <= '0;
+      host_idle_q <= 1'b0;
+    end else begin
+      flush_done_q <= slice_flush_done;
+      host_idle_q <= host_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_done_seen <= '0;
+      settle_count <= '0;
+      in_flush_done <= 1'b0;
+    end else if (in_flush_done) begin
+      flush_done_seen <= '0;
+      settle_count <= '0;
+      in_flush_done <= 1'b0;
+    end else begin
+      flush_done_seen <= flush_done_seen | flush_done_q;
+      if (flush_done_seen != '1 || flush_done_q != '0) begin
+        settle_count <= '0;
+      end else if (settle_count != 2'(SETTLE_CYCLES)) begin
+        settle_count <= settle_count + 2'd1;
+      end
+      in_flush_done <= flush_hold && flush_done_seen == '1 && settle_count == 2'(SETTLE_CYCLES) && host_idle_q;
+    end
+  end
+
+endmodule

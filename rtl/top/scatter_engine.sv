@@ -1,0 +1,354 @@
+// Top level of the scatter engine: dispatch, six slices, host merge and test access
+module scatter_engine
+  import scatter_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // Ingress
+  input  logic                          in_valid,
+  output logic                          in_ready,
+  input  logic [IN_W-1:0]               in_data,
+  input  logic                          in_last,
+  input  logic [IN_EMPTY_W-1:0]         in_empty,
+  output logic                          in_flush_done,
+
+  // Host write channel
+  output logic                          host_wr_valid,
+  input  logic                          host_wr_ready,
+  output logic [LINE_ADDR_W-1:0]        host_wr_addr,
+  output logic [LINE_W-1:0]             host_wr_data,
+  output logic [LINE_BYTES-1:0]         host_wr_be,
+
+  // Host read requests
+  output logic                          host_rd_valid,
+  input  logic                          host_rd_ready,
+  output logic [LINE_ADDR_W-1:0]        host_rd_addr,
+  output logic [TAG_W-1:0]              host_rd_tag,
+
+  // Host read responses
+  input  logic                          host_rsp_valid,
+  output logic                          host_rsp_ready,
+  input  logic [LINE_W-1:0]             host_rsp_data,
+  input  logic [TAG_W-1:0]              host_rsp_tag,
+  output logic                          host_rsp_stray,
+
+  // JTAG
+  input  logic                          tck,
+  input  logic                          trst_n,
+  input  logic                          tms,
+  input  logic                          tdi,
+  output logic                          tdo,
+
+  // Scan and test control
+  // The top's own chain inputs (79:60) have no load until the chains are
+  // stitched after placement.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [ENGINE_SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [ENGINE_SCAN_CHAINS-1:0] scan_out,
+  input  logic                          scan_en,
+  input  logic                          test_mode
+);
+
+  localparam int SLICE_SCAN_BITS = SLICES * SLICE_SCAN_CHAINS;
+
+  logic                                 rst;
+
+  logic [SLICES-1:0]                    slice_in_valid;
+  logic [SLICES-1:0]                    slice_in_ready;
+  logic [SLICES-1:0][SLICE_IN_W-1:0]    slice_in_data;
+  logic [SLICES-1:0]                    slice_in_last;
+  logic [SLICES-1:0][SLICE_EMPTY_W-1:0] slice_in_empty;
+
+  logic [SLICES-1:0]                    req_valid;
+  logic [SLICES-1:0]                    req_merge;
+  logic [SLICES-1:0]                    req_read;
+  logic [SLICES-1:0]                    req_high;
+  logic [SLICES-1:0][LINE_ADDR_W-1:0]   req_addr;
+  logic [SLICES-1:0][BUF_W-1:0]         req_tag;
+  logic [SLICES-1:0][HALF_W-1:0]        req_data;
+  logic [SLICES-1:0][1:0]               req_credit;
+  logic [SLICES-1:0]                    req_flush_done;
+
+  logic [SLICES-1:0]                    rsp_valid;
+  logic [SLICES-1:0][BUF_W-1:0]         rsp_tag;
+  logic [SLICES-1:0]                    rsp_high;
+  logic [SLICES-1:0][HALF_W-1:0]        rsp_data;
+
+  logic                                 host_idle;
+
+  logic                                 mbist_run;
+  logic [SLICES*(SLICE_MACROS+1)-1:0]   mbist_status;
+  logic                                 bist_start;
+  logic [SLICES-1:0]                    bist_done;
+  logic [SLICES*SLICE_MACROS-1:0]       bist_fail;
+
+  // Top reset
+  reset_sync u_reset_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .rst      (rst)
+  );
+
+  // Ingress and dispatch
+  ingress_dispatch u_ingress_dispatch (
+    .clk             (clk),
+    .rst             (rst),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .in_data         (in_data),
+    .in_last         (in_last),
+    .in_empty        (in_empty),
+    .in_flush_done   (in_flush_done),
+    .slice_valid     (slice_in_valid),
+    .slice_ready     (slice_in_ready),
+    .slice_data      (slice_in_data),
+    .slice_last      (slice_in_last),
+    .slice_empty     (slice_in_empty),
+    .slice_flush_done(req_flush_done),
+    .host_idle       (host_idle)
+  );
+
+  // Host merge
+  host_merge u_host_merge (
+    .clk           (clk),
+    .rst           (rst),
+    .req_valid     (req_valid),
+    .req_merge     (req_merge),
+    .req_read      (req_read),
+    .req_high      (req_high),
+    .req_addr      (req_addr),
+    .req_tag       (req_tag),
+    .req_data      (req_data),
+    .req_credit    (req_credit),
+    .rsp_valid     (rsp_valid),
+    .rsp_tag       (rsp_tag),
+    .rsp_high      (rsp_high),
+    .rsp_data      (rsp_data),
+    .host_wr_valid (host_wr_valid),
+    .host_wr_ready (host_wr_ready),
+    .host_wr_addr  (host_wr_addr),
+    .host_wr_data  (host_wr_data),
+    .host_wr_be    (host_wr_be),
+    .host_rd_valid (host_rd_valid),
+    .host_rd_ready (host_rd_ready),
+    .host_rd_addr  (host_rd_addr),
+    .host_rd_tag   (host_rd_tag),
+    .host_rsp_valid(host_rsp_valid),
+    .host_rsp_ready(host_rsp_ready),
+    .host_rsp_data (host_rsp_data),
+    .host_rsp_tag  (host_rsp_tag),
+    .host_rsp_stray(host_rsp_stray),
+    .idle          (host_idle)
+  );
+
+  // Test access
+  jtag_tap u_jtag_tap (
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .mbist_run   (mbist_run),
+    .mbist_status(mbist_status)
+  );
+
+  mbist_top u_mbist_top (
+    .clk         (clk),
+    .rst         (rst),
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .mbist_run   (mbist_run),
+    .bist_start  (bist_start),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail),
+    .mbist_status(mbist_status)
+  );
+
+  // Slices
+  scatter_slice u_slice0 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (slice_in_valid[0]),
+    .in_ready      (slice_in_ready[0]),
+    .in_data       (slice_in_data[0]),
+    .in_last       (slice_in_last[0]),
+    .in_empty      (slice_in_empty[0]),
+    .req_valid     (req_valid[0]),
+    .req_merge     (req_merge[0]),
+    .req_read      (req_read[0]),
+    .req_high      (req_high[0]),
+    .req_addr      (req_addr[0]),
+    .req_tag       (req_tag[0]),
+    .req_data      (req_data[0]),
+    .req_credit    (req_credit[0]),
+    .req_flush_done(req_flush_done[0]),
+    .rsp_valid     (rsp_valid[0]),
+    .rsp_tag       (rsp_tag[0]),
+    .rsp_high      (rsp_high[0]),
+    .rsp_data      (rsp_data[0]),
+    .bist_start    (bist_start),
+    .bist_done     (bist_done[0]),
+    .bist_fail     (bist_fail[6:0]),
+    .scan_in       (scan_in[9:0]),
+    .scan_out      (scan_out[9:0]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  scatter_slice u_slice1 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (slice_in_valid[1]),
+    .in_ready      (slice_in_ready[1]),
+    .in_data       (slice_in_data[1]),
+    .in_last       (slice_in_last[1]),
+    .in_empty      (slice_in_empty[1]),
+    .req_valid     (req_valid[1]),
+    .req_merge     (req_merge[1]),
+    .req_read      (req_read[1]),
+    .req_high      (req_high[1]),
+    .req_addr      (req_addr[1]),
+    .req_tag       (req_tag[1]),
+    .req_data      (req_data[1]),
+    .req_credit    (req_credit[1]),
+    .req_flush_done(req_flush_done[1]),
+    .rsp_valid     (rsp_valid[1]),
+    .rsp_tag       (rsp_tag[1]),
+    .rsp_high      (rsp_high[1]),
+    .rsp_data      (rsp_data[1]),
+    .bist_start    (bist_start),
+    .bist_done     (bist_done[1]),
+    .bist_fail     (bist_fail[13:7]),
+    .scan_in       (scan_in[19:10]),
+    .scan_out      (scan_out[19:10]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  scatter_slice u_slice2 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (slice_in_valid[2]),
+    .in_ready      (slice_in_ready[2]),
+    .in_data       (slice_in_data[2]),
+    .in_last       (slice_in_last[2]),
+    .in_empty      (slice_in_empty[2]),
+    .req_valid     (req_valid[2]),
+    .req_merge     (req_merge[2]),
+    .req_read      (req_read[2]),
+    .req_high      (req_high[2]),
+    .req_addr      (req_addr[2]),
+    .req_tag       (req_tag[2]),
+    .req_data      (req_data[2]),
+    .req_credit    (req_credit[2]),
+    .req_flush_done(req_flush_done[2]),
+    .rsp_valid     (rsp_valid[2]),
+    .rsp_tag       (rsp_tag[2]),
+    .rsp_high      (rsp_high[2]),
+    .rsp_data      (rsp_data[2]),
+    .bist_start    (bist_start),
+    .bist_done     (bist_done[2]),
+    .bist_fail     (bist_fail[20:14]),
+    .scan_in       (scan_in[29:20]),
+    .scan_out      (scan_out[29:20]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  scatter_slice u_slice3 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (slice_in_valid[3]),
+    .in_ready      (slice_in_ready[3]),
+    .in_data       (slice_in_data[3]),
+    .in_last       (slice_in_last[3]),
+    .in_empty      (slice_in_empty[3]),
+    .req_valid     (req_valid[3]),
+    .req_merge     (req_merge[3]),
+    .req_read      (req_read[3]),
+    .req_high      (req_high[3]),
+    .req_addr      (req_addr[3]),
+    .req_tag       (req_tag[3]),
+    .req_data      (req_data[3]),
+    .req_credit    (req_credit[3]),
+    .req_flush_done(req_flush_done[3]),
+    .rsp_valid     (rsp_valid[3]),
+    .rsp_tag       (rsp_tag[3]),
+    .rsp_high      (rsp_high[3]),
+    .rsp_data      (rsp_data[3]),
+    .bist_start    (bist_start),
+    .bist_done     (bist_done[3]),
+    .bist_fail     (bist_fail[27:21]),
+    .scan_in       (scan_in[39:30]),
+    .scan_out      (scan_out[39:30]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  scatter_slice u_slice4 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (slice_in_valid[4]),
+    .in_ready      (slice_in_ready[4]),
+    .in_data       (slice_in_data[4]),
+    .in_last       (slice_in_last[4]),
+    .in_empty      (slice_in_empty[4]),
+    .req_valid     (req_valid[4]),
+    .req_merge     (req_merge[4]),
+    .req_read      (req_read[4]),
+    .req_high      (req_high[4]),
+    .req_addr      (req_addr[4]),
+    .req_tag       (req_tag[4]),
+    .req_data      (req_data[4]),
+    .req_credit    (req_credit[4]),
+    .req_flush_done(req_flush_done[4]),
+    .rsp_valid     (rsp_valid[4]),
+    .rsp_tag       (rsp_tag[4]),
+    .rsp_high      (rsp_high[4]),
+    .rsp_data      (rsp_data[4]),
+    .bist_start    (bist_start),
+    .bist_done     (bist_done[4]),
+    .bist_fail     (bist_fail[34:28]),
+    .scan_in       (scan_in[49:40]),
+    .scan_out      (scan_out[49:40]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  scatter_slice u_slice5 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (slice_in_valid[5]),
+    .in_ready      (slice_in_ready[5]),
+    .in_data       (slice_in_data[5]),
+    .in_last       (slice_in_last[5]),
+    .in_empty      (slice_in_empty[5]),
+    .req_valid     (req_valid[5]),
+    .req_merge     (req_merge[5]),
+    .req_read      (req_read[5]),
+    .req_high      (req_high[5]),
+    .req_addr      (req_addr[5]),
+    .req_tag       (req_tag[5]),
+    .req_data      (req_data[5]),
+    .req_credit    (req_credit[5]),
+    .req_flush_done(req_flush_done[5]),
+    .rsp_valid     (rsp_valid[5]),
+    .rsp_tag       (rsp_tag[5]),
+    .rsp_high      (rsp_high[5]),
+    .rsp_data      (rsp_data[5]),
+    .bist_start    (bist_start),
+    .bist_done     (bist_done[5]),
+    .bist_fail     (bist_fail[41:35]),
+    .scan_in       (scan_in[59:50]),
+    .scan_out      (scan_out[59:50]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  // Top chain outputs stay low until the chains are stitched
+  assign scan_out[ENGINE_SCAN_CHAINS-1:SLICE_SCAN_BITS] = '0;
+
+endmodule

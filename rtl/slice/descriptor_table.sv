@@ -33,7 +33,7 @@ module descriptor_table
   // Descriptor words from the staging ring
   input  logic [7:0]              stage_written,
   output logic                    word_read,
-  output logic [7:0]              word_entry,
+  output logic [STAGE_ADDR_W-1:0] word_entry,
   input  logic                    word_valid,
   input  logic [SLICE_IN_W-1:0]   read_data,
 
@@ -56,6 +56,7 @@ module descriptor_table
   output logic [2:0]              head_lane_div,
   output logic [LANES*5-1:0]      head_init_field,
   output logic [LANES*3-1:0]      head_init_step,
+  output logic [LANES-1:0]        head_init_carry,
   output logic [(LANES+1)*12-1:0] head_size_mult,
   output logic [(LANES+1)*19-1:0] head_stride_mult,
 
@@ -86,6 +87,7 @@ module descriptor_table
   logic [2:0]        file_lane_div [2];
   logic [LANES*5-1:0] file_init_field [2];
   logic [LANES*3-1:0] file_init_step [2];
+  logic [LANES-1:0]   file_init_carry [2];
   logic [(LANES+1)*12-1:0] file_size_mult [2];
   logic [(LANES+1)*19-1:0] file_stride_mult [2];
   logic [1:0]        file_pins [2];
@@ -96,8 +98,8 @@ module descriptor_table
   logic              head_seen;
   logic              derive;
   logic [8:0]        record_offset;
-  logic [1:0]        read_pipe;
-  logic [5:0]        read_tag [2];
+  logic [2:0]        read_pipe;
+  logic [5:0]        read_tag [3];
   logic [5:0]        field_slot;
 
   logic [15:0]       word_count;
@@ -115,6 +117,7 @@ module descriptor_table
   logic              free_0;
   logic              free_1;
   logic              give_job;
+  logic              word_start;
   logic              table_read;
   logic              table_write;
   logic [7:0]        write_addr;
@@ -137,13 +140,35 @@ module descriptor_table
   assign table_write = (state == DESC_WRITE) & ~word_outside & (word_count != mq_count);
   assign write_addr = mq_index + word_count[7:0];
 
-  assign tbl_ce = (table_read | table_write) & ~bist_active;
-  assign tbl_we = table_write;
-  assign tbl_addr = table_write ? write_addr : mq_index + 8'(read_count);
-  assign tbl_wdata = word_data[32*word_count[1:0] +: 32];
+  // The table port is driven from flops, so a read returns three cycles after it is decided
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tbl_ce <= 1'b0;
+      tbl_we <= 1'b0;
+    end else begin
+      tbl_ce <= (table_read | table_write) & ~bist_active;
+      tbl_we <= table_write & ~bist_active;
+    end
+  end
 
-  assign word_read = (state == DESC_READ) & (word_count != mq_count) & entry_ready & ~word_outside & ~bist_active;
-  assign word_entry = desc_entry;
+  always_ff @(posedge clk) begin
+    tbl_addr <= table_write ? write_addr : mq_index + 8'(read_count);
+    tbl_wdata <= word_data[32*word_count[1:0] +: 32];
+  end
+
+  assign word_start = (state == DESC_READ) & (word_count != mq_count) & entry_ready & ~word_outside & ~bist_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_read <= 1'b0;
+    end else begin
+      word_read <= word_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_entry <= desc_entry[STAGE_ADDR_W-1:0];
+  end
 
   // Loader state
   always_ff @(posedge clk) begin
@@ -170,7 +195,7 @@ module descriptor_table
             if (~job_valid | job_ready) begin
               state <= IDLE;
             end
-          end else if (word_read) begin
+          end else if (word_start) begin
             state <= DESC_WAIT;
           end
         end
@@ -204,7 +229,7 @@ module descriptor_table
       if (table_read & ~bist_active) begin
         read_count <= read_count + 6'd1;
       end
-      if (read_pipe[1] & (read_tag[1] == 6'd0)) begin
+      if (read_pipe[2] & (read_tag[2] == 6'd0)) begin
         head_seen <= 1'b1;
       end
     end
@@ -221,24 +246,25 @@ module descriptor_table
     if (rst) begin
       read_pipe <= '0;
     end else begin
-      read_pipe <= {read_pipe[0], table_read & ~bist_active};
+      read_pipe <= {read_pipe[1:0], table_read & ~bist_active};
     end
   end
 
   always_ff @(posedge clk) begin
     read_tag[0] <= read_count;
     read_tag[1] <= read_tag[0];
+    read_tag[2] <= read_tag[1];
   end
 
-  assign field_slot = read_tag[1] - 6'd1;
+  assign field_slot = read_tag[2] - 6'd1;
 
   always_ff @(posedge clk) begin
-    if (read_pipe[1] & (read_tag[1] == 6'd0)) begin
+    if (read_pipe[2] & (read_tag[2] == 6'd0)) begin
       file_stride[load_file] <= tbl_rdata[15:0];
       file_record[load_file] <= (tbl_rdata[24:16] == 9'd0) ? 9'd256 : tbl_rdata[24:16];
       file_fields[load_file] <= {1'b0, tbl_rdata[29:25]} + 6'd1;
       record_offset <= '0;
-    end else if (read_pipe[1] & (field_slot < file_fields[load_file]) & head_seen) begin
+    end else if (read_pipe[2] & (field_slot < file_fields[load_file]) & head_seen) begin
       file_entry[load_file][field_slot[4:0]] <= {record_offset, tbl_rdata[23:8], tbl_rdata[6:0]};
       record_offset <= record_offset + {5'd0, tbl_rdata[2:0]} + 9'd1;
     end
@@ -246,7 +272,7 @@ module descriptor_table
 
   // Multiples and lane start pattern, one cycle after the head
   always_ff @(posedge clk) begin
-    derive <= read_pipe[1] & (read_tag[1] == 6'd0);
+    derive <= read_pipe[2] & (read_tag[2] == 6'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -260,6 +286,7 @@ module descriptor_table
       for (int i = 0; i < LANES; i++) begin
         file_init_field[load_file][5*i +: 5] <= 5'(i);
         file_init_step[load_file][3*i +: 3] <= 3'd0;
+        file_init_carry[load_file][i] <= (6'(i + LANES) >= file_fields[load_file]);
       end
       for (int f = 1; f <= LANES; f++) begin
         if (file_fields[load_file] == 6'(f)) begin
@@ -268,6 +295,7 @@ module descriptor_table
           for (int i = 0; i < LANES; i++) begin
             file_init_field[load_file][5*i +: 5] <= 5'(i % f);
             file_init_step[load_file][3*i +: 3] <= 3'(i / f);
+            file_init_carry[load_file][i] <= ((i % f) + (LANES % f)) >= f;
           end
         end
       end
@@ -277,7 +305,7 @@ module descriptor_table
   // Job out
   assign give_job = ((state == IDLE) & mq_valid & (~job_valid | job_ready) & ~bist_active &
                      ((mq_kind == OP_FLUSH[1:0]) | ((mq_kind == OP_DATA[1:0]) & (match != 2'b00)))) |
-                    ((state == LOAD) & read_pipe[1] & head_seen & (field_slot + 6'd1 == file_fields[load_file])) |
+                    ((state == LOAD) & read_pipe[2] & head_seen & (field_slot + 6'd1 == file_fields[load_file])) |
                     ((state == DESC_READ) & ((word_count == mq_count) | word_outside) & (~job_valid | job_ready));
 
   assign mq_pop = give_job;
@@ -348,6 +376,7 @@ module descriptor_table
   assign head_lane_div = file_lane_div[head_file];
   assign head_init_field = file_init_field[head_file];
   assign head_init_step = file_init_step[head_file];
+  assign head_init_carry = file_init_carry[head_file];
   assign head_size_mult = file_size_mult[head_file];
   assign head_stride_mult = file_stride_mult[head_file];
 

@@ -32,6 +32,7 @@ module field_sequencer
   input  logic [2:0]              head_lane_div,
   input  logic [LANES*5-1:0]      head_init_field,
   input  logic [LANES*3-1:0]      head_init_step,
+  input  logic [LANES-1:0]        head_init_carry,
   input  logic [(LANES+1)*12-1:0] head_size_mult,
   input  logic [(LANES+1)*19-1:0] head_stride_mult,
   output logic                    lane_file,
@@ -98,6 +99,8 @@ module field_sequencer
   logic [ADDR_W-1:0] cur_dest;
   logic [4:0]        cur_field [LANES];
   logic [2:0]        cur_step [LANES];
+  logic [LANES-1:0]  gen_carry;
+  logic [4:0]        next_field [LANES];
 
   logic [LANES-1:0]  carry;
   logic [2:0]        records_step;
@@ -116,12 +119,11 @@ module field_sequencer
   logic              desc_file;
   logic [1:0]        desc_tag;
   logic              desc_last;
-  logic [7:0]        desc_start;
-  logic [24:0]       desc_pay;
   logic [ADDR_W-1:0] desc_dest;
   logic [LANES-1:0]  desc_lanes;
   logic [31:0]       desc_entry [LANES];
-  logic [11:0]       desc_size_off [LANES];
+  logic [24:0]       desc_record [LANES];
+  logic [11:0]       desc_stage [LANES];
   logic [18:0]       desc_stride_off [LANES];
 
   // Address stage, where lanes are issued
@@ -171,6 +173,8 @@ module field_sequencer
   logic              bound_done;
   logic              take_data;
   logic [7:0]        take_limit;
+  logic              guard_seen;
+  logic [7:0]        guard_entry;
   logic [7:0]        bound_end;
   logic [7:0]        limit;
   logic [7:0]        guard_gap;
@@ -202,6 +206,7 @@ module field_sequencer
       cur_dest = gen_dest;
       cur_field = gen_field;
       cur_step = gen_step;
+      carry = gen_carry;
     end else begin
       cur_kind = job_kind;
       cur_slot = job_slot;
@@ -216,14 +221,19 @@ module field_sequencer
         cur_field[l] = head_init_field[5*l +: 5];
         cur_step[l] = head_init_step[3*l +: 3];
       end
+      carry = head_init_carry;
     end
   end
 
   // Generator step
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      carry[l] = ({1'b0, cur_field[l]} + {3'd0, head_lane_mod}) >= head_fields;
       gen_lanes[l] = (cur_record + 17'(cur_step[l])) < cur_count;
+      if (carry[l]) begin
+        next_field[l] = 5'({1'b0, cur_field[l]} + {3'd0, head_lane_mod} - head_fields);
+      end else begin
+        next_field[l] = cur_field[l] + {2'd0, head_lane_mod};
+      end
     end
     records_step = head_lane_div + 3'(carry[0]);
     size_step = '0;
@@ -279,11 +289,8 @@ module field_sequencer
       gen_pay <= cur_pay + 25'(size_step);
       gen_dest <= cur_dest + 64'(stride_step);
       for (int l = 0; l < LANES; l++) begin
-        if (carry[l]) begin
-          gen_field[l] <= 5'({1'b0, cur_field[l]} + {3'd0, head_lane_mod} - head_fields);
-        end else begin
-          gen_field[l] <= cur_field[l] + {2'd0, head_lane_mod};
-        end
+        gen_field[l] <= next_field[l];
+        gen_carry[l] <= ({1'b0, next_field[l]} + {3'd0, head_lane_mod}) >= head_fields;
         gen_step[l] <= cur_step[l] + 3'(carry[l]) - 3'(carry[0]);
       end
     end else if (job_take) begin
@@ -292,6 +299,7 @@ module field_sequencer
       gen_dest <= cur_dest;
       gen_field <= cur_field;
       gen_step <= cur_step;
+      gen_carry <= carry;
     end
   end
 
@@ -326,13 +334,12 @@ module field_sequencer
       desc_file <= cur_file;
       desc_tag <= cur_tag;
       desc_last <= gen_last;
-      desc_start <= cur_start;
-      desc_pay <= cur_pay;
       desc_dest <= cur_dest;
       desc_lanes <= (cur_kind == KIND_DATA) ? gen_lanes : '0;
       for (int l = 0; l < LANES; l++) begin
         desc_entry[l] <= lane_entry[32*l +: 32];
-        desc_size_off[l] <= lane_size_step[l];
+        desc_record[l] <= cur_pay + 25'(lane_size_step[l]);
+        desc_stage[l] <= {cur_start, 4'd0} + cur_pay[11:0] + lane_size_step[l];
         desc_stride_off[l] <= lane_stride_step[l];
       end
     end
@@ -363,10 +370,10 @@ module field_sequencer
 
         source_offset = desc_entry[l][31:23];
         source_last = {1'b0, source_offset} + {7'd0, desc_entry[l][2:0]};
-        addr_pos[l] <= {desc_start, 4'd0} + desc_pay[11:0] + desc_size_off[l] + {3'd0, source_offset};
-        addr_last_entry[l] <= 8'(({desc_start, 4'd0} + desc_pay[11:0] + desc_size_off[l] + {2'd0, source_last}) >> 4);
-        addr_pay_last[l] <= desc_pay + 25'(desc_size_off[l]) + 25'(source_last);
-        addr_dest[l] <= desc_dest + 64'(desc_stride_off[l]) + 64'(desc_entry[l][22:7]);
+        addr_pos[l] <= desc_stage[l] + {3'd0, source_offset};
+        addr_last_entry[l] <= 8'((desc_stage[l] + {2'd0, source_last}) >> 4);
+        addr_pay_last[l] <= desc_record[l] + 25'(source_last);
+        addr_dest[l] <= desc_dest + 64'(20'(desc_stride_off[l]) + 20'(desc_entry[l][22:7]));
         addr_control[l] <= desc_entry[l][6:0];
       end
     end else begin
@@ -471,6 +478,8 @@ module field_sequencer
   end
 
   // Window guard: the earliest entry that a waiting field may still read
+  // It is used a cycle late, which is safe because it never moves back and the
+  // fetch can move only one entry while it is out of date.
   always_comb begin
     guard_valid = 1'b0;
     guard = '0;
@@ -480,7 +489,7 @@ module field_sequencer
     end
     if (desc_valid & (desc_kind == KIND_DATA)) begin
       guard_valid = 1'b1;
-      guard = 8'(({desc_start, 4'd0} + desc_pay[11:0]) >> 4);
+      guard = desc_stage[0][11:4];
     end
     for (int l = LANES - 1; l >= 0; l--) begin
       if (addr_valid & addr_pending[l]) begin
@@ -503,14 +512,24 @@ module field_sequencer
   assign take_limit = msg_complete[job_slot] ? msg_end[8*job_slot +: 8] : stage_written;
   assign limit = take_data ? take_limit : (bound_done ? bound_end : stage_written);
   assign ahead = limit - fetch_ptr;
-  assign guard_gap = fetch_ptr - guard;
-  assign fetch_jump = guard_valid & guard_gap[7];
-  assign jump_gap = limit - guard;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      guard_seen <= 1'b0;
+      guard_entry <= '0;
+    end else begin
+      guard_seen <= guard_valid;
+      guard_entry <= guard;
+    end
+  end
+
+  assign guard_gap = fetch_ptr - guard_entry;
+  assign fetch_jump = guard_seen & guard_gap[7];
+  assign jump_gap = limit - guard_entry;
 
   // Skip only what has been written, so the tail never passes the head
-  assign jump_target = (jump_gap >= 8'd128) ? limit : guard;
+  assign jump_target = (jump_gap >= 8'd128) ? limit : guard_entry;
   assign fetch_valid = (bound_valid | take_data) & (ahead != 8'd0) & ~ahead[7] & ~fetch_jump &
-                       (~guard_valid | (guard_gap <= 8'd3)) & ~bist_active;
+                       (~guard_seen | (guard_gap <= 8'd3)) & ~bist_active;
   assign fetch_entry = fetch_ptr[STAGE_ADDR_W-1:0];
   assign stage_tail = fetch_ptr;
 

@@ -5,10 +5,12 @@ MODEL_BUILD := build/model
 MODEL_THREADS ?= 2
 MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
-MODEL_RUMUR := rumur --threads $(MODEL_THREADS) --deadlock-detection stuck
+MODEL_RUMUR := rumur --deadlock-detection stuck
 
-# Variants drop the cases that the full model must reach, since an unreached
-# case counts as an error and stops the verifier before its liveness pass.
+# Variants run on one thread, so that the search is breadth first and their
+# counterexamples are the shortest. They drop the cases that the full model
+# must reach, since an unreached case counts as an error and stops the
+# verifier before its liveness pass.
 MODEL_NO_CASES := -e '/^-- Cases that the run must reach/q'
 
 # Run name, model, sed edits (empty for the model as written)
@@ -18,7 +20,7 @@ $(MODEL_BUILD)/$(1).m: $(MODEL_SOURCE)/$(2).m
 	$(if $(3),sed $(3) $(MODEL_NO_CASES) $$< > $$@.edit && ! cmp -s $$< $$@.edit && mv $$@.edit $$@,cp $$< $$@)
 
 $(MODEL_BUILD)/$(1): $(MODEL_BUILD)/$(1).m
-	$(MODEL_RUMUR) --output $$@.c $$<
+	$(MODEL_RUMUR) --threads $(if $(3),1,$(MODEL_THREADS)) --output $$@.c $$<
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $$@ $$@.c -lpthread
 endef
 

@@ -161,6 +161,12 @@ module field_sequencer
   logic              desc_free;
   logic              kill_desc;
   logic              kill_gen;
+  logic              kill_addr;
+  logic              aborted;
+  logic [1:0]        aborted_tag;
+  logic [LANES-1:0]  addr_outside;
+  logic              desc_complete;
+  logic [24:0]       desc_length;
   logic              gen_emit;
 
   // Fetch
@@ -312,8 +318,24 @@ module field_sequencer
     end
   end
 
-  assign kill_desc = abort & desc_valid & (desc_tag == addr_tag);
-  assign kill_gen = abort & gen_active & (gen_tag == addr_tag);
+  // A message cut short by its payload drops its later groups in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aborted <= 1'b0;
+    end else begin
+      aborted <= abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort) begin
+      aborted_tag <= addr_tag;
+    end
+  end
+
+  assign kill_desc = aborted & desc_valid & (desc_tag == aborted_tag);
+  assign kill_gen = aborted & gen_active & (gen_tag == aborted_tag);
+  assign kill_addr = aborted & addr_valid & (addr_tag == aborted_tag);
   assign desc_move = desc_valid & addr_free & ~kill_desc;
   assign desc_free = ~desc_valid | desc_move | kill_desc;
 
@@ -381,6 +403,24 @@ module field_sequencer
     end
   end
 
+  // Payload end check, kept in flops
+  // The message's length is known once its last chunk is written, and that entry
+  // takes three cycles to reach the window, so a check a cycle old is current
+  // whenever a field of that entry can issue.
+  assign desc_complete = msg_complete[desc_slot];
+  assign desc_length = msg_length[25*desc_slot +: 25];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (desc_move) begin
+        addr_outside[l] <= desc_complete &
+                           ((desc_record[l] + 25'(desc_entry[l][31:23]) + 25'(desc_entry[l][2:0])) >= desc_length);
+      end else begin
+        addr_outside[l] <= complete & (addr_pay_last[l] >= length);
+      end
+    end
+  end
+
   // Issue check
   assign complete = msg_complete[addr_slot];
   assign length = msg_length[25*addr_slot +: 25];
@@ -391,14 +431,14 @@ module field_sequencer
 
       room = ready_limit - addr_last_entry[l];
       resident[l] = (room != 8'd0) & (room <= 8'd128);
-      outside[l] = complete & (addr_pay_last[l] >= length);
+      outside[l] = addr_outside[l];
     end
   end
 
   always_comb begin
     logic open;
 
-    open = addr_valid & (addr_kind == KIND_DATA) & advance;
+    open = addr_valid & (addr_kind == KIND_DATA) & advance & ~kill_addr;
     issue_mask = '0;
     abort = 1'b0;
     for (int l = 0; l < LANES; l++) begin
@@ -417,9 +457,9 @@ module field_sequencer
 
   assign flush_wait = addr_valid & (addr_kind == KIND_FLUSH);
   assign flush_finish = flush_wait & wc_flush & wc_flush_done;
-  assign message_end = addr_valid & (addr_kind == KIND_DATA) & advance &
+  assign message_end = addr_valid & (addr_kind == KIND_DATA) & advance & ~kill_addr &
                        (abort | (addr_last & ((addr_pending & ~issue_mask) == '0)));
-  assign addr_done = addr_valid & (desc_retire | flush_finish | abort |
+  assign addr_done = addr_valid & (desc_retire | flush_finish | abort | kill_addr |
                                    ((addr_kind == KIND_DATA) & advance & ((addr_pending & ~issue_mask) == '0)));
   assign addr_free = ~addr_valid | addr_done;
 
@@ -477,22 +517,27 @@ module field_sequencer
     end
   end
 
+  // Groups of a message cut short lie beyond its payload, so they never hold the guard
+  function automatic logic dying(input logic [1:0] tag);
+    return (abort & (tag == addr_tag)) | (aborted & (tag == aborted_tag));
+  endfunction
+
   // Window guard: the earliest entry that a waiting field may still read
   // It is used a cycle late, which is safe because it never moves back and the
   // fetch can move only one entry while it is out of date.
   always_comb begin
     guard_valid = 1'b0;
     guard = '0;
-    if (gen_active & (gen_kind == KIND_DATA)) begin
+    if (gen_active & (gen_kind == KIND_DATA) & ~dying(gen_tag)) begin
       guard_valid = 1'b1;
       guard = 8'(({gen_start, 4'd0} + gen_pay[11:0]) >> 4);
     end
-    if (desc_valid & (desc_kind == KIND_DATA)) begin
+    if (desc_valid & (desc_kind == KIND_DATA) & ~dying(desc_tag)) begin
       guard_valid = 1'b1;
       guard = desc_stage[0][11:4];
     end
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (addr_valid & addr_pending[l]) begin
+      if (addr_valid & addr_pending[l] & (~dying(addr_tag) | issue_mask[l])) begin
         guard_valid = 1'b1;
         guard = addr_pos[l][11:4];
       end

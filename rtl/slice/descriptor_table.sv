@@ -29,6 +29,8 @@ module descriptor_table
   output logic                    mq_pop,
   input  logic [7:0]              msg_complete,
   input  logic [8*25-1:0]         msg_length,
+  input  logic [8*8-1:0]          msg_end,
+  input  logic                    stage_write,
 
   // Descriptor words from the staging ring
   input  logic [7:0]              stage_written,
@@ -46,6 +48,10 @@ module descriptor_table
   output logic [15:0]             job_count,
   output logic [ADDR_W-1:0]       job_base,
   output logic [7:0]              job_start,
+  output logic [7:0]              job_limit,
+  output logic [LANES*5-1:0]      job_init_field,
+  output logic [LANES*3-1:0]      job_init_step,
+  output logic [LANES-1:0]        job_init_carry,
   input  logic                    file_release,
   input  logic                    release_file,
 
@@ -54,9 +60,6 @@ module descriptor_table
   output logic [5:0]              head_fields,
   output logic [2:0]              head_lane_mod,
   output logic [2:0]              head_lane_div,
-  output logic [LANES*5-1:0]      head_init_field,
-  output logic [LANES*3-1:0]      head_init_step,
-  output logic [LANES-1:0]        head_init_carry,
   output logic [(LANES+1)*12-1:0] head_size_mult,
   output logic [(LANES+1)*19-1:0] head_stride_mult,
 
@@ -117,6 +120,8 @@ module descriptor_table
   logic              free_0;
   logic              free_1;
   logic              give_job;
+  logic [2:0]        limit_slot;
+  logic [7:0]        limit_written;
   logic              word_start;
   logic              table_read;
   logic              table_write;
@@ -331,6 +336,14 @@ module descriptor_table
     end
   end
 
+  // Entries of the job's message written so far, as of the end of this cycle
+  assign limit_slot = give_job ? mq_slot : job_slot;
+  assign limit_written = stage_written + 8'(stage_write);
+
+  always_ff @(posedge clk) begin
+    job_limit <= msg_complete[limit_slot] ? msg_end[8*limit_slot +: 8] : limit_written;
+  end
+
   // File ownership
   always_ff @(posedge clk) begin
     if (rst | bist_active) begin
@@ -370,13 +383,15 @@ module descriptor_table
     end
   end
 
+  // Lane start pattern of the job's file
+  assign job_init_field = file_init_field[job_file];
+  assign job_init_step = file_init_step[job_file];
+  assign job_init_carry = file_init_carry[job_file];
+
   // Head of the sequencer's file
   assign head_fields = file_fields[head_file];
   assign head_lane_mod = file_lane_mod[head_file];
   assign head_lane_div = file_lane_div[head_file];
-  assign head_init_field = file_init_field[head_file];
-  assign head_init_step = file_init_step[head_file];
-  assign head_init_carry = file_init_carry[head_file];
   assign head_size_mult = file_size_mult[head_file];
   assign head_stride_mult = file_stride_mult[head_file];
 

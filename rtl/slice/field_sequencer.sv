@@ -22,6 +22,7 @@ module field_sequencer
   input  logic [15:0]             job_count,
   input  logic [ADDR_W-1:0]       job_base,
   input  logic [7:0]              job_start,
+  input  logic [7:0]              job_limit,
   output logic                    file_release,
   output logic                    release_file,
 
@@ -30,9 +31,9 @@ module field_sequencer
   input  logic [5:0]              head_fields,
   input  logic [2:0]              head_lane_mod,
   input  logic [2:0]              head_lane_div,
-  input  logic [LANES*5-1:0]      head_init_field,
-  input  logic [LANES*3-1:0]      head_init_step,
-  input  logic [LANES-1:0]        head_init_carry,
+  input  logic [LANES*5-1:0]      job_init_field,
+  input  logic [LANES*3-1:0]      job_init_step,
+  input  logic [LANES-1:0]        job_init_carry,
   input  logic [(LANES+1)*12-1:0] head_size_mult,
   input  logic [(LANES+1)*19-1:0] head_stride_mult,
   output logic                    lane_file,
@@ -88,21 +89,9 @@ module field_sequencer
   logic [ADDR_W-1:0] gen_dest;
   logic [1:0]        next_tag;
   logic              job_take;
-  logic [1:0]        cur_kind;
-  logic [2:0]        cur_slot;
-  logic              cur_file;
-  logic [1:0]        cur_tag;
-  logic [16:0]       cur_count;
-  logic [7:0]        cur_start;
-  logic [16:0]       cur_record;
-  logic [24:0]       cur_pay;
-  logic [ADDR_W-1:0] cur_dest;
-  logic [4:0]        cur_field [LANES];
-  logic [2:0]        cur_step [LANES];
   logic [LANES-1:0]  gen_carry;
   logic [4:0]        next_field [LANES];
 
-  logic [LANES-1:0]  carry;
   logic [2:0]        records_step;
   logic [11:0]       size_step;
   logic [18:0]       stride_step;
@@ -178,7 +167,6 @@ module field_sequencer
   logic [2:0]        bound_slot;
   logic              bound_done;
   logic              take_data;
-  logic [7:0]        take_limit;
   logic              guard_seen;
   logic [7:0]        guard_entry;
   logic [7:0]        bound_end;
@@ -193,55 +181,23 @@ module field_sequencer
   logic [7:0]        jump_gap;
   logic [7:0]        jump_target;
 
-  // A job starts its first group in the cycle it is taken
+  // A job is taken into the generator, which starts on it in the next cycle
   assign job_take = job_valid & job_ready;
   assign job_ready = ~gen_active & ~bist_active;
   assign next_tag = gen_tag + 2'd1;
-  assign head_file = cur_file;
-
-  always_comb begin
-    if (gen_active) begin
-      cur_kind = gen_kind;
-      cur_slot = gen_slot;
-      cur_file = gen_file;
-      cur_tag = gen_tag;
-      cur_count = gen_count;
-      cur_start = gen_start;
-      cur_record = gen_record;
-      cur_pay = gen_pay;
-      cur_dest = gen_dest;
-      cur_field = gen_field;
-      cur_step = gen_step;
-      carry = gen_carry;
-    end else begin
-      cur_kind = job_kind;
-      cur_slot = job_slot;
-      cur_file = job_file;
-      cur_tag = next_tag;
-      cur_count = {1'b0, job_count};
-      cur_start = job_start;
-      cur_record = '0;
-      cur_pay = '0;
-      cur_dest = job_base;
-      for (int l = 0; l < LANES; l++) begin
-        cur_field[l] = head_init_field[5*l +: 5];
-        cur_step[l] = head_init_step[3*l +: 3];
-      end
-      carry = head_init_carry;
-    end
-  end
+  assign head_file = gen_file;
 
   // Generator step
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      gen_lanes[l] = (cur_record + 17'(cur_step[l])) < cur_count;
-      if (carry[l]) begin
-        next_field[l] = 5'({1'b0, cur_field[l]} + {3'd0, head_lane_mod} - head_fields);
+      gen_lanes[l] = (gen_record + 17'(gen_step[l])) < gen_count;
+      if (gen_carry[l]) begin
+        next_field[l] = 5'({1'b0, gen_field[l]} + {3'd0, head_lane_mod} - head_fields);
       end else begin
-        next_field[l] = cur_field[l] + {2'd0, head_lane_mod};
+        next_field[l] = gen_field[l] + {2'd0, head_lane_mod};
       end
     end
-    records_step = head_lane_div + 3'(carry[0]);
+    records_step = head_lane_div + 3'(gen_carry[0]);
     size_step = '0;
     stride_step = '0;
     for (int k = 0; k <= LANES; k++) begin
@@ -254,17 +210,17 @@ module field_sequencer
       lane_size_step[l] = '0;
       lane_stride_step[l] = '0;
       for (int k = 0; k <= LANES; k++) begin
-        if (cur_step[l] == 3'(k)) begin
+        if (gen_step[l] == 3'(k)) begin
           lane_size_step[l] = head_size_mult[12*k +: 12];
           lane_stride_step[l] = head_stride_mult[19*k +: 19];
         end
       end
     end
-    next_record = cur_record + 17'(records_step);
-    gen_last = (cur_kind != KIND_DATA) | (next_record >= cur_count);
+    next_record = gen_record + 17'(records_step);
+    gen_last = (gen_kind != KIND_DATA) | (next_record >= gen_count);
   end
 
-  assign gen_emit = (gen_active | job_take) & desc_free & ~kill_gen;
+  assign gen_emit = gen_active & desc_free & ~kill_gen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,10 +230,10 @@ module field_sequencer
       if (job_take) begin
         gen_tag <= next_tag;
       end
-      if (kill_gen | (gen_emit & gen_last)) begin
-        gen_active <= 1'b0;
-      end else if (job_take) begin
+      if (job_take) begin
         gen_active <= 1'b1;
+      end else if (kill_gen | (gen_emit & gen_last)) begin
+        gen_active <= 1'b0;
       end
     end
   end
@@ -290,31 +246,33 @@ module field_sequencer
       gen_count <= {1'b0, job_count};
       gen_start <= job_start;
     end
-    if (gen_emit) begin
+    if (job_take) begin
+      gen_record <= '0;
+      gen_pay <= '0;
+      gen_dest <= job_base;
+      for (int l = 0; l < LANES; l++) begin
+        gen_field[l] <= job_init_field[5*l +: 5];
+        gen_step[l] <= job_init_step[3*l +: 3];
+      end
+      gen_carry <= job_init_carry;
+    end else if (gen_emit) begin
       gen_record <= next_record;
-      gen_pay <= cur_pay + 25'(size_step);
-      gen_dest <= cur_dest + 64'(stride_step);
+      gen_pay <= gen_pay + 25'(size_step);
+      gen_dest <= gen_dest + 64'(stride_step);
       for (int l = 0; l < LANES; l++) begin
         gen_field[l] <= next_field[l];
         gen_carry[l] <= ({1'b0, next_field[l]} + {3'd0, head_lane_mod}) >= head_fields;
-        gen_step[l] <= cur_step[l] + 3'(carry[l]) - 3'(carry[0]);
+        gen_step[l] <= gen_step[l] + 3'(gen_carry[l]) - 3'(gen_carry[0]);
       end
-    end else if (job_take) begin
-      gen_record <= cur_record;
-      gen_pay <= cur_pay;
-      gen_dest <= cur_dest;
-      gen_field <= cur_field;
-      gen_step <= cur_step;
-      gen_carry <= carry;
     end
   end
 
   // Descriptor stage
-  assign lane_file = cur_file;
+  assign lane_file = gen_file;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_index[5*l +: 5] = cur_field[l];
+      lane_index[5*l +: 5] = gen_field[l];
     end
   end
 
@@ -351,17 +309,17 @@ module field_sequencer
 
   always_ff @(posedge clk) begin
     if (gen_emit) begin
-      desc_kind <= cur_kind;
-      desc_slot <= cur_slot;
-      desc_file <= cur_file;
-      desc_tag <= cur_tag;
+      desc_kind <= gen_kind;
+      desc_slot <= gen_slot;
+      desc_file <= gen_file;
+      desc_tag <= gen_tag;
       desc_last <= gen_last;
-      desc_dest <= cur_dest;
-      desc_lanes <= (cur_kind == KIND_DATA) ? gen_lanes : '0;
+      desc_dest <= gen_dest;
+      desc_lanes <= (gen_kind == KIND_DATA) ? gen_lanes : '0;
       for (int l = 0; l < LANES; l++) begin
         desc_entry[l] <= lane_entry[32*l +: 32];
-        desc_record[l] <= cur_pay + 25'(lane_size_step[l]);
-        desc_stage[l] <= {cur_start, 4'd0} + cur_pay[11:0] + lane_size_step[l];
+        desc_record[l] <= gen_pay + 25'(lane_size_step[l]);
+        desc_stage[l] <= {gen_start, 4'd0} + gen_pay[11:0] + lane_size_step[l];
         desc_stride_off[l] <= lane_stride_step[l];
       end
     end
@@ -554,8 +512,7 @@ module field_sequencer
   // The bound message's queue slot can be reused once it retires, so its end
   // entry is kept here as soon as it is known.
   assign take_data = job_take & (job_kind == KIND_DATA);
-  assign take_limit = msg_complete[job_slot] ? msg_end[8*job_slot +: 8] : stage_written;
-  assign limit = take_data ? take_limit : (bound_done ? bound_end : stage_written);
+  assign limit = take_data ? job_limit : (bound_done ? bound_end : stage_written);
   assign ahead = limit - fetch_ptr;
   always_ff @(posedge clk) begin
     if (rst) begin

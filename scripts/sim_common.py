@@ -203,4 +203,8 @@ def simulate(top, files, plusargs, work, name):
     file_list = write_file_list(work / f"{name}.f", files)
     command = tool_command("SIM") + ["-f", str(file_list), "--top", top] + list(plusargs)
     (work / f"{name}.cmd").write_text(shlex.join(command) + "\n")
-    return run(command, work / f"{name}.log", cwd=work)
+    code, log = run(command, work / f"{name}.log", cwd=work)
+    if code != 0:
+        errors = [line for line in log.splitlines() if re.search(r"\b(error|fatal)\b", line, re.I)]
+        print(f"{name}: exit {code}, {len(errors)} error lines, first: {errors[0].strip() if errors else 'none'}")
+    return code, log

@@ -18,6 +18,7 @@ module engine_bist_tb;
   logic                          tms = 1'b1;
   logic                          tdi = 1'b0;
   logic                          tdo;
+  logic                          test_mode = 1'b1;
   logic [ENGINE_SCAN_CHAINS-1:0] scan_out;
   logic [FAIL_W-1:0]             expect_fail;
   logic [STATUS_W-1:0]           status;
@@ -58,7 +59,7 @@ module engine_bist_tb;
     .scan_in       ('0),
     .scan_out      (scan_out),
     .scan_en       (1'b0),
-    .test_mode     (1'b0)
+    .test_mode     (test_mode)
   );
 
   // One tck cycle: tms and tdi change while tck is low, tdo is read mid-low
@@ -110,10 +111,15 @@ module engine_bist_tb;
     end
 
     // Both resets, then Run-Test/Idle
+    // The run starts in test mode, whose bypass makes rst known from the first
+    // edge, so the RTL's assertions that rst disables never see it unknown.
+    // test_mode falls while rst_n is still low and the synchronizers hold 0.
     // trst_n falls after time 0, since the TAP resets on its edge.
     #(TCK_HALF_NS);
     trst_n = 1'b0;
-    repeat (8) @(posedge clk);
+    repeat (4) @(posedge clk);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk);
     rst_n = 1'b1;
     trst_n = 1'b1;
     repeat (8) @(posedge clk);

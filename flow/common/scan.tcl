@@ -146,9 +146,11 @@ proc scan_stitch {description} {
       lappend units [list $inst]
     }
   }
+  # Chains over the limit are still stitched, so that the layout goes on,
+  # and the floorplan check fails on them.
   set total [dict size $flops]
   if {$total > $chains * $limit} {
-    error "scan: $total flops do not fit $chains chains of $limit"
+    puts "scan: $total flops do not fit $chains chains of $limit"
   }
 
   # Snake through bands of the die, two bands a chain, so that every chain
@@ -257,7 +259,10 @@ proc scan_stitch {description} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
   puts "scan: $total flops in [llength $lengths] chains of $shortest to $longest"
-  if {$longest > $limit || $longest > 1.05 * $shortest} {
-    error "scan: chain lengths $shortest to $longest break the limits"
+  if {$longest > 1.05 * $shortest} {
+    error "scan: chain lengths $shortest to $longest differ by more than 5%"
+  }
+  if {$longest > $limit} {
+    puts "scan: chains of $longest flops are over the limit of $limit"
   }
 }

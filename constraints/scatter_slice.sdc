@@ -16,7 +16,11 @@ set_clock_uncertainty -setup 19 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test controls by mode
-# The flow leaves scan_en and test_mode free, so that it repairs the shift paths as well.
+# The flow leaves scan_en free, so that it repairs the shift paths as well.
+if {$sdc_mode eq "flow"} {
+    # test_mode is a static setting, and the reset bypass that it selects is bounded at sign-off in shift mode.
+    set_case_analysis 0 [get_ports test_mode]
+}
 if {$sdc_mode in {func bist}} {
     # Functional and BIST operation never shift.
     set_case_analysis 0 [get_ports scan_en]

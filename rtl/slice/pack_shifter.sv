@@ -18,6 +18,7 @@ module pack_shifter
   input  logic [LANES*ADDR_W-1:0] lane_addr,
   input  logic [LANES*2-1:0]      lane_dst,
   input  logic                    lane_end,
+  input  logic                    lane_first,
 
   // Half-lines
   output logic                    hl_valid,
@@ -36,6 +37,8 @@ module pack_shifter
   logic [LANES*ADDR_W-1:0] queue_addr [2];
   logic [LANES*2-1:0]      queue_dst [2];
   logic                    queue_end [2];
+  logic                    queue_first [2];
+  logic                    group_flush;
 
   // Window
   logic [HALF_ADDR_W-1:0]  window_half;
@@ -139,10 +142,13 @@ module pack_shifter
 
   assign all_taken = head_valid & ((queue_pending[0] & ~accept) == '0);
 
-  // Besides reaching H+2, a full low half and the end of a message also slide
-  // the window, so a half leaves as soon as nothing more can be added to it.
+  // Besides reaching H+2, a full low half slides the window, so a half leaves
+  // as soon as nothing more can be added to it. The last group of a message
+  // drains the window, and its first group sends the low half at once to bound
+  // the latency of the first field.
+  assign group_flush = all_taken & (queue_end[0] | queue_first[0]);
   assign slide = (|(accept & reaches_next)) |
-                 (out_free & ~draining & ((low_mask == '1) | (all_taken & queue_end[0])));
+                 (out_free & ~draining & ((low_mask == '1) | group_flush));
 
   // A field that fits nowhere moves the window once nothing was taken
   assign move = head_valid & (accept == '0) & ~all_taken & ~blocked & ~slide & (out_free | (low_mask == '0));
@@ -298,6 +304,7 @@ module pack_shifter
       queue_addr[0] <= queue_addr[1];
       queue_dst[0] <= queue_dst[1];
       queue_end[0] <= queue_end[1];
+      queue_first[0] <= queue_first[1];
     end else begin
       queue_pending[0] <= queue_pending[0] & ~accept;
     end
@@ -307,6 +314,7 @@ module pack_shifter
       queue_addr[0] <= lane_addr;
       queue_dst[0] <= lane_dst;
       queue_end[0] <= lane_end;
+      queue_first[0] <= lane_first;
     end
     if (push & (queue_count != 2'd0) & ~((queue_count == 2'd1) & pop)) begin
       queue_pending[1] <= lane_valid;
@@ -314,6 +322,7 @@ module pack_shifter
       queue_addr[1] <= lane_addr;
       queue_dst[1] <= lane_dst;
       queue_end[1] <= lane_end;
+      queue_first[1] <= lane_first;
     end
   end
 

@@ -9,6 +9,7 @@ module dispatch_slice_fifo
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   // Beats from the dispatch stage
   input  logic                     push,
@@ -36,8 +37,10 @@ module dispatch_slice_fifo
   logic [1:0]               read_ptr;
   logic [2:0]               count;
   logic [1:0]               chunk;
+  logic [1:0]               read_ptr_next;
+  logic [1:0]               chunk_next;
+  logic [DEPTH*CHUNKS-1:0]  select;
 
-  logic [IN_W-1:0]          head_data;
   logic                     head_last;
   logic [IN_EMPTY_W-1:0]    head_empty;
   logic [1:0]               last_chunk;
@@ -53,33 +56,66 @@ module dispatch_slice_fifo
   logic                     skid_last;
   logic [SLICE_EMPTY_W-1:0] skid_empty;
   logic                     out_free;
+  logic                     out_clk;
+  logic                     skid_clk;
 
   assign empty = count == 3'd0;
   assign full = count == 3'(DEPTH) && !pop;
 
   // Beat storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      beat_data[write_ptr] <= push_data;
-      beat_last[write_ptr] <= push_last;
-      beat_empty[write_ptr] <= push_empty;
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+    logic                  entry_clk;
+    logic [IN_W-1:0]       data_q;
+    logic                  last_q;
+    logic [IN_EMPTY_W-1:0] empty_q;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push && write_ptr == 2'(e)),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= push_data;
+      last_q <= push_last;
+      empty_q <= push_empty;
     end
+
+    assign beat_data[e] = data_q;
+    assign beat_last[e] = last_q;
+    assign beat_empty[e] = empty_q;
   end
+
+  assign read_ptr_next = read_ptr + 2'(pop);
+  assign chunk_next = !emit ? chunk : chunk_is_last ? 2'd0 : chunk + 2'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
+      chunk <= '0;
+      select <= (DEPTH*CHUNKS)'(1);
     end else begin
       write_ptr <= write_ptr + 2'(push);
-      read_ptr <= read_ptr + 2'(pop);
+      read_ptr <= read_ptr_next;
       count <= count + 3'(push) - 3'(pop);
+      chunk <= chunk_next;
+      select <= (DEPTH*CHUNKS)'(1) << {read_ptr_next, chunk_next};
     end
   end
 
   // Chunk selection
-  assign head_data = beat_data[read_ptr];
+  // The chunk is picked by a one-hot copy of the read pointer and chunk
+  // count, which keeps the 16-way select off the pointer decode.
+  always_comb begin
+    emit_data = '0;
+    for (int i = 0; i < DEPTH * CHUNKS; i++) begin
+      emit_data = emit_data | ({SLICE_IN_W{select[i]}} & beat_data[i / CHUNKS][(i % CHUNKS)*SLICE_IN_W +: SLICE_IN_W]);
+    end
+  end
+
   assign head_last = beat_last[read_ptr];
   assign head_empty = beat_empty[read_ptr];
 
@@ -90,17 +126,8 @@ module dispatch_slice_fifo
 
   assign emit = !empty && !skid_valid;
   assign pop = emit && chunk_is_last;
-  assign emit_data = head_data[chunk*SLICE_IN_W +: SLICE_IN_W];
   assign emit_last = head_last && chunk_is_last;
   assign emit_empty = emit_last ? head_empty[SLICE_EMPTY_W-1:0] : '0;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      chunk <= '0;
-    end else if (emit) begin
-      chunk <= chunk_is_last ? 2'd0 : chunk + 2'd1;
-    end
-  end
 
   // Output register and skid
   assign out_free = !out_valid || out_ready;
@@ -117,26 +144,36 @@ module dispatch_slice_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-        out_last <= skid_last;
-        out_empty <= skid_empty;
-      end else if (emit) begin
-        out_data <= emit_data;
-        out_last <= emit_last;
-        out_empty <= emit_empty;
-      end
+  clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (out_free && (skid_valid || emit)),
+    .test_enable(scan_en),
+    .gclk       (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (skid_valid) begin
+      out_data <= skid_data;
+      out_last <= skid_last;
+      out_empty <= skid_empty;
+    end else begin
+      out_data <= emit_data;
+      out_last <= emit_last;
+      out_empty <= emit_empty;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!out_free && emit) begin
-      skid_data <= emit_data;
-      skid_last <= emit_last;
-      skid_empty <= emit_empty;
-    end
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (!out_free && emit),
+    .test_enable(scan_en),
+    .gclk       (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= emit_data;
+    skid_last <= emit_last;
+    skid_empty <= emit_empty;
   end
 
 endmodule

@@ -10,6 +10,7 @@ module host_merge
 (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               scan_en,
 
   // Slice request streams
   input  logic [SLICES-1:0]                  req_valid,
@@ -137,6 +138,10 @@ module host_merge
   logic [HALF_W-1:0]                   low_source;
   logic [HALF_W-1:0]                   high_source;
   logic [HALF_W-1:0]                   low_half;
+  logic                                low_clk;
+  logic                                write_clk;
+  logic                                intake_clk;
+  logic                                beat_clk;
   logic                                landing;
   logic [LINE_W-1:0]                   landing_data;
 
@@ -192,6 +197,7 @@ module host_merge
       merge_stream_queue u_queue (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .push      (req_valid[s] && req_merge[s] == 1'(m)),
         .push_read (req_read[s]),
         .push_high (req_high[s]),
@@ -447,23 +453,51 @@ module host_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < TAGS; e++) begin
-      if (read_grant && read_cand_tag == TAG_W'(e)) begin
-        lock_addr[e] <= read_cand_addr;
-      end
+  for (genvar e = 0; e < TAGS; e++) begin : gen_lock
+    logic                   lock_clk;
+    logic [LINE_ADDR_W-1:0] addr_q;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (read_grant && read_cand_tag == TAG_W'(e)),
+      .test_enable(scan_en),
+      .gclk       (lock_clk)
+    );
+
+    always_ff @(posedge lock_clk) begin
+      addr_q <= read_cand_addr;
     end
+
+    assign lock_addr[e] = addr_q;
   end
 
   // Column half-line registers
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COLUMNS; c++) begin
+  for (genvar c = 0; c < COLUMNS; c++) begin : gen_column
+    logic [STREAMS-1:0] sending;
+    logic [HALF_W-1:0]  source;
+    logic               column_clk;
+    logic [HALF_W-1:0]  data_q;
+
+    always_comb begin
+      source = '0;
       for (int k = 0; k < STREAMS; k++) begin
-        if (stream_column(k) == COLUMN_W'(c) && (write_grant_q[k] || write_grant_qq[k])) begin
-          column_data[c] <= head_data[k];
-        end
+        sending[k] = stream_column(k) == COLUMN_W'(c) && (write_grant_q[k] || write_grant_qq[k]);
+        source = source | ({HALF_W{sending[k]}} & head_data[k]);
       end
     end
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (sending != '0),
+      .test_enable(scan_en),
+      .gclk       (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      data_q <= source;
+    end
+
+    assign column_data[c] = data_q;
   end
 
   // Grant pipeline
@@ -503,10 +537,15 @@ module host_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pipe_valid[1]) begin
-      low_half <= low_source;
-    end
+  clock_gate u_low_gate (
+    .clk        (clk),
+    .enable     (pipe_valid[1]),
+    .test_enable(scan_en),
+    .gclk       (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_half <= low_source;
   end
 
   assign landing = pipe_valid[2];
@@ -540,15 +579,31 @@ module host_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BUFFER_LINES; b++) begin
-      if (buffer_push && buffer_write_ptr == BUFFER_W'(b)) begin
-        buffer_addr[b] <= pipe_addr[2];
-        buffer_merge[b] <= pipe_merge[2];
-        buffer_tag[b] <= pipe_tag[2];
-        buffer_data[b] <= landing_data;
-      end
+  for (genvar b = 0; b < BUFFER_LINES; b++) begin : gen_buffer
+    logic                   buffer_clk;
+    logic [LINE_ADDR_W-1:0] addr_q;
+    logic                   merge_q;
+    logic [TAG_W-1:0]       tag_q;
+    logic [LINE_W-1:0]      data_q;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (buffer_push && buffer_write_ptr == BUFFER_W'(b)),
+      .test_enable(scan_en),
+      .gclk       (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      addr_q <= pipe_addr[2];
+      merge_q <= pipe_merge[2];
+      tag_q <= pipe_tag[2];
+      data_q <= landing_data;
     end
+
+    assign buffer_addr[b] = addr_q;
+    assign buffer_merge[b] = merge_q;
+    assign buffer_tag[b] = tag_q;
+    assign buffer_data[b] = data_q;
   end
 
   always_comb begin
@@ -574,19 +629,26 @@ module host_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_free) begin
-      if (!buffer_empty) begin
-        host_wr_addr <= buffer_head_addr;
-        host_wr_data <= buffer_head_data;
-        write_merge <= buffer_head_merge;
-        write_tag <= buffer_head_tag;
-      end else if (landing) begin
-        host_wr_addr <= pipe_addr[2];
-        host_wr_data <= landing_data;
-        write_merge <= pipe_merge[2];
-        write_tag <= pipe_tag[2];
-      end
+  // host_wr_ready reaches only this clock gate and the valid bit, which
+  // keeps the late port input off the 570 data and address flops.
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_free && (!buffer_empty || landing)),
+    .test_enable(scan_en),
+    .gclk       (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (!buffer_empty) begin
+      host_wr_addr <= buffer_head_addr;
+      host_wr_data <= buffer_head_data;
+      write_merge <= buffer_head_merge;
+      write_tag <= buffer_head_tag;
+    end else begin
+      host_wr_addr <= pipe_addr[2];
+      host_wr_data <= landing_data;
+      write_merge <= pipe_merge[2];
+      write_tag <= pipe_tag[2];
     end
   end
 
@@ -664,11 +726,16 @@ module host_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (host_rsp_ready) begin
-      intake_data <= host_rsp_data;
-      intake_tag <= host_rsp_tag;
-    end
+  clock_gate u_intake_gate (
+    .clk        (clk),
+    .enable     (host_rsp_ready),
+    .test_enable(scan_en),
+    .gclk       (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    intake_data <= host_rsp_data;
+    intake_tag <= host_rsp_tag;
   end
 
   // Response fan-out
@@ -680,13 +747,18 @@ module host_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit_low || emit_high) begin
-      beat_slice <= intake_tag[TAG_W-1:BUF_W];
-      beat_tag <= intake_tag[BUF_W-1:0];
-      beat_high <= emit_high;
-      beat_data <= emit_high ? intake_data[LINE_W-1:HALF_W] : intake_data[HALF_W-1:0];
-    end
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (emit_low || emit_high),
+    .test_enable(scan_en),
+    .gclk       (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_slice <= intake_tag[TAG_W-1:BUF_W];
+    beat_tag <= intake_tag[BUF_W-1:0];
+    beat_high <= emit_high;
+    beat_data <= emit_high ? intake_data[LINE_W-1:HALF_W] : intake_data[HALF_W-1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -700,13 +772,20 @@ module host_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (beat_valid && (beat_slice == SLICE_BITS'(c) || beat_slice == SLICE_BITS'(c + COLUMNS))) begin
-        column_rsp_tag[c] <= beat_tag;
-        column_rsp_high[c] <= beat_high;
-        column_rsp_data[c] <= beat_data;
-      end
+  for (genvar c = 0; c < COLUMNS; c++) begin : gen_column_rsp
+    logic column_rsp_clk;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (beat_valid && (beat_slice == SLICE_BITS'(c) || beat_slice == SLICE_BITS'(c + COLUMNS))),
+      .test_enable(scan_en),
+      .gclk       (column_rsp_clk)
+    );
+
+    always_ff @(posedge column_rsp_clk) begin
+      column_rsp_tag[c] <= beat_tag;
+      column_rsp_high[c] <= beat_high;
+      column_rsp_data[c] <= beat_data;
     end
   end
 

@@ -9,6 +9,7 @@ module ingress_dispatch
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 scan_en,
 
   // Ingress stream
   input  logic                                 in_valid,
@@ -55,6 +56,8 @@ module ingress_dispatch
   logic [IN_EMPTY_W-1:0]    skid_empty;
   logic                     skid_first;
   logic                     head_free;
+  logic                     head_clk;
+  logic                     skid_clk;
   logic                     head_valid_next;
   logic                     skid_valid_next;
 
@@ -123,29 +126,39 @@ module ingress_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      if (skid_valid) begin
-        head_data <= skid_data;
-        head_last <= skid_last;
-        head_empty <= skid_empty;
-        head_first <= skid_first;
-      end else if (accept) begin
-        head_data <= in_data;
-        head_last <= in_last;
-        head_empty <= in_empty;
-        head_first <= in_first;
-      end
+  clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_free && (skid_valid || accept)),
+    .test_enable(scan_en),
+    .gclk       (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
+      head_data <= skid_data;
+      head_last <= skid_last;
+      head_empty <= skid_empty;
+      head_first <= skid_first;
+    end else begin
+      head_data <= in_data;
+      head_last <= in_last;
+      head_empty <= in_empty;
+      head_first <= in_first;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!head_free && accept) begin
-      skid_data <= in_data;
-      skid_last <= in_last;
-      skid_empty <= in_empty;
-      skid_first <= in_first;
-    end
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (!head_free && accept),
+    .test_enable(scan_en),
+    .gclk       (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+    skid_last <= in_last;
+    skid_empty <= in_empty;
+    skid_first <= in_first;
   end
 
   // Opcode peek
@@ -212,6 +225,7 @@ module ingress_dispatch
     dispatch_slice_fifo u_fifo (
       .clk       (clk),
       .rst       (rst),
+      .scan_en   (scan_en),
       .push      (dispatch && target[s]),
       .push_data (head_data),
       .push_last (head_last),

@@ -4,6 +4,7 @@ module merge_stream_queue
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // Beats from the slice
   input  logic                   push,
@@ -37,19 +38,34 @@ module merge_stream_queue
   logic [2:0]             count;
 
   // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_read[write_ptr] <= push_read;
-      entry_high[write_ptr] <= push_high;
-      entry_addr[write_ptr] <= push_addr;
-      entry_tag[write_ptr] <= push_tag;
-    end
-  end
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+    logic                   entry_clk;
+    logic                   read_q;
+    logic                   high_q;
+    logic [LINE_ADDR_W-1:0] addr_q;
+    logic [BUF_W-1:0]       tag_q;
+    logic [HALF_W-1:0]      data_q;
 
-  always_ff @(posedge clk) begin
-    if (push && !push_read) begin
-      entry_data[write_ptr] <= push_data;
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push && write_ptr == 2'(e)),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      read_q <= push_read;
+      high_q <= push_high;
+      addr_q <= push_addr;
+      tag_q <= push_tag;
+      data_q <= push_data;
     end
+
+    assign entry_read[e] = read_q;
+    assign entry_high[e] = high_q;
+    assign entry_addr[e] = addr_q;
+    assign entry_tag[e] = tag_q;
+    assign entry_data[e] = data_q;
   end
 
   always_ff @(posedge clk) begin

@@ -96,6 +96,7 @@ module scatter_engine
   ingress_dispatch u_ingress_dispatch (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
     .in_data         (in_data),
@@ -115,6 +116,7 @@ module scatter_engine
   host_merge u_host_merge (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .req_valid     (req_valid),
     .req_merge     (req_merge),
     .req_read      (req_read),

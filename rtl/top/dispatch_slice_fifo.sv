@@ -18,6 +18,7 @@ module dispatch_slice_fifo
   input  logic [IN_EMPTY_W-1:0]    push_empty,
   output logic                     empty,
   output logic                     full,
+  output logic                     room,
 
   // Slice input
   output logic                     out_valid,
@@ -32,18 +33,22 @@ module dispatch_slice_fifo
 
   logic [IN_W-1:0]          beat_data [DEPTH];
   logic                     beat_last [DEPTH];
-  logic [IN_EMPTY_W-1:0]    beat_empty [DEPTH];
+  logic [SLICE_EMPTY_W-1:0] beat_empty [DEPTH];
   logic [1:0]               write_ptr;
   logic [1:0]               read_ptr;
   logic [2:0]               count;
+  logic [2:0]               count_next;
+  logic                     occupied;
+  logic                     at_depth;
   logic [1:0]               chunk;
   logic [1:0]               read_ptr_next;
   logic [1:0]               chunk_next;
   logic [DEPTH*CHUNKS-1:0]  select;
 
   logic                     head_last;
-  logic [IN_EMPTY_W-1:0]    head_empty;
-  logic [1:0]               last_chunk;
+  logic [SLICE_EMPTY_W-1:0] head_empty;
+  logic [1:0]               push_last_chunk;
+  logic [DEPTH*CHUNKS-1:0]  ends_here;
   logic                     chunk_is_last;
   logic                     emit;
   logic                     pop;
@@ -59,15 +64,24 @@ module dispatch_slice_fifo
   logic                     out_clk;
   logic                     skid_clk;
 
-  assign empty = count == 3'd0;
-  assign full = count == 3'(DEPTH) && !pop;
+  // Registered occupancy flags keep the count compare off the dispatch path
+  // A full FIFO that pops this cycle still takes a beat, but only its own
+  // message's next beat uses that, to keep the pop off the broadcast path.
+  assign empty = !occupied;
+  assign full = at_depth;
+  assign room = !at_depth || pop;
+
+  // A last beat with E empty bytes ends in chunk 3 - E/16, and that chunk
+  // has E mod 16 empty bytes.
+  assign push_last_chunk = push_last ? ~push_empty[5:4] : 2'(CHUNKS - 1);
 
   // Beat storage
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
     logic                  entry_clk;
     logic [IN_W-1:0]       data_q;
     logic                  last_q;
-    logic [IN_EMPTY_W-1:0] empty_q;
+    logic [SLICE_EMPTY_W-1:0] empty_q;
+    logic [1:0]            last_chunk_q;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -79,15 +93,21 @@ module dispatch_slice_fifo
     always_ff @(posedge entry_clk) begin
       data_q <= push_data;
       last_q <= push_last;
-      empty_q <= push_empty;
+      empty_q <= push_empty[SLICE_EMPTY_W-1:0];
+      last_chunk_q <= push_last_chunk;
     end
 
     assign beat_data[e] = data_q;
     assign beat_last[e] = last_q;
     assign beat_empty[e] = empty_q;
+
+    for (genvar c = 0; c < CHUNKS; c++) begin : gen_chunk
+      assign ends_here[e*CHUNKS + c] = last_chunk_q == 2'(c);
+    end
   end
 
   assign read_ptr_next = read_ptr + 2'(pop);
+  assign count_next = count + 3'(push) - 3'(pop);
   assign chunk_next = !emit ? chunk : chunk_is_last ? 2'd0 : chunk + 2'd1;
 
   always_ff @(posedge clk) begin
@@ -95,12 +115,16 @@ module dispatch_slice_fifo
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
+      occupied <= 1'b0;
+      at_depth <= 1'b0;
       chunk <= '0;
       select <= (DEPTH*CHUNKS)'(1);
     end else begin
       write_ptr <= write_ptr + 2'(push);
       read_ptr <= read_ptr_next;
-      count <= count + 3'(push) - 3'(pop);
+      count <= count_next;
+      occupied <= count_next != 3'd0;
+      at_depth <= count_next == 3'(DEPTH);
       chunk <= chunk_next;
       select <= (DEPTH*CHUNKS)'(1) << {read_ptr_next, chunk_next};
     end
@@ -119,15 +143,12 @@ module dispatch_slice_fifo
   assign head_last = beat_last[read_ptr];
   assign head_empty = beat_empty[read_ptr];
 
-  // A last beat with E empty bytes ends in chunk 3 - E/16, and that chunk
-  // has E mod 16 empty bytes.
-  assign last_chunk = head_last ? ~head_empty[5:4] : 2'(CHUNKS - 1);
-  assign chunk_is_last = chunk == last_chunk;
+  assign chunk_is_last = (select & ends_here) != '0;
 
   assign emit = !empty && !skid_valid;
   assign pop = emit && chunk_is_last;
   assign emit_last = head_last && chunk_is_last;
-  assign emit_empty = emit_last ? head_empty[SLICE_EMPTY_W-1:0] : '0;
+  assign emit_empty = emit_last ? head_empty : '0;
 
   // Output register and skid
   assign out_free = !out_valid || out_ready;

@@ -67,6 +67,9 @@ module ingress_dispatch
   logic                     head_broadcast;
   logic [SLICES-1:0]        fifo_empty;
   logic [SLICES-1:0]        fifo_full;
+  logic [SLICES-1:0]        fifo_room;
+  logic                     message_broadcast;
+  logic                     own_room;
   logic [SLICE_BITS-1:0]    later_slice;
   logic                     later_found;
   logic [SLICE_BITS-1:0]         last_slice;
@@ -195,7 +198,7 @@ module ingress_dispatch
     if (head_valid) begin
       if (!head_first) begin
         target = message_target;
-        dispatch = (fifo_full & message_target) == '0;
+        dispatch = message_broadcast ? fifo_full == '0 : (message_target & ~fifo_room) == '0;
       end else if (head_data_message) begin
         target = SLICES'(1) << chosen_slice;
         dispatch = slice_found;
@@ -212,8 +215,10 @@ module ingress_dispatch
     if (rst) begin
       last_slice <= SLICE_BITS'(SLICES - 1);
       message_target <= '0;
+      message_broadcast <= 1'b0;
     end else if (dispatch && head_first) begin
       message_target <= target;
+      message_broadcast <= head_broadcast;
       if (head_data_message) begin
         last_slice <= chosen_slice;
       end
@@ -221,17 +226,22 @@ module ingress_dispatch
   end
 
   // Slice FIFOs
+  // A data message's later beats are pushed on their own FIFO's room alone,
+  // so one FIFO's pop never reaches another FIFO's write enables.
+  assign own_room = head_valid && !head_first && !message_broadcast;
+
   for (genvar s = 0; s < SLICES; s++) begin : gen_fifo
     dispatch_slice_fifo u_fifo (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .push      (dispatch && target[s]),
+      .push      (target[s] && (own_room ? fifo_room[s] : dispatch)),
       .push_data (head_data),
       .push_last (head_last),
       .push_empty(head_empty),
       .empty     (fifo_empty[s]),
       .full      (fifo_full[s]),
+      .room      (fifo_room[s]),
       .out_valid (slice_valid[s]),
       .out_ready (slice_ready[s]),
       .out_data  (slice_data[s]),

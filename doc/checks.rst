@@ -190,52 +190,76 @@ measurement is added.
 Runs so far
 -----------
 
-No level had sign-off outputs or a final DEF when these scripts were
-written, so each was run on the inputs that existed and on a broken copy of
-them. The slice RTL was not yet written, so the BIST and reset runs used a
-throw-away slice that holds only the BIST controller, the seven wrappers and
-their macros. The layout runs used trial placements of a scratch slice and of
-the top around it.
+No level had sign-off outputs or a final DEF yet, so each script was run on
+the stages that existed: the RTL, both levels' synthesized netlists and their
+placed DEFs with stitched chains. Each was also seen to fail on a broken copy
+of its input. Before the slice RTL was written, a throw-away slice holding
+only the BIST controller, the seven wrappers and their macros stood in, and
+trial placements of a scratch slice and top served the layout scripts.
 
-.. list-table::
+.. list-table:: Design as it stands
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - scan shift, slice
+     - placed slice, 15,599 flops in 10 chains
+     - every chain shifts with its first bit at exactly its length (1,559 or
+       1,560), and the trace matches the description, but the run fails
+       because 1,560 is over the 1,500 limit
+   * - scan shift, engine
+     - placed top with the placed slice, 80 chains
+     - all 80 chains shift and trace as described, and the run fails on the
+       top's chains of 1,934 and 1,935
+   * - BIST
+     - RTL of both levels
+     - pass, 42 of 42 clean, only ``u_slice3.u_tags`` with the fault
+   * - BIST
+     - synthesized top and slice netlists
+     - pass, as on the RTL
+   * - reset
+     - RTL of both levels
+     - every control output known, flush done and stray flag set, but the
+       run fails because two assertions of ``write_combine`` fire at the
+       first edge, while ``rst`` is still unknown
+   * - reset
+     - synthesized top and slice netlists
+     - pass
+   * - flat timing
+     - placed DEFs, estimated parasitics, ideal clocks, 635,295 instances
+     - fail: ``func`` SS setup -1.233 ns and hold -0.007 ns, ``shift`` SS
+       setup -0.631 ns on the ``rst_n`` bypass to the TAP side's
+       asynchronous resets
+   * - layout targets, slice
+     - placed slice
+     - pass: utilization 57.8%, SLVT 12.7%, no hold buffers yet
+   * - layout targets, top
+     - placed top
+     - pass: regions 10.8 to 11.664 um, north band 23.76 um, aspect 1.431,
+       SLVT 19.9%
+   * - clock tree
+     - none yet
+     - not run, since no level has a tree
+
+.. list-table:: Broken inputs and stand-ins
    :header-rows: 1
 
    * - check
      - input
      - result
    * - scan shift
-     - trial slice, placed (10 chains of 848)
-     - pass, every chain's first bit at 848
-   * - scan shift
-     - trial top with six trial slices (80 chains)
-     - pass, 60 chains of 848, 20 of 276 or 277
-   * - scan shift
      - trial slice with the SI nets of flops 100 and 400 of chain 3 swapped
      - fail: traced as 548 flops, first bit at 548, 139 mismatches
    * - BIST
-     - engine RTL with the BIST-only slice
-     - pass, 42 of 42 clean, only ``u_slice3.u_tags`` with the fault
-   * - BIST
-     - synthesized top with the synthesized BIST-only slice, from X
-     - pass, as on the RTL
-   * - BIST
-     - the BIST-only slice with the tags wrapper's mismatch output tied low
+     - BIST-only slice with the tags wrapper's mismatch output tied low
      - fail: the fault run reports no failing macro
    * - reset
-     - engine RTL with the BIST-only slice
-     - pass
-   * - reset
-     - synthesized top with the synthesized BIST-only slice
-     - pass
-   * - reset
-     - the BIST-only slice with its ``in_ready`` register never reset
+     - BIST-only slice with its ``in_ready`` register never reset
      - fail: ``in_ready`` unknown at cycle 82, ``in_flush_done`` at 81
    * - flat timing
-     - trial placements, estimated parasitics, ideal clocks
-     - fail: ``func`` SS setup -0.973 ns on the scratch slice's logic
-   * - layout targets
-     - trial slice and trial top, placed
-     - pass (utilization 55.4%, channels 11.664 um, aspect 1.398)
+     - trial placements of the scratch slice and top
+     - fail: ``func`` SS setup -0.973 ns
    * - layout targets
      - trial slice with 24,133 hold buffers added
      - fail: hold buffers 20.4%, utilization 64.3%
@@ -251,3 +275,6 @@ the top around it.
    * - clock tree
      - trial top with a quick tree (81 levels deep)
      - fail: insertion up to 4,065 ps, spread 1,095 ps at SS
+   * - clock tree
+     - placed slice without a tree
+     - fail: insertion over 11 ns

@@ -229,8 +229,7 @@ trial placements of a scratch slice and top served the layout scripts.
    * - flat timing
      - placed DEFs, estimated parasitics, ideal clocks, 635,295 instances
      - fail: ``func`` SS setup -1.233 ns and hold -0.007 ns, ``shift`` SS
-       setup -0.631 ns on the ``rst_n`` bypass to the TAP side's
-       asynchronous resets
+       setup -0.631 ns, before any repair after placement
    * - layout targets, slice
      - placed slice
      - pass: utilization 57.8%, SLVT 12.7%, no hold buffers yet
@@ -276,5 +275,5 @@ trial placements of a scratch slice and top served the layout scripts.
      - trial top with a quick tree (81 levels deep)
      - fail: insertion up to 4,065 ps, spread 1,095 ps at SS
    * - clock tree
-     - placed slice without a tree
+     - trial slice, placed, without a tree
      - fail: insertion over 11 ns

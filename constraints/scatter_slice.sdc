@@ -40,6 +40,21 @@ if {$sdc_mode eq "capture"} {
     set_case_analysis 1 [get_ports rst_n]
 }
 
+# BIST select
+# The SRAM wrappers' input muxes follow the BIST controller's active register, whose QN pin
+# carries the complement of bist_active. The flow times both sides of the muxes.
+if {$sdc_mode ne "flow"} {
+    set bist_active_pin [get_pins -of_objects [get_cells u_mbist.active_q*] -filter "direction == output"]
+}
+if {$sdc_mode in {func shift capture}} {
+    # Outside BIST the macros take their inputs from the functional logic.
+    set_case_analysis 1 $bist_active_pin
+}
+if {$sdc_mode eq "bist"} {
+    # In BIST the macros take their inputs from the BIST controller.
+    set_case_analysis 0 $bist_active_pin
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

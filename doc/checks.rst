@@ -102,7 +102,9 @@ constraints and propagated clocks. The macros inside the slices get the 10%
 derate for their typical-only views, as in the slice's own constraints. The
 run fails on negative setup or hold slack in any mode at either corner, and
 on any net without parasitics, which would mean a copy was read under the
-wrong path. Each of the eight sessions takes a few seconds at 385,000
+wrong path. Note that the port budgets then count from the mean clock arrival
+over all registers of the flat design, the slices' included, so port paths
+can read a few picoseconds apart from the top's own sign-off. Each of the eight sessions takes a few seconds at 385,000
 instances.
 
 With ``--stage placed`` it reads the placed DEFs instead, writes their

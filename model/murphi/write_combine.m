@@ -7,6 +7,11 @@ const
   WRITES : 5;
   ORDERED_DEPTH : 1;
 
+  -- A full line that leaves in the cycle in which its lookup hits must not also
+  -- reload its older copy, or it stays open and leaves a second time. The RTL
+  -- reloads it, which this switch reproduces.
+  FULL_RELOAD : false;
+
 type
   line_t : 0..LINES-1;
   slot_t : 0..SLOTS-1;
@@ -42,13 +47,14 @@ type
     data : data_t;
   end;
 
-  lookup_t : record
-    wait : boolean;
-    ready : boolean;
-    sweep : boolean;
-    slot : slot_t;
+  -- Slot read data, one register in the macro and one in the wrapper
+  fetch_t : record
+    valid : boolean;
     copy : slot_copy_t;
   end;
+
+  lookup_t : enum { LOOKUP_FREE, LOOKUP_ISSUE, LOOKUP_WAIT, LOOKUP_READY, LOOKUP_OTHER };
+  sweep_t : enum { SWEEP_IDLE, SWEEP_WAIT, SWEEP_READY };
 
   merge_buffer_t : record
     busy : boolean;
@@ -93,16 +99,18 @@ var
   skid : half_line_t;
   input : half_line_t;
   input_same_line : boolean;
-  input_same_slot : boolean;
   input_slot_valid : boolean;
 
-  -- Open line, slots and lookup
+  -- Open line and its lookup, slots, slot read port and flush sweep
   open : open_line_t;
+  lookup : lookup_t;
   slot_valid : array [slot_t] of boolean;
   slot_tag : array [slot_t] of line_t;
   slot_mask : array [slot_t] of mask_t;
   slot_data : array [slot_t] of data_t;
-  lookup : lookup_t;
+  fetch : fetch_t;
+  port : slot_copy_t;
+  sweep : sweep_t;
 
   -- Merge buffers and their merge stream
   buffers : array [buffer_t] of merge_buffer_t;
@@ -223,7 +231,6 @@ begin
   clear_half_line(skid);
   clear_half_line(input);
   undefine input_same_line;
-  undefine input_same_slot;
   undefine input_slot_valid;
 
   open.valid := false;
@@ -231,17 +238,17 @@ begin
   undefine open.line;
   undefine open.mask;
   undefine open.data;
+  lookup := LOOKUP_FREE;
   for s : slot_t do
     slot_valid[s] := false;
   endfor;
   undefine slot_tag;
   undefine slot_mask;
   undefine slot_data;
-  lookup.wait := false;
-  lookup.ready := false;
-  undefine lookup.sweep;
-  undefine lookup.slot;
-  undefine lookup.copy;
+  fetch.valid := false;
+  undefine fetch.copy;
+  undefine port;
+  sweep := SWEEP_IDLE;
 
   for b : buffer_t do
     buffers[b].busy := false;
@@ -302,7 +309,7 @@ begin
   endif;
 end;
 
--- Host: takes the head of the ordered stream unless its line is locked
+-- Host: takes the ordered stream's register unless its line is locked
 
 rule "host takes an ordered read"
   ordered_count > 0 & ordered[0].read
@@ -341,45 +348,44 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
   var
     hl_ready : boolean;
     hl_fire : boolean;
-    in_load : boolean;
-    in_next : half_line_t;
+    input_slot : slot_t;
+    open_slot : slot_t;
     open_partial : boolean;
-    same_line : boolean;
-    tag_hit : boolean;
+    tag_match : boolean;
+    lookup_hit : boolean;
+    lookup_done : boolean;
+    slot_held : boolean;
     merge_now : boolean;
     new_line : boolean;
-    slot_clash : boolean;
     free_any : boolean;
     all_free : boolean;
     free_index : buffer_t;
+    leave_asked : boolean;
     write_want : boolean;
-    evict_input_want : boolean;
-    evict_sweep_want : boolean;
-    ord_valid : boolean;
+    evict_want : boolean;
+    sweep_want : boolean;
     ord_ready : boolean;
-    open_leave : boolean;
-    open_vacant : boolean;
-    promote_empty : boolean;
-    promote_reload : boolean;
-    promote_evict : boolean;
-    promote : boolean;
-    input_take : boolean;
-    retire_input : boolean;
-    retire_flush : boolean;
+    leave_full : boolean;
+    park_free : boolean;
+    park_evict : boolean;
     park : boolean;
     sweep_evict : boolean;
-    slot_clear : boolean;
     alloc : boolean;
-    read_input : boolean;
+    promote : boolean;
+    input_take : boolean;
+    reload : boolean;
+    read_promote : boolean;
+    read_issue : boolean;
     read_sweep : boolean;
     read_now : boolean;
-    read_slot : slot_t;
-    read_side : boolean;
-    data_slot : slot_t;
+    port_slot : slot_t;
     sweep_any : boolean;
+    sweep_slot : slot_t;
     flush_finish : boolean;
     open_load : boolean;
     open_mask_next : mask_t;
+    in_load : boolean;
+    in_next : half_line_t;
     leave_done : boolean;
     merged_any : boolean;
     merged_index : buffer_t;
@@ -390,82 +396,77 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
     beat_data : value_t;
     old_open : open_line_t;
     old_input : half_line_t;
-    old_lookup : lookup_t;
     old_slot_valid : array [slot_t] of boolean;
     old_request : boolean;
   begin
     -- Input stage and skid
     hl_ready := !skid.valid & !flush_busy;
     hl_fire := offer.valid & hl_ready;
+    if input.valid then
+      input_slot := slot_of(input.line);
+    endif;
 
-    -- Line status
+    -- Open line and its lookup
     open_partial := open.valid & !open.full;
-    same_line := open.valid & input.valid & input_same_line;
-    tag_hit := input.valid & lookup.ready & lookup.copy.tag = input.line;
-    merge_now := input.valid & same_line & !open.full;
-    new_line := input.valid & !(same_line & !open.full);
-    slot_clash := new_line & open_partial & input_same_slot;
+    if open.valid then
+      open_slot := slot_of(open.line);
+    endif;
+    tag_match := lookup = LOOKUP_READY & port.tag = open.line;
+    lookup_hit := lookup = LOOKUP_READY & tag_match;
+    lookup_done := lookup = LOOKUP_FREE | lookup = LOOKUP_OTHER | lookup = LOOKUP_READY;
+
+    merge_now := input.valid & open.valid & input_same_line & !open.full;
+    new_line := input.valid & !(open.valid & input_same_line & !open.full);
 
     -- Merge buffer state
     free_any := exists b : buffer_t do !buffers[b].busy end;
     all_free := forall b : buffer_t do !buffers[b].busy end;
     free_index := first_free();
 
-    -- Ordered stream, a full open line ahead of an eviction read
+    -- Leaving the open line
     ord_ready := ordered_count < ORDERED_DEPTH;
-    write_want := open.valid & open.full;
-    evict_input_want := new_line & !slot_clash & lookup.ready & !lookup.sweep
-                        & !tag_hit & free_any & !write_want;
-    evict_sweep_want := lookup.ready & lookup.sweep & free_any & !write_want;
-    ord_valid := write_want | evict_input_want | evict_sweep_want;
-    open_leave := write_want & ord_ready;
-
-    -- Moving the input stage into the open line
-    open_vacant := !open.valid | open_partial | open_leave;
-    promote_empty := new_line & !slot_clash & !input_slot_valid & open_vacant;
-    promote_reload := new_line & !slot_clash & lookup.ready & !lookup.sweep
-                      & tag_hit & open_vacant;
-    promote_evict := evict_input_want & ord_ready;
-    promote := promote_empty | promote_reload | promote_evict;
+    leave_asked := new_line | (flush_busy & !input.valid);
+    write_want := open.valid & open.full & lookup_done;
+    evict_want := open_partial & lookup = LOOKUP_OTHER & leave_asked & free_any;
+    sweep_want := sweep = SWEEP_READY & free_any;
+    leave_full := write_want & ord_ready;
+    park_free := open_partial & lookup = LOOKUP_FREE & leave_asked;
+    park_evict := evict_want & ord_ready;
+    park := park_free | park_evict;
+    sweep_evict := sweep_want & ord_ready;
+    alloc := park_evict | sweep_evict;
+    promote := new_line & (!open.valid | leave_full | park);
     input_take := merge_now | promote;
+    reload := lookup_hit & !promote & (FULL_RELOAD | !leave_full);
 
-    retire_input := new_line & slot_clash;
-    retire_flush := flush_busy & !input.valid & open_partial;
-    park := retire_input | retire_flush | (promote & open_partial);
-
-    sweep_evict := evict_sweep_want & ord_ready;
-    slot_clear := promote_reload | promote_evict;
-    alloc := promote_evict | sweep_evict;
-
-    -- Slot reads and the data macro's address
-    sweep_any := exists s : slot_t do slot_valid[s] end;
-    read_input := new_line & !slot_clash & input_slot_valid
-                  & !lookup.wait & !lookup.ready;
-    read_sweep := flush_busy & !input.valid & !open.valid & sweep_any
-                  & !lookup.wait & !lookup.ready;
-    read_now := read_input | read_sweep;
     if input.valid then
-      read_slot := slot_of(input.line);
-      read_side := !lookup.wait & !lookup.ready & input_slot_valid;
-    else
-      read_slot := first_valid_slot();
-      read_side := !lookup.wait & !lookup.ready & !open.valid;
-    endif;
-    if read_side then
-      data_slot := read_slot;
-    elsif open.valid then
-      data_slot := slot_of(open.line);
-    else
-      undefine data_slot;
+      slot_held := (input_slot_valid & !(lookup_hit & input_slot = open_slot))
+                   | (park & input_slot = open_slot);
     endif;
 
-    assert !(read_now & park) "slot read and slot write in one cycle";
-    assert !read_now | read_side "slot read while the data address points at the open line's slot";
-    assert !park | !read_side | read_slot = slot_of(open.line)
-      "slot write while the data address points at the input's slot";
+    -- Slot reads, at an address from flops
+    sweep_any := exists s : slot_t do slot_valid[s] end;
+    sweep_slot := first_valid_slot();
+    read_promote := promote & input_slot_valid & !park;
+    read_issue := lookup = LOOKUP_ISSUE;
+    read_sweep := flush_busy & !input.valid & !open.valid & sweep_any & sweep = SWEEP_IDLE;
+    read_now := read_promote | read_issue | read_sweep;
+    if open_partial then
+      port_slot := open_slot;
+    elsif input.valid then
+      port_slot := input_slot;
+    else
+      port_slot := sweep_slot;
+    endif;
+
+    assert !(park & read_now) "slot read and slot write in one cycle";
+    assert (write_want ? 1 : 0) + (evict_want ? 1 : 0) + (sweep_want ? 1 : 0) <= 1
+      "two pushes to the ordered stream in one cycle";
+    assert !(lookup = LOOKUP_READY & open.valid) | slot_valid[open_slot]
+      "lookup returns on an empty slot";
 
     flush_finish := flush_busy & !input.valid & !open.valid & !sweep_any
-                    & !lookup.wait & !lookup.ready & all_free & ordered_count = 0;
+                    & sweep = SWEEP_IDLE & all_free & ordered_count = 0;
 
     -- Merge stream, two beats a line
     leave_done := leave.active & merge_ready & leave.high;
@@ -497,56 +498,65 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
     -- Registers from here on, each from the state at the start of the cycle
     old_open := open;
     old_input := input;
-    old_lookup := lookup;
     old_slot_valid := slot_valid;
     old_request := flush_request;
 
     -- Ordered stream push
-    if ord_valid & ord_ready then
-      if write_want then
-        request.read := false;
-        request.line := old_open.line;
-        undefine request.tag;
-        request.data := old_open.data;
-      else
-        request.read := true;
-        request.line := old_lookup.copy.tag;
-        request.tag := free_index;
-        undefine request.data;
+    if write_want | evict_want | sweep_want then
+      if ord_ready then
+        if write_want then
+          request.read := false;
+          request.line := old_open.line;
+          undefine request.tag;
+          request.data := old_open.data;
+        else
+          request.read := true;
+          request.line := port.tag;
+          request.tag := free_index;
+          undefine request.data;
+        endif;
+        push_ordered(request);
       endif;
-      push_ordered(request);
     endif;
 
-    -- Slot write of a parked open line
+    -- Merge buffer allocation from the slot read data
+    if alloc then
+      buffers[free_index].busy := true;
+      for i : half_t do
+        buffers[free_index].got[i] := false;
+      endfor;
+      buffers[free_index].line := port.tag;
+      buffers[free_index].mask := port.mask;
+      buffers[free_index].data := port.data;
+    endif;
+
+    -- Slot read port: the macro's output one cycle on, the wrapper's the next
+    if fetch.valid then
+      port := fetch.copy;
+    endif;
+    fetch.valid := read_now;
+    if read_now & slot_valid[port_slot] then
+      fetch.copy.tag := slot_tag[port_slot];
+      fetch.copy.mask := slot_mask[port_slot];
+      fetch.copy.data := slot_data[port_slot];
+    else
+      undefine fetch.copy;
+    endif;
+
+    -- Slot write of a parked open line, data at the port address
     if park then
-      slot_tag[slot_of(old_open.line)] := old_open.line;
-      slot_mask[slot_of(old_open.line)] := old_open.mask;
-      slot_data[data_slot] := old_open.data;
-    endif;
-
-    -- Slot read, data valid two cycles on
-    lookup.wait := read_now;
-    if old_lookup.wait then
-      lookup.ready := true;
-    elsif promote | sweep_evict then
-      lookup.ready := false;
-    endif;
-    if read_now then
-      lookup.sweep := read_sweep;
-      lookup.slot := read_slot;
-      assert slot_valid[read_slot] "read of an empty slot";
-      lookup.copy.tag := slot_tag[read_slot];
-      lookup.copy.mask := slot_mask[read_slot];
-      lookup.copy.data := slot_data[data_slot];
+      slot_tag[open_slot] := old_open.line;
+      slot_mask[open_slot] := old_open.mask;
+      slot_data[port_slot] := old_open.data;
     endif;
 
     -- Slot valid bits
     for s : slot_t do
-      if park & slot_of(old_open.line) = s then
+      if park & open_slot = s then
         slot_valid[s] := true;
-      elsif slot_clear & slot_of(old_input.line) = s then
+      elsif lookup_hit & open_slot = s then
         slot_valid[s] := false;
-      elsif sweep_evict & old_lookup.slot = s then
+      elsif sweep_evict & sweep_slot = s then
         slot_valid[s] := false;
       endif;
       if !slot_valid[s] then
@@ -556,32 +566,64 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
       endif;
     endfor;
 
+    -- Lookup of the open line
+    if promote then
+      if !slot_held then
+        lookup := LOOKUP_FREE;
+      elsif park then
+        lookup := LOOKUP_ISSUE;
+      else
+        lookup := LOOKUP_WAIT;
+      endif;
+    elsif read_issue then
+      lookup := LOOKUP_WAIT;
+    elsif lookup = LOOKUP_WAIT then
+      lookup := LOOKUP_READY;
+    elsif lookup = LOOKUP_READY then
+      if tag_match then
+        lookup := LOOKUP_FREE;
+      else
+        lookup := LOOKUP_OTHER;
+      endif;
+    endif;
+
+    -- Flush sweep
+    if read_sweep then
+      sweep := SWEEP_WAIT;
+    elsif sweep = SWEEP_WAIT then
+      sweep := SWEEP_READY;
+    elsif sweep_evict then
+      sweep := SWEEP_IDLE;
+    endif;
+
     -- Open line
-    open_load := merge_now | promote;
+    open_load := merge_now | promote | reload;
     if open_load then
       for i : half_t do
-        if merge_now then
-          open_mask_next[i] := old_open.mask[i] | i = old_input.half;
-        elsif promote_reload then
-          open_mask_next[i] := old_lookup.copy.mask[i] | i = old_input.half;
-        else
+        if promote then
           open_mask_next[i] := i = old_input.half;
+        else
+          open_mask_next[i] := old_open.mask[i]
+                               | (merge_now & i = old_input.half)
+                               | (reload & port.mask[i]);
         endif;
       endfor;
       open.valid := true;
-      open.full := all_set(open_mask_next);
-      open.line := old_input.line;
+      open.full := !promote & all_set(open_mask_next);
+      if promote then
+        open.line := old_input.line;
+      endif;
       open.mask := open_mask_next;
       for i : half_t do
-        if i = old_input.half then
+        if input_take & i = old_input.half then
           open.data[i] := old_input.value;
-        elsif promote_reload & old_lookup.copy.mask[i] then
-          open.data[i] := old_lookup.copy.data[i];
+        elsif lookup_hit & !old_open.mask[i] & port.mask[i] then
+          open.data[i] := port.data[i];
         elsif !open_mask_next[i] then
           undefine open.data[i];
         endif;
       endfor;
-    elsif open_leave | retire_input | retire_flush then
+    elsif leave_full | park then
       open.valid := false;
       open.full := false;
       undefine open.line;
@@ -589,7 +631,8 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
       undefine open.data;
     endif;
 
-    -- Input stage, with its flags against the open line as it will be next cycle
+    -- Input stage, with its flags against the open line and slots as they
+    -- will be in the next cycle
     in_load := !old_input.valid | input_take;
     if in_load then
       if skid.valid then
@@ -602,36 +645,33 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
       input := in_next;
       clear_half_line(skid);
       if in_next.valid then
-        if open_load then
+        if promote then
           input_same_line := in_next.line = old_input.line;
-          input_same_slot := slot_of(in_next.line) = slot_of(old_input.line);
         elsif old_open.valid then
           input_same_line := in_next.line = old_open.line;
-          input_same_slot := slot_of(in_next.line) = slot_of(old_open.line);
         else
-          -- The RTL compares against a stale open line here; it is masked by open_valid
+          -- The RTL compares with a stale open line address here, which
+          -- open_valid masks
           input_same_line := false;
-          input_same_slot := false;
         endif;
-        if park & slot_of(in_next.line) = slot_of(old_open.line) then
+        if park & slot_of(in_next.line) = open_slot then
           input_slot_valid := true;
-        elsif slot_clear & slot_of(in_next.line) = slot_of(old_input.line) then
-          input_slot_valid := false;
-        elsif sweep_evict & slot_of(in_next.line) = old_lookup.slot then
+        elsif lookup_hit & slot_of(in_next.line) = open_slot then
           input_slot_valid := false;
         else
           input_slot_valid := old_slot_valid[slot_of(in_next.line)];
         endif;
       else
         undefine input_same_line;
-        undefine input_same_slot;
         undefine input_slot_valid;
       endif;
-    elsif hl_fire then
-      skid := offer;
-    endif;
-    if !in_load & park & slot_of(old_input.line) = slot_of(old_open.line) then
-      input_slot_valid := true;
+    else
+      if hl_fire then
+        skid := offer;
+      endif;
+      if lookup_hit & input_slot = open_slot then
+        input_slot_valid := false;
+      endif;
     endif;
     if hl_fire then
       last[offer.line][offer.half] := offer.value;
@@ -639,16 +679,13 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
       clear_half_line(offer);
     endif;
 
-    -- Merge buffers: allocation, response merge, leaving
-    if alloc then
-      buffers[free_index].busy := true;
-      for i : half_t do
-        buffers[free_index].got[i] := false;
-      endfor;
-      buffers[free_index].line := old_lookup.copy.tag;
-      buffers[free_index].mask := old_lookup.copy.mask;
-      buffers[free_index].data := old_lookup.copy.data;
+    -- Slot read data that no lookup or sweep waits for is dead
+    if !((open.valid & (lookup = LOOKUP_READY | lookup = LOOKUP_OTHER))
+         | sweep = SWEEP_READY) then
+      undefine port;
     endif;
+
+    -- Merge buffers: response merge and leaving
     if beat_valid then
       assert buffers[beat_tag].busy & !buffers[beat_tag].got[beat_high]
         "response beat for a buffer that is not waiting for it";
@@ -754,7 +791,7 @@ function quiet() : boolean;
 begin
   return written = WRITES & last_flush_done & !flush_request & !flush_busy & !flush_done
        & !offer.valid & !skid.valid & !input.valid & !open.valid
-       & !lookup.wait & !lookup.ready & !leave.active & !response.active
+       & sweep = SWEEP_IDLE & !leave.active & !response.active
        & ordered_count = 0
        & (forall s : slot_t do !slot_valid[s] end)
        & (forall b : buffer_t do !buffers[b].busy & !locked[b] & !pending[b].valid end);
@@ -763,14 +800,10 @@ end;
 invariant "written byte held twice"
   forall v : 1..WRITES do holds(v) <= 1 end;
 
-invariant "open line has its own slot valid"
-  open.valid -> !slot_valid[slot_of(open.line)];
-
 invariant "input stage flags disagree with the open line and slots"
   input.valid ->
     (input_slot_valid = slot_valid[slot_of(input.line)]
-     & (open.valid -> input_same_line = (input.line = open.line))
-     & (open.valid & !open.full -> input_same_slot = (slot_of(input.line) = slot_of(open.line))));
+     & (open.valid -> input_same_line = (input.line = open.line)));
 
 invariant "lost write: host memory misses a last write after the flush"
   quiet() -> forall l : line_t do
@@ -783,25 +816,23 @@ liveness "every write reaches the host"
 -- Cases that the run must reach
 
 cover "back-to-back halves fill the open line"
-  open.valid & open.full & input.valid & input.line != open.line;
+  open.valid & open.full & lookup = LOOKUP_FREE;
 
-cover "partial line reloads from its slot"
-  input.valid & lookup.ready & !lookup.sweep & lookup.copy.tag = input.line;
+cover "open line reloads its older copy"
+  open.valid & lookup = LOOKUP_READY & port.tag = open.line & !open.full;
 
-cover "open line parks in the slot that the input needs"
-  input.valid & open.valid & !open.full & input.line != open.line
-  & slot_of(input.line) = slot_of(open.line);
+cover "full line drops its older copy"
+  open.valid & open.full & lookup = LOOKUP_READY & port.tag = open.line;
+
+cover "lookup issued a cycle late behind a park"
+  open.valid & lookup = LOOKUP_ISSUE;
 
 cover "eviction waits for a free merge buffer"
-  input.valid & lookup.ready & !lookup.sweep & lookup.copy.tag != input.line
+  open.valid & !open.full & lookup = LOOKUP_OTHER & input.valid
   & (forall b : buffer_t do buffers[b].busy end);
 
-cover "eviction read waits behind a full line"
-  open.valid & open.full & input.valid & lookup.ready & !lookup.sweep
-  & lookup.copy.tag != input.line;
-
 cover "flush sweep evicts a slot"
-  lookup.ready & lookup.sweep;
+  sweep = SWEEP_READY;
 
 cover "response merges while the other buffer leaves"
   response.active & leave.active & leave.index != response.tag;

@@ -9,7 +9,7 @@ cycle by cycle. Both are kept at the smallest size at which requests collide,
 and both run in a few minutes.
 
 ``make model`` builds each model with rumur, compiles the verifier with
-``-O2 -mcx16`` on two threads, runs it and reads its output. A model passes
+``-O2 -mcx16``, runs it on two threads and reads its output. A model passes
 only if the verifier finds no error, reaches every case listed at the end of
 the model and completes its liveness pass. Three variants of the line model
 each switch off one part of the contract, and one variant of the pipeline
@@ -35,7 +35,9 @@ read tags are ``slice * 2 + buffer``.
 
 The top keeps each slice's ordered and merge streams in queues of two lines,
 the lock table (one entry for each tag), the host write output stage and the
-host read output stage. One rule is one clock cycle of the top. In it the host
+host read output stage. One rule is one clock cycle of the top, and the
+slices act between cycles, so their requests reach the top with every
+possible timing. In each cycle the host
 chooses each ready signal freely and may answer any read it has accepted, and
 both arbiters grant whenever they have a candidate and a free output stage.
 The host applies requests in the order of the cycle in which it accepts them,

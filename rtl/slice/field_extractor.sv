@@ -24,7 +24,6 @@ module field_extractor
   input  logic [LANES-1:0]        issue_sign,
   input  logic [LANES*ADDR_W-1:0] issue_addr,
   input  logic                    issue_end,
-  input  logic                    issue_first,
 
   // Source bytes, lowest address in bits 7:0
   output logic [LANES-1:0]        field_valid,
@@ -34,8 +33,7 @@ module field_extractor
   output logic [LANES-1:0]        field_swap,
   output logic [LANES-1:0]        field_sign,
   output logic [LANES*ADDR_W-1:0] field_addr,
-  output logic                    field_end,
-  output logic                    field_first
+  output logic                    field_end
 );
 
   logic [SLICE_IN_W-1:0] window [4];
@@ -50,7 +48,6 @@ module field_extractor
   logic [LANES-1:0]        pick_sign;
   logic [LANES*ADDR_W-1:0] pick_addr;
   logic                    pick_end;
-  logic                    pick_first;
 
   // Window slots
   always_ff @(posedge clk) begin
@@ -70,11 +67,9 @@ module field_extractor
     if (rst) begin
       pick_valid <= '0;
       pick_end <= 1'b0;
-      pick_first <= 1'b0;
     end else if (advance) begin
       pick_valid <= issue_valid;
       pick_end <= issue_end;
-      pick_first <= issue_first;
     end
   end
 
@@ -100,11 +95,9 @@ module field_extractor
     if (rst) begin
       field_valid <= '0;
       field_end <= 1'b0;
-      field_first <= 1'b0;
     end else if (advance) begin
       field_valid <= pick_valid;
       field_end <= pick_end;
-      field_first <= pick_first;
     end
   end
 

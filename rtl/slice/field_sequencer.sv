@@ -63,7 +63,6 @@ module field_sequencer
   output logic [LANES-1:0]        issue_sign,
   output logic [LANES*ADDR_W-1:0] issue_addr,
   output logic                    issue_end,
-  output logic                    issue_first,
 
   // Flush
   input  logic                    pack_idle,
@@ -109,7 +108,6 @@ module field_sequencer
   logic              desc_file;
   logic [1:0]        desc_tag;
   logic              desc_last;
-  logic              desc_first;
   logic [ADDR_W-1:0] desc_dest;
   logic [LANES-1:0]  desc_lanes;
   logic [31:0]       desc_entry [LANES];
@@ -124,7 +122,6 @@ module field_sequencer
   logic              addr_file;
   logic [1:0]        addr_tag;
   logic              addr_last;
-  logic              addr_first;
   logic [LANES-1:0]  addr_pending;
   logic [11:0]       addr_pos [LANES];
   logic [7:0]        addr_last_entry [LANES];
@@ -317,7 +314,6 @@ module field_sequencer
       desc_file <= gen_file;
       desc_tag <= gen_tag;
       desc_last <= gen_last;
-      desc_first <= (gen_record == '0);
       desc_dest <= gen_dest;
       desc_lanes <= (gen_kind == KIND_DATA) ? gen_lanes : '0;
       for (int l = 0; l < LANES; l++) begin
@@ -347,7 +343,6 @@ module field_sequencer
       addr_file <= desc_file;
       addr_tag <= desc_tag;
       addr_last <= desc_last;
-      addr_first <= desc_first;
       addr_pending <= desc_lanes;
       for (int l = 0; l < LANES; l++) begin
         logic [8:0] source_offset;
@@ -363,9 +358,6 @@ module field_sequencer
       end
     end else begin
       addr_pending <= addr_pending & ~issue_mask;
-      if (|issue_mask) begin
-        addr_first <= 1'b0;
-      end
     end
   end
 
@@ -440,11 +432,9 @@ module field_sequencer
     if (rst) begin
       issue_valid <= '0;
       issue_end <= 1'b0;
-      issue_first <= 1'b0;
     end else if (advance) begin
       issue_valid <= issue_mask;
       issue_end <= message_end;
-      issue_first <= addr_first & (|issue_mask);
     end
   end
 

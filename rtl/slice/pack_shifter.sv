@@ -18,7 +18,6 @@ module pack_shifter
   input  logic [LANES*ADDR_W-1:0] lane_addr,
   input  logic [LANES*2-1:0]      lane_dst,
   input  logic                    lane_end,
-  input  logic                    lane_first,
 
   // Half-lines
   output logic                    hl_valid,
@@ -39,6 +38,7 @@ module pack_shifter
   logic                    queue_end [2];
   logic                    queue_first [2];
   logic                    group_flush;
+  logic                    starting;
 
   // Window
   logic [HALF_ADDR_W-1:0]  window_half;
@@ -289,6 +289,15 @@ module pack_shifter
   // Group queue
   assign pop = all_taken;
 
+  // The first group with fields after an end group starts a message
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      starting <= 1'b1;
+    end else if (push) begin
+      starting <= lane_end | (starting & ~(|lane_valid));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count <= 2'd0;
@@ -314,7 +323,7 @@ module pack_shifter
       queue_addr[0] <= lane_addr;
       queue_dst[0] <= lane_dst;
       queue_end[0] <= lane_end;
-      queue_first[0] <= lane_first;
+      queue_first[0] <= starting & (|lane_valid);
     end
     if (push & (queue_count != 2'd0) & ~((queue_count == 2'd1) & pop)) begin
       queue_pending[1] <= lane_valid;
@@ -322,7 +331,7 @@ module pack_shifter
       queue_addr[1] <= lane_addr;
       queue_dst[1] <= lane_dst;
       queue_end[1] <= lane_end;
-      queue_first[1] <= lane_first;
+      queue_first[1] <= starting & (|lane_valid);
     end
   end
 

@@ -277,7 +277,9 @@ module write_combine
 
   assign promote = new_line && (!open_valid || leave_full || park);
   assign s0_take = merge_now || promote;
-  assign reload = lookup_hit && !promote;
+  // A full line that leaves in the cycle its lookup hits must not reload its
+  // own older copy, or it stays open and full and is sent a second time.
+  assign reload = lookup_hit && !promote && !leave_full;
 
   // Ordered stream
   assign ord_valid = write_want || evict_want || sweep_want;
@@ -345,6 +347,7 @@ module write_combine
   assert property (@(posedge clk) disable iff (rst) !(park && read_now));
   assert property (@(posedge clk) disable iff (rst) !(write_want && evict_want) && !(write_want && sweep_want) && !(evict_want && sweep_want));
   assert property (@(posedge clk) disable iff (rst) lookup == LOOKUP_READY && open_valid |-> slot_valid[open_slot]);
+  assert property (@(posedge clk) disable iff (rst) leave_full && !promote |=> !open_valid);
 
   // Slot valid bits
   // An evicted line's slot stays valid, since the open line is parked in it in

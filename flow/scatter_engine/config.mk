@@ -19,6 +19,8 @@ export SLICE_CHANNEL = 11.664
 export SOUTH_BAND = 10.8
 export MIDDLE_CHANNEL = 10.8
 export CHANNEL_UTILIZATION = 60
+# The host merge sits wholly in the north band, so the band holds its cells.
+export NORTH_BAND_UNIT = u_host_merge
 export PLACE_GROWTH_PCT = 14
 # Wires that cross each column boundary in the north band, east to west:
 # 256 write data, 256 response data, about 120 address, tag and control.

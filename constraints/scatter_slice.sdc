@@ -20,6 +20,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {$sdc_mode eq "flow"} {
     # test_mode is a static setting, and the reset bypass that it selects is bounded at sign-off in shift mode.
     set_case_analysis 0 [get_ports test_mode]
+    # scan_en changes only between shift and capture, at the shift clock, where sign-off times its setup; the flow keeps its hold.
+    set_false_path -setup -from [get_ports scan_en]
 }
 if {$sdc_mode in {func bist}} {
     # Functional and BIST operation never shift.

@@ -16,6 +16,7 @@
     "rtl/slice/host_request.sv",
     "rtl/slice/mbist_controller.sv",
     "rtl/slice/pack_shifter.sv",
+    "rtl/slice/scatter_slice.sv",
     "rtl/slice/slice_ingress.sv",
     "rtl/slice/staging_buffer.sv",
     "rtl/slice/wc_merge_buffers.sv",

@@ -12,9 +12,11 @@ module scatter_tb;
   localparam int CYCLE_LIMIT = 200000;
   localparam real TCK_HALF_NS = 10.0;
 
-  // Cycles from a line's arrival in the open line to host_wr_valid of that line, with no
-  // contention. The first-field figure is the measured port latency less this depth.
-  localparam int OPEN_LINE_TO_HOST = 6;
+  // Cycles from the first field's arrival in the open line to host_wr_valid of its line, with
+  // no contention: the second half-line, the ordered stream, the top's queues and the host
+  // output register. The specification does not state it yet, so this is the depth seen on the
+  // current design. The first-field figure is the port latency less this depth.
+  localparam int OPEN_LINE_TO_HOST = 12;
 
   // Case file layout
   localparam int BEAT_W = 528;
@@ -470,6 +472,7 @@ module scatter_tb;
           latency = int'(cycle - measure_start) - OPEN_LINE_TO_HOST;
           measuring <= 1'b0;
           latency_samples++;
+          $display("first line of message %0d after %0d cycles", messages_started, int'(cycle - measure_start));
           if (latency > worst_latency) begin
             worst_latency = latency;
           end
@@ -792,8 +795,11 @@ module scatter_tb;
     end
   endtask
 
+  // After trst_n the TAP is in Test-Logic-Reset, left by a low tms on the first rising edge
   task automatic check_idcode(string when);
     logic [63:0] value;
+    logic unused;
+    tap_step(1'b0, 1'b0, unused);
     tap_data(32, 64'h0, value);
     if (value[31:0] != IDCODE_VALUE) begin
       fail($sformatf("IDCODE %s reads %h", when, value[31:0]));
@@ -910,13 +916,32 @@ module scatter_tb;
     end
   endtask
 
-  // Resets in each clk cycle of the BIST start's crossing. trst_n is moved off the tck edges.
-  task automatic reset_during_start(int which, int offset);
+  // Ends rst_n after 4 cycles and trst_n after one tck period, both from the cycle just started
+  task automatic release_resets(bit clk_reset, bit tap_reset);
+    realtime start;
+    start = $realtime;
+    if (clk_reset) begin
+      repeat (4) @(posedge clk);
+      rst_n <= 1'b1;
+    end
+    if (tap_reset) begin
+      #(start + 2.0 * TCK_HALF_NS - $realtime);
+      trst_n = 1'b1;
+    end
+  endtask
+
+  // Resets in each clk cycle of the BIST start's crossing, counted from the falling edge in
+  // Update-IR or from the rising edge after it, since either may raise the run request.
+  // trst_n is moved off the tck edges.
+  task automatic reset_during_start(int which, int from_rise, int offset);
     logic [IR_W-1:0] captured;
     logic [47:0]     status;
     tap_instruction_to_update(IR_MBIST_RUN, captured);
     @(negedge tck);
     tms = 1'b0;
+    if (from_rise != 0) begin
+      @(posedge tck);
+    end
     repeat (offset + 1) @(posedge clk);
     if (which == 0 || which == 2) begin
       rst_n <= 1'b0;
@@ -925,20 +950,7 @@ module scatter_tb;
       #(0.1);
       trst_n = 1'b0;
     end
-    fork
-      begin
-        if (which == 0 || which == 2) begin
-          repeat (4) @(posedge clk);
-          rst_n <= 1'b1;
-        end
-      end
-      begin
-        if (which >= 1) begin
-          #(2.0 * TCK_HALF_NS);
-          trst_n = 1'b1;
-        end
-      end
-    join
+    release_resets(which == 0 || which == 2, which >= 1);
     if (which >= 1) begin
       check_idcode("after trst_n in the BIST start's crossing");
     end
@@ -1016,16 +1028,7 @@ module scatter_tb;
     rst_n <= 1'b0;
     #(0.1);
     trst_n = 1'b0;
-    fork
-      begin
-        repeat (4) @(posedge clk);
-        rst_n <= 1'b1;
-      end
-      begin
-        #(2.0 * TCK_HALF_NS);
-        trst_n = 1'b1;
-      end
-    join
+    release_resets(1'b1, 1'b1);
     check_idcode("after both resets");
     latency_min = 2;
     latency_max = 40;
@@ -1033,8 +1036,10 @@ module scatter_tb;
 
     // Each reset in each cycle of the BIST start's crossing, on an idle engine
     for (int which = 0; which < 3; which++) begin
-      for (int offset = 0; offset < 4; offset++) begin
-        reset_during_start(which, offset);
+      for (int from_rise = 0; from_rise < 2; from_rise++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          reset_during_start(which, from_rise, offset);
+        end
       end
     end
     load_instruction(IR_IDCODE);

@@ -68,6 +68,26 @@ module host_merge
     return COLUMN_W'((stream / 2) % COLUMNS);
   endfunction
 
+  // First eligible entry after the last one chosen, else the first one
+  function automatic logic [1:0] round_robin(logic [3:0] eligible, logic [1:0] last);
+    logic [1:0] first;
+    logic [1:0] later;
+    logic       later_found;
+    first = '0;
+    later = '0;
+    later_found = 1'b0;
+    for (int i = 3; i >= 0; i--) begin
+      if (eligible[i]) begin
+        first = 2'(i);
+        if (i > int'(last)) begin
+          later = 2'(i);
+          later_found = 1'b1;
+        end
+      end
+    end
+    return later_found ? later : first;
+  endfunction
+
   // Stream queues
   logic [STREAMS-1:0]                  head_valid;
   logic [STREAMS-1:0]                  head_read;
@@ -82,9 +102,12 @@ module host_merge
   logic [STREAMS-1:0]                  write_eligible;
   logic                                write_found;
   logic [STREAM_W-1:0]                 write_pick;
-  logic [STREAM_W-1:0]                 write_last;
-  logic [STREAM_W-1:0]                 write_later;
-  logic                                write_later_found;
+  logic [COLUMN_W-1:0]                 write_last;
+  logic [COLUMN_W-1:0]                 write_column;
+  logic [COLUMNS-1:0]                  offer_found;
+  logic [COLUMNS-1:0][STREAM_W-1:0]    offer_stream;
+  logic [COLUMNS-1:0][LINE_ADDR_W-1:0] offer_addr;
+  logic [COLUMNS-1:0][BUF_W-1:0]       offer_tag;
   logic [LINE_ADDR_W-1:0]              write_pick_addr;
   logic [BUF_W-1:0]                    write_pick_tag;
   logic                                write_cand_valid;
@@ -97,9 +120,12 @@ module host_merge
   logic [SLICES-1:0]                   read_eligible;
   logic                                read_found;
   logic [SLICE_BITS-1:0]               read_pick;
-  logic [SLICE_BITS-1:0]               read_last;
-  logic [SLICE_BITS-1:0]               read_later;
-  logic                                read_later_found;
+  logic [COLUMN_W-1:0]                 read_last;
+  logic [COLUMN_W-1:0]                 read_column;
+  logic [COLUMNS-1:0]                  read_offer_found;
+  logic [COLUMNS-1:0][SLICE_BITS-1:0]  read_offer_slice;
+  logic [COLUMNS-1:0][LINE_ADDR_W-1:0] read_offer_addr;
+  logic [COLUMNS-1:0][BUF_W-1:0]       read_offer_tag;
   logic [LINE_ADDR_W-1:0]              read_pick_addr;
   logic [BUF_W-1:0]                    read_pick_tag;
   logic                                read_cand_valid;
@@ -228,33 +254,62 @@ module host_merge
     end
   end
 
-  always_comb begin
-    write_pick = '0;
-    write_found = 1'b0;
-    write_later = '0;
-    write_later_found = 1'b0;
-    for (int k = STREAMS - 1; k >= 0; k--) begin
-      if (write_eligible[k]) begin
-        write_pick = STREAM_W'(k);
-        write_found = 1'b1;
-        if (k > int'(write_last)) begin
-          write_later = STREAM_W'(k);
-          write_later_found = 1'b1;
+  // Each column offers one of its four streams and the centre takes one of
+  // the three offers, so only three headers cross the north band.
+  for (genvar c = 0; c < COLUMNS; c++) begin : gen_write_offer
+    localparam int STREAM0 = 2 * c;
+    localparam int STREAM2 = 2 * (c + COLUMNS);
+
+    logic [3:0] eligible;
+    logic [1:0] choice;
+    logic [1:0] last;
+
+    assign eligible = {write_eligible[STREAM2+1], write_eligible[STREAM2],
+                       write_eligible[STREAM0+1], write_eligible[STREAM0]};
+    assign choice = round_robin(eligible, last);
+    assign offer_found[c] = eligible != '0;
+    assign offer_stream[c] = choice[1] ? STREAM_W'(STREAM2 + int'(choice[0])) : STREAM_W'(STREAM0 + int'(choice[0]));
+    always_comb begin
+      case (choice)
+        2'd0: begin
+          offer_addr[c] = head_addr[STREAM0];
+          offer_tag[c] = head_tag[STREAM0];
         end
-      end
+        2'd1: begin
+          offer_addr[c] = head_addr[STREAM0+1];
+          offer_tag[c] = head_tag[STREAM0+1];
+        end
+        2'd2: begin
+          offer_addr[c] = head_addr[STREAM2];
+          offer_tag[c] = head_tag[STREAM2];
+        end
+        default: begin
+          offer_addr[c] = head_addr[STREAM2+1];
+          offer_tag[c] = head_tag[STREAM2+1];
+        end
+      endcase
     end
-    if (write_later_found) begin
-      write_pick = write_later;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        last <= 2'd3;
+      end else if (write_found && write_column == COLUMN_W'(c)) begin
+        last <= choice;
+      end
     end
   end
 
+  assign write_found = offer_found != '0;
+  assign write_column = round_robin({1'b0, offer_found}, write_last);
   always_comb begin
-    write_pick_addr = '0;
-    write_pick_tag = '0;
-    for (int k = 0; k < STREAMS; k++) begin
-      if (write_pick == STREAM_W'(k)) begin
-        write_pick_addr = head_addr[k];
-        write_pick_tag = head_tag[k];
+    write_pick = offer_stream[0];
+    write_pick_addr = offer_addr[0];
+    write_pick_tag = offer_tag[0];
+    for (int c = 1; c < COLUMNS; c++) begin
+      if (write_column == COLUMN_W'(c)) begin
+        write_pick = offer_stream[c];
+        write_pick_addr = offer_addr[c];
+        write_pick_tag = offer_tag[c];
       end
     end
   end
@@ -262,11 +317,11 @@ module host_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       write_cand_valid <= 1'b0;
-      write_last <= STREAM_W'(STREAMS - 1);
+      write_last <= COLUMN_W'(COLUMNS - 1);
     end else begin
       write_cand_valid <= write_found;
       if (write_found) begin
-        write_last <= write_pick;
+        write_last <= write_column;
       end
     end
   end
@@ -274,7 +329,7 @@ module host_merge
   always_ff @(posedge clk) begin
     if (write_found) begin
       write_cand_stream <= write_pick;
-      write_cand_column <= stream_column(int'(write_pick));
+      write_cand_column <= write_column;
       write_cand_merge <= write_pick[0];
       write_cand_addr <= write_pick_addr;
       write_cand_tag <= {write_pick[STREAM_W-1:1], write_pick_tag};
@@ -290,33 +345,37 @@ module host_merge
     end
   end
 
-  always_comb begin
-    read_pick = '0;
-    read_found = 1'b0;
-    read_later = '0;
-    read_later_found = 1'b0;
-    for (int s = SLICES - 1; s >= 0; s--) begin
-      if (read_eligible[s]) begin
-        read_pick = SLICE_BITS'(s);
-        read_found = 1'b1;
-        if (s > int'(read_last)) begin
-          read_later = SLICE_BITS'(s);
-          read_later_found = 1'b1;
-        end
+  for (genvar c = 0; c < COLUMNS; c++) begin : gen_read_offer
+    logic choice;
+    logic last;
+
+    // Choice 1 is the north slice of the column
+    assign choice = last ? !read_eligible[c] : read_eligible[c + COLUMNS];
+    assign read_offer_found[c] = read_eligible[c] || read_eligible[c + COLUMNS];
+    assign read_offer_slice[c] = choice ? SLICE_BITS'(c + COLUMNS) : SLICE_BITS'(c);
+    assign read_offer_addr[c] = choice ? head_addr[2*(c + COLUMNS)] : head_addr[2*c];
+    assign read_offer_tag[c] = choice ? head_tag[2*(c + COLUMNS)] : head_tag[2*c];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        last <= 1'b1;
+      end else if (read_found && read_column == COLUMN_W'(c)) begin
+        last <= choice;
       end
-    end
-    if (read_later_found) begin
-      read_pick = read_later;
     end
   end
 
+  assign read_found = read_offer_found != '0;
+  assign read_column = round_robin({1'b0, read_offer_found}, read_last);
   always_comb begin
-    read_pick_addr = '0;
-    read_pick_tag = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (read_pick == SLICE_BITS'(s)) begin
-        read_pick_addr = head_addr[2*s];
-        read_pick_tag = head_tag[2*s];
+    read_pick = read_offer_slice[0];
+    read_pick_addr = read_offer_addr[0];
+    read_pick_tag = read_offer_tag[0];
+    for (int c = 1; c < COLUMNS; c++) begin
+      if (read_column == COLUMN_W'(c)) begin
+        read_pick = read_offer_slice[c];
+        read_pick_addr = read_offer_addr[c];
+        read_pick_tag = read_offer_tag[c];
       end
     end
   end
@@ -324,11 +383,11 @@ module host_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       read_cand_valid <= 1'b0;
-      read_last <= SLICE_BITS'(SLICES - 1);
+      read_last <= COLUMN_W'(COLUMNS - 1);
     end else begin
       read_cand_valid <= read_found;
       if (read_found) begin
-        read_last <= read_pick;
+        read_last <= read_column;
       end
     end
   end

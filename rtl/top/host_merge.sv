@@ -1,10 +1,10 @@
 // Host request merge, lock table and response fan-out
-// Every slice stream beat enters a queue of its own. A central arbiter picks
-// one write line and one read candidate a cycle from the queue heads, checks
-// them a cycle later against the lock table and the writes in flight, and
-// grants them. A granted line crosses from its column in two half-line beats
-// and is assembled in front of the host write register, while a granted read
-// goes straight to the host read register and locks its line.
+// Every slice stream beat enters a queue of its own, and each column offers
+// one write line and one read from its queue heads. The centre picks one offer
+// of each kind, checks it a cycle later against the lock table and the writes
+// in flight, and grants it. A granted line crosses from its column in two
+// half-line beats and is assembled in front of the host write register, while
+// a granted read goes straight to the host read register and locks its line.
 module host_merge
   import scatter_pkg::*;
 (
@@ -478,7 +478,7 @@ module host_merge
     end
   end
 
-  // A granted write pops its low half, then its high half; a read pops once.
+  // A granted write pops its low half and then its high half, and a read pops once.
   assign pop = write_grant_q | write_grant_qq | read_grant_q;
   assign busy = pop;
 

@@ -72,8 +72,8 @@ module ingress_dispatch
   logic                     own_room;
   logic [SLICE_BITS-1:0]    later_slice;
   logic                     later_found;
-  logic [SLICE_BITS-1:0]         last_slice;
-  logic [SLICE_BITS-1:0]         chosen_slice;
+  logic [SLICE_BITS-1:0]    last_slice;
+  logic [SLICE_BITS-1:0]    chosen_slice;
   logic                     slice_found;
   logic [SLICES-1:0]        message_target;
   logic [SLICES-1:0]        target;

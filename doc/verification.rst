@@ -1,0 +1,261 @@
+Scatter engine: verification
+============================
+
+The engine is checked at its own ports by one self-checking testbench,
+``scatter_tb`` in ``tb/scatter_tb.sv``, against a reference model written from
+the specification. The testbench plays the transport layer and the host, and
+every run ends with ``BENCH PASS`` or ``BENCH FAIL``. The slice has no bench
+of its own: it is tested where it stands in the engine (``dut.u_slice0`` and
+its five copies).
+
+Reference model
+---------------
+
+``model/scatter_model.py`` takes a list of messages and returns what the host
+must see. It decodes headers, applies descriptor writes to its own copy of the
+table, walks records and fields, swaps, extends or cuts each value, and
+scatters the bytes. It covers the cases that the specification calls out: a
+message shorter than 16 bytes or with an unknown opcode is dropped, a record
+that runs past the payload ends the message at that field, padding after the
+last field of a record is skipped, a destination smaller than the source keeps
+the low bytes, and the later field wins where two fields of one message write
+one byte.
+
+Messages between two flushes are in flight together, so where two of them
+write the same byte the model gives every value that either can leave. For
+each byte the model returns three things:
+
+* the set of values it may hold at the end,
+* every value that any host write may carry for it (later fields and later
+  messages included, since a line can be evicted between them),
+* the flush by which its last value must be in host memory.
+
+Host memory starts as a fixed function of the byte address, computed the same
+way by the model and the testbench, so no memory image is needed.
+
+Cases
+-----
+
+``tests/cases/generate.py`` builds the messages of each run, calls the model
+and writes three files a case, each opening with a line that names the
+generator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line holds
+   * - ``NAME.beats.hex``
+     - a 64-byte beat, its ``in_last`` and ``in_empty``, and control bits for
+       the testbench (last beat of a flush, start of a segment, wait for an
+       idle engine, measure this message)
+   * - ``NAME.rules.hex``
+     - one value layer of a line: 64 data bytes, the bytes that a write may
+       set to them, the bytes that may end with them, the line address, the
+       flush that must leave the line final, and a flag for lines that a reset
+       may leave unfinished
+   * - ``NAME.info.hex``
+     - counts of beats, rule lines, flushes, messages and lines
+
+Run ``python3 tests/cases/generate.py`` after changing the model or a case.
+The cases are committed so that the testbench needs nothing but the simulator.
+
+Testbench
+---------
+
+The testbench drives ``clk`` at ``+period_ns`` and ``tck`` at 20 ns, and
+starts every run with both resets. It then plays two neighbours.
+
+The transport layer sends the beats of the case, holding each until it is
+accepted and driving random data whenever ``in_valid`` is low. After the last
+beat of a flush it expects no beat to be taken until the cycle after
+``in_flush_done``.
+
+The host keeps a sparse memory of lines. Writes, reads and responses each get
+their own back-pressure, read responses come back after a random latency in a
+random order among those that are due, and the line returned is the one in
+memory when the read was accepted. These are checked in every cycle:
+
+* a write carries all 64 byte enables, and every byte it carries is the old
+  value or a value that some field gives it,
+* only lines that a message touches are read or written, and read tags are
+  below 24 and not already outstanding,
+* a read and a write of one line are never valid together, and a line is not
+  read again, nor written by anything but its merged write, until that merged
+  write is accepted,
+* a valid request holds its address, data and tag until it is accepted,
+* ``in_flush_done`` comes only for an open flush, and then every line whose
+  last write belongs to that flush holds a value the model allows,
+* ``host_rsp_stray`` stays low until a stray response is taken and is set
+  within 8 cycles of one,
+* while the logic is in reset, ``in_ready`` and ``host_rsp_ready`` are low and
+  no valid or ``in_flush_done`` is raised.
+
+At the end every touched line is compared with the model, bytes that no field
+writes must still hold their old value, and the counts of beats, flushes and
+stray responses must match. A watchdog fails a run that makes no progress for
+6,000 cycles while work is outstanding, or that passes 200,000 cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - run
+     - what it covers
+     - review finding
+     - prints
+   * - ``test=random,seed=1`` and ``seed=2``
+     - 90 random items: data messages with random layouts (swap, sign, cut
+       and overlapping fields, padding, short payloads, stride 0, addresses
+       that wrap past 2\ :sup:`64`), descriptor rewrites between them, flushes,
+       unknown opcodes and short messages. Back-pressure on every channel and
+       read latency of 1 to 60 cycles
+     -
+     -
+   * - ``test=share``
+     - up to six messages on different slices writing parts of one line,
+       with ``host_wr_ready`` held low for 30 to 80 cycles at a time
+     - 1
+     -
+   * - ``test=flush_all``
+     - two slices with all 64 slots partial, then a flush, with a one-cycle
+       read latency and responses back to back
+     - 2
+     -
+   * - ``test=evict``
+     - a partial line at each end of every message, so slots keep evicting,
+       with a 100-cycle read latency
+     - 4
+     - ``evict_stall_cycles``
+   * - ``test=line_rate``
+     - five-beat messages of 256 bytes of records (16 bytes in the last
+       beat), two layouts in turn, unwidened fields of 2.67 bytes on average,
+       dense line-aligned arrays, ``in_valid`` always high and a host that
+       never stalls
+     - 3, 5
+     - ``line_rate_pct``
+   * - ``test=latency``
+     - ten messages on an idle engine, each with a first line of eight
+       1-byte fields widened to 8 bytes, which fills in two lane cycles
+     -
+     - ``first_field_cycles``
+   * - ``test=workload``
+     - the peak workload for power: back-to-back 1-byte fields widened to 8
+       bytes, seven to a 64-byte struct, so every line is partial
+     -
+     - ``workload_start_ns``, ``workload_end_ns``
+   * - ``test=reset``
+     - resets in mid-traffic, each at its minimum length (see below)
+     - 6
+     -
+   * - ``test=tap``
+     - IDCODE after ``trst_n``, the captured instruction, BYPASS for 1111 and
+       an unused code, then MBIST_RUN and MBIST_STATUS with all 42 macros
+       passing. After the run the engine is reset, the table written again and
+       traffic checked
+     -
+     -
+   * - ``test=bist_fault``
+     - as ``test=tap`` with ``+bist_fault=u_slice3.u_tags.u_macro``, whose
+       coupling fault only the last March element finds: MBIST_STATUS must
+       show exactly that macro failing (bit 32)
+     - 7
+     -
+
+``line_rate_pct`` is the share of cycles with a beat accepted between the
+first beats of messages 16 and 80. ``first_field_cycles`` is the worst, over
+the run, of the cycles from a message's first beat handshake to
+``host_wr_valid`` for its first line, less the fixed depth from the open line
+to ``host_wr_valid`` (``OPEN_LINE_TO_HOST`` in the testbench).
+
+The reset run works through five segments of traffic, each of which writes
+its layouts first:
+
+1. ``rst_n`` alone for 4 cycles while reads are outstanding. One response is
+   held through the reset and presented in the first cycle after it. It must
+   be dropped and set ``host_rsp_stray``. The next segment's first beat is
+   offered in the first cycle after the reset.
+2. ``trst_n`` alone for one ``tck`` period in mid-traffic, then IDCODE read at
+   once. The traffic of this segment must be unaffected.
+3. Both together in mid-traffic, then IDCODE and the next segment at once.
+4. Traffic that must complete, then, on an idle engine, ``rst_n``, ``trst_n``
+   and both in each of the first four ``clk`` cycles after MBIST_RUN takes
+   effect. After ``rst_n`` MBIST_STATUS must read zero. After ``trst_n`` alone
+   a run may or may not have started, so all six slices done without a fault
+   and none done are both accepted.
+5. After a last ``rst_n`` the table is written again and the traffic checked.
+
+Lines of the segments that a reset cuts short are only held to the write
+check, since the reset may lose what the slices held.
+
+Results
+-------
+
+All eleven runs pass on the current RTL, in Verilator with the whole engine
+and the macro models. Times are for one thread, without the build, and add up
+to 3.8 s against the 40 s allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - seconds
+     - figure
+   * - ``test=random,seed=1``
+     - 4,052
+     - 0.16
+     -
+   * - ``test=random,seed=2``
+     - 4,112
+     - 0.12
+     -
+   * - ``test=share``
+     - 1,619
+     - 0.04
+     -
+   * - ``test=flush_all``
+     - 1,167
+     - 0.04
+     -
+   * - ``test=evict``
+     - 1,303
+     - 0.05
+     - ``evict_stall_cycles`` 4
+   * - ``test=line_rate``
+     - 650
+     - 0.03
+     - ``line_rate_pct`` 100.0
+   * - ``test=latency``
+     - 1,348
+     - 0.03
+     - ``first_field_cycles`` 29
+   * - ``test=workload``
+     - 6,316
+     - 0.20
+     - ``workload_start_ns`` 25, ``workload_end_ns`` 3,996
+   * - ``test=reset``
+     - 117,537
+     - 2.45
+     -
+   * - ``test=tap``
+     - 16,095
+     - 0.33
+     -
+   * - ``test=bist_fault``
+     - 16,095
+     - 0.34
+     -
+
+The first field takes 29 cycles against the specification's 18. At the ports
+a message's first line reaches ``host_wr_valid`` 40 to 41 cycles after its
+first beat, of which 12 are the depth from the open line. Most of the rest lies
+in the slice between its first chunk and its first half-line into the
+write-combining buffer.
+
+The depth from the open line to ``host_wr_valid`` is not stated in the
+specification yet, so ``OPEN_LINE_TO_HOST`` holds the 12 cycles seen on the
+current design and the figure rests on it.

@@ -10,6 +10,14 @@ foreach lib [concat $::env(TYPICAL_LIB_FILES) [glob $::env(STAGE_DIR)/*.lib]] {
   read_liberty $lib
 }
 read_db $::env(STAGE_IN)
+
+# A grid of other straps over the same placement, to size them
+if {[info exists ::env(IR_REGRID)]} {
+  pdngen -ripup
+  pdngen -reset
+  source $::env(PDN_TCL)
+  pdngen
+}
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 

@@ -41,6 +41,12 @@ export PINS_WEST = clk rst_n tck tms tdi tdo trst_n scan_* test_mode
 
 # Power grid and bumps
 export PDN_TCL = flow/scatter_engine/pdn.tcl
+# Straps above the slices: width, spacing, pitch and offset in um. M8 and
+# M9 at 1.6 um on a 4 um pitch cover 80% of the die, which the trial drop
+# analysis of the placed top needed.
+export PDN_M7 = 0.544 0.32 5.4 1.08
+export PDN_M8 = 1.6 0.4 4.0 2.0
+export PDN_M9 = 1.6 0.4 4.0 2.0
 export BUMP_PITCH = 50
 export BUMP_PAD = 16
 

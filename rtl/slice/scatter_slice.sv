@@ -46,6 +46,10 @@ module scatter_slice
 );
 
   logic rst;
+  logic port_hold;
+  logic ingress_ready;
+  logic request_valid;
+  logic request_flush_done;
 
   // Chains are stitched after placement
   assign scan_out = '0;
@@ -54,8 +58,14 @@ module scatter_slice
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .port_hold (port_hold)
   );
+
+  // Port handshakes closed around reset
+  assign in_ready = ingress_ready & ~port_hold;
+  assign req_valid = request_valid & ~port_hold;
+  assign req_flush_done = request_flush_done & ~port_hold;
 
   // Front end nets
   logic                          stage_write;
@@ -194,7 +204,10 @@ module scatter_slice
   logic [SLICE_MACROS-1:0]       bist_mismatch;
 
   // Front end: port, staging, table, sequencer
-  slice_ingress u_ingress (.*);
+  slice_ingress u_ingress (
+    .in_ready (ingress_ready),
+    .*
+  );
 
   staging_buffer u_staging (.*);
 
@@ -239,7 +252,11 @@ module scatter_slice
   // Write combining and host requests
   write_combine u_combine (.*);
 
-  host_request u_request (.*);
+  host_request u_request (
+    .req_valid      (request_valid),
+    .req_flush_done (request_flush_done),
+    .*
+  );
 
   // Staging ring, low and high 8 bytes
   sram_rf_128x64 u_stage_lo (

@@ -84,13 +84,28 @@ module scatter_engine
   logic [SLICES-1:0]                    bist_done;
   logic [SLICES*SLICE_MACROS-1:0]       bist_fail;
 
+  logic                                 port_hold;
+  logic                                 dispatch_in_ready;
+  logic                                 dispatch_flush_done;
+  logic                                 merge_wr_valid;
+  logic                                 merge_rd_valid;
+  logic                                 merge_rsp_ready;
+
   // Top reset
   reset_sync u_reset_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
-    .rst      (rst)
+    .rst      (rst),
+    .port_hold(port_hold)
   );
+
+  // Port handshakes closed around reset
+  assign in_ready = dispatch_in_ready & ~port_hold;
+  assign in_flush_done = dispatch_flush_done & ~port_hold;
+  assign host_wr_valid = merge_wr_valid & ~port_hold;
+  assign host_rd_valid = merge_rd_valid & ~port_hold;
+  assign host_rsp_ready = merge_rsp_ready & ~port_hold;
 
   // Ingress and dispatch
   ingress_dispatch u_ingress_dispatch (
@@ -98,11 +113,11 @@ module scatter_engine
     .rst             (rst),
     .scan_en         (scan_en),
     .in_valid        (in_valid),
-    .in_ready        (in_ready),
+    .in_ready        (dispatch_in_ready),
     .in_data         (in_data),
     .in_last         (in_last),
     .in_empty        (in_empty),
-    .in_flush_done   (in_flush_done),
+    .in_flush_done   (dispatch_flush_done),
     .slice_valid     (slice_in_valid),
     .slice_ready     (slice_in_ready),
     .slice_data      (slice_in_data),
@@ -129,17 +144,17 @@ module scatter_engine
     .rsp_tag       (rsp_tag),
     .rsp_high      (rsp_high),
     .rsp_data      (rsp_data),
-    .host_wr_valid (host_wr_valid),
+    .host_wr_valid (merge_wr_valid),
     .host_wr_ready (host_wr_ready),
     .host_wr_addr  (host_wr_addr),
     .host_wr_data  (host_wr_data),
     .host_wr_be    (host_wr_be),
-    .host_rd_valid (host_rd_valid),
+    .host_rd_valid (merge_rd_valid),
     .host_rd_ready (host_rd_ready),
     .host_rd_addr  (host_rd_addr),
     .host_rd_tag   (host_rd_tag),
     .host_rsp_valid(host_rsp_valid),
-    .host_rsp_ready(host_rsp_ready),
+    .host_rsp_ready(merge_rsp_ready),
     .host_rsp_data (host_rsp_data),
     .host_rsp_tag  (host_rsp_tag),
     .host_rsp_stray(host_rsp_stray),

@@ -165,7 +165,12 @@ rules keep a read-merge-write from losing another slice's bytes.
    stream. So does a read whose tag still has an entry. The merge stream
    never waits on the lock table.
 3. No read of a line is granted while a write of that line is granted and not
-   yet accepted by the host, or is being granted in the same cycle.
+   yet accepted by the host, or is being granted in the same cycle. The write
+   counts as not accepted up to and including the cycle in which the host
+   accepts it, which keeps ``host_wr_ready`` off the read grant. So a read and
+   a write of one line are never valid together on the host port. The rule
+   also keeps a slice's own order: its eviction read of a line never overtakes
+   its own earlier full write of that line.
 4. A slice accepts a read response for any read that it has outstanding, in
    every cycle. The evicted line waits in a merge buffer in flops, where the
    response merges.
@@ -217,6 +222,12 @@ holds its FIFO for about ``4B`` cycles. With six slices the ingress keeps
 line rate for messages of up to five beats, and longer messages slow it to
 what their slice takes.
 
+The top itself drops a message with an unknown opcode or under 16 bytes (one
+beat with more than 48 empty bytes), so the slices never see one. A slice
+counts as empty when its FIFO holds no beat, even while its output register
+still holds the last chunk of the previous message. The path from the
+engine's port to the slice's ``in_valid`` is 3 cycles.
+
 Each 64-byte beat is split into four 16-byte chunks in byte order. Chunks that
 lie wholly in the empty bytes of the last beat are not sent. The slice's
 ``in_last`` marks the last chunk and its ``in_empty`` gives the unused bytes
@@ -233,7 +244,35 @@ host write and a host read every cycle. The host outputs are registered at
 the north edge.
 
 Read responses arrive as 512-bit lines and are passed to the slice that the
-tag names as two 256-bit beats, low half first, in consecutive cycles.
+tag names as two 256-bit beats, low half first, in consecutive cycles. The
+top takes a host response at most every other cycle: ``host_rsp_ready`` is
+low in the cycle after each accepted response. A response whose tag is 24 to
+31, or has no read outstanding, is dropped without fan-out.
+
+.. list-table:: Host merge timing with an idle engine
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - a slice's first request beat of a full line
+     - ``host_wr_valid``
+     - 7
+   * - a slice's read beat
+     - ``host_rd_valid``
+     - 3
+   * - ``host_rsp`` handshake
+     - the slice's ``rsp_valid`` (low half)
+     - 3
+   * - the last slice's ``req_flush_done``
+     - ``in_flush_done``, once the host side is idle
+     - 6 or more
+
+At most six lines are granted to the host write output and not yet seen
+accepted. A lock entry leaves one cycle after its merged write is accepted.
+The top's merge stream queues take one line every 4 cycles from a slice, and
+the four credits of a stream bound a slice to about 0.29 lines a cycle on
+each stream.
 
 Slice
 -----
@@ -298,6 +337,29 @@ free merge buffer, its eviction read is issued and the slot is free at once.
 The response merges in the buffer, which then leaves by the merge stream.
 Evictions stall only while all four merge buffers are busy. A flush evicts
 every held line the same way.
+
+Slice behaviour at its ports and between its units:
+
+* ``in_ready`` is low in reset, in the first cycle after it and while BIST
+  runs, and falls when the staging ring has fewer than 4 free entries or more
+  than 5 of the 8 message queue entries are used.
+* A layout that is not held adds the reads of its head and fields, one a
+  cycle, with three cycles from the decision to the first data, before the
+  message's first field. Up to two data messages hold layout files at once.
+  Both files are dropped while BIST runs.
+* A descriptor write is applied after every earlier layout load, at about one
+  word a cycle and three cycles for each 16-byte entry.
+* The same half-line address can come more than once in a row on the
+  half-line stream, and ``write_combine`` merges in arrival order.
+* Eviction is lazy. A partial line stays in its slot until another partial
+  line needs the slot or a flush comes. A full line never evicts: it leaves
+  from the open line and only drops an older copy of itself from its slot.
+* In the slice's request path, merge beats go ahead of ordered beats. The two
+  beats of a line on one stream come low then high, but may have idle cycles
+  or the other stream's beats between them.
+* ``req_flush_done`` comes one cycle after ``wc_flush_done``. ``wc_flush`` is
+  low for at least one cycle between flushes.
+* A tag word holds the line address in bits 57 to 0, and zero above.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -381,9 +443,12 @@ Clocks and resets
 
 The ``clk`` logic has synchronous resets, because the scan flops of ASAP7 have
 no asynchronous reset. ``rst_n`` is asserted asynchronously and enters the top
-and each slice through a two-flop synchronizer of its own, so the logic enters
-and leaves reset two to three cycles after the pin changes. In ``test_mode``
-the synchronizer is bypassed and ``rst_n`` drives the reset directly.
+and each slice through a two-flop synchronizer of its own and one more
+register, so the logic enters and leaves reset three to four cycles after the
+pin changes. The valid and ready outputs of each level are closed one cycle
+earlier, since they are registers that would otherwise show their last value
+in the first cycle of reset. In ``test_mode`` the synchronizer is bypassed and
+``rst_n`` drives the reset directly.
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles. It clears every
 ``clk`` register of the engine: queues, pointers, the write-combining buffer's
@@ -453,7 +518,19 @@ settled. The flags hold until the next start or reset. The functional logic
 must be idle during a run, and the macros' contents are lost, so the table
 must be written again afterwards.
 
-The TAP's instruction register has 4 bits and captures 0b0001.
+All seven macros share one address, 0 to 255 in each element (255 downward
+in the descending ones), and each macro is accessed only below its depth. A
+run takes 2,566 ``clk`` cycles from ``bist_start`` to ``bist_done`` (1.64 us).
+Fail flags collect from the second element on, and a ``bist_start`` during a
+run restarts it. The wrappers have no reset, and the macros' clocks run in
+scan shift, so their contents are also lost across scan.
+
+The TAP's instruction register has 4 bits and captures 0b0001. It takes a new
+instruction on the rising edge of ``tck`` that leaves Update-IR, half a cycle
+after the falling edge that IEEE 1149.1 names. BYPASS and MBIST_RUN capture 0.
+``tdo`` is low outside the shift states, and the engine has no ``tdo`` enable.
+A slice's done flag reaches MBIST_STATUS 3 ``tck`` edges after it rises, and
+``bist_start`` comes 3 to 4 ``clk`` cycles after the run request rises.
 
 .. list-table:: TAP instructions
    :header-rows: 1

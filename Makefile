@@ -38,8 +38,7 @@ place-top: views-slice
 
 # Floorplan and scan targets on the placed design of each level
 check-floorplan: place-slice place-top
-	$(SLICE) check
-	$(TOP) check
+	status=0; $(SLICE) check || status=1; $(TOP) check || status=1; exit $$status
 
 # Bump feed points of the top, rewritten into signoff/ for commit
 power-sources: views-slice

@@ -385,6 +385,24 @@ def check_chains(check, layout, settings, description):
                      f"chains of {min(lengths)} to {max(lengths)} flops, within 5%")
     else:
         check.expect("chains", False, f"{chains} chains found")
+    # At the top, each slice's chains run to top ports of their own
+    blocks = sorted(name for name in layout.components if re.match(r"u_slice\d$", name))
+    per_block = int(settings.get("BLOCK_SCAN_CHAINS", "0"))
+    if blocks and per_block:
+        missing = []
+        for block in blocks:
+            index = int(block[-1])
+            for chain in range(per_block):
+                bit = index * per_block + chain
+                into = net_of.get(("PIN", f"scan_in[{bit}]"))
+                if not reaches_pin(loads, net_of, into, (block, f"scan_in[{chain}]"), master):
+                    missing.append(f"scan_in[{bit}] to {block}")
+                out = net_of.get((block, f"scan_out[{chain}]"))
+                if not next_port(loads, net_of, out, f"scan_out[{bit}]", master):
+                    missing.append(f"{block} to scan_out[{bit}]")
+        check.expect("chains", not missing, f"every slice chain on top ports of its own"
+                     + (f" ({missing[0]}, and {len(missing) - 1} more)" if missing else ""))
+
     if os.path.exists(description):
         with open(description) as text:
             written = [c["length"] for c in json.load(text)["chains"]]
@@ -393,8 +411,21 @@ def check_chains(check, layout, settings, description):
         check.expect("chains", False, f"chain description {description} exists")
 
 
+def reaches_pin(loads, net_of, net, target, master):
+    for _ in range(200):
+        if net is None:
+            return False
+        if target in loads.get(net, []):
+            return True
+        buffers = [c for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(("BUF", "HB"))]
+        if len(buffers) != 1:
+            return False
+        net = net_of.get((buffers[0], "Y"))
+    return False
+
+
 def next_port(loads, net_of, net, port, master):
-    for _ in range(20):
+    for _ in range(200):
         if ("PIN", port) in loads.get(net, []):
             return True
         buffers = [c for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(("BUF", "HB"))]

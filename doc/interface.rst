@@ -123,9 +123,9 @@ Engine ports
      - JTAG
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 80
+     - 100
      - west
-     - scan chains, slice ``s`` at bits ``10s+9:10s``, the top's at 79:60
+     - scan chains, slice ``s`` at bits ``12s+11:12s``, the top's at 99:72
    * - ``scan_en``
      - in
      - 1
@@ -251,7 +251,7 @@ Slice ports
      - fail flag of each macro, stable before ``bist_done`` rises
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10
+     - 12
      - west
      - scan chains
    * - ``scan_en``, ``test_mode``

@@ -8,9 +8,9 @@ from pathlib import Path
 
 import sim_common as common
 
-SLICE_CHAINS = 10
-TOP_CHAINS = 20
-TOP_FIRST_BIT = 60
+SLICE_CHAINS = 12
+TOP_CHAINS = 28
+TOP_FIRST_BIT = 72
 MAX_LENGTH = 1500
 
 

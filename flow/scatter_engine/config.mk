@@ -51,8 +51,8 @@ export BUMP_PITCH = 50
 export BUMP_PAD = 16
 
 # Scan: the slices' chains pass through, the top's own use bits 60 to 79
-export SCAN_CHAINS = 20
-export BLOCK_SCAN_CHAINS = 10
+export SCAN_CHAINS = 28
+export BLOCK_SCAN_CHAINS = 12
 export SCAN_FIRST_BIT = 60
 export SCAN_MAX_LENGTH = 1500
 export SCAN_CLOCK = clk

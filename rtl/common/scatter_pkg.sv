@@ -50,8 +50,8 @@ package scatter_pkg;
   localparam int SLOT_W = 6;
 
   // Scan chains
-  localparam int SLICE_SCAN_CHAINS = 10;
-  localparam int TOP_SCAN_CHAINS = 20;
+  localparam int SLICE_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 28;
   localparam int ENGINE_SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Macros a slice and BIST

@@ -41,7 +41,7 @@ module scatter_engine
   output logic                          tdo,
 
   // Scan and test control
-  // The top's own chain inputs (79:60) have no load until the chains are
+  // The top's own chain inputs (above the slices' bits) have no load until the chains are
   // stitched after placement.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [ENGINE_SCAN_CHAINS-1:0] scan_in,
@@ -209,8 +209,8 @@ module scatter_engine
     .bist_start    (bist_start),
     .bist_done     (bist_done[0]),
     .bist_fail     (bist_fail[6:0]),
-    .scan_in       (scan_in[9:0]),
-    .scan_out      (scan_out[9:0]),
+    .scan_in       (scan_in[SLICE_SCAN_CHAINS*0 +: SLICE_SCAN_CHAINS]),
+    .scan_out      (scan_out[SLICE_SCAN_CHAINS*0 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
   );
@@ -239,8 +239,8 @@ module scatter_engine
     .bist_start    (bist_start),
     .bist_done     (bist_done[1]),
     .bist_fail     (bist_fail[13:7]),
-    .scan_in       (scan_in[19:10]),
-    .scan_out      (scan_out[19:10]),
+    .scan_in       (scan_in[SLICE_SCAN_CHAINS*1 +: SLICE_SCAN_CHAINS]),
+    .scan_out      (scan_out[SLICE_SCAN_CHAINS*1 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
   );
@@ -269,8 +269,8 @@ module scatter_engine
     .bist_start    (bist_start),
     .bist_done     (bist_done[2]),
     .bist_fail     (bist_fail[20:14]),
-    .scan_in       (scan_in[29:20]),
-    .scan_out      (scan_out[29:20]),
+    .scan_in       (scan_in[SLICE_SCAN_CHAINS*2 +: SLICE_SCAN_CHAINS]),
+    .scan_out      (scan_out[SLICE_SCAN_CHAINS*2 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
   );
@@ -299,8 +299,8 @@ module scatter_engine
     .bist_start    (bist_start),
     .bist_done     (bist_done[3]),
     .bist_fail     (bist_fail[27:21]),
-    .scan_in       (scan_in[39:30]),
-    .scan_out      (scan_out[39:30]),
+    .scan_in       (scan_in[SLICE_SCAN_CHAINS*3 +: SLICE_SCAN_CHAINS]),
+    .scan_out      (scan_out[SLICE_SCAN_CHAINS*3 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
   );
@@ -329,8 +329,8 @@ module scatter_engine
     .bist_start    (bist_start),
     .bist_done     (bist_done[4]),
     .bist_fail     (bist_fail[34:28]),
-    .scan_in       (scan_in[49:40]),
-    .scan_out      (scan_out[49:40]),
+    .scan_in       (scan_in[SLICE_SCAN_CHAINS*4 +: SLICE_SCAN_CHAINS]),
+    .scan_out      (scan_out[SLICE_SCAN_CHAINS*4 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
   );
@@ -359,8 +359,8 @@ module scatter_engine
     .bist_start    (bist_start),
     .bist_done     (bist_done[5]),
     .bist_fail     (bist_fail[41:35]),
-    .scan_in       (scan_in[59:50]),
-    .scan_out      (scan_out[59:50]),
+    .scan_in       (scan_in[SLICE_SCAN_CHAINS*5 +: SLICE_SCAN_CHAINS]),
+    .scan_out      (scan_out[SLICE_SCAN_CHAINS*5 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
   );

@@ -1,0 +1,122 @@
+Layout runs
+===========
+
+Each row is one layout run of a level. WNS and TNS are setup at the slow
+corner with 5% OCV and the SDC's uncertainties, after ``repair_design`` and
+legal placement, with ideal clocks. Hold is the worst hold slack with ideal
+clocks, before any tree. Overflow is the trial global route's, in tracks.
+Area is ``report_design_area``: cells, taps and macros at the slice, and the
+slices' abstracts too at the top. No run has reached routing, so no DRC count
+exists yet. Figures that rest on the macros' typical views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - top, no fences
+     - top
+     - before 0e58197
+     - place
+     - -1232
+     - -15,343
+     -
+     -
+     -
+     - 197,921
+   * - top, column fences
+     - top
+     - before 0e58197
+     - place
+     - -3655
+     - -27,648
+     -
+     -
+     -
+     - 199,630
+   * - top, host merge fence
+     - top
+     - before 0e58197
+     - place
+     - -2250
+     - -33,035
+     -
+     -
+     -
+     - 198,203
+   * - top, fence and pins again
+     - top
+     - before 0e58197
+     - place
+     - -2356
+     - -27,569
+     -
+     -
+     -
+     - 199,657
+   * - slice
+     - slice
+     - 0e58197
+     - place
+     - -305.6
+     - -192.7
+     - +18.2
+     -
+     -
+     - 16,735
+   * - top
+     - top
+     - 0e58197
+     - place
+     - -2254
+     - -29,472
+     - -7.3
+     -
+     -
+     - 199,587
+   * - slice
+     - slice
+     - 475affc
+     - place, trial route
+     - -181.0
+     - -177.5
+     - +18.8
+     - 0
+     -
+     - 16,693
+   * - top
+     - top
+     - 475affc
+     - place, trial route
+     - -1998
+     - -3,965
+     - -7.3
+     - 1,445,103
+     -
+     - 198,482
+
+For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by
+170.64 um at 62% planned (58% placed), and the top 77,739 cells and a die of
+554.688 um by 403.92 um. ``make flow`` took both levels from synthesis to
+placement in 2 minutes 6 seconds on four threads, the top's trial route 64
+seconds and the drop trial of both levels under 30 seconds.
+
+Records
+-------
+
+- ``slice_first_place.rst``: the slice's chains over their limit, its timing
+  at placement and after a trial repair, and the early sign-off run.
+- ``top_placement.rst``: fences for the FIFOs and the host merge, and the pins
+  placed again.
+- ``ir_trial.rst``: the trial drop at both levels, which sized M7 to M9.
+- ``top_groute_trial.rst``: M7 use over the slices, the north band's
+  crossings, and the congestion of the channels.
+- ``floorplan_check.rst``: the floorplan check failing on a damaged layout.

@@ -1,0 +1,39 @@
+Floorplan check on a damaged layout
+===================================
+
+``scripts/check_floorplan.py`` must fail where the layout breaks the
+floorplan. Besides the chains over their limit, which it finds on both levels
+as built, we damaged a copy of the slice's placed DEF of 475affc in two
+places: ``u_data_lo`` turned from FN to N, so that its pins face the west
+edge, and ``in_data[0]`` moved from the south edge to the north edge.
+
+::
+
+   $ python3 scripts/check_floorplan.py scatter_slice --def build/pnr/bad/placed.def
+   check_floorplan: scatter_slice: FAIL macros: u_data_lo faces N, planned FN
+   check_floorplan: scatter_slice: FAIL macros: u_data_lo pins face east
+   check_floorplan: scatter_slice: FAIL pins: every pin on its edge (1 not, such as in_data[0] on the north edge)
+   check_floorplan: scatter_slice: FAIL chains: longest chain 1561, at most 1500
+   check_floorplan: scatter_slice: 52 passed, 4 failed
+
+It exited with 1. On the undamaged DEF only the chain length fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - passed
+     - failed
+   * - slice as built
+     - 55
+     - 1 (chain length)
+   * - slice, damaged
+     - 52
+     - 4
+   * - top as built
+     - 45
+     - 1 (chain length)
+
+A FAIL line states the rule, not what was found, so "u_data_lo pins face
+east" above reads as that rule failing. The keep-outs, utilization and layer
+rules were not damaged in this test.

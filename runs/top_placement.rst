@@ -66,7 +66,9 @@ RTL, since the floorplan puts the FIFOs where the plan asks.
 
 The top has 38,709 scan flops for 20 chains of at most 1,500, so its chains
 hold 1,935 or 1,936 flops and the floorplan check fails on them, as at the
-slice. ``TOP_SCAN_CHAINS`` would need to be 26 at least.
+slice. ``TOP_SCAN_CHAINS`` would need to be 26 at least. The package has
+since gone to 12 chains a slice and 28 at the top, and the flow takes its
+counts from there.
 
 Not checked
 -----------

@@ -8,6 +8,17 @@ import os
 import re
 import sys
 
+def package_count(expression, package):
+    """A count of the settings, as an expression of the RTL package's parameters."""
+    with open(package) as text:
+        values = dict(re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", text.read()))
+    names = "|".join(sorted(values, key=len, reverse=True))
+    plain = re.sub(rf"\b({names})\b", lambda m: values[m.group(1)], expression) if names else expression
+    if not re.fullmatch(r"[\d\s+*()-]+", plain):
+        raise SystemExit(f"cannot read the count {expression}")
+    return int(eval(plain))
+
+
 ORIENT_MIRRORED = {"N": False, "FN": True, "S": True, "FS": False}
 TOLERANCE = 1e-3
 
@@ -307,8 +318,9 @@ def check_layers(check, layout, settings):
 
 
 def check_chains(check, layout, settings, description):
-    chains = int(settings["SCAN_CHAINS"])
-    first_bit = int(settings["SCAN_FIRST_BIT"])
+    package = settings["SCAN_PACKAGE"]
+    chains = package_count(settings["SCAN_CHAINS"], package)
+    first_bit = package_count(settings["SCAN_FIRST_BIT"], package)
     limit = int(settings["SCAN_MAX_LENGTH"])
     first_stage = settings["SCAN_SYNC_FIRST"]
 
@@ -387,7 +399,7 @@ def check_chains(check, layout, settings, description):
         check.expect("chains", False, f"{chains} chains found")
     # At the top, each slice's chains run to top ports of their own
     blocks = sorted(name for name in layout.components if re.match(r"u_slice\d$", name))
-    per_block = int(settings.get("BLOCK_SCAN_CHAINS", "0"))
+    per_block = package_count(settings.get("BLOCK_SCAN_CHAINS", "0"), package)
     if blocks and per_block:
         missing = []
         for block in blocks:

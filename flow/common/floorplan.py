@@ -8,6 +8,17 @@ import os
 import re
 import sys
 
+def package_count(expression, package):
+    """A count of the settings, as an expression of the RTL package's parameters."""
+    with open(package) as text:
+        values = dict(re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", text.read()))
+    names = "|".join(sorted(values, key=len, reverse=True))
+    plain = re.sub(rf"\b({names})\b", lambda m: values[m.group(1)], expression) if names else expression
+    if not re.fullmatch(r"[\d\s+*()-]+", plain):
+        raise SystemExit(f"cannot read the count {expression}")
+    return int(eval(plain))
+
+
 ROW = 0.27
 SITE = 0.054
 
@@ -126,7 +137,8 @@ def tap_area(core_width, core_height, distance, sizes):
 def slice_plan(args, sizes, instances):
     cells, scan, flops, macros = cell_budget(instances, sizes)
     growth = cells * env_float("PLACE_GROWTH_PCT") / 100
-    latches = int(os.environ["SCAN_CHAINS"]) * sizes["DLLx1_ASAP7_75t_R"][0] * ROW
+    chains = package_count(os.environ["SCAN_CHAINS"], os.environ["SCAN_PACKAGE"])
+    latches = chains * sizes["DLLx1_ASAP7_75t_R"][0] * ROW
     macro_area = sum(sizes[m][0] * sizes[m][1] for m in macros.values())
     utilization = env_float("CORE_UTILIZATION") / 100
     margin = env_float("CORE_MARGIN")

@@ -1,6 +1,22 @@
 # Scan insertion by odb: swap flops for their scan twins after the floorplan,
 # and stitch the chains by location after global placement.
 
+# A count of the settings, as an expression of the RTL package's parameters
+proc scan_count {expression} {
+  set file [open $::env(SCAN_PACKAGE)]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach {match name value} [regexp -all -inline {localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;} $text] {
+    lappend values $name $value
+  }
+  set names [lsort -command {apply {{a b} {expr {[string length $b] - [string length $a]}}}} [dict keys $values]]
+  foreach name $names {
+    set expression [regsub -all "\\m$name\\M" $expression [dict get $values $name]]
+  }
+  return [expr $expression]
+}
+
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -110,8 +126,8 @@ proc scan_swap {} {
 proc scan_stitch {description} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set chains $::env(SCAN_CHAINS)
-  set first_bit $::env(SCAN_FIRST_BIT)
+  set chains [scan_count $::env(SCAN_CHAINS)]
+  set first_bit [scan_count $::env(SCAN_FIRST_BIT)]
   set limit $::env(SCAN_MAX_LENGTH)
   set first_pattern $::env(SCAN_SYNC_FIRST)
   set second_pattern $::env(SCAN_SYNC_SECOND)

@@ -50,10 +50,12 @@ export PDN_M9 = 1.6 0.4 4.0 2.0
 export BUMP_PITCH = 50
 export BUMP_PAD = 16
 
-# Scan: the slices' chains pass through, the top's own use bits 60 to 79
-export SCAN_CHAINS = 28
-export BLOCK_SCAN_CHAINS = 12
-export SCAN_FIRST_BIT = 60
+# Scan: each slice's chains run to top ports of their own, and the top's
+# chains take the bits after them
+export SCAN_PACKAGE = rtl/common/scatter_pkg.sv
+export SCAN_CHAINS = TOP_SCAN_CHAINS
+export BLOCK_SCAN_CHAINS = SLICE_SCAN_CHAINS
+export SCAN_FIRST_BIT = SLICES * SLICE_SCAN_CHAINS
 export SCAN_MAX_LENGTH = 1500
 export SCAN_CLOCK = clk
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L

@@ -33,7 +33,9 @@ export PDN_TCL = flow/scatter_slice/pdn.tcl
 export SUPPLY_PIN_LAYER = M6
 
 # Scan
-export SCAN_CHAINS = 12
+# Counts are expressions of the RTL package's parameters
+export SCAN_PACKAGE = rtl/common/scatter_pkg.sv
+export SCAN_CHAINS = SLICE_SCAN_CHAINS
 export SCAN_MAX_LENGTH = 1500
 export SCAN_CLOCK = clk
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L

@@ -18,7 +18,7 @@ foreach flavour {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
 }
 
-# Macros last, since their Liberty counts in ns
+# Macros last, since the first library sets the units and the SRAMs' Liberty counts in ns
 set slice_lib build/scatter_slice/views/scatter_slice_SS.lib
 if {$level eq "scatter_slice"} {
     foreach sram {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram7_64x256} {

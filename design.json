@@ -103,6 +103,9 @@
       "model": [
         "tb/macros/fakeram7_64x256.sv"
       ]
+    },
+    {
+      "name": "scatter_slice"
     }
   ],
   "platform": "asap7",

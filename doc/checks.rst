@@ -35,8 +35,10 @@ since each SDFH flop inverts and the lockup latch does not. The benches are
 ``tb/netlist/slice_scan_tb.sv`` and ``tb/netlist/engine_scan_tb.sv``, which
 share ``scan_checker.sv``.
 
-At the top, the engine's 80 chains run through the slices' netlists, so bits
-0 to 59 take each slice's chain lengths and bits 60 to 79 the top's own.
+At the top, the engine's chains run through the slices' netlists. The low
+``SLICES * SLICE_SCAN_CHAINS`` bits take each slice's chain lengths, slice 0
+lowest, and the ``TOP_SCAN_CHAINS`` bits above them the top's own. The script
+reads these counts from the shared package.
 
 Before simulating, the script traces every chain in the netlist from its
 lockup latch back to ``scan_in`` through buffers and inverters. The order
@@ -206,14 +208,16 @@ trial placements of a scratch slice and top served the layout scripts.
      - input
      - result
    * - scan shift, slice
-     - placed slice, 15,599 flops in 10 chains
-     - every chain shifts with its first bit at exactly its length (1,559 or
-       1,560), and the trace matches the description, but the run fails
-       because 1,560 is over the 1,500 limit
+     - placed slice, 15,395 flops in 12 chains
+     - pass, every chain's first bit at exactly its length (1,282 or 1,283),
+       and the trace matches the description
    * - scan shift, engine
-     - placed top with the placed slice, 80 chains
-     - all 80 chains shift and trace as described, and the run fails on the
-       top's chains of 1,934 and 1,935
+     - placed top with the placed slice, 100 chains
+     - pass, 72 slice chains and 28 of the top's (1,382 or 1,383)
+   * - scan shift, slice
+     - the first placement, 15,599 flops in 10 chains
+     - fail: every chain shifts, but 1,560 flops is over the 1,500 limit
+       (the chain counts were raised to 12 and 28 after this)
    * - BIST
      - RTL of both levels
      - pass, 42 of 42 clean, only ``u_slice3.u_tags`` with the fault

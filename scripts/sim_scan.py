@@ -8,10 +8,16 @@ from pathlib import Path
 
 import sim_common as common
 
-SLICE_CHAINS = 12
-TOP_CHAINS = 28
-TOP_FIRST_BIT = 72
 MAX_LENGTH = 1500
+
+
+def package_value(name):
+    """A size of the shared package, which sets the chain counts of both levels."""
+    text = common.need_file(common.ROOT / "rtl" / "common" / "scatter_pkg.sv", "shared package").read_text()
+    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
+    if not match:
+        raise common.CheckError(f"the shared package gives no number for {name}")
+    return int(match.group(1))
 
 
 def read_chains(path, first_bit, count):
@@ -131,6 +137,10 @@ def main():
     args = parser.parse_args()
 
     def body():
+        slices = package_value("SLICES")
+        slice_chains_count = package_value("SLICE_SCAN_CHAINS")
+        top_chains_count = package_value("TOP_SCAN_CHAINS")
+        top_first_bit = slices * slice_chains_count
         work = common.work_dir("scan", args.level)
         netlist = level_netlist(args.level, args.netlist, args.def_file, work, args.slice_lef)
         chains_file = args.chains or common.ROOT / "build" / args.level / "place" / "scan_chains.json"
@@ -138,22 +148,22 @@ def main():
         files += common.cell_models() + common.macro_models()
 
         if args.level == "scatter_slice":
-            chains = read_chains(chains_file, 0, SLICE_CHAINS)
+            chains = read_chains(chains_file, 0, slice_chains_count)
             problems = check_structure(netlist, "scatter_slice", chains)
-            table = [chains[bit] for bit in range(SLICE_CHAINS)]
+            table = [chains[bit] for bit in range(slice_chains_count)]
             files += [netlist]
             bench = "slice_scan_tb"
         else:
-            top_chains = read_chains(chains_file, TOP_FIRST_BIT, TOP_CHAINS)
+            top_chains = read_chains(chains_file, top_first_bit, top_chains_count)
             slice_work = common.work_dir("scan", "scatter_slice")
             slice_netlist = level_netlist("scatter_slice", args.slice_netlist, args.slice_def, slice_work)
             slice_chains_file = args.slice_chains or common.ROOT / "build" / "scatter_slice" / "place" / "scan_chains.json"
-            slice_chains = read_chains(slice_chains_file, 0, SLICE_CHAINS)
+            slice_chains = read_chains(slice_chains_file, 0, slice_chains_count)
             problems = check_structure(netlist, "scatter_engine", top_chains)
             problems += check_structure(slice_netlist, "scatter_slice", slice_chains)
-            # Slice s drives engine bits 10s to 10s+9 through the top's wiring
-            table = [slice_chains[bit % SLICE_CHAINS] for bit in range(6 * SLICE_CHAINS)]
-            table += [top_chains[bit] for bit in range(TOP_FIRST_BIT, TOP_FIRST_BIT + TOP_CHAINS)]
+            # Each slice's chains reach the engine's ports through the top's wiring, slice 0 lowest
+            table = [slice_chains[bit % slice_chains_count] for bit in range(top_first_bit)]
+            table += [top_chains[bit] for bit in range(top_first_bit, top_first_bit + top_chains_count)]
             files += [slice_netlist, common.without_module(netlist, "scatter_slice", work)]
             bench = "engine_scan_tb"
         longest = max(chain["length"] for chain in table)

@@ -24,7 +24,12 @@ module sram_sp_64x256 (
   logic [WIDTH-1:0]     macro_wdata;
   logic [WIDTH-1:0]     macro_rdata;
   logic                 macro_clk;
+  logic                 bist_we_q;
+  logic                 bist_re_q;
+  logic [ADDR_BITS-1:0] bist_addr_q;
+  logic                 bist_value_q;
   logic                 read_issued;
+  logic                 output_clk;
   logic [WIDTH-1:0]     rdata_q;
   logic                 check_issued;
   logic                 expect_issued;
@@ -32,11 +37,21 @@ module sram_sp_64x256 (
   logic                 expect_ready;
   logic                 mismatch_q;
 
+  // BIST access near the macro
+  // The controller's access is registered here, next to the macro, so that only
+  // the select multiplexer stands between these flops and the macro pins.
+  always_ff @(posedge clk) begin
+    bist_we_q <= bist_we;
+    bist_re_q <= bist_re;
+    bist_addr_q <= bist_addr[ADDR_BITS-1:0];
+    bist_value_q <= bist_value;
+  end
+
   // Macro inputs, functional or BIST
-  assign macro_ce = bist_active ? (bist_we | bist_re) : ce;
-  assign macro_we = bist_active ? bist_we : we;
-  assign macro_addr = bist_active ? bist_addr[ADDR_BITS-1:0] : addr;
-  assign macro_wdata = bist_active ? {WIDTH{bist_value}} : wdata;
+  assign macro_ce = bist_active ? (bist_we_q | bist_re_q) : ce;
+  assign macro_we = bist_active ? bist_we_q : we;
+  assign macro_addr = bist_active ? bist_addr_q : addr;
+  assign macro_wdata = bist_active ? {WIDTH{bist_value_q}} : wdata;
 
   // Macro clock runs only in a cycle with an access
   clock_gate u_macro_gate (
@@ -60,20 +75,25 @@ module sram_sp_64x256 (
     read_issued <= macro_ce & ~macro_we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      rdata_q <= macro_rdata;
-    end
+  clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (read_issued),
+    .test_enable(scan_en),
+    .gclk       (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rdata_q <= macro_rdata;
   end
 
   assign rdata = rdata_q;
 
   // BIST compare
   // The expected value travels with the read, and bist_mismatch is high
-  // exactly three cycles after the read was issued.
+  // exactly four cycles after the read was given on the BIST port.
   always_ff @(posedge clk) begin
-    check_issued <= bist_active & bist_re;
-    expect_issued <= bist_value;
+    check_issued <= bist_active & bist_re_q;
+    expect_issued <= bist_value_q;
     check_ready <= check_issued;
     expect_ready <= expect_issued;
     mismatch_q <= check_ready & (rdata_q != {WIDTH{expect_ready}});

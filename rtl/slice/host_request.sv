@@ -8,6 +8,7 @@ module host_request
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   bist_active,
 
   // Ordered stream from the write-combining buffer
@@ -58,6 +59,10 @@ module host_request
   logic                   credit_merge;
   logic [CREDIT_W-1:0]    ordered_credits;
   logic [CREDIT_W-1:0]    merge_credits;
+  logic [CREDIT_W-1:0]    ordered_credits_next;
+  logic [CREDIT_W-1:0]    merge_credits_next;
+  logic                   ordered_credit_any;
+  logic                   merge_credit_any;
 
   logic                   line_valid;
   logic                   line_read;
@@ -69,6 +74,14 @@ module host_request
   logic                   send_merge;
   logic                   send_ordered;
   logic                   line_last;
+  logic                   line_data_load;
+  logic                   send_data;
+
+  logic                   response_clk;
+  logic                   line_clk;
+  logic                   line_data_clk;
+  logic                   request_clk;
+  logic                   request_data_clk;
 
   // Port input registers
   always_ff @(posedge clk) begin
@@ -83,19 +96,24 @@ module host_request
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rsp_valid) begin
-      resp_tag <= rsp_tag;
-      resp_high <= rsp_high;
-      resp_data <= rsp_data;
-    end
+  clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (rsp_valid),
+    .test_enable(scan_en),
+    .gclk       (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    resp_tag <= rsp_tag;
+    resp_high <= rsp_high;
+    resp_data <= rsp_data;
   end
 
   // Beat choice
   // Merge beats go first because they free merge buffers, which the ordered
   // stream may be waiting for. They never wait on anything but their credits.
-  assign send_merge = !bist_active && mrg_valid && merge_credits != '0;
-  assign send_ordered = !bist_active && line_valid && ordered_credits != '0 && !send_merge;
+  assign send_merge = !bist_active && mrg_valid && merge_credit_any;
+  assign send_ordered = !bist_active && line_valid && ordered_credit_any && !send_merge;
   assign line_last = line_read || line_high;
 
   assign mrg_ready = send_merge;
@@ -103,13 +121,22 @@ module host_request
   assign request_idle = !line_valid;
 
   // Credits
+  // Whether a stream has a credit is kept in a flop of its own, which keeps the
+  // counter's compare off the beat choice and the wide output selects.
+  assign ordered_credits_next = ordered_credits + CREDIT_W'(credit_ordered) - CREDIT_W'(send_ordered);
+  assign merge_credits_next = merge_credits + CREDIT_W'(credit_merge) - CREDIT_W'(send_merge);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ordered_credits <= CREDIT_W'(REQ_CREDITS);
       merge_credits <= CREDIT_W'(REQ_CREDITS);
+      ordered_credit_any <= 1'b1;
+      merge_credit_any <= 1'b1;
     end else begin
-      ordered_credits <= ordered_credits + CREDIT_W'(credit_ordered) - CREDIT_W'(send_ordered);
-      merge_credits <= merge_credits + CREDIT_W'(credit_merge) - CREDIT_W'(send_merge);
+      ordered_credits <= ordered_credits_next;
+      merge_credits <= merge_credits_next;
+      ordered_credit_any <= ordered_credits_next != '0;
+      merge_credit_any <= merge_credits_next != '0;
     end
   end
 
@@ -130,15 +157,30 @@ module host_request
   // The fields load whenever the register is free or emptying, valid or not, to
   // keep the push decision off the enables of the line. The data loads only for
   // a write.
-  always_ff @(posedge clk) begin
-    if (ord_ready) begin
-      line_read <= ord_read;
-      line_addr <= ord_addr;
-      line_tag <= ord_tag;
-      if (!ord_read) begin
-        line_data <= ord_data;
-      end
-    end
+  assign line_data_load = ord_ready && !ord_read;
+
+  clock_gate u_line_gate (
+    .clk        (clk),
+    .enable     (ord_ready),
+    .test_enable(scan_en),
+    .gclk       (line_clk)
+  );
+
+  clock_gate u_line_data_gate (
+    .clk        (clk),
+    .enable     (line_data_load),
+    .test_enable(scan_en),
+    .gclk       (line_data_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_read <= ord_read;
+    line_addr <= ord_addr;
+    line_tag <= ord_tag;
+  end
+
+  always_ff @(posedge line_data_clk) begin
+    line_data <= ord_data;
   end
 
   // Port output registers
@@ -171,15 +213,33 @@ module host_request
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send_merge) begin
-      req_addr <= mrg_addr;
+  assign send_data = send_merge || (send_ordered && !line_read);
+
+  clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (send_merge || send_ordered),
+    .test_enable(scan_en),
+    .gclk       (request_clk)
+  );
+
+  clock_gate u_request_data_gate (
+    .clk        (clk),
+    .enable     (send_data),
+    .test_enable(scan_en),
+    .gclk       (request_data_clk)
+  );
+
+  // The data select leaves bist_active out of send_merge, since it already
+  // closes both clock gates, so that it reaches the wide multiplexers early.
+  always_ff @(posedge request_clk) begin
+    req_addr <= mrg_valid && merge_credit_any ? mrg_addr : line_addr;
+  end
+
+  always_ff @(posedge request_data_clk) begin
+    if (mrg_valid && merge_credit_any) begin
       req_data <= mrg_data;
-    end else if (send_ordered) begin
-      req_addr <= line_addr;
-      if (!line_read) begin
-        req_data <= line_high ? line_data[LINE_W-1:HALF_W] : line_data[HALF_W-1:0];
-      end
+    end else begin
+      req_data <= line_high ? line_data[LINE_W-1:HALF_W] : line_data[HALF_W-1:0];
     end
   end
 

@@ -48,7 +48,9 @@ module host_merge
   input  logic [TAG_W-1:0]                   host_rsp_tag,
   output logic                               host_rsp_stray,
 
-  output logic                               idle
+  // Flush completion
+  input  logic [SLICES-1:0]                  flush_done,
+  output logic                               flush_complete
 );
 
   localparam int STREAMS = 2 * SLICES;
@@ -216,6 +218,11 @@ module host_merge
   logic [COLUMNS-1:0][BUF_W-1:0]       column_rsp_tag;
   logic [COLUMNS-1:0]                  column_rsp_high;
   logic [COLUMNS-1:0][HALF_W-1:0]      column_rsp_data;
+
+  // Flush
+  logic                                idle;
+  logic [SLICES-1:0]                   flush_done_q;
+  logic [SLICES-1:0]                   flush_seen;
 
   // Stream queues
   for (genvar s = 0; s < SLICES; s++) begin : gen_slice
@@ -856,6 +863,8 @@ module host_merge
   end
 
   // Idle for flush completion
+  // Every stage from the queues to the host registers counts, so that a line
+  // is seen from its first beat's arrival until the host has accepted it.
   always_ff @(posedge clk) begin
     if (rst) begin
       idle <= 1'b0;
@@ -875,6 +884,21 @@ module host_merge
            && !intake_valid
            && !beat_valid
            && column_rsp_valid == '0;
+    end
+  end
+
+  // Flush completion
+  // A slice's done pulse follows its last request beat through the same
+  // relay, so once all six are seen that beat is already counted in idle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_done_q <= '0;
+      flush_seen <= '0;
+      flush_complete <= 1'b0;
+    end else begin
+      flush_done_q <= flush_done;
+      flush_seen <= flush_complete ? '0 : flush_seen | flush_done_q;
+      flush_complete <= !flush_complete && flush_seen == '1 && idle;
     end
   end
 

@@ -3,7 +3,7 @@
 // message: a data message goes whole to the next slice in round-robin order
 // whose FIFO is empty, descriptor writes and flushes go to all six FIFOs at
 // once, and anything else is dropped. After a flush the ingress stays closed
-// until every slice has reported the flush done and the host side is idle.
+// until the host merge reports it complete.
 module ingress_dispatch
   import scatter_pkg::*;
 (
@@ -26,13 +26,9 @@ module ingress_dispatch
   output logic [SLICES-1:0]                    slice_last,
   output logic [SLICES-1:0][SLICE_EMPTY_W-1:0] slice_empty,
 
-  // Flush completion
-  input  logic [SLICES-1:0]                    slice_flush_done,
-  input  logic                                 host_idle
+  // From the host merge, once every write of a flush has been accepted
+  input  logic                                 flush_complete
 );
-
-  // Cycles that a slice's last request beat needs to show up in host_idle
-  localparam int SETTLE_CYCLES = 3;
 
   // A message must hold its 16-byte header, so a single beat with more than
   // 48 empty bytes is dropped.
@@ -79,10 +75,7 @@ module ingress_dispatch
   logic [SLICES-1:0]        target;
   logic                     dispatch;
 
-  logic [SLICES-1:0]        flush_done_q;
-  logic [SLICES-1:0]        flush_done_seen;
-  logic [1:0]               settle_count;
-  logic                     host_idle_q;
+  logic                     flush_complete_q;
 
   // Ingress side
   assign accept = in_valid && in_ready;
@@ -251,36 +244,15 @@ module ingress_dispatch
   end
 
   // Flush completion
-  // The slices' done pulses and host_idle come from the far side of the die
-  // and are registered on arrival. After the last pulse we wait a few cycles
-  // so that host_idle already counts the slice's last request beats.
+  // The pulse comes from the north band and is registered halfway, in the
+  // middle channel, before it reaches the port register here.
   always_ff @(posedge clk) begin
     if (rst) begin
-      flush_done_q <= '0;
-      host_idle_q <= 1'b0;
-    end else begin
-      flush_done_q <= slice_flush_done;
-      host_idle_q <= host_idle;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      flush_done_seen <= '0;
-      settle_count <= '0;
-      in_flush_done <= 1'b0;
-    end else if (in_flush_done) begin
-      flush_done_seen <= '0;
-      settle_count <= '0;
+      flush_complete_q <= 1'b0;
       in_flush_done <= 1'b0;
     end else begin
-      flush_done_seen <= flush_done_seen | flush_done_q;
-      if (flush_done_seen != '1 || flush_done_q != '0) begin
-        settle_count <= '0;
-      end else if (settle_count != 2'(SETTLE_CYCLES)) begin
-        settle_count <= settle_count + 2'd1;
-      end
-      in_flush_done <= flush_hold && flush_done_seen == '1 && settle_count == 2'(SETTLE_CYCLES) && host_idle_q;
+      flush_complete_q <= flush_complete;
+      in_flush_done <= flush_hold && flush_complete_q;
     end
   end
 

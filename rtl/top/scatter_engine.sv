@@ -61,6 +61,20 @@ module scatter_engine
   logic [SLICES-1:0]                    slice_in_last;
   logic [SLICES-1:0][SLICE_EMPTY_W-1:0] slice_in_empty;
 
+  logic [SLICES-1:0]                    slice_req_valid;
+  logic [SLICES-1:0]                    slice_req_merge;
+  logic [SLICES-1:0]                    slice_req_read;
+  logic [SLICES-1:0]                    slice_req_high;
+  logic [SLICES-1:0][LINE_ADDR_W-1:0]   slice_req_addr;
+  logic [SLICES-1:0][BUF_W-1:0]         slice_req_tag;
+  logic [SLICES-1:0][HALF_W-1:0]        slice_req_data;
+  logic [SLICES-1:0][1:0]               slice_req_credit;
+  logic [SLICES-1:0]                    slice_flush_done;
+  logic [SLICES-1:0]                    slice_rsp_valid;
+  logic [SLICES-1:0][BUF_W-1:0]         slice_rsp_tag;
+  logic [SLICES-1:0]                    slice_rsp_high;
+  logic [SLICES-1:0][HALF_W-1:0]        slice_rsp_data;
+
   logic [SLICES-1:0]                    req_valid;
   logic [SLICES-1:0]                    req_merge;
   logic [SLICES-1:0]                    req_read;
@@ -69,14 +83,13 @@ module scatter_engine
   logic [SLICES-1:0][BUF_W-1:0]         req_tag;
   logic [SLICES-1:0][HALF_W-1:0]        req_data;
   logic [SLICES-1:0][1:0]               req_credit;
-  logic [SLICES-1:0]                    req_flush_done;
-
+  logic [SLICES-1:0]                    flush_done;
   logic [SLICES-1:0]                    rsp_valid;
   logic [SLICES-1:0][BUF_W-1:0]         rsp_tag;
   logic [SLICES-1:0]                    rsp_high;
   logic [SLICES-1:0][HALF_W-1:0]        rsp_data;
 
-  logic                                 host_idle;
+  logic                                 flush_complete;
 
   logic                                 mbist_run;
   logic [SLICES*(SLICE_MACROS+1)-1:0]   mbist_status;
@@ -123,8 +136,7 @@ module scatter_engine
     .slice_data      (slice_in_data),
     .slice_last      (slice_in_last),
     .slice_empty     (slice_in_empty),
-    .slice_flush_done(req_flush_done),
-    .host_idle       (host_idle)
+    .flush_complete  (flush_complete)
   );
 
   // Host merge
@@ -158,8 +170,92 @@ module scatter_engine
     .host_rsp_data (host_rsp_data),
     .host_rsp_tag  (host_rsp_tag),
     .host_rsp_stray(host_rsp_stray),
-    .idle          (host_idle)
+    .flush_done    (flush_done),
+    .flush_complete(flush_complete)
   );
+
+  // Slice port relays
+  // Every host-side port of a slice meets a register a short hop from the slice's north edge.
+  // gen_relay[0] to gen_relay[2] stand in the middle channel, since the south row's streams cannot
+  // cross a north-row slice within a port budget, and gen_relay[3] to gen_relay[5] in the north band,
+  // which gives both rows the same depth.
+  for (genvar s = 0; s < SLICES; s++) begin : gen_relay
+    logic                   req_valid_q;
+    logic                   req_merge_q;
+    logic                   req_read_q;
+    logic                   req_high_q;
+    logic [LINE_ADDR_W-1:0] req_addr_q;
+    logic [BUF_W-1:0]       req_tag_q;
+    logic [HALF_W-1:0]      req_data_q;
+    logic                   flush_done_q;
+    logic [1:0]             credit_q;
+    logic                   rsp_valid_q;
+    logic [BUF_W-1:0]       rsp_tag_q;
+    logic                   rsp_high_q;
+    logic [HALF_W-1:0]      rsp_data_q;
+    logic                   rsp_clk;
+
+    // Toward the host merge
+    // These flops load every cycle: a clock gate on the slice's req_valid would need more setup
+    // than the slice's output budget leaves.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        req_valid_q <= 1'b0;
+        flush_done_q <= 1'b0;
+      end else begin
+        req_valid_q <= slice_req_valid[s];
+        flush_done_q <= slice_flush_done[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      req_merge_q <= slice_req_merge[s];
+      req_read_q <= slice_req_read[s];
+      req_high_q <= slice_req_high[s];
+      req_addr_q <= slice_req_addr[s];
+      req_tag_q <= slice_req_tag[s];
+      req_data_q <= slice_req_data[s];
+    end
+
+    assign req_valid[s] = req_valid_q;
+    assign req_merge[s] = req_merge_q;
+    assign req_read[s] = req_read_q;
+    assign req_high[s] = req_high_q;
+    assign req_addr[s] = req_addr_q;
+    assign req_tag[s] = req_tag_q;
+    assign req_data[s] = req_data_q;
+    assign flush_done[s] = flush_done_q;
+
+    // Toward the slice
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credit_q <= '0;
+        rsp_valid_q <= 1'b0;
+      end else begin
+        credit_q <= req_credit[s];
+        rsp_valid_q <= rsp_valid[s];
+      end
+    end
+
+    clock_gate u_rsp_gate (
+      .clk        (clk),
+      .enable     (rsp_valid[s]),
+      .test_enable(scan_en),
+      .gclk       (rsp_clk)
+    );
+
+    always_ff @(posedge rsp_clk) begin
+      rsp_tag_q <= rsp_tag[s];
+      rsp_high_q <= rsp_high[s];
+      rsp_data_q <= rsp_data[s];
+    end
+
+    assign slice_req_credit[s] = credit_q;
+    assign slice_rsp_valid[s] = rsp_valid_q;
+    assign slice_rsp_tag[s] = rsp_tag_q;
+    assign slice_rsp_high[s] = rsp_high_q;
+    assign slice_rsp_data[s] = rsp_data_q;
+  end
 
   // Test access
   jtag_tap u_jtag_tap (
@@ -193,19 +289,19 @@ module scatter_engine
     .in_data       (slice_in_data[0]),
     .in_last       (slice_in_last[0]),
     .in_empty      (slice_in_empty[0]),
-    .req_valid     (req_valid[0]),
-    .req_merge     (req_merge[0]),
-    .req_read      (req_read[0]),
-    .req_high      (req_high[0]),
-    .req_addr      (req_addr[0]),
-    .req_tag       (req_tag[0]),
-    .req_data      (req_data[0]),
-    .req_credit    (req_credit[0]),
-    .req_flush_done(req_flush_done[0]),
-    .rsp_valid     (rsp_valid[0]),
-    .rsp_tag       (rsp_tag[0]),
-    .rsp_high      (rsp_high[0]),
-    .rsp_data      (rsp_data[0]),
+    .req_valid     (slice_req_valid[0]),
+    .req_merge     (slice_req_merge[0]),
+    .req_read      (slice_req_read[0]),
+    .req_high      (slice_req_high[0]),
+    .req_addr      (slice_req_addr[0]),
+    .req_tag       (slice_req_tag[0]),
+    .req_data      (slice_req_data[0]),
+    .req_credit    (slice_req_credit[0]),
+    .req_flush_done(slice_flush_done[0]),
+    .rsp_valid     (slice_rsp_valid[0]),
+    .rsp_tag       (slice_rsp_tag[0]),
+    .rsp_high      (slice_rsp_high[0]),
+    .rsp_data      (slice_rsp_data[0]),
     .bist_start    (bist_start),
     .bist_done     (bist_done[0]),
     .bist_fail     (bist_fail[6:0]),
@@ -223,19 +319,19 @@ module scatter_engine
     .in_data       (slice_in_data[1]),
     .in_last       (slice_in_last[1]),
     .in_empty      (slice_in_empty[1]),
-    .req_valid     (req_valid[1]),
-    .req_merge     (req_merge[1]),
-    .req_read      (req_read[1]),
-    .req_high      (req_high[1]),
-    .req_addr      (req_addr[1]),
-    .req_tag       (req_tag[1]),
-    .req_data      (req_data[1]),
-    .req_credit    (req_credit[1]),
-    .req_flush_done(req_flush_done[1]),
-    .rsp_valid     (rsp_valid[1]),
-    .rsp_tag       (rsp_tag[1]),
-    .rsp_high      (rsp_high[1]),
-    .rsp_data      (rsp_data[1]),
+    .req_valid     (slice_req_valid[1]),
+    .req_merge     (slice_req_merge[1]),
+    .req_read      (slice_req_read[1]),
+    .req_high      (slice_req_high[1]),
+    .req_addr      (slice_req_addr[1]),
+    .req_tag       (slice_req_tag[1]),
+    .req_data      (slice_req_data[1]),
+    .req_credit    (slice_req_credit[1]),
+    .req_flush_done(slice_flush_done[1]),
+    .rsp_valid     (slice_rsp_valid[1]),
+    .rsp_tag       (slice_rsp_tag[1]),
+    .rsp_high      (slice_rsp_high[1]),
+    .rsp_data      (slice_rsp_data[1]),
     .bist_start    (bist_start),
     .bist_done     (bist_done[1]),
     .bist_fail     (bist_fail[13:7]),
@@ -253,19 +349,19 @@ module scatter_engine
     .in_data       (slice_in_data[2]),
     .in_last       (slice_in_last[2]),
     .in_empty      (slice_in_empty[2]),
-    .req_valid     (req_valid[2]),
-    .req_merge     (req_merge[2]),
-    .req_read      (req_read[2]),
-    .req_high      (req_high[2]),
-    .req_addr      (req_addr[2]),
-    .req_tag       (req_tag[2]),
-    .req_data      (req_data[2]),
-    .req_credit    (req_credit[2]),
-    .req_flush_done(req_flush_done[2]),
-    .rsp_valid     (rsp_valid[2]),
-    .rsp_tag       (rsp_tag[2]),
-    .rsp_high      (rsp_high[2]),
-    .rsp_data      (rsp_data[2]),
+    .req_valid     (slice_req_valid[2]),
+    .req_merge     (slice_req_merge[2]),
+    .req_read      (slice_req_read[2]),
+    .req_high      (slice_req_high[2]),
+    .req_addr      (slice_req_addr[2]),
+    .req_tag       (slice_req_tag[2]),
+    .req_data      (slice_req_data[2]),
+    .req_credit    (slice_req_credit[2]),
+    .req_flush_done(slice_flush_done[2]),
+    .rsp_valid     (slice_rsp_valid[2]),
+    .rsp_tag       (slice_rsp_tag[2]),
+    .rsp_high      (slice_rsp_high[2]),
+    .rsp_data      (slice_rsp_data[2]),
     .bist_start    (bist_start),
     .bist_done     (bist_done[2]),
     .bist_fail     (bist_fail[20:14]),
@@ -283,19 +379,19 @@ module scatter_engine
     .in_data       (slice_in_data[3]),
     .in_last       (slice_in_last[3]),
     .in_empty      (slice_in_empty[3]),
-    .req_valid     (req_valid[3]),
-    .req_merge     (req_merge[3]),
-    .req_read      (req_read[3]),
-    .req_high      (req_high[3]),
-    .req_addr      (req_addr[3]),
-    .req_tag       (req_tag[3]),
-    .req_data      (req_data[3]),
-    .req_credit    (req_credit[3]),
-    .req_flush_done(req_flush_done[3]),
-    .rsp_valid     (rsp_valid[3]),
-    .rsp_tag       (rsp_tag[3]),
-    .rsp_high      (rsp_high[3]),
-    .rsp_data      (rsp_data[3]),
+    .req_valid     (slice_req_valid[3]),
+    .req_merge     (slice_req_merge[3]),
+    .req_read      (slice_req_read[3]),
+    .req_high      (slice_req_high[3]),
+    .req_addr      (slice_req_addr[3]),
+    .req_tag       (slice_req_tag[3]),
+    .req_data      (slice_req_data[3]),
+    .req_credit    (slice_req_credit[3]),
+    .req_flush_done(slice_flush_done[3]),
+    .rsp_valid     (slice_rsp_valid[3]),
+    .rsp_tag       (slice_rsp_tag[3]),
+    .rsp_high      (slice_rsp_high[3]),
+    .rsp_data      (slice_rsp_data[3]),
     .bist_start    (bist_start),
     .bist_done     (bist_done[3]),
     .bist_fail     (bist_fail[27:21]),
@@ -313,19 +409,19 @@ module scatter_engine
     .in_data       (slice_in_data[4]),
     .in_last       (slice_in_last[4]),
     .in_empty      (slice_in_empty[4]),
-    .req_valid     (req_valid[4]),
-    .req_merge     (req_merge[4]),
-    .req_read      (req_read[4]),
-    .req_high      (req_high[4]),
-    .req_addr      (req_addr[4]),
-    .req_tag       (req_tag[4]),
-    .req_data      (req_data[4]),
-    .req_credit    (req_credit[4]),
-    .req_flush_done(req_flush_done[4]),
-    .rsp_valid     (rsp_valid[4]),
-    .rsp_tag       (rsp_tag[4]),
-    .rsp_high      (rsp_high[4]),
-    .rsp_data      (rsp_data[4]),
+    .req_valid     (slice_req_valid[4]),
+    .req_merge     (slice_req_merge[4]),
+    .req_read      (slice_req_read[4]),
+    .req_high      (slice_req_high[4]),
+    .req_addr      (slice_req_addr[4]),
+    .req_tag       (slice_req_tag[4]),
+    .req_data      (slice_req_data[4]),
+    .req_credit    (slice_req_credit[4]),
+    .req_flush_done(slice_flush_done[4]),
+    .rsp_valid     (slice_rsp_valid[4]),
+    .rsp_tag       (slice_rsp_tag[4]),
+    .rsp_high      (slice_rsp_high[4]),
+    .rsp_data      (slice_rsp_data[4]),
     .bist_start    (bist_start),
     .bist_done     (bist_done[4]),
     .bist_fail     (bist_fail[34:28]),
@@ -343,19 +439,19 @@ module scatter_engine
     .in_data       (slice_in_data[5]),
     .in_last       (slice_in_last[5]),
     .in_empty      (slice_in_empty[5]),
-    .req_valid     (req_valid[5]),
-    .req_merge     (req_merge[5]),
-    .req_read      (req_read[5]),
-    .req_high      (req_high[5]),
-    .req_addr      (req_addr[5]),
-    .req_tag       (req_tag[5]),
-    .req_data      (req_data[5]),
-    .req_credit    (req_credit[5]),
-    .req_flush_done(req_flush_done[5]),
-    .rsp_valid     (rsp_valid[5]),
-    .rsp_tag       (rsp_tag[5]),
-    .rsp_high      (rsp_high[5]),
-    .rsp_data      (rsp_data[5]),
+    .req_valid     (slice_req_valid[5]),
+    .req_merge     (slice_req_merge[5]),
+    .req_read      (slice_req_read[5]),
+    .req_high      (slice_req_high[5]),
+    .req_addr      (slice_req_addr[5]),
+    .req_tag       (slice_req_tag[5]),
+    .req_data      (slice_req_data[5]),
+    .req_credit    (slice_req_credit[5]),
+    .req_flush_done(slice_flush_done[5]),
+    .rsp_valid     (slice_rsp_valid[5]),
+    .rsp_tag       (slice_rsp_tag[5]),
+    .rsp_high      (slice_rsp_high[5]),
+    .rsp_data      (slice_rsp_data[5]),
     .bist_start    (bist_start),
     .bist_done     (bist_done[5]),
     .bist_fail     (bist_fail[41:35]),

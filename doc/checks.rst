@@ -233,16 +233,17 @@ trial placements of a scratch slice and top served the layout scripts.
      - synthesized top and slice netlists
      - pass
    * - flat timing
-     - placed DEFs, estimated parasitics, ideal clocks, 635,295 instances
-     - fail: ``func`` SS setup -1.233 ns and hold -0.007 ns, ``shift`` SS
-       setup -0.631 ns, before any repair after placement
+     - placed DEFs, estimated parasitics, ideal clocks, 529,940 instances
+     - fail: ``func`` SS setup -1.568 ns and hold -0.007 ns, ``shift`` SS
+       setup -1.399 ns, before timing repair. 2,550 nets, most of them from
+       tie cells, have no estimated parasitics, which fails only at the
+       final stage
    * - layout targets, slice
      - placed slice
-     - pass: utilization 57.8%, SLVT 12.7%, no hold buffers yet
+     - pass: utilization 57.6%, SLVT 18.5%, no hold buffers yet
    * - layout targets, top
      - placed top
-     - pass: regions 10.8 to 11.664 um, north band 23.76 um, aspect 1.431,
-       SLVT 19.9%
+     - pass: regions 10.8 to 11.664 um, aspect 1.373, SLVT 17.7%
    * - clock tree
      - none yet
      - not run, since no level has a tree

@@ -7,6 +7,7 @@ module wc_merge_buffers
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // Allocation
   input  logic                   alloc_valid,
@@ -127,24 +128,57 @@ module wc_merge_buffers
   end
 
   // Line contents
-  // The slice's own bytes win over the response, so the merge only fills bytes
-  // whose mask bit is clear.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < MERGE_BUFFERS; i++) begin
-      if (alloc_valid && free_index == BUF_W'(i)) begin
-        line_addr[i] <= alloc_addr;
-        line_data[i] <= alloc_data;
-        line_mask[i] <= alloc_mask;
-      end else if (resp_valid && resp_tag == BUF_W'(i)) begin
+  // A buffer is clocked only when it is allocated or a response beat arrives
+  // for one of its halves. The slice's own bytes win over the response, so the
+  // merge only fills bytes whose mask bit is clear.
+  for (genvar i = 0; i < MERGE_BUFFERS; i++) begin : g_buffer
+    logic                   alloc_here;
+    logic                   alloc_clk;
+    logic [1:0]             half_load;
+    logic [1:0]             half_clk;
+    logic [LINE_ADDR_W-1:0] addr_q;
+    logic [LINE_BYTES-1:0]  mask_q;
+
+    assign alloc_here = alloc_valid && free_index == BUF_W'(i);
+
+    clock_gate u_alloc_gate (
+      .clk        (clk),
+      .enable     (alloc_here),
+      .test_enable(scan_en),
+      .gclk       (alloc_clk)
+    );
+
+    always_ff @(posedge alloc_clk) begin
+      addr_q <= alloc_addr;
+      mask_q <= alloc_mask;
+    end
+
+    assign line_addr[i] = addr_q;
+    assign line_mask[i] = mask_q;
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [HALF_W-1:0] data_q;
+
+      assign half_load[h] = alloc_here || (resp_valid && resp_tag == BUF_W'(i) && resp_high == 1'(h));
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (half_load[h]),
+        .test_enable(scan_en),
+        .gclk       (half_clk[h])
+      );
+
+      always_ff @(posedge half_clk[h]) begin
         for (int b = 0; b < HALF_BYTES; b++) begin
-          if (!resp_high && !line_mask[i][b]) begin
-            line_data[i][8*b +: 8] <= resp_data[8*b +: 8];
-          end
-          if (resp_high && !line_mask[i][HALF_BYTES+b]) begin
-            line_data[i][HALF_W+8*b +: 8] <= resp_data[8*b +: 8];
+          if (alloc_here) begin
+            data_q[8*b +: 8] <= alloc_data[HALF_W*h+8*b +: 8];
+          end else if (!mask_q[HALF_BYTES*h+b]) begin
+            data_q[8*b +: 8] <= resp_data[8*b +: 8];
           end
         end
       end
+
+      assign line_data[i][HALF_W*h +: HALF_W] = data_q;
     end
   end
 

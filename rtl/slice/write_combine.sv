@@ -10,6 +10,7 @@ module write_combine
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   bist_active,
 
   // Half-lines from the packer
@@ -126,8 +127,10 @@ module write_combine
   sweep_t                 sweep;
   logic [SWEEP_GROUPS-1:0] group_any;
   logic [2:0]             group_low [SWEEP_GROUPS];
+  logic [SLOT_W-1:0]      search_slot;
   logic                   sweep_any;
-  logic [SLOT_W-1:0]      sweep_slot;
+  logic [SLOT_W-1:0]      sweep_next;
+  logic                   sweep_stale;
 
   logic                   flush_busy;
   logic                   flush_armed;
@@ -165,6 +168,13 @@ module write_combine
   logic                   full_reload;
   logic                   full_both;
 
+  logic                   skid_clk;
+  logic                   s0_clk;
+  logic                   open_addr_clk;
+  logic                   open_mask_clk;
+  logic [1:0]             open_half_load;
+  logic [1:0]             open_half_clk;
+
   assign run = !bist_active;
 
   // Input stage and skid
@@ -190,25 +200,37 @@ module write_combine
   assign in_line = in_addr[HALF_ADDR_W-1:1];
   assign in_slot = in_addr[SLOT_W:1];
 
-  always_ff @(posedge clk) begin
-    if (s0_load && (skid_valid || hl_valid)) begin
-      if (skid_valid) begin
-        s0_data <= skid_data;
-        s0_mask <= skid_mask;
-      end else begin
-        s0_data <= hl_data;
-        s0_mask <= hl_mask;
-      end
-      s0_addr <= in_addr;
+  // The skid register loads with every half-line taken, and its copy is used
+  // only when the input stage could not take the half-line in the same cycle.
+  clock_gate u_s0_gate (
+    .clk        (clk),
+    .enable     (s0_load && (skid_valid || hl_valid)),
+    .test_enable(scan_en),
+    .gclk       (s0_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
+    if (skid_valid) begin
+      s0_data <= skid_data;
+      s0_mask <= skid_mask;
+    end else begin
+      s0_data <= hl_data;
+      s0_mask <= hl_mask;
     end
+    s0_addr <= in_addr;
   end
 
-  always_ff @(posedge clk) begin
-    if (hl_fire && s0_valid && !s0_take) begin
-      skid_addr <= hl_addr;
-      skid_data <= hl_data;
-      skid_mask <= hl_mask;
-    end
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (hl_fire),
+    .test_enable(scan_en),
+    .gclk       (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_addr <= hl_addr;
+    skid_data <= hl_data;
+    skid_mask <= hl_mask;
   end
 
   assign s0_line = s0_addr[HALF_ADDR_W-1:1];
@@ -324,7 +346,7 @@ module write_combine
   // The port address is chosen from flops alone. A partial open line is the only
   // one that parks or issues a delayed read, and otherwise a read is for the
   // input stage or, with both empty, for the sweep.
-  assign port_slot = open_partial ? open_slot : (s0_valid ? s0_slot : sweep_slot);
+  assign port_slot = open_partial ? open_slot : (s0_valid ? s0_slot : sweep_next);
 
   assign wcd_ce = park || read_now;
   assign wcd_we = park;
@@ -361,7 +383,7 @@ module write_combine
           slot_valid[s] <= 1'b1;
         end else if (lookup_hit && open_slot == SLOT_W'(s)) begin
           slot_valid[s] <= 1'b0;
-        end else if (sweep_evict && sweep_slot == SLOT_W'(s)) begin
+        end else if (read_sweep && sweep_next == SLOT_W'(s)) begin
           slot_valid[s] <= 1'b0;
         end
       end
@@ -418,25 +440,62 @@ module write_combine
   // written since it entered. After a promotion the bytes outside the half-line
   // are don't-care, since their mask bits are clear, so the reload need not
   // wait for the promotion decision.
-  always_ff @(posedge clk) begin
-    if (promote) begin
-      open_addr <= s0_line;
-    end
-    if (open_load) begin
-      open_mask <= open_mask_next;
-    end
-    for (int b = 0; b < LINE_BYTES; b++) begin
-      if (s0_take && s0_line_mask[b]) begin
-        open_data[8*b +: 8] <= s0_data[8*(b % HALF_BYTES) +: 8];
-      end else if (lookup_hit && !open_mask[b]) begin
-        open_data[8*b +: 8] <= wcd_rdata[8*b +: 8];
+  clock_gate u_open_addr_gate (
+    .clk        (clk),
+    .enable     (promote),
+    .test_enable(scan_en),
+    .gclk       (open_addr_clk)
+  );
+
+  always_ff @(posedge open_addr_clk) begin
+    open_addr <= s0_line;
+  end
+
+  clock_gate u_open_mask_gate (
+    .clk        (clk),
+    .enable     (open_load),
+    .test_enable(scan_en),
+    .gclk       (open_mask_clk)
+  );
+
+  always_ff @(posedge open_mask_clk) begin
+    open_mask <= open_mask_next;
+  end
+
+  // Each half of the line is clocked only when a half-line or a reload may
+  // write it, and the bytes still choose among the half-line, the slot copy and
+  // their own value.
+  for (genvar h = 0; h < 2; h++) begin : g_open_half
+    logic [HALF_W-1:0] data_q;
+
+    assign open_half_load[h] = (s0_take && s0_half == 1'(h)) || lookup_hit;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (open_half_load[h]),
+      .test_enable(scan_en),
+      .gclk       (open_half_clk[h])
+    );
+
+    always_ff @(posedge open_half_clk[h]) begin
+      for (int b = 0; b < HALF_BYTES; b++) begin
+        if (s0_take && s0_line_mask[HALF_BYTES*h+b]) begin
+          data_q[8*b +: 8] <= s0_data[8*b +: 8];
+        end else if (lookup_hit && !open_mask[HALF_BYTES*h+b]) begin
+          data_q[8*b +: 8] <= wcd_rdata[HALF_W*h+8*b +: 8];
+        end
       end
     end
+
+    assign open_data[HALF_W*h +: HALF_W] = data_q;
   end
 
   // Flush sweep
-  // The lowest held slot is found in groups of eight, to keep the search off a
-  // 64-long priority chain in front of the macro address.
+  // The lowest held slot is searched in groups of eight and registered, so that
+  // the sweep's read address and valid clear come from flops. A swept slot is
+  // cleared as it is read, since nothing else uses the slots during a flush, and
+  // the search has caught up by the time that slot's eviction ends. The result is
+  // stale for one cycle after a park or a reload, which the sweep waits out.
   always_comb begin
     for (int g = 0; g < SWEEP_GROUPS; g++) begin
       group_any[g] = |slot_valid[8*g +: 8];
@@ -447,16 +506,29 @@ module write_combine
         end
       end
     end
-    sweep_slot = '0;
+    search_slot = '0;
     for (int g = SWEEP_GROUPS - 1; g >= 0; g--) begin
       if (group_any[g]) begin
-        sweep_slot = {3'(g), group_low[g]};
+        search_slot = {3'(g), group_low[g]};
       end
     end
   end
 
-  assign sweep_any = |group_any;
-  assign read_sweep = run && flush_busy && !s0_valid && !open_valid && sweep_any && sweep == SWEEP_IDLE;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_any <= 1'b0;
+      sweep_stale <= 1'b0;
+    end else begin
+      sweep_any <= |group_any;
+      sweep_stale <= park || lookup_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_next <= search_slot;
+  end
+
+  assign read_sweep = run && flush_busy && !s0_valid && !open_valid && !sweep_stale && sweep_any && sweep == SWEEP_IDLE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -470,7 +542,7 @@ module write_combine
     end
   end
 
-  assign flush_finish = run && flush_busy && !s0_valid && !open_valid && !sweep_any && sweep == SWEEP_IDLE && all_free && request_idle;
+  assign flush_finish = run && flush_busy && !s0_valid && !open_valid && !sweep_stale && !sweep_any && sweep == SWEEP_IDLE && all_free && request_idle;
 
   // A flush is taken once per rise of wc_flush, so a request still held in the
   // cycle after wc_flush_done does not start a second one.
@@ -496,6 +568,7 @@ module write_combine
   wc_merge_buffers u_merge (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .alloc_valid (alloc),
     .alloc_addr  (tag_rdata[LINE_ADDR_W-1:0]),
     .alloc_data  (wcd_rdata),

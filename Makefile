@@ -5,6 +5,9 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 
+# The top's stages build the slice's views themselves, so levels never run side by side.
+.NOTPARALLEL:
+
 STAGES = $(MAKE) --no-print-directory -f flow/common/stages.mk
 SLICE = $(STAGES) LEVEL=scatter_slice
 TOP = $(STAGES) LEVEL=scatter_engine

@@ -154,6 +154,12 @@ image:
 	@test -s $(IMAGE_DEF)
 	IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(IMAGE_PNG) IMAGE_WIDTH=1200 $(VIEWER) flow/common/image.tcl
 
+# The top always builds on the slice's current views
+ifeq ($(LEVEL),scatter_engine)
+$(BLOCK_LEF): FORCE
+	@$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=$(BLOCK) OUT=build/$(BLOCK) views
+endif
+
 # Stage inputs between the stages
 export NETLIST = $(OUT)/synth/synth.v
 export PLAN_TCL = $(OUT)/floorplan/plan.tcl

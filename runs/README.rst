@@ -102,12 +102,37 @@ exists yet. Figures that rest on the macros' typical views are estimates.
      - 1,445,103
      -
      - 198,482
+   * - slice, 12 chains
+     - slice
+     - after 96efd6d
+     - place
+     - -74.5
+     - -46.6
+     - -6.1
+     -
+     -
+     - 15,067
+   * - top, 28 chains
+     - top
+     - after 96efd6d
+     - place
+     - -1268
+     - -1,476
+     - -7.3
+     -
+     -
+     - 184,634
 
-For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by
+"After 96efd6d" is the working tree of that commit with RTL changes that
+were not yet committed. For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by
 170.64 um at 62% planned (58% placed), and the top 77,739 cells and a die of
 554.688 um by 403.92 um. ``make flow`` took both levels from synthesis to
 placement in 2 minutes 6 seconds on four threads, the top's trial route 64
-seconds and the drop trial of both levels under 30 seconds.
+seconds and the drop trial of both levels under 30 seconds. In the last rows
+the slice (60,571 cells, 15,390 flops) is 163.728 um by 164.16 um and its 12
+chains of 1,282 and 1,283 flops pass the floorplan check. The top (84,638
+cells) is 527.472 um by 393.12 um, and its 42,206 flops make 28 chains of
+1,507 and 1,508, eight over the limit.
 
 Records
 -------

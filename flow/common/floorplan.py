@@ -134,7 +134,7 @@ def tap_area(core_width, core_height, distance, sizes):
     return rows * per_row * tap[0] * tap[1]
 
 
-def slice_plan(args, sizes, instances):
+def slice_plan(sizes, instances):
     cells, scan, flops, macros = cell_budget(instances, sizes)
     growth = cells * env_float("PLACE_GROWTH_PCT") / 100
     chains = package_count(os.environ["SCAN_CHAINS"], os.environ["SCAN_PACKAGE"])
@@ -204,7 +204,7 @@ def slice_plan(args, sizes, instances):
     ]
 
     # West pins below the west macros, south pins clear of the staging pair
-    halo_x, halo_y = (float(v) for v in env_list("MACRO_HALO"))
+    halo_y = float(env_list("MACRO_HALO")[1])
     west_top = tag_y - halo_y
     pins = [
         ("south", env_list("PINS_SOUTH"), core[0], core[2]),
@@ -229,7 +229,7 @@ def slice_plan(args, sizes, instances):
     return [0, 0, die_width, die_height], core, macro_list, pins, budget, [], []
 
 
-def engine_plan(args, sizes, instances):
+def engine_plan(sizes, instances):
     cells, scan, flops, macros = cell_budget(instances, sizes)
     block = os.environ["BLOCK"]
     block_width, block_height = sizes[block]
@@ -359,7 +359,7 @@ def main():
     sizes = read_lef_sizes(args.lef)
     instances = read_instances(args.netlist)
     plan = slice_plan if args.level == "scatter_slice" else engine_plan
-    die, core, places, pins, budget, regions, groups = plan(args, sizes, instances)
+    die, core, places, pins, budget, regions, groups = plan(sizes, instances)
 
     halo = os.environ.get("MACRO_HALO", "0 0")
     write_tcl(args.tcl, die, core, places, pins, halo, groups)

@@ -2,7 +2,6 @@
 """Write the top's bump feed points for sign-off from its floorplan DEF."""
 
 import argparse
-import math
 import os
 import re
 

@@ -123,9 +123,9 @@ Engine ports
      - JTAG
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 100
+     - 108
      - west
-     - scan chains, slice ``s`` at bits ``12s+11:12s``, the top's at 99:72
+     - scan chains, slice ``s`` at bits ``12s+11:12s``, the top's at 107:72
    * - ``scan_en``
      - in
      - 1

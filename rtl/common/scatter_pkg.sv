@@ -51,7 +51,7 @@ package scatter_pkg;
 
   // Scan chains
   localparam int SLICE_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 28;
+  localparam int TOP_SCAN_CHAINS = 36;
   localparam int ENGINE_SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Macros a slice and BIST

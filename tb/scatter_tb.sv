@@ -60,28 +60,54 @@ module scatter_tb;
   logic                          scan_en = 1'b0;
   logic                          test_mode = 1'b0;
 
+  // Inputs reach the pins a little after the clock edge. A flop on a gated clock would
+  // otherwise take the value driven at the same edge, in RTL as in a netlist.
+  localparam real INPUT_DELAY_NS = 0.1;
+
+  wire                   rst_n_pin;
+  wire                   in_valid_pin;
+  wire [IN_W-1:0]        in_data_pin;
+  wire                   in_last_pin;
+  wire [IN_EMPTY_W-1:0]  in_empty_pin;
+  wire                   host_wr_ready_pin;
+  wire                   host_rd_ready_pin;
+  wire                   host_rsp_valid_pin;
+  wire [LINE_W-1:0]      host_rsp_data_pin;
+  wire [TAG_W-1:0]       host_rsp_tag_pin;
+
+  assign #(INPUT_DELAY_NS) rst_n_pin = rst_n;
+  assign #(INPUT_DELAY_NS) in_valid_pin = in_valid;
+  assign #(INPUT_DELAY_NS) in_data_pin = in_data;
+  assign #(INPUT_DELAY_NS) in_last_pin = in_last;
+  assign #(INPUT_DELAY_NS) in_empty_pin = in_empty;
+  assign #(INPUT_DELAY_NS) host_wr_ready_pin = host_wr_ready;
+  assign #(INPUT_DELAY_NS) host_rd_ready_pin = host_rd_ready;
+  assign #(INPUT_DELAY_NS) host_rsp_valid_pin = host_rsp_valid;
+  assign #(INPUT_DELAY_NS) host_rsp_data_pin = host_rsp_data;
+  assign #(INPUT_DELAY_NS) host_rsp_tag_pin = host_rsp_tag;
+
   scatter_engine dut (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .in_valid       (in_valid),
+    .rst_n          (rst_n_pin),
+    .in_valid       (in_valid_pin),
     .in_ready       (in_ready),
-    .in_data        (in_data),
-    .in_last        (in_last),
-    .in_empty       (in_empty),
+    .in_data        (in_data_pin),
+    .in_last        (in_last_pin),
+    .in_empty       (in_empty_pin),
     .in_flush_done  (in_flush_done),
     .host_wr_valid  (host_wr_valid),
-    .host_wr_ready  (host_wr_ready),
+    .host_wr_ready  (host_wr_ready_pin),
     .host_wr_addr   (host_wr_addr),
     .host_wr_data   (host_wr_data),
     .host_wr_be     (host_wr_be),
     .host_rd_valid  (host_rd_valid),
-    .host_rd_ready  (host_rd_ready),
+    .host_rd_ready  (host_rd_ready_pin),
     .host_rd_addr   (host_rd_addr),
     .host_rd_tag    (host_rd_tag),
-    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_valid (host_rsp_valid_pin),
     .host_rsp_ready (host_rsp_ready),
-    .host_rsp_data  (host_rsp_data),
-    .host_rsp_tag   (host_rsp_tag),
+    .host_rsp_data  (host_rsp_data_pin),
+    .host_rsp_tag   (host_rsp_tag_pin),
     .host_rsp_stray (host_rsp_stray),
     .tck            (tck),
     .trst_n         (trst_n),

@@ -37,12 +37,11 @@ module dispatch_slice_fifo
   logic [1:0]               write_ptr;
   logic [1:0]               read_ptr;
   logic [2:0]               count;
-  logic [2:0]               count_next;
+  logic [2:0]               count_kept;
   logic                     occupied;
   logic                     at_depth;
-  logic [1:0]               chunk;
-  logic [1:0]               read_ptr_next;
-  logic [1:0]               chunk_next;
+  logic [DEPTH*CHUNKS-1:0]  next_entry;
+  logic [DEPTH*CHUNKS-1:0]  select_next;
   logic [DEPTH*CHUNKS-1:0]  select;
 
   logic                     head_last;
@@ -106,9 +105,10 @@ module dispatch_slice_fifo
     end
   end
 
-  assign read_ptr_next = read_ptr + 2'(pop);
-  assign count_next = count + 3'(push) - 3'(pop);
-  assign chunk_next = !emit ? chunk : chunk_is_last ? 2'd0 : chunk + 2'd1;
+  // Occupancy
+  // push comes late from the dispatch choice, so it only picks between
+  // results prepared from the pop.
+  assign count_kept = count - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -117,22 +117,29 @@ module dispatch_slice_fifo
       count <= '0;
       occupied <= 1'b0;
       at_depth <= 1'b0;
-      chunk <= '0;
-      select <= (DEPTH*CHUNKS)'(1);
     end else begin
       write_ptr <= write_ptr + 2'(push);
-      read_ptr <= read_ptr_next;
-      count <= count_next;
-      occupied <= count_next != 3'd0;
-      at_depth <= count_next == 3'(DEPTH);
-      chunk <= chunk_next;
-      select <= (DEPTH*CHUNKS)'(1) << {read_ptr_next, chunk_next};
+      read_ptr <= read_ptr + 2'(pop);
+      count <= push ? count_kept + 3'd1 : count_kept;
+      occupied <= push || count_kept != 3'd0;
+      at_depth <= push ? count_kept == 3'(DEPTH - 1) : count_kept == 3'(DEPTH);
     end
   end
 
   // Chunk selection
-  // The chunk is picked by a one-hot copy of the read pointer and chunk
-  // count, which keeps the 16-way select off the pointer decode.
+  // A one-hot select of entry and chunk steps to the next chunk, or to the
+  // first chunk of the next entry after a beat's last one.
+  assign next_entry = (DEPTH*CHUNKS)'(1) << {read_ptr + 2'd1, 2'd0};
+  assign select_next = !emit ? select : chunk_is_last ? next_entry : select << 1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select <= (DEPTH*CHUNKS)'(1);
+    end else begin
+      select <= select_next;
+    end
+  end
+
   always_comb begin
     emit_data = '0;
     for (int i = 0; i < DEPTH * CHUNKS; i++) begin

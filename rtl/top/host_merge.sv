@@ -58,6 +58,8 @@ module host_merge
   localparam int COLUMNS = 3;
   localparam int COLUMN_W = 2;
   localparam int TAGS = SLICES * MERGE_BUFFERS;
+  localparam int LOCK_COPIES = 4;
+  localparam int COPY_TAGS = TAGS / LOCK_COPIES;
 
   // Lines granted and not yet seen accepted. Six keep a line a cycle going
   // over the four-cycle grant-to-output latency plus the registered accept.
@@ -117,6 +119,7 @@ module host_merge
   logic [COLUMN_W-1:0]                 write_cand_column;
   logic                                write_cand_merge;
   logic [LINE_ADDR_W-1:0]              write_cand_addr;
+  logic [LOCK_COPIES-1:0][LINE_ADDR_W-1:0] write_lock_addr;
   logic [TAG_W-1:0]                    write_cand_tag;
 
   logic [SLICES-1:0]                   read_eligible;
@@ -133,6 +136,8 @@ module host_merge
   logic                                read_cand_valid;
   logic [SLICE_BITS-1:0]               read_cand_slice;
   logic [LINE_ADDR_W-1:0]              read_cand_addr;
+  logic [LOCK_COPIES-1:0][LINE_ADDR_W-1:0] read_lock_addr;
+  logic [LINE_ADDR_W-1:0]              read_check_addr;
   logic [TAG_W-1:0]                    read_cand_tag;
 
   // Grants
@@ -198,6 +203,8 @@ module host_merge
   // Read path
   logic                                read_free;
   logic                                read_skid_valid;
+  logic                                read_skid_select;
+  logic                                read_skid_hold;
   logic [LINE_ADDR_W-1:0]              read_skid_addr;
   logic [TAG_W-1:0]                    read_skid_tag;
 
@@ -339,6 +346,7 @@ module host_merge
       write_cand_column <= write_column;
       write_cand_merge <= write_pick[0];
       write_cand_addr <= write_pick_addr;
+      write_lock_addr <= {LOCK_COPIES{write_pick_addr}};
       write_cand_tag <= {write_pick[STREAM_W-1:1], write_pick_tag};
     end
   end
@@ -403,15 +411,20 @@ module host_merge
     if (read_found) begin
       read_cand_slice <= read_pick;
       read_cand_addr <= read_pick_addr;
+      read_lock_addr <= {LOCK_COPIES{read_pick_addr}};
+      read_check_addr <= read_pick_addr;
       read_cand_tag <= {read_pick, read_pick_tag};
     end
   end
 
   // Lock and in-flight checks
+  // The candidates' addresses are registered in copies that split the
+  // comparators' load, since these compares set the grant paths. Each lock
+  // copy serves six entries.
   always_comb begin
     for (int e = 0; e < TAGS; e++) begin
-      write_lock_hit[e] = lock_valid[e] && lock_addr[e] == write_cand_addr;
-      read_lock_hit[e] = lock_valid[e] && lock_addr[e] == read_cand_addr;
+      write_lock_hit[e] = lock_valid[e] && lock_addr[e] == write_lock_addr[e / COPY_TAGS];
+      read_lock_hit[e] = lock_valid[e] && lock_addr[e] == read_lock_addr[e / COPY_TAGS];
     end
   end
 
@@ -419,18 +432,18 @@ module host_merge
   // candidate being granted now, the grant pipeline, the line buffer and the
   // host write register.
   always_comb begin
-    read_inflight_hit = write_cand_valid && write_cand_addr == read_cand_addr;
+    read_inflight_hit = write_cand_valid && write_cand_addr == read_check_addr;
     for (int p = 0; p < 3; p++) begin
-      if (pipe_valid[p] && pipe_addr[p] == read_cand_addr) begin
+      if (pipe_valid[p] && pipe_addr[p] == read_check_addr) begin
         read_inflight_hit = 1'b1;
       end
     end
     for (int b = 0; b < BUFFER_LINES; b++) begin
-      if (buffer_valid[b] && buffer_addr[b] == read_cand_addr) begin
+      if (buffer_valid[b] && buffer_addr[b] == read_check_addr) begin
         read_inflight_hit = 1'b1;
       end
     end
-    if (host_wr_valid && host_wr_addr == read_cand_addr) begin
+    if (host_wr_valid && host_wr_addr == read_check_addr) begin
       read_inflight_hit = 1'b1;
     end
   end
@@ -519,13 +532,15 @@ module host_merge
     end
   end
 
+  // A free entry takes its candidate's address whether or not the read is
+  // granted, which keeps the grant off the address flops.
   for (genvar e = 0; e < TAGS; e++) begin : gen_lock
     logic                   lock_clk;
     logic [LINE_ADDR_W-1:0] addr_q;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (read_grant && read_cand_tag == TAG_W'(e)),
+      .enable     (read_cand_valid && read_cand_tag == TAG_W'(e) && !lock_valid[e]),
       .test_enable(scan_en),
       .gclk       (lock_clk)
     );
@@ -742,20 +757,29 @@ module host_merge
     if (rst) begin
       host_rd_valid <= 1'b0;
       read_skid_valid <= 1'b0;
+      read_skid_select <= 1'b0;
+      read_skid_hold <= 1'b0;
     end else if (read_free) begin
       host_rd_valid <= read_skid_valid || read_grant;
       read_skid_valid <= 1'b0;
+      read_skid_select <= 1'b0;
+      read_skid_hold <= 1'b0;
     end else begin
       read_skid_valid <= read_skid_valid || read_grant;
+      read_skid_select <= read_skid_valid || read_grant;
+      read_skid_hold <= read_skid_valid || read_grant;
     end
   end
 
+  // The address and tag load whenever the register is free, and only the
+  // valid bit waits on the grant. Two copies of the skid's valid bit steer
+  // the 63 bits of each register.
   always_ff @(posedge clk) begin
     if (read_free) begin
-      if (read_skid_valid) begin
+      if (read_skid_select) begin
         host_rd_addr <= read_skid_addr;
         host_rd_tag <= read_skid_tag;
-      end else if (read_grant) begin
+      end else begin
         host_rd_addr <= read_cand_addr;
         host_rd_tag <= read_cand_tag;
       end
@@ -763,7 +787,7 @@ module host_merge
   end
 
   always_ff @(posedge clk) begin
-    if (!read_free && read_grant) begin
+    if (!read_free && !read_skid_hold) begin
       read_skid_addr <= read_cand_addr;
       read_skid_tag <= read_cand_tag;
     end

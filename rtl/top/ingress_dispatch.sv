@@ -51,14 +51,17 @@ module ingress_dispatch
   logic                     skid_last;
   logic [IN_EMPTY_W-1:0]    skid_empty;
   logic                     skid_first;
+  logic                     in_short;
+  logic                     in_data_message;
+  logic                     in_broadcast;
+  logic                     skid_data_message;
+  logic                     skid_broadcast;
   logic                     head_free;
   logic                     head_clk;
   logic                     skid_clk;
   logic                     head_valid_next;
   logic                     skid_valid_next;
 
-  logic [7:0]               head_opcode;
-  logic                     head_short;
   logic                     head_data_message;
   logic                     head_broadcast;
   logic [SLICES-1:0]        fifo_empty;
@@ -80,7 +83,7 @@ module ingress_dispatch
   // Ingress side
   assign accept = in_valid && in_ready;
   assign beat_is_flush = in_first
-                       ? in_data[7:0] == OP_FLUSH && !(in_last && in_empty > SHORT_EMPTY)
+                       ? in_data[7:0] == OP_FLUSH && !in_short
                        : in_flush_message;
 
   always_ff @(posedge clk) begin
@@ -104,6 +107,12 @@ module ingress_dispatch
       flush_hold <= flush_hold_next;
     end
   end
+
+  // Opcode peek, on the way into the input register
+  // Decoding the port's beat keeps the opcode compare off the dispatch path.
+  assign in_short = in_last && in_empty > SHORT_EMPTY;
+  assign in_data_message = in_data[7:0] == OP_DATA && !in_short;
+  assign in_broadcast = (in_data[7:0] == OP_DESC || in_data[7:0] == OP_FLUSH) && !in_short;
 
   // Input register and skid
   assign head_free = !head_valid || dispatch;
@@ -135,11 +144,15 @@ module ingress_dispatch
       head_last <= skid_last;
       head_empty <= skid_empty;
       head_first <= skid_first;
+      head_data_message <= skid_data_message;
+      head_broadcast <= skid_broadcast;
     end else begin
       head_data <= in_data;
       head_last <= in_last;
       head_empty <= in_empty;
       head_first <= in_first;
+      head_data_message <= in_data_message;
+      head_broadcast <= in_broadcast;
     end
   end
 
@@ -155,13 +168,9 @@ module ingress_dispatch
     skid_last <= in_last;
     skid_empty <= in_empty;
     skid_first <= in_first;
+    skid_data_message <= in_data_message;
+    skid_broadcast <= in_broadcast;
   end
-
-  // Opcode peek
-  assign head_opcode = head_data[7:0];
-  assign head_short = head_last && head_empty > SHORT_EMPTY;
-  assign head_data_message = head_opcode == OP_DATA && !head_short;
-  assign head_broadcast = (head_opcode == OP_DESC || head_opcode == OP_FLUSH) && !head_short;
 
   // Round robin over empty FIFOs, starting after the last slice chosen
   always_comb begin

@@ -38,7 +38,6 @@ module wc_merge_buffers
   logic [MERGE_BUFFERS-1:0]   got_high;
   logic [LINE_ADDR_W-1:0]     line_addr [MERGE_BUFFERS];
   logic [LINE_W-1:0]          line_data [MERGE_BUFFERS];
-  logic [LINE_BYTES-1:0]      line_mask [MERGE_BUFFERS];
 
   logic                       leave_active;
   logic [BUF_W-1:0]           leave_index;
@@ -154,7 +153,6 @@ module wc_merge_buffers
     end
 
     assign line_addr[i] = addr_q;
-    assign line_mask[i] = mask_q;
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       logic [HALF_W-1:0] data_q;

@@ -74,6 +74,7 @@ module write_combine
   typedef enum logic [2:0] {
     LOOKUP_FREE,
     LOOKUP_ISSUE,
+    LOOKUP_SENT,
     LOOKUP_WAIT,
     LOOKUP_READY,
     LOOKUP_OTHER
@@ -81,6 +82,7 @@ module write_combine
 
   typedef enum logic [1:0] {
     SWEEP_IDLE,
+    SWEEP_SENT,
     SWEEP_WAIT,
     SWEEP_READY
   } sweep_t;
@@ -174,6 +176,14 @@ module write_combine
   logic                   open_mask_clk;
   logic [1:0]             open_half_load;
   logic [1:0]             open_half_clk;
+
+  logic                   access_read;
+  logic                   access_write;
+  logic [SLOT_W-1:0]      access_slot;
+  logic                   park_clk;
+  logic [LINE_ADDR_W-1:0] park_addr;
+  logic [LINE_W-1:0]      park_data;
+  logic [LINE_BYTES-1:0]  park_mask;
 
   assign run = !bist_active;
 
@@ -313,7 +323,9 @@ module write_combine
   // Slot lookup
   // A new line reads its slot in the cycle it enters the open line, unless the
   // old line is parked in that cycle, in which case it reads in the next. A
-  // slot written in one cycle therefore always reads back new. The read may be
+  // slot written in one cycle therefore always reads back new. Every access
+  // reaches the macros a cycle after it is decided here, so the data is back
+  // three cycles after the decision (states sent, wait, ready). The read may be
   // issued for a slot that the old line's reload empties in that cycle, and its
   // data is then not used, since the lookup starts free. The read data of
   // the open line's lookup is held in the wrapper until the line leaves, since
@@ -331,9 +343,11 @@ module write_combine
       end else if (park) begin
         lookup <= LOOKUP_ISSUE;
       end else begin
-        lookup <= LOOKUP_WAIT;
+        lookup <= LOOKUP_SENT;
       end
     end else if (read_issue) begin
+      lookup <= LOOKUP_SENT;
+    end else if (lookup == LOOKUP_SENT) begin
       lookup <= LOOKUP_WAIT;
     end else if (lookup == LOOKUP_WAIT) begin
       lookup <= LOOKUP_READY;
@@ -348,22 +362,53 @@ module write_combine
   // input stage or, with both empty, for the sweep.
   assign port_slot = open_partial ? open_slot : (s0_valid ? s0_slot : sweep_next);
 
-  assign wcd_ce = park || read_now;
-  assign wcd_we = park;
-  assign wcd_addr = port_slot;
-  assign wcd_wdata = open_data;
+  // Accesses are registered here and drive the macros in the next cycle, since
+  // the macros stand at the far ends of the slice's side edges. A parked line
+  // is copied whole as it parks, because the open line takes the new line in
+  // the same cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_read <= 1'b0;
+      access_write <= 1'b0;
+    end else begin
+      access_read <= read_now;
+      access_write <= park;
+    end
+  end
 
-  assign tag_we = park;
-  assign tag_waddr = open_slot;
-  assign tag_wdata = {{(64 - LINE_ADDR_W){1'b0}}, open_addr};
-  assign tag_re = read_now;
-  assign tag_raddr = port_slot;
+  always_ff @(posedge clk) begin
+    access_slot <= port_slot;
+  end
 
-  assign msk_we = park;
-  assign msk_waddr = open_slot;
-  assign msk_wdata = open_mask;
-  assign msk_re = read_now;
-  assign msk_raddr = port_slot;
+  clock_gate u_park_gate (
+    .clk        (clk),
+    .enable     (park),
+    .test_enable(scan_en),
+    .gclk       (park_clk)
+  );
+
+  always_ff @(posedge park_clk) begin
+    park_addr <= open_addr;
+    park_data <= open_data;
+    park_mask <= open_mask;
+  end
+
+  assign wcd_ce = access_read || access_write;
+  assign wcd_we = access_write;
+  assign wcd_addr = access_slot;
+  assign wcd_wdata = park_data;
+
+  assign tag_we = access_write;
+  assign tag_waddr = access_slot;
+  assign tag_wdata = {{(64 - LINE_ADDR_W){1'b0}}, park_addr};
+  assign tag_re = access_read;
+  assign tag_raddr = access_slot;
+
+  assign msk_we = access_write;
+  assign msk_waddr = access_slot;
+  assign msk_wdata = park_mask;
+  assign msk_re = access_read;
+  assign msk_raddr = access_slot;
 
   // Port rules
   assert property (@(posedge clk) disable iff (rst) !(park && read_now));
@@ -534,6 +579,8 @@ module write_combine
     if (rst) begin
       sweep <= SWEEP_IDLE;
     end else if (read_sweep) begin
+      sweep <= SWEEP_SENT;
+    end else if (sweep == SWEEP_SENT) begin
       sweep <= SWEEP_WAIT;
     end else if (sweep == SWEEP_WAIT) begin
       sweep <= SWEEP_READY;

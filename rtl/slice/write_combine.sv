@@ -411,10 +411,12 @@ module write_combine
   assign msk_raddr = access_slot;
 
   // Port rules
-  assert property (@(posedge clk) disable iff (rst) !(park && read_now));
-  assert property (@(posedge clk) disable iff (rst) !(write_want && evict_want) && !(write_want && sweep_want) && !(evict_want && sweep_want));
-  assert property (@(posedge clk) disable iff (rst) lookup == LOOKUP_READY && open_valid |-> slot_valid[open_slot]);
-  assert property (@(posedge clk) disable iff (rst) leave_full && !promote |=> !open_valid);
+  // They hold only once the reset is known, since the reset synchronizer starts
+  // unknown in a four-state simulation and the state behind it with it.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(park && read_now));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_want && evict_want) && !(write_want && sweep_want) && !(evict_want && sweep_want));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) lookup == LOOKUP_READY && open_valid |-> slot_valid[open_slot]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) leave_full && !promote |=> !open_valid);
 
   // Slot valid bits
   // An evicted line's slot stays valid, since the open line is parked in it in

@@ -115,6 +115,7 @@ module host_merge
   logic [LINE_ADDR_W-1:0]              write_pick_addr;
   logic [BUF_W-1:0]                    write_pick_tag;
   logic                                write_cand_valid;
+  logic [COLUMNS-1:0]                  write_cand_held;
   logic [STREAM_W-1:0]                 write_cand_stream;
   logic [COLUMN_W-1:0]                 write_cand_column;
   logic                                write_cand_merge;
@@ -134,6 +135,7 @@ module host_merge
   logic [LINE_ADDR_W-1:0]              read_pick_addr;
   logic [BUF_W-1:0]                    read_pick_tag;
   logic                                read_cand_valid;
+  logic [SLICES-1:0]                   read_cand_held;
   logic [SLICE_BITS-1:0]               read_cand_slice;
   logic [LINE_ADDR_W-1:0]              read_cand_addr;
   logic [LOCK_COPIES-1:0][LINE_ADDR_W-1:0] read_lock_addr;
@@ -202,6 +204,7 @@ module host_merge
 
   // Read path
   logic                                read_free;
+  logic                                read_clk;
   logic                                read_skid_valid;
   logic                                read_skid_select;
   logic                                read_skid_hold;
@@ -260,11 +263,12 @@ module host_merge
 
   // Write candidate
   // A column sends a line in two cycles, so the candidate's column sits out
-  // the next pick whether or not the candidate is granted.
+  // the next pick whether or not the candidate is granted. The held flags
+  // are one-hot copies of the candidates' column and slice.
   always_comb begin
     for (int k = 0; k < STREAMS; k++) begin
       write_eligible[k] = head_line[k] && !busy[k] && !write_blocked[k]
-                        && !(write_cand_valid && write_cand_column == stream_column(k));
+                        && !write_cand_held[stream_column(k)];
     end
   end
 
@@ -331,31 +335,33 @@ module host_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       write_cand_valid <= 1'b0;
+      write_cand_held <= '0;
       write_last <= COLUMN_W'(COLUMNS - 1);
     end else begin
       write_cand_valid <= write_found;
+      write_cand_held <= write_found ? COLUMNS'(1) << write_column : '0;
       if (write_found) begin
         write_last <= write_column;
       end
     end
   end
 
+  // The candidate loads every cycle, since nothing reads it while
+  // write_cand_valid is low, which keeps write_found off its 300 flops.
   always_ff @(posedge clk) begin
-    if (write_found) begin
-      write_cand_stream <= write_pick;
-      write_cand_column <= write_column;
-      write_cand_merge <= write_pick[0];
-      write_cand_addr <= write_pick_addr;
-      write_lock_addr <= {LOCK_COPIES{write_pick_addr}};
-      write_cand_tag <= {write_pick[STREAM_W-1:1], write_pick_tag};
-    end
+    write_cand_stream <= write_pick;
+    write_cand_column <= write_column;
+    write_cand_merge <= write_pick[0];
+    write_cand_addr <= write_pick_addr;
+    write_lock_addr <= {LOCK_COPIES{write_pick_addr}};
+    write_cand_tag <= {write_pick[STREAM_W-1:1], write_pick_tag};
   end
 
   // Read candidate
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       read_eligible[s] = head_valid[2*s] && head_read[2*s] && !busy[2*s] && !read_blocked[s]
-                       && !(read_cand_valid && read_cand_slice == SLICE_BITS'(s))
+                       && !read_cand_held[s]
                        && !lock_valid_padded[s*MERGE_BUFFERS + int'(head_tag[2*s])];
     end
   end
@@ -398,23 +404,24 @@ module host_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       read_cand_valid <= 1'b0;
+      read_cand_held <= '0;
       read_last <= COLUMN_W'(COLUMNS - 1);
     end else begin
       read_cand_valid <= read_found;
+      read_cand_held <= read_found ? SLICES'(1) << read_pick : '0;
       if (read_found) begin
         read_last <= read_column;
       end
     end
   end
 
+  // Loaded every cycle, as the write candidate is
   always_ff @(posedge clk) begin
-    if (read_found) begin
-      read_cand_slice <= read_pick;
-      read_cand_addr <= read_pick_addr;
-      read_lock_addr <= {LOCK_COPIES{read_pick_addr}};
-      read_check_addr <= read_pick_addr;
-      read_cand_tag <= {read_pick, read_pick_tag};
-    end
+    read_cand_slice <= read_pick;
+    read_cand_addr <= read_pick_addr;
+    read_lock_addr <= {LOCK_COPIES{read_pick_addr}};
+    read_check_addr <= read_pick_addr;
+    read_cand_tag <= {read_pick, read_pick_tag};
   end
 
   // Lock and in-flight checks
@@ -772,22 +779,29 @@ module host_merge
   end
 
   // The address and tag load whenever the register is free, and only the
-  // valid bit waits on the grant. Two copies of the skid's valid bit steer
-  // the 63 bits of each register.
-  always_ff @(posedge clk) begin
-    if (read_free) begin
-      if (read_skid_select) begin
-        host_rd_addr <= read_skid_addr;
-        host_rd_tag <= read_skid_tag;
-      end else begin
-        host_rd_addr <= read_cand_addr;
-        host_rd_tag <= read_cand_tag;
-      end
+  // valid bit waits on the grant. host_rd_ready reaches only this clock gate
+  // and the valid bits, as host_wr_ready does on the write side.
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_free),
+    .test_enable(scan_en),
+    .gclk       (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (read_skid_select) begin
+      host_rd_addr <= read_skid_addr;
+      host_rd_tag <= read_skid_tag;
+    end else begin
+      host_rd_addr <= read_cand_addr;
+      host_rd_tag <= read_cand_tag;
     end
   end
 
+  // An empty skid follows the candidate in every cycle, so it already holds
+  // a read that is granted while the host register is busy.
   always_ff @(posedge clk) begin
-    if (!read_free && !read_skid_hold) begin
+    if (!read_skid_hold) begin
       read_skid_addr <= read_cand_addr;
       read_skid_tag <= read_cand_tag;
     end

@@ -69,10 +69,11 @@ module ingress_dispatch
   logic [SLICES-1:0]        fifo_room;
   logic                     message_broadcast;
   logic                     own_room;
-  logic [SLICE_BITS-1:0]    later_slice;
-  logic                     later_found;
-  logic [SLICE_BITS-1:0]    last_slice;
-  logic [SLICE_BITS-1:0]    chosen_slice;
+  logic [SLICES-1:0]        later_mask;
+  logic [SLICES-1:0]        later_empty;
+  logic [SLICES-1:0]        first_empty;
+  logic [SLICES-1:0]        first_later;
+  logic [SLICES-1:0]        chosen;
   logic                     slice_found;
   logic [SLICES-1:0]        message_target;
   logic [SLICES-1:0]        target;
@@ -173,25 +174,25 @@ module ingress_dispatch
   end
 
   // Round robin over empty FIFOs, starting after the last slice chosen
+  // later_mask marks the slices after the last one chosen, so the pick is
+  // two one-hot priority chains and no compare.
+  assign later_empty = fifo_empty & later_mask;
+
   always_comb begin
-    chosen_slice = '0;
-    slice_found = 1'b0;
-    later_slice = '0;
-    later_found = 1'b0;
+    first_empty = '0;
+    first_later = '0;
     for (int s = SLICES - 1; s >= 0; s--) begin
       if (fifo_empty[s]) begin
-        chosen_slice = SLICE_BITS'(s);
-        slice_found = 1'b1;
-        if (s > int'(last_slice)) begin
-          later_slice = SLICE_BITS'(s);
-          later_found = 1'b1;
-        end
+        first_empty = SLICES'(1) << s;
+      end
+      if (later_empty[s]) begin
+        first_later = SLICES'(1) << s;
       end
     end
-    if (later_found) begin
-      chosen_slice = later_slice;
-    end
   end
+
+  assign chosen = later_empty != '0 ? first_later : first_empty;
+  assign slice_found = fifo_empty != '0;
 
   // Slice choice
   always_comb begin
@@ -202,7 +203,7 @@ module ingress_dispatch
         target = message_target;
         dispatch = message_broadcast ? fifo_full == '0 : (message_target & ~fifo_room) == '0;
       end else if (head_data_message) begin
-        target = SLICES'(1) << chosen_slice;
+        target = chosen;
         dispatch = slice_found;
       end else if (head_broadcast) begin
         target = '1;
@@ -215,14 +216,14 @@ module ingress_dispatch
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_slice <= SLICE_BITS'(SLICES - 1);
+      later_mask <= '0;
       message_target <= '0;
       message_broadcast <= 1'b0;
     end else if (dispatch && head_first) begin
       message_target <= target;
       message_broadcast <= head_broadcast;
       if (head_data_message) begin
-        last_slice <= chosen_slice;
+        later_mask <= ~(chosen | (chosen - SLICES'(1)));
       end
     end
   end

@@ -34,8 +34,10 @@ module merge_stream_queue
   logic [BUF_W-1:0]       entry_tag [DEPTH];
   logic [HALF_W-1:0]      entry_data [DEPTH];
   logic [1:0]             write_ptr;
-  logic [1:0]             read_ptr;
   logic [2:0]             count;
+  logic [DEPTH-1:0]       head_select;
+  logic [DEPTH-1:0]       data_select;
+  logic                   head_high;
 
   // Storage
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
@@ -71,25 +73,46 @@ module merge_stream_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
-      read_ptr <= '0;
       count <= '0;
       credit <= 1'b0;
     end else begin
       write_ptr <= write_ptr + 2'(push);
-      read_ptr <= read_ptr + 2'(pop);
       count <= count + 3'(push) - 3'(pop);
       credit <= pop;
     end
   end
 
+  // One-hot copies of the read pointer, one for the head's address and flags
+  // and one for its 256 data bits, so that neither waits on a decode.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_select <= DEPTH'(1);
+      data_select <= DEPTH'(1);
+    end else if (pop) begin
+      head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+      data_select <= {data_select[DEPTH-2:0], data_select[DEPTH-1]};
+    end
+  end
+
   // Head
+  always_comb begin
+    head_read = 1'b0;
+    head_high = 1'b0;
+    head_addr = '0;
+    head_tag = '0;
+    head_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_read = head_read | (head_select[e] & entry_read[e]);
+      head_high = head_high | (head_select[e] & entry_high[e]);
+      head_addr = head_addr | ({LINE_ADDR_W{head_select[e]}} & entry_addr[e]);
+      head_tag = head_tag | ({BUF_W{head_select[e]}} & entry_tag[e]);
+      head_data = head_data | ({HALF_W{data_select[e]}} & entry_data[e]);
+    end
+  end
+
   // A write is offered only once both of its halves are queued, so the
   // column can send them in two consecutive cycles.
   assign head_valid = count != 3'd0;
-  assign head_read = entry_read[read_ptr];
-  assign head_addr = entry_addr[read_ptr];
-  assign head_tag = entry_tag[read_ptr];
-  assign head_data = entry_data[read_ptr];
-  assign head_line = count >= 3'd2 && !entry_read[read_ptr] && !entry_high[read_ptr];
+  assign head_line = count >= 3'd2 && !head_read && !head_high;
 
 endmodule

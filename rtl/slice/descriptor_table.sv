@@ -9,6 +9,7 @@ module descriptor_table
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    bist_active,
 
   // Table macro
@@ -84,8 +85,6 @@ module descriptor_table
   logic [1:0]        file_valid;
   logic [7:0]        file_index [2];
   logic [5:0]        file_fields [2];
-  logic [8:0]        file_record [2];
-  logic [15:0]       file_stride [2];
   logic [2:0]        file_lane_mod [2];
   logic [2:0]        file_lane_div [2];
   logic [LANES*5-1:0] file_init_field [2];
@@ -100,6 +99,8 @@ module descriptor_table
   logic [5:0]        read_count;
   logic              head_seen;
   logic              derive;
+  logic              head_return;
+  logic              field_return;
   logic [8:0]        record_offset;
   logic [2:0]        read_pipe;
   logic [5:0]        read_tag [3];
@@ -120,7 +121,8 @@ module descriptor_table
   logic              free_0;
   logic              free_1;
   logic              give_job;
-  logic [2:0]        limit_slot;
+  logic [7:0]        limit_queue;
+  logic [7:0]        limit_job;
   logic [7:0]        limit_written;
   logic              word_start;
   logic              table_read;
@@ -263,47 +265,107 @@ module descriptor_table
 
   assign field_slot = read_tag[2] - 6'd1;
 
+  assign head_return = read_pipe[2] & (read_tag[2] == 6'd0);
+  assign field_return = read_pipe[2] & (field_slot < file_fields[load_file]) & head_seen;
+
   always_ff @(posedge clk) begin
-    if (read_pipe[2] & (read_tag[2] == 6'd0)) begin
-      file_stride[load_file] <= tbl_rdata[15:0];
-      file_record[load_file] <= (tbl_rdata[24:16] == 9'd0) ? 9'd256 : tbl_rdata[24:16];
-      file_fields[load_file] <= {1'b0, tbl_rdata[29:25]} + 6'd1;
+    if (head_return) begin
       record_offset <= '0;
-    end else if (read_pipe[2] & (field_slot < file_fields[load_file]) & head_seen) begin
-      file_entry[load_file][field_slot[4:0]] <= {record_offset, tbl_rdata[23:8], tbl_rdata[6:0]};
+    end else if (field_return) begin
       record_offset <= record_offset + {5'd0, tbl_rdata[2:0]} + 9'd1;
     end
   end
 
   // Multiples and lane start pattern, one cycle after the head
   always_ff @(posedge clk) begin
-    derive <= read_pipe[2] & (read_tag[2] == 6'd0);
+    derive <= head_return;
   end
 
-  always_ff @(posedge clk) begin
-    if (derive) begin
+  // Layout files, each entry and each head behind a clock gate of its own
+  for (genvar f = 0; f < 2; f++) begin : g_file
+    logic                    head_gclk;
+    logic                    derive_gclk;
+    logic [15:0]             stride_q;
+    logic [8:0]              record_q;
+    logic [5:0]              fields_q;
+    logic [(LANES+1)*12-1:0] size_mult_q;
+    logic [(LANES+1)*19-1:0] stride_mult_q;
+    logic [2:0]              lane_mod_q;
+    logic [2:0]              lane_div_q;
+    logic [LANES*5-1:0]      init_field_q;
+    logic [LANES*3-1:0]      init_step_q;
+    logic [LANES-1:0]        init_carry_q;
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_return & (load_file == 1'(f))),
+      .test_enable (scan_en),
+      .gclk        (head_gclk)
+    );
+
+    always_ff @(posedge head_gclk) begin
+      stride_q <= tbl_rdata[15:0];
+      record_q <= (tbl_rdata[24:16] == 9'd0) ? 9'd256 : tbl_rdata[24:16];
+      fields_q <= {1'b0, tbl_rdata[29:25]} + 6'd1;
+    end
+
+    clock_gate u_derive_gate (
+      .clk         (clk),
+      .enable      (derive & (load_file == 1'(f))),
+      .test_enable (scan_en),
+      .gclk        (derive_gclk)
+    );
+
+    always_ff @(posedge derive_gclk) begin
       for (int k = 0; k <= LANES; k++) begin
-        file_size_mult[load_file][12*k +: 12] <= 12'(k) * {3'd0, file_record[load_file]};
-        file_stride_mult[load_file][19*k +: 19] <= 19'(k) * {3'd0, file_stride[load_file]};
+        size_mult_q[12*k +: 12] <= 12'(k) * {3'd0, record_q};
+        stride_mult_q[19*k +: 19] <= 19'(k) * {3'd0, stride_q};
       end
-      file_lane_mod[load_file] <= 3'(LANES);
-      file_lane_div[load_file] <= 3'd0;
+      lane_mod_q <= 3'(LANES);
+      lane_div_q <= 3'd0;
       for (int i = 0; i < LANES; i++) begin
-        file_init_field[load_file][5*i +: 5] <= 5'(i);
-        file_init_step[load_file][3*i +: 3] <= 3'd0;
-        file_init_carry[load_file][i] <= (6'(i + LANES) >= file_fields[load_file]);
+        init_field_q[5*i +: 5] <= 5'(i);
+        init_step_q[3*i +: 3] <= 3'd0;
+        init_carry_q[i] <= (6'(i + LANES) >= fields_q);
       end
-      for (int f = 1; f <= LANES; f++) begin
-        if (file_fields[load_file] == 6'(f)) begin
-          file_lane_mod[load_file] <= 3'(LANES % f);
-          file_lane_div[load_file] <= 3'(LANES / f);
+      for (int n = 1; n <= LANES; n++) begin
+        if (fields_q == 6'(n)) begin
+          lane_mod_q <= 3'(LANES % n);
+          lane_div_q <= 3'(LANES / n);
           for (int i = 0; i < LANES; i++) begin
-            file_init_field[load_file][5*i +: 5] <= 5'(i % f);
-            file_init_step[load_file][3*i +: 3] <= 3'(i / f);
-            file_init_carry[load_file][i] <= ((i % f) + (LANES % f)) >= f;
+            init_field_q[5*i +: 5] <= 5'(i % n);
+            init_step_q[3*i +: 3] <= 3'(i / n);
+            init_carry_q[i] <= ((i % n) + (LANES % n)) >= n;
           end
         end
       end
+    end
+
+    assign file_fields[f] = fields_q;
+    assign file_size_mult[f] = size_mult_q;
+    assign file_stride_mult[f] = stride_mult_q;
+    assign file_lane_mod[f] = lane_mod_q;
+    assign file_lane_div[f] = lane_div_q;
+    assign file_init_field[f] = init_field_q;
+    assign file_init_step[f] = init_step_q;
+    assign file_init_carry[f] = init_carry_q;
+
+    for (genvar e = 0; e < MAX_FIELDS; e++) begin : g_entry
+      logic        entry_gclk;
+      logic [31:0] entry_q;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (field_return & (load_file == 1'(f)) & (field_slot[4:0] == 5'(e))),
+        .test_enable (scan_en),
+        .gclk        (entry_gclk)
+      );
+
+      always_ff @(posedge entry_gclk) begin
+        entry_q <= {record_offset, tbl_rdata[23:8], tbl_rdata[6:0]};
+      end
+
+      assign file_entry[f][e] = entry_q;
     end
   end
 
@@ -337,11 +399,14 @@ module descriptor_table
   end
 
   // Entries of the job's message written so far, as of the end of this cycle
-  assign limit_slot = give_job ? mq_slot : job_slot;
+  // Both slots are looked up and the job decision only picks one, since it
+  // settles late.
   assign limit_written = stage_written + 8'(stage_write);
+  assign limit_queue = msg_complete[mq_slot] ? msg_end[8*mq_slot +: 8] : limit_written;
+  assign limit_job = msg_complete[job_slot] ? msg_end[8*job_slot +: 8] : limit_written;
 
   always_ff @(posedge clk) begin
-    job_limit <= msg_complete[limit_slot] ? msg_end[8*limit_slot +: 8] : limit_written;
+    job_limit <= give_job ? limit_queue : limit_job;
   end
 
   // File ownership

@@ -8,9 +8,13 @@
 // message order. The sequencer also runs the window's fetches from the ring.
 module field_sequencer
   import scatter_pkg::*;
+#(
+  parameter int DEST_OFFSET_W = $clog2((LANES + 1) * 65536)
+)
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    bist_active,
 
   // Jobs from the table loader
@@ -61,7 +65,8 @@ module field_sequencer
   output logic [LANES*2-1:0]      issue_dst,
   output logic [LANES-1:0]        issue_swap,
   output logic [LANES-1:0]        issue_sign,
-  output logic [LANES*ADDR_W-1:0] issue_addr,
+  output logic [ADDR_W-1:0]       issue_dest_base,
+  output logic [LANES*DEST_OFFSET_W-1:0] issue_dest_offset,
   output logic                    issue_end,
 
   // Flush
@@ -81,11 +86,12 @@ module field_sequencer
   logic              gen_file;
   logic [1:0]        gen_tag;
   logic [16:0]       gen_count;
-  logic [7:0]        gen_start;
   logic [16:0]       gen_record;
   logic [4:0]        gen_field [LANES];
   logic [2:0]        gen_step [LANES];
   logic [24:0]       gen_pay;
+  logic [11:0]       gen_stage;
+  logic              gen_head_file;
   logic [ADDR_W-1:0] gen_dest;
   logic [1:0]        next_tag;
   logic              job_take;
@@ -97,6 +103,14 @@ module field_sequencer
   logic [18:0]       stride_step;
   logic [11:0]       lane_size_step [LANES];
   logic [18:0]       lane_stride_step [LANES];
+  logic [LANES-1:0]  next_carry;
+  logic [2:0]        next_step [LANES];
+  logic [2:0]        step_index;
+  logic [2:0]        lane_step_index [LANES];
+  logic [11:0]       size_step_next;
+  logic [18:0]       stride_step_next;
+  logic [11:0]       lane_size_next [LANES];
+  logic [18:0]       lane_stride_next [LANES];
   logic [16:0]       next_record;
   logic              gen_last;
   logic [LANES-1:0]  gen_lanes;
@@ -126,12 +140,16 @@ module field_sequencer
   logic [11:0]       addr_pos [LANES];
   logic [7:0]        addr_last_entry [LANES];
   logic [24:0]       addr_pay_last [LANES];
-  logic [ADDR_W-1:0] addr_dest [LANES];
+  logic [ADDR_W-1:0] addr_dest_base;
+  logic [DEST_OFFSET_W-1:0] addr_dest_offset [LANES];
   logic [6:0]        addr_control [LANES];
 
   // Issue
   logic              complete;
   logic [24:0]       length;
+  logic [2:0]        slot_next;
+  logic              slot_complete;
+  logic [7:0]        slot_end;
   logic [LANES-1:0]  resident;
   logic [LANES-1:0]  outside;
   logic [LANES-1:0]  issue_mask;
@@ -157,9 +175,13 @@ module field_sequencer
   logic              desc_complete;
   logic [24:0]       desc_length;
   logic              gen_emit;
+  logic              desc_gclk;
+  logic              issue_base_gclk;
+  logic              addr_gclk;
 
   // Fetch
   logic [7:0]        fetch_ptr;
+  logic [7:0]        fetch_ptr_q;
   logic [7:0]        ready_limit;
   logic              guard_valid;
   logic [7:0]        guard;
@@ -185,7 +207,7 @@ module field_sequencer
   assign job_take = job_valid & job_ready;
   assign job_ready = ~gen_active & ~bist_active;
   assign next_tag = gen_tag + 2'd1;
-  assign head_file = gen_file;
+  assign head_file = job_take ? job_file : gen_head_file;
 
   // Generator step
   always_comb begin
@@ -197,27 +219,53 @@ module field_sequencer
         next_field[l] = gen_field[l] + {2'd0, head_lane_mod};
       end
     end
+    for (int l = 0; l < LANES; l++) begin
+      next_carry[l] = ({1'b0, next_field[l]} + {3'd0, head_lane_mod}) >= head_fields;
+      next_step[l] = gen_step[l] + 3'(gen_carry[l]) - 3'(gen_carry[0]);
+    end
     records_step = head_lane_div + 3'(gen_carry[0]);
-    size_step = '0;
-    stride_step = '0;
+    next_record = gen_record + 17'(records_step);
+    gen_last = (gen_kind != KIND_DATA) | (next_record >= gen_count);
+  end
+
+  // Multiples for the next group, looked up as the group before it leaves
+  always_comb begin
+    if (job_take) begin
+      step_index = head_lane_div + 3'(job_init_carry[0]);
+      for (int l = 0; l < LANES; l++) begin
+        lane_step_index[l] = job_init_step[3*l +: 3];
+      end
+    end else begin
+      step_index = head_lane_div + 3'(next_carry[0]);
+      lane_step_index = next_step;
+    end
+    size_step_next = '0;
+    stride_step_next = '0;
     for (int k = 0; k <= LANES; k++) begin
-      if (records_step == 3'(k)) begin
-        size_step = head_size_mult[12*k +: 12];
-        stride_step = head_stride_mult[19*k +: 19];
+      if (step_index == 3'(k)) begin
+        size_step_next = head_size_mult[12*k +: 12];
+        stride_step_next = head_stride_mult[19*k +: 19];
       end
     end
     for (int l = 0; l < LANES; l++) begin
-      lane_size_step[l] = '0;
-      lane_stride_step[l] = '0;
+      lane_size_next[l] = '0;
+      lane_stride_next[l] = '0;
       for (int k = 0; k <= LANES; k++) begin
-        if (gen_step[l] == 3'(k)) begin
-          lane_size_step[l] = head_size_mult[12*k +: 12];
-          lane_stride_step[l] = head_stride_mult[19*k +: 19];
+        if (lane_step_index[l] == 3'(k)) begin
+          lane_size_next[l] = head_size_mult[12*k +: 12];
+          lane_stride_next[l] = head_stride_mult[19*k +: 19];
         end
       end
     end
-    next_record = gen_record + 17'(records_step);
-    gen_last = (gen_kind != KIND_DATA) | (next_record >= gen_count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_take | gen_emit) begin
+      size_step <= size_step_next;
+      stride_step <= stride_step_next;
+      lane_size_step <= lane_size_next;
+      lane_stride_step <= lane_stride_next;
+    end
   end
 
   assign gen_emit = gen_active & desc_free & ~kill_gen;
@@ -243,12 +291,13 @@ module field_sequencer
       gen_kind <= job_kind;
       gen_slot <= job_slot;
       gen_file <= job_file;
+      gen_head_file <= job_file;
       gen_count <= {1'b0, job_count};
-      gen_start <= job_start;
     end
     if (job_take) begin
       gen_record <= '0;
       gen_pay <= '0;
+      gen_stage <= {job_start, 4'd0};
       gen_dest <= job_base;
       for (int l = 0; l < LANES; l++) begin
         gen_field[l] <= job_init_field[5*l +: 5];
@@ -258,11 +307,12 @@ module field_sequencer
     end else if (gen_emit) begin
       gen_record <= next_record;
       gen_pay <= gen_pay + 25'(size_step);
+      gen_stage <= gen_stage + size_step;
       gen_dest <= gen_dest + 64'(stride_step);
       for (int l = 0; l < LANES; l++) begin
         gen_field[l] <= next_field[l];
-        gen_carry[l] <= ({1'b0, next_field[l]} + {3'd0, head_lane_mod}) >= head_fields;
-        gen_step[l] <= gen_step[l] + 3'(gen_carry[l]) - 3'(gen_carry[0]);
+        gen_carry[l] <= next_carry[l];
+        gen_step[l] <= next_step[l];
       end
     end
   end
@@ -314,14 +364,25 @@ module field_sequencer
       desc_file <= gen_file;
       desc_tag <= gen_tag;
       desc_last <= gen_last;
-      desc_dest <= gen_dest;
       desc_lanes <= (gen_kind == KIND_DATA) ? gen_lanes : '0;
-      for (int l = 0; l < LANES; l++) begin
-        desc_entry[l] <= lane_entry[32*l +: 32];
-        desc_record[l] <= gen_pay + 25'(lane_size_step[l]);
-        desc_stage[l] <= {gen_start, 4'd0} + gen_pay[11:0] + lane_size_step[l];
-        desc_stride_off[l] <= lane_stride_step[l];
-      end
+    end
+  end
+
+  // Descriptor stage lanes
+  clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (gen_emit),
+    .test_enable (scan_en),
+    .gclk        (desc_gclk)
+  );
+
+  always_ff @(posedge desc_gclk) begin
+    desc_dest <= gen_dest;
+    for (int l = 0; l < LANES; l++) begin
+      desc_entry[l] <= lane_entry[32*l +: 32];
+      desc_record[l] <= gen_pay + 25'(lane_size_step[l]);
+      desc_stage[l] <= gen_stage + lane_size_step[l];
+      desc_stride_off[l] <= lane_stride_step[l];
     end
   end
 
@@ -344,20 +405,32 @@ module field_sequencer
       addr_tag <= desc_tag;
       addr_last <= desc_last;
       addr_pending <= desc_lanes;
-      for (int l = 0; l < LANES; l++) begin
-        logic [8:0] source_offset;
-        logic [9:0] source_last;
-
-        source_offset = desc_entry[l][31:23];
-        source_last = {1'b0, source_offset} + {7'd0, desc_entry[l][2:0]};
-        addr_pos[l] <= desc_stage[l] + {3'd0, source_offset};
-        addr_last_entry[l] <= 8'((desc_stage[l] + {2'd0, source_last}) >> 4);
-        addr_pay_last[l] <= desc_record[l] + 25'(source_last);
-        addr_dest[l] <= desc_dest + 64'(20'(desc_stride_off[l]) + 20'(desc_entry[l][22:7]));
-        addr_control[l] <= desc_entry[l][6:0];
-      end
     end else begin
       addr_pending <= addr_pending & ~issue_mask;
+    end
+  end
+
+  // Address stage lanes, with the struct address kept as a base and an offset a lane
+  clock_gate u_addr_gate (
+    .clk         (clk),
+    .enable      (desc_move),
+    .test_enable (scan_en),
+    .gclk        (addr_gclk)
+  );
+
+  always_ff @(posedge addr_gclk) begin
+    addr_dest_base <= desc_dest;
+    for (int l = 0; l < LANES; l++) begin
+      logic [8:0] source_offset;
+      logic [9:0] source_last;
+
+      source_offset = desc_entry[l][31:23];
+      source_last = {1'b0, source_offset} + {7'd0, desc_entry[l][2:0]};
+      addr_pos[l] <= desc_stage[l] + {3'd0, source_offset};
+      addr_last_entry[l] <= 8'((desc_stage[l] + {2'd0, source_last}) >> 4);
+      addr_pay_last[l] <= desc_record[l] + 25'(source_last);
+      addr_dest_offset[l] <= DEST_OFFSET_W'(desc_stride_off[l]) + DEST_OFFSET_W'(desc_entry[l][22:7]);
+      addr_control[l] <= desc_entry[l][6:0];
     end
   end
 
@@ -421,8 +494,18 @@ module field_sequencer
                                    ((addr_kind == KIND_DATA) & advance & ((addr_pending & ~issue_mask) == '0)));
   assign addr_free = ~addr_valid | addr_done;
 
+  // Completion of the address stage's message, a cycle old
+  // It only ever rises while the message is live, so a late view delays a
+  // descriptor write's retirement by a cycle and never retires one early.
+  assign slot_next = desc_move ? desc_slot : addr_slot;
+
+  always_ff @(posedge clk) begin
+    slot_complete <= msg_complete[slot_next];
+    slot_end <= msg_end[8*slot_next +: 8];
+  end
+
   // Retire in message order
-  assign desc_retire = addr_valid & (addr_kind == KIND_DESC) & complete;
+  assign desc_retire = addr_valid & (addr_kind == KIND_DESC) & slot_complete;
   assign msg_retire = message_end | desc_retire | flush_finish;
   assign file_release = message_end;
   assign release_file = addr_file;
@@ -438,18 +521,51 @@ module field_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int l = 0; l < LANES; l++) begin
-        issue_offset[6*l +: 6] <= addr_pos[l][5:0];
-        issue_size[3*l +: 3] <= addr_control[l][2:0];
-        issue_dst[2*l +: 2] <= addr_control[l][4:3];
-        issue_swap[l] <= addr_control[l][5];
-        issue_sign[l] <= addr_control[l][6];
-        issue_addr[ADDR_W*l +: ADDR_W] <= addr_dest[l];
-        issue_entry[l] <= addr_pos[l][11:4];
-      end
+  for (genvar l = 0; l < LANES; l++) begin : g_issue
+    logic                     lane_gclk;
+    logic [5:0]               offset_q;
+    logic [2:0]               size_q;
+    logic [1:0]               dst_q;
+    logic                     swap_q;
+    logic                     sign_q;
+    logic [DEST_OFFSET_W-1:0] dest_offset_q;
+    logic [7:0]               entry_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (advance & addr_valid & addr_pending[l]),
+      .test_enable (scan_en),
+      .gclk        (lane_gclk)
+    );
+
+    always_ff @(posedge lane_gclk) begin
+      offset_q <= addr_pos[l][5:0];
+      size_q <= addr_control[l][2:0];
+      dst_q <= addr_control[l][4:3];
+      swap_q <= addr_control[l][5];
+      sign_q <= addr_control[l][6];
+      dest_offset_q <= addr_dest_offset[l];
+      entry_q <= addr_pos[l][11:4];
     end
+
+    assign issue_offset[6*l +: 6] = offset_q;
+    assign issue_size[3*l +: 3] = size_q;
+    assign issue_dst[2*l +: 2] = dst_q;
+    assign issue_swap[l] = swap_q;
+    assign issue_sign[l] = sign_q;
+    assign issue_dest_offset[DEST_OFFSET_W*l +: DEST_OFFSET_W] = dest_offset_q;
+    assign issue_entry[l] = entry_q;
+  end
+
+  clock_gate u_issue_base_gate (
+    .clk         (clk),
+    .enable      (advance & addr_valid & (|addr_pending)),
+    .test_enable (scan_en),
+    .gclk        (issue_base_gclk)
+  );
+
+  always_ff @(posedge issue_base_gclk) begin
+    issue_dest_base <= addr_dest_base;
   end
 
   // Flush handshake
@@ -482,13 +598,16 @@ module field_sequencer
 
   // Window guard: the earliest entry that a waiting field may still read
   // It is used a cycle late, which is safe because it never moves back and the
-  // fetch can move only one entry while it is out of date.
+  // fetch can move only one entry while it is out of date. An issued field that
+  // moves on reads the window in the next cycle, at least three cycles before a
+  // fetch decided after it can overwrite its slot, so it holds the guard only
+  // while the extractor is stalled.
   always_comb begin
     guard_valid = 1'b0;
     guard = '0;
     if (gen_active & (gen_kind == KIND_DATA) & ~dying(gen_tag)) begin
       guard_valid = 1'b1;
-      guard = 8'(({gen_start, 4'd0} + gen_pay[11:0]) >> 4);
+      guard = gen_stage[11:4];
     end
     if (desc_valid & (desc_kind == KIND_DATA) & ~dying(desc_tag)) begin
       guard_valid = 1'b1;
@@ -501,7 +620,7 @@ module field_sequencer
       end
     end
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (issue_valid[l]) begin
+      if (issue_valid[l] & ~advance) begin
         guard_valid = 1'b1;
         guard = issue_entry[l];
       end
@@ -537,20 +656,22 @@ module field_sequencer
 
   // A descriptor write whose words are all in the table gives up the rest of
   // its payload as it arrives, so a long one cannot fill the ring.
-  assign desc_drain = addr_valid & (addr_kind == KIND_DESC) & ~complete & ~(|issue_valid);
-  assign desc_end = msg_end[8*addr_slot +: 8];
+  assign desc_drain = addr_valid & (addr_kind == KIND_DESC) & ~slot_complete & ~(|issue_valid);
+  assign desc_end = slot_end;
   assign desc_gap = desc_end - fetch_ptr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_ptr <= '0;
+      fetch_ptr_q <= '0;
       ready_limit <= '0;
       bound_valid <= 1'b0;
       bound_slot <= '0;
       bound_done <= 1'b0;
       bound_end <= '0;
     end else begin
-      ready_limit <= fetch_ptr;
+      fetch_ptr_q <= fetch_ptr;
+      ready_limit <= fetch_ptr_q;
       if (desc_retire & (desc_gap != 8'd0) & ~desc_gap[7]) begin
         fetch_ptr <= desc_end;
       end else if (desc_drain) begin

@@ -7,15 +7,20 @@
 // message drains both halves.
 module pack_shifter
   import scatter_pkg::*;
+#(
+  parameter int DEST_OFFSET_W = $clog2((LANES + 1) * 65536)
+)
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   // Converted fields
   output logic                    in_ready,
   input  logic [LANES-1:0]        lane_valid,
   input  logic [LANES*64-1:0]     lane_value,
-  input  logic [LANES*ADDR_W-1:0] lane_addr,
+  input  logic [ADDR_W-1:0]       lane_dest_base,
+  input  logic [LANES*DEST_OFFSET_W-1:0] lane_dest_offset,
   input  logic [LANES*2-1:0]      lane_dst,
   input  logic                    lane_end,
 
@@ -50,6 +55,22 @@ module pack_shifter
 
   logic                    push;
   logic                    pop;
+  logic                    into_head;
+  logic                    into_tail;
+  logic [LANES*ADDR_W-1:0] lane_addr;
+  logic                    head_gclk;
+  logic                    tail_gclk;
+  logic                    out_gclk;
+  logic [LANES*64-1:0]     head_value;
+  logic [LANES*ADDR_W-1:0] head_addr;
+  logic [LANES*2-1:0]      head_dst;
+  logic                    head_end;
+  logic                    head_first;
+  logic [LANES*64-1:0]     tail_value;
+  logic [LANES*ADDR_W-1:0] tail_addr;
+  logic [LANES*2-1:0]      tail_dst;
+  logic                    tail_end;
+  logic                    tail_first;
   logic                    head_valid;
   logic                    out_free;
   logic                    low_slot;
@@ -225,12 +246,17 @@ module pack_shifter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      hl_addr <= emit_high ? window_half_1 : window_half;
-      hl_data <= emit_data;
-      hl_mask <= emit_mask;
-    end
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gclk        (out_gclk)
+  );
+
+  always_ff @(posedge out_gclk) begin
+    hl_addr <= emit_high ? window_half_1 : window_half;
+    hl_data <= emit_data;
+    hl_mask <= emit_mask;
   end
 
   // Window update
@@ -306,34 +332,73 @@ module pack_shifter
     end
   end
 
+  // Lane addresses from the group base
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_addr[ADDR_W*l +: ADDR_W] = lane_dest_base + ADDR_W'(lane_dest_offset[DEST_OFFSET_W*l +: DEST_OFFSET_W]);
+    end
+  end
+
+  assign into_head = push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop));
+  assign into_tail = push & ~into_head & (queue_count != 2'd0);
+
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (into_head) begin
+      queue_pending[0] <= lane_valid;
+    end else if (pop) begin
       queue_pending[0] <= queue_pending[1];
-      queue_value[0] <= queue_value[1];
-      queue_addr[0] <= queue_addr[1];
-      queue_dst[0] <= queue_dst[1];
-      queue_end[0] <= queue_end[1];
-      queue_first[0] <= queue_first[1];
     end else begin
       queue_pending[0] <= queue_pending[0] & ~accept;
     end
-    if (push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop))) begin
-      queue_pending[0] <= lane_valid;
-      queue_value[0] <= lane_value;
-      queue_addr[0] <= lane_addr;
-      queue_dst[0] <= lane_dst;
-      queue_end[0] <= lane_end;
-      queue_first[0] <= starting & (|lane_valid);
-    end
-    if (push & (queue_count != 2'd0) & ~((queue_count == 2'd1) & pop)) begin
+    if (into_tail) begin
       queue_pending[1] <= lane_valid;
-      queue_value[1] <= lane_value;
-      queue_addr[1] <= lane_addr;
-      queue_dst[1] <= lane_dst;
-      queue_end[1] <= lane_end;
-      queue_first[1] <= starting & (|lane_valid);
     end
   end
+
+  // Queue entries, each behind its own clock gate
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (into_head | pop),
+    .test_enable (scan_en),
+    .gclk        (head_gclk)
+  );
+
+  always_ff @(posedge head_gclk) begin
+    if (into_head) begin
+      head_value <= lane_value;
+      head_addr <= lane_addr;
+      head_dst <= lane_dst;
+      head_end <= lane_end;
+      head_first <= starting & (|lane_valid);
+    end else begin
+      head_value <= tail_value;
+      head_addr <= tail_addr;
+      head_dst <= tail_dst;
+      head_end <= tail_end;
+      head_first <= tail_first;
+    end
+  end
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (into_tail),
+    .test_enable (scan_en),
+    .gclk        (tail_gclk)
+  );
+
+  always_ff @(posedge tail_gclk) begin
+    tail_value <= lane_value;
+    tail_addr <= lane_addr;
+    tail_dst <= lane_dst;
+    tail_end <= lane_end;
+    tail_first <= starting & (|lane_valid);
+  end
+
+  assign queue_value = '{head_value, tail_value};
+  assign queue_addr = '{head_addr, tail_addr};
+  assign queue_dst = '{head_dst, tail_dst};
+  assign queue_end = '{head_end, tail_end};
+  assign queue_first = '{head_first, tail_first};
 
   assign pack_idle = (queue_count == 2'd0) & ~draining & (window_mask == '0) & ~hl_valid;
 

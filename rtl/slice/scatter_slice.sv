@@ -68,6 +68,10 @@ module scatter_slice
   assign req_flush_done = request_flush_done & ~port_hold;
 
   // Front end nets
+  // Struct addresses travel as a group base and an offset a lane. An offset
+  // holds up to LANES strides and a destination offset, each under 64 KB.
+  localparam int DEST_OFFSET_W = $clog2((LANES + 1) * 65536);
+
   logic                          stage_write;
   logic [SLICE_IN_W-1:0]         stage_wdata;
   logic [7:0]                    stage_written;
@@ -124,14 +128,15 @@ module scatter_slice
   logic [LANES*6-1:0]            issue_offset;
   logic [LANES*3-1:0]            issue_size;
   logic [LANES*2-1:0]            issue_dst;
-  logic [LANES*ADDR_W-1:0]       issue_addr;
+  logic [ADDR_W-1:0]             issue_dest_base;
+  logic [LANES*DEST_OFFSET_W-1:0] issue_dest_offset;
   logic                          issue_end;
   logic                          pack_idle;
   logic [LANES-1:0]              field_valid;
-  logic [LANES-1:0]              field_swap;
-  logic [LANES-1:0]              field_sign;
+  logic [LANES-1:0]              field_fill;
   logic [LANES*64-1:0]           field_bytes;
-  logic [LANES*ADDR_W-1:0]       field_addr;
+  logic [ADDR_W-1:0]             field_dest_base;
+  logic [LANES*DEST_OFFSET_W-1:0] field_dest_offset;
   logic [LANES*64-1:0]           lane_value;
   logic [LANES*3-1:0]            field_size;
   logic [LANES*2-1:0]            field_dst;
@@ -226,27 +231,28 @@ module scatter_slice
       .source (field_bytes[64*lane +: 64]),
       .size   (field_size[3*lane +: 3]),
       .dst    (field_dst[2*lane +: 2]),
-      .swap   (field_swap[lane]),
-      .sign   (field_sign[lane]),
+      .fill   (field_fill[lane]),
       .value  (lane_value[64*lane +: 64])
     );
   end
 
   pack_shifter u_pack (
-    .clk        (clk),
-    .rst        (rst),
-    .in_ready   (advance),
-    .lane_valid (field_valid),
-    .lane_value (lane_value),
-    .lane_addr  (field_addr),
-    .lane_dst   (field_dst),
-    .lane_end   (field_end),
-    .hl_valid   (hl_valid),
-    .hl_ready   (hl_ready),
-    .hl_addr    (hl_addr),
-    .hl_data    (hl_data),
-    .hl_mask    (hl_mask),
-    .pack_idle  (pack_idle)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .in_ready         (advance),
+    .lane_valid       (field_valid),
+    .lane_value       (lane_value),
+    .lane_dest_base   (field_dest_base),
+    .lane_dest_offset (field_dest_offset),
+    .lane_dst         (field_dst),
+    .lane_end         (field_end),
+    .hl_valid         (hl_valid),
+    .hl_ready         (hl_ready),
+    .hl_addr          (hl_addr),
+    .hl_data          (hl_data),
+    .hl_mask          (hl_mask),
+    .pack_idle        (pack_idle)
   );
 
   // Write combining and host requests

@@ -10,6 +10,7 @@ module slice_ingress
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic                     bist_active,
 
   // Slice input port
@@ -46,6 +47,10 @@ module slice_ingress
   logic [SLICE_IN_W-1:0]    chunk_data;
   logic                     chunk_last;
   logic [SLICE_EMPTY_W-1:0] chunk_empty;
+  logic                     chunk_known;
+  logic                     chunk_short;
+  logic                     chunk_flush;
+  logic                     chunk_gclk;
 
   logic                     first;
   logic                     keep;
@@ -66,9 +71,7 @@ module slice_ingress
   logic [ADDR_W-1:0]        slot_base [8];
   logic [7:0]               slot_start [8];
 
-  logic [7:0]               opcode;
   logic                     header;
-  logic                     known;
   logic                     accepted;
   logic                     push;
   logic                     finish;
@@ -82,19 +85,26 @@ module slice_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid & in_ready) begin
-      chunk_data <= in_data;
-      chunk_last <= in_last;
-      chunk_empty <= in_empty;
-    end
+  // The opcode checks are made on the way in, to keep them off the queue pointers
+  clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (in_valid & in_ready),
+    .test_enable (scan_en),
+    .gclk        (chunk_gclk)
+  );
+
+  always_ff @(posedge chunk_gclk) begin
+    chunk_data <= in_data;
+    chunk_last <= in_last;
+    chunk_empty <= in_empty;
+    chunk_known <= (in_data[7:0] == OP_DATA) | (in_data[7:0] == OP_DESC) | (in_data[7:0] == OP_FLUSH);
+    chunk_short <= in_last & (in_empty != '0);
+    chunk_flush <= (in_data[7:0] == OP_FLUSH);
   end
 
   // Header decode
-  assign opcode = chunk_data[7:0];
   assign header = chunk_valid & first;
-  assign known = (opcode == OP_DATA) | (opcode == OP_DESC) | (opcode == OP_FLUSH);
-  assign accepted = known & ~(chunk_last & (chunk_empty != '0));
+  assign accepted = chunk_known & ~chunk_short;
   assign push = header & accepted;
 
   always_ff @(posedge clk) begin
@@ -105,7 +115,7 @@ module slice_ingress
     end else if (chunk_valid) begin
       first <= chunk_last;
       if (header) begin
-        keep <= accepted & (opcode != OP_FLUSH);
+        keep <= accepted & ~chunk_flush;
         track <= accepted;
       end
     end
@@ -128,15 +138,36 @@ module slice_ingress
     end
   end
 
-  // Message queue
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slot_kind[push_ptr[2:0]] <= opcode[1:0];
-      slot_index[push_ptr[2:0]] <= chunk_data[15:8];
-      slot_count[push_ptr[2:0]] <= chunk_data[31:16];
-      slot_base[push_ptr[2:0]] <= chunk_data[127:64];
-      slot_start[push_ptr[2:0]] <= stage_written;
+  // Message queue, a clock gate a slot
+  for (genvar q = 0; q < 8; q++) begin : g_slot
+    logic              slot_gclk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (push_ptr[2:0] == 3'(q))),
+      .test_enable (scan_en),
+      .gclk        (slot_gclk)
+    );
+
+    logic [1:0]        kind_q;
+    logic [7:0]        index_q;
+    logic [15:0]       count_q;
+    logic [ADDR_W-1:0] base_q;
+    logic [7:0]        start_q;
+
+    always_ff @(posedge slot_gclk) begin
+      kind_q <= chunk_data[1:0];
+      index_q <= chunk_data[15:8];
+      count_q <= chunk_data[31:16];
+      base_q <= chunk_data[127:64];
+      start_q <= stage_written;
     end
+
+    assign slot_kind[q] = kind_q;
+    assign slot_index[q] = index_q;
+    assign slot_count[q] = count_q;
+    assign slot_base[q] = base_q;
+    assign slot_start[q] = start_q;
   end
 
   always_ff @(posedge clk) begin
@@ -178,13 +209,33 @@ module slice_ingress
 
   assign occupancy = push_ptr - retire_ptr;
 
-  assign mq_valid = (load_ptr != push_ptr);
-  assign mq_slot = load_ptr[2:0];
-  assign mq_kind = slot_kind[load_ptr[2:0]];
-  assign mq_index = slot_index[load_ptr[2:0]];
-  assign mq_count = slot_count[load_ptr[2:0]];
-  assign mq_base = slot_base[load_ptr[2:0]];
-  assign mq_start = slot_start[load_ptr[2:0]];
+  // Queue head, kept in flops for the table loader
+  // A pop hides the head for one cycle while the next one is read, and a
+  // header pushed into an empty queue is taken straight from the chunk.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mq_valid <= 1'b0;
+    end else begin
+      mq_valid <= ~mq_pop & ((load_ptr != push_ptr) | push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mq_slot <= load_ptr[2:0];
+    if (load_ptr == push_ptr) begin
+      mq_kind <= chunk_data[1:0];
+      mq_index <= chunk_data[15:8];
+      mq_count <= chunk_data[31:16];
+      mq_base <= chunk_data[127:64];
+      mq_start <= stage_written;
+    end else begin
+      mq_kind <= slot_kind[load_ptr[2:0]];
+      mq_index <= slot_index[load_ptr[2:0]];
+      mq_count <= slot_count[load_ptr[2:0]];
+      mq_base <= slot_base[load_ptr[2:0]];
+      mq_start <= slot_start[load_ptr[2:0]];
+    end
+  end
 
   // Ready for the next cycle
   // Three headers can be past the check when it is made, as with the ring.

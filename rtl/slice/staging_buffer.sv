@@ -40,10 +40,10 @@ module staging_buffer
   input  logic [SLICE_IN_W-1:0]   stg_rdata
 );
 
-  logic [7:0] used;
-  logic [1:0] fetch_pipe;
-  logic [1:0] word_pipe;
-  logic [1:0] slot_pipe [2];
+  logic [7:0]              used;
+  logic [2:0]              fetch_pipe;
+  logic [2:0]              word_pipe;
+  logic [1:0]              slot_pipe [3];
 
   // Write side
   assign stg_we = stage_write & ~bist_active;
@@ -64,28 +64,41 @@ module staging_buffer
   assign stage_room = (used <= 8'(STAGE_DEPTH - 4));
 
   // Read side
+  // The read is granted here and reaches the macro from a register a cycle
+  // later, since the macro wants its enable early and the fetch decision is deep.
   assign fetch_grant = fetch_valid & ~word_read & ~bist_active;
-  assign stg_re = (word_read & ~bist_active) | fetch_grant;
-  assign stg_raddr = word_read ? word_entry : fetch_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stg_re <= 1'b0;
+    end else begin
+      stg_re <= (word_read | fetch_grant) & ~bist_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stg_raddr <= word_read ? word_entry : fetch_entry;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_pipe <= '0;
       word_pipe <= '0;
     end else begin
-      fetch_pipe <= {fetch_pipe[0], fetch_grant};
-      word_pipe <= {word_pipe[0], word_read & ~bist_active};
+      fetch_pipe <= {fetch_pipe[1:0], fetch_grant};
+      word_pipe <= {word_pipe[1:0], word_read & ~bist_active};
     end
   end
 
   always_ff @(posedge clk) begin
     slot_pipe[0] <= fetch_entry[1:0];
     slot_pipe[1] <= slot_pipe[0];
+    slot_pipe[2] <= slot_pipe[1];
   end
 
   assign read_data = stg_rdata;
-  assign window_load = fetch_pipe[1];
-  assign window_slot = slot_pipe[1];
-  assign word_valid = word_pipe[1];
+  assign window_load = fetch_pipe[2];
+  assign window_slot = slot_pipe[2];
+  assign word_valid = word_pipe[2];
 
 endmodule

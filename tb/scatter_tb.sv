@@ -841,6 +841,68 @@ module scatter_tb;
     end
   endtask
 
+  // IDCODE read in two halves with a pause between them, then an empty scan
+  task automatic check_idcode_paused();
+    logic [63:0] value;
+    logic unused;
+    value = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 16; i++) begin
+      tap_step(i == 15, 1'b0, value[i]);
+    end
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 16; i < 32; i++) begin
+      tap_step(i == 31, 1'b0, value[i]);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (value[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE read across Pause-DR reads %h", value[31:0]));
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // BYPASS loaded in two halves with a pause between them
+  task automatic load_bypass_paused();
+    logic [IR_W-1:0] captured;
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b1, captured[0]);
+    tap_step(1'b1, 1'b1, captured[1]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b1, captured[2]);
+    tap_step(1'b1, 1'b1, captured[3]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured != IR_IDCODE) begin
+      fail($sformatf("instruction register captured %b across Pause-IR", captured));
+    end
+  endtask
+
+  // Five high tms bits reach Test-Logic-Reset from any state, which selects IDCODE
+  task automatic tap_reset_by_tms();
+    logic unused;
+    for (int i = 0; i < 5; i++) begin
+      tap_step(1'b1, 1'b0, unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic read_status(output logic [47:0] status);
     logic [63:0] value;
     load_instruction(IR_MBIST_STATUS);
@@ -1000,9 +1062,20 @@ module scatter_tb;
   endtask
 
   task automatic run_tap(input logic [47:0] expected);
+    logic [63:0] pattern;
+    logic [63:0] value;
     check_idcode("after trst_n");
+    check_idcode_paused();
     check_bypass(IR_BYPASS);
     check_bypass(4'b0101);
+    load_bypass_paused();
+    pattern = {$urandom, $urandom};
+    tap_data(24, pattern, value);
+    if (value[23:1] != pattern[22:0]) begin
+      fail("BYPASS loaded across Pause-IR is not a one-bit bypass");
+    end
+    tap_reset_by_tms();
+    check_idcode("after five high tms bits");
     load_instruction(IR_IDCODE);
     check_idcode("loaded");
     run_bist(expected);

@@ -46,9 +46,7 @@ class Layout:
         self.stride = stride
         self.fields = fields
         self.record_size = record_size or sum(entry[0] for entry in fields)
-        encoded = self.record_size
-        if encoded == 256 and rng is not None and rng.random() < 0.5:
-            encoded = 0
+        encoded = 0 if self.record_size == 256 else self.record_size
         self.words = [head_word(stride, encoded, len(fields), rng)]
         self.words += [field_word(*entry, rng=rng) for entry in fields]
 
@@ -182,6 +180,7 @@ def random_case(name, seed):
     rng = case.rng
     slots = [10, 40, 77, 120, 170, 250]
     layouts = {index: random_layout(rng) for index in slots}
+    layouts[slots[0]] = Layout(300, [(8, 8, 0, True, False), (4, 8, 16, False, True), (2, 2, 40)], 256)
     for index, layout in layouts.items():
         case.layout(index, layout)
     regions = [0x1000_0000 + 0x2000 * k for k in range(6)] + [0x7FFF_FFFF_FFFF_F000, (1 << 64) - 300]

@@ -64,7 +64,10 @@ Testbench
 ---------
 
 The testbench drives ``clk`` at ``+period_ns`` and ``tck`` at 20 ns, and
-starts every run with both resets. It then plays two neighbours.
+starts every run with both resets. It then plays two neighbours. Its inputs
+reach the pins 0.1 ns after the clock edge, because a flop on a gated clock
+that takes a pin directly would otherwise see the value driven at the same
+edge.
 
 The transport layer sends the beats of the case, holding each until it is
 accepted and driving random data whenever ``in_valid`` is low. After the last
@@ -152,10 +155,11 @@ Runs
      - 6
      -
    * - ``test=tap``
-     - IDCODE after ``trst_n``, the captured instruction, BYPASS for 1111 and
-       an unused code, then MBIST_RUN and MBIST_STATUS with all 42 macros
-       passing. After the run the engine is reset, the table written again and
-       traffic checked
+     - IDCODE after ``trst_n`` and across Pause-DR, the captured instruction,
+       BYPASS for 1111, for an unused code and loaded across Pause-IR, a reset
+       by five high ``tms`` bits, then MBIST_RUN and MBIST_STATUS with all 42
+       macros passing. After the run the engine is reset, the table written
+       again and traffic checked
      -
      -
    * - ``test=bist_fault``
@@ -166,10 +170,13 @@ Runs
      -
 
 ``line_rate_pct`` is the share of cycles with a beat accepted between the
-first beats of messages 16 and 80. ``first_field_cycles`` is the worst, over
-the run, of the cycles from a message's first beat handshake to
-``host_wr_valid`` for its first line, less the fixed depth from the open line
-to ``host_wr_valid`` (``OPEN_LINE_TO_HOST`` in the testbench).
+first beats of messages 16 and 80, and the run fails below 100%.
+``first_field_cycles`` is the worst, over the run, of the cycles from a
+message's first beat handshake to ``host_wr_valid`` for its first line, less
+the fixed depth from a complete line in the open line to ``host_wr_valid``
+(``OPEN_LINE_TO_HOST`` in the testbench). The first line fills in two lane
+cycles, so the figure runs to the first line's completion, a lane cycle or
+more after the first field arrives.
 
 The reset run works through five segments of traffic, each of which writes
 its layouts first:
@@ -183,9 +190,11 @@ its layouts first:
 3. Both together in mid-traffic, then IDCODE and the next segment at once.
 4. Traffic that must complete, then, on an idle engine, ``rst_n``, ``trst_n``
    and both in each of the first four ``clk`` cycles after MBIST_RUN takes
-   effect. After ``rst_n`` MBIST_STATUS must read zero. After ``trst_n`` alone
-   a run may or may not have started, so all six slices done without a fault
-   and none done are both accepted.
+   effect. IEEE 1149.1 updates the instruction on the falling edge of ``tck``
+   in Update-IR, and the design does it on the rising edge that leaves it, so
+   the four cycles are swept from both edges. After ``rst_n`` MBIST_STATUS
+   must read zero. After ``trst_n`` alone a run may or may not have started,
+   so all six slices done without a fault and none done are both accepted.
 5. After a last ``rst_n`` the table is written again and the traffic checked.
 
 Lines of the segments that a reset cuts short are only held to the write
@@ -196,7 +205,9 @@ Results
 
 All eleven runs pass on the current RTL, in Verilator with the whole engine
 and the macro models. Times are for one thread, without the build, and add up
-to 3.8 s against the 40 s allowed.
+to 3.8 s against the 40 s allowed on a quiet machine (12.5 s with the machine
+shared). Sign-off's coverage check counts 99.3% of the RTL's lines and 96.2%
+of its branches over the eleven runs.
 
 .. list-table::
    :header-rows: 1

@@ -12,10 +12,10 @@ module scatter_tb;
   localparam int CYCLE_LIMIT = 200000;
   localparam real TCK_HALF_NS = 10.0;
 
-  // Cycles from the first field's arrival in the open line to host_wr_valid of its line, with
-  // no contention: the second half-line, the ordered stream, the top's queues and the host
-  // output register. The specification does not state it yet, so this is the depth seen on the
-  // current design. The first-field figure is the port latency less this depth.
+  // Cycles from a line's completion in the open line to host_wr_valid of that line, with no
+  // contention: the ordered stream, the top's queues and the host output register. The
+  // specification does not state it yet, so this is the depth seen on the current design.
+  // The first-field figure is the port latency less this depth.
   localparam int OPEN_LINE_TO_HOST = 12;
 
   // Case file layout

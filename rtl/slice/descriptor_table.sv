@@ -1,9 +1,10 @@
 // Field-descriptor table and the two layout register files
 // A loader walks the message queue in order. A data message gets a layout file
 // that already holds its layout, or a free one that is loaded from the table one
-// word a cycle, and is then passed to the sequencer as a job. A descriptor write
-// copies its words from the staging ring into the table and clears every file
-// whose layout it touches. Each stored field also keeps its offset in the record.
+// word a cycle. Its job goes to the sequencer as soon as the head is in, and the
+// fields follow behind it. A descriptor write copies its words from the staging
+// ring into the table and clears every file whose layout it touches. Each stored
+// field also keeps its offset in the record.
 module descriptor_table
   import scatter_pkg::*;
 (
@@ -67,6 +68,7 @@ module descriptor_table
   // Field entries for the lanes
   input  logic                    lane_file,
   input  logic [LANES*5-1:0]      lane_index,
+  output logic [5:0]              lane_loaded,
   output logic [LANES*32-1:0]     lane_entry
 );
 
@@ -100,6 +102,10 @@ module descriptor_table
   logic              head_seen;
   logic              derive;
   logic              head_return;
+  logic              load_start;
+  logic              load_done;
+  logic              job_given;
+  logic [5:0]        file_loaded [2];
   logic              field_return;
   logic [8:0]        record_offset;
   logic [2:0]        read_pipe;
@@ -142,8 +148,17 @@ module descriptor_table
   assign entry_ready = (entry_lag != 8'd0) & (entry_lag <= 8'd128);
   assign word_outside = desc_complete & ({7'd0, word_count, 2'b00} + 25'd4 > desc_length);
 
+  // Layout load
+  // The head is read in the cycle that the loader takes the message, and the
+  // job leaves once the head's multiples are derived. The fields keep loading
+  // behind it, and the sequencer waits on the count of fields loaded.
+  assign load_start = (state == IDLE) & mq_valid & (~job_valid | job_ready) & ~bist_active &
+                      (mq_kind == OP_DATA[1:0]) & (match == 2'b00) & (free_0 | free_1);
+  assign load_done = (state == LOAD) & read_pipe[2] & head_seen & (field_slot + 6'd1 == file_fields[load_file]);
+
   // Table port
-  assign table_read = (state == LOAD) & (read_count <= 6'd32) & (~head_seen | (read_count <= file_fields[load_file]));
+  assign table_read = load_start |
+                      ((state == LOAD) & (read_count <= 6'd32) & (~head_seen | (read_count <= file_fields[load_file])));
   assign table_write = (state == DESC_WRITE) & ~word_outside & (word_count != mq_count);
   assign write_addr = mq_index + word_count[7:0];
 
@@ -159,7 +174,13 @@ module descriptor_table
   end
 
   always_ff @(posedge clk) begin
-    tbl_addr <= table_write ? write_addr : mq_index + 8'(read_count);
+    if (table_write) begin
+      tbl_addr <= write_addr;
+    end else if (state == IDLE) begin
+      tbl_addr <= mq_index;
+    end else begin
+      tbl_addr <= file_index[load_file] + 8'(read_count);
+    end
     tbl_wdata <= word_data[32*word_count[1:0] +: 32];
   end
 
@@ -193,7 +214,7 @@ module descriptor_table
           end
         end
         LOAD: begin
-          if (give_job) begin
+          if (load_done) begin
             state <= IDLE;
           end
         end
@@ -226,10 +247,14 @@ module descriptor_table
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       word_count <= '0;
-      read_count <= '0;
+      read_count <= 6'(load_start);
       head_seen <= 1'b0;
+      job_given <= 1'b0;
       load_file <= free_0 ? 1'b0 : 1'b1;
     end else begin
+      if (give_job) begin
+        job_given <= 1'b1;
+      end
       if (table_write) begin
         word_count <= word_count + 16'd1;
       end
@@ -258,7 +283,7 @@ module descriptor_table
   end
 
   always_ff @(posedge clk) begin
-    read_tag[0] <= read_count;
+    read_tag[0] <= load_start ? 6'd0 : read_count;
     read_tag[1] <= read_tag[0];
     read_tag[2] <= read_tag[1];
   end
@@ -372,7 +397,7 @@ module descriptor_table
   // Job out
   assign give_job = ((state == IDLE) & mq_valid & (~job_valid | job_ready) & ~bist_active &
                      ((mq_kind == OP_FLUSH[1:0]) | ((mq_kind == OP_DATA[1:0]) & (match != 2'b00)))) |
-                    ((state == LOAD) & read_pipe[2] & head_seen & (field_slot + 6'd1 == file_fields[load_file])) |
+                    ((state == LOAD) & derive & ~job_given) |
                     ((state == DESC_READ) & ((word_count == mq_count) | word_outside) & (~job_valid | job_ready));
 
   assign mq_pop = give_job;
@@ -414,12 +439,11 @@ module descriptor_table
     if (rst | bist_active) begin
       file_valid <= '0;
     end else begin
-      if ((state == IDLE) & mq_valid & (mq_kind == OP_DATA[1:0]) & (match == 2'b00) & (free_0 | free_1) &
-          (~job_valid | job_ready)) begin
+      if (load_start) begin
         file_valid[free_0 ? 0 : 1] <= 1'b0;
         file_index[free_0 ? 0 : 1] <= mq_index;
       end
-      if ((state == LOAD) & give_job) begin
+      if (load_done) begin
         file_valid[load_file] <= 1'b1;
       end
       for (int f = 0; f < 2; f++) begin
@@ -447,6 +471,19 @@ module descriptor_table
       end
     end
   end
+
+  // Fields loaded in each file
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 2; f++) begin
+      if (load_start & ((free_0 ? 1'b0 : 1'b1) == 1'(f))) begin
+        file_loaded[f] <= '0;
+      end else if (field_return & (load_file == 1'(f))) begin
+        file_loaded[f] <= file_loaded[f] + 6'd1;
+      end
+    end
+  end
+
+  assign lane_loaded = file_loaded[lane_file];
 
   // Lane start pattern of the job's file
   assign job_init_field = file_init_field[job_file];

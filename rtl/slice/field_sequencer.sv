@@ -42,6 +42,7 @@ module field_sequencer
   input  logic [(LANES+1)*19-1:0] head_stride_mult,
   output logic                    lane_file,
   output logic [LANES*5-1:0]      lane_index,
+  input  logic [5:0]              lane_loaded,
   input  logic [LANES*32-1:0]     lane_entry,
 
   // Message queue
@@ -175,6 +176,7 @@ module field_sequencer
   logic              desc_complete;
   logic [24:0]       desc_length;
   logic              gen_emit;
+  logic              fields_loaded;
   logic              desc_gclk;
   logic              issue_base_gclk;
   logic              addr_gclk;
@@ -268,7 +270,17 @@ module field_sequencer
     end
   end
 
-  assign gen_emit = gen_active & desc_free & ~kill_gen;
+  // A layout still loading holds a group until its fields have arrived
+  always_comb begin
+    fields_loaded = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      if ({1'b0, gen_field[l]} >= lane_loaded) begin
+        fields_loaded = 1'b0;
+      end
+    end
+  end
+
+  assign gen_emit = gen_active & desc_free & ~kill_gen & (fields_loaded | (gen_kind != KIND_DATA));
 
   always_ff @(posedge clk) begin
     if (rst) begin

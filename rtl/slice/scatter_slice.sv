@@ -120,6 +120,7 @@ module scatter_slice
   logic [(LANES+1)*19-1:0]       head_stride_mult;
   logic                          lane_file;
   logic [LANES*5-1:0]            lane_index;
+  logic [5:0]                    lane_loaded;
   logic [LANES*32-1:0]           lane_entry;
   logic                          advance;
   logic [LANES-1:0]              issue_valid;

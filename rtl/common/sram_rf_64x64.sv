@@ -97,13 +97,15 @@ module sram_rf_64x64 (
 
   // BIST compare
   // The expected value travels with the read, and bist_mismatch is high
-  // exactly four cycles after the read was given on the BIST port.
+  // exactly four cycles after the read was given on the BIST port. The word is
+  // reduced to any one and any zero, so the expected bit picks a result rather
+  // than fanning out to every bit.
   always_ff @(posedge clk) begin
     check_issued <= bist_active & bist_re_q;
     expect_issued <= bist_value_q;
     check_ready <= check_issued;
     expect_ready <= expect_issued;
-    mismatch_q <= check_ready & (rdata_q != {WIDTH{expect_ready}});
+    mismatch_q <= check_ready && (expect_ready ? !(&rdata_q) : (|rdata_q));
   end
 
   assign bist_mismatch = mismatch_q;

@@ -100,7 +100,9 @@ module descriptor_table
   logic              load_file;
   logic [5:0]        read_count;
   logic              head_seen;
-  logic              derive;
+  logic [15:0]       head_stride;
+  logic [8:0]        head_record;
+  logic [5:0]        head_count;
   logic              head_return;
   logic              load_start;
   logic              load_done;
@@ -150,7 +152,7 @@ module descriptor_table
 
   // Layout load
   // The head is read in the cycle that the loader takes the message, and the
-  // job leaves once the head's multiples are derived. The fields keep loading
+  // job leaves in the cycle that the head returns. The fields keep loading
   // behind it, and the sequencer waits on the count of fields loaded.
   assign load_start = (state == IDLE) & mq_valid & (~job_valid | job_ready) & ~bist_active &
                       (mq_kind == OP_DATA[1:0]) & (match == 2'b00) & (free_0 | free_1);
@@ -301,17 +303,14 @@ module descriptor_table
     end
   end
 
-  // Multiples and lane start pattern, one cycle after the head
-  always_ff @(posedge clk) begin
-    derive <= head_return;
-  end
+  // Head fields as read
+  assign head_stride = tbl_rdata[15:0];
+  assign head_record = (tbl_rdata[24:16] == 9'd0) ? 9'd256 : tbl_rdata[24:16];
+  assign head_count = {1'b0, tbl_rdata[29:25]} + 6'd1;
 
   // Layout files, each entry and each head behind a clock gate of its own
   for (genvar f = 0; f < 2; f++) begin : g_file
     logic                    head_gclk;
-    logic                    derive_gclk;
-    logic [15:0]             stride_q;
-    logic [8:0]              record_q;
     logic [5:0]              fields_q;
     logic [(LANES+1)*12-1:0] size_mult_q;
     logic [(LANES+1)*19-1:0] stride_mult_q;
@@ -321,6 +320,8 @@ module descriptor_table
     logic [LANES*3-1:0]      init_step_q;
     logic [LANES-1:0]        init_carry_q;
 
+    // The multiples and the lane start pattern are derived from the head as it
+    // is read, so that the job can leave in the same cycle.
     clock_gate u_head_gate (
       .clk         (clk),
       .enable      (head_return & (load_file == 1'(f))),
@@ -329,32 +330,20 @@ module descriptor_table
     );
 
     always_ff @(posedge head_gclk) begin
-      stride_q <= tbl_rdata[15:0];
-      record_q <= (tbl_rdata[24:16] == 9'd0) ? 9'd256 : tbl_rdata[24:16];
-      fields_q <= {1'b0, tbl_rdata[29:25]} + 6'd1;
-    end
-
-    clock_gate u_derive_gate (
-      .clk         (clk),
-      .enable      (derive & (load_file == 1'(f))),
-      .test_enable (scan_en),
-      .gclk        (derive_gclk)
-    );
-
-    always_ff @(posedge derive_gclk) begin
+      fields_q <= head_count;
       for (int k = 0; k <= LANES; k++) begin
-        size_mult_q[12*k +: 12] <= 12'(k) * {3'd0, record_q};
-        stride_mult_q[19*k +: 19] <= 19'(k) * {3'd0, stride_q};
+        size_mult_q[12*k +: 12] <= 12'(k) * {3'd0, head_record};
+        stride_mult_q[19*k +: 19] <= 19'(k) * {3'd0, head_stride};
       end
       lane_mod_q <= 3'(LANES);
       lane_div_q <= 3'd0;
       for (int i = 0; i < LANES; i++) begin
         init_field_q[5*i +: 5] <= 5'(i);
         init_step_q[3*i +: 3] <= 3'd0;
-        init_carry_q[i] <= (6'(i + LANES) >= fields_q);
+        init_carry_q[i] <= (6'(i + LANES) >= head_count);
       end
       for (int n = 1; n <= LANES; n++) begin
-        if (fields_q == 6'(n)) begin
+        if (head_count == 6'(n)) begin
           lane_mod_q <= 3'(LANES % n);
           lane_div_q <= 3'(LANES / n);
           for (int i = 0; i < LANES; i++) begin
@@ -397,7 +386,7 @@ module descriptor_table
   // Job out
   assign give_job = ((state == IDLE) & mq_valid & (~job_valid | job_ready) & ~bist_active &
                      ((mq_kind == OP_FLUSH[1:0]) | ((mq_kind == OP_DATA[1:0]) & (match != 2'b00)))) |
-                    ((state == LOAD) & derive & ~job_given) |
+                    ((state == LOAD) & head_return & ~job_given) |
                     ((state == DESC_READ) & ((word_count == mq_count) | word_outside) & (~job_valid | job_ready));
 
   assign mq_pop = give_job;

@@ -117,7 +117,11 @@ module host_request
   assign line_last = line_read || line_high;
 
   assign mrg_ready = send_merge;
-  assign ord_ready = !line_valid || (send_ordered && line_last);
+  // The line register takes a new line only once it is empty, which keeps the
+  // credits and the merge stream off the write-combining buffer's decisions. A
+  // line then leaves at most every third cycle, which is still above what the
+  // stream's credits allow.
+  assign ord_ready = !line_valid;
   assign request_idle = !line_valid;
 
   // Credits

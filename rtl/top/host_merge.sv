@@ -1,8 +1,9 @@
 // Host request merge, lock table and response fan-out
 // Every slice stream beat enters a queue of its own, and each column offers
 // one write line and one read from its queue heads. The centre picks one offer
-// of each kind, checks it a cycle later against the lock table and the writes
-// in flight, and grants it. A granted line crosses from its column in two
+// of each kind and checks it a cycle later against the lock table and the
+// writes in flight. A write is granted in that cycle and a read in the next
+// one. A granted line crosses from its column in two
 // half-line beats and is assembled in front of the host write register, while
 // a granted read goes straight to the host read register and locks its line.
 module host_merge
@@ -139,8 +140,19 @@ module host_merge
   logic [SLICE_BITS-1:0]               read_cand_slice;
   logic [LINE_ADDR_W-1:0]              read_cand_addr;
   logic [LOCK_COPIES-1:0][LINE_ADDR_W-1:0] read_lock_addr;
-  logic [LINE_ADDR_W-1:0]              read_check_addr;
+  logic [LINE_ADDR_W-1:0]              read_flight_addr;
   logic [TAG_W-1:0]                    read_cand_tag;
+  logic                                read_checked_valid;
+  logic [SLICES-1:0]                   read_checked_held;
+  logic [SLICE_BITS-1:0]               read_checked_slice;
+  logic [LINE_ADDR_W-1:0]              read_checked_addr;
+  logic [TAG_W-1:0]                    read_checked_tag;
+  logic                                read_checked_hit;
+  logic                                read_checked_busy;
+  logic [2**TAG_W-1:0]                 lock_staying;
+  logic                                read_late_hit;
+  logic                                read_granted;
+  logic [LINE_ADDR_W-1:0]              read_granted_addr;
 
   // Grants
   logic [TAGS-1:0]                     lock_valid;
@@ -150,6 +162,7 @@ module host_merge
   logic [2**TAG_W-1:0]                 outstanding_padded;
   logic [TAGS-1:0]                     write_lock_hit;
   logic [TAGS-1:0]                     read_lock_hit;
+  logic [TAGS-1:0]                     lock_leaving;
   logic                                read_inflight_hit;
   logic                                write_grant;
   logic                                read_grant;
@@ -158,7 +171,7 @@ module host_merge
   logic [STREAMS-1:0]                  read_grant_q;
   logic [STREAMS-1:0]                  busy;
   logic                                write_cand_locked;
-  logic                                read_cand_conflict;
+  logic                                read_checked_conflict;
   logic [STREAMS-1:0]                  write_blocked;
   logic [SLICES-1:0]                   read_blocked;
   logic [SLOT_COUNT_W-1:0]             line_count;
@@ -361,7 +374,7 @@ module host_merge
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       read_eligible[s] = head_valid[2*s] && head_read[2*s] && !busy[2*s] && !read_blocked[s]
-                       && !read_cand_held[s]
+                       && !read_cand_held[s] && !read_checked_held[s]
                        && !lock_valid_padded[s*MERGE_BUFFERS + int'(head_tag[2*s])];
     end
   end
@@ -420,7 +433,7 @@ module host_merge
     read_cand_slice <= read_pick;
     read_cand_addr <= read_pick_addr;
     read_lock_addr <= {LOCK_COPIES{read_pick_addr}};
-    read_check_addr <= read_pick_addr;
+    read_flight_addr <= read_pick_addr;
     read_cand_tag <= {read_pick, read_pick_tag};
   end
 
@@ -431,7 +444,8 @@ module host_merge
   always_comb begin
     for (int e = 0; e < TAGS; e++) begin
       write_lock_hit[e] = lock_valid[e] && lock_addr[e] == write_lock_addr[e / COPY_TAGS];
-      read_lock_hit[e] = lock_valid[e] && lock_addr[e] == read_lock_addr[e / COPY_TAGS];
+      lock_leaving[e] = accepted_q && accepted_merge_q && accepted_tag_q == TAG_W'(e);
+      read_lock_hit[e] = lock_valid[e] && !lock_leaving[e] && lock_addr[e] == read_lock_addr[e / COPY_TAGS];
     end
   end
 
@@ -439,37 +453,69 @@ module host_merge
   // candidate being granted now, the grant pipeline, the line buffer and the
   // host write register.
   always_comb begin
-    read_inflight_hit = write_cand_valid && write_cand_addr == read_check_addr;
+    read_inflight_hit = write_cand_valid && write_cand_addr == read_flight_addr;
     for (int p = 0; p < 3; p++) begin
-      if (pipe_valid[p] && pipe_addr[p] == read_check_addr) begin
+      if (pipe_valid[p] && pipe_addr[p] == read_flight_addr) begin
         read_inflight_hit = 1'b1;
       end
     end
     for (int b = 0; b < BUFFER_LINES; b++) begin
-      if (buffer_valid[b] && buffer_addr[b] == read_check_addr) begin
+      if (buffer_valid[b] && buffer_addr[b] == read_flight_addr) begin
         read_inflight_hit = 1'b1;
       end
     end
-    if (host_wr_valid && host_wr_addr == read_check_addr) begin
+    if (host_wr_valid && host_wr_addr == read_flight_addr) begin
       read_inflight_hit = 1'b1;
     end
   end
 
+  // Read check stage
+  // A read candidate is checked against the locks and the writes in flight,
+  // and granted a cycle later, so the wide compares end in a register. The
+  // grant then only adds what entered in between: the write candidate of its
+  // own cycle and the read granted in the cycle before. Lock entries that
+  // leave while the candidate is checked are left out, so that the read
+  // does not sit out the picks behind a lock that is already gone.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_checked_valid <= 1'b0;
+      read_checked_held <= '0;
+      read_granted <= 1'b0;
+    end else begin
+      read_checked_valid <= read_cand_valid;
+      read_checked_held <= read_cand_held;
+      read_granted <= read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_checked_slice <= read_cand_slice;
+    read_checked_addr <= read_cand_addr;
+    read_checked_tag <= read_cand_tag;
+    read_checked_hit <= read_lock_hit != '0 || read_inflight_hit;
+    read_checked_busy <= lock_staying[read_cand_tag];
+    read_granted_addr <= read_checked_addr;
+  end
+
+  assign read_late_hit = (write_cand_valid && write_cand_addr == read_checked_addr)
+                       || (read_granted && read_granted_addr == read_checked_addr);
+
   // Grants
   // Tags 24 to 31 are never issued, and read as having no lock and no read.
   assign lock_valid_padded = {{(2**TAG_W-TAGS){1'b0}}, lock_valid};
+  assign lock_staying = {{(2**TAG_W-TAGS){1'b0}}, lock_valid & ~lock_leaving};
   assign outstanding_padded = {{(2**TAG_W-TAGS){1'b0}}, read_outstanding};
 
   assign write_cand_locked = !write_cand_merge && write_lock_hit != '0;
-  assign read_cand_conflict = read_lock_hit != '0 || read_inflight_hit;
+  assign read_checked_conflict = read_checked_hit || read_late_hit;
 
   assign write_grant = write_cand_valid
                      && !write_cand_locked
                      && line_count < SLOT_COUNT_W'(LINE_SLOTS);
 
-  assign read_grant = read_cand_valid
-                    && !read_cand_conflict
-                    && !lock_valid_padded[read_cand_tag]
+  assign read_grant = read_checked_valid
+                    && !read_checked_conflict
+                    && !read_checked_busy
                     && !read_skid_valid;
 
   // A candidate stopped by a lock or a write in flight sits out the picks
@@ -486,7 +532,7 @@ module host_merge
         end
       end
       for (int s = 0; s < SLICES; s++) begin
-        if (read_cand_valid && read_cand_conflict && read_cand_slice == SLICE_BITS'(s)) begin
+        if (read_checked_valid && read_checked_conflict && read_checked_slice == SLICE_BITS'(s)) begin
           read_blocked[s] <= 1'b1;
         end
       end
@@ -501,7 +547,7 @@ module host_merge
     end else begin
       write_grant_q <= write_grant ? STREAMS'(1) << write_cand_stream : '0;
       write_grant_qq <= write_grant_q;
-      read_grant_q <= read_grant ? STREAMS'(1) << (2 * int'(read_cand_slice)) : '0;
+      read_grant_q <= read_grant ? STREAMS'(1) << (2 * int'(read_checked_slice)) : '0;
     end
   end
 
@@ -524,7 +570,7 @@ module host_merge
       read_outstanding <= '0;
     end else begin
       for (int e = 0; e < TAGS; e++) begin
-        if (read_grant && read_cand_tag == TAG_W'(e)) begin
+        if (read_grant && read_checked_tag == TAG_W'(e)) begin
           lock_valid[e] <= 1'b1;
           read_outstanding[e] <= 1'b1;
         end else begin
@@ -539,8 +585,9 @@ module host_merge
     end
   end
 
-  // A free entry takes its candidate's address whether or not the read is
-  // granted, which keeps the grant off the address flops.
+  // A free entry takes the address of a candidate with its tag as the check
+  // starts, which keeps the grant off the address flops. No other candidate
+  // can bring that tag before the grant, since it belongs to one slice.
   for (genvar e = 0; e < TAGS; e++) begin : gen_lock
     logic                   lock_clk;
     logic [LINE_ADDR_W-1:0] addr_q;
@@ -793,8 +840,8 @@ module host_merge
       host_rd_addr <= read_skid_addr;
       host_rd_tag <= read_skid_tag;
     end else begin
-      host_rd_addr <= read_cand_addr;
-      host_rd_tag <= read_cand_tag;
+      host_rd_addr <= read_checked_addr;
+      host_rd_tag <= read_checked_tag;
     end
   end
 
@@ -802,8 +849,8 @@ module host_merge
   // a read that is granted while the host register is busy.
   always_ff @(posedge clk) begin
     if (!read_skid_hold) begin
-      read_skid_addr <= read_cand_addr;
-      read_skid_tag <= read_cand_tag;
+      read_skid_addr <= read_checked_addr;
+      read_skid_tag <= read_checked_tag;
     end
   end
 
@@ -911,6 +958,7 @@ module host_merge
            && pop == '0
            && !write_cand_valid
            && !read_cand_valid
+           && !read_checked_valid
            && pipe_valid == '0
            && buffer_empty
            && line_count == '0

@@ -226,9 +226,9 @@ trial placements of a scratch slice and top served the layout scripts.
      - pass, as on the RTL
    * - reset
      - RTL of both levels
-     - every control output known, flush done and stray flag set, but the
-       run fails because two assertions of ``write_combine`` fire at the
-       first edge, while ``rst`` is still unknown
+     - pass, flush done and stray flag set. An earlier version failed
+       because two assertions of ``write_combine`` fired at the first edge,
+       while ``rst`` was still unknown
    * - reset
      - synthesized top and slice netlists
      - pass

@@ -1,4 +1,4 @@
-# Shared steps of the netlist simulations and the target scripts
+# Common steps of the netlist simulations and the target scripts
 
 import os
 import re

@@ -12,11 +12,11 @@ MAX_LENGTH = 1500
 
 
 def package_value(name):
-    """A size of the shared package, which sets the chain counts of both levels."""
-    text = common.need_file(common.ROOT / "rtl" / "common" / "scatter_pkg.sv", "shared package").read_text()
+    """A size from scatter_pkg, which sets the chain counts of both levels."""
+    text = common.need_file(common.ROOT / "rtl" / "common" / "scatter_pkg.sv", "package").read_text()
     match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
     if not match:
-        raise common.CheckError(f"the shared package gives no number for {name}")
+        raise common.CheckError(f"scatter_pkg gives no number for {name}")
     return int(match.group(1))
 
 

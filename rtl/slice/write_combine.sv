@@ -181,9 +181,9 @@ module write_combine
   logic                   access_write;
   logic [SLOT_W-1:0]      access_slot;
   logic                   park_clk;
-  logic [LINE_ADDR_W-1:0] park_addr;
-  logic [LINE_W-1:0]      park_data;
-  logic [LINE_BYTES-1:0]  park_mask;
+  logic [LINE_ADDR_W-1:0] park_addr_n;
+  logic [LINE_W-1:0]      park_data_n;
+  logic [LINE_BYTES-1:0]  park_mask_n;
 
   assign run = !bist_active;
 
@@ -365,7 +365,8 @@ module write_combine
   // Accesses are registered here and drive the macros in the next cycle, since
   // the macros stand at the far ends of the slice's side edges. A parked line
   // is copied whole as it parks, because the open line takes the new line in
-  // the same cycle.
+  // the same cycle. The copy is held inverted: the kit's scan flops have only an
+  // inverted output, so the copy then needs no inverter on either side.
   always_ff @(posedge clk) begin
     if (rst) begin
       access_read <= 1'b0;
@@ -388,25 +389,25 @@ module write_combine
   );
 
   always_ff @(posedge park_clk) begin
-    park_addr <= open_addr;
-    park_data <= open_data;
-    park_mask <= open_mask;
+    park_addr_n <= ~open_addr;
+    park_data_n <= ~open_data;
+    park_mask_n <= ~open_mask;
   end
 
   assign wcd_ce = access_read || access_write;
   assign wcd_we = access_write;
   assign wcd_addr = access_slot;
-  assign wcd_wdata = park_data;
+  assign wcd_wdata = ~park_data_n;
 
   assign tag_we = access_write;
   assign tag_waddr = access_slot;
-  assign tag_wdata = {{(64 - LINE_ADDR_W){1'b0}}, park_addr};
+  assign tag_wdata = {{(64 - LINE_ADDR_W){1'b0}}, ~park_addr_n};
   assign tag_re = access_read;
   assign tag_raddr = access_slot;
 
   assign msk_we = access_write;
   assign msk_waddr = access_slot;
-  assign msk_wdata = park_mask;
+  assign msk_wdata = ~park_mask_n;
   assign msk_re = access_read;
   assign msk_raddr = access_slot;
 

@@ -1,11 +1,11 @@
 // Host request merge, lock table and response fan-out
 // Every slice stream beat enters a queue of its own, and each column offers
 // one write line and one read from its queue heads. The centre picks one offer
-// of each kind and checks it a cycle later against the lock table and the
-// writes in flight. A write is granted in that cycle and a read in the next
-// one. A granted line crosses from its column in two
-// half-line beats and is assembled in front of the host write register, while
-// a granted read goes straight to the host read register and locks its line.
+// of each kind, checks it a cycle later against the lock table (a read also
+// against the writes in flight) and grants it in the cycle after the check.
+// A granted line crosses from its column in two half-line beats and is
+// assembled in front of the host write register, while a granted read goes
+// straight to the host read register and locks its line.
 module host_merge
   import scatter_pkg::*;
 (
@@ -123,6 +123,15 @@ module host_merge
   logic [LINE_ADDR_W-1:0]              write_cand_addr;
   logic [LOCK_COPIES-1:0][LINE_ADDR_W-1:0] write_lock_addr;
   logic [TAG_W-1:0]                    write_cand_tag;
+  logic                                write_checked_valid;
+  logic [STREAMS-1:0]                  write_checked_held;
+  logic [STREAM_W-1:0]                 write_checked_stream;
+  logic [COLUMN_W-1:0]                 write_checked_column;
+  logic                                write_checked_merge;
+  logic [LINE_ADDR_W-1:0]              write_checked_addr;
+  logic [TAG_W-1:0]                    write_checked_tag;
+  logic                                write_checked_hit;
+  logic                                write_late_hit;
 
   logic [SLICES-1:0]                   read_eligible;
   logic                                read_found;
@@ -170,7 +179,7 @@ module host_merge
   logic [STREAMS-1:0]                  write_grant_qq;
   logic [STREAMS-1:0]                  read_grant_q;
   logic [STREAMS-1:0]                  busy;
-  logic                                write_cand_locked;
+  logic                                write_checked_locked;
   logic                                read_checked_conflict;
   logic [STREAMS-1:0]                  write_blocked;
   logic [SLICES-1:0]                   read_blocked;
@@ -281,7 +290,7 @@ module host_merge
   always_comb begin
     for (int k = 0; k < STREAMS; k++) begin
       write_eligible[k] = head_line[k] && !busy[k] && !write_blocked[k]
-                        && !write_cand_held[stream_column(k)];
+                        && !write_cand_held[stream_column(k)] && !write_checked_held[k];
     end
   end
 
@@ -443,17 +452,18 @@ module host_merge
   // copy serves six entries.
   always_comb begin
     for (int e = 0; e < TAGS; e++) begin
-      write_lock_hit[e] = lock_valid[e] && lock_addr[e] == write_lock_addr[e / COPY_TAGS];
       lock_leaving[e] = accepted_q && accepted_merge_q && accepted_tag_q == TAG_W'(e);
+      write_lock_hit[e] = lock_valid[e] && !lock_leaving[e] && lock_addr[e] == write_lock_addr[e / COPY_TAGS];
       read_lock_hit[e] = lock_valid[e] && !lock_leaving[e] && lock_addr[e] == read_lock_addr[e / COPY_TAGS];
     end
   end
 
-  // A read waits for every write of its line from grant to acceptance: the
-  // candidate being granted now, the grant pipeline, the line buffer and the
+  // A read waits for every write of its line from candidate to acceptance:
+  // both write candidate stages, the grant pipeline, the line buffer and the
   // host write register.
   always_comb begin
-    read_inflight_hit = write_cand_valid && write_cand_addr == read_flight_addr;
+    read_inflight_hit = (write_cand_valid && write_cand_addr == read_flight_addr)
+                      || (write_checked_valid && write_checked_addr == read_flight_addr);
     for (int p = 0; p < 3; p++) begin
       if (pipe_valid[p] && pipe_addr[p] == read_flight_addr) begin
         read_inflight_hit = 1'b1;
@@ -470,12 +480,13 @@ module host_merge
   end
 
   // Read check stage
-  // A read candidate is checked against the locks and the writes in flight,
-  // and granted a cycle later, so the wide compares end in a register. The
-  // grant then only adds what entered in between: the write candidate of its
-  // own cycle and the read granted in the cycle before. Lock entries that
-  // leave while the candidate is checked are left out, so that the read
-  // does not sit out the picks behind a lock that is already gone.
+  // Both kinds of candidate are checked against the locks (and a read also
+  // against the writes in flight) and granted a cycle later, so the wide
+  // compares end in a register. The grant then only adds the lock of the
+  // read granted in the cycle before. A write granted in the same cycle as a
+  // read was a candidate when the read's check began, so it is already in
+  // that check. Lock entries that leave while a candidate is checked are left
+  // out, so that no candidate sits out the picks behind a lock that is gone.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_checked_valid <= 1'b0;
@@ -497,8 +508,28 @@ module host_merge
     read_granted_addr <= read_checked_addr;
   end
 
-  assign read_late_hit = (write_cand_valid && write_cand_addr == read_checked_addr)
-                       || (read_granted && read_granted_addr == read_checked_addr);
+  assign read_late_hit = read_granted && read_granted_addr == read_checked_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_checked_valid <= 1'b0;
+      write_checked_held <= '0;
+    end else begin
+      write_checked_valid <= write_cand_valid;
+      write_checked_held <= write_cand_valid ? STREAMS'(1) << write_cand_stream : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_checked_stream <= write_cand_stream;
+    write_checked_column <= write_cand_column;
+    write_checked_merge <= write_cand_merge;
+    write_checked_addr <= write_cand_addr;
+    write_checked_tag <= write_cand_tag;
+    write_checked_hit <= !write_cand_merge && write_lock_hit != '0;
+  end
+
+  assign write_late_hit = !write_checked_merge && read_granted && read_granted_addr == write_checked_addr;
 
   // Grants
   // Tags 24 to 31 are never issued, and read as having no lock and no read.
@@ -506,11 +537,11 @@ module host_merge
   assign lock_staying = {{(2**TAG_W-TAGS){1'b0}}, lock_valid & ~lock_leaving};
   assign outstanding_padded = {{(2**TAG_W-TAGS){1'b0}}, read_outstanding};
 
-  assign write_cand_locked = !write_cand_merge && write_lock_hit != '0;
+  assign write_checked_locked = write_checked_hit || write_late_hit;
   assign read_checked_conflict = read_checked_hit || read_late_hit;
 
-  assign write_grant = write_cand_valid
-                     && !write_cand_locked
+  assign write_grant = write_checked_valid
+                     && !write_checked_locked
                      && line_count < SLOT_COUNT_W'(LINE_SLOTS);
 
   assign read_grant = read_checked_valid
@@ -527,7 +558,7 @@ module host_merge
       read_blocked <= '0;
     end else begin
       for (int k = 0; k < STREAMS; k++) begin
-        if (write_cand_valid && write_cand_locked && write_cand_stream == STREAM_W'(k)) begin
+        if (write_checked_valid && write_checked_locked && write_checked_stream == STREAM_W'(k)) begin
           write_blocked[k] <= 1'b1;
         end
       end
@@ -545,7 +576,7 @@ module host_merge
       write_grant_qq <= '0;
       read_grant_q <= '0;
     end else begin
-      write_grant_q <= write_grant ? STREAMS'(1) << write_cand_stream : '0;
+      write_grant_q <= write_grant ? STREAMS'(1) << write_checked_stream : '0;
       write_grant_qq <= write_grant_q;
       read_grant_q <= read_grant ? STREAMS'(1) << (2 * int'(read_checked_slice)) : '0;
     end
@@ -647,10 +678,10 @@ module host_merge
   end
 
   always_ff @(posedge clk) begin
-    pipe_addr[0] <= write_cand_addr;
-    pipe_merge[0] <= write_cand_merge;
-    pipe_tag[0] <= write_cand_tag;
-    pipe_column[0] <= write_cand_column;
+    pipe_addr[0] <= write_checked_addr;
+    pipe_merge[0] <= write_checked_merge;
+    pipe_tag[0] <= write_checked_tag;
+    pipe_column[0] <= write_checked_column;
     for (int p = 1; p < 3; p++) begin
       pipe_addr[p] <= pipe_addr[p-1];
       pipe_merge[p] <= pipe_merge[p-1];
@@ -957,6 +988,7 @@ module host_merge
       idle <= head_valid == '0
            && pop == '0
            && !write_cand_valid
+           && !write_checked_valid
            && !read_cand_valid
            && !read_checked_valid
            && pipe_valid == '0

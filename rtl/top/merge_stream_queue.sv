@@ -38,6 +38,10 @@ module merge_stream_queue
   logic [DEPTH-1:0]       head_select;
   logic [DEPTH-1:0]       data_select;
   logic                   head_high;
+  logic [2:0]             count_next;
+  logic [DEPTH-1:0]       next_select;
+  logic                   next_read;
+  logic                   next_high;
 
   // Storage
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
@@ -70,6 +74,8 @@ module merge_stream_queue
     assign entry_data[e] = data_q;
   end
 
+  assign count_next = count + 3'(push) - 3'(pop);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
@@ -77,7 +83,7 @@ module merge_stream_queue
       credit <= 1'b0;
     end else begin
       write_ptr <= write_ptr + 2'(push);
-      count <= count + 3'(push) - 3'(pop);
+      count <= count_next;
       credit <= pop;
     end
   end
@@ -111,8 +117,27 @@ module merge_stream_queue
   end
 
   // A write is offered only once both of its halves are queued, so the
-  // column can send them in two consecutive cycles.
+  // column can send them in two consecutive cycles. The flag is registered
+  // from the next head, which is always stored by the time two beats are.
+  assign next_select = pop ? {head_select[DEPTH-2:0], head_select[DEPTH-1]} : head_select;
+
+  always_comb begin
+    next_read = 1'b0;
+    next_high = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      next_read = next_read | (next_select[e] & entry_read[e]);
+      next_high = next_high | (next_select[e] & entry_high[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_line <= 1'b0;
+    end else begin
+      head_line <= count_next >= 3'd2 && !next_read && !next_high;
+    end
+  end
+
   assign head_valid = count != 3'd0;
-  assign head_line = count >= 3'd2 && !head_read && !head_high;
 
 endmodule

@@ -10,3 +10,8 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 # Pictures and DEF reading in the open tool
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# Simulation for the project's own checks (four-state, scan and BIST runs)
+SIM = poppy sim
+export SIM
+export PNR

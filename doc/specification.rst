@@ -354,6 +354,9 @@ Slice behaviour at its ports and between its units:
 * Eviction is lazy. A partial line stays in its slot until another partial
   line needs the slot or a flush comes. A full line never evicts: it leaves
   from the open line and only drops an older copy of itself from its slot.
+* A slice's ordered stream carries at most one line every three cycles, or
+  one read every two, which is above the 0.29 lines a cycle that its credits
+  allow.
 * In the slice's request path, merge beats go ahead of ordered beats. The two
   beats of a line on one stream come low then high, but may have idle cycles
   or the other stream's beats between them.
@@ -520,7 +523,10 @@ must be written again afterwards.
 
 All seven macros share one address, 0 to 255 in each element (255 downward
 in the descending ones), and each macro is accessed only below its depth. A
-run takes 2,566 ``clk`` cycles from ``bist_start`` to ``bist_done`` (1.64 us).
+run takes 2,567 ``clk`` cycles from ``bist_start`` to ``bist_done`` (1.64 us).
+The slice registers ``bist_start`` on entry, so done and the fail flags clear
+two cycles after it. Each wrapper registers the BIST access next to its macro
+and reports a mismatch four cycles after the read.
 Fail flags collect from the second element on, and a ``bist_start`` during a
 run restarts it. The wrappers have no reset, and the macros' clocks run in
 scan shift, so their contents are also lost across scan.

@@ -130,6 +130,7 @@ module descriptor_table
   logic              free_1;
   logic              give_job;
   logic [7:0]        limit_queue;
+  logic              job_free;
   logic [7:0]        limit_job;
   logic [7:0]        limit_written;
   logic              word_start;
@@ -401,8 +402,12 @@ module descriptor_table
     end
   end
 
+  // A free job register follows the queue head, so the late job decision only
+  // sets job_valid instead of loading a hundred flops.
+  assign job_free = ~job_valid | job_ready;
+
   always_ff @(posedge clk) begin
-    if (give_job) begin
+    if (job_free) begin
       job_kind <= mq_kind;
       job_slot <= mq_slot;
       job_file <= (state == LOAD) ? load_file : match[1];
@@ -413,14 +418,12 @@ module descriptor_table
   end
 
   // Entries of the job's message written so far, as of the end of this cycle
-  // Both slots are looked up and the job decision only picks one, since it
-  // settles late.
   assign limit_written = stage_written + 8'(stage_write);
   assign limit_queue = msg_complete[mq_slot] ? msg_end[8*mq_slot +: 8] : limit_written;
   assign limit_job = msg_complete[job_slot] ? msg_end[8*job_slot +: 8] : limit_written;
 
   always_ff @(posedge clk) begin
-    job_limit <= give_job ? limit_queue : limit_job;
+    job_limit <= job_free ? limit_queue : limit_job;
   end
 
   // File ownership

@@ -177,9 +177,7 @@ module field_sequencer
   logic [24:0]       desc_length;
   logic              gen_emit;
   logic              fields_loaded;
-  logic              desc_gclk;
   logic              issue_base_gclk;
-  logic              addr_gclk;
 
   // Fetch
   logic [7:0]        fetch_ptr;
@@ -209,7 +207,7 @@ module field_sequencer
   assign job_take = job_valid & job_ready;
   assign job_ready = ~gen_active & ~bist_active;
   assign next_tag = gen_tag + 2'd1;
-  assign head_file = job_take ? job_file : gen_head_file;
+  assign head_file = gen_active ? gen_head_file : job_file;
 
   // Generator step
   always_comb begin
@@ -232,7 +230,7 @@ module field_sequencer
 
   // Multiples for the next group, looked up as the group before it leaves
   always_comb begin
-    if (job_take) begin
+    if (~gen_active) begin
       step_index = head_lane_div + 3'(job_init_carry[0]);
       for (int l = 0; l < LANES; l++) begin
         lane_step_index[l] = job_init_step[3*l +: 3];
@@ -381,20 +379,17 @@ module field_sequencer
   end
 
   // Descriptor stage lanes
-  clock_gate u_desc_gate (
-    .clk         (clk),
-    .enable      (gen_emit),
-    .test_enable (scan_en),
-    .gclk        (desc_gclk)
-  );
-
-  always_ff @(posedge desc_gclk) begin
-    desc_dest <= gen_dest;
-    for (int l = 0; l < LANES; l++) begin
-      desc_entry[l] <= lane_entry[32*l +: 32];
-      desc_record[l] <= gen_pay + 25'(lane_size_step[l]);
-      desc_stage[l] <= gen_stage + lane_size_step[l];
-      desc_stride_off[l] <= lane_stride_step[l];
+  // These and the address stage load on the pipeline's moves, which settle too
+  // late for a clock gate's enable.
+  always_ff @(posedge clk) begin
+    if (gen_emit) begin
+      desc_dest <= gen_dest;
+      for (int l = 0; l < LANES; l++) begin
+        desc_entry[l] <= lane_entry[32*l +: 32];
+        desc_record[l] <= gen_pay + 25'(lane_size_step[l]);
+        desc_stage[l] <= gen_stage + lane_size_step[l];
+        desc_stride_off[l] <= lane_stride_step[l];
+      end
     end
   end
 
@@ -423,26 +418,21 @@ module field_sequencer
   end
 
   // Address stage lanes, with the struct address kept as a base and an offset a lane
-  clock_gate u_addr_gate (
-    .clk         (clk),
-    .enable      (desc_move),
-    .test_enable (scan_en),
-    .gclk        (addr_gclk)
-  );
+  always_ff @(posedge clk) begin
+    if (desc_move) begin
+      addr_dest_base <= desc_dest;
+      for (int l = 0; l < LANES; l++) begin
+        logic [8:0] source_offset;
+        logic [9:0] source_last;
 
-  always_ff @(posedge addr_gclk) begin
-    addr_dest_base <= desc_dest;
-    for (int l = 0; l < LANES; l++) begin
-      logic [8:0] source_offset;
-      logic [9:0] source_last;
-
-      source_offset = desc_entry[l][31:23];
-      source_last = {1'b0, source_offset} + {7'd0, desc_entry[l][2:0]};
-      addr_pos[l] <= desc_stage[l] + {3'd0, source_offset};
-      addr_last_entry[l] <= 8'((desc_stage[l] + {2'd0, source_last}) >> 4);
-      addr_pay_last[l] <= desc_record[l] + 25'(source_last);
-      addr_dest_offset[l] <= DEST_OFFSET_W'(desc_stride_off[l]) + DEST_OFFSET_W'(desc_entry[l][22:7]);
-      addr_control[l] <= desc_entry[l][6:0];
+        source_offset = desc_entry[l][31:23];
+        source_last = {1'b0, source_offset} + {7'd0, desc_entry[l][2:0]};
+        addr_pos[l] <= desc_stage[l] + {3'd0, source_offset};
+        addr_last_entry[l] <= 8'((desc_stage[l] + {2'd0, source_last}) >> 4);
+        addr_pay_last[l] <= desc_record[l] + 25'(source_last);
+        addr_dest_offset[l] <= DEST_OFFSET_W'(desc_stride_off[l]) + DEST_OFFSET_W'(desc_entry[l][22:7]);
+        addr_control[l] <= desc_entry[l][6:0];
+      end
     end
   end
 

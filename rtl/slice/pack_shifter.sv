@@ -58,8 +58,6 @@ module pack_shifter
   logic                    into_head;
   logic                    into_tail;
   logic [LANES*ADDR_W-1:0] lane_addr;
-  logic                    head_gclk;
-  logic                    tail_gclk;
   logic                    out_gclk;
   logic [LANES*64-1:0]     head_value;
   logic [LANES*ADDR_W-1:0] head_addr;
@@ -355,22 +353,17 @@ module pack_shifter
     end
   end
 
-  // Queue entries, each behind its own clock gate
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (into_head | pop),
-    .test_enable (scan_en),
-    .gclk        (head_gclk)
-  );
-
-  always_ff @(posedge head_gclk) begin
+  // Queue entries
+  // They load on the pop decision, which settles too late for a clock gate's
+  // enable, so they keep plain load enables.
+  always_ff @(posedge clk) begin
     if (into_head) begin
       head_value <= lane_value;
       head_addr <= lane_addr;
       head_dst <= lane_dst;
       head_end <= lane_end;
       head_first <= starting & (|lane_valid);
-    end else begin
+    end else if (pop) begin
       head_value <= tail_value;
       head_addr <= tail_addr;
       head_dst <= tail_dst;
@@ -379,19 +372,14 @@ module pack_shifter
     end
   end
 
-  clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (into_tail),
-    .test_enable (scan_en),
-    .gclk        (tail_gclk)
-  );
-
-  always_ff @(posedge tail_gclk) begin
-    tail_value <= lane_value;
-    tail_addr <= lane_addr;
-    tail_dst <= lane_dst;
-    tail_end <= lane_end;
-    tail_first <= starting & (|lane_valid);
+  always_ff @(posedge clk) begin
+    if (into_tail) begin
+      tail_value <= lane_value;
+      tail_addr <= lane_addr;
+      tail_dst <= lane_dst;
+      tail_end <= lane_end;
+      tail_first <= starting & (|lane_valid);
+    end
   end
 
   assign queue_value = '{head_value, tail_value};

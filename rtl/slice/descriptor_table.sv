@@ -34,6 +34,11 @@ module descriptor_table
   input  logic [8*8-1:0]          msg_end,
   input  logic                    stage_write,
 
+  // Header in the ingress's chunk register, pushed this cycle
+  input  logic                    header_push,
+  input  logic [1:0]              header_kind,
+  input  logic [7:0]              header_index,
+
   // Descriptor words from the staging ring
   input  logic [7:0]              stage_written,
   output logic                    word_read,
@@ -82,6 +87,9 @@ module descriptor_table
 
   state_t            state;
 
+  // Tag of a head read ahead of the queue, above every field tag
+  localparam logic [5:0] PREFETCH_TAG = 6'd63;
+
   // Layout files
   logic [31:0]       file_entry [2][MAX_FIELDS];
   logic [1:0]        file_valid;
@@ -105,6 +113,11 @@ module descriptor_table
   logic [5:0]        head_count;
   logic              head_return;
   logic              load_start;
+  logic              prefetch;
+  logic              prefetched;
+  logic              prefetch_hit;
+  logic [7:0]        prefetch_index;
+  logic              prefetch_taken;
   logic              load_done;
   logic              job_given;
   logic [5:0]        file_loaded [2];
@@ -159,8 +172,27 @@ module descriptor_table
                       (mq_kind == OP_DATA[1:0]) & (match == 2'b00) & (free_0 | free_1);
   assign load_done = (state == LOAD) & read_pipe[2] & head_seen & (field_slot + 6'd1 == file_fields[load_file]);
 
+  // A data header that reaches an idle loader has its layout head read a
+  // cycle before the queue shows it. The read carries its own tag and counts
+  // as the head only if the next cycle starts a load of the same index, which
+  // may be an older message's if the queue was not empty.
+  assign prefetch = (state == IDLE) & ~mq_valid & header_push & (header_kind == OP_DATA[1:0]) & ~bist_active;
+  assign prefetch_hit = load_start & prefetched & (prefetch_index == mq_index);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefetched <= 1'b0;
+    end else begin
+      prefetched <= prefetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prefetch_index <= header_index;
+  end
+
   // Table port
-  assign table_read = load_start |
+  assign table_read = load_start | prefetch |
                       ((state == LOAD) & (read_count <= 6'd32) & (~head_seen | (read_count <= file_fields[load_file])));
   assign table_write = (state == DESC_WRITE) & ~word_outside & (word_count != mq_count);
   assign write_addr = mq_index + word_count[7:0];
@@ -180,7 +212,7 @@ module descriptor_table
     if (table_write) begin
       tbl_addr <= write_addr;
     end else if (state == IDLE) begin
-      tbl_addr <= mq_index;
+      tbl_addr <= prefetch ? header_index : mq_index + 8'(prefetch_hit);
     end else begin
       tbl_addr <= file_index[load_file] + 8'(read_count);
     end
@@ -250,7 +282,8 @@ module descriptor_table
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       word_count <= '0;
-      read_count <= 6'(load_start);
+      read_count <= load_start ? (prefetch_hit ? 6'd2 : 6'd1) : 6'd0;
+      prefetch_taken <= prefetch_hit;
       head_seen <= 1'b0;
       job_given <= 1'b0;
       load_file <= free_0 ? 1'b0 : 1'b1;
@@ -264,7 +297,7 @@ module descriptor_table
       if (table_read & ~bist_active) begin
         read_count <= read_count + 6'd1;
       end
-      if (read_pipe[2] & (read_tag[2] == 6'd0)) begin
+      if (head_return) begin
         head_seen <= 1'b1;
       end
     end
@@ -286,14 +319,20 @@ module descriptor_table
   end
 
   always_ff @(posedge clk) begin
-    read_tag[0] <= load_start ? 6'd0 : read_count;
+    if (prefetch) begin
+      read_tag[0] <= PREFETCH_TAG;
+    end else if (load_start) begin
+      read_tag[0] <= 6'(prefetch_hit);
+    end else begin
+      read_tag[0] <= read_count;
+    end
     read_tag[1] <= read_tag[0];
     read_tag[2] <= read_tag[1];
   end
 
   assign field_slot = read_tag[2] - 6'd1;
 
-  assign head_return = read_pipe[2] & (read_tag[2] == 6'd0);
+  assign head_return = read_pipe[2] & ((read_tag[2] == 6'd0) | (prefetch_taken & (read_tag[2] == PREFETCH_TAG)));
   assign field_return = read_pipe[2] & (field_slot < file_fields[load_file]) & head_seen;
 
   always_ff @(posedge clk) begin

@@ -85,6 +85,9 @@ module scatter_slice
   logic [7:0]                    mq_start;
   logic [15:0]                   mq_count;
   logic [ADDR_W-1:0]             mq_base;
+  logic                          header_push;
+  logic [1:0]                    header_kind;
+  logic [7:0]                    header_index;
   logic [7:0]                    msg_complete;
   logic [8*25-1:0]               msg_length;
   logic [8*8-1:0]                msg_end;

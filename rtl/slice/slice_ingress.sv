@@ -36,6 +36,11 @@ module slice_ingress
   output logic [7:0]               mq_start,
   input  logic                     mq_pop,
 
+  // Header being pushed, for the table loader's early head read
+  output logic                     header_push,
+  output logic [1:0]               header_kind,
+  output logic [7:0]               header_index,
+
   // Completion of every slot
   output logic [7:0]               msg_complete,
   output logic [8*25-1:0]          msg_length,
@@ -120,6 +125,10 @@ module slice_ingress
       end
     end
   end
+
+  assign header_push = push;
+  assign header_kind = chunk_data[1:0];
+  assign header_index = chunk_data[15:8];
 
   // Payload to the ring
   assign stage_write = chunk_valid & ~first & keep;

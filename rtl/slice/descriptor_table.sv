@@ -121,6 +121,8 @@ module descriptor_table
   logic              load_done;
   logic              job_given;
   logic [5:0]        file_loaded [2];
+  logic              field_arriving;
+  logic [31:0]       arriving_entry;
   logic              field_return;
   logic [8:0]        record_offset;
   logic [2:0]        read_pipe;
@@ -416,7 +418,7 @@ module descriptor_table
       );
 
       always_ff @(posedge entry_gclk) begin
-        entry_q <= {record_offset, tbl_rdata[23:8], tbl_rdata[6:0]};
+        entry_q <= arriving_entry;
       end
 
       assign file_entry[f][e] = entry_q;
@@ -514,7 +516,11 @@ module descriptor_table
     end
   end
 
-  assign lane_loaded = file_loaded[lane_file];
+  // The field returning this cycle already counts, and the lane read ports
+  // take it straight from the read data.
+  assign field_arriving = field_return & (load_file == lane_file);
+  assign arriving_entry = {record_offset, tbl_rdata[23:8], tbl_rdata[6:0]};
+  assign lane_loaded = file_loaded[lane_file] + 6'(field_arriving);
 
   // Lane start pattern of the job's file
   assign job_init_field = file_init_field[job_file];
@@ -531,7 +537,11 @@ module descriptor_table
   // Lane read ports
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_entry[32*l +: 32] = file_entry[lane_file][lane_index[5*l +: 5]];
+      if (field_arriving & (field_slot[4:0] == lane_index[5*l +: 5])) begin
+        lane_entry[32*l +: 32] = arriving_entry;
+      end else begin
+        lane_entry[32*l +: 32] = file_entry[lane_file][lane_index[5*l +: 5]];
+      end
     end
   end
 

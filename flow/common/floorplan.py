@@ -229,6 +229,16 @@ def slice_plan(sizes, instances):
     return [0, 0, die_width, die_height], core, macro_list, pins, budget, [], []
 
 
+def band_tracks_per_um():
+    """Horizontal tracks a um of band height that wires along a band may take."""
+    track_share = {layer: float(share) for layer, share in
+                   (item.split(":") for item in env_list("BAND_TRACK_SHARE"))}
+    pitches = {"M2": ROW / 7, "M4": 0.048, "M6": 0.064}
+    # M2 keeps six of its seven tracks a row, since one lies on the rail.
+    free = {"M2": 6 / 7}
+    return sum(track_share[layer] * free.get(layer, 1.0) / pitches[layer] for layer in track_share)
+
+
 def engine_plan(sizes, instances):
     cells, scan, flops, macros = cell_budget(instances, sizes)
     block = os.environ["BLOCK"]
@@ -236,49 +246,67 @@ def engine_plan(sizes, instances):
     margin = env_float("CORE_MARGIN")
     west = env_float("WEST_STRIP")
     channel = env_float("SLICE_CHANNEL")
-    south = env_float("SOUTH_BAND")
     middle = env_float("MIDDLE_CHANNEL")
-    for name, width in (("WEST_STRIP", west), ("SLICE_CHANNEL", channel),
-                        ("SOUTH_BAND", south), ("MIDDLE_CHANNEL", middle)):
+    strip = env_float("RELAY_STRIP")
+    for name, width in (("WEST_STRIP", west), ("SLICE_CHANNEL", channel), ("MIDDLE_CHANNEL", middle)):
         if width > 12.0:
             sys.exit(f"floorplan: {name} of {width} um is wider than 12 um")
 
-    # North band from the tracks that cross each column boundary
-    wires = env_float("BAND_CROSSING_WIRES")
-    track_share = {layer: float(share) for layer, share in
-                   (item.split(":") for item in env_list("BAND_TRACK_SHARE"))}
-    pitches = {"M2": ROW / 7, "M4": 0.048, "M6": 0.064}
-    # M2 keeps six of its seven tracks a row, since one lies on the rail.
-    free = {"M2": 6 / 7}
-    per_um = sum(track_share[layer] * free.get(layer, 1.0) / pitches[layer] for layer in track_share)
-    band_for_tracks = wires / per_um
-
-    # Slice corners, kept on the grid that keeps their pins on the top's tracks
+    # Slice columns, kept on the grid that keeps their pins on the top's tracks.
+    # Each column's share of a band reaches to the middle of the channels.
     x0 = snap_up(west, BLOCK_STEP_X)
     pitch_x = snap_up(block_width + channel, BLOCK_STEP_X)
-    y0 = snap_up(south, BLOCK_STEP_Y)
-    y1 = snap_up(y0 + block_height + middle, BLOCK_STEP_Y)
     die_width = snap_up(x0 + 2 * pitch_x + block_width + margin, BLOCK_STEP_X)
-
-    # North band also from the cells of the host merge, which all live there
-    growth = cells * env_float("PLACE_GROWTH_PCT") / 100
-    utilization = env_float("CHANNEL_UTILIZATION") / 100
     core_width = die_width - 2 * margin
-    band_cells = unit_area(instances, sizes, os.environ["NORTH_BAND_UNIT"] + ".")
-    band_cells *= 1 + env_float("PLACE_GROWTH_PCT") / 100
-    band_for_cells = band_cells / utilization / core_width
-    north = snap_up(max(band_for_tracks, band_for_cells) + margin, BLOCK_STEP_Y)
-    die_height = snap_up(y1 + block_height + north, BLOCK_STEP_Y)
+    spans = []
+    for column in range(3):
+        x = x0 + column * pitch_x
+        x_low = margin if column == 0 else round(x - (pitch_x - block_width) / 2, 4)
+        x_high = round(die_width - margin, 4) if column == 2 else round(x + block_width + (pitch_x - block_width) / 2, 4)
+        spans.append((x_low, x_high))
+
+    growth = 1 + env_float("PLACE_GROWTH_PCT") / 100
+    utilization = env_float("CHANNEL_UTILIZATION") / 100
+    per_um = band_tracks_per_um()
+
+    def area(prefixes):
+        return growth * sum(unit_area(instances, sizes, prefix) for prefix in prefixes)
+
+    # South band: the ingress register and the six beat FIFOs, or the beat
+    # and the FIFOs' controls along it, whichever needs more
+    south_units = [f"{unit}." for unit in env_list("SOUTH_BAND_UNITS")]
+    south_cells = area(south_units)
+    south_for_cells = south_cells / utilization / core_width
+    south_for_tracks = env_float("SOUTH_CROSSING_WIRES") / per_um
+    south = max(south_for_cells, south_for_tracks)
+
+    # North band, bottom up: the north row's relays, each column's request
+    # queues and column stage, then the rest of the host merge. The half-line
+    # wires along the band may use its whole height.
+    def column_units(column):
+        return [f"u_host_merge.gen_slice[{column}].", f"u_host_merge.gen_slice[{column + 3}].",
+                f"u_host_merge.gen_column[{column}]."]
+
+    column_cells = [area(column_units(column)) for column in range(3)]
+    column_strip = snap_up(max(column_cells[c] / utilization / (spans[c][1] - spans[c][0]) for c in range(3)), ROW)
+    north_units = [f"{unit}." for unit in env_list("NORTH_BAND_UNITS")]
+    merge_cells = area(north_units) - sum(column_cells)
+    merge_strip = merge_cells / utilization / core_width
+    north_for_tracks = env_float("NORTH_CROSSING_WIRES") / per_um
+    north = strip + max(north_for_tracks, column_strip + merge_strip)
+
+    y0 = snap_up(south + margin, BLOCK_STEP_Y)
+    y1 = snap_up(y0 + block_height + middle, BLOCK_STEP_Y)
+    top = y1 + block_height
+    die_height = snap_up(top + north + margin, BLOCK_STEP_Y)
     core = [margin, margin, round(die_width - margin, 4), round(die_height - margin, 4)]
 
     places = []
-    y_rows = [y0, y1]
-    for row, y in enumerate(y_rows):
+    for row, y in enumerate([y0, y1]):
         for column in range(3):
             x = round(x0 + column * pitch_x, 4)
             places.append((f"u_slice{3 * row + column}", block, x, y, "R0"))
 
-    top = y1 + block_height
     regions = [
         ("west_strip", 0, y0, x0, top),
         ("south_band", 0, 0, die_width, y0),
@@ -289,38 +317,58 @@ def engine_plan(sizes, instances):
         left = round(places[column][2] + block_width, 4)
         regions.append((f"column_channel{column}", left, y0, places[column + 1][2], top))
 
-    # Fences along the data flow: each slice's beat FIFO in the band or
-    # channel under it, and the host merge in the north band
+    # Fences along the data flow, each cell in the first that names it. Each
+    # slice's host ports meet their relay registers right above the slice: in
+    # the middle channel for the south row, and at the foot of the north band
+    # for the north row. A column's request queues stand over the column, and
+    # the rest of the host merge above them. The ingress register and all six
+    # beat FIFOs stand in the south band, each column's pair under that column
+    # and the register over the middle one.
+    queue_top = round(top + strip + column_strip, 4)
     groups = []
-    for index, (role, _, x, y, _) in enumerate(places):
-        column = index % 3
-        x_low = margin if column == 0 else round(x - (pitch_x - block_width) / 2, 4)
-        x_high = core[2] if column == 2 else round(x + block_width + (pitch_x - block_width) / 2, 4)
-        if index < 3:
-            groups.append((f"fifo{index}", [f"u_ingress_dispatch.gen_fifo[{index}]."], x_low, margin, x_high, y0))
-        else:
-            groups.append((f"fifo{index}", [f"u_ingress_dispatch.gen_fifo[{index}]."], x_low, y0 + block_height, x_high, y1))
+    for column, (x_low, x_high) in enumerate(spans):
+        relay = [f"gen_relay[{column}]."] + (env_list("MIDDLE_CHANNEL_CELLS") if column == 1 else [])
+        groups.append((f"middle{column}", relay, x_low, y0 + block_height, x_high, y1))
+        groups.append((f"relay{column + 3}", [f"gen_relay[{column + 3}]."], x_low, top, x_high, top + strip))
+        groups.append((f"queues{column}", column_units(column), x_low, top + strip, x_high, queue_top))
+    groups.append(("merge", north_units, core[0], queue_top, core[2], core[3]))
+    for column in (0, 2, 1):
+        x_low, x_high = spans[column]
+        fifos = [f"u_ingress_dispatch.gen_fifo[{column}].", f"u_ingress_dispatch.gen_fifo[{column + 3}]."]
+        if column == 1:
+            fifos += south_units
+        groups.append((f"ingress{column}", fifos, x_low, margin, x_high, y0))
+    groups.append(("test", [f"{unit}." for unit in env_list("WEST_STRIP_UNITS")], core[0], y0, x0, top))
 
-    groups.append(("merge", [os.environ["NORTH_BAND_UNIT"] + "."], core[0], top, core[2], core[3]))
-
-    west_pins_top = top
+    # Pins by edge, and the west edge's single pins at the middle channel
+    # where the clock trunk and reset start
+    south_span = env_float("INGRESS_PIN_SPAN")
+    centre = die_width / 2
+    west_middle = env_list("PINS_WEST_MIDDLE")
     pins = [
-        ("south", env_list("PINS_SOUTH"), core[0], core[2]),
+        ("south", env_list("PINS_SOUTH"), round(centre - south_span / 2, 4), round(centre + south_span / 2, 4)),
         ("north", env_list("PINS_NORTH"), core[0], core[2]),
-        ("west", env_list("PINS_WEST"), core[1], west_pins_top),
+        ("west", west_middle, round(y0 + block_height, 4), round(y1, 4)),
+        ("west", [p for p in env_list("PINS_WEST") if p not in west_middle], core[1], top),
     ]
     budget = {
         "std_cell_area_um2": round(cells, 1),
         "flops": flops,
         "scan_growth_um2": round(scan, 1),
-        "tree_repair_growth_um2": round(growth, 1),
+        "tree_repair_growth_um2": round(cells * (growth - 1), 1),
         "block_size_um": [block_width, block_height],
         "band_tracks_per_um": round(per_um, 1),
-        "north_band_for_tracks_um": round(band_for_tracks, 2),
-        "north_band_cells_um2": round(band_cells, 1),
-        "north_band_for_cells_um": round(band_for_cells, 2),
+        "south_band_cells_um2": round(south_cells, 1),
+        "south_band_for_cells_um": round(south_for_cells, 2),
+        "south_band_for_tracks_um": round(south_for_tracks, 2),
+        "south_band_um": round(y0, 2),
+        "north_column_cells_um2": [round(value, 1) for value in column_cells],
+        "north_column_strip_um": column_strip,
+        "north_merge_cells_um2": round(merge_cells, 1),
+        "north_merge_strip_um": round(merge_strip, 2),
+        "north_band_for_tracks_um": round(north_for_tracks + strip, 2),
         "north_band_um": round(die_height - top, 2),
-        "channel_cells_planned_pct": round(100 * (cells + scan + growth)
+        "channel_cells_planned_pct": round(100 * (cells + scan) * growth
                                            / (core_width * (die_height - 2 * margin) - 6 * block_width * block_height), 1),
         "aspect_ratio": round(die_width / die_height, 3),
     }

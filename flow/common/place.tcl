@@ -4,32 +4,198 @@ source flow/common/timing.tcl
 source flow/common/scan.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Fences from the floorplan, by instance name
+# Fences from the floorplan, by instance name. A cell joins the first fence
+# that names a prefix of it, so a stage of a unit can stand apart from the rest.
 source $::env(PLAN_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set groups {}
+set members {}
 foreach fence $fences {
   lassign $fence name prefixes x0 y0 x1 y1
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  set members 0
+  dict set groups $name [odb::dbGroup_create $region $name]
+  dict set members $name 0
+}
+
+proc fence_of {plain} {
+  foreach fence $::fences {
+    foreach prefix [lindex $fence 1] {
+      if {[string first $prefix $plain] == 0} {
+        return [lindex $fence 0]
+      }
+    }
+  }
+  return {}
+}
+
+foreach inst [$block getInsts] {
+  set name [fence_of [string map {\\ {}} [$inst getName]]]
+  if {$name ne ""} {
+    [dict get $groups $name] addInst $inst
+    dict incr members $name
+  }
+}
+dict for {name count} $members {
+  if {$count == 0} {
+    error "place: fence $name holds nothing"
+  }
+}
+
+# Glue logic that synthesis left without a unit's name joins the fence of
+# most of the cells that it meets. Wide nets such as resets and scan_en are
+# not counted, since their loads are everywhere.
+set joined [llength $fences]
+while {$joined} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+      continue
+    }
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {$group ne "NULL"} {
+          dict incr votes [$group getName]
+        }
+      }
+    }
+    if {[dict size $votes]} {
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      [dict get $groups $best] addInst $inst
+      dict incr members $best
+      incr joined
+    }
+  }
+  puts "place: $joined glue cells joined fences"
+}
+dict for {name count} $members {
+  puts "place: fence $name holds $count cells"
+}
+
+# Registers at block pins
+# Each register that a block pin feeds, or that feeds one (through an
+# inverter at most), stands in its fence's rows nearest the pin, at the pin's
+# x and in the pins' order, so that the wire to the block stays straight and
+# the turn to the far side is taken where the band has tracks. They stay put
+# through global placement.
+proc pin_of_block {inst} {
+  foreach iterm [list [$inst findITerm D] [$inst findITerm QN]] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[$master getType] eq "BLOCK"} {
+        return $other
+      }
+      if {[$other getInst] ne $inst && [$master getName] in $::pin_repeaters} {
+        foreach far [[[[$other getInst] findITerm Y] getNet] getITerms] {
+          if {[[[$far getInst] getMaster] getType] eq "BLOCK"} {
+            return $far
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
+set pinned {}
+if {[info exists ::env(PIN_REGISTERS)]} {
+  set pin_repeaters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(INV|BUF)x} [$master getName]]} {
+        lappend pin_repeaters [$master getName]
+      }
+    }
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set wanted {}
   foreach inst [$block getInsts] {
     set plain [string map {\\ {}} [$inst getName]]
-    foreach prefix $prefixes {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach prefix $::env(PIN_REGISTERS) {
       if {[string first $prefix $plain] == 0} {
-        $group addInst $inst
-        incr members
+        set pin [pin_of_block $inst]
+        if {$pin ne "" && [$inst getGroup] ne "NULL"} {
+          set box [$pin getBBox]
+          lappend wanted [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+        }
         break
       }
     }
   }
-  if {$members == 0} {
-    error "place: fence $name holds nothing of $prefixes"
+
+  # Free stretches of each row: taps and end caps are already fixed there
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
   }
-  puts "place: fence $name holds $members cells"
+  set cursor {}
+  foreach item [lsort -integer -index 0 $wanted] {
+    lassign $item pin_x pin_y inst
+    set width [[$inst getMaster] getWidth]
+    set fence [lindex [[[$inst getGroup] getRegion] getBoundaries] 0]
+    set rows {}
+    for {set y [$fence yMin]} {$y + $row_height <= [$fence yMax]} {incr y $row_height} {
+      lappend rows [list [expr {abs($y - $pin_y)}] $y]
+    }
+    set best {}
+    foreach row [lsort -integer -index 0 $rows] {
+      set y [lindex $row 1]
+      set x [expr {max([$fence xMin], $pin_x - $width / 2) / $site_width * $site_width}]
+      if {[dict exists $cursor $y]} {
+        set x [expr {max($x, [dict get $cursor $y])}]
+      }
+      foreach span [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]] {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+          set x [expr {($high + $site_width - 1) / $site_width * $site_width}]
+        }
+      }
+      if {$x + $width > [$fence xMax]} {
+        continue
+      }
+      set shift [expr {abs($x + $width / 2 - $pin_x)}]
+      if {$best eq "" || $shift < [lindex $best 0]} {
+        set best [list $shift $x $y]
+      }
+      if {$shift < 4 * $row_height} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best shift x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict set cursor $y [expr {$x + $width}]
+    lappend pinned $inst
+  }
+  puts "place: [llength $pinned] registers stand at their block pins"
+}
+
+# Wire estimates of the level's long runs
+if {[info exists ::env(WIRE_RC_LAYERS)]} {
+  set_wire_rc -signal -layers $::env(WIRE_RC_LAYERS)
 }
 
 # Pins again, from a first placement that lets them float on their edges
@@ -38,15 +204,36 @@ source flow/common/pins.tcl
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
 
 # Chains by location
 scan_stitch $::env(STAGE_DIR)/scan_chains.json
 global_connect
 
+# The fences have set out the data flow. They go before repair, since the
+# legalizer keeps every cell outside a fence that it is not a member of, and
+# repair buffers and lockup latches belong to none.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # Electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair where the level's paths are mostly wire, which repair_design
+# buffers only for slew and load
+if {[info exists ::env(PLACE_SETUP_REPAIR)] && $::env(PLACE_SETUP_REPAIR)} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_pin_swap
+  detailed_placement
+}
 check_placement -verbose
 optimize_mirroring
 

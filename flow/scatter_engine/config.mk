@@ -12,22 +12,38 @@ export BLOCK_LIB_FAST = build/scatter_slice/views/scatter_slice_FF.lib
 export BLOCK_LIB_TYPICAL = build/scatter_slice/views/scatter_slice_TT.lib
 SYNTH_BLOCK_VIEWS = $(BLOCK_LEF)
 
-# Floorplan: regions measured from the die edge or between slices
+# Floorplan: channels between slices, at most 12 um
 export CORE_MARGIN = 1.08
 export WEST_STRIP = 11.664
 export SLICE_CHANNEL = 11.664
-export SOUTH_BAND = 10.8
 export MIDDLE_CHANNEL = 10.8
 export CHANNEL_UTILIZATION = 60
-# The host merge sits wholly in the north band, so the band holds its cells.
-export NORTH_BAND_UNIT = u_host_merge
 export PLACE_GROWTH_PCT = 14
-# Wires that cross each column boundary in the north band, east to west:
-# 256 write data, 256 response data, about 120 address, tag and control.
-export BAND_CROSSING_WIRES = 632
+
+# Edge bands, sized from the cells that they hold and the wires along them.
+# The south band holds the ingress register and all six beat FIFOs, and the
+# 512-bit beat plus about 60 push, flag and control wires cross each column
+# boundary there. The north band holds the host merge and the top's reset,
+# and 256 write data, 256 response data and about 120 address, tag and
+# control wires cross each column boundary.
+export SOUTH_BAND_UNITS = u_ingress_dispatch
+export SOUTH_CROSSING_WIRES = 572
+export NORTH_BAND_UNITS = u_host_merge u_reset_sync
+export NORTH_CROSSING_WIRES = 632
 # Share of each layer's tracks left for those wires after local wiring,
 # pin access and the M6 straps.
 export BAND_TRACK_SHARE = M2:0.4 M4:0.6 M6:0.6
+
+# Relay registers of a slice's host ports, in a strip over the slice's north
+# edge: 213 um2 of flops over 164 um of edge fill a third of 4.32 um.
+export RELAY_STRIP = 4.32
+# The flush completion pulse is registered half way between the bands.
+export MIDDLE_CHANNEL_CELLS = u_ingress_dispatch.flush_complete_q
+# Registers that stand at the slice pins that they serve: the relays and the
+# beat FIFOs' output registers
+export PIN_REGISTERS = gen_relay[ u_ingress_dispatch.gen_fifo[
+export WEST_STRIP_UNITS = u_jtag_tap u_mbist_top
+
 export MACRO_HALO = 0.54 0.54
 export TAP_DISTANCE = 25
 export MIN_ROUTING_LAYER = M2
@@ -37,7 +53,13 @@ export PIN_LAYER_VER = M5
 export PIN_MIN_DISTANCE = 0.384
 export PINS_SOUTH = in_*
 export PINS_NORTH = host_*
-export PINS_WEST = clk rst_n tck tms tdi tdo trst_n scan_* test_mode
+export PINS_WEST = clk rst_n tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*
+# The clock trunk and the reset run along the middle channel, and the TAP sits
+# in the west strip beside it.
+export PINS_WEST_MIDDLE = clk rst_n tck tms tdi tdo trst_n scan_en test_mode
+# The ingress register sits over the middle column, so that the six FIFOs'
+# flags and push enables meet half way.
+export INGRESS_PIN_SPAN = 240
 
 # Power grid and bumps
 export PDN_TCL = flow/scatter_engine/pdn.tcl
@@ -62,8 +84,12 @@ export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_SYNC_FIRST = first_stage
 export SCAN_SYNC_SECOND = second_stage
 
-# Placement
+# Placement. Long runs cross the slices on M7 and the bands on M4 and M6,
+# so wires are estimated on M4 and M7 rather than the platform's mean of all
+# layers, which would buffer every crossing into a column channel.
 export PLACE_DENSITY = 0.65
+export WIRE_RC_LAYERS = M4 M7
+export PLACE_SETUP_REPAIR = 1
 
 # Trial drop: activity per cycle of the peak workload, an estimate
 export IR_ACTIVITY = 0.2

@@ -1,0 +1,58 @@
+source flow/common/corners.tcl
+read_db $::env(STAGE_IN)
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Register tree
+# Each macro clock pin sits behind its own clock gate. The builder balances
+# those gated branches against the registers, so the macros are clocked with
+# the registers that feed them.
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+set_propagated_clock [all_clocks]
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Setup at SS, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Tree and timing reports
+estimate_parasitics -placement
+report_design_area
+foreach corner {slow fast} {
+  report_clock_latency -corner $corner
+  report_clock_skew -corner $corner
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[sta::is_clock $pin]} {
+        puts "cts: macro clock [get_full_name $pin]"
+        report_arrival -scene slow $pin
+      }
+    }
+  }
+}
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(STAGE_DIR)/cts.odb

@@ -13,9 +13,10 @@ SLICE = $(STAGES) LEVEL=scatter_slice
 TOP = $(STAGES) LEVEL=scatter_engine
 
 .PHONY: flow synth-slice synth-top floorplan-slice floorplan-top scan-slice scan-top \
-  place-slice place-top views-slice check-floorplan power-sources ir-trial groute-trial early image model ci
+  place-slice place-top cts-slice route-slice final-slice gds-slice views-slice signoff-slice \
+  check-floorplan power-sources ir-trial groute-trial early image model ci
 
-flow: place-slice place-top
+flow: gds-slice place-top
 
 # Slice partition
 synth-slice:
@@ -26,8 +27,20 @@ scan-slice:
 	$(SLICE) scan
 place-slice:
 	$(SLICE) place
+cts-slice:
+	$(SLICE) cts
+route-slice:
+	$(SLICE) route
+final-slice:
+	$(SLICE) final
+gds-slice:
+	$(SLICE) gds
 views-slice:
 	$(SLICE) views
+
+# Whole sign-off of the routed slice, about 20 minutes and 36 GB
+signoff-slice: gds-slice
+	signoff run signoff/scatter_slice.toml --out build/scatter_slice/signoff
 
 # Top level, on the slice's placed views
 synth-top: views-slice

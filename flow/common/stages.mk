@@ -38,12 +38,16 @@ define run
 	  || { tail -n 30 $(OUT)/$(1)/$(1).log; echo "$(LEVEL): $(1) failed, see $(OUT)/$(1)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan scan place views check power-sources ir groute image FORCE
+.PHONY: synth floorplan scan place cts route final gds views check power-sources ir groute image FORCE
 
 synth: $(OUT)/synth/synth.v
 floorplan: $(OUT)/floorplan/floorplan.odb
 scan: $(OUT)/scan/scan.odb
 place: $(OUT)/place/placed.def
+cts: $(OUT)/cts/cts.odb
+route: $(OUT)/route/routed.def
+final: $(OUT)/final/final.def
+gds: $(OUT)/final/final.gds
 views: $(OUT)/views/$(LEVEL).lef
 
 # Synthesis
@@ -94,13 +98,53 @@ $(OUT)/place/placed.def: $(OUT)/place/key $(OUT)/scan/scan.odb
 	$(call run,place,flow/common/place.tcl)
 	@test -s $(OUT)/place/placed.odb
 
-# Abstract and timing views of a block, one session a corner
+# Clock tree, with setup and hold repair at both corners
+CTS_INPUTS = flow/common/cts.tcl flow/common/corners.tcl $(SDC_FILE) $(COMMON)
+
+$(OUT)/cts/key: FORCE
+	$(call key,$@,$(CTS_INPUTS))
+
+$(OUT)/cts/cts.odb: $(OUT)/cts/key $(OUT)/place/placed.def
+	$(call run,cts,flow/common/cts.tcl)
+	@grep -E "^(tns|wns|worst slack)|CTS-0901|RSZ-0032" $(OUT)/cts/cts.log
+
+# Global route, repair, fill and detailed route
+ROUTE_INPUTS = flow/common/route.tcl flow/common/corners.tcl $(SDC_FILE) $(COMMON)
+
+$(OUT)/route/key: FORCE
+	$(call key,$@,$(ROUTE_INPUTS))
+
+$(OUT)/route/routed.def: $(OUT)/route/key $(OUT)/cts/cts.odb
+	$(call run,route,flow/common/route.tcl)
+	@grep -E "^(tns|wns|worst slack)|^route:|GRT-0018" $(OUT)/route/route.log
+
+# Final database and DEF, extracted parasitics and timing at both corners
+FINAL_INPUTS = flow/common/final.tcl flow/common/corners.tcl $(SDC_FILE) $(COMMON)
+
+$(OUT)/final/key: FORCE
+	$(call key,$@,$(FINAL_INPUTS))
+
+$(OUT)/final/final.def: $(OUT)/final/key $(OUT)/route/routed.def
+	$(call run,final,flow/common/final.tcl)
+	@grep -E "^(tns|wns|worst slack)|^final:" $(OUT)/final/final.log
+
+# GDS from the final DEF, with the kit's cell layouts
+CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+$(OUT)/final/final.gds: $(OUT)/final/final.def flow/common/gds.py
+	$(KLAYOUT_PYTHON) flow/common/gds.py --def $< --tech $(LAYER_MAP_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(BLOCK_LEF) --gds $(CELL_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
+
+# Abstract and timing views of a block from its final database, one session a corner
 VIEWS_INPUTS = flow/common/views.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/views/key: FORCE
 	$(call key,$@,$(VIEWS_INPUTS))
 
-$(OUT)/views/$(LEVEL).lef: $(OUT)/views/key $(OUT)/place/placed.def
+$(OUT)/views/$(LEVEL).lef: $(OUT)/views/key $(OUT)/final/final.def
 	$(call run,views,flow/common/views.tcl)
 	@for corner in FAST TYPICAL; do \
 	  CORNER=$$corner STAGE_DIR=$(OUT)/views $(PNR) flow/common/views.tcl > $(OUT)/views/views_$$corner.log 2>&1 \
@@ -165,6 +209,9 @@ export NETLIST = $(OUT)/synth/synth.v
 export PLAN_TCL = $(OUT)/floorplan/plan.tcl
 $(OUT)/scan/scan.odb: export STAGE_IN = $(OUT)/floorplan/floorplan.odb
 $(OUT)/place/placed.def: export STAGE_IN = $(OUT)/scan/scan.odb
-$(OUT)/views/$(LEVEL).lef: export STAGE_IN = $(OUT)/place/placed.odb
+$(OUT)/cts/cts.odb: export STAGE_IN = $(OUT)/place/placed.odb
+$(OUT)/route/routed.def: export STAGE_IN = $(OUT)/cts/cts.odb
+$(OUT)/final/final.def: export STAGE_IN = $(OUT)/route/routed.odb
+$(OUT)/views/$(LEVEL).lef: export STAGE_IN = $(OUT)/final/final.odb
 IMAGE_DEF ?= $(OUT)/place/placed.def
 IMAGE_PNG ?= $(OUT)/place/placed.png

@@ -46,5 +46,34 @@ export SCAN_SYNC_SECOND = second_stage
 # Placement
 export PLACE_DENSITY = 0.68
 
+# Clock tree
+# The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and M6
+# at about 19 and 12, so it is estimated on M5.
+export CTS_WIRE_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
+# Port registers must stay within 30 ps of the mean arrival at sign-off.
+export CTS_MAX_SKEW = 25
+export CTS_MAX_SLEW = 60
+
+# Repair after the tree
+# With 5 ps the extracted route still missed setup by 7 ps.
+export SETUP_MARGIN = 15
+# Hold at FF, with room for the top's flat timing, which reads a few ps worse.
+export HOLD_MARGIN = 8
+
+# Routing
+export ROUTE_LAYER_ADJUSTMENT = 0.25
+# Detailed routing does not start on global routes that miss setup by more.
+export ROUTE_SETUP_FLOOR = -30
+# Every row is filled before the detailed route, and the taps stay. A gap
+# takes fillers of the flavour beside it, so all three flavours are listed.
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# GDS
+# The SRAM macros have no layout in the kit and stay empty cells.
+export GDS_ALLOW_EMPTY = fakeram7_.*|fakeregfile_.*
+
 # Trial drop: activity per cycle of the peak workload, an estimate
 export IR_ACTIVITY = 0.2

@@ -28,8 +28,8 @@ def clock_path_slew_limits():
 def main():
     parser = argparse.ArgumentParser(description="clock insertion delay and skew of one level")
     parser.add_argument("level", choices=common.LEVELS)
-    parser.add_argument("--def", dest="def_file",
-                        help="a layout with its clock tree, timed with estimated parasitics, in place of sign-off's outputs")
+    parser.add_argument("--layout",
+                        help="a DEF or database with its clock tree, timed with estimated parasitics, in place of sign-off's outputs")
     parser.add_argument("--slice-lef", help="the slice's abstract, to read the top's DEF")
     parser.add_argument("--slice-views", help="folder of the slice's timing views (default: build/scatter_slice/views)")
     args = parser.parse_args()
@@ -53,10 +53,10 @@ def main():
                 "CLOCK_LIBS": " ".join(str(lib) for lib in libs),
                 "CLOCK_LEVEL": args.level,
                 "CLOCK_SDC": str(common.need_file(common.ROOT / "constraints" / f"{args.level}_func.sdc", "constraints")),
-                "CLOCK_DEF": "",
+                "CLOCK_LAYOUT": "",
             }
-            if args.def_file:
-                env["CLOCK_DEF"] = str(common.need_file(args.def_file, "DEF").resolve())
+            if args.layout:
+                env["CLOCK_LAYOUT"] = str(common.need_file(args.layout, "layout").resolve())
                 env["CLOCK_LEFS"] = " ".join(str(lef) for lef in common.kit_lefs(args.slice_lef))
                 env["CLOCK_RC"] = str(common.platform_dir() / "setRC.tcl")
             else:

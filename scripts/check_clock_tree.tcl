@@ -5,11 +5,15 @@ foreach lib $::env(CLOCK_LIBS) {
 }
 
 # Final netlist with sign-off's parasitics, or a layout with estimated ones
-if {$::env(CLOCK_DEF) ne ""} {
-  foreach lef $::env(CLOCK_LEFS) {
-    read_lef $lef
+if {$::env(CLOCK_LAYOUT) ne ""} {
+  if {[file extension $::env(CLOCK_LAYOUT)] eq ".odb"} {
+    read_db $::env(CLOCK_LAYOUT)
+  } else {
+    foreach lef $::env(CLOCK_LEFS) {
+      read_lef $lef
+    }
+    read_def $::env(CLOCK_LAYOUT)
   }
-  read_def $::env(CLOCK_DEF)
   source $::env(CLOCK_RC)
   estimate_parasitics -placement
 } else {

@@ -70,10 +70,10 @@ module ingress_dispatch
   logic                     message_broadcast;
   logic                     own_room;
   logic [SLICES-1:0]        later_mask;
-  logic [SLICES-1:0]        later_empty;
-  logic [SLICES-1:0]        first_empty;
-  logic [SLICES-1:0]        first_later;
+  logic [SLICES-1:0]        sure_free;
   logic [SLICES-1:0]        chosen;
+  logic [SLICES-1:0]        chosen_mask;
+  logic                     chosen_dispatched;
   logic                     slice_found;
   logic [SLICES-1:0]        message_target;
   logic [SLICES-1:0]        target;
@@ -174,25 +174,41 @@ module ingress_dispatch
   end
 
   // Round robin over empty FIFOs, starting after the last slice chosen
-  // later_mask marks the slices after the last one chosen, so the pick is
-  // two one-hot priority chains and no compare.
-  assign later_empty = fifo_empty & later_mask;
-
-  always_comb begin
-    first_empty = '0;
+  // The choice is registered a cycle ahead from the FIFOs that are sure to
+  // be empty then: empty now and not a target of the head now. A FIFO that
+  // empties is therefore chosen from the cycle after it is seen empty. Both
+  // possible next masks are tried, and the dispatch only picks the result.
+  function automatic logic [SLICES-1:0] first_free(logic [SLICES-1:0] free, logic [SLICES-1:0] later);
+    logic [SLICES-1:0] first;
+    logic [SLICES-1:0] first_later;
+    first = '0;
     first_later = '0;
     for (int s = SLICES - 1; s >= 0; s--) begin
-      if (fifo_empty[s]) begin
-        first_empty = SLICES'(1) << s;
+      if (free[s]) begin
+        first = SLICES'(1) << s;
       end
-      if (later_empty[s]) begin
+      if (free[s] && later[s]) begin
         first_later = SLICES'(1) << s;
       end
     end
+    return first_later != '0 ? first_later : first;
+  endfunction
+
+  assign sure_free = fifo_empty & ~(head_valid ? target : '0);
+  assign chosen_mask = ~(chosen | (chosen - SLICES'(1)));
+  assign chosen_dispatched = head_valid && head_first && head_data_message && slice_found;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen <= '0;
+    end else if (chosen_dispatched) begin
+      chosen <= first_free(sure_free, chosen_mask);
+    end else begin
+      chosen <= first_free(sure_free, later_mask);
+    end
   end
 
-  assign chosen = later_empty != '0 ? first_later : first_empty;
-  assign slice_found = fifo_empty != '0;
+  assign slice_found = chosen != '0;
 
   // Slice choice
   always_comb begin
@@ -216,15 +232,19 @@ module ingress_dispatch
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      later_mask <= '0;
       message_target <= '0;
       message_broadcast <= 1'b0;
     end else if (dispatch && head_first) begin
       message_target <= target;
       message_broadcast <= head_broadcast;
-      if (head_data_message) begin
-        later_mask <= ~(chosen | (chosen - SLICES'(1)));
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      later_mask <= '0;
+    end else if (chosen_dispatched) begin
+      later_mask <= chosen_mask;
     end
   end
 

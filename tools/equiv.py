@@ -137,6 +137,9 @@ write_verilog $::env(EQUIV_OUT)
 """
 
 
+OUTCOMES = {0: "equal", 1: "not equal", 2: "no answer", 3: "netlist refused", 4: "job refused"}
+
+
 def fail(level, message):
     print(f"equiv: {level}: FAIL {message}")
     sys.exit(1)
@@ -169,7 +172,8 @@ def prove(level, work, name, lines):
     except (OSError, ValueError):
         pass
     memory = report.get("resources", {}).get("peak_rss_mb", 0) / 1024
-    summary = f"{name}: eqcheck exit {status}, {report.get('verdict', 'no report')}, {elapsed:.0f} s, {memory:.1f} GB"
+    outcome = OUTCOMES.get(status, f"not run (exit {status})")
+    summary = f"{name}: {outcome}, {elapsed:.0f} s, {memory:.1f} GB"
     print(f"equiv: {level}: {summary}")
     if status != 0:
         for line in open(os.path.join(work, f"{name}.out"), errors="replace"):
@@ -277,7 +281,7 @@ def main():
         lines.append(f"hints: {quoted([stages])}")
     else:
         print(f"equiv: {level}: no synthesis stages in {stages}, the search goes without hints")
-    synthesis_status, synthesis_summary = prove(level, work, "synthesis", lines)
+    synthesis_status, synthesis_summary = prove(level, work, "rtl_to_synth", lines)
 
     # Synthesized against layout netlist, register by register
     # A direct proof of the RTL against the placed top found no relation
@@ -288,7 +292,7 @@ def main():
         "  - ['in/layout.v', 'in/ref.v.boxes']",
         "registers: paired",
     ] + common
-    layout_status, layout_summary = prove(level, work, "layout", lines)
+    layout_status, layout_summary = prove(level, work, "synth_to_layout", lines)
 
     if synthesis_status != 0 or layout_status != 0:
         fail(level, f"see {work}")

@@ -30,6 +30,7 @@ def main():
     parser.add_argument("level", choices=common.LEVELS)
     parser.add_argument("--layout",
                         help="a DEF or database with its clock tree, timed with estimated parasitics, in place of sign-off's outputs")
+    parser.add_argument("--spef", help="parasitics of that layout, in place of estimated ones")
     parser.add_argument("--slice-lef", help="the slice's abstract, to read the top's DEF")
     parser.add_argument("--slice-views", help="folder of the slice's timing views (default: build/scatter_slice/views)")
     args = parser.parse_args()
@@ -59,6 +60,7 @@ def main():
                 env["CLOCK_LAYOUT"] = str(common.need_file(args.layout, "layout").resolve())
                 env["CLOCK_LEFS"] = " ".join(str(lef) for lef in common.kit_lefs(args.slice_lef))
                 env["CLOCK_RC"] = str(common.platform_dir() / "setRC.tcl")
+                env["CLOCK_SPEF"] = str(common.need_file(args.spef, "parasitics").resolve()) if args.spef else ""
             else:
                 env["CLOCK_NETLIST"] = str(common.need_file(out / "layout" / "final.v", "final netlist"))
                 env["CLOCK_SPEF"] = str(common.need_file(out / "parasitics" / f"{corner}.spef", f"{corner} parasitics"))

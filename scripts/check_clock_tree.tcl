@@ -14,8 +14,12 @@ if {$::env(CLOCK_LAYOUT) ne ""} {
     }
     read_def $::env(CLOCK_LAYOUT)
   }
-  source $::env(CLOCK_RC)
-  estimate_parasitics -placement
+  if {$::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+  } else {
+    source $::env(CLOCK_RC)
+    estimate_parasitics -placement
+  }
 } else {
   read_verilog $::env(CLOCK_NETLIST)
   link_design $::env(CLOCK_LEVEL)

@@ -186,10 +186,15 @@ The constraints set no ``set_max_transition -clock_path``, so the clock-pin
 slew is not measured. The script fails if one ever appears, until a
 measurement is added.
 
+Until sign-off's outputs exist, ``--layout`` takes a DEF or the router's
+database of a stage with a tree, and ``--spef`` its extracted parasitics.
+
 .. code-block:: text
 
    scripts/check_clock_tree.py scatter_slice
    scripts/check_clock_tree.py scatter_engine
+   scripts/check_clock_tree.py scatter_slice --layout build/scatter_slice/final/final.def \
+       --spef build/scatter_slice/final/final.spef
 
 Runs so far
 -----------
@@ -244,9 +249,20 @@ trial placements of a scratch slice and top served the layout scripts.
    * - layout targets, top
      - placed top
      - pass: regions 10.8 to 11.664 um, aspect 1.373, SLVT 17.7%
-   * - clock tree
-     - none yet
-     - not run, since no level has a tree
+   * - scan shift, slice
+     - routed slice (the flow's final DEF), 16,261 flops in 12 chains
+     - pass, chains of 1,355 and 1,356, traced through the hold buffers
+   * - layout targets, slice
+     - routed slice
+     - pass: utilization 60.9%, SLVT 18.7%, hold buffers 2.42% (4,575
+       cells)
+   * - clock tree, slice
+     - routed slice with the flow's extracted parasitics
+     - pass: insertion 233.5 to 277.4 ps and spread 43.9 ps at SS, 142.9
+       to 167.2 ps and 24.3 ps at FF
+   * - clock tree, slice
+     - routed slice with parasitics estimated from the placement
+     - fail: spread 50.6 ps at SS, which is why ``--spef`` was added
 
 .. list-table:: Broken inputs and stand-ins
    :header-rows: 1

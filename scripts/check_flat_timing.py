@@ -18,6 +18,14 @@ def placed_inputs(level, def_file, work, slice_lef):
     return netlist, {corner: spef for corner in CORNERS}
 
 
+def layout_inputs(level, def_file, spef, work, slice_lef):
+    """A routed layout of the flow with its own extraction, one set of wires for both corners."""
+    def_file = def_file or common.ROOT / "build" / level / "final" / "final.def"
+    spef = common.need_file(spef or common.ROOT / "build" / level / "final" / "final.spef", f"{level} parasitics")
+    netlist = common.def_to_netlist(def_file, work / f"{level}.v", work, slice_lef)
+    return netlist, {corner: spef for corner in CORNERS}
+
+
 def final_inputs(level):
     out = common.ROOT / "build" / "signoff" / level
     netlist = common.need_file(out / "layout" / "final.v", f"{level} final netlist")
@@ -28,10 +36,13 @@ def final_inputs(level):
 
 def main():
     parser = argparse.ArgumentParser(description="flat timing of the engine with every slice copy")
-    parser.add_argument("--stage", choices=("final", "placed"), default="final",
-                        help="sign-off outputs, or placed DEFs with estimated parasitics and ideal clocks")
-    parser.add_argument("--def", dest="def_file", help="the top's placed DEF in place of the flow's")
-    parser.add_argument("--slice-def", help="the slice's placed DEF in place of the flow's")
+    parser.add_argument("--stage", choices=("final", "layout", "placed"), default="final",
+                        help="sign-off's outputs, the flow's routed DEFs with its extraction, "
+                             "or placed DEFs with estimated parasitics and ideal clocks")
+    parser.add_argument("--def", dest="def_file", help="the top's DEF in place of the flow's")
+    parser.add_argument("--spef", help="the top's parasitics in place of the flow's, with --stage layout")
+    parser.add_argument("--slice-def", help="the slice's DEF in place of the flow's")
+    parser.add_argument("--slice-spef", help="the slice's parasitics in place of the flow's, with --stage layout")
     parser.add_argument("--slice-lef", help="the slice's abstract, to read the top's DEF")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     args = parser.parse_args()
@@ -41,6 +52,9 @@ def main():
         if args.stage == "final":
             top, top_spefs = final_inputs("scatter_engine")
             block, block_spefs = final_inputs("scatter_slice")
+        elif args.stage == "layout":
+            top, top_spefs = layout_inputs("scatter_engine", args.def_file, args.spef, work, args.slice_lef)
+            block, block_spefs = layout_inputs("scatter_slice", args.slice_def, args.slice_spef, work, None)
         else:
             top, top_spefs = placed_inputs("scatter_engine", args.def_file, work, args.slice_lef)
             block, block_spefs = placed_inputs("scatter_slice", args.slice_def, work, None)
@@ -57,7 +71,7 @@ def main():
                     "FLAT_TOP_SPEF": str(top_spefs[corner]),
                     "FLAT_SLICE_SPEF": str(block_spefs[corner]),
                     "FLAT_SDC": str(sdc),
-                    "FLAT_CLOCK_TREE": "1" if args.stage == "final" else "0",
+                    "FLAT_CLOCK_TREE": "0" if args.stage == "placed" else "1",
                 }
                 log_file = work / f"{mode}_{corner}.log"
                 script = common.ROOT / "scripts" / "check_flat_timing.tcl"
@@ -76,7 +90,7 @@ def main():
                 # The constraints count in ps
                 worst_setup = float(setup.group(1)) / 1000
                 worst_hold = float(hold.group(1)) / 1000
-                # Sign-off's parasitics cover every loaded net, so a bare net here means a copy was read wrongly.
+                # Extracted parasitics cover every loaded net, so a bare net here means a copy was read wrongly.
                 good = worst_setup >= 0 and worst_hold >= 0 and (args.stage == "placed" or unannotated == 0)
                 print(f"flat_timing {mode} {corner}: setup_ns {worst_setup:.4f} hold_ns {worst_hold:.4f} "
                       f"tns_setup_ns {float(tns_setup.group(1)) / 1000 if tns_setup else float('nan'):.3f} "

@@ -343,10 +343,14 @@ Slice behaviour at its ports and between its units:
 * ``in_ready`` is low in reset, in the first cycle after it and while BIST
   runs, and falls when the staging ring has fewer than 4 free entries or more
   than 5 of the 8 message queue entries are used.
-* A layout that is not held adds the reads of its head and fields, one a
-  cycle, with three cycles from the decision to the first data, before the
-  message's first field. Up to two data messages hold layout files at once.
-  Both files are dropped while BIST runs.
+* A layout that is not held is loaded from the table one word a cycle. Its
+  head is read when the loader takes the message, or straight from the header
+  chunk when the loader is idle, and the first group of fields waits only for
+  the head and the field entries that it names. A loaded layout of one field
+  reaches the half-line stream 14 cycles after the header chunk, and one of
+  four or more fields 16 cycles after it, against 12 for a held layout. Up to
+  two data messages hold layout files at once. Both files are dropped while
+  BIST runs.
 * A descriptor write is applied after every earlier layout load, at about one
   word a cycle and three cycles for each 16-byte entry.
 * The same half-line address can come more than once in a row on the

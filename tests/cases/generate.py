@@ -179,7 +179,9 @@ def random_case(name, seed):
     case = Case(name, seed)
     rng = case.rng
     slots = [10, 40, 77, 120, 170, 250]
-    layouts = {index: random_layout(rng) for index in slots}
+    wide_slots = (40, 77, 120, 170)
+    layouts = {index: random_layout(rng, 32 if index in wide_slots else 12) for index in slots}
+    layouts[120] = Layout(96, [(1 + k % 8, 8, 3 * k, k % 3 == 0, k % 2 == 0) for k in range(32)])
     layouts[slots[0]] = Layout(300, [(8, 8, 0, True, False), (4, 8, 16, False, True), (2, 2, 40)], 256)
     for index, layout in layouts.items():
         case.layout(index, layout)
@@ -189,13 +191,13 @@ def random_case(name, seed):
         if pick < 0.70:
             index = rng.choice(slots)
             layout = layouts[index]
-            count = rng.randint(1, 24)
+            count = rng.randint(1, 24 if len(layout.fields) <= 12 else 6)
             extra = rng.choice((0, 0, 0, rng.randint(1, 30), -rng.randint(1, 6)))
             base = rng.choice(regions) + rng.randrange(0x1800)
             case.data(index, layout, count, base, extra)
         elif pick < 0.80:
             index = rng.choice(slots)
-            layouts[index] = random_layout(rng)
+            layouts[index] = random_layout(rng, 32 if index in wide_slots else 12)
             case.layout(index, layouts[index])
         elif pick < 0.90:
             case.flush()

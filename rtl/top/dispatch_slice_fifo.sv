@@ -17,7 +17,7 @@ module dispatch_slice_fifo
   input  logic                     push_last,
   input  logic [IN_EMPTY_W-1:0]    push_empty,
   output logic                     empty,
-  output logic                     full,
+  output logic [2:0]               level,
   output logic                     room,
 
   // Slice input
@@ -67,7 +67,7 @@ module dispatch_slice_fifo
   // A full FIFO that pops this cycle still takes a beat, but only its own
   // message's next beat uses that, to keep the pop off the broadcast path.
   assign empty = !occupied;
-  assign full = at_depth;
+  assign level = count;
   assign room = !at_depth || pop;
 
   // A last beat with E empty bytes ends in chunk 3 - E/16, and that chunk

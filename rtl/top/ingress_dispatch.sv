@@ -34,6 +34,9 @@ module ingress_dispatch
   // 48 empty bytes is dropped.
   localparam logic [IN_EMPTY_W-1:0] SHORT_EMPTY = IN_EMPTY_W'(IN_W / 8 - 16);
 
+  // Beats a slice FIFO holds
+  localparam int FIFO_DEPTH = 4;
+
   logic                     accept;
   logic                     in_first;
   logic                     in_flush_message;
@@ -65,8 +68,11 @@ module ingress_dispatch
   logic                     head_data_message;
   logic                     head_broadcast;
   logic [SLICES-1:0]        fifo_empty;
-  logic [SLICES-1:0]        fifo_full;
+  logic [SLICES-1:0][2:0]   fifo_level;
   logic [SLICES-1:0]        fifo_room;
+  logic [SLICES-1:0]        push;
+  logic [SLICES-1:0]        level_ok;
+  logic                     broadcast_room;
   logic                     message_broadcast;
   logic                     own_room;
   logic [SLICES-1:0]        later_mask;
@@ -194,7 +200,7 @@ module ingress_dispatch
     return first_later != '0 ? first_later : first;
   endfunction
 
-  assign sure_free = fifo_empty & ~(head_valid ? target : '0);
+  assign sure_free = fifo_empty & ~target;
   assign chosen_mask = ~(chosen | (chosen - SLICES'(1)));
   assign chosen_dispatched = head_valid && head_first && head_data_message && slice_found;
 
@@ -217,13 +223,13 @@ module ingress_dispatch
     if (head_valid) begin
       if (!head_first) begin
         target = message_target;
-        dispatch = message_broadcast ? fifo_full == '0 : (message_target & ~fifo_room) == '0;
+        dispatch = message_broadcast ? broadcast_room : (message_target & ~fifo_room) == '0;
       end else if (head_data_message) begin
         target = chosen;
         dispatch = slice_found;
       end else if (head_broadcast) begin
         target = '1;
-        dispatch = fifo_full == '0;
+        dispatch = broadcast_room;
       end else begin
         dispatch = 1'b1;
       end
@@ -253,17 +259,19 @@ module ingress_dispatch
   // so one FIFO's pop never reaches another FIFO's write enables.
   assign own_room = head_valid && !head_first && !message_broadcast;
 
+  assign push = target & (own_room ? fifo_room : {SLICES{dispatch}});
+
   for (genvar s = 0; s < SLICES; s++) begin : gen_fifo
     dispatch_slice_fifo u_fifo (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .push      (target[s] && (own_room ? fifo_room[s] : dispatch)),
+      .push      (push[s]),
       .push_data (head_data),
       .push_last (head_last),
       .push_empty(head_empty),
       .empty     (fifo_empty[s]),
-      .full      (fifo_full[s]),
+      .level     (fifo_level[s]),
       .room      (fifo_room[s]),
       .out_valid (slice_valid[s]),
       .out_ready (slice_ready[s]),
@@ -271,6 +279,25 @@ module ingress_dispatch
       .out_last  (slice_last[s]),
       .out_empty (slice_empty[s])
     );
+  end
+
+  // Room for a broadcast beat
+  // Every FIFO takes a broadcast beat in the same cycle, and three of them
+  // stand in the middle channel, so the check is registered a cycle ahead
+  // from each FIFO's level, counting a push wherever the head has a target
+  // and no pop.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      level_ok[s] = fifo_level[s] + 3'(target[s]) < 3'(FIFO_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      broadcast_room <= 1'b0;
+    end else begin
+      broadcast_room <= level_ok == '1;
+    end
   end
 
   // Flush completion

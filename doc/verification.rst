@@ -205,9 +205,10 @@ Results
 
 All eleven runs pass on the current RTL, in Verilator with the whole engine
 and the macro models. Times are for one thread, without the build, and add up
-to 3.8 s against the 40 s allowed on a quiet machine (12.5 s with the machine
-shared). Sign-off's coverage check counts 99.3% of the RTL's lines and 96.2%
-of its branches over the eleven runs.
+to 15.2 s against the 40 s allowed, measured with the machine shared (3.8 s on
+a quiet machine before the random runs took wider layouts). Sign-off's
+coverage check counts 99.7% of the RTL's lines and 98.8% of its branches over
+the eleven runs.
 
 .. list-table::
    :header-rows: 1
@@ -217,56 +218,70 @@ of its branches over the eleven runs.
      - seconds
      - figure
    * - ``test=random,seed=1``
-     - 4,052
-     - 0.16
+     - 4,616
+     - 0.73
      -
    * - ``test=random,seed=2``
-     - 4,112
-     - 0.12
+     - 4,280
+     - 0.55
      -
    * - ``test=share``
-     - 1,619
-     - 0.04
+     - 1,819
+     - 0.27
      -
    * - ``test=flush_all``
-     - 1,167
-     - 0.04
+     - 1,310
+     - 0.12
      -
    * - ``test=evict``
-     - 1,303
-     - 0.05
-     - ``evict_stall_cycles`` 4
+     - 1,343
+     - 0.11
+     - ``evict_stall_cycles`` 5
    * - ``test=line_rate``
-     - 650
-     - 0.03
+     - 656
+     - 0.17
      - ``line_rate_pct`` 100.0
    * - ``test=latency``
-     - 1,348
-     - 0.03
-     - ``first_field_cycles`` 29
+     - 1,429
+     - 0.22
+     - ``first_field_cycles`` 24
    * - ``test=workload``
-     - 6,316
-     - 0.20
-     - ``workload_start_ns`` 25, ``workload_end_ns`` 3,996
+     - 6,252
+     - 0.91
+     - ``workload_start_ns`` 25, ``workload_end_ns`` 3,955
    * - ``test=reset``
-     - 117,537
-     - 2.45
+     - 117,546
+     - 9.26
      -
    * - ``test=tap``
-     - 16,095
-     - 0.33
+     - 20,281
+     - 2.42
      -
    * - ``test=bist_fault``
-     - 16,095
-     - 0.34
+     - 20,281
+     - 2.03
      -
 
-The first field takes 29 cycles against the specification's 18. At the ports
-a message's first line reaches ``host_wr_valid`` 40 to 41 cycles after its
-first beat, of which 12 are the depth from the open line. Most of the rest lies
-in the slice between its first chunk and its first half-line into the
-write-combining buffer.
+The first field takes 24 cycles against the specification's 18. At the ports
+a message's first line reaches ``host_wr_valid`` at most 36 cycles after its
+first beat, of which 12 are the depth from the open line.
 
 The depth from the open line to ``host_wr_valid`` is not stated in the
 specification yet, so ``OPEN_LINE_TO_HOST`` holds the 12 cycles seen on the
 current design and the figure rests on it.
+
+Mutants
+-------
+
+Sign-off's mutant check does not run yet. It simulates the RTL as Yosys reads
+it, and Yosys writes the message queue's writes at a variable slot
+(``msg_length[25*current_slot +: 25] <=`` in ``slice_ingress``) as a
+part-select with a negative base, which Verilator reads as zero. No run then
+passes with no mutant on, and ``tb/pending`` lists the check with that cause.
+
+In a trial on a copy with those writes made as a loop over the slots, the
+runs caught 20 of the 30 mutants drawn over all modules and 18 of the 20 in
+control logic. Most survivors are of kinds that no run can reach: a BIST
+value stuck in one wrapper (the March then writes and expects the same
+value), clock-gate enables and test pins, and a comparison that only costs
+the open line a reload.

@@ -1,6 +1,8 @@
 # Equivalence of each level's last layout netlist with the RTL, by eqcheck
 
-EQUIV = python3 tools/equiv.py --threads 2 --wall 900
+# Each proof took under a minute in the first runs. Five minutes of wall
+# time each keeps a proof that finds no answer inside CI's half hour.
+EQUIV = python3 tools/equiv.py --threads 2 --wall 300
 EQUIV_SCRIPTS = tools/equiv.py tools/equiv.mk
 
 # Last stage of each level's flow: its DEF, with the database beside it

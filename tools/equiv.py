@@ -192,7 +192,7 @@ def main():
     parser.add_argument("--rtl", default="rtl", help="RTL folder")
     parser.add_argument("--work", help="output folder, by default build/LEVEL/equiv")
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--wall", type=int, default=900, help="wall budget of each proof in seconds")
+    parser.add_argument("--wall", type=int, default=300, help="wall budget of each proof in seconds")
     parser.add_argument("--memory", type=int, default=8, help="memory budget of each proof in GB")
     args = parser.parse_args()
     level = args.level

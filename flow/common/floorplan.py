@@ -112,11 +112,21 @@ def cell_budget(instances, sizes):
     return cells, scan, flops, macros
 
 
+def named_by(name, prefix):
+    """Whether a fence prefix names an instance; PREFIX[LOW:HIGH] takes those bits of an array."""
+    ranged = re.fullmatch(r"(.*\[)(\d+):(\d+)\]", prefix)
+    if not ranged:
+        return name.startswith(prefix)
+    base, low, high = ranged.group(1), int(ranged.group(2)), int(ranged.group(3))
+    bit = re.match(r"(\d+)\]", name[len(base):]) if name.startswith(base) else None
+    return bool(bit) and low <= int(bit.group(1)) <= high
+
+
 def unit_area(instances, sizes, prefix):
     """Cell area under one instance prefix, with the scan twins' growth."""
     area = 0.0
     for master, name in instances:
-        if not name.startswith(prefix) or master not in sizes:
+        if not named_by(name, prefix) or master not in sizes:
             continue
         width, height = sizes[master]
         stem, _, flavour = master.partition("_ASAP7_75t_")
@@ -283,9 +293,13 @@ def engine_plan(sizes, instances):
     # North band, bottom up: the north row's relays, each column's request
     # queues and column stage, then the rest of the host merge. The half-line
     # wires along the band may use its whole height.
+    # The response fan-out keeps one register a column, in one flattened array.
+    half = package_count("HALF_W", os.environ["SCAN_PACKAGE"])
+
     def column_units(column):
         return [f"u_host_merge.gen_slice[{column}].", f"u_host_merge.gen_slice[{column + 3}].",
-                f"u_host_merge.gen_column[{column}]."]
+                f"u_host_merge.gen_column[{column}].",
+                f"u_host_merge.column_rsp_data[{column * half}:{column * half + half - 1}]"]
 
     column_cells = [area(column_units(column)) for column in range(3)]
     column_strip = snap_up(max(column_cells[c] / utilization / (spans[c][1] - spans[c][0]) for c in range(3)), ROW)

@@ -5,7 +5,9 @@ source flow/common/scan.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Fences from the floorplan, by instance name. A cell joins the first fence
-# that names a prefix of it, so a stage of a unit can stand apart from the rest.
+# that names a prefix of it, so a stage of a unit can stand apart from the
+# rest. A prefix that ends in [LOW:HIGH] takes the bits LOW to HIGH of a
+# flattened register array.
 source $::env(PLAN_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -24,7 +26,13 @@ foreach fence $fences {
 proc fence_of {plain} {
   foreach fence $::fences {
     foreach prefix [lindex $fence 1] {
-      if {[string first $prefix $plain] == 0} {
+      if {[regexp {^(.*\[)(\d+):(\d+)\]$} $prefix -> base low high]} {
+        if {[string first $base $plain] == 0
+            && [regexp {^(\d+)\]} [string range $plain [string length $base] end] -> bit]
+            && $bit >= $low && $bit <= $high} {
+          return [lindex $fence 0]
+        }
+      } elseif {[string first $prefix $plain] == 0} {
         return [lindex $fence 0]
       }
     }

@@ -23,12 +23,12 @@ export PLACE_GROWTH_PCT = 14
 # Edge bands, sized from the cells that they hold and the wires along them.
 # The south band holds the ingress register and all six beat FIFOs, and the
 # 512-bit beat plus about 60 push, flag and control wires cross each column
-# boundary there. The north band holds the host merge and the top's reset,
-# and 256 write data, 256 response data and about 120 address, tag and
-# control wires cross each column boundary.
+# boundary there. The north band holds the host merge, and 256 write data,
+# 256 response data and about 120 address, tag and control wires cross each
+# column boundary.
 export SOUTH_BAND_UNITS = u_ingress_dispatch
 export SOUTH_CROSSING_WIRES = 572
-export NORTH_BAND_UNITS = u_host_merge u_reset_sync
+export NORTH_BAND_UNITS = u_host_merge
 export NORTH_CROSSING_WIRES = 632
 # Share of each layer's tracks left for those wires after local wiring,
 # pin access and the M6 straps.
@@ -37,8 +37,10 @@ export BAND_TRACK_SHARE = M2:0.4 M4:0.6 M6:0.6
 # Relay registers of a slice's host ports, in a strip over the slice's north
 # edge: 213 um2 of flops over 164 um of edge fill a third of 4.32 um.
 export RELAY_STRIP = 4.32
-# The flush completion pulse is registered half way between the bands.
-export MIDDLE_CHANNEL_CELLS = u_ingress_dispatch.flush_complete_q
+# Half way between the bands: the flush completion register, and the reset
+# synchronizer, whose port hold reaches outputs on both the south and the
+# north edge
+export MIDDLE_CHANNEL_CELLS = u_ingress_dispatch.flush_complete_q u_reset_sync.
 # Registers that stand at the slice pins that they serve: the relays and the
 # beat FIFOs' output registers
 export PIN_REGISTERS = gen_relay[ u_ingress_dispatch.gen_fifo[

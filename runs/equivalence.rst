@@ -1,9 +1,9 @@
 Equivalence of the layout netlists with the RTL
 ===============================================
 
-CI proves the netlist of each level's last layout stage equal to that level's
-RTL. ``make equiv-slice`` and ``make equiv-top`` bring the flow up to date and
-then run two proofs, each of which must pass:
+``make equiv-slice`` and ``make equiv-top`` prove the netlist of each level's
+last layout stage equal to that level's RTL. They bring the flow up to date
+and then run two proofs, each of which must pass:
 
 1. the RTL against the synthesized netlist, with the synthesis stages as a
    guide for the search;

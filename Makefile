@@ -12,6 +12,7 @@ STAGES = $(MAKE) --no-print-directory -f flow/common/stages.mk
 SLICE = $(STAGES) LEVEL=scatter_slice
 TOP = $(STAGES) LEVEL=scatter_engine
 
+.PHONY: ci-bench check-flow
 .PHONY: flow synth-slice synth-top floorplan-slice floorplan-top scan-slice scan-top \
   place-slice place-top cts-slice route-slice final-slice gds-slice views-slice signoff-slice \
   check-floorplan power-sources ir-trial groute-trial early image model ci
@@ -74,10 +75,21 @@ early: place-slice place-top
 	signoff run signoff/scatter_slice.toml --early build/scatter_slice/place/placed.def
 	signoff run signoff/scatter_engine.toml --early build/scatter_engine/place/placed.def
 
-# Continuous integration
-ci: flow check-floorplan early
-	signoff run signoff/scatter_slice.toml --only lock,design
-	signoff run signoff/scatter_engine.toml --only lock,design,bench
+# Last layout database of each level against signoff/pending
+check-flow: flow
+	python3 scripts/check_flow.py scatter_slice scatter_engine
+
+# Continuous integration: every step runs, and any failure fails the whole
+CI_STEPS = ci-bench flow check-floorplan check-flow early equiv-slice equiv-top
+
+ci-bench:
+	signoff run signoff/scatter_slice.toml --only lock,design --out build/ci/slice
+	signoff run signoff/scatter_engine.toml --only lock,design,bench,mutants --out build/ci/engine
+
+ci:
+	@failed=""; for step in $(CI_STEPS); do \
+	  echo "== ci: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; echo "ci: every step passed"
 
 # Pictures of the placed levels
 image: place-slice place-top
@@ -91,3 +103,6 @@ else
 model:
 	@echo "model: model/murphi/model.mk is missing"; exit 1
 endif
+
+# Equivalence of each level's last layout netlist with the RTL
+include tools/equiv.mk

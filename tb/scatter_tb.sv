@@ -167,7 +167,6 @@ module scatter_tb;
   int          errors = 0;
   bit          checking = 1'b0;
   bit          hold_transport = 1'b1;
-  bit          traffic_done = 1'b0;
 
   int  beat_index = 0;
   bit  mid_message = 1'b0;
@@ -197,7 +196,6 @@ module scatter_tb;
   int  low_run = 0;
   int  high_run = 0;
   bit  reset_armed = 1'b0;
-  bit  reset_seen = 1'b0;
   bit  quiet;
 
   bit          stray_expected = 1'b0;
@@ -415,7 +413,6 @@ module scatter_tb;
 
     if (!rst_n && low_run >= 3) begin
       reset_armed <= 1'b1;
-      reset_seen <= 1'b1;
       checking <= 1'b1;
     end
     else if (rst_n && high_run >= 2) begin

@@ -60,6 +60,9 @@ module host_merge
   localparam int COLUMN_W = 2;
   localparam int TAGS = SLICES * MERGE_BUFFERS;
   localparam int LOCK_COPIES = 4;
+  localparam int READ_W = LINE_ADDR_W + TAG_W;
+  localparam int SELECT_COPIES = 4;
+  localparam int SELECT_GROUP = (READ_W + SELECT_COPIES - 1) / SELECT_COPIES;
   localparam int COPY_TAGS = TAGS / LOCK_COPIES;
 
   // Lines granted and not yet seen accepted. Six keep a line a cycle going
@@ -228,8 +231,12 @@ module host_merge
   logic                                read_free;
   logic                                read_clk;
   logic                                read_skid_valid;
-  logic                                read_skid_select;
+  logic [SELECT_COPIES-1:0]            read_skid_select;
   logic                                read_skid_hold;
+  logic                                read_skid_clk;
+  logic [READ_W-1:0]                   read_next;
+  logic [READ_W-1:0]                   read_skid_word;
+  logic [READ_W-1:0]                   read_checked_word;
   logic [LINE_ADDR_W-1:0]              read_skid_addr;
   logic [TAG_W-1:0]                    read_skid_tag;
 
@@ -842,23 +849,24 @@ module host_merge
     if (rst) begin
       host_rd_valid <= 1'b0;
       read_skid_valid <= 1'b0;
-      read_skid_select <= 1'b0;
+      read_skid_select <= '0;
       read_skid_hold <= 1'b0;
     end else if (read_free) begin
       host_rd_valid <= read_skid_valid || read_grant;
       read_skid_valid <= 1'b0;
-      read_skid_select <= 1'b0;
+      read_skid_select <= '0;
       read_skid_hold <= 1'b0;
     end else begin
       read_skid_valid <= read_skid_valid || read_grant;
-      read_skid_select <= read_skid_valid || read_grant;
+      read_skid_select <= {SELECT_COPIES{read_skid_valid || read_grant}};
       read_skid_hold <= read_skid_valid || read_grant;
     end
   end
 
   // The address and tag load whenever the register is free, and only the
   // valid bit waits on the grant. host_rd_ready reaches only this clock gate
-  // and the valid bits, as host_wr_ready does on the write side.
+  // and the valid bits, as host_wr_ready does on the write side. Four copies
+  // of the skid's valid bit each steer a quarter of the 63 bits.
   clock_gate u_read_gate (
     .clk        (clk),
     .enable     (read_free),
@@ -866,23 +874,31 @@ module host_merge
     .gclk       (read_clk)
   );
 
-  always_ff @(posedge read_clk) begin
-    if (read_skid_select) begin
-      host_rd_addr <= read_skid_addr;
-      host_rd_tag <= read_skid_tag;
-    end else begin
-      host_rd_addr <= read_checked_addr;
-      host_rd_tag <= read_checked_tag;
+  assign read_skid_word = {read_skid_tag, read_skid_addr};
+  assign read_checked_word = {read_checked_tag, read_checked_addr};
+
+  always_comb begin
+    for (int i = 0; i < READ_W; i++) begin
+      read_next[i] = read_skid_select[i / SELECT_GROUP] ? read_skid_word[i] : read_checked_word[i];
     end
+  end
+
+  always_ff @(posedge read_clk) begin
+    {host_rd_tag, host_rd_addr} <= read_next;
   end
 
   // An empty skid follows the candidate in every cycle, so it already holds
   // a read that is granted while the host register is busy.
-  always_ff @(posedge clk) begin
-    if (!read_skid_hold) begin
-      read_skid_addr <= read_checked_addr;
-      read_skid_tag <= read_checked_tag;
-    end
+  clock_gate u_read_skid_gate (
+    .clk        (clk),
+    .enable     (!read_skid_hold),
+    .test_enable(scan_en),
+    .gclk       (read_skid_clk)
+  );
+
+  always_ff @(posedge read_skid_clk) begin
+    read_skid_addr <= read_checked_addr;
+    read_skid_tag <= read_checked_tag;
   end
 
   // Response intake

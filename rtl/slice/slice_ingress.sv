@@ -80,6 +80,10 @@ module slice_ingress
   logic                     accepted;
   logic                     push;
   logic                     finish;
+  logic [2:0]               finish_slot;
+  logic                     finish_payload;
+  logic [24:0]              finish_length;
+  logic [7:0]               finish_end;
 
   // Input register
   always_ff @(posedge clk) begin
@@ -172,6 +176,22 @@ module slice_ingress
       start_q <= stage_written;
     end
 
+    // Written through a decoded enable rather than a variable part-select,
+    // whose shifted form in a Yosys reading selects out of range and
+    // simulates wrongly in Verilator.
+    logic [24:0]       length_q;
+    logic [7:0]        end_q;
+
+    always_ff @(posedge clk) begin
+      if (finish & (finish_slot == 3'(q))) begin
+        length_q <= finish_length;
+        end_q <= finish_end;
+      end
+    end
+
+    assign msg_length[25*q +: 25] = length_q;
+    assign msg_end[8*q +: 8] = end_q;
+
     assign slot_kind[q] = kind_q;
     assign slot_index[q] = index_q;
     assign slot_count[q] = count_q;
@@ -192,17 +212,11 @@ module slice_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      if (header) begin
-        msg_length[25*push_ptr[2:0] +: 25] <= '0;
-        msg_end[8*push_ptr[2:0] +: 8] <= stage_written;
-      end else begin
-        msg_length[25*current_slot +: 25] <= keep ? next_length : '0;
-        msg_end[8*current_slot +: 8] <= stage_written + 8'(keep);
-      end
-    end
-  end
+  // Length and end entry of the finishing slot
+  assign finish_slot = header ? push_ptr[2:0] : current_slot;
+  assign finish_payload = keep & ~header;
+  assign finish_length = finish_payload ? next_length : '0;
+  assign finish_end = stage_written + 8'(finish_payload);
 
   always_ff @(posedge clk) begin
     if (rst) begin

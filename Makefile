@@ -43,7 +43,7 @@ views-slice:
 signoff-slice: gds-slice
 	signoff run signoff/scatter_slice.toml --out build/scatter_slice/signoff
 
-# Top level, on the slice's placed views
+# Top level, on the views of the routed slice
 synth-top: views-slice
 	$(TOP) synth
 floorplan-top: views-slice

@@ -28,9 +28,11 @@ module dispatch_slice_fifo
   output logic [SLICE_EMPTY_W-1:0] out_empty
 );
 
+
   localparam int DEPTH = 4;
   localparam int CHUNKS = IN_W / SLICE_IN_W;
 
+  logic                     rst_q;
   logic [IN_W-1:0]          beat_data [DEPTH];
   logic                     beat_last [DEPTH];
   logic [SLICE_EMPTY_W-1:0] beat_empty [DEPTH];
@@ -62,6 +64,11 @@ module dispatch_slice_fifo
   logic                     out_free;
   logic                     out_clk;
   logic                     skid_clk;
+
+  // Reset, registered on entry
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
 
   // Registered occupancy flags keep the count compare off the dispatch path
   // A full FIFO that pops this cycle still takes a beat, but only its own
@@ -111,7 +118,7 @@ module dispatch_slice_fifo
   assign count_kept = count - 3'(pop);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
@@ -133,7 +140,7 @@ module dispatch_slice_fifo
   assign select_next = !emit ? select : chunk_is_last ? next_entry : select << 1;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       select <= (DEPTH*CHUNKS)'(1);
     end else begin
       select <= select_next;
@@ -161,7 +168,7 @@ module dispatch_slice_fifo
   assign out_free = !out_valid || out_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin

@@ -54,6 +54,16 @@ module host_merge
   output logic                               flush_complete
 );
 
+  // Reset, registered on entry
+  // Each unit takes the top's reset through a register of its own, which
+  // splits the reset net, so the unit enters and leaves reset a cycle after
+  // the ports close and reopen.
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   localparam int STREAMS = 2 * SLICES;
   localparam int STREAM_W = 4;
   localparam int COLUMNS = 3;
@@ -63,6 +73,9 @@ module host_merge
   localparam int READ_W = LINE_ADDR_W + TAG_W;
   localparam int SELECT_COPIES = 4;
   localparam int SELECT_GROUP = (READ_W + SELECT_COPIES - 1) / SELECT_COPIES;
+  localparam int LINE_WORD_W = LINE_ADDR_W + 1 + TAG_W + LINE_W;
+  localparam int HEAD_COPIES = 8;
+  localparam int HEAD_GROUP = LINE_WORD_W / HEAD_COPIES;
   localparam int COPY_TAGS = TAGS / LOCK_COPIES;
 
   // Lines granted and not yet seen accepted. Six keep a line a cycle going
@@ -215,6 +228,9 @@ module host_merge
   logic [TAG_W-1:0]                    buffer_head_tag;
   logic [LINE_W-1:0]                   buffer_head_data;
   logic [BUFFER_W-1:0]                 buffer_read_ptr;
+  logic [HEAD_COPIES-1:0][BUFFER_LINES-1:0] buffer_head_select;
+  logic [LINE_WORD_W-1:0]              buffer_word [BUFFER_LINES];
+  logic [LINE_WORD_W-1:0]              buffer_head_word;
   logic [BUFFER_W-1:0]                 buffer_write_ptr;
   logic                                buffer_empty;
   logic                                buffer_push;
@@ -338,7 +354,7 @@ module host_merge
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_q) begin
         last <= 2'd3;
       end else if (write_found && write_column == COLUMN_W'(c)) begin
         last <= choice;
@@ -362,7 +378,7 @@ module host_merge
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       write_cand_valid <= 1'b0;
       write_cand_held <= '0;
       write_last <= COLUMN_W'(COLUMNS - 1);
@@ -407,7 +423,7 @@ module host_merge
     assign read_offer_tag[c] = choice ? head_tag[2*(c + COLUMNS)] : head_tag[2*c];
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_q) begin
         last <= 1'b1;
       end else if (read_found && read_column == COLUMN_W'(c)) begin
         last <= choice;
@@ -431,7 +447,7 @@ module host_merge
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       read_cand_valid <= 1'b0;
       read_cand_held <= '0;
       read_last <= COLUMN_W'(COLUMNS - 1);
@@ -495,7 +511,7 @@ module host_merge
   // that check. Lock entries that leave while a candidate is checked are left
   // out, so that no candidate sits out the picks behind a lock that is gone.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       read_checked_valid <= 1'b0;
       read_checked_held <= '0;
       read_granted <= 1'b0;
@@ -518,7 +534,7 @@ module host_merge
   assign read_late_hit = read_granted && read_granted_addr == read_checked_addr;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       write_checked_valid <= 1'b0;
       write_checked_held <= '0;
     end else begin
@@ -560,7 +576,7 @@ module host_merge
   // until the next host write is accepted, because only that can free it.
   // Without this, two stopped candidates can take every pick in turn.
   always_ff @(posedge clk) begin
-    if (rst || accepted_q) begin
+    if (rst_q || accepted_q) begin
       write_blocked <= '0;
       read_blocked <= '0;
     end else begin
@@ -578,7 +594,7 @@ module host_merge
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       write_grant_q <= '0;
       write_grant_qq <= '0;
       read_grant_q <= '0;
@@ -594,7 +610,7 @@ module host_merge
   assign busy = pop;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       line_count <= '0;
     end else begin
       line_count <= line_count + SLOT_COUNT_W'(write_grant) - SLOT_COUNT_W'(accepted_q);
@@ -603,7 +619,7 @@ module host_merge
 
   // Lock table and read tags
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       lock_valid <= '0;
       read_outstanding <= '0;
     end else begin
@@ -677,7 +693,7 @@ module host_merge
   // The low half reaches the centre two cycles after the grant and the high
   // half one cycle later, whatever the column.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       pipe_valid <= '0;
     end else begin
       pipe_valid <= {pipe_valid[1:0], write_grant};
@@ -731,7 +747,7 @@ module host_merge
   assign buffer_push = landing && !(write_free && buffer_empty);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       buffer_valid <= '0;
       buffer_read_ptr <= '0;
       buffer_write_ptr <= '0;
@@ -779,23 +795,33 @@ module host_merge
     assign buffer_data[b] = data_q;
   end
 
-  always_comb begin
-    buffer_head_addr = '0;
-    buffer_head_merge = 1'b0;
-    buffer_head_tag = '0;
-    buffer_head_data = '0;
-    for (int b = 0; b < BUFFER_LINES; b++) begin
-      if (buffer_read_ptr == BUFFER_W'(b)) begin
-        buffer_head_addr = buffer_addr[b];
-        buffer_head_merge = buffer_merge[b];
-        buffer_head_tag = buffer_tag[b];
-        buffer_head_data = buffer_data[b];
+  // Buffer head
+  // Eight one-hot copies of the read pointer each steer 72 bits of the
+  // 576-bit head mux, in front of the host write register.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      buffer_head_select <= {HEAD_COPIES{BUFFER_LINES'(1)}};
+    end else if (buffer_pop) begin
+      for (int g = 0; g < HEAD_COPIES; g++) begin
+        buffer_head_select[g] <= {buffer_head_select[g][BUFFER_LINES-2:0], buffer_head_select[g][BUFFER_LINES-1]};
       end
     end
   end
 
+  always_comb begin
+    buffer_head_word = '0;
+    for (int b = 0; b < BUFFER_LINES; b++) begin
+      buffer_word[b] = {buffer_addr[b], buffer_merge[b], buffer_tag[b], buffer_data[b]};
+      for (int i = 0; i < LINE_WORD_W; i++) begin
+        buffer_head_word[i] = buffer_head_word[i] | (buffer_head_select[i / HEAD_GROUP][b] & buffer_word[b][i]);
+      end
+    end
+  end
+
+  assign {buffer_head_addr, buffer_head_merge, buffer_head_tag, buffer_head_data} = buffer_head_word;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       host_wr_valid <= 1'b0;
     end else if (write_free) begin
       host_wr_valid <= !buffer_empty || landing;
@@ -830,7 +856,7 @@ module host_merge
   // The accept is registered before it frees a slot or a lock, to keep the
   // host ready input off those paths.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       accepted_q <= 1'b0;
     end else begin
       accepted_q <= host_wr_valid && host_wr_ready;
@@ -846,7 +872,7 @@ module host_merge
   assign read_free = !host_rd_valid || host_rd_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       host_rd_valid <= 1'b0;
       read_skid_valid <= 1'b0;
       read_skid_select <= '0;
@@ -911,7 +937,7 @@ module host_merge
   assign emit_high = intake_valid && intake_high;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       host_rsp_ready <= 1'b0;
       intake_valid <= 1'b0;
       intake_high <= 1'b0;
@@ -938,7 +964,7 @@ module host_merge
 
   // Response fan-out
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= emit_low || emit_high;
@@ -960,7 +986,7 @@ module host_merge
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       column_rsp_valid <= '0;
     end else begin
       for (int c = 0; c < COLUMNS; c++) begin
@@ -998,7 +1024,7 @@ module host_merge
   // Every stage from the queues to the host registers counts, so that a line
   // is seen from its first beat's arrival until the host has accepted it.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       idle <= 1'b0;
     end else begin
       idle <= head_valid == '0
@@ -1025,7 +1051,7 @@ module host_merge
   // A slice's done pulse follows its last request beat through the same
   // relay, so once all six are seen that beat is already counted in idle.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       flush_done_q <= '0;
       flush_seen <= '0;
       flush_complete <= 1'b0;

@@ -30,6 +30,16 @@ module ingress_dispatch
   input  logic                                 flush_complete
 );
 
+  // Reset, registered on entry
+  // Each unit takes the top's reset through a register of its own, which
+  // splits the reset net, so the unit enters and leaves reset a cycle after
+  // the ports close and reopen.
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   // A message must hold its 16-byte header, so a single beat with more than
   // 48 empty bytes is dropped.
   localparam logic [IN_EMPTY_W-1:0] SHORT_EMPTY = IN_EMPTY_W'(IN_W / 8 - 16);
@@ -94,7 +104,7 @@ module ingress_dispatch
                        : in_flush_message;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       in_first <= 1'b1;
       in_flush_message <= 1'b0;
     end else if (accept) begin
@@ -108,7 +118,7 @@ module ingress_dispatch
   assign flush_hold_next = (flush_hold && !in_flush_done) || (accept && in_last && beat_is_flush);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       flush_hold <= 1'b0;
     end else begin
       flush_hold <= flush_hold_next;
@@ -127,7 +137,7 @@ module ingress_dispatch
   assign skid_valid_next = !head_free && (skid_valid || accept);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       in_ready <= 1'b0;
@@ -205,7 +215,7 @@ module ingress_dispatch
   assign chosen_dispatched = head_valid && head_first && head_data_message && slice_found;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       chosen <= '0;
     end else if (chosen_dispatched) begin
       chosen <= first_free(sure_free, chosen_mask);
@@ -237,7 +247,7 @@ module ingress_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       message_target <= '0;
       message_broadcast <= 1'b0;
     end else if (dispatch && head_first) begin
@@ -247,7 +257,7 @@ module ingress_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       later_mask <= '0;
     end else if (chosen_dispatched) begin
       later_mask <= chosen_mask;
@@ -293,7 +303,7 @@ module ingress_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       broadcast_room <= 1'b0;
     end else begin
       broadcast_room <= level_ok == '1;
@@ -304,7 +314,7 @@ module ingress_dispatch
   // The pulse comes from the north band and is registered halfway, in the
   // middle channel, before it reaches the port register here.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       flush_complete_q <= 1'b0;
       in_flush_done <= 1'b0;
     end else begin

@@ -26,8 +26,10 @@ module merge_stream_queue
   output logic                   credit
 );
 
+
   localparam int DEPTH = REQ_CREDITS;
 
+  logic                   rst_q;
   logic                   entry_read [DEPTH];
   logic                   entry_high [DEPTH];
   logic [LINE_ADDR_W-1:0] entry_addr [DEPTH];
@@ -42,6 +44,11 @@ module merge_stream_queue
   logic [DEPTH-1:0]       next_select;
   logic                   next_read;
   logic                   next_high;
+
+  // Reset, registered on entry
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
 
   // Storage
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
@@ -77,7 +84,7 @@ module merge_stream_queue
   assign count_next = count + 3'(push) - 3'(pop);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       write_ptr <= '0;
       count <= '0;
       credit <= 1'b0;
@@ -91,7 +98,7 @@ module merge_stream_queue
   // One-hot copies of the read pointer, one for the head's address and flags
   // and one for its 256 data bits, so that neither waits on a decode.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       head_select <= DEPTH'(1);
       data_select <= DEPTH'(1);
     end else if (pop) begin
@@ -131,7 +138,7 @@ module merge_stream_queue
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       head_line <= 1'b0;
     end else begin
       head_line <= count_next >= 3'd2 && !next_read && !next_high;

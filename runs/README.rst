@@ -122,6 +122,46 @@ exists yet. Figures that rest on the macros' typical views are estimates.
      -
      -
      - 184,634
+   * - top, floorplan of 475affc
+     - top
+     - 45306ec
+     - place, trial route
+     - -994
+     - -1,413
+     - -7.3
+     - 1,608,355
+     -
+     - 184,912
+   * - top, six FIFOs in the south band
+     - top
+     - 45306ec
+     - place, trial route
+     - -194
+     - -8.2
+     - -7.4
+     - 29,274
+     -
+     - 183,247
+   * - top, registers at the slice pins
+     - top
+     - 45306ec
+     - place, trial route
+     - -182
+     - -13.1
+     - -7.4
+     - 5,780
+     -
+     - 183,126
+   * - top, make place-top
+     - top
+     - d445134
+     - place, trial route
+     - -75.5
+     - -3.15
+     - -7.4
+     - 2,015
+     -
+     - 188,351
 
 "After 96efd6d" is the working tree of that commit with RTL changes that
 were not yet committed. For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by
@@ -134,6 +174,12 @@ chains of 1,282 and 1,283 flops pass the floorplan check. The top (84,638
 cells) is 527.472 um by 393.12 um, and its 42,206 flops make 28 chains of
 1,507 and 1,508, eight over the limit.
 
+The top rows from 45306ec on follow the floorplan of ``top_south_band.rst``
+and ``top_pin_registers.rst``. Their WNS and TNS come after a setup repair
+at placement as well, with wires estimated on M4 across and M7 up. The row
+of d445134 is ``make place-top`` and ``make groute-trial`` in a clean
+checkout, on the slice's routed views.
+
 Records
 -------
 
@@ -145,3 +191,8 @@ Records
 - ``top_groute_trial.rst``: M7 use over the slices, the north band's
   crossings, and the congestion of the channels.
 - ``floorplan_check.rst``: the floorplan check failing on a damaged layout.
+- ``top_south_band.rst``: all six beat FIFOs in a south band sized for
+  them, fences that take glue logic, and repair without fences.
+- ``top_pin_registers.rst``: queues over their columns, relay and FIFO
+  output registers at the slice pins, what overflows still, and the worst
+  paths by cause.

@@ -64,9 +64,11 @@ def main():
     pad = float(os.environ["BUMP_PAD"])
     die, straps = read_def(args.def_file)
 
-    # Feed points along each M9 strap of the bump's net that lies wholly under
-    # its pad, every quarter of the pad, since a single point per bump reads
-    # far more drop on the thin M9 than the pad's real spread.
+    # Feed points along each M9 strap of the bump's net that lies wholly
+    # across its pad, every quarter of the pad, since a single point per bump
+    # reads far more drop on the thin M9 than the pad's real spread. A pad of
+    # the outer rows can reach past the ends of the straps, and its points
+    # there are left out.
     sources = {net: [] for net in NETS}
     empty = []
     steps = [(k + 0.5) / 4 - 0.5 for k in range(4)]
@@ -77,11 +79,11 @@ def main():
                 continue
             if abs(x0 - x) + width / 2 > pad / 2:
                 continue
-            if min(y0, y1) > y - pad / 2 or max(y0, y1) < y + pad / 2:
-                continue
-            for step in steps:
-                sources[net].append((x0, round(y + step * pad, 3)))
-            found += 1
+            points = [round(y + step * pad, 3) for step in steps]
+            points = [point for point in points if min(y0, y1) <= point <= max(y0, y1)]
+            for point in points:
+                sources[net].append((x0, point))
+            found += len(points)
         if not found:
             empty.append(f"{net} bump at ({x:g}, {y:g})")
     if empty:

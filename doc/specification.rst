@@ -203,7 +203,10 @@ Top level
      - per-slice request queues, the lock table, read tags, arbitration of
        six merge and six ordered streams, line assembly from 256-bit beats,
        registered host outputs, response intake and fan-out, the stray
-       response flag
+       response flag, flush completion
+   * - relay stages (in ``scatter_engine``)
+     - one register stage on every signal between a slice's north edge and
+       the host merge, placed next to the slice
    * - ``jtag_tap``
      - IEEE 1149.1 TAP with IDCODE, BYPASS and the MBIST instructions
    * - ``mbist_top``
@@ -215,7 +218,9 @@ Dispatch
 
 A data message goes to one slice. The top takes the first slice, in
 round-robin order after the last one chosen, whose FIFO and serializer are
-empty, and waits while there is none. After reset slice 0 is first. Descriptor
+empty, and waits while there is none. A FIFO that empties can take a new
+message from the cycle after it is seen empty, and a broadcast beat waits
+until every FIFO had room in the cycle before. After reset slice 0 is first. Descriptor
 writes and flushes go to all six slices, each beat entering all six FIFOs in
 the same cycle. A slice takes 16 bytes a cycle, so a message of ``B`` beats
 holds its FIFO for about ``4B`` cycles. With six slices the ingress keeps
@@ -257,22 +262,34 @@ low in the cycle after each accepted response. A response whose tag is 24 to
      - cycles
    * - a slice's first request beat of a full line
      - ``host_wr_valid``
-     - 7
+     - 9
    * - a slice's read beat
      - ``host_rd_valid``
-     - 3
+     - 5
    * - ``host_rsp`` handshake
      - the slice's ``rsp_valid`` (low half)
-     - 3
+     - 4
+   * - a lone read beat
+     - its credit back at the slice's pins
+     - 7
    * - the last slice's ``req_flush_done``
      - ``in_flush_done``, once the host side is idle
      - 6 or more
 
 At most six lines are granted to the host write output and not yet seen
 accepted. A lock entry leaves one cycle after its merged write is accepted.
-The top's merge stream queues take one line every 4 cycles from a slice, and
-the four credits of a stream bound a slice to about 0.29 lines a cycle on
-each stream.
+Each read or write candidate is checked in one cycle and granted in the
+next, and a stream whose line is being checked sits out the picks. The top's
+merge stream queues take one line every 4 cycles from a slice, and with the
+relay stages the four credits of a stream bound a slice to about 0.2 lines a
+cycle on each stream (derived from the credit loop, not measured).
+
+Every signal between a slice's north edge and the host merge passes a relay
+register next to the slice (``gen_relay[0]`` to ``gen_relay[2]`` in the middle
+channel for the south row, ``gen_relay[3]`` to ``gen_relay[5]`` in the north
+band for the north row), so both rows have the same depth. Flush completion
+is gathered in the host merge and reaches ``in_flush_done`` through one
+register.
 
 Slice
 -----
@@ -457,7 +474,9 @@ earlier, since they are registers that would otherwise show their last value
 in the first cycle of reset. In ``test_mode`` the synchronizer is bypassed and
 ``rst_n`` drives the reset directly.
 
-``rst_n`` must be held low for at least 4 ``clk`` cycles. It clears every
+The top's units take the reset one cycle later still, four to five cycles
+after the pin, and their valid and ready registers are held low by it, so no
+port opens early. ``rst_n`` must be held low for at least 4 ``clk`` cycles. It clears every
 ``clk`` register of the engine: queues, pointers, the write-combining buffer's
 slot valid bits, merge buffers, credits, the lock table and the stray
 response flag. Lines held in the write-combining buffer are lost. The table

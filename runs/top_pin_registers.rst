@@ -83,7 +83,7 @@ At the north band's column boundaries M4, the fullest layer, carries 683 of
 1,035 tracks (66%), and M7 over a slice is 0.4 to 12% used.
 
 The flow as committed, on the tree of d445134
---------------------------------------------
+---------------------------------------------
 
 ``make place-top`` and ``make groute-trial`` in a clean checkout of d445134
 rebuilt the slice up to its routed views (now 166.752 um by 166.32 um) and
@@ -167,6 +167,10 @@ the overflow from 5,780 to 5,409 but cost 74 ps at global route, and a setup
 repair without buffering left 18,514. Neither was kept. The same buffers and
 detours make the global routes' slack worse than the placement's: the worst
 path there is a south relay into the queues of slice 1 (-193 ps).
+
+Placing the pins once more after the timing-driven placement took the host
+outputs off the list of worst paths, but ended at -79.7 ps and 2,607 tracks,
+so it was not kept either.
 
 The lock check paths move by up to 120 ps between placements of one
 floorplan: on the earlier tree, with the reset synchronizer in the north

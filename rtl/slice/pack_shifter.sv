@@ -1,10 +1,11 @@
 // Pack shifter
-// Converted fields wait in a two-group queue, then merge into a window of two
-// half-lines (H and H+1) held circularly by byte address modulo 64, so a field's
-// bytes land at its own address bits 5:0 and only the half numbers are compared.
-// A group that reaches half H+2 emits H and slides the window in the same cycle.
-// A field outside the window makes the window emit and move on. The end of a
-// message drains both halves.
+// Converted fields wait in a two-entry group queue, then merge into a window of
+// two half-lines (H and H+1) held circularly by byte address modulo 64, so a
+// field's bytes land at its own address bits 5:0. Each queued field carries
+// flags saying whether it falls in H, H+1 or H+2, kept up to date as the window
+// moves, so no address compare sits in front of the accept decision. A group
+// that reaches H+2 emits H and slides the window, a field outside the window
+// makes it emit and move on, and the end of a message drains it.
 module pack_shifter
   import scatter_pkg::*;
 #(
@@ -34,50 +35,64 @@ module pack_shifter
   output logic                    pack_idle
 );
 
-  // Group queue, entry 0 at the head
+  localparam int HIGH_W = ADDR_W - DEST_OFFSET_W;
+  localparam int LOW_W = DEST_OFFSET_W + 1;
+  localparam int HALF_LOW_W = DEST_OFFSET_W - 5;
+  localparam int PAIRS = LANES * (LANES - 1) / 2;
+
+  // Group queue
   logic [1:0]              queue_count;
-  logic [LANES-1:0]        queue_pending [2];
-  logic [LANES*64-1:0]     queue_value [2];
-  logic [LANES*ADDR_W-1:0] queue_addr [2];
-  logic [LANES*2-1:0]      queue_dst [2];
-  logic                    queue_end [2];
-  logic                    queue_first [2];
-  logic                    group_flush;
+  logic                    write_slot;
+  logic                    read_slot;
+  logic [LANES-1:0]        read_copy;
+  logic [LANES-1:0]        read_addr_copy;
   logic                    starting;
+
+  logic                    push;
+  logic                    pop;
+  logic [LANES*LOW_W-1:0]  lane_low;
+  logic [LANES-1:0]        lane_spill;
+  logic [PAIRS*3-1:0]      lane_relative;
+
+  // Window flags of the next cycle
+  logic [HIGH_W-1:0]       window_high;
+  logic [HIGH_W-1:0]       window_high_less;
+  logic [HIGH_W-1:0]       window_high_more;
+  logic [3:0]              window_wraps;
+  logic [HALF_LOW_W-1:0]   window_low [4];
+  logic [HALF_ADDR_W-1:0]  window_half_1;
+  logic [LANES-1:0]        advanced_copy;
+  logic [3:0]              fresh_flags [LANES];
+  logic [LANES-1:0]        at_half_3;
+  logic [3:0]              jump_flags [LANES];
+
+  logic [LANES-1:0]        head_pending;
+  logic [LANES*64-1:0]     head_value;
+  logic [HIGH_W-1:0]       head_high;
+  logic [LANES*LOW_W-1:0]  head_low;
+  logic [LANES*2-1:0]      head_dst;
+  logic [LANES-1:0]        head_spill;
+  logic [2:0]              head_flags [LANES];
+  logic [PAIRS*3-1:0]      head_relative;
+  logic                    head_end;
+  logic                    head_first;
+  logic                    head_valid;
 
   // Window
   logic [HALF_ADDR_W-1:0]  window_half;
-  logic [HALF_ADDR_W-1:0]  window_half_1;
-  logic [HALF_ADDR_W-1:0]  window_half_2;
   logic [LINE_W-1:0]       window_data;
   logic [LINE_BYTES-1:0]   window_mask;
   logic                    draining;
 
-  logic                    push;
-  logic                    pop;
-  logic                    into_head;
-  logic                    into_tail;
-  logic [LANES*ADDR_W-1:0] lane_addr;
-  logic                    out_gclk;
-  logic [LANES*64-1:0]     head_value;
-  logic [LANES*ADDR_W-1:0] head_addr;
-  logic [LANES*2-1:0]      head_dst;
-  logic                    head_end;
-  logic                    head_first;
-  logic [LANES*64-1:0]     tail_value;
-  logic [LANES*ADDR_W-1:0] tail_addr;
-  logic [LANES*2-1:0]      tail_dst;
-  logic                    tail_end;
-  logic                    tail_first;
-  logic                    head_valid;
-  logic                    out_free;
   logic                    low_slot;
+  logic [HALF_W-1:0]       low_data;
+  logic [HALF_W-1:0]       high_data;
   logic [HALF_BYTES-1:0]   low_mask;
   logic [HALF_BYTES-1:0]   high_mask;
+  logic                    out_free;
 
-  logic [HALF_ADDR_W-1:0]  field_half [LANES];
+  // Field placement
   logic [5:0]              field_pos [LANES];
-  logic [LANES-1:0]        spill;
   logic [LANES-1:0]        at_half_0;
   logic [LANES-1:0]        at_half_1;
   logic [LANES-1:0]        at_half_2;
@@ -85,23 +100,31 @@ module pack_shifter
   logic [LANES-1:0]        reaches_next;
   logic [LANES-1:0]        accept;
   logic [7:0]              rotated [LANES][8];
-  logic [15:0]             spread [LANES];
+  logic [LINE_BYTES-1:0]   covers [LANES];
+  logic [LINE_BYTES-1:0]   into_low [LANES];
+  logic [LINE_BYTES-1:0]   into_next [LANES];
 
-  logic                    slide;
-  logic                    blocked;
-  logic                    move;
-  logic [HALF_ADDR_W-1:0]  first_half;
+  // Decisions
   logic                    all_taken;
-
-  logic [LINE_W-1:0]       merged_data;
-  logic [LINE_BYTES-1:0]   merged_mask;
-  logic [LINE_W-1:0]       next_data;
-  logic [LINE_BYTES-1:0]   next_mask;
-
+  logic                    group_flush;
+  logic                    slide;
+  logic                    move;
+  logic                    jump;
+  logic                    advance;
   logic                    emit;
   logic                    emit_high;
-  logic [HALF_W-1:0]       emit_data;
-  logic [HALF_BYTES-1:0]   emit_mask;
+  logic                    emit_any;
+  logic [HALF_ADDR_W-1:0]  first_half;
+  logic [LANES-1:0]        first_lane;
+
+  logic [LINE_W-1:0]       next_data;
+  logic [LINE_BYTES-1:0]   next_mask;
+  logic [LINE_BYTES-1:0]   low_written;
+  logic                    drain_high;
+  logic [HALF_W-1:0]       out_data;
+  logic [HALF_BYTES-1:0]   out_mask;
+  logic                    out_load;
+  logic                    out_gclk;
 
   assign in_ready = (queue_count != 2'd2);
   assign push = in_ready & ((|lane_valid) | lane_end);
@@ -109,104 +132,345 @@ module pack_shifter
   assign out_free = ~hl_valid | hl_ready;
 
   assign low_slot = window_half[0];
+  assign low_data = low_slot ? window_data[511:256] : window_data[255:0];
+  assign high_data = low_slot ? window_data[255:0] : window_data[511:256];
   assign low_mask = low_slot ? window_mask[63:32] : window_mask[31:0];
   assign high_mask = low_slot ? window_mask[31:0] : window_mask[63:32];
 
+  // Lane addresses from the group base
+  // The offsets are short, so an address is kept as the base's high part and
+  // a low sum whose top bit is the carry into it. A field's half is then
+  // compared in two parts, and the high part once for all lanes.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_low[LOW_W*l +: LOW_W] = {1'b0, lane_dest_base[DEST_OFFSET_W-1:0]} +
+                                   {1'b0, lane_dest_offset[DEST_OFFSET_W*l +: DEST_OFFSET_W]};
+      lane_spill[l] = ({1'b0, lane_low[LOW_W*l +: 5]} + (6'd1 << lane_dst[2*l +: 2])) > 6'd32;
+    end
+  end
+
+  // Half distances inside a group
+  // A window that jumps to the first pending lane takes its flags from here.
+  always_comb begin
+    for (int l = 1; l < LANES; l++) begin
+      for (int f = 0; f < l; f++) begin
+        logic [LOW_W-6:0] distance;
+
+        distance = lane_low[LOW_W*l + 5 +: LOW_W-5] - lane_low[LOW_W*f + 5 +: LOW_W-5];
+        for (int k = 0; k < 3; k++) begin
+          lane_relative[3*(l*(l-1)/2+f) + k] = (distance == (LOW_W-5)'(k));
+        end
+      end
+    end
+  end
+
+  // Queue entries
+  // The queue is a ring of two, so a pop only turns the read slot and no wide
+  // bank loads on the late accept decision.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      read_copy <= '0;
+      read_addr_copy <= '0;
+    end else begin
+      queue_count <= queue_count + 2'(push) - 2'(pop);
+      write_slot <= write_slot ^ push;
+      read_slot <= read_slot ^ pop;
+      read_copy <= {LANES{read_slot ^ pop}};
+      read_addr_copy <= {LANES{read_slot ^ pop}};
+    end
+  end
+
+  // The first group with fields after an end group starts a message
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      starting <= 1'b1;
+    end else if (push) begin
+      starting <= lane_end | (starting & ~(|lane_valid));
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic                    entry_push;
+    logic                    entry_gclk;
+    logic [LANES-1:0]        pending;
+    logic [LANES*64-1:0]     value;
+    logic [HIGH_W-1:0]       high;
+    logic [LANES*LOW_W-1:0]  low;
+    logic [LANES*2-1:0]      dst;
+    logic [LANES-1:0]        spill;
+    logic [PAIRS*3-1:0]      relative;
+    logic [3:0]              flags [LANES];
+    logic                    last;
+    logic                    first;
+
+    assign entry_push = push & (write_slot == 1'(e));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_push),
+      .test_enable (scan_en),
+      .gclk        (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      value <= lane_value;
+      high <= lane_dest_base[ADDR_W-1:DEST_OFFSET_W];
+      low <= lane_low;
+      dst <= lane_dst;
+      spill <= lane_spill;
+      relative <= lane_relative;
+      last <= lane_end;
+      first <= starting & (|lane_valid);
+    end
+
+    always_ff @(posedge clk) begin
+      if (entry_push) begin
+        pending <= lane_valid;
+      end else if (read_slot == 1'(e)) begin
+        pending <= pending & ~accept;
+      end
+    end
+
+    // Flags hold the compares with H to H+3 of the window as it was, and the
+    // head reads them one place up after an advance. The advance then never
+    // reaches a compare. The head keeps what it read and adds H+3, an entry
+    // behind it takes fresh compares, and a jump takes the lane distances.
+    always_ff @(posedge clk) begin
+      if (entry_push | (read_slot != 1'(e))) begin
+        flags <= fresh_flags;
+      end else if (jump) begin
+        flags <= jump_flags;
+      end else begin
+        for (int l = 0; l < LANES; l++) begin
+          flags[l] <= {at_half_3[l], head_flags[l]};
+        end
+      end
+    end
+  end
+
+  // Head of the queue
+  // Each lane reads through its own copies of the read slot, so the wide
+  // selects need no deep buffer tree.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      head_pending[l] = read_copy[l] ? g_entry[1].pending[l] : g_entry[0].pending[l];
+      head_value[64*l +: 64] = read_copy[l] ? g_entry[1].value[64*l +: 64] : g_entry[0].value[64*l +: 64];
+      head_low[LOW_W*l +: LOW_W] = read_addr_copy[l] ? g_entry[1].low[LOW_W*l +: LOW_W] : g_entry[0].low[LOW_W*l +: LOW_W];
+      head_dst[2*l +: 2] = read_copy[l] ? g_entry[1].dst[2*l +: 2] : g_entry[0].dst[2*l +: 2];
+      head_spill[l] = read_copy[l] ? g_entry[1].spill[l] : g_entry[0].spill[l];
+      head_flags[l] = advanced_copy[l] ? (read_copy[l] ? g_entry[1].flags[l][3:1] : g_entry[0].flags[l][3:1])
+                                       : (read_copy[l] ? g_entry[1].flags[l][2:0] : g_entry[0].flags[l][2:0]);
+    end
+  end
+
+  assign head_high = read_slot ? g_entry[1].high : g_entry[0].high;
+  assign head_relative = read_slot ? g_entry[1].relative : g_entry[0].relative;
+  assign head_end = read_slot ? g_entry[1].last : g_entry[0].last;
+  assign head_first = read_slot ? g_entry[1].first : g_entry[0].first;
+
   // Where each field falls
+  // into_low is a byte of half H, into_next a byte of H+1 or H+2, whose slots
+  // differ from H's except for H+2, which only arrives with a slide.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [3:0] bytes;
       logic [7:0] pattern;
+      logic [15:0] spread;
       logic [63:0] value;
 
-      bytes = 4'd1 << queue_dst[0][2*l +: 2];
+      bytes = 4'd1 << head_dst[2*l +: 2];
       pattern = 8'((9'd1 << bytes) - 9'd1);
-      value = queue_value[0][64*l +: 64];
-      field_half[l] = queue_addr[0][ADDR_W*l + 5 +: HALF_ADDR_W];
-      field_pos[l] = queue_addr[0][ADDR_W*l +: 6];
-      spill[l] = ({1'b0, field_pos[l][4:0]} + {2'b00, bytes}) > 6'd32;
-      at_half_0[l] = (field_half[l] == window_half);
-      at_half_1[l] = (field_half[l] == window_half_1);
-      at_half_2[l] = (field_half[l] == window_half_2);
-      reaches_next[l] = (at_half_1[l] & spill[l]) | at_half_2[l];
-      fits[l] = at_half_0[l] | at_half_1[l] | (at_half_2[l] & ~spill[l]);
-      spread[l] = {8'h00, pattern} << field_pos[l][2:0];
+      value = head_value[64*l +: 64];
+      field_pos[l] = head_low[LOW_W*l +: 6];
+      at_half_0[l] = head_flags[l][0];
+      at_half_1[l] = head_flags[l][1];
+      at_half_2[l] = head_flags[l][2];
+      reaches_next[l] = (at_half_1[l] & head_spill[l]) | at_half_2[l];
+      fits[l] = at_half_0[l] | at_half_1[l] | (at_half_2[l] & ~head_spill[l]);
+      spread = {8'h00, pattern} << field_pos[l][2:0];
       for (int b = 0; b < 8; b++) begin
         logic [2:0] source_byte;
 
         source_byte = 3'(b) - field_pos[l][2:0];
         rotated[l][b] = value[8*source_byte +: 8];
       end
-    end
-  end
+      for (int b = 0; b < LINE_BYTES; b++) begin
+        logic in_first;
+        logic in_low;
 
-  // Accepted prefix of the head group
-  always_comb begin
-    logic open;
-
-    open = head_valid;
-    blocked = 1'b0;
-    accept = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (open & queue_pending[0][l]) begin
-        if (fits[l] & (out_free | ~reaches_next[l])) begin
-          accept[l] = 1'b1;
-        end else begin
-          open = 1'b0;
-          blocked = fits[l];
-        end
+        covers[l][b] = ((3'(b / 8) == field_pos[l][5:3]) & spread[b % 8]) |
+                       ((3'(b / 8) == 3'(field_pos[l][5:3] + 3'd1)) & spread[8 + b % 8]);
+        in_first = ((b / 32) == 32'(field_pos[l][5]));
+        in_low = ((b / 32) == 32'(low_slot));
+        into_low[l][b] = covers[l][b] & in_first & at_half_0[l];
+        into_next[l][b] = covers[l][b] & (in_low ? (in_first ? at_half_2[l] : at_half_1[l])
+                                                 : (in_first ? at_half_1[l] : at_half_0[l]));
       end
     end
   end
 
-  assign all_taken = head_valid & ((queue_pending[0] & ~accept) == '0);
+  // Accepted prefix of the head group
+  // A lane passes when it is not pending or can be taken, and a pending lane
+  // is taken when every lane before it passes. Written flat so that no lane
+  // waits on a chain through the ones before it.
+  always_comb begin
+    logic [LANES-1:0] passes;
+
+    for (int l = 0; l < LANES; l++) begin
+      passes[l] = ~head_pending[l] | (fits[l] & (out_free | ~reaches_next[l]));
+    end
+    accept = '0;
+    for (int l = 0; l < LANES; l++) begin
+      logic leading;
+
+      leading = head_valid;
+      for (int m = 0; m < l; m++) begin
+        leading = leading & passes[m];
+      end
+      accept[l] = leading & head_pending[l] & passes[l];
+    end
+  end
+
+  assign all_taken = head_valid & ((head_pending & ~accept) == '0);
+  assign pop = all_taken;
 
   // Besides reaching H+2, a full low half slides the window, so a half leaves
   // as soon as nothing more can be added to it. The last group of a message
   // drains the window, and its first group sends the low half at once to bound
   // the latency of the first field.
-  assign group_flush = all_taken & (queue_end[0] | queue_first[0]);
+  assign group_flush = all_taken & (head_end | head_first);
   assign slide = (|(accept & reaches_next)) |
                  (out_free & ~draining & ((low_mask == '1) | group_flush));
 
-  // A field that fits nowhere moves the window once nothing was taken
-  assign move = head_valid & (accept == '0) & ~all_taken & ~blocked & ~slide & (out_free | (low_mask == '0));
+  // A first pending field that fits nowhere moves the window, unless a full
+  // low half slides it first. Nothing is taken then, so the move needs no
+  // accept decision.
+  assign move = head_valid & (|(first_lane & head_pending & ~fits)) & ~(out_free & (low_mask == '1)) &
+                (out_free | (low_mask == '0));
+  assign jump = move & (high_mask == '0);
+  assign advance = slide | (move & ~jump) | (draining & emit & ~emit_high);
 
   always_comb begin
-    first_half = field_half[LANES-1];
+    logic [LOW_W-1:0] first_low;
+
+    first_low = head_low[LOW_W*(LANES-1) +: LOW_W];
+    first_lane = '0;
+    first_lane[LANES-1] = 1'b1;
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (queue_pending[0][l]) begin
-        first_half = field_half[l];
+      if (head_pending[l]) begin
+        first_low = head_low[LOW_W*l +: LOW_W];
+        first_lane = '0;
+        first_lane[l] = 1'b1;
+      end
+    end
+    first_half = {first_low[LOW_W-1] ? head_high + HIGH_W'(1) : head_high, first_low[LOW_W-2:5]};
+    for (int l = 0; l < LANES; l++) begin
+      jump_flags[l] = {3'b000, first_lane[l]};
+      for (int f = 0; f < l; f++) begin
+        if (first_lane[f]) begin
+          jump_flags[l] = {1'b0, head_relative[3*(l*(l-1)/2+f) +: 3]};
+        end
       end
     end
   end
 
-  // Byte merge, the later lane winning
+  // Compares for the next cycle
+  // Only H is held. H+1 to H+3 share its high part, or carry one into it, so
+  // a high part is compared with H's, one less and one more, and the low
+  // parts decide the rest.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      advanced_copy <= '0;
+    end else begin
+      advanced_copy <= {LANES{advance}};
+    end
+  end
+
+  assign window_high = window_half[HALF_ADDR_W-1:HALF_LOW_W];
+  assign window_high_less = window_high - HIGH_W'(1);
+  assign window_high_more = window_high + HIGH_W'(1);
+
   always_comb begin
-    merged_data = window_data;
-    merged_mask = window_mask;
-    next_data = '0;
+    for (int k = 0; k < 4; k++) begin
+      logic [HALF_LOW_W:0] low_sum;
+
+      low_sum = {1'b0, window_half[HALF_LOW_W-1:0]} + (HALF_LOW_W+1)'(k);
+      window_low[k] = low_sum[HALF_LOW_W-1:0];
+      window_wraps[k] = low_sum[HALF_LOW_W];
+    end
+  end
+
+  assign window_half_1 = {window_wraps[1] ? window_high_more : window_high, window_low[1]};
+
+  always_comb begin
+    logic [HIGH_W-1:0] source_high;
+    logic              high_less;
+    logic              high_same;
+    logic              high_more;
+    logic [3:0]        same_high;
+    logic [3:0]        carry_high;
+    logic              head_less;
+    logic              head_same;
+    logic              head_more;
+    logic              head_same_high;
+    logic              head_carry_high;
+
+    source_high = push ? lane_dest_base[ADDR_W-1:DEST_OFFSET_W] : (read_slot ? g_entry[0].high : g_entry[1].high);
+    high_less = (source_high == window_high_less);
+    high_same = (source_high == window_high);
+    high_more = (source_high == window_high_more);
+    for (int k = 0; k < 4; k++) begin
+      same_high[k] = window_wraps[k] ? high_more : high_same;
+      carry_high[k] = window_wraps[k] ? high_same : high_less;
+    end
+    head_less = (head_high == window_high_less);
+    head_same = (head_high == window_high);
+    head_more = (head_high == window_high_more);
+    head_same_high = window_wraps[3] ? head_more : head_same;
+    head_carry_high = window_wraps[3] ? head_same : head_less;
+    for (int l = 0; l < LANES; l++) begin
+      logic [LOW_W-1:0] source_low;
+      logic [LOW_W-1:0] field_low;
+
+      source_low = push ? lane_low[LOW_W*l +: LOW_W]
+                        : (read_slot ? g_entry[0].low[LOW_W*l +: LOW_W] : g_entry[1].low[LOW_W*l +: LOW_W]);
+      for (int k = 0; k < 4; k++) begin
+        fresh_flags[l][k] = (source_low[LOW_W-2:5] == window_low[k]) &
+                            (source_low[LOW_W-1] ? carry_high[k] : same_high[k]);
+      end
+      field_low = head_low[LOW_W*l +: LOW_W];
+      at_half_3[l] = (field_low[LOW_W-2:5] == window_low[3]) &
+                     (field_low[LOW_W-1] ? head_carry_high : head_same_high);
+    end
+  end
+
+  // Byte merge, the later lane winning
+  // Bytes of H+2 go ahead of those of H in the low slot, since H leaves
+  // through the output in the same cycle. That keeps the slide out of the
+  // window's data.
+  always_comb begin
+    next_data = window_data;
     next_mask = '0;
     for (int b = 0; b < LINE_BYTES; b++) begin
       for (int l = 0; l < LANES; l++) begin
-        logic hit;
-        logic in_low;
-
-        hit = ((3'(b / 8) == field_pos[l][5:3]) & spread[l][b % 8]) |
-              ((3'(b / 8) == 3'(field_pos[l][5:3] + 3'd1)) & spread[l][8 + b % 8]);
-        in_low = ((b / 32) == 32'(low_slot));
-        if (accept[l] & hit) begin
-          if (in_low ? at_half_0[l] : (at_half_0[l] | at_half_1[l])) begin
-            merged_data[8*b +: 8] = rotated[l][b % 8];
-            merged_mask[b] = 1'b1;
-          end
-          if (in_low & (at_half_1[l] | at_half_2[l])) begin
-            next_data[8*b +: 8] = rotated[l][b % 8];
-            next_mask[b] = 1'b1;
-          end
+        if (accept[l] & into_low[l][b]) begin
+          next_data[8*b +: 8] = rotated[l][b % 8];
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (accept[l] & into_next[l][b]) begin
+          next_data[8*b +: 8] = rotated[l][b % 8];
+          next_mask[b] = 1'b1;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    window_data <= next_data;
   end
 
   // What leaves this cycle
@@ -223,38 +487,57 @@ module pack_shifter
     end
   end
 
+  assign drain_high = draining & (low_mask == '0);
+
   always_comb begin
-    if (low_slot ^ emit_high) begin
-      emit_data = merged_data[511:256];
-      emit_mask = merged_mask[63:32];
-    end else begin
-      emit_data = merged_data[255:0];
-      emit_mask = merged_mask[31:0];
+    low_written = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (accept[l]) begin
+        low_written = low_written | into_low[l];
+      end
     end
+    out_data = low_data;
+    for (int b = 0; b < HALF_BYTES; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (accept[l] & (low_slot ? into_low[l][32 + b] : into_low[l][b])) begin
+          out_data[8*b +: 8] = rotated[l][b % 8];
+        end
+      end
+    end
+    out_mask = low_mask | (low_slot ? low_written[63:32] : low_written[31:0]);
+    if (drain_high) begin
+      out_data = high_data;
+      out_mask = high_mask;
+    end
+    // A lane taken into H writes at least one of its bytes
+    emit_any = emit & (drain_high ? (high_mask != '0) : ((low_mask != '0) | (|(accept & at_half_0))));
   end
 
   // Half-line output
+  // The output bank loads whenever it is free and the window or the queue holds
+  // something, so its clock gate sees no late decision. Only hl_valid waits
+  // for the emit.
+  assign out_load = out_free & ((queue_count != 2'd0) | (window_mask != '0));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       hl_valid <= 1'b0;
-    end else if (emit & (emit_mask != '0)) begin
-      hl_valid <= 1'b1;
-    end else if (hl_ready) begin
-      hl_valid <= 1'b0;
+    end else if (out_free) begin
+      hl_valid <= emit_any;
     end
   end
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (emit),
+    .enable      (out_load),
     .test_enable (scan_en),
     .gclk        (out_gclk)
   );
 
   always_ff @(posedge out_gclk) begin
-    hl_addr <= emit_high ? window_half_1 : window_half;
-    hl_data <= emit_data;
-    hl_mask <= emit_mask;
+    hl_addr <= drain_high ? window_half_1 : window_half;
+    hl_data <= out_data;
+    hl_mask <= out_mask;
   end
 
   // Window update
@@ -263,11 +546,11 @@ module pack_shifter
       window_mask <= '0;
       draining <= 1'b0;
     end else if (slide) begin
-      window_mask <= low_slot ? {next_mask[63:32], merged_mask[31:0]}
-                              : {merged_mask[63:32], next_mask[31:0]};
-      draining <= all_taken & queue_end[0];
+      window_mask <= low_slot ? {next_mask[63:32], window_mask[31:0] | next_mask[31:0]}
+                              : {window_mask[63:32] | next_mask[63:32], next_mask[31:0]};
+      draining <= all_taken & head_end;
     end else if (move) begin
-      if (high_mask == '0) begin
+      if (jump) begin
         window_mask <= '0;
       end else begin
         window_mask <= low_slot ? {32'h0, window_mask[31:0]} : {window_mask[63:32], 32'h0};
@@ -280,113 +563,20 @@ module pack_shifter
       end
       draining <= ~(emit & (emit_high | (high_mask == '0))) & (window_mask != '0);
     end else begin
-      window_mask <= merged_mask;
-      draining <= all_taken & queue_end[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (slide) begin
-      window_data <= low_slot ? {next_data[511:256], merged_data[255:0]}
-                              : {merged_data[511:256], next_data[255:0]};
-    end else begin
-      window_data <= merged_data;
+      window_mask <= window_mask | low_written | next_mask;
+      draining <= all_taken & head_end;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       window_half <= '0;
-      window_half_1 <= HALF_ADDR_W'(1);
-      window_half_2 <= HALF_ADDR_W'(2);
-    end else if (move & (high_mask == '0)) begin
+    end else if (jump) begin
       window_half <= first_half;
-      window_half_1 <= first_half + HALF_ADDR_W'(1);
-      window_half_2 <= first_half + HALF_ADDR_W'(2);
-    end else if (slide | move | (draining & emit & ~emit_high)) begin
+    end else if (advance) begin
       window_half <= window_half_1;
-      window_half_1 <= window_half_2;
-      window_half_2 <= window_half_2 + HALF_ADDR_W'(1);
     end
   end
-
-  // Group queue
-  assign pop = all_taken;
-
-  // The first group with fields after an end group starts a message
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      starting <= 1'b1;
-    end else if (push) begin
-      starting <= lane_end | (starting & ~(|lane_valid));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_count <= 2'd0;
-    end else begin
-      queue_count <= queue_count + 2'(push) - 2'(pop);
-    end
-  end
-
-  // Lane addresses from the group base
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_addr[ADDR_W*l +: ADDR_W] = lane_dest_base + ADDR_W'(lane_dest_offset[DEST_OFFSET_W*l +: DEST_OFFSET_W]);
-    end
-  end
-
-  assign into_head = push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop));
-  assign into_tail = push & ~into_head & (queue_count != 2'd0);
-
-  always_ff @(posedge clk) begin
-    if (into_head) begin
-      queue_pending[0] <= lane_valid;
-    end else if (pop) begin
-      queue_pending[0] <= queue_pending[1];
-    end else begin
-      queue_pending[0] <= queue_pending[0] & ~accept;
-    end
-    if (into_tail) begin
-      queue_pending[1] <= lane_valid;
-    end
-  end
-
-  // Queue entries
-  // They load on the pop decision, which settles too late for a clock gate's
-  // enable, so they keep plain load enables.
-  always_ff @(posedge clk) begin
-    if (into_head) begin
-      head_value <= lane_value;
-      head_addr <= lane_addr;
-      head_dst <= lane_dst;
-      head_end <= lane_end;
-      head_first <= starting & (|lane_valid);
-    end else if (pop) begin
-      head_value <= tail_value;
-      head_addr <= tail_addr;
-      head_dst <= tail_dst;
-      head_end <= tail_end;
-      head_first <= tail_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (into_tail) begin
-      tail_value <= lane_value;
-      tail_addr <= lane_addr;
-      tail_dst <= lane_dst;
-      tail_end <= lane_end;
-      tail_first <= starting & (|lane_valid);
-    end
-  end
-
-  assign queue_value = '{head_value, tail_value};
-  assign queue_addr = '{head_addr, tail_addr};
-  assign queue_dst = '{head_dst, tail_dst};
-  assign queue_end = '{head_end, tail_end};
-  assign queue_first = '{head_first, tail_first};
 
   assign pack_idle = (queue_count == 2'd0) & ~draining & (window_mask == '0) & ~hl_valid;
 

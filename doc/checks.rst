@@ -78,8 +78,8 @@ Control outputs after reset
 ---------------------------
 
 ``scripts/sim_reset_x.py`` runs ``tb/netlist/engine_reset_tb.sv`` in four
-states from an unknown start. ``rst_n`` is held low for 8 cycles and
-``trst_n`` is pulsed. From six cycles after ``rst_n`` falls, ``in_ready``,
+states from an unknown start. ``rst_n`` is held low for the specification's
+minimum of 4 cycles and ``trst_n`` is pulsed. From six cycles after ``rst_n`` falls, ``in_ready``,
 ``in_flush_done``, ``host_wr_valid``, ``host_rd_valid``, ``host_rsp_ready``
 and ``host_rsp_stray`` must be 0 or 1 in every cycle, and ``tdo`` from the
 end of the ``trst_n`` pulse. To give the outputs something to do, the bench
@@ -278,7 +278,8 @@ trial placements of a scratch slice and top served the layout scripts.
      - fail: the fault run reports no failing macro
    * - reset
      - BIST-only slice with its ``in_ready`` register never reset
-     - fail: ``in_ready`` unknown at cycle 82, ``in_flush_done`` at 81
+     - fail: ``in_ready`` unknown at cycle 56, ``in_flush_done`` at 55, and
+       the flush never completes
    * - flat timing
      - trial placements of the scratch slice and top
      - fail: ``func`` SS setup -0.973 ns

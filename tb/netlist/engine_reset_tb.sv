@@ -6,7 +6,7 @@ module engine_reset_tb;
 
   localparam real CLK_HALF_NS = 0.32;
   localparam real TCK_HALF_NS = 10.0;
-  localparam int  RESET_CYCLES = 8;
+  localparam int  RESET_CYCLES = 4;
   localparam int  CHECK_FROM = 6;
   localparam int  FLUSH_LIMIT = 4000;
   localparam int  STRAY_TAG = 31;
@@ -96,22 +96,30 @@ module engine_reset_tb;
     end
   end
 
+  // Watch from a few cycles after rst_n falls
   initial begin
-    for (int i = 0; i < CONTROLS; i++) begin
-      first_unknown[i] = -1;
+    while (cycle < CHECK_FROM) begin
+      @(posedge clk);
     end
+    checking = 1'b1;
+  end
 
-    // Resets from an unknown state
-    // trst_n falls after time 0, since the TAP resets on its edge.
+  // TAP reset
+  // trst_n falls after time 0, since the TAP resets on its edge.
+  initial begin
     #(CLK_HALF_NS / 2);
     trst_n = 1'b0;
     #(2 * TCK_HALF_NS);
     checking_tdo = 1'b1;
     trst_n = 1'b1;
-    while (cycle < CHECK_FROM) begin
-      @(posedge clk);
+  end
+
+  initial begin
+    for (int i = 0; i < CONTROLS; i++) begin
+      first_unknown[i] = -1;
     end
-    checking = 1'b1;
+
+    // rst_n from an unknown state, held for the specification's minimum
     while (cycle < RESET_CYCLES) begin
       @(posedge clk);
     end

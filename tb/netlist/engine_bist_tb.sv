@@ -114,12 +114,14 @@ module engine_bist_tb;
     // The run starts in test mode, whose bypass makes rst known from the first
     // edge, so the RTL's assertions that rst disables never see it unknown.
     // test_mode falls while rst_n is still low and the synchronizers hold 0.
-    // trst_n falls after time 0, since the TAP resets on its edge.
+    // trst_n falls after time 0, since the TAP resets on its edge, and stays
+    // low for a tck period.
     #(TCK_HALF_NS);
     trst_n = 1'b0;
     repeat (4) @(posedge clk);
     test_mode = 1'b0;
-    repeat (4) @(posedge clk);
+    #(2 * TCK_HALF_NS);
+    @(posedge clk);
     rst_n = 1'b1;
     trst_n = 1'b1;
     repeat (8) @(posedge clk);

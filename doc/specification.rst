@@ -276,6 +276,13 @@ low in the cycle after each accepted response. A response whose tag is 24 to
      - ``in_flush_done``, once the host side is idle
      - 6 or more
 
+In an idle engine a line that is complete in a slice's open line in cycle
+``t`` is offered on ``host_wr_valid`` in cycle ``t + 11``. The first-field
+latency is measured at the ports through this depth: the cycles from a
+message's first beat handshake to ``host_wr_valid`` of its first line, less
+11, count to that line's completion, which is never earlier than its first
+field's arrival in the open line.
+
 At most six lines are granted to the host write output and not yet seen
 accepted. A lock entry leaves one cycle after its merged write is accepted.
 Each read or write candidate is checked in one cycle and granted in the

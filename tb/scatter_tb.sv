@@ -13,10 +13,10 @@ module scatter_tb;
   localparam real TCK_HALF_NS = 10.0;
 
   // Cycles from a line's completion in the open line to host_wr_valid of that line, with no
-  // contention: the ordered stream, the top's queues and the host output register. The
-  // specification does not state it yet, so this is the depth seen on the current design.
-  // The first-field figure is the port latency less this depth.
-  localparam int OPEN_LINE_TO_HOST = 12;
+  // contention, as the specification states it. The first-field figure is the port latency
+  // less this depth, so it counts to the line's completion, which is never before its first
+  // field's arrival.
+  localparam int OPEN_LINE_TO_HOST = 11;
 
   // Case file layout
   localparam int BEAT_W = 528;

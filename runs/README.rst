@@ -162,6 +162,16 @@ exists yet. Figures that rest on the macros' typical views are estimates.
      - 2,015
      -
      - 188,351
+   * - top, make place-top
+     - top
+     - 65a83ee
+     - place, trial route
+     - -158.8
+     - -7.68
+     - -7.4
+     - 4,835
+     -
+     - 185,441
 
 "After 96efd6d" is the working tree of that commit with RTL changes that
 were not yet committed. For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by
@@ -176,9 +186,9 @@ cells) is 527.472 um by 393.12 um, and its 42,206 flops make 28 chains of
 
 The top rows from 45306ec on follow the floorplan of ``top_south_band.rst``
 and ``top_pin_registers.rst``. Their WNS and TNS come after a setup repair
-at placement as well, with wires estimated on M4 across and M7 up. The row
-of d445134 is ``make place-top`` and ``make groute-trial`` in a clean
-checkout, on the slice's routed views.
+at placement as well, with wires estimated on M4 across and M7 up. The rows
+of d445134 and 65a83ee are ``make place-top`` and ``make groute-trial`` in a
+clean checkout, on the slice's routed views.
 
 Records
 -------

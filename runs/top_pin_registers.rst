@@ -176,6 +176,24 @@ The lock check paths move by up to 120 ps between placements of one
 floorplan: on the earlier tree, with the reset synchronizer in the north
 band instead of the middle channel, they reached -169 ps and the TNS -48 ns.
 
+On the tree of 65a83ee
+----------------------
+
+The same two targets on 65a83ee, whose top registers the reset in each unit
+and steers the line buffer's head from eight one-hot copies, and whose slice
+is 165.888 um by 164.16 um: the die is 533.952 um by 414.72 um, placed WNS
+-158.8 ps and TNS -7.68 ns, overflow 4,835 (3,947 on M6), and -245 ps and
+-98.6 ns on the global routes, in 4 minutes 33 seconds with the slice's
+rebuild. The new
+worst path is RTL: ``host_wr_ready`` has 416 ps of input delay and reaches the
+40 copies of ``buffer_head_select``, which spread along the 512-bit head mux
+up to 403 um from the pin.
+
+::
+
+   u_host_merge.buffer_head_select[34]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_R)  591.08  749.89 -158.81 (VIOLATED)
+   Total         13961050       3963559           28.39%             4 /  3 / 4835
+
 Not checked
 -----------
 

@@ -359,9 +359,12 @@ def engine_plan(sizes, instances):
     south_span = env_float("INGRESS_PIN_SPAN")
     centre = die_width / 2
     west_middle = env_list("PINS_WEST_MIDDLE")
+    north_middle = env_list("PINS_NORTH_MIDDLE")
+    north_span = env_float("HANDSHAKE_PIN_SPAN")
     pins = [
         ("south", env_list("PINS_SOUTH"), round(centre - south_span / 2, 4), round(centre + south_span / 2, 4)),
-        ("north", env_list("PINS_NORTH"), core[0], core[2]),
+        ("north", north_middle, round(centre - north_span / 2, 4), round(centre + north_span / 2, 4)),
+        ("north", [p for p in env_list("PINS_NORTH") if p not in north_middle], core[0], core[2]),
         ("west", west_middle, round(y0 + block_height, 4), round(y1, 4)),
         ("west", [p for p in env_list("PINS_WEST") if p not in west_middle], core[1], top),
     ]

@@ -54,7 +54,7 @@ export PIN_LAYER_HOR = M4
 export PIN_LAYER_VER = M5
 export PIN_MIN_DISTANCE = 0.384
 export PINS_SOUTH = in_*
-export PINS_NORTH = host_*
+export PINS_NORTH = host_wr_valid host_wr_ready host_rd_valid host_rd_ready host_rsp_valid host_rsp_ready host_rsp_stray host_wr_addr* host_wr_data* host_wr_be* host_rd_addr* host_rd_tag* host_rsp_data* host_rsp_tag*
 export PINS_WEST = clk rst_n tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*
 # The clock trunk and the reset run along the middle channel, and the TAP sits
 # in the west strip beside it.
@@ -62,6 +62,10 @@ export PINS_WEST_MIDDLE = clk rst_n tck tms tdi tdo trst_n scan_en test_mode
 # The ingress register sits over the middle column, so that the six FIFOs'
 # flags and push enables meet half way.
 export INGRESS_PIN_SPAN = 240
+# The host port's handshakes fan out over the whole north band, so they enter
+# at its middle.
+export PINS_NORTH_MIDDLE = host_wr_valid host_wr_ready host_rd_valid host_rd_ready host_rsp_valid host_rsp_ready
+export HANDSHAKE_PIN_SPAN = 20
 
 # Power grid and bumps
 export PDN_TCL = flow/scatter_engine/pdn.tcl

@@ -230,6 +230,17 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Repair keeps out of the channels between the slice columns. A buffer there
+# serves a wire that crosses a slice on the layer above, which can reach it
+# only sideways where the slice leaves no horizontal layer, so the repair
+# buffers stand in the bands and the middle channel instead.
+set keepouts {}
+foreach keepout $repair_keepouts {
+  lassign $keepout name x0 y0 x1 y1
+  lappend keepouts [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+
 # Electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
@@ -241,6 +252,9 @@ if {[info exists ::env(PLACE_SETUP_REPAIR)] && $::env(PLACE_SETUP_REPAIR)} {
   estimate_parasitics -placement
   repair_timing -setup -skip_pin_swap
   detailed_placement
+}
+foreach keepout $keepouts {
+  odb::dbBlockage_destroy $keepout
 }
 check_placement -verbose
 optimize_mirroring

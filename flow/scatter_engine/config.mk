@@ -95,6 +95,7 @@ export SCAN_SYNC_SECOND = second_stage
 # layers, which would buffer every crossing into a column channel.
 export PLACE_DENSITY = 0.65
 export WIRE_RC_LAYERS = M4 M7
+export REPAIR_KEEPOUTS = column_channel0 column_channel1
 export PLACE_SETUP_REPAIR = 1
 
 # Trial drop: activity per cycle of the peak workload, an estimate

@@ -172,6 +172,16 @@ exists yet. Figures that rest on the macros' typical views are estimates.
      - 4,835
      -
      - 185,441
+   * - top, repair out of the column channels
+     - top
+     - 6f90fb4
+     - place, trial route
+     - -129.2
+     - -12.5
+     - -7.4
+     - 0
+     -
+     - 185,509
 
 "After 96efd6d" is the working tree of that commit with RTL changes that
 were not yet committed. For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by
@@ -187,8 +197,8 @@ cells) is 527.472 um by 393.12 um, and its 42,206 flops make 28 chains of
 The top rows from 45306ec on follow the floorplan of ``top_south_band.rst``
 and ``top_pin_registers.rst``. Their WNS and TNS come after a setup repair
 at placement as well, with wires estimated on M4 across and M7 up. The rows
-of d445134 and 65a83ee are ``make place-top`` and ``make groute-trial`` in a
-clean checkout, on the slice's routed views.
+of d445134, 65a83ee and 6f90fb4 are ``make place-top`` and ``make groute-trial``
+in a clean checkout, on the slice's routed views.
 
 Records
 -------
@@ -206,3 +216,5 @@ Records
 - ``top_pin_registers.rst``: queues over their columns, relay and FIFO
   output registers at the slice pins, what overflows still, and the worst
   paths by cause.
+- ``top_repair_keepout.rst``: the host handshake pins at the middle, and
+  repair kept out of the column channels, which ends the overflow.

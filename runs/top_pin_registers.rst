@@ -194,6 +194,9 @@ up to 403 um from the pin.
    u_host_merge.buffer_head_select[34]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_R)  591.08  749.89 -158.81 (VIOLATED)
    Total         13961050       3963559           28.39%             4 /  3 / 4835
 
+The overflow left here went once repair was kept out of the column channels
+(``top_repair_keepout.rst``).
+
 Not checked
 -----------
 

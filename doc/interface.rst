@@ -259,3 +259,82 @@ Slice ports
      - 1
      - west
      - as at the engine
+
+Status seen at the ports
+------------------------
+
+The engine has no register file on its functional ports. What it reports is
+the stray response flag and the flush pulse below, and the BIST results
+through the TAP (the specification's TAP table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - set by
+     - cleared by
+   * - ``host_rsp_stray``
+     - a response whose tag is 24 to 31, or has no read outstanding
+     - ``rst_n`` only
+   * - ``in_flush_done``
+     - one cycle, once every write of the messages ahead of a flush has been
+       accepted on the host write channel
+     - itself, after one cycle
+   * - MBIST_STATUS (through the TAP)
+     - a slice's done flag and the fail flag of each of its seven macros
+     - the next run, ``rst_n`` (the ``clk`` side) and ``trst_n`` (the
+       ``tck`` side)
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two messages in flight on different slices write the same byte
+     - order free: the final byte is either message's
+   * - two messages write different bytes of one line, on different slices
+     - both kept. The line's read-merge-writes and full writes are ordered by
+       the lock table (the specification's ordering rules), so neither
+       write erases the other's bytes
+   * - two messages separated by a completed flush (``in_flush_done`` seen
+       between them) write the same byte
+     - the later message wins
+   * - two fields of one message write the same byte
+     - the later field in record and field order wins
+   * - a descriptor write and a data message
+     - in ingress order: every slice applies the descriptor write between the
+       same two data messages, and a data message uses the table as all
+       descriptor writes ahead of it left it
+   * - a flush and data messages
+     - the flush writes back every line held from messages ahead of it, and
+       the ingress takes no beat after the flush until ``in_flush_done``
+   * - two lines of one slice that map to one slot (line address bits 5 to 0)
+     - the later line evicts the earlier partial one through a merge buffer;
+       no data is lost, and a full line never evicts
+   * - a read response and ``rst_n``
+     - a response presented while the engine is in reset is not taken
+       (``host_rsp_ready`` is low). One held through the reset and presented
+       afterwards finds no read outstanding, is dropped and sets
+       ``host_rsp_stray``
+   * - a read and a write of one line on the host port
+     - never valid together. The host must order requests to one line by the
+       cycle in which it accepts them
+   * - the adapter's two engines and one line
+     - not handled by the engines: a line belongs to one engine until that
+       engine's flush of it has completed, so host buffers must be allocated
+       or messages steered so that two engines never hold parts of one line
+       at once. Each engine's lock table sees only its own slices
+
+Clock and reset timing
+----------------------
+
+``rst_n`` is asserted asynchronously and must be held for at least 4 ``clk``
+cycles. The ports close one cycle after the pin falls at the earliest, and the
+first transfer after reset can come in the cycle after ``in_ready`` (or
+``host_rsp_ready``) rises. ``trst_n`` resets the TAP asynchronously and must be
+held for one ``tck`` period. Each reset's effect on the other clock's logic is
+in the specification.

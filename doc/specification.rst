@@ -73,8 +73,9 @@ of byte ``s-1`` of the (swapped) value is 1, and 0x00 otherwise. If ``d`` is
 less than ``s`` (which the table must not hold) the value is cut to its low
 ``d`` bytes. The ``d`` bytes are written little endian.
 
-A field whose source bytes are not all inside the payload is not written, and
-the message ends there. Payload bytes after the last record are skipped. Where
+A data message with a record count of 0 writes nothing. A field whose source
+bytes are not all inside the payload is not written, and the message ends
+there. Payload bytes after the last record are skipped. Where
 two fields of one message write the same byte, the later field in record and
 field order wins.
 
@@ -548,8 +549,8 @@ each over its own depth, with all-zero and all-one words. On ``bist_start`` it
 takes the macros from the functional logic, runs, records a fail flag for
 each macro, and raises ``bist_done`` one cycle after the fail flags have
 settled. The flags hold until the next start or reset. The functional logic
-must be idle during a run, and the macros' contents are lost, so the table
-must be written again afterwards.
+must be idle during a run, and the macros' contents are lost, so ``rst_n``
+must be asserted and the table written again before traffic resumes.
 
 All seven macros share one address, 0 to 255 in each element (255 downward
 in the descending ones), and each macro is accessed only below its depth. A

@@ -52,7 +52,12 @@ module pack_shifter
   logic                    pop;
   logic [LANES*LOW_W-1:0]  lane_low;
   logic [LANES-1:0]        lane_spill;
+  logic [LANES-1:0]        lane_top;
   logic [PAIRS*3-1:0]      lane_relative;
+  logic [HIGH_W-1:0]       base_high_next;
+  logic                    place;
+  logic [HALF_ADDR_W-1:0]  place_half;
+  logic [3:0]              place_flags [LANES];
 
   // Window flags of the next cycle
   logic [HIGH_W-1:0]       window_high;
@@ -72,6 +77,7 @@ module pack_shifter
   logic [LANES*LOW_W-1:0]  head_low;
   logic [LANES*2-1:0]      head_dst;
   logic [LANES-1:0]        head_spill;
+  logic [LANES-1:0]        head_top;
   logic [2:0]              head_flags [LANES];
   logic [PAIRS*3-1:0]      head_relative;
   logic                    head_end;
@@ -89,6 +95,14 @@ module pack_shifter
   logic [HALF_W-1:0]       high_data;
   logic [HALF_BYTES-1:0]   low_mask;
   logic [HALF_BYTES-1:0]   high_mask;
+  logic [1:0]              slot_full;
+  logic [1:0]              slot_empty;
+  logic                    low_full;
+  logic                    low_empty;
+  logic                    high_empty;
+  logic                    window_empty;
+  logic                    clear_low;
+  logic                    clear_high;
   logic                    out_free;
 
   // Field placement
@@ -106,7 +120,8 @@ module pack_shifter
 
   // Decisions
   logic                    all_taken;
-  logic                    group_flush;
+  logic                    first_flush;
+  logic                    beyond_low;
   logic                    slide;
   logic                    move;
   logic                    jump;
@@ -137,6 +152,16 @@ module pack_shifter
   assign low_mask = low_slot ? window_mask[63:32] : window_mask[31:0];
   assign high_mask = low_slot ? window_mask[31:0] : window_mask[63:32];
 
+  // Slot states
+  // Each slot is reduced before the low and high choice, so the choice does
+  // not fan out to every mask bit first.
+  assign slot_full = {&window_mask[63:32], &window_mask[31:0]};
+  assign slot_empty = {~(|window_mask[63:32]), ~(|window_mask[31:0])};
+  assign low_full = low_slot ? slot_full[1] : slot_full[0];
+  assign low_empty = low_slot ? slot_empty[1] : slot_empty[0];
+  assign high_empty = low_slot ? slot_empty[0] : slot_empty[1];
+  assign window_empty = &slot_empty;
+
   // Lane addresses from the group base
   // The offsets are short, so an address is kept as the base's high part and
   // a low sum whose top bit is the carry into it. A field's half is then
@@ -146,19 +171,60 @@ module pack_shifter
       lane_low[LOW_W*l +: LOW_W] = {1'b0, lane_dest_base[DEST_OFFSET_W-1:0]} +
                                    {1'b0, lane_dest_offset[DEST_OFFSET_W*l +: DEST_OFFSET_W]};
       lane_spill[l] = ({1'b0, lane_low[LOW_W*l +: 5]} + (6'd1 << lane_dst[2*l +: 2])) > 6'd32;
+      lane_top[l] = ({1'b0, lane_low[LOW_W*l +: 5]} + (6'd1 << lane_dst[2*l +: 2])) >= 6'd32;
     end
   end
 
   // Half distances inside a group
-  // A window that jumps to the first pending lane takes its flags from here.
+  // A window that jumps to a group's first field, or is placed there, takes
+  // its flags from here. The distance is taken from the offsets' bits 18:5
+  // and the carries of bits 4:0 into them, so it does not wait for the sums.
   always_comb begin
+    logic [LANES-1:0] low_carry;
+
+    for (int l = 0; l < LANES; l++) begin
+      low_carry[l] = ({1'b0, lane_dest_base[4:0]} + {1'b0, lane_dest_offset[DEST_OFFSET_W*l +: 5]}) > 6'd31;
+    end
     for (int l = 1; l < LANES; l++) begin
       for (int f = 0; f < l; f++) begin
-        logic [LOW_W-6:0] distance;
+        logic [LOW_W-6:0] high_difference;
 
-        distance = lane_low[LOW_W*l + 5 +: LOW_W-5] - lane_low[LOW_W*f + 5 +: LOW_W-5];
+        high_difference = {1'b0, lane_dest_offset[DEST_OFFSET_W*l + 5 +: DEST_OFFSET_W-5]} -
+                          {1'b0, lane_dest_offset[DEST_OFFSET_W*f + 5 +: DEST_OFFSET_W-5]};
         for (int k = 0; k < 3; k++) begin
-          lane_relative[3*(l*(l-1)/2+f) + k] = (distance == (LOW_W-5)'(k));
+          lane_relative[3*(l*(l-1)/2+f) + k] = (high_difference == (LOW_W-5)'(k) + (LOW_W-5)'(low_carry[f]) - (LOW_W-5)'(low_carry[l]));
+        end
+      end
+    end
+  end
+
+  // Window placed at once
+  // A group that arrives at an empty queue and an empty window sets the window
+  // at its first field on the way in, so a message's first group does not
+  // spend a cycle on the jump.
+  assign base_high_next = lane_dest_base[ADDR_W-1:DEST_OFFSET_W] + HIGH_W'(1);
+  assign place = push & (queue_count == 2'd0) & window_empty & ~draining & (|lane_valid);
+
+  always_comb begin
+    logic [LOW_W-1:0] first_low;
+    logic [LANES-1:0] first_valid;
+
+    first_low = lane_low[LOW_W*(LANES-1) +: LOW_W];
+    first_valid = '0;
+    first_valid[LANES-1] = 1'b1;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (lane_valid[l]) begin
+        first_low = lane_low[LOW_W*l +: LOW_W];
+        first_valid = '0;
+        first_valid[l] = 1'b1;
+      end
+    end
+    place_half = {first_low[LOW_W-1] ? base_high_next : lane_dest_base[ADDR_W-1:DEST_OFFSET_W], first_low[LOW_W-2:5]};
+    for (int l = 0; l < LANES; l++) begin
+      place_flags[l] = {3'b000, first_valid[l]};
+      for (int f = 0; f < l; f++) begin
+        if (first_valid[f]) begin
+          place_flags[l] = {1'b0, lane_relative[3*(l*(l-1)/2+f) +: 3]};
         end
       end
     end
@@ -201,6 +267,7 @@ module pack_shifter
     logic [LANES*LOW_W-1:0]  low;
     logic [LANES*2-1:0]      dst;
     logic [LANES-1:0]        spill;
+    logic [LANES-1:0]        top;
     logic [PAIRS*3-1:0]      relative;
     logic [3:0]              flags [LANES];
     logic                    last;
@@ -221,6 +288,7 @@ module pack_shifter
       low <= lane_low;
       dst <= lane_dst;
       spill <= lane_spill;
+      top <= lane_top;
       relative <= lane_relative;
       last <= lane_end;
       first <= starting & (|lane_valid);
@@ -239,7 +307,9 @@ module pack_shifter
     // reaches a compare. The head keeps what it read and adds H+3, an entry
     // behind it takes fresh compares, and a jump takes the lane distances.
     always_ff @(posedge clk) begin
-      if (entry_push | (read_slot != 1'(e))) begin
+      if (entry_push & place) begin
+        flags <= place_flags;
+      end else if (entry_push | (read_slot != 1'(e))) begin
         flags <= fresh_flags;
       end else if (jump) begin
         flags <= jump_flags;
@@ -261,6 +331,7 @@ module pack_shifter
       head_low[LOW_W*l +: LOW_W] = read_addr_copy[l] ? g_entry[1].low[LOW_W*l +: LOW_W] : g_entry[0].low[LOW_W*l +: LOW_W];
       head_dst[2*l +: 2] = read_copy[l] ? g_entry[1].dst[2*l +: 2] : g_entry[0].dst[2*l +: 2];
       head_spill[l] = read_copy[l] ? g_entry[1].spill[l] : g_entry[0].spill[l];
+      head_top[l] = read_copy[l] ? g_entry[1].top[l] : g_entry[0].top[l];
       head_flags[l] = advanced_copy[l] ? (read_copy[l] ? g_entry[1].flags[l][3:1] : g_entry[0].flags[l][3:1])
                                        : (read_copy[l] ? g_entry[1].flags[l][2:0] : g_entry[0].flags[l][2:0]);
     end
@@ -339,18 +410,23 @@ module pack_shifter
 
   // Besides reaching H+2, a full low half slides the window, so a half leaves
   // as soon as nothing more can be added to it. The last group of a message
-  // drains the window, and its first group sends the low half at once to bound
-  // the latency of the first field.
-  assign group_flush = all_taken & (head_end | head_first);
+  // drains the window.
   assign slide = (|(accept & reaches_next)) |
-                 (out_free & ~draining & ((low_mask == '1) | group_flush));
+                 (out_free & ~draining & (low_full | (all_taken & (head_end | (head_first & beyond_low)))));
+
+  // A message's first group sends the low half at once to bound the latency
+  // of the first field. Where none of its fields reaches the top of H, the
+  // window stays, so the fields after it in the same half need no jump back,
+  // and the half is sent again later. Otherwise it slides.
+  assign beyond_low = |(head_pending & (at_half_1 | at_half_2 | (at_half_0 & head_top)));
+  assign first_flush = out_free & all_taken & head_first & ~beyond_low & ~slide;
 
   // A first pending field that fits nowhere moves the window, unless a full
   // low half slides it first. Nothing is taken then, so the move needs no
   // accept decision.
-  assign move = head_valid & (|(first_lane & head_pending & ~fits)) & ~(out_free & (low_mask == '1)) &
-                (out_free | (low_mask == '0));
-  assign jump = move & (high_mask == '0);
+  assign move = head_valid & (|(first_lane & head_pending & ~fits)) & ~(out_free & low_full) &
+                (out_free | low_empty);
+  assign jump = move & high_empty;
   assign advance = slide | (move & ~jump) | (draining & emit & ~emit_high);
 
   always_comb begin
@@ -477,17 +553,17 @@ module pack_shifter
   always_comb begin
     emit = 1'b0;
     emit_high = 1'b0;
-    if (slide) begin
+    if (slide | first_flush) begin
       emit = 1'b1;
     end else if (move) begin
-      emit = (low_mask != '0);
+      emit = ~low_empty;
     end else if (draining & out_free) begin
-      emit = (window_mask != '0);
-      emit_high = (low_mask == '0);
+      emit = ~window_empty;
+      emit_high = low_empty;
     end
   end
 
-  assign drain_high = draining & (low_mask == '0);
+  assign drain_high = draining & low_empty;
 
   always_comb begin
     low_written = '0;
@@ -510,14 +586,14 @@ module pack_shifter
       out_mask = high_mask;
     end
     // A lane taken into H writes at least one of its bytes
-    emit_any = emit & (drain_high ? (high_mask != '0) : ((low_mask != '0) | (|(accept & at_half_0))));
+    emit_any = emit & (drain_high ? ~high_empty : (~low_empty | (|(accept & at_half_0))));
   end
 
   // Half-line output
   // The output bank loads whenever it is free and the window or the queue holds
   // something, so its clock gate sees no late decision. Only hl_valid waits
   // for the emit.
-  assign out_load = out_free & ((queue_count != 2'd0) | (window_mask != '0));
+  assign out_load = out_free & ((queue_count != 2'd0) | ~window_empty);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -541,29 +617,30 @@ module pack_shifter
   end
 
   // Window update
+  // The low half is cleared when it leaves or the window moves, the high half
+  // when the window jumps or drains it. Bytes of H+2 only come with a slide.
+  assign clear_low = slide | first_flush | move | (draining & emit);
+  assign clear_high = jump | (draining & emit & emit_high);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       window_mask <= '0;
-      draining <= 1'b0;
-    end else if (slide) begin
-      window_mask <= low_slot ? {next_mask[63:32], window_mask[31:0] | next_mask[31:0]}
-                              : {window_mask[63:32] | next_mask[63:32], next_mask[31:0]};
-      draining <= all_taken & head_end;
-    end else if (move) begin
-      if (jump) begin
-        window_mask <= '0;
-      end else begin
-        window_mask <= low_slot ? {32'h0, window_mask[31:0]} : {window_mask[63:32], 32'h0};
-      end
-    end else if (draining) begin
-      if (emit & emit_high) begin
-        window_mask <= '0;
-      end else if (emit) begin
-        window_mask <= low_slot ? {32'h0, window_mask[31:0]} : {window_mask[63:32], 32'h0};
-      end
-      draining <= ~(emit & (emit_high | (high_mask == '0))) & (window_mask != '0);
     end else begin
-      window_mask <= window_mask | low_written | next_mask;
+      for (int b = 0; b < LINE_BYTES; b++) begin
+        logic keep;
+
+        keep = ((b / 32) == 32'(low_slot)) ? ~clear_low : ~clear_high;
+        window_mask[b] <= (keep & (window_mask[b] | low_written[b])) | next_mask[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draining <= 1'b0;
+    end else if (draining) begin
+      draining <= ~(emit & (emit_high | high_empty)) & ~window_empty;
+    end else if (~move) begin
       draining <= all_taken & head_end;
     end
   end
@@ -571,6 +648,8 @@ module pack_shifter
   always_ff @(posedge clk) begin
     if (rst) begin
       window_half <= '0;
+    end else if (place) begin
+      window_half <= place_half;
     end else if (jump) begin
       window_half <= first_half;
     end else if (advance) begin
@@ -578,6 +657,6 @@ module pack_shifter
     end
   end
 
-  assign pack_idle = (queue_count == 2'd0) & ~draining & (window_mask == '0) & ~hl_valid;
+  assign pack_idle = (queue_count == 2'd0) & ~draining & window_empty & ~hl_valid;
 
 endmodule

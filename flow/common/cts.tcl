@@ -5,6 +5,33 @@ source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# A buffer at each port that meets logic
+# Sign-off wants a buffer or inverter between every port and the logic behind
+# it. Placement leaves some inputs on a gate beside their hold buffer, and
+# some outputs on the gate that makes them.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $masters] == 0 || [llength [lsearch -all -inline -not -regexp $masters {^(BUF|INV|HB)}]] == 0} {
+    continue
+  }
+  set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+    -buffer_name port_buffer -net_name port_net]
+  incr port_buffers
+}
+puts "cts: $port_buffers ports buffered"
+detailed_placement
+
 # Register tree
 # Each macro clock pin sits behind its own clock gate. The builder balances
 # those gated branches against the registers, so the macros are clocked with

@@ -47,6 +47,7 @@ export SCAN_SYNC_SECOND = second_stage
 export PLACE_DENSITY = 0.68
 
 # Clock tree
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
 # The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and M6
 # at about 19 and 12, so it is estimated on M5.
 export CTS_WIRE_LAYER = M5
@@ -59,8 +60,9 @@ export CTS_MAX_SLEW = 60
 # Repair after the tree
 # With 5 ps the extracted route still missed setup by 7 ps.
 export SETUP_MARGIN = 15
-# Hold at FF, with room for the top's flat timing, which reads a few ps worse.
-export HOLD_MARGIN = 8
+# Hold at FF. A margin of 8 ps left 1.8 ps at sign-off, and flat timing at the
+# top reads a few ps worse than the block alone.
+export HOLD_MARGIN = 15
 
 # Routing
 export ROUTE_LAYER_ADJUSTMENT = 0.25

@@ -177,7 +177,7 @@ module pack_shifter
 
   // Half distances inside a group
   // A window that jumps to a group's first field, or is placed there, takes
-  // its flags from here. The distance is taken from the offsets' bits 18:5
+  // its flags from here. The distance is taken from the offsets above bit 4
   // and the carries of bits 4:0 into them, so it does not wait for the sums.
   always_comb begin
     logic [LANES-1:0] low_carry;

@@ -12,6 +12,12 @@ module scatter_tb;
   localparam int CYCLE_LIMIT = 200000;
   localparam real TCK_HALF_NS = 10.0;
 
+  // Held write: host_wr_ready stays low from the marked message's first beat until HOLD_CYCLES
+  // after its line appears on host_wr_valid, and the read that waited behind it must follow
+  // within HOLD_READ_LIMIT cycles of the write's acceptance.
+  localparam int HOLD_CYCLES = 300;
+  localparam int HOLD_READ_LIMIT = 16;
+
   // Cycles from a line's completion in the open line to host_wr_valid of that line, with no
   // contention, as the specification states it. The first-field figure is the port latency
   // less this depth, so it counts to the line's completion, which is never before its first
@@ -25,6 +31,7 @@ module scatter_tb;
   localparam logic [7:0] SEGMENT_START = 8'h02;
   localparam logic [7:0] MEASURE = 8'h04;
   localparam logic [7:0] WAIT_QUIET = 8'h08;
+  localparam logic [7:0] HOLD_WRITES = 8'h10;
   localparam logic [15:0] NO_DUE = 16'hFFFF;
 
   // Design ports
@@ -232,6 +239,12 @@ module scatter_tb;
 
   int unsigned wr_window_left = 0;
   bit          wr_window_low = 1'b0;
+
+  typedef enum {HOLD_NONE, HOLD_ARMED, HOLD_ON, HOLD_RELEASED, HOLD_READ_DUE, HOLD_DONE} hold_t;
+  hold_t                  hold_state = HOLD_NONE;
+  logic [LINE_ADDR_W-1:0] hold_line = '0;
+  int unsigned            hold_left = 0;
+  int unsigned            hold_accepted = 0;
 
   // Errors
   function automatic void fail(string text);
@@ -468,6 +481,10 @@ module scatter_tb;
         if ((control & SEGMENT_START) != 0) begin
           segments_started++;
         end
+        if (!mid_message && (control & HOLD_WRITES) != 0) begin
+          hold_state = HOLD_ARMED;
+          hold_line = beats[beat_index][127:70];
+        end
         mid_message = !beats[beat_index][518];
         beat_index++;
         in_valid <= 1'b0;
@@ -502,10 +519,18 @@ module scatter_tb;
       else if (steady && wr_waiting) begin
         fail("host_wr_valid fell before the write was accepted");
       end
+      if (host_wr_valid && host_wr_addr == hold_line && hold_state == HOLD_ARMED) begin
+        hold_state = HOLD_ON;
+        hold_left = HOLD_CYCLES;
+      end
       if (host_wr_valid && host_wr_ready) begin
         progress = 1'b1;
         writes_seen++;
         line = host_wr_addr;
+        if (line == hold_line && hold_state == HOLD_RELEASED) begin
+          hold_state = HOLD_READ_DUE;
+          hold_accepted = cycle;
+        end
         if (rmw_tag.exists(line)) begin
           if (!answered[rmw_tag[line]]) begin
             fail($sformatf("write of line %h while its read is unanswered", line));
@@ -527,9 +552,23 @@ module scatter_tb;
         if (!rd_waiting && rmw_tag.exists(host_rd_addr)) begin
           fail($sformatf("second read of line %h before its merged write", host_rd_addr));
         end
+        if (host_rd_addr == hold_line && hold_state inside {HOLD_ARMED, HOLD_ON, HOLD_RELEASED}) begin
+          fail($sformatf("read of line %h before its held write was accepted", hold_line));
+        end
+        if (host_rd_addr == hold_line && hold_state == HOLD_READ_DUE) begin
+          $display("read of held line %h %0d cycles after its write, tag %0d", hold_line, cycle - hold_accepted, host_rd_tag);
+          if (int'(host_rd_tag) / MERGE_BUFFERS != 0) begin
+            fail($sformatf("read of held line %h comes from slice %0d, not slice 0", hold_line, host_rd_tag / MERGE_BUFFERS));
+          end
+          hold_state = HOLD_DONE;
+        end
       end
       else if (steady && rd_waiting) begin
         fail("host_rd_valid fell before the read was accepted");
+      end
+      if (hold_state == HOLD_READ_DUE && cycle > hold_accepted + HOLD_READ_LIMIT) begin
+        fail($sformatf("no read of held line %h within %0d cycles of its write", hold_line, HOLD_READ_LIMIT));
+        hold_state = HOLD_DONE;
       end
       if (host_rd_valid && host_rd_ready) begin
         int t;
@@ -673,7 +712,16 @@ module scatter_tb;
     end
 
     // Host back-pressure
+    if (hold_state == HOLD_ON) begin
+      hold_left--;
+      if (hold_left == 0) begin
+        hold_state = HOLD_RELEASED;
+      end
+    end
     if (!rst_n) begin
+      host_wr_ready <= 1'b0;
+    end
+    else if (hold_state inside {HOLD_ARMED, HOLD_ON}) begin
       host_wr_ready <= 1'b0;
     end
     else if (wr_windows) begin
@@ -689,7 +737,7 @@ module scatter_tb;
     else begin
       host_wr_ready <= int'($urandom_range(99)) < wr_ready_pct;
     end
-    host_rd_ready <= rst_n && int'($urandom_range(99)) < rd_ready_pct;
+    host_rd_ready <= rst_n && (hold_state inside {HOLD_ARMED, HOLD_ON} || int'($urandom_range(99)) < rd_ready_pct);
 
     // Watchdog
     if (progress || traffic_idle()) begin
@@ -1158,6 +1206,9 @@ module scatter_tb;
       end
       if (beat_index < beat_count) begin
         fail($sformatf("only %0d of %0d beats were taken", beat_index, beat_count));
+      end
+      if (hold_state != HOLD_NONE && hold_state != HOLD_DONE) begin
+        fail($sformatf("the held write of line %h and its read did not complete", hold_line));
       end
       if (stray_rises != stray_injections) begin
         fail($sformatf("host_rsp_stray rose %0d times for %0d stray responses", stray_rises, stray_injections));

@@ -18,6 +18,7 @@ FLUSH_LAST = 0x01
 SEGMENT_START = 0x02
 MEASURE = 0x04
 WAIT_QUIET = 0x08
+HOLD_WRITES = 0x10
 
 # Flags of a line's rule
 LOOSE = 0x01
@@ -92,7 +93,7 @@ class Case:
             for k in range(count):
                 last = k == count - 1
                 empty = count * BEAT_BYTES - len(message) if last else 0
-                control = flags & (SEGMENT_START | MEASURE | WAIT_QUIET) if k == 0 else 0
+                control = flags & (SEGMENT_START | MEASURE | WAIT_QUIET | HOLD_WRITES) if k == 0 else 0
                 if last and flags & FLUSH_LAST and len(message) >= model.HEADER_BYTES:
                     control |= FLUSH_LAST
                 data = int.from_bytes(padded[k * BEAT_BYTES:(k + 1) * BEAT_BYTES], "little")
@@ -207,10 +208,24 @@ def random_case(name, seed):
         else:
             opcode = rng.choice((model.OP_DATA, model.OP_DESC, model.OP_FLUSH))
             case.add(bytes([opcode]) + bytes(rng.randrange(256) for _ in range(rng.randint(0, 14))))
+    overwrite_across_flush(case, 0x1100_0000 + 0x10_0000 * seed)
     index = rng.choice(slots)
     case.descriptor(index, layouts[index].words + [0xFFFF_FFFF] * 3, count=len(layouts[index].words) + 5, tail=b"\xff\xff")
     case.flush()
     case.write()
+
+
+def overwrite_across_flush(case, base):
+    """Review case R1: a partial line left in a busy slice, a flush, then the whole line from an idle slice."""
+    # The 47 partial lines after the first keep that slice sweeping long after the others are done
+    head8 = Layout(64, [(8, 8, 8)])
+    full = Layout(64, [(8, 8, 8 * k) for k in range(8)])
+    case.layout(210, head8)
+    case.layout(220, full)
+    case.data(210, head8, 48, base)
+    case.flush()
+    case.data(220, full, 1, base)
+    case.flush()
 
 
 def share_case():
@@ -220,6 +235,7 @@ def share_case():
     full = Layout(64, [(8, 8, 8 * k) for k in range(8)])
     case.layout(10, head8)
     case.layout(20, full)
+    own_order(case, full, Layout(64, [(8, 8, 8)]))
     rng = case.rng
     region = 0x2000_0000
     for round_ in range(12):
@@ -233,6 +249,18 @@ def share_case():
             case.flush()
     case.flush()
     case.write()
+
+
+def own_order(case, full, part):
+    """The line model's first counterexample: one slice writes a line whole, then partly, while the host holds writes."""
+    # Slice 0 takes the first data message after reset, and five small ones bring the round robin back to it
+    line = 0x2100_0000
+    case.layout(30, part)
+    case.data(20, full, 1, line, flags=HOLD_WRITES)
+    for k in range(5):
+        case.data(30, part, 1, line + 0x1000 * (k + 1))
+    case.data(30, part, 1, line, flags=WAIT_QUIET)
+    case.flush()
 
 
 def flush_all_case():

@@ -371,9 +371,9 @@ Slice behaviour at its ports and between its units:
 * A layout that is not held is loaded from the table one word a cycle. Its
   head is read when the loader takes the message, or straight from the header
   chunk when the loader is idle, and the first group of fields waits only for
-  the head and the field entries that it names. A loaded layout of one field
-  reaches the half-line stream 14 cycles after the header chunk, and one of
-  four or more fields 16 cycles after it, against 12 for a held layout. Up to
+  the head and the field entries that it names. A loaded layout of four or
+  more fields reaches the half-line stream 15 cycles after the header chunk,
+  against 11 for a held layout. Up to
   two data messages hold layout files at once. Both files are dropped while
   BIST runs.
 * A descriptor write is applied after every earlier layout load, at about one

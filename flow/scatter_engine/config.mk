@@ -37,14 +37,15 @@ export BAND_TRACK_SHARE = M2:0.4 M4:0.6 M6:0.6
 # Relay registers of a slice's host ports, in a strip over the slice's north
 # edge: 213 um2 of flops over 164 um of edge fill a third of 4.32 um.
 export RELAY_STRIP = 4.32
-# Half way between the bands: the flush completion register, and the reset
+# Half way between the bands: the flush completion register, the reset
 # synchronizer, whose port hold reaches outputs on both the south and the
-# north edge
-export MIDDLE_CHANNEL_CELLS = u_ingress_dispatch.flush_complete_q u_reset_sync.
+# north edge, and mbist_top, which must take every slice's fail flags within
+# one clk period and is nearer the far column there than in the west strip
+export MIDDLE_CHANNEL_CELLS = u_ingress_dispatch.flush_complete_q u_reset_sync. u_mbist_top.
 # Registers that stand at the slice pins that they serve: the relays and the
 # beat FIFOs' output registers
 export PIN_REGISTERS = gen_relay[ u_ingress_dispatch.gen_fifo[
-export WEST_STRIP_UNITS = u_jtag_tap u_mbist_top
+export WEST_STRIP_UNITS = u_jtag_tap
 
 export MACRO_HALO = 0.54 0.54
 export TAP_DISTANCE = 25
@@ -52,7 +53,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PIN_LAYER_HOR = M4
 export PIN_LAYER_VER = M5
-export PIN_MIN_DISTANCE = 0.384
+# Four M5 tracks between pins leave the 1,215 north pins room to stand at
+# their registers. At eight they filled 88% of the edge.
+export PIN_MIN_DISTANCE = 0.192
 export PINS_SOUTH = in_*
 export PINS_NORTH = host_wr_valid host_wr_ready host_rd_valid host_rd_ready host_rsp_valid host_rsp_ready host_rsp_stray host_wr_addr* host_wr_data* host_wr_be* host_rd_addr* host_rd_tag* host_rsp_data* host_rsp_tag*
 export PINS_WEST = clk rst_n tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*

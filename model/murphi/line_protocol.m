@@ -15,6 +15,11 @@ const
   MERGE_BYPASS : true;
   RESET : true;
 
+  -- One lock table for both slices, as in one engine. With two, each slice
+  -- checks only its own, as if the slices sat in the adapter's two engines
+  -- that share a host line.
+  LOCK_TABLES : 1;
+
 type
   slice_t : 0..SLICES-1;
   byte_t : 0..BYTES-1;
@@ -115,9 +120,15 @@ begin
   return t % BUFFERS;
 end;
 
-function line_locked() : boolean;
+function table_of(s : slice_t) : slice_t;
 begin
-  return exists t : tag_t do locked[t] end;
+  return (LOCK_TABLES = 1) ? 0 : s;
+end;
+
+-- The line as the lock table that slice s checks sees it
+function line_locked(s : slice_t) : boolean;
+begin
+  return exists t : tag_t do locked[t] & table_of(slice_of(t)) = table_of(s) end;
 end;
 
 function ordered_head_is(s : slice_t; k : kind_t) : boolean;
@@ -168,9 +179,9 @@ begin
   endif;
   s := (c - 1) / 2;
   if (c - 1) % 2 = 0 then
-    return queues[s].merge_count > 0 & (MERGE_BYPASS | !line_locked());
+    return queues[s].merge_count > 0 & (MERGE_BYPASS | !line_locked(s));
   endif;
-  return ordered_head_is(s, WRITE) & !line_locked();
+  return ordered_head_is(s, WRITE) & !line_locked(s);
 end;
 
 function write_stage_free(ready : boolean) : boolean;
@@ -194,7 +205,7 @@ begin
   endif;
   s := c - 1;
   return ordered_head_is(s, READ)
-       & !line_locked()
+       & !line_locked(s)
        & !locked[queues[s].ordered[0].tag]
        & !(GUARD_STAGE & write_stage.valid)
        & !(GUARD_GRANT & write_granted);
@@ -520,14 +531,16 @@ end;
 invariant "lost update: final memory misses a last write"
   quiet() -> forall i : byte_t do byte_holds_last(i) end;
 
--- Only with both read guards, since without them this state is the start of the lost update
+-- Only with both read guards, since without them this state is the start of the lost update.
+-- With two lock tables the stages stand for the two engines' host ports, which may hold a
+-- read and a write of the line together.
 invariant "output stages hold a read and a write of the line"
-  (GUARD_STAGE & GUARD_GRANT) -> !(write_stage.valid & read_stage.valid);
+  (GUARD_STAGE & GUARD_GRANT & LOCK_TABLES = 1) -> !(write_stage.valid & read_stage.valid);
 
 invariant "lock table holds the line twice"
   forall t : tag_t do
     forall u : tag_t do
-      (locked[t] & locked[u]) -> t = u
+      (locked[t] & locked[u] & table_of(slice_of(t)) = table_of(slice_of(u))) -> t = u
     end
   end;
 
@@ -537,11 +550,11 @@ liveness "every request is eventually accepted"
 -- Cases that the run must reach
 
 cover "read waits behind a write in the output stage"
-  write_stage.valid & !read_stage.valid & !line_locked()
-  & (exists s : slice_t do ordered_head_is(s, READ) end);
+  write_stage.valid & !read_stage.valid
+  & (exists s : slice_t do ordered_head_is(s, READ) & !line_locked(s) end);
 
 cover "ordered write waits on a locked line"
-  line_locked() & (exists s : slice_t do ordered_head_is(s, WRITE) end);
+  exists s : slice_t do ordered_head_is(s, WRITE) & line_locked(s) end;
 
 cover "read waits on its own tag entry"
   exists s : slice_t do
@@ -549,7 +562,7 @@ cover "read waits on its own tag entry"
   end;
 
 cover "read waits on a locked line"
-  line_locked() & (exists s : slice_t do ordered_head_is(s, READ) end);
+  exists s : slice_t do ordered_head_is(s, READ) & line_locked(s) end;
 
 cover "both slices hold a merge buffer"
   forall s : slice_t do

@@ -28,6 +28,7 @@ $(eval $(call model_verifier,line_protocol,line_protocol,))
 $(eval $(call model_verifier,line_no_stage_guard,line_protocol,-e 's/^  GUARD_STAGE : true;/  GUARD_STAGE : false;/'))
 $(eval $(call model_verifier,line_no_grant_guard,line_protocol,-e 's/^  GUARD_GRANT : true;/  GUARD_GRANT : false;/'))
 $(eval $(call model_verifier,line_merge_waits,line_protocol,-e 's/^  MERGE_BYPASS : true;/  MERGE_BYPASS : false;/' -e 's/^  WRITES : 3;/  WRITES : 2;/'))
+$(eval $(call model_verifier,line_two_engines,line_protocol,-e 's/^  LOCK_TABLES : 1;/  LOCK_TABLES : 2;/'))
 $(eval $(call model_verifier,write_combine,write_combine,))
 $(eval $(call model_verifier,write_combine_full_reload,write_combine,-e 's/^  FULL_RELOAD : false;/  FULL_RELOAD : true;/' -e 's/^  WRITES : 5;/  WRITES : 4;/'))
 
@@ -51,10 +52,12 @@ define model_fail
 endef
 
 model: $(MODEL_BUILD)/line_protocol $(MODEL_BUILD)/line_no_stage_guard $(MODEL_BUILD)/line_no_grant_guard \
-  $(MODEL_BUILD)/line_merge_waits $(MODEL_BUILD)/write_combine $(MODEL_BUILD)/write_combine_full_reload
+  $(MODEL_BUILD)/line_merge_waits $(MODEL_BUILD)/line_two_engines $(MODEL_BUILD)/write_combine \
+  $(MODEL_BUILD)/write_combine_full_reload
 	$(call model_pass,line_protocol)
 	$(call model_fail,line_no_stage_guard,lost update: merged write erases a byte it did not write)
 	$(call model_fail,line_no_grant_guard,lost update: merged write erases a byte it did not write)
 	$(call model_fail,line_merge_waits,liveness property .every request is eventually accepted. violated)
+	$(call model_fail,line_two_engines,lost update: merged write erases a byte it did not write)
 	$(call model_pass,write_combine)
 	$(call model_fail,write_combine_full_reload,invariant .written byte held twice. failed)

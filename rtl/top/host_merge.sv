@@ -80,9 +80,12 @@ module host_merge
 
   // Lines granted and not yet seen accepted. Six keep a line a cycle going
   // over the four-cycle grant-to-output latency plus the registered accept.
+  // The output pair and the host write register hold three of them, and the
+  // line buffer the rest.
   localparam int LINE_SLOTS = 6;
-  localparam int BUFFER_LINES = LINE_SLOTS - 1;
-  localparam int BUFFER_W = 3;
+  localparam int PAIR_LINES = 2;
+  localparam int BUFFER_LINES = LINE_SLOTS - PAIR_LINES - 1;
+  localparam int BUFFER_W = 2;
   localparam int SLOT_COUNT_W = 3;
 
   function automatic logic [COLUMN_W-1:0] stream_column(int stream);
@@ -218,23 +221,32 @@ module host_merge
   logic                                landing;
   logic [LINE_W-1:0]                   landing_data;
 
+  logic [LINE_WORD_W-1:0]              landing_word;
   logic [BUFFER_LINES-1:0]             buffer_valid;
-  logic [LINE_ADDR_W-1:0]              buffer_addr [BUFFER_LINES];
-  logic                                buffer_merge [BUFFER_LINES];
-  logic [TAG_W-1:0]                    buffer_tag [BUFFER_LINES];
-  logic [LINE_W-1:0]                   buffer_data [BUFFER_LINES];
-  logic [LINE_ADDR_W-1:0]              buffer_head_addr;
-  logic                                buffer_head_merge;
-  logic [TAG_W-1:0]                    buffer_head_tag;
-  logic [LINE_W-1:0]                   buffer_head_data;
+  logic [BUFFER_LINES-1:0]             buffer_valid_next;
+  logic [LINE_WORD_W-1:0]              buffer_word [BUFFER_LINES];
   logic [BUFFER_W-1:0]                 buffer_read_ptr;
   logic [HEAD_COPIES-1:0][BUFFER_LINES-1:0] buffer_head_select;
-  logic [LINE_WORD_W-1:0]              buffer_word [BUFFER_LINES];
   logic [LINE_WORD_W-1:0]              buffer_head_word;
   logic [BUFFER_W-1:0]                 buffer_write_ptr;
   logic                                buffer_empty;
   logic                                buffer_push;
   logic                                buffer_pop;
+
+  logic [PAIR_LINES-1:0]               pair_full;
+  logic                                pair_head;
+  logic                                pair_tail;
+  logic                                pair_space;
+  logic                                pair_fill;
+  logic                                pair_take;
+  logic                                pair_bypass;
+  logic [HEAD_COPIES-1:0]              pair_from_buffer;
+  logic [LINE_WORD_W-1:0]              pair_source;
+  logic [LINE_WORD_W-1:0]              pair_word [PAIR_LINES];
+  logic [LINE_ADDR_W-1:0]              pair_addr [PAIR_LINES];
+  logic [PAIR_LINES-1:0]               out_from_pair;
+  logic                                out_from_landing;
+  logic [LINE_WORD_W-1:0]              out_word;
 
   logic                                write_merge;
   logic [TAG_W-1:0]                    write_tag;
@@ -482,8 +494,8 @@ module host_merge
   end
 
   // A read waits for every write of its line from candidate to acceptance:
-  // both write candidate stages, the grant pipeline, the line buffer and the
-  // host write register.
+  // both write candidate stages, the grant pipeline, the line buffer, the
+  // output pair and the host write register.
   always_comb begin
     read_inflight_hit = (write_cand_valid && write_cand_addr == read_flight_addr)
                       || (write_checked_valid && write_checked_addr == read_flight_addr);
@@ -493,7 +505,12 @@ module host_merge
       end
     end
     for (int b = 0; b < BUFFER_LINES; b++) begin
-      if (buffer_valid[b] && buffer_addr[b] == read_flight_addr) begin
+      if (buffer_valid[b] && buffer_word[b][LINE_WORD_W-1 -: LINE_ADDR_W] == read_flight_addr) begin
+        read_inflight_hit = 1'b1;
+      end
+    end
+    for (int x = 0; x < PAIR_LINES; x++) begin
+      if (pair_full[x] && pair_addr[x] == read_flight_addr) begin
         read_inflight_hit = 1'b1;
       end
     end
@@ -740,11 +757,25 @@ module host_merge
   assign landing = pipe_valid[2];
   assign landing_data = {high_source, low_half};
 
-  // Line buffer and host write register
-  assign write_free = !host_wr_valid || host_wr_ready;
+  // Line buffer
+  // A landing line waits here only while the output pair is full or older
+  // lines wait ahead of it. Nothing in the buffer depends on host_wr_ready.
+  assign landing_word = {pipe_addr[2], pipe_merge[2], pipe_tag[2], landing_data};
   assign buffer_empty = buffer_valid == '0;
-  assign buffer_pop = write_free && !buffer_empty;
-  assign buffer_push = landing && !(write_free && buffer_empty);
+  assign buffer_pop = !buffer_empty && pair_space;
+  assign buffer_push = landing && !(buffer_empty && pair_space);
+
+  always_comb begin
+    for (int b = 0; b < BUFFER_LINES; b++) begin
+      if (buffer_push && buffer_write_ptr == BUFFER_W'(b)) begin
+        buffer_valid_next[b] = 1'b1;
+      end else if (buffer_pop && buffer_read_ptr == BUFFER_W'(b)) begin
+        buffer_valid_next[b] = 1'b0;
+      end else begin
+        buffer_valid_next[b] = buffer_valid[b];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -752,13 +783,7 @@ module host_merge
       buffer_read_ptr <= '0;
       buffer_write_ptr <= '0;
     end else begin
-      for (int b = 0; b < BUFFER_LINES; b++) begin
-        if (buffer_push && buffer_write_ptr == BUFFER_W'(b)) begin
-          buffer_valid[b] <= 1'b1;
-        end else if (buffer_pop && buffer_read_ptr == BUFFER_W'(b)) begin
-          buffer_valid[b] <= 1'b0;
-        end
-      end
+      buffer_valid <= buffer_valid_next;
       if (buffer_push) begin
         buffer_write_ptr <= buffer_write_ptr == BUFFER_W'(BUFFER_LINES - 1) ? '0 : buffer_write_ptr + 1'b1;
       end
@@ -770,10 +795,7 @@ module host_merge
 
   for (genvar b = 0; b < BUFFER_LINES; b++) begin : gen_buffer
     logic                   buffer_clk;
-    logic [LINE_ADDR_W-1:0] addr_q;
-    logic                   merge_q;
-    logic [TAG_W-1:0]       tag_q;
-    logic [LINE_W-1:0]      data_q;
+    logic [LINE_WORD_W-1:0] word_q;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -783,21 +805,15 @@ module host_merge
     );
 
     always_ff @(posedge buffer_clk) begin
-      addr_q <= pipe_addr[2];
-      merge_q <= pipe_merge[2];
-      tag_q <= pipe_tag[2];
-      data_q <= landing_data;
+      word_q <= landing_word;
     end
 
-    assign buffer_addr[b] = addr_q;
-    assign buffer_merge[b] = merge_q;
-    assign buffer_tag[b] = tag_q;
-    assign buffer_data[b] = data_q;
+    assign buffer_word[b] = word_q;
   end
 
   // Buffer head
   // Eight one-hot copies of the read pointer each steer 72 bits of the
-  // 576-bit head mux, in front of the host write register.
+  // 576-bit head mux.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       buffer_head_select <= {HEAD_COPIES{BUFFER_LINES'(1)}};
@@ -811,44 +827,118 @@ module host_merge
   always_comb begin
     buffer_head_word = '0;
     for (int b = 0; b < BUFFER_LINES; b++) begin
-      buffer_word[b] = {buffer_addr[b], buffer_merge[b], buffer_tag[b], buffer_data[b]};
       for (int i = 0; i < LINE_WORD_W; i++) begin
         buffer_head_word[i] = buffer_head_word[i] | (buffer_head_select[i / HEAD_GROUP][b] & buffer_word[b][i]);
       end
     end
   end
 
-  assign {buffer_head_addr, buffer_head_merge, buffer_head_tag, buffer_head_data} = buffer_head_word;
+  // Output pair
+  // Two lines stand ready behind the host write register, so that the cycle
+  // after an accept loads the other entry. host_wr_ready reaches only the
+  // pair's full bits and head, the write register's valid bit and clock gate,
+  // and the registered accept, which must all stand next to the pin. A pair
+  // entry is filled from registered state alone, one cycle after it empties.
+  assign pair_space = !(pair_full[0] && pair_full[1]);
+  assign pair_tail = pair_full[pair_head] ? !pair_head : pair_head;
+  assign pair_fill = pair_space && (!buffer_empty || landing);
+
+  // Eight copies of the buffer's fill state steer the pair's input, each
+  // over 72 bits, as the head select copies do.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      pair_from_buffer <= '0;
+    end else begin
+      pair_from_buffer <= {HEAD_COPIES{buffer_valid_next != '0}};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LINE_WORD_W; i++) begin
+      pair_source[i] = pair_from_buffer[i / HEAD_GROUP] ? buffer_head_word[i] : landing_word[i];
+    end
+  end
+
+  // A line that lands while the pair is empty goes straight to the write
+  // register when it is free. The pair entry loads it all the same and is
+  // left empty.
+  assign write_free = !host_wr_valid || host_wr_ready;
+  assign pair_take = write_free && pair_full[pair_head];
+  assign pair_bypass = write_free && !pair_full[pair_head];
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      pair_full <= '0;
+      pair_head <= 1'b0;
+    end else begin
+      for (int x = 0; x < PAIR_LINES; x++) begin
+        if (pair_fill && pair_tail == 1'(x) && !pair_bypass) begin
+          pair_full[x] <= 1'b1;
+        end else if (pair_take && pair_head == 1'(x)) begin
+          pair_full[x] <= 1'b0;
+        end
+      end
+      if (pair_take) begin
+        pair_head <= !pair_head;
+      end
+    end
+  end
+
+  for (genvar x = 0; x < PAIR_LINES; x++) begin : gen_pair
+    logic                   pair_clk;
+    logic [LINE_WORD_W-1:0] word_q;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (pair_fill && pair_tail == 1'(x)),
+      .test_enable(scan_en),
+      .gclk       (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      word_q <= pair_source;
+    end
+
+    assign pair_word[x] = word_q;
+    assign pair_addr[x] = word_q[LINE_WORD_W-1 -: LINE_ADDR_W];
+  end
+
+  // Lines leave the buffer only into an empty pair entry, and the pair
+  // empties only into the write register.
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !pair_full[pair_head] |-> buffer_empty && !pair_full[!pair_head]);
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !host_wr_valid |-> pair_full == '0);
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) pair_from_buffer == {HEAD_COPIES{!buffer_empty}});
+
+  // Host write register
+  assign out_from_pair[0] = pair_full[0] && !pair_head;
+  assign out_from_pair[1] = pair_full[1] && pair_head;
+  assign out_from_landing = !pair_full[pair_head];
+
+  always_comb begin
+    for (int i = 0; i < LINE_WORD_W; i++) begin
+      out_word[i] = (out_from_pair[0] & pair_word[0][i])
+                  | (out_from_pair[1] & pair_word[1][i])
+                  | (out_from_landing & landing_word[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       host_wr_valid <= 1'b0;
     end else if (write_free) begin
-      host_wr_valid <= !buffer_empty || landing;
+      host_wr_valid <= pair_full[pair_head] || landing;
     end
   end
 
-  // host_wr_ready reaches only this clock gate and the valid bit, which
-  // keeps the late port input off the 570 data and address flops.
   clock_gate u_write_gate (
     .clk        (clk),
-    .enable     (write_free && (!buffer_empty || landing)),
+    .enable     (write_free && (pair_full[pair_head] || landing)),
     .test_enable(scan_en),
     .gclk       (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    if (!buffer_empty) begin
-      host_wr_addr <= buffer_head_addr;
-      host_wr_data <= buffer_head_data;
-      write_merge <= buffer_head_merge;
-      write_tag <= buffer_head_tag;
-    end else begin
-      host_wr_addr <= pipe_addr[2];
-      host_wr_data <= landing_data;
-      write_merge <= pipe_merge[2];
-      write_tag <= pipe_tag[2];
-    end
+    {host_wr_addr, write_merge, write_tag, host_wr_data} <= out_word;
   end
 
   assign host_wr_be = '1;
@@ -1035,6 +1125,7 @@ module host_merge
            && !read_checked_valid
            && pipe_valid == '0
            && buffer_empty
+           && pair_full == '0
            && line_count == '0
            && !host_wr_valid
            && !host_rd_valid

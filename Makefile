@@ -39,9 +39,11 @@ gds-slice:
 views-slice:
 	$(SLICE) views
 
-# Whole sign-off of the routed slice, about 20 minutes and 36 GB
+# Whole sign-off of the routed slice, four jobs at a time. Its twelve timing
+# sessions take about 3 GB each, and with all at once one was killed beside
+# other work.
 signoff-slice: gds-slice
-	signoff run signoff/scatter_slice.toml --out build/scatter_slice/signoff
+	signoff run signoff/scatter_slice.toml -j 4 --out build/scatter_slice/signoff
 
 # Top level, on the views of the routed slice
 synth-top: views-slice

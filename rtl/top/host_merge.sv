@@ -71,8 +71,6 @@ module host_merge
   localparam int TAGS = SLICES * MERGE_BUFFERS;
   localparam int LOCK_COPIES = 4;
   localparam int READ_W = LINE_ADDR_W + TAG_W;
-  localparam int SELECT_COPIES = 4;
-  localparam int SELECT_GROUP = (READ_W + SELECT_COPIES - 1) / SELECT_COPIES;
   localparam int LINE_WORD_W = LINE_ADDR_W + 1 + TAG_W + LINE_W;
   localparam int HEAD_COPIES = 8;
   localparam int HEAD_GROUP = LINE_WORD_W / HEAD_COPIES;
@@ -259,8 +257,7 @@ module host_merge
   logic                                read_free;
   logic                                read_clk;
   logic                                read_skid_valid;
-  logic [SELECT_COPIES-1:0]            read_skid_select;
-  logic                                read_skid_hold;
+  logic                                read_skid_steer;
   logic                                read_skid_clk;
   logic [READ_W-1:0]                   read_next;
   logic [READ_W-1:0]                   read_skid_word;
@@ -965,24 +962,22 @@ module host_merge
     if (rst_q) begin
       host_rd_valid <= 1'b0;
       read_skid_valid <= 1'b0;
-      read_skid_select <= '0;
-      read_skid_hold <= 1'b0;
+      read_skid_steer <= 1'b0;
     end else if (read_free) begin
       host_rd_valid <= read_skid_valid || read_grant;
       read_skid_valid <= 1'b0;
-      read_skid_select <= '0;
-      read_skid_hold <= 1'b0;
+      read_skid_steer <= 1'b0;
     end else begin
       read_skid_valid <= read_skid_valid || read_grant;
-      read_skid_select <= {SELECT_COPIES{read_skid_valid || read_grant}};
-      read_skid_hold <= read_skid_valid || read_grant;
+      read_skid_steer <= read_skid_valid || read_grant;
     end
   end
 
   // The address and tag load whenever the register is free, and only the
   // valid bit waits on the grant. host_rd_ready reaches only this clock gate
-  // and the valid bits, as host_wr_ready does on the write side. Four copies
-  // of the skid's valid bit each steer a quarter of the 63 bits.
+  // and three flops, which must stand next to the pin. A copy of the skid's
+  // valid bit steers the 63 bits and the skid's clock gate, and its tree has
+  // the whole next cycle.
   clock_gate u_read_gate (
     .clk        (clk),
     .enable     (read_free),
@@ -995,7 +990,7 @@ module host_merge
 
   always_comb begin
     for (int i = 0; i < READ_W; i++) begin
-      read_next[i] = read_skid_select[i / SELECT_GROUP] ? read_skid_word[i] : read_checked_word[i];
+      read_next[i] = read_skid_steer ? read_skid_word[i] : read_checked_word[i];
     end
   end
 
@@ -1003,11 +998,13 @@ module host_merge
     {host_rd_tag, host_rd_addr} <= read_next;
   end
 
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) read_skid_steer == read_skid_valid);
+
   // An empty skid follows the candidate in every cycle, so it already holds
   // a read that is granted while the host register is busy.
   clock_gate u_read_skid_gate (
     .clk        (clk),
-    .enable     (!read_skid_hold),
+    .enable     (!read_skid_steer),
     .test_enable(scan_en),
     .gclk       (read_skid_clk)
   );

@@ -182,6 +182,16 @@ exists yet. Figures that rest on the macros' typical views are estimates.
      - 0
      -
      - 185,509
+   * - top, mbist_top in the middle, pins four tracks apart
+     - top
+     - 90d1f19
+     - place, trial route
+     - -108.4
+     - -4.49
+     - -7.5
+     - 0
+     -
+     - 185,043
 
 "After 96efd6d" is the working tree of that commit with RTL changes that
 were not yet committed. For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by
@@ -197,8 +207,8 @@ cells) is 527.472 um by 393.12 um, and its 42,206 flops make 28 chains of
 The top rows from 45306ec on follow the floorplan of ``top_south_band.rst``
 and ``top_pin_registers.rst``. Their WNS and TNS come after a setup repair
 at placement as well, with wires estimated on M4 across and M7 up. The rows
-of d445134, 65a83ee and 6f90fb4 are ``make place-top`` and ``make groute-trial``
-in a clean checkout, on the slice's routed views.
+of d445134, 65a83ee, 6f90fb4 and 90d1f19 are ``make place-top`` and
+``make groute-trial`` in a clean checkout, on the slice's routed views.
 
 Records
 -------
@@ -218,3 +228,5 @@ Records
   paths by cause.
 - ``top_repair_keepout.rst``: the host handshake pins at the middle, and
   repair kept out of the column channels, which ends the overflow.
+- ``top_mbist_pins.rst``: ``mbist_top`` in the middle channel, the north
+  pins closer, and the worst paths of the last run by cause.

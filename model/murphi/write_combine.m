@@ -53,8 +53,15 @@ type
     copy : slot_copy_t;
   end;
 
-  lookup_t : enum { LOOKUP_FREE, LOOKUP_ISSUE, LOOKUP_WAIT, LOOKUP_READY, LOOKUP_OTHER };
-  sweep_t : enum { SWEEP_IDLE, SWEEP_WAIT, SWEEP_READY };
+  -- Slot access as registered for the macros, a cycle after its decision
+  access_t : record
+    read : boolean;
+    write : boolean;
+    slot : slot_t;
+  end;
+
+  lookup_t : enum { LOOKUP_FREE, LOOKUP_ISSUE, LOOKUP_SENT, LOOKUP_WAIT, LOOKUP_READY, LOOKUP_OTHER };
+  sweep_t : enum { SWEEP_IDLE, SWEEP_SENT, SWEEP_WAIT, SWEEP_READY };
 
   merge_buffer_t : record
     busy : boolean;
@@ -101,16 +108,23 @@ var
   input_same_line : boolean;
   input_slot_valid : boolean;
 
-  -- Open line and its lookup, slots, slot read port and flush sweep
+  -- Open line and its lookup, slots, slot access and read port
   open : open_line_t;
   lookup : lookup_t;
   slot_valid : array [slot_t] of boolean;
   slot_tag : array [slot_t] of line_t;
   slot_mask : array [slot_t] of mask_t;
   slot_data : array [slot_t] of data_t;
+  access : access_t;
+  parked : slot_copy_t;
   fetch : fetch_t;
   port : slot_copy_t;
+
+  -- Flush sweep and its registered search
   sweep : sweep_t;
+  sweep_any : boolean;
+  sweep_next : slot_t;
+  sweep_stale : boolean;
 
   -- Merge buffers and their merge stream
   buffers : array [buffer_t] of merge_buffer_t;
@@ -122,8 +136,11 @@ var
   flush_done : boolean;
 
   -- Ordered stream as far as the top, the top's lock table and the host
+  -- A line that the host has taken still holds the register to the end of the
+  -- next cycle, as its last beat leaves.
   ordered : array [0..ORDERED_DEPTH-1] of request_t;
   ordered_count : 0..ORDERED_DEPTH;
+  ordered_sent : boolean;
   locked : array [buffer_t] of boolean;
   locked_line : array [buffer_t] of line_t;
   pending : array [buffer_t] of host_read_t;
@@ -164,12 +181,12 @@ begin
   return f;
 end;
 
-function first_valid_slot() : slot_t;
+function first_valid_slot(v : array [slot_t] of boolean) : slot_t;
 var f : slot_t;
 begin
   f := 0;
   for i := SLOTS-1 to 0 by -1 do
-    if slot_valid[i] then
+    if v[i] then
       f := i;
     endif;
   endfor;
@@ -245,10 +262,17 @@ begin
   undefine slot_tag;
   undefine slot_mask;
   undefine slot_data;
+  access.read := false;
+  access.write := false;
+  undefine access.slot;
+  undefine parked;
   fetch.valid := false;
   undefine fetch.copy;
   undefine port;
   sweep := SWEEP_IDLE;
+  sweep_any := false;
+  undefine sweep_next;
+  sweep_stale := false;
 
   for b : buffer_t do
     buffers[b].busy := false;
@@ -271,6 +295,7 @@ begin
 
   undefine ordered;
   ordered_count := 0;
+  ordered_sent := false;
   response.active := false;
   undefine response.tag;
   for l : line_t do
@@ -312,7 +337,7 @@ end;
 -- Host: takes the ordered stream's register unless its line is locked
 
 rule "host takes an ordered read"
-  ordered_count > 0 & ordered[0].read
+  ordered_count > 0 & !ordered_sent & ordered[0].read
   & !line_locked(ordered[0].line) & !locked[ordered[0].tag]
 ==>
 begin
@@ -321,11 +346,11 @@ begin
   locked_line[ordered[0].tag] := ordered[0].line;
   pending[ordered[0].tag].valid := true;
   pending[ordered[0].tag].data := memory[ordered[0].line];
-  pop_ordered();
+  ordered_sent := true;
 end;
 
 rule "host takes an ordered write"
-  ordered_count > 0 & !ordered[0].read & !line_locked(ordered[0].line)
+  ordered_count > 0 & !ordered_sent & !ordered[0].read & !line_locked(ordered[0].line)
 ==>
 var m : mask_t;
 begin
@@ -333,7 +358,8 @@ begin
     m[i] := true;
   endfor;
   host_write(ordered[0].line, m, ordered[0].data);
-  pop_ordered();
+  undefine ordered[0].data;
+  ordered_sent := true;
 end;
 
 -- One clock cycle of the write-combining buffer
@@ -379,8 +405,6 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
     read_sweep : boolean;
     read_now : boolean;
     port_slot : slot_t;
-    sweep_any : boolean;
-    sweep_slot : slot_t;
     flush_finish : boolean;
     open_load : boolean;
     open_mask_next : mask_t;
@@ -424,7 +448,8 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
     free_index := first_free();
 
     -- Leaving the open line
-    ord_ready := ordered_count < ORDERED_DEPTH;
+    -- The ordered register takes a line only when it is empty.
+    ord_ready := ordered_count = 0;
     leave_asked := new_line | (flush_busy & !input.valid);
     write_want := open.valid & open.full & lookup_done;
     evict_want := open_partial & lookup = LOOKUP_OTHER & leave_asked & free_any;
@@ -444,19 +469,20 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
                    | (park & input_slot = open_slot);
     endif;
 
-    -- Slot reads, at an address from flops
-    sweep_any := exists s : slot_t do slot_valid[s] end;
-    sweep_slot := first_valid_slot();
+    -- Slot accesses, decided here at an address from flops
     read_promote := promote & input_slot_valid & !park;
     read_issue := lookup = LOOKUP_ISSUE;
-    read_sweep := flush_busy & !input.valid & !open.valid & sweep_any & sweep = SWEEP_IDLE;
+    read_sweep := flush_busy & !input.valid & !open.valid & !sweep_stale
+                  & sweep_any & sweep = SWEEP_IDLE;
     read_now := read_promote | read_issue | read_sweep;
-    if open_partial then
-      port_slot := open_slot;
-    elsif input.valid then
-      port_slot := input_slot;
-    else
-      port_slot := sweep_slot;
+    if read_now | park then
+      if open_partial then
+        port_slot := open_slot;
+      elsif input.valid then
+        port_slot := input_slot;
+      else
+        port_slot := sweep_next;
+      endif;
     endif;
 
     assert !(park & read_now) "slot read and slot write in one cycle";
@@ -465,7 +491,7 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
     assert !(lookup = LOOKUP_READY & open.valid) | slot_valid[open_slot]
       "lookup returns on an empty slot";
 
-    flush_finish := flush_busy & !input.valid & !open.valid & !sweep_any
+    flush_finish := flush_busy & !input.valid & !open.valid & !sweep_stale & !sweep_any
                     & sweep = SWEEP_IDLE & all_free & ordered_count = 0;
 
     -- Merge stream, two beats a line
@@ -501,7 +527,11 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
     old_slot_valid := slot_valid;
     old_request := flush_request;
 
-    -- Ordered stream push
+    -- Ordered register: a taken line leaves it, a new one enters when it was empty
+    if ordered_sent then
+      pop_ordered();
+      ordered_sent := false;
+    endif;
     if write_want | evict_want | sweep_want then
       if ord_ready then
         if write_want then
@@ -530,36 +560,53 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
       buffers[free_index].data := port.data;
     endif;
 
-    -- Slot read port: the macro's output one cycle on, the wrapper's the next
+    -- Macros: last cycle's registered access, then the macro's output register
+    -- and the wrapper's
     if fetch.valid then
       port := fetch.copy;
     endif;
-    fetch.valid := read_now;
-    if read_now & slot_valid[port_slot] then
-      fetch.copy.tag := slot_tag[port_slot];
-      fetch.copy.mask := slot_mask[port_slot];
-      fetch.copy.data := slot_data[port_slot];
+    fetch.valid := access.read;
+    if access.read then
+      fetch.copy.tag := slot_tag[access.slot];
+      fetch.copy.mask := slot_mask[access.slot];
+      fetch.copy.data := slot_data[access.slot];
     else
       undefine fetch.copy;
     endif;
+    if access.write then
+      slot_tag[access.slot] := parked.tag;
+      slot_mask[access.slot] := parked.mask;
+      slot_data[access.slot] := parked.data;
+    endif;
 
-    -- Slot write of a parked open line, data at the port address
+    -- This cycle's access, and the parked line copied as it parks
+    access.read := read_now;
+    access.write := park;
+    if read_now | park then
+      access.slot := port_slot;
+    else
+      undefine access.slot;
+    endif;
     if park then
-      slot_tag[open_slot] := old_open.line;
-      slot_mask[open_slot] := old_open.mask;
-      slot_data[port_slot] := old_open.data;
+      parked.tag := old_open.line;
+      parked.mask := old_open.mask;
+      parked.data := old_open.data;
+    else
+      undefine parked;
     endif;
 
     -- Slot valid bits
+    -- A swept slot is cleared as its read is decided, and its contents stay in
+    -- the macro until that read has been made.
     for s : slot_t do
       if park & open_slot = s then
         slot_valid[s] := true;
       elsif lookup_hit & open_slot = s then
         slot_valid[s] := false;
-      elsif sweep_evict & sweep_slot = s then
+      elsif read_sweep & sweep_next = s then
         slot_valid[s] := false;
       endif;
-      if !slot_valid[s] then
+      if !slot_valid[s] & !(access.read & access.slot = s) then
         undefine slot_tag[s];
         undefine slot_mask[s];
         undefine slot_data[s];
@@ -573,9 +620,11 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
       elsif park then
         lookup := LOOKUP_ISSUE;
       else
-        lookup := LOOKUP_WAIT;
+        lookup := LOOKUP_SENT;
       endif;
     elsif read_issue then
+      lookup := LOOKUP_SENT;
+    elsif lookup = LOOKUP_SENT then
       lookup := LOOKUP_WAIT;
     elsif lookup = LOOKUP_WAIT then
       lookup := LOOKUP_READY;
@@ -589,6 +638,8 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
 
     -- Flush sweep
     if read_sweep then
+      sweep := SWEEP_SENT;
+    elsif sweep = SWEEP_SENT then
       sweep := SWEEP_WAIT;
     elsif sweep = SWEEP_WAIT then
       sweep := SWEEP_READY;
@@ -680,6 +731,9 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
     endif;
 
     -- Slot read data that no lookup or sweep waits for is dead
+    if !((open.valid & lookup = LOOKUP_WAIT) | sweep = SWEEP_WAIT) then
+      undefine fetch.copy;
+    endif;
     if !((open.valid & (lookup = LOOKUP_READY | lookup = LOOKUP_OTHER))
          | sweep = SWEEP_READY) then
       undefine port;
@@ -745,10 +799,31 @@ ruleset merge_ready : boolean; answer : 0..BUFFERS do
     elsif !old_request then
       flush_armed := true;
     endif;
+
+    -- Sweep search, registered a cycle behind the valid bits. Only a flush
+    -- reads it, so it is kept only while one is taken.
+    if flush_busy then
+      sweep_any := exists s : slot_t do old_slot_valid[s] end;
+      if sweep_any then
+        sweep_next := first_valid_slot(old_slot_valid);
+      else
+        undefine sweep_next;
+      endif;
+      sweep_stale := park | lookup_hit;
+    else
+      sweep_any := false;
+      undefine sweep_next;
+      sweep_stale := false;
+    endif;
   end;
 end;
 
 -- Properties
+
+function lookup_done_now() : boolean;
+begin
+  return lookup = LOOKUP_FREE | lookup = LOOKUP_OTHER | lookup = LOOKUP_READY;
+end;
 
 function holds(v : value_t) : 0..16;
 var n : 0..16;
@@ -761,8 +836,14 @@ begin
       if open.mask[i] & open.data[i] = v then n := n + 1; endif;
     endfor;
   endif;
+  -- A slot that is about to be written holds its parked copy, not its old contents
+  if access.write then
+    for i : half_t do
+      if parked.mask[i] & parked.data[i] = v then n := n + 1; endif;
+    endfor;
+  endif;
   for s : slot_t do
-    if slot_valid[s] then
+    if slot_valid[s] & !(access.write & access.slot = s) then
       for i : half_t do
         if slot_mask[s][i] & slot_data[s][i] = v then n := n + 1; endif;
       endfor;
@@ -776,7 +857,7 @@ begin
     endif;
   endfor;
   for q : 0..ORDERED_DEPTH-1 do
-    if q < ordered_count then
+    if q < ordered_count & !(q = 0 & ordered_sent) then
       if !ordered[q].read then
         for i : half_t do
           if ordered[q].data[i] = v then n := n + 1; endif;
@@ -792,7 +873,7 @@ begin
   return written = WRITES & last_flush_done & !flush_request & !flush_busy & !flush_done
        & !offer.valid & !skid.valid & !input.valid & !open.valid
        & sweep = SWEEP_IDLE & !leave.active & !response.active
-       & ordered_count = 0
+       & !access.write & ordered_count = 0
        & (forall s : slot_t do !slot_valid[s] end)
        & (forall b : buffer_t do !buffers[b].busy & !locked[b] & !pending[b].valid end);
 end;
@@ -833,6 +914,12 @@ cover "eviction waits for a free merge buffer"
 
 cover "flush sweep evicts a slot"
   sweep = SWEEP_READY;
+
+cover "flush sweep waits out a stale search"
+  flush_busy & sweep = SWEEP_IDLE & sweep_stale & !input.valid & !open.valid;
+
+cover "full line waits for the ordered register to empty"
+  open.valid & open.full & lookup_done_now() & ordered_count > 0;
 
 cover "response merges while the other buffer leaves"
   response.active & leave.active & leave.index != response.tag;

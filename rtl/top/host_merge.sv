@@ -858,7 +858,8 @@ module host_merge
 
   // A line that lands while the pair is empty goes straight to the write
   // register when it is free. The pair entry loads it all the same and is
-  // left empty.
+  // left empty, unless the write register is empty and so certain to take
+  // it, which saves the load between bursts.
   assign write_free = !host_wr_valid || host_wr_ready;
   assign pair_take = write_free && pair_full[pair_head];
   assign pair_bypass = write_free && !pair_full[pair_head];
@@ -887,7 +888,7 @@ module host_merge
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (pair_fill && pair_tail == 1'(x)),
+      .enable     (pair_fill && pair_tail == 1'(x) && host_wr_valid),
       .test_enable(scan_en),
       .gclk       (pair_clk)
     );

@@ -254,7 +254,9 @@ def check_macros(check, layout, sizes, plan):
         orients = {layout.components[find_macro(layout, m)][1][2] for m in plan["macros"] if find_macro(layout, m)}
         check.expect("macros", len(orients) == 1, f"all slices in one orientation ({', '.join(sorted(orients))})")
         for region in plan["regions"]:
-            if region["name"] == "north_band":
+            # The bands lie along the die's edges, not between slices, and are
+            # sized from their track counts and cells.
+            if region["name"] in ("north_band", "south_band"):
                 continue
             width = min(region["x1"] - region["x0"], region["y1"] - region["y0"])
             check.expect("macros", width <= 12 + TOLERANCE, f"{region['name']} {width:.2f} um wide, at most 12")

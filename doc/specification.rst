@@ -467,6 +467,71 @@ Macro numbering within a slice, used by BIST and the status register: 0 and 1
 the staging macros (low and high 64 bits), 2 the descriptor table, 3 and 4 the
 slot data (low and high halves), 5 the tags, 6 the masks.
 
+Floorplan and clocking
+----------------------
+
+Data flows from the south edge to the north edge at both levels. The die is
+in three columns and two rows of slices (``u_slice0`` to ``u_slice2`` in the
+south row, west to east, and ``u_slice3`` to ``u_slice5`` above them), all in
+one orientation. The ingress pins sit in the middle of the south edge, the
+host port along the north edge with its handshakes in the middle, and the
+clock, reset, JTAG and test pins on the west edge.
+
+.. list-table:: Top regions
+   :header-rows: 1
+
+   * - region
+     - holds
+     - width
+   * - south band
+     - the ingress register and all six FIFOs, each column's pair under it
+     - sized from its cells (about 26 um)
+   * - middle channel
+     - the south row's relay stages, the reset synchronizer and
+       ``mbist_top``
+     - at most 12 um
+   * - column channels
+     - repeaters only
+     - at most 12 um
+   * - west strip
+     - the TAP
+     - at most 12 um
+   * - north band
+     - the north row's relay stages, each column's request queues and
+       column stage, then the rest of the host merge and the host output
+       registers
+     - sized from its cells and from the wires along it (about 50 um)
+
+The plan kept every top region at 12 um. The statement of work limits the
+channels between slices, and the two bands along the die's edges are sized
+from what they hold: 632 wires cross each boundary between columns in the
+north band, which needs about 21 um at 30.8 usable tracks a micron on M2, M4
+and M6, and its cells need more. The FIFOs of the north row moved from the
+middle channel into the south band because the 512-bit ingress could not
+reach six FIFOs along a 12 um channel (a trial route overflowed by 1.4
+million tracks). The slices route on M1 to M6, and the top routes over them on
+M7, north to south, where the south row's streams take 1 to 13% of a slice's
+tracks.
+
+A slice is about square. Its core is sized for 62% utilization counting
+cells, taps and macros, from the synthesized netlist with the growth of scan,
+clock tree and repair added. The two staging macros stand back to back on the
+south centre line, the descriptor table inboard beside them, and each side
+edge holds one data macro and one tag or mask macro at the north end below a
+strip for the host request logic, pins turned toward the logic. The slice came
+to about 165 um a side against the plan's 133 um, because it holds about
+60,000 synthesized cells rather than 50,000 placed instances, and the top
+therefore to about 533 by 415 um. The derivation of each size, the macro
+placement and the pin order are in the layout flow document (Slice
+floorplan, Top floorplan).
+
+``clk`` enters on the west edge. The top's tree runs from the west pin along
+the middle channel and up the column channels to each slice's clock pin and
+to the bands, balanced against the insertion delay that the slice's timing
+views give. Inside a slice the macros' clock pins hang on the register tree,
+each behind its own clock gate. ``tck`` drives only the TAP and the ``tck``
+side of ``mbist_top``.
+
 Clocks and resets
 -----------------
 

@@ -115,12 +115,14 @@ Runs
        and overlapping fields, padding, short payloads, stride 0, addresses
        that wrap past 2\ :sup:`64`), descriptor rewrites between them, flushes,
        unknown opcodes and short messages. Back-pressure on every channel and
-       read latency of 1 to 60 cycles
-     -
+       read latency of 1 to 60 cycles. Then case R1 (see below)
+     - R1
      -
    * - ``test=share``
-     - up to six messages on different slices writing parts of one line,
-       with ``host_wr_ready`` held low for 30 to 80 cycles at a time
+     - first a slice's full write of a line held by the host while its own
+       eviction read of that line comes up (see below), then up to six
+       messages on different slices writing parts of one line, with
+       ``host_wr_ready`` held low for 30 to 80 cycles at a time
      - 1
      -
    * - ``test=flush_all``
@@ -178,6 +180,33 @@ the fixed depth from a complete line in the open line to ``host_wr_valid``
 cycles, so the figure runs to the first line's completion, a lane cycle or
 more after the first field arrives.
 
+Two runs carry a case that the design review or the line model asked for.
+The random runs end with case R1 of the review. A message leaves bytes 8 to
+15 of line ``L`` partial in its slice, together with 47 more partial lines
+that keep that slice busy through the flush that follows. The next message
+rewrites all of ``L`` and goes to another slice, which is idle. Its beats may
+only be taken after ``in_flush_done``, so ``L`` must end with the second
+message's bytes.
+
+The share run starts with the line model's first counterexample. After reset
+slice 0 takes the first data message, which writes all of line ``L``. Five
+small messages move the round robin through slices 1 to 5, and once the
+engine is idle a sixth writes bytes 8 to 15 of ``L`` on slice 0 again,
+followed by a flush. The host holds ``host_wr_ready`` low from the first
+message's first beat until 300 cycles after the write of ``L`` appears, with
+``host_rd_ready`` high. Slice 0's eviction read of ``L`` must not reach the
+port before that write is accepted, must follow it within 16 cycles (so it was
+waiting), and must carry a tag of slice 0. It comes 5 cycles after the write.
+
+Each case was checked on a copy of the RTL with the fault that it covers. With
+the host merge's check of a read against the write in the host output
+register taken out, the share run fails: the read of ``L`` is valid together
+with the held write and ``L`` ends with the host's old byte 0. With flush
+completion taken from the first slice that reports it rather than all six,
+the random runs fail the check at ``in_flush_done``, and without that check
+the only line that ends wrong in each run is the R1 line, with the first
+message's byte 8 over the second message's.
+
 The reset run works through five segments of traffic, each of which writes
 its layouts first:
 
@@ -205,10 +234,9 @@ Results
 
 All eleven runs pass on the current RTL, in Verilator with the whole engine
 and the macro models. Times are for one thread, without the build, and add up
-to 15.2 s against the 40 s allowed, measured with the machine shared (3.8 s on
-a quiet machine before the random runs took wider layouts). Sign-off's
-coverage check counts 99.7% of the RTL's lines and 98.8% of its branches over
-the eleven runs.
+to 19.7 s against the 40 s allowed, measured with the machine shared.
+Sign-off's coverage check counts 99.5% of the RTL's lines (1,979 of 1,989)
+and 98.8% of its branches (819 of 829) over the eleven runs.
 
 .. list-table::
    :header-rows: 1
@@ -218,57 +246,54 @@ the eleven runs.
      - seconds
      - figure
    * - ``test=random,seed=1``
-     - 4,616
-     - 0.73
+     - 5,505
+     - 0.58
      -
    * - ``test=random,seed=2``
-     - 4,280
-     - 0.55
+     - 4,845
+     - 0.67
      -
    * - ``test=share``
-     - 1,819
-     - 0.27
+     - 2,167
+     - 0.30
      -
    * - ``test=flush_all``
-     - 1,310
-     - 0.12
+     - 1,309
+     - 0.28
      -
    * - ``test=evict``
-     - 1,343
-     - 0.11
-     - ``evict_stall_cycles`` 5
+     - 1,339
+     - 0.22
+     - ``evict_stall_cycles`` 6
    * - ``test=line_rate``
-     - 656
-     - 0.17
+     - 653
+     - 0.12
      - ``line_rate_pct`` 100.0
    * - ``test=latency``
-     - 1,429
-     - 0.22
-     - ``first_field_cycles`` 24
+     - 1,434
+     - 0.28
+     - ``first_field_cycles`` 25
    * - ``test=workload``
-     - 6,252
-     - 0.91
-     - ``workload_start_ns`` 25, ``workload_end_ns`` 3,955
+     - 6,245
+     - 1.02
+     - ``workload_start_ns`` 25.6, ``workload_end_ns`` 3,950.7
    * - ``test=reset``
-     - 117,546
-     - 9.26
+     - 117,537
+     - 11.33
      -
    * - ``test=tap``
-     - 20,281
-     - 2.42
+     - 20,292
+     - 2.74
      -
    * - ``test=bist_fault``
-     - 20,281
-     - 2.03
+     - 20,292
+     - 2.20
      -
 
-The first field takes 24 cycles against the specification's 18. At the ports
+The first field takes 25 cycles against the specification's 18. At the ports
 a message's first line reaches ``host_wr_valid`` at most 36 cycles after its
-first beat, of which 12 are the depth from the open line.
-
-The depth from the open line to ``host_wr_valid`` is not stated in the
-specification yet, so ``OPEN_LINE_TO_HOST`` holds the 12 cycles seen on the
-current design and the figure rests on it.
+first beat, of which 11 are the depth from the open line that the
+specification states.
 
 Mutants
 -------

@@ -12,6 +12,6 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # Simulation for the project's own checks (four-state, scan and BIST runs)
-SIM = poppy sim
+SIM = poppy sim -nospecify
 export SIM
 export PNR

@@ -532,6 +532,11 @@ views give. Inside a slice the macros' clock pins hang on the register tree,
 each behind its own clock gate. ``tck`` drives only the TAP and the ``tck``
 side of ``mbist_top``.
 
+The tree targets that sign-off does not set are ours: insertion delay at
+most 400 ps in a slice and 550 ps at the top, and a spread of at most 50 ps
+between the registers of each level, without derates, at SS. The outline is
+held to 3:2 within 10%.
+
 Clocks and resets
 -----------------
 

@@ -108,3 +108,27 @@ endif
 
 # Equivalence of each level's last layout netlist with the RTL
 include tools/equiv.mk
+
+# The project's own checks beside sign-off, every one run to the end
+checks:
+	@failed=""; \
+	python3 scripts/sim_scan.py scatter_slice || failed="$$failed scan-slice"; \
+	python3 scripts/sim_scan.py scatter_engine || failed="$$failed scan-engine"; \
+	python3 scripts/sim_bist.py || failed="$$failed bist"; \
+	python3 scripts/sim_reset_x.py || failed="$$failed reset"; \
+	python3 scripts/check_flat_timing.py || failed="$$failed flat-timing"; \
+	python3 scripts/check_layout_targets.py scatter_slice || failed="$$failed targets-slice"; \
+	python3 scripts/check_layout_targets.py scatter_engine || failed="$$failed targets-engine"; \
+	python3 scripts/check_clock_tree.py scatter_slice || failed="$$failed tree-slice"; \
+	python3 scripts/check_clock_tree.py scatter_engine || failed="$$failed tree-engine"; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; echo "checks: every check passed"
+
+# Whole sign-off of the top, on its last layout
+signoff-top: place-top
+	signoff run signoff/scatter_engine.toml -j 4 --out build/scatter_engine/signoff
+
+# Every level from a clean checkout, then the project's own checks
+signoff: signoff-slice signoff-top
+	$(MAKE) --no-print-directory checks
+
+.PHONY: checks signoff-top signoff

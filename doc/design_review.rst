@@ -32,7 +32,7 @@ status column gives the state at the commit that last touched this table.
        being granted in the same cycle (ordering rules 2 and 3).
      - ``line_protocol`` model, with a variant without rule 3 that must fail;
        bench run ``test=share``
-     - open
+     - closed: the model passes and its two variants without rule 3 lose an update; ``test=share`` passes, with a slice's own full write then partial write added
    * - 2
      - A flush of 64 partial lines returns 64 responses in 64 cycles, each
        needing a slot read and a write back, about 117 macro cycles in 64.
@@ -41,7 +41,7 @@ status column gives the state at the commit that last touched this table.
        its read is issued and is free at once, and the response merges in
        the buffer.
      - bench run ``test=flush_all``; ``write_combine`` model
-     - open
+     - closed: ``test=flush_all`` passes; the pipeline model passes at the RTL's current stages
    * - 3
      - Loading a layout one word a cycle into a single register file costs
        F+3 cycles that cannot overlap, so two layouts in turn need 35 to 39
@@ -50,7 +50,7 @@ status column gives the state at the commit that last touched this table.
      - Two layout register files, the next layout loaded during the current
        message, a loaded layout kept until a descriptor write touches it.
      - bench run ``test=line_rate``, goal ``bench_line_rate_pct``
-     - open
+     - closed: ``line_rate_pct`` 100
    * - 4
      - After 64 messages each new partial line finds its slot full, and the
        slot stayed busy for a host round trip, so line rate fell to 21 to
@@ -59,7 +59,7 @@ status column gives the state at the commit that last touched this table.
      - The slot is freed when its line moves into a merge buffer, and
        evictions stall only while all four buffers are busy.
      - bench run ``test=evict`` (100-cycle read latency, stall count)
-     - open
+     - closed: ``evict_stall_cycles`` 6 in ``test=evict``
    * - 5
      - Full 5-beat messages at 2.7 bytes carry 4.75 lines each and need the
        host write channel every cycle.
@@ -68,7 +68,7 @@ status column gives the state at the commit that last touched this table.
        the write channel is 80% busy. The specification states that
        full-beat messages at 2.7 bytes are bound by the host port.
      - bench run ``test=line_rate``
-     - open
+     - closed: ``line_rate_pct`` 100
    * - 6
      - A response held by the host across ``rst_n`` and presented in the
        first cycle after it meets an empty lock table or a reused tag.
@@ -76,7 +76,7 @@ status column gives the state at the commit that last touched this table.
      - The host controller is reset with the engine. A response whose tag
        has no read outstanding is dropped and sets ``host_rsp_stray``.
      - bench run ``test=reset``
-     - open
+     - closed: ``test=reset`` passes
    * - 7
      - A fault found by the last March element flips fail and done in one
        ``clk`` cycle, and a ``tck`` edge can catch done before fail.
@@ -85,7 +85,7 @@ status column gives the state at the commit that last touched this table.
        sampled after it as a qualified crossing.
      - bench run ``test=bist_fault``; netlist BIST simulation with a faulty
        macro; sign-off crossings check
-     - open
+     - open: ``test=bist_fault`` and the BIST simulation of the synthesized netlists pass; the final netlists and sign-off's crossings check have not run
    * - 8
      - With 512-bit slice streams each south-row slice sends about 1,670
        nets over a north-row slice that has about 1,830 free M7 tracks.
@@ -94,7 +94,7 @@ status column gives the state at the commit that last touched this table.
        the two slices of a column merged first.
      - trial global route of the top with the slice's abstract, M7 and band
        usage recorded in runs/
-     - open
+     - closed: the top's trial route uses 1 to 13% of M7 over a slice (``runs/top_mbist_pins.rst``)
    * - 9
      - A square slice at 62% is about 133 um wide, and one edge had to hold
        about 150 um of macros.
@@ -103,7 +103,7 @@ status column gives the state at the commit that last touched this table.
        inboard, one data and one tag or mask macro at the north end of each
        side edge (about 75 um).
      - slice floorplan, held by the floorplan check in CI
-     - open
+     - closed: the slice floorplan holds all seven macros as planned and passes the floorplan check
    * - 10
      - With each rail fed from one bump per 5,000 um2 and about 2 W/mm2 in
        the macros alone, the top's static drop scales to 3.8 to 7.8%
@@ -113,7 +113,7 @@ status column gives the state at the commit that last touched this table.
        Sources spread over each bump's pad, macro clocks gated when idle,
        register banks clock-gated.
      - trial IR runs at both levels, then sign-off's ir check
-     - open
+     - open: trial drop with estimated power, slice 0.26% for 99% of cells (1.13% beside macros), top 1.16% for 99% and 4.84% at worst, against 0.6% and 1.8%
    * - 11
      - About 1,100 macro inputs a slice need 50 ps of hold, which at several
        buffers an input reaches 7.7 to 9.1% of cell area.
@@ -121,7 +121,7 @@ status column gives the state at the commit that last touched this table.
      - Macro clock pins hang on the register tree after it is built, write
        masks are tied high, delay cells used where they beat buffers.
      - hold-buffer share measured after the first clock tree
-     - open
+     - closed for the slice: hold buffers 2.42% of cell area after its tree and repair; the top has no tree yet
    * - R1
      - Message A leaves a partial line L in a busy slice, a flush follows,
        and message B rewrites L on an idle slice. The idle slice writes L
@@ -133,7 +133,7 @@ status column gives the state at the commit that last touched this table.
        in flight until the next flush completes.
      - bench run ``test=random`` with messages that overwrite a line across
        a flush
-     - open
+     - closed: both random runs end with the case, and a flush that completes early fails them
    * - R2
      - The adapter's two engines each keep their own lock table. If message
        A on port 0 ends in bytes 0 to 31 of line L and message B on port 1
@@ -145,7 +145,7 @@ status column gives the state at the commit that last touched this table.
        messages steered accordingly. One engine cannot check this.
      - ``line_protocol`` model variant with two lock tables, expected to
        fail
-     - open
+     - closed: the two-engine variant of the line model loses the update, and the interface states the rule
    * - R3
      - With 512-bit lines merged within a column first, each boundary
        between columns in a 12 um north band carries about 880 wires
@@ -155,4 +155,4 @@ status column gives the state at the commit that last touched this table.
        registers, and the north band, which is not a channel between
        slices, is sized from a track count at each column boundary.
      - trial global route of the top, band usage at each column boundary
-     - open
+     - closed: the top's trial route has no overflow with the north band sized from its tracks and cells

@@ -59,7 +59,9 @@ if {{{routed}}} {{
 }}
 puts "FLOW-CHECK unrouted-count $unrouted"
 
-estimate_parasitics -placement
+if {{{estimate}}} {{
+  estimate_parasitics -placement
+}}
 puts "FLOW-CHECK setup [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts "FLOW-CHECK hold [sta::format_time [sta::worst_slack_cmd min] 3]"
 puts "FLOW-CHECK end"
@@ -83,7 +85,8 @@ def pending_keys():
 
 def last_stage(level):
     """The flow's last database of a level, and whether it is routed."""
-    for stage, name, routed in (("route", "routed.odb", True), ("place", "placed.odb", False)):
+    for stage, name, routed in (("final", "final.odb", True), ("route", "routed.odb", True),
+                                ("place", "placed.odb", False)):
         path = ROOT / "build" / level / stage / name
         if path.exists():
             return stage, path, routed
@@ -96,7 +99,8 @@ def run_session(level, database, routed, log_path):
     if not command:
         raise SystemExit("check_flow: tools/flow.mk gives no PNR command")
     script = log_path.with_suffix(".tcl")
-    script.write_text(SESSION.format(database=database, routed=1 if routed else 0))
+    script.write_text(SESSION.format(database=database, routed=1 if routed else 0,
+                                     estimate=0 if database.parent.name == "final" else 1))
     env["CORNER"] = "SLOW"
     with open(log_path, "w") as log:
         result = subprocess.run(shlex.split(command) + [str(script)], cwd=ROOT, env=env,
@@ -145,14 +149,30 @@ def check_level(level, keys, work):
     if unrouted:
         misses.append(f"{level}: {unrouted} nets unrouted")
 
-    # Listed misses: slack and a flow that stops short of routing
-    setup = float(re.search(r"FLOW-CHECK setup (\S+)", body).group(1))
-    hold = float(re.search(r"FLOW-CHECK hold (\S+)", body).group(1))
-    print(f"{level}: setup {setup:.1f} ps, hold {hold:.1f} ps at the slow corner, {stage}")
+    # Listed misses: slack, router violations and a flow that stops short of routing.
+    # The final stage has timed itself on extracted wires at both corners, so its
+    # own report is read; earlier stages are timed here on estimated wires.
+    violations = 0
+    if stage == "final":
+        report = (database.parent / "final.log").read_text()
+        found = {name: re.search(pattern, report, re.M) for name, pattern in (
+            ("setup", r"^wns max (\S+)"), ("hold", r"^worst slack min (\S+)"),
+            ("violations", r"^final: (\d+) router violations"))}
+        missing = [name for name, match in found.items() if match is None]
+        if missing:
+            return misses + [f"{level}: the final stage's report lacks {', '.join(missing)}"]
+        setup = float(found["setup"].group(1))
+        hold = float(found["hold"].group(1))
+        violations = int(found["violations"].group(1))
+    else:
+        setup = float(re.search(r"FLOW-CHECK setup (\S+)", body).group(1))
+        hold = float(re.search(r"FLOW-CHECK hold (\S+)", body).group(1))
+    print(f"{level}: setup {setup:.1f} ps, hold {hold:.1f} ps, {violations} router violations, {stage}")
     listed = [
         (setup < 0, f"flow-setup-{level}", f"setup slack {setup:.1f} ps"),
         (hold < 0, f"flow-hold-{level}", f"hold slack {hold:.1f} ps"),
         (not routed, f"flow-route-{level}", "the flow stops before routing"),
+        (violations > 0, f"flow-drc-{level}", f"{violations} router violations"),
     ]
     for failed, key, what in listed:
         if not failed:

@@ -232,12 +232,13 @@ module host_merge
   logic                                buffer_pop;
 
   logic [PAIR_LINES-1:0]               pair_full;
+  logic [1:0][PAIR_LINES-1:0]          pair_full_next;
   logic                                pair_head;
+  logic [1:0]                          pair_head_next;
   logic                                pair_tail;
   logic                                pair_space;
   logic                                pair_fill;
-  logic                                pair_take;
-  logic                                pair_bypass;
+  logic [1:0]                          pair_free;
   logic [HEAD_COPIES-1:0]              pair_from_buffer;
   logic [LINE_WORD_W-1:0]              pair_source;
   logic [LINE_WORD_W-1:0]              pair_word [PAIR_LINES];
@@ -861,24 +862,32 @@ module host_merge
   // left empty, unless the write register is empty and so certain to take
   // it, which saves the load between bursts.
   assign write_free = !host_wr_valid || host_wr_ready;
-  assign pair_take = write_free && pair_full[pair_head];
-  assign pair_bypass = write_free && !pair_full[pair_head];
+
+  // The pair's next state is worked out for both values of host_wr_ready,
+  // which then selects between them as the last gate before the flops.
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      pair_free[r] = r == 1 || !host_wr_valid;
+      for (int x = 0; x < PAIR_LINES; x++) begin
+        if (pair_fill && pair_tail == 1'(x) && !(pair_free[r] && !pair_full[pair_head])) begin
+          pair_full_next[r][x] = 1'b1;
+        end else if (pair_free[r] && pair_full[pair_head] && pair_head == 1'(x)) begin
+          pair_full_next[r][x] = 1'b0;
+        end else begin
+          pair_full_next[r][x] = pair_full[x];
+        end
+      end
+      pair_head_next[r] = pair_head ^ (pair_free[r] && pair_full[pair_head]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       pair_full <= '0;
       pair_head <= 1'b0;
     end else begin
-      for (int x = 0; x < PAIR_LINES; x++) begin
-        if (pair_fill && pair_tail == 1'(x) && !pair_bypass) begin
-          pair_full[x] <= 1'b1;
-        end else if (pair_take && pair_head == 1'(x)) begin
-          pair_full[x] <= 1'b0;
-        end
-      end
-      if (pair_take) begin
-        pair_head <= !pair_head;
-      end
+      pair_full <= pair_full_next[host_wr_ready];
+      pair_head <= pair_head_next[host_wr_ready];
     end
   end
 

@@ -6,8 +6,11 @@ corner with 5% OCV and the SDC's uncertainties, after ``repair_design`` and
 legal placement, with ideal clocks. Hold is the worst hold slack with ideal
 clocks, before any tree. Overflow is the trial global route's, in tracks.
 Area is ``report_design_area``: cells, taps and macros at the slice, and the
-slices' abstracts too at the top. No run has reached routing, so no DRC count
-exists yet. Figures that rest on the macros' typical views are estimates.
+slices' abstracts too at the top. Rows that reach the final stage give WNS and
+TNS at SS and hold as the worse of SS and FF, on extracted wires with the built
+tree, overflow as the flow's global route over the real track capacity, and
+DRC as the count of the router's rule check on the final database. Figures
+that rest on the macros' typical views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +195,46 @@ exists yet. Figures that rest on the macros' typical views are estimates.
      - 0
      -
      - 185,043
+   * - slice, first route
+     - slice
+     - after fde2f97
+     - final, GDS, views
+     - -7.3
+     - -0.197
+     - +5.9
+     - 0
+     - 1
+     - 16,271
+   * - slice, margin 15 ps, pin columns blocked
+     - slice
+     - after fde2f97
+     - final, GDS, views
+     - 0.0
+     - 0.000
+     - +5.6
+     - 0
+     - 3
+     - 16,479
+   * - slice, no port buffers
+     - slice
+     - after fde2f97
+     - final, GDS, views
+     - -16.9
+     - -1.163
+     - +4.5
+     - 0
+     - 3
+     - 16,495
+   * - slice, port buffers, hold margin 15 ps
+     - slice
+     - 370d61d
+     - final, GDS, views, sign-off
+     - +21.2
+     - 0
+     - +12.4
+     - 0
+     - 3
+     - 16,121
 
 "After 96efd6d" is the working tree of that commit with RTL changes that
 were not yet committed. For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by
@@ -221,6 +264,8 @@ Records
 - ``top_groute_trial.rst``: M7 use over the slices, the north band's
   crossings, and the congestion of the channels.
 - ``floorplan_check.rst``: the floorplan check failing on a damaged layout.
+- ``slice_route.rst``: the slice's clock tree, the macros' clocks, pin access
+  at the staging macros, the stacked macros' spacing, and the routed runs.
 - ``top_south_band.rst``: all six beat FIFOs in a south band sized for
   them, fences that take glue logic, and repair without fences.
 - ``top_pin_registers.rst``: queues over their columns, relay and FIFO

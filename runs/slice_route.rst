@@ -1,0 +1,219 @@
+Slice: clock tree, route and GDS
+================================
+
+The slice now runs past placement through four more stages: ``cts`` (tree,
+then setup and hold repair at SS and FF), ``route`` (global route, repair on
+its wires, fill, detailed route), ``final`` (rule check, database and DEF,
+extraction, timing at both corners) and ``gds``. The views for the top come
+from the final database. ``make gds-slice views-slice`` takes the slice from
+synthesis to its views in three to four minutes on four threads, of which the
+detailed route takes 20 seconds.
+
+The RTL moved under every run, since the front and back end of the slice were
+being retimed at the same time. The runs below are on working trees from
+fde2f97 to 370d61d, each synthesized afresh, so their timing differs by netlist as much
+as by layout.
+
+Macro clocks
+------------
+
+The first tree left each macro's clock pin on its own clock gate, as the RTL
+has it. The builder balanced those gated branches against the registers, and
+the macros came out within the registers' spread at SS (early and late
+arrival, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - arrival (ps)
+   * - registers
+     - 248 to 311
+   * - macro clock pins
+     - 257 to 311
+
+We then held the macros' clock pins off the tree and put them back once it
+stood. With no sink left behind them, the macro
+gates were not balanced at all, and the macros were clocked 433 to 696 ps
+after the edge. Hold repair then needed 7,622 buffers against 3,454, so the
+flow keeps the macros on their gates and reports each macro clock arrival in
+``cts.log``.
+
+Pins of the staging macros
+--------------------------
+
+On a netlist whose die put ``u_stage_lo`` at x = 74.79 um, the detailed route
+stopped with 787 violations after seven rounds, all on M4 at the left pins of
+``u_stage_lo`` and the right pins of ``u_stage_hi``:
+
+::
+
+   violation type: Metal Spacing
+   	srcs: net:u_stage_lo._022_ net:VSS
+   	bbox = (74.8190, 1.9680) - (74.8380, 2.0160) on Layer M4
+   [WARNING DRT-9910] 787 violations are left after 7 rounds; this layout does not close.
+
+The pins are 24 nm squares at the macro's edge, with the macro's own M4
+supply bars 24 nm inside. At that x an M5 track runs right over the pin
+column, and a via from it puts its M4 landing within spacing of the bar. The
+die of the earlier run had put the same macro 0.216 um further east, off that
+track, and routed clean. The route stage now puts an M5 blockage over each
+macro's pin column before the global route and removes it after the detailed
+route, so the pins are reached along M4 from outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route on the same global routes
+     - violations left
+   * - as it was
+     - 787
+   * - vias kept inside the M4 pins
+     - 801
+   * - M5 kept off the pin columns
+     - 1
+
+The one left is between two macros (below). The blockages first stayed in the
+final database and met the M5 straps, which the rule check counted as two
+more faults, hence their removal after the route.
+
+Stacked macros
+--------------
+
+The rule check of the final stage finds three M4 spacing faults where a data
+macro stands on a tag or mask macro:
+
+::
+
+   violation type: Metal Spacing
+   	srcs: inst:u_data_hi.u_macro inst:u_masks.u_macro
+   	bbox = (157.4020, 101.1040) - (165.5620, 101.1360) on Layer M4
+
+The floorplan places the lower macro flush under the upper one, 32 nm apart,
+while M4 shapes wider than 25 nm need 72 nm. The floorplan must leave at least
+that gap. Sign-off's own routing check did not count these (below).
+
+Ports and hold at sign-off
+--------------------------
+
+``signoff run --only timing`` on the database of the fourth row below failed
+two ways besides the RTL's setup paths:
+
+::
+
+   fail port_buffers: 23 ports meet logic with no buffer or pad between: in_data[0], in_data[1], ...
+   fail setup/func/SS: -0.01293 ns (at least 0), u_sequencer.lane_size_step[3][0]$_DFFE_PP_/QN to
+        u_sequencer.desc_record[3][16]$_DFFE_PP_/D; 66 of 33389 endpoints miss, by 0.1705 ns in all
+
+Its hold slack at FF was +1.8 ps, where the flow had read +4.5 ps with a
+margin of 8 ps. Inputs such as ``in_data[0]`` fed a NOR2 beside their hold
+buffer, and outputs such as ``req_valid`` came straight from a gate. The tree
+stage now puts a BUFx2 on each port whose net meets anything but a buffer or
+an inverter (416 of them on the last netlist), keeps them from repair, and
+the hold margin is 15 ps. The first timing run with all twelve sessions at once
+was killed for memory (about 3 GB a session beside other work), so
+``make signoff-slice`` runs four jobs at a time.
+
+Runs
+----
+
+Setup is at SS with 5% OCV and the SDC's uncertainty, and hold is the worse of
+SS and FF. The ``cts`` and ``route`` figures are on estimated wires, the final
+ones on extracted wires. The hold and SLVT shares are from
+``scripts/check_layout_targets.py`` on the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - router faults
+     - hold buffers
+   * - setup margin 5 ps
+     - final
+     - -7.3
+     - -0.197
+     - +5.9
+     - 1
+     - 6,060 (3.2%)
+   * - margin 15 ps, pins blocked
+     - final
+     - -1.1
+     - -0.004
+     - +5.7
+     - 5
+     - 
+   * - margin 15 ps, blockages removed
+     - final
+     - 0.0
+     - 0.000
+     - +5.6
+     - 3
+     - 4,925 (2.6%)
+   * - the same on later RTL
+     - final
+     - -16.9
+     - -1.163
+     - +4.5
+     - 3
+     - 4,575 (2.4%)
+   * - port buffers, hold margin 15 ps
+     - final
+     - +21.2
+     - 0.000
+     - +12.4
+     - 3
+     - 8,198 (4.4%)
+
+The fourth row missed on ripple-carry chains of FAx1 cells in
+``u_sequencer`` (``lane_size_step`` to ``desc_record``), twelve adder stages in
+a row, which belong to the RTL and its synthesis. On the RTL of the last row
+these paths meet. The last row is the database of the whole sign-off run, on the RTL of 370d61d
+(60,393 cells from synthesis, a die of 165.456 um by 164.16 um). Its global
+route kept every gcell edge within the 25% reserve, the detailed route ended
+after five rounds with the one fault between ``u_data_hi`` and ``u_masks``,
+and it stands at 60.9% utilization with 14.0% SLVT cells. Synthesis to views
+took 2 minutes 38 seconds on four threads.
+
+The tree of that run at the final stage, at the registers' clock pins with the
+SDC's derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latency (ps)
+     - spread (ps)
+   * - SS
+     - 222 to 289
+     - 66
+   * - FF
+     - 135 to 179
+     - 43
+
+Without the derates the builder reported 278 to 293 ps (14.3 ps of skew) on
+estimated wires.
+
+Sign-off of the layout
+----------------------
+
+``signoff run --only placement,routing,grid,drc,lvs`` on the final DEF and
+GDS of ``build/scatter_slice`` passed all five checks in 12 minutes:
+
+::
+
+   PASS  placement    4 of 4 items passed, 34 s
+   PASS  grid         7 of 7 items passed, 83 s
+   PASS  lvs          7 of 7 items passed, 203 s
+   PASS  drc          3 of 3 items passed, 653 s
+           note: the deck ran on 58 of the die's 289 windows; --seed draws others
+   PASS  routing      6 of 6 items passed, 723 s
+
+Not checked
+-----------
+
+The DRC deck ran on a sample of windows only. The congestion was read from
+the report's list of gcells, not from a map drawn over the layout.

@@ -8,7 +8,11 @@ export SDC_FILE = constraints/scatter_slice.sdc
 
 # Floorplan
 export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 1.0
+# Height over width. A square slice of this size made the engine 1.28:1
+# against the statement of work's 3:2, since the bands above and below the
+# slices are wider than the plan's 12 um; a slice 1.19 times as wide as tall
+# gives the engine about 1.48:1 with the same core area.
+export CORE_ASPECT_RATIO = 0.83
 export CORE_MARGIN = 1.08
 # Scan flops and lockup latches are costed from the netlist. Tree, repair and
 # hold buffers are not in it yet, so the core is sized for this much more.

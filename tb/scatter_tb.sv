@@ -188,6 +188,7 @@ module scatter_tb;
   logic [LINE_W-1:0] memory [logic [LINE_ADDR_W-1:0]];
   int  writes_seen = 0;
   int  reads_seen = 0;
+  int  line_writes [logic [LINE_ADDR_W-1:0]];
 
   bit                     pending [TAGS];
   bit                     presented [TAGS];
@@ -527,6 +528,7 @@ module scatter_tb;
         progress = 1'b1;
         writes_seen++;
         line = host_wr_addr;
+        line_writes[line] = line_writes.exists(line) ? line_writes[line] + 1 : 1;
         if (line == hold_line && hold_state == HOLD_RELEASED) begin
           hold_state = HOLD_READ_DUE;
           hold_accepted = cycle;
@@ -1047,6 +1049,38 @@ module scatter_tb;
     end
   endtask
 
+  // Expected MBIST_STATUS
+  // A fault plusarg names part of an instance path, as the macro models match it.
+  function automatic bit fault_named(string option, string path);
+    string pattern;
+    if (!$value$plusargs(option, pattern)) begin
+      return 1'b0;
+    end
+    for (int i = 0; i + pattern.len() <= path.len(); i++) begin
+      if (path.substr(i, i + pattern.len() - 1) == pattern) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [47:0] bist_expected();
+    string macros [SLICE_MACROS] = '{"u_stage_lo", "u_stage_hi", "u_table", "u_data_lo", "u_data_hi", "u_tags", "u_masks"};
+    string path;
+    logic [47:0] status;
+    status = 48'h3F;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int m = 0; m < SLICE_MACROS; m++) begin
+        path = $sformatf("dut.u_slice%0d.%s.u_macro", s, macros[m]);
+        if (fault_named("bist_fault=%s", path) || fault_named("bist_stuck0=%s", path) ||
+            fault_named("bist_stuck1=%s", path)) begin
+          status[SLICES + SLICE_MACROS * s + m] = 1'b1;
+        end
+      end
+    end
+    return status;
+  endfunction
+
   // Ends rst_n after 4 cycles and trst_n after one tck period, both from the cycle just started
   task automatic release_resets(bit clk_reset, bit tap_reset);
     realtime start;
@@ -1217,6 +1251,15 @@ module scatter_tb;
     $display("%s: %0d beats, %0d writes, %0d reads, %0d flushes, %0d stall cycles, %0d cycles",
              case_name, beat_index, writes_seen, reads_seen, flushes_done, stall_cycles, cycle);
     if (test_name == "line_rate") begin
+      // Dense line-aligned arrays fill every line in the open line, so no line is read or written twice.
+      if (reads_seen != 0) begin
+        fail($sformatf("%0d host reads in a run of whole lines", reads_seen));
+      end
+      foreach (line_writes[line]) begin
+        if (line_writes[line] != 1) begin
+          fail($sformatf("line %h written %0d times", line, line_writes[line]));
+        end
+      end
       if (rate_end <= rate_start) begin
         fail("the line-rate window was not reached");
       end
@@ -1306,7 +1349,12 @@ module scatter_tb;
     case (test_name)
       "reset": run_reset();
       "tap": run_tap(48'h0000_0000_003F);
-      "bist_fault": run_tap(48'h0001_0000_003F);
+      "bist_fault": begin
+        if (bist_expected() == 48'h3F) begin
+          fail("no macro is named by a fault plusarg");
+        end
+        run_tap(bist_expected());
+      end
       default: run_traffic();
     endcase
     wait_cycles(50);

@@ -10,8 +10,13 @@ module fakeram7_256x32 (
 
   localparam int DEPTH = 256;
 
+  // Stuck-at fault: bit 0 of the last word reads as the value named by the plusarg
+  localparam int STUCK_WORD = DEPTH - 1;
+
   logic [31:0] memory [DEPTH];
   bit fault_on;
+  bit stuck_on;
+  bit stuck_value;
 
   // Fault injection for the BIST test
   function automatic bit path_matches(string path, string pattern);
@@ -29,6 +34,15 @@ module fakeram7_256x32 (
     if ($value$plusargs("bist_fault=%s", pattern)) begin
       fault_on = path_matches($sformatf("%m"), pattern);
     end
+    stuck_on = 1'b0;
+    stuck_value = 1'b0;
+    if ($value$plusargs("bist_stuck0=%s", pattern) && path_matches($sformatf("%m"), pattern)) begin
+      stuck_on = 1'b1;
+    end
+    if ($value$plusargs("bist_stuck1=%s", pattern) && path_matches($sformatf("%m"), pattern)) begin
+      stuck_on = 1'b1;
+      stuck_value = 1'b1;
+    end
   end
 
   // Single port, output held through writes
@@ -42,6 +56,9 @@ module fakeram7_256x32 (
     end
     if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];
+      if (stuck_on && addr_in == STUCK_WORD) begin
+        rd_out[0] <= stuck_value;
+      end
     end
   end
 

@@ -13,8 +13,13 @@ module fakeregfile_64x64 (
 
   localparam int DEPTH = 64;
 
+  // Stuck-at fault: bit 0 of the last word reads as the value named by the plusarg
+  localparam int STUCK_WORD = DEPTH - 1;
+
   logic [63:0] memory [DEPTH];
   bit fault_on;
+  bit stuck_on;
+  bit stuck_value;
 
   // Fault injection for the BIST test
   function automatic bit path_matches(string path, string pattern);
@@ -31,6 +36,15 @@ module fakeregfile_64x64 (
     fault_on = 1'b0;
     if ($value$plusargs("bist_fault=%s", pattern)) begin
       fault_on = path_matches($sformatf("%m"), pattern);
+    end
+    stuck_on = 1'b0;
+    stuck_value = 1'b0;
+    if ($value$plusargs("bist_stuck0=%s", pattern) && path_matches($sformatf("%m"), pattern)) begin
+      stuck_on = 1'b1;
+    end
+    if ($value$plusargs("bist_stuck1=%s", pattern) && path_matches($sformatf("%m"), pattern)) begin
+      stuck_on = 1'b1;
+      stuck_value = 1'b1;
     end
   end
 
@@ -49,6 +63,9 @@ module fakeregfile_64x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+      if (stuck_on && raddr_in == STUCK_WORD) begin
+        rdata_out[0] <= stuck_value;
+      end
     end
   end
 

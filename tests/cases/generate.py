@@ -209,6 +209,8 @@ def random_case(name, seed):
             opcode = rng.choice((model.OP_DATA, model.OP_DESC, model.OP_FLUSH))
             case.add(bytes([opcode]) + bytes(rng.randrange(256) for _ in range(rng.randint(0, 14))))
     overwrite_across_flush(case, 0x1100_0000 + 0x10_0000 * seed)
+    wide_rotation(case, 0x1200_0000 + 0x10_0000 * seed)
+    full_over_partial(case, 0x1300_0000 + 0x10_0000 * seed)
     index = rng.choice(slots)
     case.descriptor(index, layouts[index].words + [0xFFFF_FFFF] * 3, count=len(layouts[index].words) + 5, tail=b"\xff\xff")
     case.flush()
@@ -225,6 +227,36 @@ def overwrite_across_flush(case, base):
     case.data(210, head8, 48, base)
     case.flush()
     case.data(220, full, 1, base)
+    case.flush()
+
+
+def wide_rotation(case, base):
+    """Three layouts of more than 16 fields, six messages of each in turn, so that layouts load over one another in the slices."""
+    # With 4n+1 fields the first record's last field goes in lane 0, beside the next record's first fields
+    shapes = [
+        Layout(136, [(1, 8, 8 * k, k % 3 == 0, k % 2 == 0) for k in range(17)]),
+        Layout(42, [(1, 2, 2 * (20 - k), False, True) for k in range(21)]),
+        Layout(100, [(1, 4, 4 * k, k % 2 == 1, k % 4 == 0) for k in range(25)]),
+    ]
+    slots = (100, 140, 180)
+    for slot, layout in zip(slots, shapes):
+        case.layout(slot, layout)
+    case.flush()
+    for message in range(18):
+        number = message // 6
+        case.data(slots[number], shapes[number], 4, base + 0x400 * message)
+    case.flush()
+
+
+def full_over_partial(case, base):
+    """In every slice, a partial line parked in its slot and then a full line of the same slot."""
+    # 4096 bytes apart is 64 lines, so both lines take the same slot. The second line's
+    # first 8 bytes are written 24 times over, so that its lookup is back before it fills.
+    layout = Layout(8192, [(8, 8, 0)] + [(8, 8, 4096)] * 24 + [(8, 8, 4096 + 8 * k) for k in range(1, 8)])
+    case.layout(60, layout)
+    case.flush()
+    for message in range(6):
+        case.data(60, layout, 1, base + 0x4000 * message)
     case.flush()
 
 

@@ -99,6 +99,19 @@ writes must still hold their old value, and the counts of beats, flushes and
 stray responses must match. A watchdog fails a run that makes no progress for
 6,000 cycles while work is outstanding, or that passes 200,000 cycles.
 
+The macro models in ``tb/macros`` can carry a fault for the BIST runs. Each
+fault plusarg gives part of an instance path, and every model whose path
+contains it takes the fault:
+
+* ``+bist_fault``: a 0 written to bit 0 of a word sets bit 0 of the next word
+  (a coupling fault),
+* ``+bist_stuck0`` and ``+bist_stuck1``: bit 0 of the last word reads as 0 or
+  as 1 (a stuck-at fault).
+
+The testbench works out the expected MBIST_STATUS from the same plusargs. The
+traffic that follows the BIST run in these cases does not read the last word
+of a macro, so it still passes with a stuck cell.
+
 Runs
 ----
 
@@ -115,7 +128,8 @@ Runs
        and overlapping fields, padding, short payloads, stride 0, addresses
        that wrap past 2\ :sup:`64`), descriptor rewrites between them, flushes,
        unknown opcodes and short messages. Back-pressure on every channel and
-       read latency of 1 to 60 cycles. Then case R1 (see below)
+       read latency of 1 to 60 cycles. Then case R1, the wide layouts and the
+       full line over a parked one (see below)
      - R1
      -
    * - ``test=share``
@@ -139,7 +153,8 @@ Runs
      - five-beat messages of 256 bytes of records (16 bytes in the last
        beat), two layouts in turn, unwidened fields of 2.67 bytes on average,
        dense line-aligned arrays, ``in_valid`` always high and a host that
-       never stalls
+       never stalls. No host read may be issued and every line is written
+       exactly once
      - 3, 5
      - ``line_rate_pct``
    * - ``test=latency``
@@ -170,6 +185,15 @@ Runs
        show exactly that macro failing (bit 32)
      - 7
      -
+   * - ``test=bist_fault`` with stuck cells
+     - as ``test=tap`` with ``+bist_stuck0=u_slice1.u_data_hi.u_macro``,
+       ``+bist_stuck1=u_slice2.u_stage_lo.u_macro`` and
+       ``+bist_fault=u_slice4.u_masks.u_macro``. Each stuck cell is only seen
+       with one data background, so a wrapper that writes one value only
+       passes it. MBIST_STATUS must show exactly these three macros failing
+       (bits 17, 20 and 40)
+     - 7
+     -
 
 ``line_rate_pct`` is the share of cycles with a beat accepted between the
 first beats of messages 16 and 80, and the run fails below 100%.
@@ -187,6 +211,16 @@ that keep that slice busy through the flush that follows. The next message
 rewrites all of ``L`` and goes to another slice, which is idle. Its beats may
 only be taken after ``in_flush_done``, so ``L`` must end with the second
 message's bytes.
+
+The random runs then write three layouts of 17, 21 and 25 fields and send six
+messages of each in turn, four records apiece, so that fields 16 to 31 are
+checked in every slice and each layout loads over the entries of another.
+With 4n+1 fields the first record's last field goes in lane 0, next to the
+following record's first fields. Last, six messages write bytes 0 to 7 of a
+line ``L`` and then all of line ``L`` + 64, which takes the same slot. ``L`` is
+parked partial in that slot when the second line opens, and the second line's
+first 8 bytes are written 24 times over, so its lookup comes back with the
+slot held by another line before the line is full.
 
 The share run starts with the line model's first counterexample. After reset
 slice 0 takes the first data message, which writes all of line ``L``. Five
@@ -232,11 +266,13 @@ check, since the reset may lose what the slices held.
 Results
 -------
 
-All eleven runs pass on the current RTL, in Verilator with the whole engine
-and the macro models. Times are for one thread, without the build, and add up
-to 19.7 s against the 40 s allowed, measured with the machine shared.
-Sign-off's coverage check counts 99.5% of the RTL's lines (1,979 of 1,989)
-and 98.8% of its branches (819 of 829) over the eleven runs.
+All runs pass on the current RTL, in Verilator with the whole engine and the
+macro models. The table gives sign-off's bench runs and, last, the stuck-cell
+run from the same build. Times are for one thread, without the build, and add
+up to 29.0 s against the 40 s allowed, measured with the machine shared. Over
+the eleven runs before the wide layouts and the parked line were added,
+sign-off's coverage check counted 99.5% of the RTL's lines (1,979 of 1,989)
+and 98.8% of its branches (819 of 829).
 
 .. list-table::
    :header-rows: 1
@@ -246,28 +282,28 @@ and 98.8% of its branches (819 of 829) over the eleven runs.
      - seconds
      - figure
    * - ``test=random,seed=1``
-     - 5,505
-     - 0.58
+     - 6,230
+     - 1.02
      -
    * - ``test=random,seed=2``
-     - 4,845
-     - 0.67
+     - 5,610
+     - 0.69
      -
    * - ``test=share``
      - 2,167
-     - 0.30
+     - 0.35
      -
    * - ``test=flush_all``
      - 1,309
-     - 0.28
+     - 0.21
      -
    * - ``test=evict``
      - 1,339
-     - 0.22
+     - 0.23
      - ``evict_stall_cycles`` 6
    * - ``test=line_rate``
      - 653
-     - 0.12
+     - 0.13
      - ``line_rate_pct`` 100.0
    * - ``test=latency``
      - 1,434
@@ -275,19 +311,23 @@ and 98.8% of its branches (819 of 829) over the eleven runs.
      - ``first_field_cycles`` 25
    * - ``test=workload``
      - 6,245
-     - 1.02
+     - 1.03
      - ``workload_start_ns`` 25.6, ``workload_end_ns`` 3,950.7
    * - ``test=reset``
      - 117,537
-     - 11.33
+     - 17.01
      -
    * - ``test=tap``
      - 20,292
-     - 2.74
+     - 2.29
      -
-   * - ``test=bist_fault``
+   * - ``test=bist_fault`` (coupling)
      - 20,292
-     - 2.20
+     - 3.05
+     -
+   * - ``test=bist_fault`` (stuck cells)
+     - 20,292
+     - 2.68
      -
 
 The first field takes 25 cycles against the specification's 18. At the ports
@@ -298,15 +338,62 @@ specification states.
 Mutants
 -------
 
-Sign-off's mutant check does not run yet. It simulates the RTL as Yosys reads
-it, and Yosys writes the message queue's writes at a variable slot
-(``msg_length[25*current_slot +: 25] <=`` in ``slice_ingress``) as a
-part-select with a negative base, which Verilator reads as zero. No run then
-passes with no mutant on, and ``tb/pending`` lists the check with that cause.
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic. With the eleven runs that the design description lists, 22 of the 30 are
+caught (26 are needed) and 18 of the 20 (14 are needed). The stuck-cell run is
+not in that list yet. Run on its own against the same mutant build, it catches
+four of the survivors, which brings the draw over all modules to 26 of 30.
 
-In a trial on a copy with those writes made as a loop over the slots, the
-runs caught 20 of the 30 mutants drawn over all modules and 18 of the 20 in
-control logic. Most survivors are of kinds that no run can reach: a BIST
-value stuck in one wrapper (the March then writes and expects the same
-value), clock-gate enables and test pins, and a comparison that only costs
-the open line a reload.
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - earlier cases
+     - eleven runs
+     - with the stuck-cell run
+   * - all modules
+     - 22 of 30
+     - 22 of 30
+     - 26 of 30
+   * - control logic
+     - 17 of 20
+     - 18 of 20
+     - 18 of 20
+
+The draw moved a little between the two mutant runs, so the numbers below are
+those of the second. The stuck-cell run catches a wrapper's BIST value stuck
+at 0 in ``u_slice1.u_data_hi`` (5) and at 1 in ``u_slice2.u_stage_lo`` (13), a
+wrapper's mismatch check stuck off in ``u_slice4.u_masks`` (20), and the TAP
+side clearing slice 1's fail flags once its done flag has crossed (24). The
+parked-line case in the random runs catches a full line that never leaves
+after its lookup finds another line in its slot (94), which hangs the run.
+
+These are left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run catches it
+   * - 3, ``field_extractor`` clock-gate enable of ``dest_base``
+     - the enable is only lost when lane 2 holds the sole valid pick, and we
+       have not worked out whether any input leads there
+   * - 12, ``dispatch_slice_fifo`` reset value of ``out_valid``
+     - not analysed yet
+   * - 15, ``sram_sp_256x32`` ``read_issued``
+     - the output register also loads after a write, and the macro model
+       holds its output through writes, so the register keeps its value
+   * - 28, ``field_sequencer`` bit 4 of the field index in ``fields_loaded``
+     - the bit is only cut for lane 0, and the other lanes of a group hold
+       later fields unless the group wraps into the next record. Then the
+       group before it needed every field up to the one in lane 0, and the
+       table streams one field a cycle with the arriving field bypassed, so
+       that field is there in the next cycle either way
+   * - 95, ``descriptor_table`` clock-gate enable of entry 12 of file 0
+     - not analysed yet
+   * - 96, ``write_combine`` ``s0_same_line``
+     - the second half of a line is taken as a new line, and the open line
+       reloads its first half from the slot. The data, the reads and the
+       writes stay the same, and the line-rate run still takes a beat every
+       cycle. Only ``first_field_cycles`` in the latency run changes (25 to 29
+       cycles), and the bench holds no bound on it

@@ -150,20 +150,23 @@ def check_level(level, keys, work):
         misses.append(f"{level}: {unrouted} nets unrouted")
 
     # Listed misses: slack, router violations and a flow that stops short of routing.
-    # The final stage has timed itself on extracted wires at both corners, so its
-    # own report is read; earlier stages are timed here on estimated wires.
+    # The placement and final stages time themselves (estimated wires as the
+    # flow sets them, or extracted wires at both corners), so their own last
+    # report is read; a routed database without one is timed here.
     violations = 0
-    if stage == "final":
-        report = (database.parent / "final.log").read_text()
-        found = {name: re.search(pattern, report, re.M) for name, pattern in (
-            ("setup", r"^wns max (\S+)"), ("hold", r"^worst slack min (\S+)"),
-            ("violations", r"^final: (\d+) router violations"))}
-        missing = [name for name, match in found.items() if match is None]
+    if stage in ("final", "place"):
+        report = (database.parent / f"{stage}.log").read_text()
+        patterns = [("setup", r"^wns max (\S+)"), ("hold", r"^worst slack min (\S+)")]
+        if stage == "final":
+            patterns.append(("violations", r"^final: (\d+) router violations"))
+        found = {name: re.findall(pattern, report, re.M) for name, pattern in patterns}
+        missing = [name for name, matches in found.items() if not matches]
         if missing:
-            return misses + [f"{level}: the final stage's report lacks {', '.join(missing)}"]
-        setup = float(found["setup"].group(1))
-        hold = float(found["hold"].group(1))
-        violations = int(found["violations"].group(1))
+            return misses + [f"{level}: the {stage} stage's report lacks {', '.join(missing)}"]
+        setup = float(found["setup"][-1])
+        hold = float(found["hold"][-1])
+        if stage == "final":
+            violations = int(found["violations"][-1])
     else:
         setup = float(re.search(r"FLOW-CHECK setup (\S+)", body).group(1))
         hold = float(re.search(r"FLOW-CHECK hold (\S+)", body).group(1))

@@ -54,6 +54,15 @@ if {[info exists ::env(EQUIV_DB)]} {
 }
 set block [ord::get_db_block]
 
+# The flow marks its port buffers dont_touch; this scratch copy is only written
+# out as a netlist, so the marks are lifted before cells are removed.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
 proc unread {net} {
   if {[llength [$net getBTerms]] > 0} {
     return 0

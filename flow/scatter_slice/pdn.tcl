@@ -14,7 +14,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macros: their M4 supply bars meet the M5 straps that cross them
+# Macros: their M4 supply bars meet M5 straps of their own, 1.08 um apart
+# The core's M5 straps left one or two on each 8.36 um macro, and the drop at
+# the tag and mask files (1.0%) was over the slice's 0.6% share.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -23,4 +25,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells [lsort -unique $macro_masters] -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

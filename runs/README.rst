@@ -235,6 +235,16 @@ that rest on the macros' typical views are estimates.
      - 0
      - 3
      - 16,121
+   * - slice, macro M5 straps
+     - slice
+     - 370d61d
+     - final, GDS, views
+     - +19.3
+     - 0
+     - +9.2
+     - 0
+     - 3
+     - 16,213
 
 "After 96efd6d" is the working tree of that commit with RTL changes that
 were not yet committed. For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by

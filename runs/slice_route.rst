@@ -212,8 +212,112 @@ GDS of ``build/scatter_slice`` passed all five checks in 12 minutes:
            note: the deck ran on 58 of the die's 289 windows; --seed draws others
    PASS  routing      6 of 6 items passed, 723 s
 
+Whole sign-off run
+------------------
+
+``make signoff-slice`` ran the whole sign-off on the last row's database,
+on the RTL of 370d61d, four jobs at a time, in 73 minutes. It ended:
+
+::
+
+   SIGNOFF FAIL scatter_slice (not signed off): 23 passed; failed: coverage, gatesim, ir, record;
+     open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Timing met in every mode and corner, with the worst slacks (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at FF
+   * - ``func``
+     - +28.2
+     - +9.3
+   * - ``shift``
+     - +13.3
+     - +9.3
+   * - ``capture``
+     - +28.2
+     - +9.3
+   * - ``bist``
+     - +28.2
+     - +9.1
+
+Sign-off's clock figures: a mean register clock arrival of 254.5 ps at SS,
+192.0 ps at TT and 156.9 ps at FF (with the SDC's driver on ``clk``), 25.2 ps
+of skew, port registers within 14.0 ps of the mean, and a clock-pin slew of
+34.9 ps at TT. The slice draws 51.0 mW in the workload, 34.1 mW of it in the
+macros.
+
+Placement, grid, routing, DRC, LVS, electrical (with the port buffers),
+clocks, constraints, equivalence, crossings and the bench passed. These
+failed:
+
+::
+
+   FAIL  coverage     2 of 3 items passed, 793 s
+           fail branches: 88.725 % (at least 90), 480 of 541 covered; ...
+   FAIL  gatesim      0 of 2 items passed, 1016 s
+           fail synth/test=workload: fails from seed1: %Error: host_merge.sv:1011: Assertion failed in
+                scatter_tb.dut.u_host_merge: 'assert' failed.
+           fail final/test=workload: (the same)
+   FAIL  ir           0 of 2 items passed, 2586 s
+           fail drop/VDD: 1.0176 % (at most 0.6), 7.12 mV at u_masks.u_macro (160.186, 84.864)
+           fail drop/VSS: 0.92429 % (at most 0.6), 6.47 mV at u_masks.u_macro (160.186, 84.864)
+   OPEN  mutants      0 of 2 items passed, 3373 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for scatter_slice: run once with --record, and commit it
+
+The coverage and mutant figures belong to the bench, which ``tb/pending``
+already lists for the mutants. The netlist simulation stops on an assertion of
+``host_merge`` at time 0, with the synthesized slice as with the routed one,
+so it is not the layout's. The record check fails because no run of the slice
+has been recorded yet.
+
+Static drop
+-----------
+
+Only the two 64x64 register files broke the drop limit: ``u_masks`` at 7.1 mV
+and ``u_tags`` at 7.0 mV, where the staging macros read 3.5 mV and the worst
+cell 3.1 mV (0.44%). Each of these files is 8.36 um wide, so the core's M5
+straps, 4.32 um apart, cross it once or twice, and its 4 mW reach the M6 pins
+through those few straps. The macro grid now has M5 straps of its own every
+1.08 um, joined to M6. On the same netlist the flow's drop trial (estimated
+power) went from 3.1% at ``u_masks`` to 2.0% at a clock gate among the cells.
+The layout with the new grid, routed by the flow, kept the same three faults,
+and sign-off's ir check on it (``--only ir``, from a scratch copy of the
+configuration that names its files) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst drop
+     - at
+     - register files
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - core straps only
+     - 1.02% (7.1 mV)
+     - ``u_masks``
+     - 7.1 mV
+     - +21.2
+     - +12.4
+   * - macro straps every 1.08 um
+     - 0.56% (3.9 mV)
+     - a clock buffer on the south edge, east of ``u_table``
+     - 2.8 mV
+     - +19.3
+     - +9.2
+
+The slack figures are the flow's own extraction. The margin to 0.6% is small,
+and the cells on the south edge east of the descriptor table now set it.
+
 Not checked
 -----------
 
-The DRC deck ran on a sample of windows only. The congestion was read from
+The whole run was made before the grid change, so its ir failure stands until
+the next one, which also needs ``--record`` to write the slice's first row
+of ``runs/signoff.csv``. The DRC deck ran on a sample of windows only. The congestion was read from
 the report's list of gcells, not from a map drawn over the layout.

@@ -235,7 +235,7 @@ that rest on the macros' typical views are estimates.
      - 0
      - 3
      - 16,121
-   * - slice, macro M5 straps
+   * - slice, 179.7 by 151.2 um, macro M5 straps
      - slice
      - 370d61d
      - final, GDS, views

@@ -311,8 +311,12 @@ configuration that names its files) passed:
      - +19.3
      - +9.2
 
-The slack figures are the flow's own extraction. The margin to 0.6% is small,
-and the cells on the south edge east of the descriptor table now set it.
+The first row is the whole run's square die (165.5 um by 164.2 um), the
+second the die of 179.7 um by 151.2 um that the slice has had since c5453ff,
+on the same netlist. The flow's drop trial above compared the two grids on
+the wider die. The slack figures are the flow's own extraction. The margin to
+0.6% is small, and the cells on the south edge east of the descriptor table
+now set it.
 
 Not checked
 -----------

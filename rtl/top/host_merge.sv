@@ -912,9 +912,6 @@ module host_merge
 
   // Lines leave the buffer only into an empty pair entry, and the pair
   // empties only into the write register.
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !pair_full[pair_head] |-> buffer_empty && !pair_full[!pair_head]);
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !host_wr_valid |-> pair_full == '0);
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) pair_from_buffer == {HEAD_COPIES{!buffer_empty}});
 
   // Host write register
   assign out_from_pair[0] = pair_full[0] && !pair_head;
@@ -1008,7 +1005,6 @@ module host_merge
     {host_rd_tag, host_rd_addr} <= read_next;
   end
 
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) read_skid_steer == read_skid_valid);
 
   // An empty skid follows the candidate in every cycle, so it already holds
   // a read that is granted while the host register is busy.

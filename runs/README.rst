@@ -245,6 +245,26 @@ that rest on the macros' typical views are estimates.
      - 0
      - 3
      - 16,213
+   * - slice, CI of 9dcc093
+     - slice
+     - 9dcc093
+     - final, GDS, views
+     - 0.0
+     - 0.000
+     - +9.2
+     - 0
+     - 3
+     - 16,247
+   * - top, CI of 9dcc093, wider slices
+     - top
+     - 9dcc093
+     - place
+     - -85.2
+     - -1.68
+     - -7.5
+     -
+     -
+     - 185,436
 
 "After 96efd6d" is the working tree of that commit with RTL changes that
 were not yet committed. For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by

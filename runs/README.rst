@@ -262,7 +262,7 @@ that rest on the macros' typical views are estimates.
      - -85.2
      - -1.68
      - -7.5
-     -
+     - 0
      -
      - 185,436
 

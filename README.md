@@ -30,13 +30,13 @@ depend on them are estimates.
 | port budgets, uncertainty, modes | 45%, 65%, 40%; 19/8 ps; four modes | sign-off's early run passes at both levels | `make early` |
 | line rate | a beat every cycle | `line_rate_pct` 100 | `test=line_rate` |
 | first-field latency | at most 18 cycles | 25 (missed) | `test=latency` |
-| slice utilization | 62% | core sized for 61.9%, 57.7% placed | floorplan check |
+| slice utilization | 62% | core sized for 61.9%; 61.3% routed (cells, taps and macros) | floorplan check, `scripts/check_layout_targets.py` |
 | top channels | at most 12 um | middle 10.80 um, columns 11.66 um, west strip 11.66 um | floorplan check |
-| outline | about 3:2 | 575.4 by 384.5 um, 1.50:1 | top floorplan |
+| outline | about 3:2 | 575.4 by 384.5 um, 1.50:1; the top's trial global route has no overflow | top floorplan, `make groute-trial` |
 | routing layers | slice M1 to M6, top to M7 | slice M2 to M6 routed; top not routed | slice `route` stage |
 | static drop | 0.6% slice, 1.8% top | slice 0.556% in sign-off's drop check with the macros' straps added (estimate, typical macro views); top trial with estimated power 1.16% for 99% of cells, 4.84% at worst (missed, estimate) | `runs/slice_route.rst`, `runs/ir_trial.rst` |
-| SLVT share | at most 32% | slice 18.7%, top 17.7% | `scripts/check_layout_targets.py` (earlier layouts) |
-| hold buffers | under 7% of cell area | slice 2.42% | same |
+| SLVT share | at most 32% | slice 16.0% of cells (routed); top 17.7% (an earlier placement) | `scripts/check_layout_targets.py` |
+| hold buffers | under 7% of cell area | slice 4.89% (routed); the top has no tree yet | same |
 | scan chains | at most 1,500 flops, within 5% | slice 12 of 1,331 to 1,332; top 36, longest 1,198 | floorplan check |
 | scan shift | every chain | passes on the routed slice and the placed engine | `scripts/sim_scan.py` |
 | memory BIST | all 42 macros pass on the netlist | passes on the synthesized netlists; a faulty macro fails | `scripts/sim_bist.py` |

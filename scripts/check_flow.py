@@ -59,11 +59,12 @@ if {{{routed}}} {{
 }}
 puts "FLOW-CHECK unrouted-count $unrouted"
 
-if {{{estimate}}} {{
+# Slack, only where the stage left no timing report of its own
+if {{{timed}}} {{
   estimate_parasitics -placement
+  puts "FLOW-CHECK setup [sta::format_time [sta::worst_slack_cmd max] 3]"
+  puts "FLOW-CHECK hold [sta::format_time [sta::worst_slack_cmd min] 3]"
 }}
-puts "FLOW-CHECK setup [sta::format_time [sta::worst_slack_cmd max] 3]"
-puts "FLOW-CHECK hold [sta::format_time [sta::worst_slack_cmd min] 3]"
 puts "FLOW-CHECK end"
 """
 
@@ -93,6 +94,10 @@ def last_stage(level):
     return None, None, False
 
 
+# Stages whose own log holds their last timing report
+SELF_TIMED = ("final", "place")
+
+
 def run_session(level, database, routed, log_path):
     env = level_env(level)
     command = env.get("PNR", "").strip()
@@ -100,7 +105,7 @@ def run_session(level, database, routed, log_path):
         raise SystemExit("check_flow: tools/flow.mk gives no PNR command")
     script = log_path.with_suffix(".tcl")
     script.write_text(SESSION.format(database=database, routed=1 if routed else 0,
-                                     estimate=0 if database.parent.name == "final" else 1))
+                                     timed=0 if database.parent.name in SELF_TIMED else 1))
     env["CORNER"] = "SLOW"
     with open(log_path, "w") as log:
         result = subprocess.run(shlex.split(command) + [str(script)], cwd=ROOT, env=env,
@@ -154,7 +159,7 @@ def check_level(level, keys, work):
     # flow sets them, or extracted wires at both corners), so their own last
     # report is read; a routed database without one is timed here.
     violations = 0
-    if stage in ("final", "place"):
+    if stage in SELF_TIMED:
         report = (database.parent / f"{stage}.log").read_text()
         patterns = [("setup", r"^wns max (\S+)"), ("hold", r"^worst slack min (\S+)")]
         if stage == "final":

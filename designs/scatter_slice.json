@@ -53,7 +53,18 @@
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=share",
+      "+test=flush_all",
+      "+test=evict",
+      "+test=line_rate",
+      "+test=latency",
+      "+test=workload",
+      "+test=reset",
+      "+test=tap",
+      "+test=bist_fault +bist_fault=u_slice3.u_tags.u_macro",
+      "+test=bist_fault +bist_fault=u_slice4.u_masks.u_macro +bist_stuck0=u_slice1.u_data_hi.u_macro +bist_stuck1=u_slice2.u_stage_lo.u_macro"
     ]
   },
   "spec": "doc/specification.rst",

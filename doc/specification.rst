@@ -546,16 +546,17 @@ Clocks and resets
 
 The ``clk`` logic has synchronous resets, because the scan flops of ASAP7 have
 no asynchronous reset. ``rst_n`` is asserted asynchronously and enters the top
-and each slice through a two-flop synchronizer of its own and one more
-register, so the logic enters and leaves reset three to four cycles after the
-pin changes. The valid and ready outputs of each level are closed one cycle
-earlier, since they are registers that would otherwise show their last value
-in the first cycle of reset. In ``test_mode`` the synchronizer is bypassed and
-``rst_n`` drives the reset directly.
+and each slice through a two-flop synchronizer of its own and two more
+registers, so the logic enters and leaves reset four to five cycles after the
+pin changes, in the same cycle at every level. The valid and ready outputs of
+each level are closed one cycle earlier, since they are registers that would
+otherwise show their last value in the first cycle of reset. The hold that
+closes them is a register of its own, so that it reaches the ports early in
+the cycle. The top has two copies of it, one at the north edge for the host
+port and one at the south edge for the ingress. In ``test_mode`` the
+synchronizer is bypassed and ``rst_n`` drives the reset directly.
 
-The top's units take the reset one cycle later still, four to five cycles
-after the pin, and their valid and ready registers are held low by it, so no
-port opens early. ``rst_n`` must be held low for at least 4 ``clk`` cycles. It clears every
+``rst_n`` must be held low for at least 4 ``clk`` cycles. It clears every
 ``clk`` register of the engine: queues, pointers, the write-combining buffer's
 slot valid bits, merge buffers, credits, the lock table and the stray
 response flag. Lines held in the write-combining buffer are lost. The table

@@ -413,7 +413,7 @@ module scatter_tb;
   end
 
   always_comb begin
-    quiet = (!rst_n && low_run >= 3) || (rst_n && reset_armed && high_run < 2);
+    quiet = (!rst_n && low_run >= 4) || (rst_n && reset_armed && high_run < 3);
   end
 
   // Host and transport, one step a cycle
@@ -429,7 +429,7 @@ module scatter_tb;
       reset_armed <= 1'b1;
       checking <= 1'b1;
     end
-    else if (rst_n && high_run >= 2) begin
+    else if (rst_n && high_run >= 3) begin
       reset_armed <= 1'b0;
     end
 

@@ -41,11 +41,7 @@ module scatter_engine
   output logic                          tdo,
 
   // Scan and test control
-  // The top's own chain inputs (above the slices' bits) have no load until the chains are
-  // stitched after placement.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [ENGINE_SCAN_CHAINS-1:0] scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [ENGINE_SCAN_CHAINS-1:0] scan_out,
   input  logic                          scan_en,
   input  logic                          test_mode
@@ -97,7 +93,8 @@ module scatter_engine
   logic [SLICES-1:0]                    bist_done;
   logic [SLICES*SLICE_MACROS-1:0]       bist_fail;
 
-  logic                                 port_hold;
+  logic [1:0]                           port_hold;
+  logic [ENGINE_SCAN_CHAINS-1:0]        scan_in_q;
   logic                                 dispatch_in_ready;
   logic                                 dispatch_flush_done;
   logic                                 merge_wr_valid;
@@ -105,7 +102,7 @@ module scatter_engine
   logic                                 merge_rsp_ready;
 
   // Top reset
-  reset_sync u_reset_sync (
+  reset_sync #(.HOLD_COPIES(2)) u_reset_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
@@ -113,12 +110,22 @@ module scatter_engine
     .port_hold(port_hold)
   );
 
-  // Port handshakes closed around reset
-  assign in_ready = dispatch_in_ready & ~port_hold;
-  assign in_flush_done = dispatch_flush_done & ~port_hold;
-  assign host_wr_valid = merge_wr_valid & ~port_hold;
-  assign host_rd_valid = merge_rd_valid & ~port_hold;
-  assign host_rsp_ready = merge_rsp_ready & ~port_hold;
+  // Port handshakes closed around reset, the host port by the north copy of
+  // the hold and the ingress by the south copy
+  assign host_wr_valid = merge_wr_valid & ~port_hold[0];
+  assign host_rd_valid = merge_rd_valid & ~port_hold[0];
+  assign host_rsp_ready = merge_rsp_ready & ~port_hold[0];
+  assign in_ready = dispatch_in_ready & ~port_hold[1];
+  assign in_flush_done = dispatch_flush_done & ~port_hold[1];
+
+  // Scan input stage
+  // Every chain starts with this register, so that the far slices' chains
+  // and the top's chains get a whole cycle to cross the die from the west
+  // edge. The top's chains are a single stage each until they are stitched
+  // after placement.
+  always_ff @(posedge clk) begin
+    scan_in_q <= scan_in;
+  end
 
   // Ingress and dispatch
   ingress_dispatch u_ingress_dispatch (
@@ -305,7 +312,7 @@ module scatter_engine
     .bist_start    (bist_start),
     .bist_done     (bist_done[0]),
     .bist_fail     (bist_fail[6:0]),
-    .scan_in       (scan_in[SLICE_SCAN_CHAINS*0 +: SLICE_SCAN_CHAINS]),
+    .scan_in       (scan_in_q[SLICE_SCAN_CHAINS*0 +: SLICE_SCAN_CHAINS]),
     .scan_out      (scan_out[SLICE_SCAN_CHAINS*0 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
@@ -335,7 +342,7 @@ module scatter_engine
     .bist_start    (bist_start),
     .bist_done     (bist_done[1]),
     .bist_fail     (bist_fail[13:7]),
-    .scan_in       (scan_in[SLICE_SCAN_CHAINS*1 +: SLICE_SCAN_CHAINS]),
+    .scan_in       (scan_in_q[SLICE_SCAN_CHAINS*1 +: SLICE_SCAN_CHAINS]),
     .scan_out      (scan_out[SLICE_SCAN_CHAINS*1 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
@@ -365,7 +372,7 @@ module scatter_engine
     .bist_start    (bist_start),
     .bist_done     (bist_done[2]),
     .bist_fail     (bist_fail[20:14]),
-    .scan_in       (scan_in[SLICE_SCAN_CHAINS*2 +: SLICE_SCAN_CHAINS]),
+    .scan_in       (scan_in_q[SLICE_SCAN_CHAINS*2 +: SLICE_SCAN_CHAINS]),
     .scan_out      (scan_out[SLICE_SCAN_CHAINS*2 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
@@ -395,7 +402,7 @@ module scatter_engine
     .bist_start    (bist_start),
     .bist_done     (bist_done[3]),
     .bist_fail     (bist_fail[27:21]),
-    .scan_in       (scan_in[SLICE_SCAN_CHAINS*3 +: SLICE_SCAN_CHAINS]),
+    .scan_in       (scan_in_q[SLICE_SCAN_CHAINS*3 +: SLICE_SCAN_CHAINS]),
     .scan_out      (scan_out[SLICE_SCAN_CHAINS*3 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
@@ -425,7 +432,7 @@ module scatter_engine
     .bist_start    (bist_start),
     .bist_done     (bist_done[4]),
     .bist_fail     (bist_fail[34:28]),
-    .scan_in       (scan_in[SLICE_SCAN_CHAINS*4 +: SLICE_SCAN_CHAINS]),
+    .scan_in       (scan_in_q[SLICE_SCAN_CHAINS*4 +: SLICE_SCAN_CHAINS]),
     .scan_out      (scan_out[SLICE_SCAN_CHAINS*4 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
@@ -455,13 +462,12 @@ module scatter_engine
     .bist_start    (bist_start),
     .bist_done     (bist_done[5]),
     .bist_fail     (bist_fail[41:35]),
-    .scan_in       (scan_in[SLICE_SCAN_CHAINS*5 +: SLICE_SCAN_CHAINS]),
+    .scan_in       (scan_in_q[SLICE_SCAN_CHAINS*5 +: SLICE_SCAN_CHAINS]),
     .scan_out      (scan_out[SLICE_SCAN_CHAINS*5 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
     .test_mode     (test_mode)
   );
 
-  // Top chain outputs stay low until the chains are stitched
-  assign scan_out[ENGINE_SCAN_CHAINS-1:SLICE_SCAN_BITS] = '0;
+  assign scan_out[ENGINE_SCAN_CHAINS-1:SLICE_SCAN_BITS] = scan_in_q[ENGINE_SCAN_CHAINS-1:SLICE_SCAN_BITS];
 
 endmodule

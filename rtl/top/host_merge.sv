@@ -213,7 +213,7 @@ module host_merge
   logic [HALF_W-1:0]                   high_source;
   logic [HALF_W-1:0]                   low_half;
   logic                                low_clk;
-  logic                                write_clk;
+  logic [LINE_WORD_W-1:0]              write_word;
   logic                                intake_clk;
   logic                                beat_clk;
   logic                                landing;
@@ -934,16 +934,25 @@ module host_merge
     end
   end
 
-  clock_gate u_write_gate (
-    .clk        (clk),
-    .enable     (write_free && (pair_full[pair_head] || landing)),
-    .test_enable(scan_en),
-    .gclk       (write_clk)
-  );
+  // One clock gate for each group of the write register. A single gate for
+  // all 576 flops stood five buffer levels ahead of them in the tree, which
+  // left host_wr_ready no time to reach its enable.
+  for (genvar g = 0; g < HEAD_COPIES; g++) begin : gen_write
+    logic write_clk;
 
-  always_ff @(posedge write_clk) begin
-    {host_wr_addr, write_merge, write_tag, host_wr_data} <= out_word;
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write_free && (pair_full[pair_head] || landing)),
+      .test_enable(scan_en),
+      .gclk       (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_word[g*HEAD_GROUP +: HEAD_GROUP] <= out_word[g*HEAD_GROUP +: HEAD_GROUP];
+    end
   end
+
+  assign {host_wr_addr, write_merge, write_tag, host_wr_data} = write_word;
 
   assign host_wr_be = '1;
 

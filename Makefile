@@ -15,9 +15,10 @@ TOP = $(STAGES) LEVEL=scatter_engine
 .PHONY: ci-bench check-flow
 .PHONY: flow synth-slice synth-top floorplan-slice floorplan-top scan-slice scan-top \
   place-slice place-top cts-slice route-slice final-slice gds-slice views-slice signoff-slice \
+  cts-top route-top final-top gds-top views-top \
   check-floorplan power-sources ir-trial groute-trial early image model ci
 
-flow: gds-slice place-top
+flow: gds-slice gds-top
 
 # Slice partition
 synth-slice:
@@ -43,7 +44,7 @@ views-slice:
 # sessions take about 3 GB each, and with all at once one was killed beside
 # other work.
 signoff-slice: gds-slice
-	signoff run signoff/scatter_slice.toml -j 4 --out build/scatter_slice/signoff
+	signoff run signoff/scatter_slice.toml -j 4 --record --out build/signoff/scatter_slice
 
 # Top level, on the views of the routed slice
 synth-top: views-slice
@@ -54,6 +55,16 @@ scan-top: views-slice
 	$(TOP) scan
 place-top: views-slice
 	$(TOP) place
+cts-top: views-slice
+	$(TOP) cts
+route-top: views-slice
+	$(TOP) route
+final-top: views-slice
+	$(TOP) final
+gds-top: views-slice
+	$(TOP) gds
+views-top: views-slice
+	$(TOP) views
 
 # Floorplan and scan targets on the placed design of each level
 check-floorplan: place-slice place-top
@@ -124,8 +135,8 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; echo "checks: every check passed"
 
 # Whole sign-off of the top, on its last layout
-signoff-top: place-top
-	signoff run signoff/scatter_engine.toml -j 4 --out build/scatter_engine/signoff
+signoff-top: gds-top
+	signoff run signoff/scatter_engine.toml -j 4 --record --out build/signoff/scatter_engine
 
 # Every level from a clean checkout, then the project's own checks
 signoff: signoff-slice signoff-top

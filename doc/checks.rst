@@ -38,7 +38,9 @@ share ``scan_checker.sv``.
 At the top, the engine's chains run through the slices' netlists. The low
 ``SLICES * SLICE_SCAN_CHAINS`` bits take each slice's chain lengths, slice 0
 lowest, and the ``TOP_SCAN_CHAINS`` bits above them the top's own. The script
-reads these counts from ``scatter_pkg``.
+reads these counts from ``scatter_pkg``. Every chain of the engine starts at
+the top's input stage register, which adds one bit to each length and no
+inversion.
 
 Before simulating, the script traces every chain in the netlist from its
 lockup latch back to ``scan_in`` through buffers and inverters. The order

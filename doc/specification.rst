@@ -573,15 +573,26 @@ must be held low for at least one ``tck`` period. It does not reset the
 Test
 ----
 
-Every ``clk`` flop is a scan flop. The TAP and the ``tck`` registers of
-``mbist_top`` stay out of the chains, because they set up the test modes.
+Every ``clk`` flop is a scan flop, apart from the top's input stage below.
+The TAP and the ``tck`` registers of ``mbist_top`` stay out of the chains,
+because they set up the test modes.
 Chains hold at most 1,500 flops, are ordered by placement and are within 5% of
 each other at each level. A slice has ``SLICE_SCAN_CHAINS`` chains and the top
 ``TOP_SCAN_CHAINS`` of its own, so the engine's ``scan_in`` and ``scan_out``
 have ``6 * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS`` bits, the slices' first (slice
 ``s`` at bits ``s*SLICE_SCAN_CHAINS`` upward). The RTL declares the scan ports
-and ties ``scan_out`` low; the chains are stitched after placement. Clock
-gates take ``scan_en`` as their test enable.
+and ties the slice's ``scan_out`` low; the chains are stitched after
+placement. Clock gates take ``scan_en`` as their test enable.
+
+At the top, every ``scan_in`` bit first enters a plain register
+(``scan_in_q``), so each of the engine's chains is one bit longer than its
+scan flops. The scan ports are budgeted at 40% of the period in every mode,
+and without this stage the chains of the far slices and the top's chains
+that start in the north band would have to cross up to 500 um of the die
+after the port's budget. In the RTL the top's own chains are this register
+alone, from ``scan_in`` to ``scan_out``, and the flops are stitched between
+the register and ``scan_out`` after placement. The chain descriptions name
+the register of each top chain as its input stage.
 
 .. list-table:: Modes
    :header-rows: 1

@@ -350,15 +350,16 @@ def check_chains(check, layout, settings, description):
                 if component == "PIN":
                     continue
                 kind = master(component)
-                if (pin == "SI" and kind.startswith("SDFH")) or (pin == "D" and kind.startswith("DLL")):
+                if (pin == "SI" and kind.startswith("SDFH")) or (pin == "D" and kind.startswith(("DLL", "DFFHQN"))):
                     ends.append((component, pin))
-                elif pin == "A" and kind.startswith(("BUF", "HB")):
+                elif pin == "A" and kind.startswith(("BUF", "HB", "INV")):
                     todo.append(net_of.get((component, "Y")))
         return ends[0] if len(ends) == 1 else None
 
     lengths = []
     scan_flops = {name for name, (m, _) in layout.components.items() if m.startswith("SDFH")}
     stitched = set()
+    stages = set()
     problems = []
     for index in range(chains):
         bit = first_bit + index
@@ -371,6 +372,14 @@ def check_chains(check, layout, settings, description):
             if hop is None:
                 break
             component, pin = hop
+            if pin == "D" and master(component).startswith("DFFHQN"):
+                # The RTL's input stage ahead of the chain, a plain register
+                if length or component in stages:
+                    problems.append(f"chain {bit} meets the plain register {component} inside the chain")
+                    break
+                stages.add(component)
+                net = net_of.get((component, "QN"))
+                continue
             if pin == "D":
                 latch = component
                 break
@@ -431,10 +440,12 @@ def reaches_pin(loads, net_of, net, target, master):
             return False
         if target in loads.get(net, []):
             return True
-        buffers = [c for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(("BUF", "HB"))]
-        if len(buffers) != 1:
+        # Through buffers, inverters and the input stage register
+        hops = [(c, "Y") for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(("BUF", "HB", "INV"))]
+        hops += [(c, "QN") for c, p in loads.get(net, []) if c != "PIN" and p == "D" and master(c).startswith("DFFHQN")]
+        if len(hops) != 1:
             return False
-        net = net_of.get((buffers[0], "Y"))
+        net = net_of.get(hops[0])
     return False
 
 

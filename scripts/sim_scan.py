@@ -79,6 +79,10 @@ def trace_chain(cells, drivers, chain):
         elif re.match(r"(BUF|HB|INV)", master):
             inversions += master.startswith("INV")
             net = pins.get("A", "")
+        elif master.startswith("DFFHQN") and "scan_in_q" in name:
+            # The top's input stage register ahead of the chain
+            inversions += 1
+            net = pins.get("D", "")
         else:
             break
     order.reverse()
@@ -164,6 +168,8 @@ def main():
             # Each slice's chains reach the engine's ports through the top's wiring, slice 0 lowest
             table = [slice_chains[bit % slice_chains_count] for bit in range(top_first_bit)]
             table += [top_chains[bit] for bit in range(top_first_bit, top_first_bit + top_chains_count)]
+            # Every chain of the engine starts at the top's input stage register
+            table = [dict(chain, length=chain["length"] + 1) for chain in table]
             files += [slice_netlist, common.without_module(netlist, "scatter_slice", work)]
             bench = "engine_scan_tb"
         longest = max(chain["length"] for chain in table)

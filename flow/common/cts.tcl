@@ -2,6 +2,9 @@ source flow/common/corners.tcl
 read_db $::env(STAGE_IN)
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
+if {[info exists ::env(WIRE_RC_LAYERS)]} {
+  set_wire_rc -signal -layers $::env(WIRE_RC_LAYERS)
+}
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

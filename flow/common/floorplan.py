@@ -203,7 +203,7 @@ def slice_plan(sizes, instances):
     data_width, data_height = size("u_data_lo")
     tag_height = size("u_tags")[1]
     data_y = snap_down(core[3] - strip - data_height, MACRO_STEP_Y)
-    tag_y = snap_down(data_y - tag_height, MACRO_STEP_Y)
+    tag_y = snap_down(data_y - tag_height - env_float("MACRO_STACK_GAP"), MACRO_STEP_Y)
     east_data_x = snap_down(core[2] - data_width, SITE)
     east_tag_x = snap_down(core[2] - size("u_masks")[0], SITE)
     places += [
@@ -345,12 +345,12 @@ def engine_plan(sizes, instances):
         groups.append((f"middle{column}", relay, x_low, y0 + block_height, x_high, y1))
         groups.append((f"relay{column + 3}", [f"gen_relay[{column + 3}]."], x_low, top, x_high, top + strip))
         groups.append((f"queues{column}", column_units(column), x_low, top + strip, x_high, queue_top))
-    groups.append(("merge", north_units, core[0], queue_top, core[2], core[3]))
+    groups.append(("merge", north_units + env_list("NORTH_BAND_CELLS"), core[0], queue_top, core[2], core[3]))
     for column in (0, 2, 1):
         x_low, x_high = spans[column]
         fifos = [f"u_ingress_dispatch.gen_fifo[{column}].", f"u_ingress_dispatch.gen_fifo[{column + 3}]."]
         if column == 1:
-            fifos += south_units
+            fifos += south_units + env_list("SOUTH_BAND_CELLS")
         groups.append((f"ingress{column}", fifos, x_low, margin, x_high, y0))
     groups.append(("test", [f"{unit}." for unit in env_list("WEST_STRIP_UNITS")], core[0], y0, x0, top))
 

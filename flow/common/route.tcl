@@ -17,8 +17,9 @@ set block [ord::get_db_block]
 set m5 [[ord::get_db_tech] findLayer M5]
 set reach [expr {round(0.024 * [$block getDbUnitsPerMicron])}]
 set pin_blockages {}
+set hardened [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : ""}]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $hardened} {
     continue
   }
   set column {}

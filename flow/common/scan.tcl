@@ -61,6 +61,28 @@ proc scan_clock_root {iterm} {
   return $root
 }
 
+# The input stage register behind a driver, through buffers and inverters,
+# or nothing where the RTL tied the port low
+proc scan_stage_of {driver} {
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE} $master]} {
+    return ""
+  }
+  if {[regexp {^(BUF|INV|HB)} $master]} {
+    set net [[$inst findITerm A] getNet]
+    set next [scan_driver $net]
+    if {$next eq ""} {
+      error "scan: the input stage behind [$inst getName] has no driver"
+    }
+    return [scan_stage_of $next]
+  }
+  if {![regexp {^DFF} $master]} {
+    error "scan: scan_out is driven by [$inst getName] ($master), not by an input stage register"
+  }
+  return [$inst getName]
+}
+
 proc scan_port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || $bterm eq ""} {
@@ -81,12 +103,17 @@ proc scan_swap {} {
   set scan_en [scan_port_net $block scan_en]
   set swapped 0
   set kept {}
+  set stage_pattern [expr {[info exists ::env(SCAN_INPUT_STAGE)] ? $::env(SCAN_INPUT_STAGE) : ""}]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(DFF\w*|SDF\w*|DLL\w*|DHL\w*)_ASAP7_75t_(\w+)$} $master -> stem flavour]} {
       continue
     }
     set root [scan_clock_root [$inst findITerm CLK]]
+    if {$stage_pattern ne "" && [string match $stage_pattern [$inst getName]]} {
+      lappend kept "[$inst getName] ($master, scan input stage)"
+      continue
+    }
     if {$root ne $clock} {
       lappend kept "[$inst getName] ($master, clock $root)"
       continue
@@ -213,6 +240,21 @@ proc scan_stitch {description} {
     set bit [expr {$first_bit + $i}]
     set scan_in [scan_port_net $block "scan_in\[$bit\]"]
 
+    # Where the RTL registers the chain input, the port scan_out carries the
+    # register's output until now, and the chain starts from that net.
+    set port [$block findBTerm "scan_out\[$bit\]"]
+    set old [$port getNet]
+    set stage ""
+    if {$old ne "NULL" && $old ne ""} {
+      set driver [scan_driver $old]
+      if {$driver ne ""} {
+        set stage [scan_stage_of $driver]
+      }
+      if {$stage ne ""} {
+        set scan_in $old
+      }
+    }
+
     # Chain input, then each QN into the next SI
     set previous $scan_in
     set entries {}
@@ -239,9 +281,7 @@ proc scan_stitch {description} {
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
 
-    # The port was tied low in the RTL: give it a net of its own
-    set port [$block findBTerm "scan_out\[$bit\]"]
-    set old [$port getNet]
+    # The port was tied low or held the input stage: give it a net of its own
     if {$old ne "NULL" && $old ne ""} {
       $port disconnect
       set loads 0
@@ -266,7 +306,8 @@ proc scan_stitch {description} {
 
     lappend lengths [llength $chain]
     set comma [expr {$i < [llength $chain_list] - 1 ? "," : ""}]
-    puts $out "  \{\"scan_in\": \"scan_in\[$bit\]\", \"scan_out\": \"scan_out\[$bit\]\", \"lockup\": \"[$latch getName]\", \"length\": [llength $chain], \"flops\": \["
+    set stage_entry [expr {$stage eq "" ? "" : "\"input_stage\": \"[string map {\\ \\\\ \" \\\"} $stage]\", "}]
+    puts $out "  \{\"scan_in\": \"scan_in\[$bit\]\", \"scan_out\": \"scan_out\[$bit\]\", $stage_entry\"lockup\": \"[$latch getName]\", \"length\": [llength $chain], \"flops\": \["
     puts $out "[join $entries ",\n"]\n  \]\}$comma"
   }
   puts $out " \]\n\}"

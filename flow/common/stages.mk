@@ -133,9 +133,9 @@ CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2201
 LAYER_MAP_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-$(OUT)/final/final.gds: $(OUT)/final/final.def flow/common/gds.py
+$(OUT)/final/final.gds: $(OUT)/final/final.def flow/common/gds.py $(BLOCK_GDS)
 	$(KLAYOUT_PYTHON) flow/common/gds.py --def $< --tech $(LAYER_MAP_TECH) \
-	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(BLOCK_LEF) --gds $(CELL_GDS) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(BLOCK_LEF) --gds $(CELL_GDS) $(BLOCK_GDS) \
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
 
 # Abstract and timing views of a block from its final database, one session a corner
@@ -202,6 +202,9 @@ image:
 ifeq ($(LEVEL),scatter_engine)
 $(BLOCK_LEF): FORCE
 	@$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=$(BLOCK) OUT=build/$(BLOCK) views
+
+$(BLOCK_GDS): FORCE
+	@$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=$(BLOCK) OUT=build/$(BLOCK) gds
 endif
 
 # Stage inputs between the stages

@@ -10,6 +10,7 @@ export BLOCK_LEF = build/scatter_slice/views/scatter_slice.lef
 export BLOCK_LIB_SLOW = build/scatter_slice/views/scatter_slice_SS.lib
 export BLOCK_LIB_FAST = build/scatter_slice/views/scatter_slice_FF.lib
 export BLOCK_LIB_TYPICAL = build/scatter_slice/views/scatter_slice_TT.lib
+export BLOCK_GDS = build/scatter_slice/final/final.gds
 SYNTH_BLOCK_VIEWS = $(BLOCK_LEF)
 
 # Floorplan: channels between slices, at most 12 um
@@ -38,10 +39,13 @@ export BAND_TRACK_SHARE = M2:0.4 M4:0.6 M6:0.6
 # edge: 213 um2 of flops over 164 um of edge fill a third of 4.32 um.
 export RELAY_STRIP = 4.32
 # Half way between the bands: the flush completion register, the reset
-# synchronizer, whose port hold reaches outputs on both the south and the
-# north edge, and mbist_top, which must take every slice's fail flags within
-# one clk period and is nearer the far column there than in the west strip
-export MIDDLE_CHANNEL_CELLS = u_ingress_dispatch.flush_complete_q u_reset_sync. u_mbist_top.
+# synchronizer, whose resets reach both rows, and mbist_top, which must take
+# every slice's fail flags within one clk period and is nearer the far column
+# there than in the west strip. Each copy of the port hold stands at the edge
+# whose handshakes it closes.
+export MIDDLE_CHANNEL_CELLS = u_ingress_dispatch.flush_complete_q u_reset_sync.u_sync. u_reset_sync.rst_late u_mbist_top.
+export NORTH_BAND_CELLS = u_reset_sync.hold_q[0]
+export SOUTH_BAND_CELLS = u_reset_sync.hold_q[1]
 # Registers that stand at the slice pins that they serve: the relays and the
 # beat FIFOs' output registers
 export PIN_REGISTERS = gen_relay[ u_ingress_dispatch.gen_fifo[
@@ -90,6 +94,8 @@ export SCAN_FIRST_BIT = SLICES * SLICE_SCAN_CHAINS
 export SCAN_MAX_LENGTH = 1500
 export SCAN_CLOCK = clk
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+# The RTL registers every chain input at the top: these stay plain flops
+export SCAN_INPUT_STAGE = scan_in_q*
 export SCAN_SYNC_FIRST = first_stage
 export SCAN_SYNC_SECOND = second_stage
 
@@ -100,6 +106,27 @@ export PLACE_DENSITY = 0.65
 export WIRE_RC_LAYERS = M4 M7
 export REPAIR_KEEPOUTS = column_channel0 column_channel1
 export PLACE_SETUP_REPAIR = 1
+
+# Clock tree. The builder balances each slice's clock pin against the
+# insertion delay in its timing view, so the pins are reached early by that
+# much.
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+export CTS_WIRE_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
+export CTS_MAX_SKEW = 25
+export CTS_MAX_SLEW = 60
+
+# Repair after the tree. Flat timing reads hold inside a slice a few ps worse
+# than the slice alone, and the top's paths into the slices carry that too.
+export SETUP_MARGIN = 15
+export HOLD_MARGIN = 15
+
+# Routing: signals on M2 to M7, with M8 and M9 for power
+export ROUTE_LAYER_ADJUSTMENT = 0.25
+export ROUTE_SETUP_FLOOR = -30
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # Trial drop: activity per cycle of the peak workload, an estimate
 export IR_ACTIVITY = 0.2

@@ -19,6 +19,10 @@ export CORE_MARGIN = 1.08
 export PLACE_GROWTH_PCT = 14
 export MACRO_HALO = 2.16 1.08
 export HOST_STRIP = 17.28
+# The macros' own M4 reaches their top and bottom edges, and M4 shapes wider
+# than 25 nm need 72 nm between them, so a tag or mask macro stands that far
+# below the data macro over it.
+export MACRO_STACK_GAP = 0.096
 export TABLE_CHANNEL = 19.44
 export TAP_DISTANCE = 25
 export MIN_ROUTING_LAYER = M2

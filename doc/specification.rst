@@ -369,13 +369,13 @@ Slice behaviour at its ports and between its units:
   runs, and falls when the staging ring has fewer than 4 free entries or more
   than 5 of the 8 message queue entries are used.
 * A layout that is not held is loaded from the table one word a cycle. Its
-  head is read when the loader takes the message, or straight from the header
-  chunk when the loader is idle, and the first group of fields waits only for
-  the head and the field entries that it names. A loaded layout of four or
-  more fields reaches the half-line stream 15 cycles after the header chunk,
-  against 11 for a held layout. Up to
-  two data messages hold layout files at once. Both files are dropped while
-  BIST runs.
+  head is read when the loader takes the message or, while the loader is
+  idle, as soon as the header is at the slice's input port, and the first
+  group of fields waits only for the head and the field entries that it
+  names. A loaded layout of four or more fields reaches the half-line stream
+  14 cycles after the header is at the port, against 10 for a held layout.
+  Up to two data messages hold layout files at once. Both files are dropped
+  while BIST runs.
 * A descriptor write is applied after every earlier layout load, at about one
   word a cycle and three cycles for each 16-byte entry.
 * The same half-line address can come more than once in a row on the

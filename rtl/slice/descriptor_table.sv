@@ -34,7 +34,7 @@ module descriptor_table
   input  logic [8*8-1:0]          msg_end,
   input  logic                    stage_write,
 
-  // Header in the ingress's chunk register, pushed this cycle
+  // Header at the ingress port, taken by the queue head this cycle
   input  logic                    header_push,
   input  logic [1:0]              header_kind,
   input  logic [7:0]              header_index,
@@ -174,10 +174,11 @@ module descriptor_table
                       (mq_kind == OP_DATA[1:0]) & (match == 2'b00) & (free_0 | free_1);
   assign load_done = (state == LOAD) & read_pipe[2] & head_seen & (field_slot + 6'd1 == file_fields[load_file]);
 
-  // A data header that reaches an idle loader has its layout head read a
-  // cycle before the queue shows it. The read carries its own tag and counts
-  // as the head only if the next cycle starts a load of the same index, which
-  // may be an older message's if the queue was not empty.
+  // A message's first chunk at the port that may be a data header has its
+  // layout head read while the loader is idle, a cycle before the queue shows
+  // it. The read is a guess: it carries its own tag and counts as the head only
+  // if the next cycle starts a load of the same index, which may be an older
+  // message's if the queue was not empty.
   assign prefetch = (state == IDLE) & ~mq_valid & header_push & (header_kind == OP_DATA[1:0]) & ~bist_active;
   assign prefetch_hit = load_start & prefetched & (prefetch_index == mq_index);
 
@@ -214,7 +215,7 @@ module descriptor_table
     if (table_write) begin
       tbl_addr <= write_addr;
     end else if (state == IDLE) begin
-      tbl_addr <= prefetch ? header_index : mq_index + 8'(prefetch_hit);
+      tbl_addr <= mq_valid ? mq_index + 8'(prefetch_hit) : header_index;
     end else begin
       tbl_addr <= file_index[load_file] + 8'(read_count);
     end
@@ -321,7 +322,7 @@ module descriptor_table
   end
 
   always_ff @(posedge clk) begin
-    if (prefetch) begin
+    if ((state == IDLE) & ~mq_valid) begin
       read_tag[0] <= PREFETCH_TAG;
     end else if (load_start) begin
       read_tag[0] <= 6'(prefetch_hit);

@@ -53,6 +53,7 @@ module field_sequencer
 
   // Staging ring
   input  logic [7:0]              stage_written,
+  input  logic                    stage_write,
   output logic [7:0]              stage_tail,
   output logic                    fetch_valid,
   output logic [STAGE_ADDR_W-1:0] fetch_entry,
@@ -193,6 +194,7 @@ module field_sequencer
   logic [7:0]        guard_entry;
   logic [7:0]        bound_end;
   logic [7:0]        limit;
+  logic              take_written;
   logic [7:0]        guard_gap;
   logic [7:0]        ahead;
   logic              fetch_jump;
@@ -632,7 +634,12 @@ module field_sequencer
   // Fetch pointer
   // The bound message's queue slot can be reused once it retires, so its end
   // entry is kept here as soon as it is known.
+  // A job taken while its message still arrives may fetch the entry written in
+  // the same cycle, since the read reaches the macro a cycle after the write.
+  // The case is decided beside the pointer arithmetic, from flops, to keep it
+  // off the fetch's longest path.
   assign take_data = job_take & (job_kind == KIND_DATA);
+  assign take_written = take_data & stage_write & ~msg_complete[job_slot] & (job_limit == fetch_ptr);
   assign limit = take_data ? job_limit : (bound_done ? bound_end : stage_written);
   assign ahead = limit - fetch_ptr;
   always_ff @(posedge clk) begin
@@ -651,7 +658,7 @@ module field_sequencer
 
   // Skip only what has been written, so the tail never passes the head
   assign jump_target = (jump_gap >= 8'd128) ? limit : guard_entry;
-  assign fetch_valid = (bound_valid | take_data) & (ahead != 8'd0) & ~ahead[7] & ~fetch_jump &
+  assign fetch_valid = (((bound_valid | take_data) & (ahead != 8'd0) & ~ahead[7]) | take_written) & ~fetch_jump &
                        (~guard_seen | (guard_gap <= 8'd3)) & ~bist_active;
   assign fetch_entry = fetch_ptr[STAGE_ADDR_W-1:0];
   assign stage_tail = fetch_ptr;

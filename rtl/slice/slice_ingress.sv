@@ -4,7 +4,8 @@
 // descriptor writes go to the staging ring one entry each. The table loader reads
 // the queue in order, and the sequencer frees a slot when its message retires.
 // A slot's length and end entry are filled in when the message's last chunk has
-// been written.
+// been written. A header that arrives at an empty queue is shown to the loader
+// straight from the port, a cycle before it is pushed.
 module slice_ingress
   import scatter_pkg::*;
 (
@@ -36,7 +37,7 @@ module slice_ingress
   output logic [7:0]               mq_start,
   input  logic                     mq_pop,
 
-  // Header being pushed, for the table loader's early head read
+  // A message's first chunk at the port, for the loader's early head read
   output logic                     header_push,
   output logic [1:0]               header_kind,
   output logic [7:0]               header_index,
@@ -79,6 +80,9 @@ module slice_ingress
   logic                     header;
   logic                     accepted;
   logic                     push;
+  logic                     first_now;
+  logic                     port_header;
+  logic                     port_take;
   logic                     finish;
   logic [2:0]               finish_slot;
   logic                     finish_payload;
@@ -130,9 +134,21 @@ module slice_ingress
     end
   end
 
-  assign header_push = push;
-  assign header_kind = chunk_data[1:0];
-  assign header_index = chunk_data[15:8];
+  // Header at the port
+  // A message's first chunk is known at the port, since the chunk before it
+  // either ended a message or was none. The queue head takes it from the port
+  // when the queue is empty and nothing is pushed in this cycle.
+  assign first_now = chunk_valid ? chunk_last : first;
+  assign port_header = in_valid & in_ready & first_now &
+                       ((in_data[7:0] == OP_DATA) | (in_data[7:0] == OP_DESC) | (in_data[7:0] == OP_FLUSH)) &
+                       ~(in_last & (in_empty != '0));
+  assign port_take = port_header & ~push & (load_ptr == push_ptr);
+
+  // The loader's early head read takes any first chunk and checks only its
+  // kind, since a wrong guess costs nothing.
+  assign header_push = in_valid & in_ready & first_now;
+  assign header_kind = in_data[1:0];
+  assign header_index = in_data[15:8];
 
   // Payload to the ring
   assign stage_write = chunk_valid & ~first & keep;
@@ -199,11 +215,13 @@ module slice_ingress
     assign slot_start[q] = start_q;
   end
 
+  // A slot's completion clears as its header reaches the port, so that a queue
+  // head taken from the port never shows the slot's previous message complete.
   always_ff @(posedge clk) begin
     if (rst) begin
       msg_complete <= '0;
     end else begin
-      if (push) begin
+      if (push | port_header) begin
         msg_complete[push_ptr[2:0]] <= 1'b0;
       end
       if (finish) begin
@@ -233,19 +251,27 @@ module slice_ingress
   assign occupancy = push_ptr - retire_ptr;
 
   // Queue head, kept in flops for the table loader
-  // A pop hides the head for one cycle while the next one is read, and a
-  // header pushed into an empty queue is taken straight from the chunk.
+  // A pop hides the head for one cycle while the next one is read. An empty
+  // queue takes a header from the chunk register as it is pushed, or else from
+  // the port. The start entry from the port counts the chunk written in the
+  // same cycle, which can be the last one of the message before.
   always_ff @(posedge clk) begin
     if (rst) begin
       mq_valid <= 1'b0;
     end else begin
-      mq_valid <= ~mq_pop & ((load_ptr != push_ptr) | push);
+      mq_valid <= ~mq_pop & ((load_ptr != push_ptr) | push | port_take);
     end
   end
 
   always_ff @(posedge clk) begin
     mq_slot <= load_ptr[2:0];
-    if (load_ptr == push_ptr) begin
+    if ((load_ptr == push_ptr) & ~push) begin
+      mq_kind <= in_data[1:0];
+      mq_index <= in_data[15:8];
+      mq_count <= in_data[31:16];
+      mq_base <= in_data[127:64];
+      mq_start <= stage_written + 8'(stage_write);
+    end else if (load_ptr == push_ptr) begin
       mq_kind <= chunk_data[1:0];
       mq_index <= chunk_data[15:8];
       mq_count <= chunk_data[31:16];

@@ -214,6 +214,7 @@ module host_merge
   logic [HALF_W-1:0]                   low_half;
   logic                                low_clk;
   logic [LINE_WORD_W-1:0]              write_word;
+  logic                                write_load;
   logic                                intake_clk;
   logic                                beat_clk;
   logic                                landing;
@@ -256,7 +257,6 @@ module host_merge
 
   // Read path
   logic                                read_free;
-  logic                                read_clk;
   logic                                read_skid_valid;
   logic                                read_skid_steer;
   logic                                read_skid_clk;
@@ -934,21 +934,15 @@ module host_merge
     end
   end
 
-  // One clock gate for each group of the write register. A single gate for
-  // all 576 flops stood five buffer levels ahead of them in the tree, which
-  // left host_wr_ready no time to reach its enable.
-  for (genvar g = 0; g < HEAD_COPIES; g++) begin : gen_write
-    logic write_clk;
+  // The write register loads through a multiplexer rather than a clock
+  // gate. host_wr_ready comes at 65% of the period, and the tree stands any
+  // gate of these 576 flops 190 to 260 ps ahead of them, which left the
+  // ready no time to reach the gate's enable.
+  assign write_load = write_free && (pair_full[pair_head] || landing);
 
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (write_free && (pair_full[pair_head] || landing)),
-      .test_enable(scan_en),
-      .gclk       (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-      write_word[g*HEAD_GROUP +: HEAD_GROUP] <= out_word[g*HEAD_GROUP +: HEAD_GROUP];
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      write_word <= out_word;
     end
   end
 
@@ -990,16 +984,11 @@ module host_merge
   end
 
   // The address and tag load whenever the register is free, and only the
-  // valid bit waits on the grant. host_rd_ready reaches only this clock gate
-  // and three flops, which must stand next to the pin. A copy of the skid's
-  // valid bit steers the 63 bits and the skid's clock gate, and its tree has
-  // the whole next cycle.
-  clock_gate u_read_gate (
-    .clk        (clk),
-    .enable     (read_free),
-    .test_enable(scan_en),
-    .gclk       (read_clk)
-  );
+  // valid bit waits on the grant. host_rd_ready reaches only this load
+  // enable and three flops, which must stand next to the pin, and it loads
+  // through a multiplexer for the same reason as the write register. A copy
+  // of the skid's valid bit steers the 63 bits and the skid's clock gate,
+  // and its tree has the whole next cycle.
 
   assign read_skid_word = {read_skid_tag, read_skid_addr};
   assign read_checked_word = {read_checked_tag, read_checked_addr};
@@ -1010,8 +999,10 @@ module host_merge
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    {host_rd_tag, host_rd_addr} <= read_next;
+  always_ff @(posedge clk) begin
+    if (read_free) begin
+      {host_rd_tag, host_rd_addr} <= read_next;
+    end
   end
 
 

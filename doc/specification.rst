@@ -370,12 +370,12 @@ Slice behaviour at its ports and between its units:
   than 5 of the 8 message queue entries are used.
 * A layout that is not held is loaded from the table one word a cycle. Its
   head is read when the loader takes the message or, while the loader is
-  idle, as soon as the header is at the slice's input port, and the first
-  group of fields waits only for the head and the field entries that it
-  names. A loaded layout of four or more fields reaches the half-line stream
-  14 cycles after the header is at the port, against 10 for a held layout.
-  Up to two data messages hold layout files at once. Both files are dropped
-  while BIST runs.
+  idle, as soon as the header is at the slice's input port, and the field
+  entries follow from the next cycle. While a layout loads, the leading
+  lanes of a group leave the sequencer's generator as soon as their entries
+  return and the rest follow, so a field waits only for the head and its own
+  entry. Up to two data messages hold layout files at once. Both files are
+  dropped while BIST runs.
 * A descriptor write is applied after every earlier layout load, at about one
   word a cycle and three cycles for each 16-byte entry.
 * The same half-line address can come more than once in a row on the
@@ -392,6 +392,69 @@ Slice behaviour at its ports and between its units:
 * ``req_flush_done`` comes one cycle after ``wc_flush_done``. ``wc_flush`` is
   low for at least one cycle between flushes.
 * A tag word holds the line address in bits 57 to 0, and zero above.
+
+First-field latency
+~~~~~~~~~~~~~~~~~~~
+
+In an idle engine a message's first field reaches the open line 15 cycles
+after its first beat's handshake at the engine's port when the slice holds the
+message's layout, and 17 cycles when the layout has to be loaded. The
+limit is 18 cycles. The table counts from the handshake in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - held layout
+     - loaded layout
+   * - top: input register, dispatch FIFO, output register
+     - 1 to 3
+     - 1 to 3
+   * - header at the slice's port, taken by the queue head and, while the
+       loader is idle, by the table read of the layout head
+     - 3
+     - 3
+   * - header in the slice's input register, job handed to the sequencer
+       (held) or first field entry read (loaded)
+     - 4
+     - 4
+   * - first payload chunk written to the staging ring
+     - 5
+     - 5
+   * - layout head back from the table, job handed to the sequencer
+     -
+     - 6
+   * - job taken, first ring entry fetched
+     - 5
+     - 7
+   * - first field leaves the generator
+     - 6
+     - 8
+   * - descriptor stage, then address stage with the issue decision
+     - 7, 8
+     - 9, 10
+   * - issue register, extraction in two stages with the conversion
+     - 9 to 11
+     - 11 to 13
+   * - pack shifter queue, half-line register
+     - 12, 13
+     - 14, 15
+   * - write-combine input stage, open line
+     - 14, 15
+     - 16, 17
+
+A held layout's first group carries up to ``LANES`` fields at once. A loaded
+layout's field entries return one a cycle, field ``k`` in cycle ``7 + k``, and
+each field leaves the generator in that cycle or, for field 0, in cycle 8, so
+field ``k`` reaches the open line in cycle ``16 + k`` (17 for field 0). The
+ring entry is fetched in the cycle it is written, since the read reaches the
+macro a cycle later.
+
+A line that needs more fields than the first group completes later, and a half
+that fills leaves the pack shifter one cycle after its last field. The testbench
+counts to the first line's completion (Host merge). In the latency run, whose
+first lines take eight 1-byte fields widened to 8 bytes, that is cycle 17 with
+a held layout and 24 with a loaded one.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~

@@ -128,6 +128,8 @@ module descriptor_table
   logic [2:0]        read_pipe;
   logic [5:0]        read_tag [3];
   logic [5:0]        field_slot;
+  logic [5:0]        slot_next;
+  logic [5:0]        fields_next;
 
   logic [15:0]       word_count;
   logic [127:0]      word_data;
@@ -333,10 +335,25 @@ module descriptor_table
     read_tag[2] <= read_tag[1];
   end
 
-  assign field_slot = read_tag[2] - 6'd1;
-
   assign head_return = read_pipe[2] & ((read_tag[2] == 6'd0) | (prefetch_taken & (read_tag[2] == PREFETCH_TAG)));
-  assign field_return = read_pipe[2] & (field_slot < file_fields[load_file]) & head_seen;
+
+  // A field's return is known a cycle ahead, from the tag one stage back and
+  // the field count as it will stand, and is registered, so that the lanes and
+  // the entries' clock gates see it from flops.
+  assign slot_next = read_tag[1] - 6'd1;
+  assign fields_next = head_return ? head_count : file_fields[load_file];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      field_return <= 1'b0;
+    end else begin
+      field_return <= read_pipe[1] & (state != IDLE) & (head_seen | head_return) & (slot_next < fields_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    field_slot <= slot_next;
+  end
 
   always_ff @(posedge clk) begin
     if (head_return) begin

@@ -1,9 +1,11 @@
 // Field sequencer
 // A generator turns each job into groups of LANES consecutive fields, running
 // across record ends, and steps the record's payload offset and struct address
-// by multiples of the record size and stride instead of multiplying. The groups
-// pass a descriptor read stage and an address stage, and the issue stage hands
-// each lane to the extractor once its bytes are in the window, in lane order.
+// by multiples of the record size and stride instead of multiplying. While a
+// layout is still loading, a group's leading lanes leave as their fields arrive.
+// The groups pass a descriptor read stage and an address stage, and the issue
+// stage hands each lane to the extractor once its bytes are in the window, in
+// lane order.
 // The same stages carry markers that retire descriptor writes and run flushes in
 // message order. The sequencer also runs the window's fetches from the ring.
 module field_sequencer
@@ -177,7 +179,10 @@ module field_sequencer
   logic              desc_complete;
   logic [24:0]       desc_length;
   logic              gen_emit;
-  logic              fields_loaded;
+  logic              group_step;
+  logic [LANES-1:0]  gen_sent;
+  logic [LANES-1:0]  lane_send;
+  logic              group_done;
   logic              issue_base_gclk;
 
   // Fetch
@@ -262,7 +267,7 @@ module field_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (job_take | gen_emit) begin
+    if (job_take | group_step) begin
       size_step <= size_step_next;
       stride_step <= stride_step_next;
       lane_size_step <= lane_size_next;
@@ -270,17 +275,37 @@ module field_sequencer
     end
   end
 
-  // A layout still loading holds a group until its fields have arrived
+  // Lanes whose fields have arrived
+  // A lane leaves once its field is loaded and every lane before it has left or
+  // leaves with it, so fields keep their order. The group steps on when its
+  // last lane has gone. With the layout loaded every lane leaves at once.
   always_comb begin
-    fields_loaded = 1'b1;
+    logic leading;
+
+    leading = 1'b1;
+    group_done = 1'b1;
     for (int l = 0; l < LANES; l++) begin
-      if ({1'b0, gen_field[l]} >= lane_loaded) begin
-        fields_loaded = 1'b0;
+      logic arrived;
+
+      arrived = {1'b0, gen_field[l]} < lane_loaded;
+      lane_send[l] = leading & ~gen_sent[l] & arrived;
+      if (~gen_sent[l] & ~arrived) begin
+        leading = 1'b0;
+        group_done = 1'b0;
       end
     end
   end
 
-  assign gen_emit = gen_active & desc_free & ~kill_gen & (fields_loaded | (gen_kind != KIND_DATA));
+  assign gen_emit = gen_active & desc_free & ~kill_gen & ((|lane_send) | (gen_kind != KIND_DATA));
+  assign group_step = gen_emit & (group_done | (gen_kind != KIND_DATA));
+
+  always_ff @(posedge clk) begin
+    if (rst | job_take | group_step) begin
+      gen_sent <= '0;
+    end else if (gen_emit) begin
+      gen_sent <= gen_sent | lane_send;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -292,7 +317,7 @@ module field_sequencer
       end
       if (job_take) begin
         gen_active <= 1'b1;
-      end else if (kill_gen | (gen_emit & gen_last)) begin
+      end else if (kill_gen | (group_step & gen_last)) begin
         gen_active <= 1'b0;
       end
     end
@@ -316,7 +341,7 @@ module field_sequencer
         gen_step[l] <= job_init_step[3*l +: 3];
       end
       gen_carry <= job_init_carry;
-    end else if (gen_emit) begin
+    end else if (group_step) begin
       gen_record <= next_record;
       gen_pay <= gen_pay + 25'(size_step);
       gen_stage <= gen_stage + size_step;
@@ -375,8 +400,8 @@ module field_sequencer
       desc_slot <= gen_slot;
       desc_file <= gen_file;
       desc_tag <= gen_tag;
-      desc_last <= gen_last;
-      desc_lanes <= (gen_kind == KIND_DATA) ? gen_lanes : '0;
+      desc_last <= gen_last & (group_done | (gen_kind != KIND_DATA));
+      desc_lanes <= (gen_kind == KIND_DATA) ? gen_lanes & lane_send : '0;
     end
   end
 

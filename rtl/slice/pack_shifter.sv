@@ -416,8 +416,10 @@ module pack_shifter
 
   // A message's first group sends the low half at once to bound the latency
   // of the first field. Where none of its fields reaches the top of H, the
-  // window stays, so the fields after it in the same half need no jump back,
-  // and the half is sent again later. Otherwise it slides.
+  // window stays, so the fields after it in the same half need no jump back.
+  // The half keeps its bytes and is sent again once full or when the window
+  // moves on, so a half that the first group only starts still slides as soon
+  // as it fills. Otherwise it slides.
   assign beyond_low = |(head_pending & (at_half_1 | at_half_2 | (at_half_0 & head_top)));
   assign first_flush = out_free & all_taken & head_first & ~beyond_low & ~slide;
 
@@ -619,7 +621,7 @@ module pack_shifter
   // Window update
   // The low half is cleared when it leaves or the window moves, the high half
   // when the window jumps or drains it. Bytes of H+2 only come with a slide.
-  assign clear_low = slide | first_flush | move | (draining & emit);
+  assign clear_low = slide | move | (draining & emit);
   assign clear_high = jump | (draining & emit & emit_high);
 
   always_ff @(posedge clk) begin

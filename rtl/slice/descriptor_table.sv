@@ -34,7 +34,7 @@ module descriptor_table
   input  logic [8*8-1:0]          msg_end,
   input  logic                    stage_write,
 
-  // Header at the ingress port, taken by the queue head this cycle
+  // A message's first chunk at the ingress port, for the early head read
   input  logic                    header_push,
   input  logic [1:0]              header_kind,
   input  logic [7:0]              header_index,

@@ -15,7 +15,7 @@ TOP = $(STAGES) LEVEL=scatter_engine
 .PHONY: ci-bench check-flow
 .PHONY: flow synth-slice synth-top floorplan-slice floorplan-top scan-slice scan-top \
   place-slice place-top cts-slice route-slice final-slice gds-slice views-slice signoff-slice \
-  cts-top route-top final-top gds-top views-top \
+  cts-top route-top final-top gds-top views-top handoff \
   check-floorplan power-sources ir-trial groute-trial early image model ci
 
 flow: gds-slice gds-top
@@ -65,6 +65,11 @@ gds-top: views-slice
 	$(TOP) gds
 views-top: views-slice
 	$(TOP) views
+
+# Hand-off views of both levels under build/handoff
+handoff: views-slice
+	$(SLICE) handoff
+	$(TOP) handoff
 
 # Floorplan and scan targets on the placed design of each level
 check-floorplan: place-slice place-top

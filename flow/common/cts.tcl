@@ -53,11 +53,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Setup at SS, then hold at both corners
+# Setup at SS, then hold at both corners, outside the repair keep-outs
+source flow/common/keepouts.tcl
+set keepouts [keepouts_add]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+keepouts_remove $keepouts
 check_placement -verbose
 
 # Tree and timing reports

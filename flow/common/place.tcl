@@ -234,12 +234,8 @@ foreach region [$block getRegions] {
 # serves a wire that crosses a slice on the layer above, which can reach it
 # only sideways where the slice leaves no horizontal layer, so the repair
 # buffers stand in the bands and the middle channel instead.
-set keepouts {}
-foreach keepout $repair_keepouts {
-  lassign $keepout name x0 y0 x1 y1
-  lappend keepouts [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-}
+source flow/common/keepouts.tcl
+set keepouts [keepouts_add]
 
 # Electrical repair and legal placement
 estimate_parasitics -placement
@@ -253,9 +249,7 @@ if {[info exists ::env(PLACE_SETUP_REPAIR)] && $::env(PLACE_SETUP_REPAIR)} {
   repair_timing -setup -skip_pin_swap
   detailed_placement
 }
-foreach keepout $keepouts {
-  odb::dbBlockage_destroy $keepout
-}
+keepouts_remove $keepouts
 check_placement -verbose
 optimize_mirroring
 

@@ -49,10 +49,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+source flow/common/keepouts.tcl
+set keepouts [keepouts_add]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+keepouts_remove $keepouts
 global_route -end_incremental -guide_file $::env(STAGE_DIR)/route.guide
 check_placement -verbose
 

@@ -20,7 +20,7 @@ include flow/$(LEVEL)/config.mk
 
 OUT ?= build/$(LEVEL)
 PYTHON ?= python3
-COMMON = flow/common/load.tcl flow/common/timing.tcl flow/common/platform.mk \
+COMMON = flow/common/load.tcl flow/common/timing.tcl flow/common/keepouts.tcl flow/common/platform.mk \
   flow/$(LEVEL)/config.mk tools/flow.mk
 
 # key FILE, INPUTS
@@ -38,7 +38,7 @@ define run
 	  || { tail -n 30 $(OUT)/$(1)/$(1).log; echo "$(LEVEL): $(1) failed, see $(OUT)/$(1)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan scan place cts route final gds views check power-sources ir groute image FORCE
+.PHONY: synth floorplan scan place cts route final gds views handoff check power-sources ir groute image FORCE
 
 synth: $(OUT)/synth/synth.v
 floorplan: $(OUT)/floorplan/floorplan.odb
@@ -152,6 +152,17 @@ $(OUT)/views/$(LEVEL).lef: $(OUT)/views/key $(OUT)/final/final.def
 	done
 	@test -s $@
 
+# Hand-off views of the level: GDS, abstract, Liberty at three corners,
+# netlist, parasitics and constraints, under one folder
+HANDOFF = build/handoff/$(LEVEL)
+
+handoff: $(OUT)/views/$(LEVEL).lef $(OUT)/final/final.gds
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(OUT)/final/final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(OUT)/final/final.spef $(HANDOFF)/$(LEVEL).spef
+	cp $(OUT)/views/$(LEVEL).lef $(OUT)/views/$(LEVEL).v $(OUT)/views/$(LEVEL).sdc $(OUT)/views/$(LEVEL)_*.lib $(HANDOFF)/
+	@ls $(HANDOFF)
+
 # Floorplan and scan targets on the placed design
 check: $(OUT)/place/placed.def
 	$(PYTHON) scripts/check_floorplan.py $(LEVEL) --out $(OUT)
@@ -198,8 +209,9 @@ image:
 	@test -s $(IMAGE_DEF)
 	IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(IMAGE_PNG) IMAGE_WIDTH=1200 $(VIEWER) flow/common/image.tcl
 
-# The top always builds on the slice's current views
-ifeq ($(LEVEL),scatter_engine)
+# The top always builds on the slice's current views, unless BLOCK_FIXED=1
+# keeps them as they stand, for a trial of the top beside work on the slice
+ifeq ($(LEVEL)$(BLOCK_FIXED),scatter_engine)
 $(BLOCK_LEF): FORCE
 	@$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=$(BLOCK) OUT=build/$(BLOCK) views
 

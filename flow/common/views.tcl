@@ -17,6 +17,9 @@ set suffix [dict get {SLOW SS FAST FF TYPICAL TT} $::env(CORNER)]
 report_clock_latency
 write_timing_model -library_name ${design}_$suffix $::env(STAGE_DIR)/${design}_$suffix.lib
 
+# Abstract, netlist and the constraints as the timer holds them, once
 if {$::env(CORNER) eq "SLOW"} {
   write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$design.lef
+  write_verilog $::env(STAGE_DIR)/$design.v
+  write_sdc $::env(STAGE_DIR)/$design.sdc
 }

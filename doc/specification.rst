@@ -446,9 +446,9 @@ limit is 18 cycles. The table counts from the handshake in cycle 0.
 A held layout's first group carries up to ``LANES`` fields at once. A loaded
 layout's field entries return one a cycle, field ``k`` in cycle ``7 + k``, and
 each field leaves the generator in that cycle or, for field 0, in cycle 8, so
-field ``k`` reaches the open line in cycle ``16 + k`` (17 for field 0). The
-ring entry is fetched in the cycle it is written, since the read reaches the
-macro a cycle later.
+field ``k`` reaches the open line in cycle ``16 + k`` (17 for field 0). A
+ring entry can be fetched in the cycle it is written, since the read reaches
+the macro a cycle later.
 
 A line that needs more fields than the first group completes later, and a half
 that fills leaves the pack shifter one cycle after its last field. The testbench

@@ -20,7 +20,8 @@ flavours, which the kit ships only as RVT. The macros are the models in
 Unless told otherwise, the scripts read sign-off's own outputs of each level
 (``build/signoff/LEVEL/layout/final.v`` and ``parasitics/CORNER.spef``), the
 chain descriptions that scan insertion writes
-(``build/LEVEL/place/scan_chains.json``) and the final DEF
+(``scan_chains.json`` of ``build/scatter_slice/place`` and
+``build/scatter_engine/cts``) and the final DEF
 (``build/LEVEL/final/final.def``). Options point them at earlier stages.
 
 Scan shift

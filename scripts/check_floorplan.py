@@ -490,7 +490,16 @@ def main():
     check_macros(check, layout, sizes, plan)
     check_pins(check, layout, settings)
     check_layers(check, layout, settings)
-    check_chains(check, layout, settings, os.path.join(os.path.dirname(def_file), "scan_chains.json"))
+    # A level that stitches its chains after the clock tree is checked on its
+    # first DEF from then on, the routed one.
+    stitch = settings.get("SCAN_STITCH_STAGE", "place")
+    if args.def_file or stitch == "place":
+        check_chains(check, layout, settings, os.path.join(os.path.dirname(def_file), "scan_chains.json"))
+    elif os.path.exists(os.path.join(out, "route", "routed.def")):
+        check_chains(check, Layout(os.path.join(out, "route", "routed.def")), settings,
+                     os.path.join(out, stitch, "scan_chains.json"))
+    else:
+        check.expect("chains", False, f"chains stitched at {stitch}, but {out}/route/routed.def is missing")
 
     for line in check.passed:
         print(f"check_floorplan: {args.level}: pass {line}")

@@ -132,7 +132,8 @@ def main():
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--netlist", help="netlist of the level (default: its sign-off final.v)")
     source.add_argument("--def", dest="def_file", help="placed or routed DEF of the level, in place of a netlist")
-    parser.add_argument("--chains", help="chain description (default: build/LEVEL/place/scan_chains.json)")
+    parser.add_argument("--chains", help="chain description (default: build/LEVEL/cts/scan_chains.json, "
+                        "else build/LEVEL/place/scan_chains.json)")
     parser.add_argument("--slice-netlist", help="the slice's netlist, for the top level")
     parser.add_argument("--slice-def", help="the slice's DEF, in place of its netlist")
     parser.add_argument("--slice-chains", help="the slice's chain description, for the top level")
@@ -147,7 +148,7 @@ def main():
         top_first_bit = slices * slice_chains_count
         work = common.work_dir("scan", args.level)
         netlist = level_netlist(args.level, args.netlist, args.def_file, work, args.slice_lef)
-        chains_file = args.chains or common.ROOT / "build" / args.level / "place" / "scan_chains.json"
+        chains_file = args.chains or chain_description(args.level)
         files = [common.ROOT / "rtl" / "common" / "scatter_pkg.sv"]
         files += common.cell_models() + common.macro_models()
 
@@ -161,7 +162,7 @@ def main():
             top_chains = read_chains(chains_file, top_first_bit, top_chains_count)
             slice_work = common.work_dir("scan", "scatter_slice")
             slice_netlist = level_netlist("scatter_slice", args.slice_netlist, args.slice_def, slice_work)
-            slice_chains_file = args.slice_chains or common.ROOT / "build" / "scatter_slice" / "place" / "scan_chains.json"
+            slice_chains_file = args.slice_chains or chain_description("scatter_slice")
             slice_chains = read_chains(slice_chains_file, 0, slice_chains_count)
             problems = check_structure(netlist, "scatter_engine", top_chains)
             problems += check_structure(slice_netlist, "scatter_slice", slice_chains)
@@ -199,6 +200,15 @@ def main():
         return passed
 
     common.main_guard(f"sim_scan {args.level}", body)
+
+
+def chain_description(level):
+    """The chain description of the stage that stitched the level's chains."""
+    for stage in ("cts", "place"):
+        path = common.ROOT / "build" / level / stage / "scan_chains.json"
+        if path.exists():
+            return path
+    return common.ROOT / "build" / level / "place" / "scan_chains.json"
 
 
 def level_netlist(level, netlist, def_file, work, slice_lef=None):

@@ -6,7 +6,13 @@ if {[info exists ::env(WIRE_RC_LAYERS)]} {
   set_wire_rc -signal -layers $::env(WIRE_RC_LAYERS)
 }
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
+  # Trunk nets are priced on the layers that they will be routed on
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 
 # A buffer at each port that meets logic
 # Sign-off wants a buffer or inverter between every port and the logic behind
@@ -39,9 +45,22 @@ detailed_placement
 # Each macro clock pin sits behind its own clock gate. The builder balances
 # those gated branches against the registers, so the macros are clocked with
 # the registers that feed them.
+set tree_options {}
+if {[info exists ::env(CTS_BUF_DISTANCE)]} {
+  lappend tree_options -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+}
+source tools/cts_options.tcl
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+  {*}$tree_options {*}$cts_tool_options
 set_propagated_clock [all_clocks]
+
+# Chains by location and leaf buffer, where the level stitches them here
+if {$::env(SCAN_STITCH_STAGE) eq "cts"} {
+  source flow/common/scan.tcl
+  scan_stitch $::env(STAGE_DIR)/scan_chains.json 1
+  global_connect
+  detailed_placement
+}
 
 # Port budgets against the built tree
 set ::clock_tree_built 1

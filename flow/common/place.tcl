@@ -216,9 +216,11 @@ foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
 
-# Chains by location
-scan_stitch $::env(STAGE_DIR)/scan_chains.json
-global_connect
+# Chains by location, here or after the clock tree
+if {$::env(SCAN_STITCH_STAGE) eq "place"} {
+  scan_stitch $::env(STAGE_DIR)/scan_chains.json
+  global_connect
+}
 
 # The fences have set out the data flow. They go before repair, since the
 # legalizer keeps every cell outside a fence that it is not a member of, and

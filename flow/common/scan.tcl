@@ -150,7 +150,19 @@ proc scan_swap {} {
   }
 }
 
-proc scan_stitch {description} {
+# Location of the clock buffer that drives a flop, or the flop's own
+proc scan_leaf_location {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && $net ne ""} {
+    set driver [scan_driver $net]
+    if {$driver ne "" && [regexp {^(BUF|INV|HB|ICG)} [[[$driver getInst] getMaster] getName]]} {
+      return [[$driver getInst] getLocation]
+    }
+  }
+  return [$inst getLocation]
+}
+
+proc scan_stitch {description {by_leaf 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set chains [scan_count $::env(SCAN_CHAINS)]
@@ -197,19 +209,24 @@ proc scan_stitch {description} {
   }
 
   # Snake through bands of the die, two bands a chain, so that every chain
-  # starts and ends near the west edge where its ports are.
+  # starts and ends near the west edge where its ports are. Once the clock
+  # tree stands, the flops of one leaf buffer follow each other in a band,
+  # so that a shift hop seldom crosses between branches of the tree, where
+  # the derates leave it short of hold.
   set die [$block getDieArea]
   set band [expr {double([$die yMax] - [$die yMin]) / (2 * $chains)}]
   set keyed {}
   foreach unit $units {
-    lassign [[lindex $unit end] getLocation] x y
+    set last [lindex $unit end]
+    lassign [$last getLocation] x y
     set row [expr {int(($y - [$die yMin]) / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $unit]
+    set leaf_x [expr {$by_leaf ? [lindex [scan_leaf_location $last] 0] : $x}]
+    set sign [expr {$row % 2 ? -1 : 1}]
+    lappend keyed [list $row [expr {$sign * $leaf_x}] [expr {$sign * $x}] $unit]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 [lsort -real -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
   }
 
   # Cut into chains of equal length; a unit never straddles a cut

@@ -69,14 +69,12 @@ export PINS_WEST_MIDDLE = clk rst_n tck tms tdi tdo trst_n scan_en test_mode
 # The ingress register sits over the middle column, so that the six FIFOs'
 # flags and push enables meet half way.
 export INGRESS_PIN_SPAN = 240
-# The host port's handshakes enter at the middle of the north band, and the
-# write and read registers that host_wr_ready and host_rd_ready enable stand
-# beside them. The 65% budget leaves each ready 224 ps, about 120 um of
-# wire and its clock gates, so those outputs take the middle 180 um and the
-# responses the rest of the edge.
-export PINS_NORTH_MIDDLE = host_wr_valid host_wr_ready host_rd_valid host_rd_ready host_rsp_valid host_rsp_ready \
-  host_wr_addr* host_wr_data* host_wr_be* host_rd_addr* host_rd_tag*
-export HANDSHAKE_PIN_SPAN = 180
+# The host port's handshakes enter at the middle of the north band. With the
+# write and read outputs gathered beside them in the middle 180 um, the wires
+# to those pins crossed the middle column 379 over the band's tracks, so
+# they spread over the whole edge again.
+export PINS_NORTH_MIDDLE = host_wr_valid host_wr_ready host_rd_valid host_rd_ready host_rsp_valid host_rsp_ready
+export HANDSHAKE_PIN_SPAN = 20
 
 # Power grid and bumps
 export PDN_TCL = flow/scatter_engine/pdn.tcl
@@ -100,6 +98,10 @@ export SCAN_CLOCK = clk
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 # The RTL registers every chain input at the top: these stay plain flops
 export SCAN_INPUT_STAGE = scan_in_q*
+# Stitched after the clock tree, by leaf buffer. Stitched by location alone
+# after placement, 16,623 of the top's shift hops crossed between branches
+# of its 620 ps tree and missed hold at FF by the derates' difference.
+export SCAN_STITCH_STAGE = cts
 export SCAN_SYNC_FIRST = first_stage
 export SCAN_SYNC_SECOND = second_stage
 
@@ -120,6 +122,14 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW = 25
 export CTS_MAX_SLEW = 60
+# Trunks on M5 to M7, with tree cells at most 150 um apart. With the clock
+# nets on the signal range alone, the top's registers were reached at a
+# median of 645 ps at SS, and hold repair found 11,536 misses and stopped
+# 56 ps short. With these two settings the median is 573 ps, and 6,726
+# misses are all repaired with 15,026 buffers (chains still stitched after
+# placement).
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_BUF_DISTANCE = 150
 
 # Repair after the tree. A hold margin of 15 ps, as in the slice, asked for
 # 23,808 buffers on the top's scan hops between tree branches and ran out of
@@ -127,8 +137,10 @@ export CTS_MAX_SLEW = 60
 export SETUP_MARGIN = 15
 export HOLD_MARGIN = 5
 
-# Routing: signals on M2 to M7, with M8 and M9 for power
-export ROUTE_LAYER_ADJUSTMENT = 0.25
+# Routing: signals on M2 to M7, with M8 and M9 for power. The slice's 0.25
+# left 5% of the top over capacity, in the bands and the middle channel,
+# whose cells stand at about half the density of a slice's.
+export ROUTE_LAYER_ADJUSTMENT = 0.1
 # The top's first pass is routed with its known setup misses (port
 # handshakes and the skew between gated and free branches), so that it
 # reaches GDS and sign-off. A run that has gone far worse still stops here.

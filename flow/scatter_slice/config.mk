@@ -48,6 +48,7 @@ export SCAN_MAX_LENGTH = 1500
 export SCAN_CLOCK = clk
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_FIRST_BIT = 0
+export SCAN_STITCH_STAGE = place
 export SCAN_SYNC_FIRST = first_stage
 export SCAN_SYNC_SECOND = second_stage
 

@@ -100,8 +100,11 @@ stray responses must match. A watchdog fails a run that makes no progress for
 6,000 cycles while work is outstanding, or that passes 200,000 cycles.
 
 The macro models in ``tb/macros`` can carry a fault for the BIST runs. Each
-fault plusarg gives part of an instance path, and every model whose path
-contains it takes the fault:
+fault plusarg gives part of an instance path, in which one ``*`` stands for
+any run of characters, and every model whose path contains it takes the
+fault. The runs write ``u_slice3.*u_tags.u_macro`` rather than
+``u_slice3.u_tags.u_macro``, because sign-off's gate-level runs flatten the
+slice's netlist and rename its macro instances (``u_u_tags.u_macro``):
 
 * ``+bist_fault``: a 0 written to bit 0 of a word sets bit 0 of the next word
   (a coupling fault),
@@ -180,15 +183,15 @@ Runs
      -
      -
    * - ``test=bist_fault``
-     - as ``test=tap`` with ``+bist_fault=u_slice3.u_tags.u_macro``, whose
+     - as ``test=tap`` with ``+bist_fault=u_slice3.*u_tags.u_macro``, whose
        coupling fault only the last March element finds: MBIST_STATUS must
        show exactly that macro failing (bit 32)
      - 7
      -
    * - ``test=bist_fault`` with stuck cells
-     - as ``test=tap`` with ``+bist_stuck0=u_slice1.u_data_hi.u_macro``,
-       ``+bist_stuck1=u_slice2.u_stage_lo.u_macro`` and
-       ``+bist_fault=u_slice4.u_masks.u_macro``. Each stuck cell is only seen
+     - as ``test=tap`` with ``+bist_stuck0=u_slice1.*u_data_hi.u_macro``,
+       ``+bist_stuck1=u_slice2.*u_stage_lo.u_macro`` and
+       ``+bist_fault=u_slice4.*u_masks.u_macro``. Each stuck cell is only seen
        with one data background, so a wrapper that writes one value only
        passes it. MBIST_STATUS must show exactly these three macros failing
        (bits 17, 20 and 40)

@@ -1050,18 +1050,39 @@ module scatter_tb;
   endtask
 
   // Expected MBIST_STATUS
-  // A fault plusarg names part of an instance path, as the macro models match it.
+  // A fault plusarg names part of an instance path, as the macro models match
+  // it, and one '*' in it stands for any run of characters.
+  function automatic int find_part(string text, string part, int from);
+    for (int i = from; i + part.len() <= text.len(); i++) begin
+      if (part.len() == 0 || text.substr(i, i + part.len() - 1) == part) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic bit fault_named(string option, string path);
     string pattern;
+    int star;
+    int head_at;
     if (!$value$plusargs(option, pattern)) begin
       return 1'b0;
     end
-    for (int i = 0; i + pattern.len() <= path.len(); i++) begin
-      if (path.substr(i, i + pattern.len() - 1) == pattern) begin
-        return 1'b1;
+    star = -1;
+    for (int i = 0; i < pattern.len(); i++) begin
+      if (pattern[i] == "*") begin
+        star = i;
+        break;
       end
     end
-    return 1'b0;
+    if (star < 0) begin
+      return find_part(path, pattern, 0) >= 0;
+    end
+    head_at = find_part(path, pattern.substr(0, star - 1), 0);
+    if (head_at < 0) begin
+      return 1'b0;
+    end
+    return find_part(path, pattern.substr(star + 1, pattern.len() - 1), head_at + star) >= 0;
   endfunction
 
   function automatic logic [47:0] bist_expected();

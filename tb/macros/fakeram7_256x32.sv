@@ -18,14 +18,36 @@ module fakeram7_256x32 (
   bit stuck_on;
   bit stuck_value;
 
-  // Fault injection for the BIST test
-  function automatic bit path_matches(string path, string pattern);
-    for (int i = 0; i + pattern.len() <= path.len(); i++) begin
-      if (path.substr(i, i + pattern.len() - 1) == pattern) begin
-        return 1'b1;
+  // Fault injection for the BIST test. A pattern matches anywhere in the
+  // instance path, and one '*' in it stands for any run of characters, since
+  // a flattened netlist may rename the levels between a slice and its macro.
+  function automatic int find(string text, string part, int from);
+    for (int i = from; i + part.len() <= text.len(); i++) begin
+      if (part.len() == 0 || text.substr(i, i + part.len() - 1) == part) begin
+        return i;
       end
     end
-    return 1'b0;
+    return -1;
+  endfunction
+
+  function automatic bit path_matches(string path, string pattern);
+    int star;
+    int head_at;
+    star = -1;
+    for (int i = 0; i < pattern.len(); i++) begin
+      if (pattern[i] == "*") begin
+        star = i;
+        break;
+      end
+    end
+    if (star < 0) begin
+      return find(path, pattern, 0) >= 0;
+    end
+    head_at = find(path, pattern.substr(0, star - 1), 0);
+    if (head_at < 0) begin
+      return 1'b0;
+    end
+    return find(path, pattern.substr(star + 1, pattern.len() - 1), head_at + star) >= 0;
   endfunction
 
   initial begin

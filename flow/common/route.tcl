@@ -57,7 +57,9 @@ global_route -start_incremental
 source flow/common/keepouts.tcl
 set keepouts [keepouts_add]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {$::env(ROUTE_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 keepouts_remove $keepouts

@@ -77,6 +77,7 @@ export HOLD_MARGIN = 15
 export ROUTE_LAYER_ADJUSTMENT = 0.25
 # Detailed routing does not start on global routes that miss setup by more.
 export ROUTE_SETUP_FLOOR = -30
+export ROUTE_SETUP_REPAIR = 1
 # Every row is filled before the detailed route, and the taps stay. A gap
 # takes fillers of the flavour beside it, so all three flavours are listed.
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \

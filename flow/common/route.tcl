@@ -56,8 +56,8 @@ report_worst_slack -min
 global_route -start_incremental
 source flow/common/keepouts.tcl
 set keepouts [keepouts_add]
-repair_design
-if {$::env(ROUTE_SETUP_REPAIR)} {
+if {$::env(ROUTE_REPAIR) eq "all"} {
+  repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -143,11 +143,12 @@ export HOLD_MARGIN = 5
 export ROUTE_LAYER_ADJUSTMENT = 0.1
 # The top's first pass is routed with its known setup misses, so that it
 # reaches GDS and sign-off. On the global routes the south row's relay wires
-# to the north band read up to 660 ps short, and setup repair there filled
-# 11% of the die past its tracks (up to 305% at the middle channel), so the
-# first pass repairs only slew, load and hold before the detailed route.
+# to the north band read up to 660 ps short, and the repair there filled 11%
+# of the die past its tracks (up to 305% at the middle channel, 312% without
+# its setup step), so the first pass repairs only hold before the detailed
+# route.
 export ROUTE_SETUP_FLOOR = -1000
-export ROUTE_SETUP_REPAIR = 0
+export ROUTE_REPAIR = hold
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 

@@ -77,7 +77,8 @@ export HOLD_MARGIN = 15
 export ROUTE_LAYER_ADJUSTMENT = 0.25
 # Detailed routing does not start on global routes that miss setup by more.
 export ROUTE_SETUP_FLOOR = -30
-export ROUTE_SETUP_REPAIR = 1
+# Electrical, setup and hold repair on the global routes
+export ROUTE_REPAIR = all
 # Every row is filled before the detailed route, and the taps stay. A gap
 # takes fillers of the flavour beside it, so all three flavours are listed.
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \

@@ -44,9 +44,14 @@ foreach inst [$block getInsts] {
   lappend pin_blockages [odb::dbObstruction_create $block $m5 [expr {$x0 - $reach}] $y0 [expr {$x1 + $reach}] $y1]
 }
 
-# Global route, which stops on any overflow
+# Global route, which stops on any overflow unless the level lets the
+# detailed router take what is left
+set route_options {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+  lappend route_options -allow_congestion
+}
 global_route -guide_file $::env(STAGE_DIR)/route.guide \
-  -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+  -congestion_report_file $::env(STAGE_DIR)/congestion.rpt {*}$route_options
 report_wire_length -summary
 
 # Repair on the global routes

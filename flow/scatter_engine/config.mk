@@ -149,6 +149,10 @@ export ROUTE_LAYER_ADJUSTMENT = 0.1
 # route.
 export ROUTE_SETUP_FLOOR = -1000
 export ROUTE_REPAIR = hold
+# The first global route leaves 36 gcell edges short, around the middle
+# channel at the first column boundary (138% at most), which the detailed
+# router is left to resolve.
+export ROUTE_ALLOW_CONGESTION = 1
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 

@@ -265,8 +265,50 @@ that rest on the macros' typical views are estimates.
      - 0
      -
      - 185,436
+   * - slice, 96 nm between stacked macros
+     - slice
+     - aa89da3
+     - final, GDS, views, sign-off
+     - 0.0
+     - 0.000
+     - +12.0
+     - 0
+     - 0
+     - 16,213
+   * - slice, front-end latency changes
+     - slice
+     - f878ea6
+     - final, GDS, views, sign-off
+     - 0.0
+     - 0.000
+     - +11.9
+     - 0
+     - 0
+     - 16,273
+   * - top, registered port hold, scan input stage
+     - top
+     - aa89da3
+     - tree, global route failed
+     - -211.0
+     - -66.2
+     - +1.0
+     - 1,113 nets over 993 tracks
+     -
+     -
+   * - top, leaf-ordered chains, M5 to M7 trunks
+     - top
+     - 6b9ff41
+     - tree, global route, repair overfilled
+     - -138.0
+     - -133.4
+     - +0.8
+     - 11% of the die over capacity
+     -
+     - 187,641
 
-"After 96efd6d" is the working tree of that commit with RTL changes that
+The top rows of aa89da3 and 6b9ff41 give the tree stage's own figures,
+with the built tree and estimated wires, and as overflow what stopped their
+global route (``top_first_tree.rst``). "After 96efd6d" is the working tree of that commit with RTL changes that
 were not yet committed. For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by
 170.64 um at 62% planned (58% placed), and the top 77,739 cells and a die of
 554.688 um by 403.92 um. ``make flow`` took both levels from synthesis to
@@ -305,3 +347,11 @@ Records
   repair kept out of the column channels, which ends the overflow.
 - ``top_mbist_pins.rst``: ``mbist_top`` in the middle channel, the north
   pins closer, and the worst paths of the last run by cause.
+- ``slice_signoff.rst``: the slice's whole sign-off run on its final
+  floorplan, and the gate-level BIST runs that missed their macro.
+- ``top_first_tree.rst``: the top's first clock trees, the hold buffers that
+  its scan hops took, the host port's paths, and the global routes that
+  stopped on congestion.
+
+``signoff.csv`` is written by the sign-off command (``--record``) and holds
+the figures that later runs of each level are held to.

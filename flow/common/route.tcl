@@ -91,7 +91,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -verbose 1
+set detail_options {}
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+  lappend detail_options -droute_end_iter $::env(ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -verbose 1 {*}$detail_options
 foreach blockage $pin_blockages {
   odb::dbObstruction_destroy $blockage
 }

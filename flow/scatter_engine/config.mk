@@ -153,6 +153,10 @@ export ROUTE_REPAIR = hold
 # channel at the first column boundary (138% at most), which the detailed
 # router is left to resolve.
 export ROUTE_ALLOW_CONGESTION = 1
+# The detailed route of that pass stalled at about 12,000 violations after
+# four iterations (13 minutes), so it stops after eight and leaves the rest
+# to the rule check.
+export ROUTE_END_ITERATION = 8
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 

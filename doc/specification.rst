@@ -589,10 +589,12 @@ needs, so the slice is wider than tall and the engine comes near 3:2. The deriva
 placement and the pin order are in the layout flow document (Slice
 floorplan, Top floorplan).
 
-``clk`` enters on the west edge. The top's tree runs from the west pin along
-the middle channel and up the column channels to each slice's clock pin and
-to the bands, balanced against the insertion delay that the slice's timing
-views give. Inside a slice the macros' clock pins hang on the register tree,
+``clk`` enters on the west edge, at the middle channel. The top's tree is
+built from there with its trunks on M5 to M7 and its cells at most 150 um
+apart, and it reaches each slice's clock pin early by the insertion delay
+that the slice's timing views give (about 264 ps at SS), so that the slices'
+registers are clocked with the top's. A hand-built trunk along the middle
+channel was tried and left the gated branches unbalanced. Inside a slice the macros' clock pins hang on the register tree,
 each behind its own clock gate. ``tck`` drives only the TAP and the ``tck``
 side of ``mbist_top``.
 

@@ -55,6 +55,70 @@ no failing macro. The fault plusargs now take one ``*``
 RTL and the flattened netlist. The other 20 gate-level runs passed from three
 random starts and from all ones.
 
-Not covered by this run: the slice RTL of b7dc382 and later, whose first
-field reaches the open line two and three cycles earlier. Its whole run is
-the next record.
+Second run, the current slice
+-----------------------------
+
+The same command ran on the slice of f878ea6, with the front-end latency
+changes and the wildcard fault plusargs (180.576 um by 151.2 um). It took
+48 minutes on four jobs, beside other work.
+
+::
+
+   SIGNOFF FAIL scatter_slice (not signed off): 26 passed; failed: gatesim;
+     not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   FAIL  gatesim      24 of 25 items passed, 2076 s
+           fail pending/*: nothing fails under the pending row scatter_slice:gatesim: remove the row
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+Every gate-level run passed, the BIST fault runs included, and the only
+failure was the pending row that still listed them (removed in 7640e88). No
+whole run without that row has been made yet, so the slice is not signed off
+by a run of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (aa89da3)
+     - second run (f878ea6)
+   * - synthesized cells
+     - 60,505
+     - 61,321
+   * - setup slack, func, SS
+     - +30.7 ps
+     - +25.8 ps
+   * - hold slack, func, FF
+     - +11.8 ps
+     - +12.0 ps
+   * - clock arrival, SS
+     - 260 ps
+     - 266 ps
+   * - static drop
+     - 0.48%
+     - 0.52%
+   * - power
+     - 50.8 mW
+     - 51.3 mW
+   * - lines and branches covered
+     - 99.5% and 98.7%
+     - 99.5% and 98.9%
+   * - mutants caught, all and control
+     - 93.3% and 70.0%
+     - 86.7% and 75.0%
+   * - rule check (DRC)
+     - 0
+     - 0
+
+Nine mutants survived the second draw, each a weakness of the bench that
+stays listed here:
+
+- ``write_combine`` bit 27 of ``msk_rdata`` stuck at 0 in the full-line test
+  (3), and ``lookup_hit`` stuck at 1 in the open line's byte merge (101);
+- ``slice_ingress``: the data-opcode compare of a header stuck at 0 (4);
+- ``host_request``: bit 1 of the merge credits' reset value (12);
+- ``wc_merge_buffers``: the low-beat response match inverted (25), and the
+  merge buffers' reset inverted for ``flush_armed`` (99);
+- ``descriptor_table``: a field-return enable stuck on (90);
+- ``reset_sync``: the slice's port hold stuck at 0 (95), which the top's own
+  hold hides, since the top closes its ports in the same cycles;
+- ``pack_shifter``: ``~draining`` stuck at 1 in ``pack_idle`` (96).

@@ -119,6 +119,7 @@ stays listed here:
 - ``wc_merge_buffers``: the low-beat response match inverted (25), and the
   merge buffers' reset inverted for ``flush_armed`` (99);
 - ``descriptor_table``: a field-return enable stuck on (90);
-- ``reset_sync``: the slice's port hold stuck at 0 (95), which the top's own
-  hold hides, since the top closes its ports in the same cycles;
+- ``reset_sync``: the slice's port hold stuck at 0 (95). The top's units
+  enter reset in the same cycles as the slice's, which may hide it; this was
+  reasoned, not traced;
 - ``pack_shifter``: ``~draining`` stuck at 1 in ``pack_idle`` (96).

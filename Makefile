@@ -18,7 +18,7 @@ TOP = $(STAGES) LEVEL=scatter_engine
   cts-top route-top final-top gds-top views-top handoff \
   check-floorplan power-sources ir-trial groute-trial early image model ci
 
-flow: gds-slice gds-top
+flow: gds-slice route-top
 
 # Slice partition
 synth-slice:

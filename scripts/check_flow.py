@@ -86,10 +86,11 @@ def pending_keys():
 
 def last_stage(level):
     """The flow's last database of a level, and whether it is routed."""
+    # A stage counts once make's target of it, the DEF, stands.
     for stage, name, routed in (("final", "final.odb", True), ("route", "routed.odb", True),
                                 ("place", "placed.odb", False)):
         path = ROOT / "build" / level / stage / name
-        if path.exists():
+        if path.exists() and path.with_suffix(".def").exists():
             return stage, path, routed
     return None, None, False
 
@@ -175,6 +176,11 @@ def check_level(level, keys, work):
     else:
         setup = float(re.search(r"FLOW-CHECK setup (\S+)", body).group(1))
         hold = float(re.search(r"FLOW-CHECK hold (\S+)", body).group(1))
+        if stage == "route":
+            counts = re.findall(r"Number of violations = (\d+)", (database.parent / "route.log").read_text())
+            if not counts:
+                return misses + [f"{level}: the route stage's log gives no violation count"]
+            violations = int(counts[-1])
     print(f"{level}: setup {setup:.1f} ps, hold {hold:.1f} ps, {violations} router violations, {stage}")
     listed = [
         (setup < 0, f"flow-setup-{level}", f"setup slack {setup:.1f} ps"),

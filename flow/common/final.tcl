@@ -15,7 +15,13 @@ puts "final: [[[ord::get_db_block] findMarkerCategory DRC] getMarkerCount] route
 write_db $::env(STAGE_DIR)/final.odb
 write_def $::env(STAGE_DIR)/final.def
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# A layout with shorts gets no parasitics. Its database and DEF still go on
+# to the GDS and the rule checks, and the stage reports no timing.
+if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+  puts "final: no extraction: $message"
+  report_design_area
+  exit
+}
 write_spef $::env(STAGE_DIR)/final.spef
 read_spef $::env(STAGE_DIR)/final.spef
 

@@ -99,6 +99,18 @@ def last_stage(level):
 SELF_TIMED = ("final", "place")
 
 
+def self_timed(database):
+    """Whether the stage's own log holds its last timing report."""
+    stage = database.parent.name
+    if stage not in SELF_TIMED:
+        return False
+    return not (stage == "final" and NO_EXTRACTION in (database.parent / "final.log").read_text())
+
+
+# The final stage's word for a layout that its extraction refused
+NO_EXTRACTION = "final: no extraction"
+
+
 def run_session(level, database, routed, log_path):
     env = level_env(level)
     command = env.get("PNR", "").strip()
@@ -106,7 +118,7 @@ def run_session(level, database, routed, log_path):
         raise SystemExit("check_flow: tools/flow.mk gives no PNR command")
     script = log_path.with_suffix(".tcl")
     script.write_text(SESSION.format(database=database, routed=1 if routed else 0,
-                                     timed=0 if database.parent.name in SELF_TIMED else 1))
+                                     timed=0 if self_timed(database) else 1))
     env["CORNER"] = "SLOW"
     with open(log_path, "w") as log:
         result = subprocess.run(shlex.split(command) + [str(script)], cwd=ROOT, env=env,
@@ -160,7 +172,17 @@ def check_level(level, keys, work):
     # flow sets them, or extracted wires at both corners), so their own last
     # report is read; a routed database without one is timed here.
     violations = 0
-    if stage in SELF_TIMED:
+    extracted = True
+    if stage == "final" and not self_timed(database):
+        # No parasitics: timed here on estimated wires, the violations from its log
+        extracted = False
+        setup = float(re.search(r"FLOW-CHECK setup (\S+)", body).group(1))
+        hold = float(re.search(r"FLOW-CHECK hold (\S+)", body).group(1))
+        counts = re.findall(r"^final: (\d+) router violations", (database.parent / "final.log").read_text(), re.M)
+        if not counts:
+            return misses + [f"{level}: the final stage's log gives no violation count"]
+        violations = int(counts[-1])
+    elif stage in SELF_TIMED:
         report = (database.parent / f"{stage}.log").read_text()
         patterns = [("setup", r"^wns max (\S+)"), ("hold", r"^worst slack min (\S+)")]
         if stage == "final":
@@ -187,6 +209,7 @@ def check_level(level, keys, work):
         (hold < 0, f"flow-hold-{level}", f"hold slack {hold:.1f} ps"),
         (not routed, f"flow-route-{level}", "the flow stops before routing"),
         (violations > 0, f"flow-drc-{level}", f"{violations} router violations"),
+        (not extracted, f"flow-extract-{level}", "extraction kept no parasitics"),
     ]
     for failed, key, what in listed:
         if not failed:

@@ -1,6 +1,9 @@
 Slice: whole sign-off on the final floorplan
 ============================================
 
+The slice of 39223fb is signed off by its third whole run below. The first
+two runs led up to it.
+
 ``signoff run signoff/scatter_slice.toml -j 4 --record`` ran on the slice of
 aa89da3 (the RTL before the front-end latency changes of fb2d44d and
 b7dc382), laid out by ``make gds-slice views-slice``: 179.712 um by 151.2 um,
@@ -71,9 +74,27 @@ changes and the wildcard fault plusargs (180.576 um by 151.2 um). It took
    N/A   record       18 figures were written to runs/signoff.csv, not compared
 
 Every gate-level run passed, the BIST fault runs included, and the only
-failure was the pending row that still listed them (removed in 7640e88). No
-whole run without that row has been made yet, so the slice is not signed off
-by a run of its own.
+failure was the pending row that still listed them (removed in 7640e88).
+
+Third run: signed off
+---------------------
+
+The same command on 39223fb, the same slice layout and RTL as the second run
+with the pending row gone, took 52 minutes:
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 2044 s
+   PASS  drc          3 of 3 items passed, 2140 s
+   PASS  mutants      2 of 2 items passed, 2679 s
+   PASS  clocks       20 of 20 items passed
+   PASS  sdc          42 of 42 items passed
+   PASS  constrained  33 of 33 items passed
+   SIGNOFF PASS scatter_slice: 27 passed; not applicable: frozen, antenna, rebuilt,
+     levels, goals, faults, record
+
+Its figures equal the second run's in the table below, and the same nine
+mutants survived.
 
 .. list-table::
    :header-rows: 1

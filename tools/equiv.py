@@ -292,14 +292,19 @@ def main():
         print(f"equiv: {level}: no synthesis stages in {stages}, the search goes without hints")
     synthesis_status, synthesis_summary = prove(level, work, "rtl_to_synth", lines)
 
-    # Synthesized against layout netlist, register by register
+    # Synthesized against layout netlist, register by register at the slice
     # A direct proof of the RTL against the placed top found no relation
     # between the registers in 13 minutes, where these two take seconds.
+    # At the top, the scan input stage registers of its own chains drive only
+    # scan_out in the synthesized netlist, which is taken off, and the chains'
+    # first scan inputs in the layout, so they have no partner there; mode
+    # settled leaves the registers unpaired and still proves every output.
+    pairing = "mode: settled" if level == "scatter_engine" else "registers: paired"
     lines = [
         "input_paths:",
         "  - ['in/synth.v', 'in/ref.v.boxes']",
         "  - ['in/layout.v', 'in/ref.v.boxes']",
-        "registers: paired",
+        pairing,
     ] + common
     layout_status, layout_summary = prove(level, work, "synth_to_layout", lines)
 

@@ -48,7 +48,7 @@ cts: $(OUT)/cts/cts.odb
 route: $(OUT)/route/routed.def
 final: $(OUT)/final/final.def
 gds: $(OUT)/final/final.gds
-views: $(OUT)/views/$(LEVEL).lef
+views: $(OUT)/views/done
 
 # Synthesis
 RTL = rtl/common/*.sv $(if $(filter scatter_slice,$(LEVEL)),rtl/slice/*.sv,rtl/top/*.sv rtl/slice/scatter_slice.sv)
@@ -144,19 +144,28 @@ VIEWS_INPUTS = flow/common/views.tcl $(SDC_FILE) $(COMMON)
 $(OUT)/views/key: FORCE
 	$(call key,$@,$(VIEWS_INPUTS))
 
-$(OUT)/views/$(LEVEL).lef: $(OUT)/views/key $(OUT)/final/final.def
-	$(call run,views,flow/common/views.tcl)
-	@for corner in FAST TYPICAL; do \
-	  CORNER=$$corner STAGE_DIR=$(OUT)/views $(PNR) flow/common/views.tcl > $(OUT)/views/views_$$corner.log 2>&1 \
-	    || { tail -n 30 $(OUT)/views/views_$$corner.log; exit 1; }; \
+# The views are written aside, and a file replaces its old copy only when its
+# content changed, so that the top, which builds on them, does not run again
+# for views that a rerun of the slice wrote unchanged.
+$(OUT)/views/done: $(OUT)/views/key $(OUT)/final/final.def
+	@rm -rf $(OUT)/views/next && mkdir -p $(OUT)/views/next
+	@echo "$(LEVEL): views"
+	@for corner in SLOW FAST TYPICAL; do \
+	  CORNER=$$corner STAGE_DIR=$(OUT)/views/next $(PNR) flow/common/views.tcl > $(OUT)/views/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(OUT)/views/views_$$corner.log; echo "$(LEVEL): views failed"; exit 1; }; \
 	done
-	@test -s $@
+	@test -s $(OUT)/views/next/$(LEVEL).lef
+	@for file in $(OUT)/views/next/*; do \
+	  cmp -s $$file $(OUT)/views/$$(basename $$file) || mv $$file $(OUT)/views/; \
+	done
+	@rm -rf $(OUT)/views/next
+	@touch $@
 
 # Hand-off views of the level: GDS, abstract, Liberty at three corners,
 # netlist, parasitics and constraints, under one folder
 HANDOFF = build/handoff/$(LEVEL)
 
-handoff: $(OUT)/views/$(LEVEL).lef $(OUT)/final/final.gds
+handoff: $(OUT)/views/done $(OUT)/final/final.gds
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(OUT)/final/final.gds $(HANDOFF)/$(LEVEL).gds
 	cp $(OUT)/final/final.spef $(HANDOFF)/$(LEVEL).spef
@@ -227,6 +236,6 @@ $(OUT)/place/placed.def: export STAGE_IN = $(OUT)/scan/scan.odb
 $(OUT)/cts/cts.odb: export STAGE_IN = $(OUT)/place/placed.odb
 $(OUT)/route/routed.def: export STAGE_IN = $(OUT)/cts/cts.odb
 $(OUT)/final/final.def: export STAGE_IN = $(OUT)/route/routed.odb
-$(OUT)/views/$(LEVEL).lef: export STAGE_IN = $(OUT)/final/final.odb
+$(OUT)/views/done: export STAGE_IN = $(OUT)/final/final.odb
 IMAGE_DEF ?= $(OUT)/place/placed.def
 IMAGE_PNG ?= $(OUT)/place/placed.png

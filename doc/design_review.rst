@@ -85,7 +85,7 @@ status column gives the state at the commit that last touched this table.
        sampled after it as a qualified crossing.
      - bench run ``test=bist_fault``; netlist BIST simulation with a faulty
        macro; sign-off crossings check
-     - open: ``test=bist_fault`` and the BIST simulation of the synthesized netlists pass; the final netlists and sign-off's crossings check have not run
+     - open: ``test=bist_fault`` passes, on the RTL and on the slice's synthesized and final netlists in its signed-off run, whose crossings check passes; the top's whole run and the BIST simulation of its final netlist are still to pass
    * - 8
      - With 512-bit slice streams each south-row slice sends about 1,670
        nets over a north-row slice that has about 1,830 free M7 tracks.
@@ -113,7 +113,7 @@ status column gives the state at the commit that last touched this table.
        Sources spread over each bump's pad, macro clocks gated when idle,
        register banks clock-gated.
      - trial IR runs at both levels, then sign-off's ir check
-     - open: trial drop with estimated power, slice 0.26% for 99% of cells (1.13% beside macros), top 1.16% for 99% and 4.84% at worst, against 0.6% and 1.8%
+     - open: the slice's signed-off run drops 0.52% against 0.6% (with the macros' M5 straps); the top's trial drop was 1.16% for 99% of cells and 4.84% at worst against 1.8%, and its first whole run is in ``runs/top_signoff.rst``
    * - 11
      - About 1,100 macro inputs a slice need 50 ps of hold, which at several
        buffers an input reaches 7.7 to 9.1% of cell area.
@@ -121,7 +121,7 @@ status column gives the state at the commit that last touched this table.
      - Macro clock pins hang on the register tree after it is built, write
        masks are tied high, delay cells used where they beat buffers.
      - hold-buffer share measured after the first clock tree
-     - closed for the slice: hold buffers 2.42% of cell area after its tree and repair; the top has no tree yet
+     - closed for the slice: hold buffers 5.08% of cell area in its signed-off layout; open at the top, 7.91% after its first route (its scan hops now stitched by leaf buffer)
    * - R1
      - Message A leaves a partial line L in a busy slice, a flush follows,
        and message B rewrites L on an idle slice. The idle slice writes L

@@ -270,7 +270,14 @@ Results
 -------
 
 All runs pass on the current RTL, in Verilator with the whole engine and the
-macro models. The table gives sign-off's bench runs and, last, the stuck-cell
+macro models. In the slice's signed-off run (39223fb) the twelve runs also
+passed on the slice's synthesized and final netlists from three random
+starts and from all ones, covered 99.5% of the lines and 98.9% of the
+branches, and caught 26 of 30 mutants and 15 of 20 in control logic; the
+nine survivors are listed in ``runs/slice_signoff.rst``. That run's figures
+are ``first_field_cycles`` 24, ``line_rate_pct`` 100, ``evict_stall_cycles``
+7 and ``workload_end_ns`` 3,973.1. The tables below come from earlier runs,
+as each one says. The table gives sign-off's bench runs and, last, the stuck-cell
 run from the same build. Times are for one thread, without the build, and add
 up to 29.0 s against the 40 s allowed, measured with the machine shared. Over
 the eleven runs before the wide layouts and the parked line were added,
@@ -333,10 +340,15 @@ and 98.8% of its branches (819 of 829).
      - 2.68
      -
 
-The first field takes 25 cycles against the specification's 18. At the ports
-a message's first line reaches ``host_wr_valid`` at most 36 cycles after its
-first beat, of which 11 are the depth from the open line that the
-specification states.
+In that earlier run the first field took 25 cycles against the
+specification's 18; since b7dc382 it takes 24. At the ports a message's first
+line reaches ``host_wr_valid`` at most 35 cycles after its first beat, of
+which 11 are the depth from the open line that the specification states. The
+figure counts to the first line's completion, which for a layout that must
+be loaded comes seven cycles after the first field reaches the open line
+(17 cycles after the handshake in a probe trace of the RTL, 15 for a held
+layout), because a line needs eight field entries and the descriptor table
+returns one a cycle.
 
 Mutants
 -------

@@ -59,6 +59,13 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*"]
+modes = ["func", "bist"]
+reason = "each slice takes rst_n through its own two-flop synchronizer, whose structure the slice's own crossings check proves; the top sees only the slice's pin"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]

@@ -305,10 +305,22 @@ that rest on the macros' typical views are estimates.
      - 11% of the die over capacity
      -
      - 187,641
+   * - top, first routed pass
+     - top
+     - 9060323
+     - final, GDS, sign-off
+     - -225.5
+     -
+     - +22.7
+     - 8% of the die over 115% (first global route)
+     - 4,529
+     - 188,784
 
 The top rows of aa89da3 and 6b9ff41 give the tree stage's own figures,
 with the built tree and estimated wires, and as overflow what stopped their
-global route (``top_first_tree.rst``). "After 96efd6d" is the working tree of that commit with RTL changes that
+global route (``top_first_tree.rst``). The routed top of 9060323 has no
+extracted parasitics, so its WNS and hold are on estimated wires
+(``top_signoff.rst``). "After 96efd6d" is the working tree of that commit with RTL changes that
 were not yet committed. For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by
 170.64 um at 62% planned (58% placed), and the top 77,739 cells and a die of
 554.688 um by 403.92 um. ``make flow`` took both levels from synthesis to
@@ -352,6 +364,8 @@ Records
 - ``top_first_tree.rst``: the top's first clock trees, the hold buffers that
   its scan hops took, the host port's paths, and the global routes that
   stopped on congestion.
+- ``top_signoff.rst``: the top's first routed pass to GDS and its first
+  whole sign-off run.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the figures that later runs of each level are held to.

@@ -8,51 +8,58 @@ array of structs. It is built in ASAP7 at 1.5625 GHz as a top level,
 macros, full scan, at-speed March C- BIST of every macro and an IEEE 1149.1
 TAP. The adapter carries one engine per port.
 
-![One slice as placed, 180 by 151 um, with its seven macros (drawn by make image)](doc/layout.png)
+![The routed top, 578 by 384 um: the six slices with the top's M7 over them, and the bands and channels between (drawn by make image with the routed DEF)](doc/layout.png)
 
-The design is **not signed off**. Both levels are synthesized, floorplanned,
-scan-stitched and placed at full size, and the slice is routed to GDS and
-views. The top has not been through its clock tree or routing, and no whole
-sign-off run has passed at either level. What is open stands in
+The slice is **signed off**: its whole sign-off run on 39223fb passes all 27
+checks in every mode (`runs/slice_signoff.rst`). The engine is **not**: its
+top level has been through its clock tree, a first detailed route and GDS,
+but the route ends with about 4,500 violations, shorts among them, and setup
+is missed by about 225 ps, so its first whole sign-off run fails
+(`runs/top_first_tree.rst`, `runs/top_signoff.rst`). What is open stands in
 `signoff/pending`, and the table below gives each target against its latest
-measured figure. RTL freeze has not been declared.
+measured figure.
+
+**RTL freeze** is declared at 683cfc7, the last commit that changed the RTL
+(testbench changes up to 8fc6ed7). From here on an RTL change needs a reason
+from a report, a review finding or a failing test, written in its commit.
+The top's timing will need such changes: the host port's ready inputs and
+the south row's relay wires (see `signoff/pending`).
 
 ## Targets and results
 
-Figures are from the CI run of commit 9dcc093 unless another run is named.
-The SRAM timing and power rest on typical-only macro views, so figures that
-depend on them are estimates.
+Slice figures are from its signed-off run on 39223fb; top figures from the
+flow of 9060323 (the same top as 39223fb) unless another run is named. The
+SRAM timing and power rest on typical-only macro views, so figures that depend
+on them are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slice | 640 ps at SS, 5% OCV | routed, extracted: setup WNS 0.0 ps, hold +9.2 ps (SS and FF) | slice `final` stage |
-| core clock, top | 640 ps at SS, 5% OCV | placed: setup WNS -85.2 ps (missed), hold -7.5 ps with ideal clocks | top `place` stage |
-| port budgets, uncertainty, modes | 45%, 65%, 40%; 19/8 ps; four modes | sign-off's early run passes at both levels | `make early` |
+| core clock, slice | 640 ps at SS, 5% OCV, every mode | setup +25.8 ps (SS), hold +12.0 ps (FF), all four modes pass | slice sign-off |
+| core clock, top | 640 ps at SS, 5% OCV | placed WNS -68.6 ps with ideal clocks; -124.9 ps after the tree stage; -225.5 ps on estimated wires of the routed top (missed) | top `place`, `cts` stages, `scripts/check_flow.py` |
+| port budgets, uncertainty, modes | 45%, 65%, 40%; 19/8 ps; four modes | slice passes sign-off's sdc, constrained and exceptions checks | slice sign-off |
 | line rate | a beat every cycle | `line_rate_pct` 100 | `test=line_rate` |
-| first-field latency | at most 18 cycles | 25 (missed) | `test=latency` |
-| slice utilization | 62% | core sized for 61.9%; 61.3% routed (cells, taps and macros) | floorplan check, `scripts/check_layout_targets.py` |
+| first-field latency | at most 18 cycles | bench 24 (missed: it counts to the first line's completion); a probe trace of the RTL puts the first field in the open line after 17 cycles for a loaded layout and 15 for a held one | `test=latency`, `signoff/pending` |
+| slice utilization | 62% | core sized for 61.9%; 61% routed (cells, taps and macros) | floorplan, slice `final` stage |
 | top channels | at most 12 um | middle 10.80 um, columns 11.66 um, west strip 11.66 um | floorplan check |
-| outline | about 3:2 | 575.4 by 384.5 um, 1.50:1; the top's trial global route has no overflow | top floorplan, `make groute-trial` |
-| routing layers | slice M1 to M6, top to M7 | slice M2 to M6 routed; top not routed | slice `route` stage |
-| static drop | 0.6% slice, 1.8% top | slice 0.556% in sign-off's drop check with the macros' straps added (estimate, typical macro views); top trial with estimated power 1.16% for 99% of cells, 4.84% at worst (missed, estimate) | `runs/slice_route.rst`, `runs/ir_trial.rst` |
-| SLVT share | at most 32% | slice 16.0% of cells (routed); top 17.7% (an earlier placement) | `scripts/check_layout_targets.py` |
-| hold buffers | under 7% of cell area | slice 4.89% (routed); the top has no tree yet | same |
-| scan chains | at most 1,500 flops, within 5% | slice 12 of 1,331 to 1,332; top 36, longest 1,198 | floorplan check |
-| scan shift | every chain | passes on the routed slice and the placed engine | `scripts/sim_scan.py` |
-| memory BIST | all 42 macros pass on the netlist | passes on the synthesized netlists; a faulty macro fails | `scripts/sim_bist.py` |
-| testbench | BENCH PASS | 12 of 12 runs | `signoff --only bench` |
-| coverage | 90% lines and branches | engine 99.5% lines, 98.8% branches; slice alone 88.7% branches (missed) | bench runs before the twelfth run; the slice's whole run |
-| mutants | 26 of 30, 14 of 20 | engine 26 of 30 and 18 of 20; slice alone 19 of 30 and 11 of 20 (missed, before the twelfth run) | `signoff --only mutants`, the slice's whole run |
-| equivalence | last netlist equal to RTL | both levels proved | `make equiv-slice equiv-top` |
-| instances | about 50,000 a slice, 35,000 top | synthesized 60,600 a slice, 87,900 top | `runs/synthesis.rst` |
+| outline | about 3:2 | 578.0 by 384.5 um, 1.50:1 | top floorplan |
+| routing | slice M1 to M6, top to M7, no router violations | slice 0 violations, DRC clean; top 4,529 violations after an eight-iteration route (missed) | slice sign-off, top `final` stage |
+| static drop | 0.6% slice, 1.8% top | slice 0.52% (estimate, typical macro views); top in its sign-off run | slice sign-off, `runs/top_signoff.rst` |
+| power at the workload | | slice 51.3 mW, of which the macros 34.0 mW (estimate) | slice sign-off |
+| scan chains | at most 1,500 flops, within 5% | slice 12 of 1,331 to 1,332; top 36 of 1,197 to 1,198, each after its input stage register | flow logs |
+| testbench | BENCH PASS | 12 of 12 runs | sign-off's bench check |
+| coverage | 90% lines and branches | slice 99.5% and 98.9% | slice sign-off |
+| mutants | 26 of 30, 14 of 20 | slice 26 of 30 and 15 of 20 | slice sign-off |
+| equivalence | last netlist equal to RTL | slice proved in its sign-off run | slice sign-off |
+| instances | about 50,000 a slice, 35,000 top | synthesized 61,321 a slice; top 87,900 at the first synthesis | slice sign-off, `runs/synthesis.rst` |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow of both levels at full size, the floorplan, flow and early checks and the equivalence proofs |
-| `make flow` | synthesis, floorplan, scan, placement of both levels; the slice on to routing, GDS and views |
-| `make signoff-slice` | a whole sign-off run of the slice |
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow of both levels at full size through detailed routing, the floorplan, flow and early checks and the equivalence proofs |
+| `make flow` | synthesis, floorplan, scan, placement, clock tree and routing of both levels; the slice on to GDS and views |
+| `make gds-top`, `make handoff` | the top's GDS with the slice's merged; GDS, LEF, Liberty, netlist, SPEF and SDC of each level under `build/handoff` |
+| `make signoff-slice`, `make signoff-top`, `make signoff` | whole sign-off runs, and with `signoff` the project's own checks after them |
 | `make model` | the two Murphi models of the ordering protocol and the write-combine pipeline (outside CI; needs Debian's `rumur`) |
 | `make image` | pictures of the placed levels |
 

@@ -202,9 +202,10 @@ database of a stage with a tree, and ``--spef`` its extracted parasitics.
 Runs so far
 -----------
 
-No level had sign-off outputs or a final DEF yet, so each script was run on
-the stages that existed: the RTL, both levels' synthesized netlists and their
-placed DEFs with stitched chains. Each was also seen to fail on a broken copy
+The first rows were run before any level had sign-off outputs or a final
+DEF, on the stages that existed: the RTL, both levels' synthesized netlists
+and their placed DEFs with stitched chains. The last rows are on the signed-off
+slice and the top's first routed pass. Each was also seen to fail on a broken copy
 of its input. Before the slice RTL was written, a throw-away slice holding
 only the BIST controller, the seven wrappers and their macros stood in, and
 trial placements of a scratch slice and top served the layout scripts.
@@ -266,6 +267,42 @@ trial placements of a scratch slice and top served the layout scripts.
    * - clock tree, slice
      - routed slice with parasitics estimated from the placement
      - fail: spread 50.6 ps at SS, which is why ``--spef`` was added
+   * - scan shift, slice
+     - the signed-off slice of 39223fb (sign-off's final netlist), 15,992
+       flops
+     - pass, 12 chains of 1,332 and 1,333
+   * - layout targets, slice
+     - the signed-off slice
+     - pass: utilization 61.2%, SLVT 11.4%, hold buffers 5.08%
+   * - clock tree, slice
+     - the signed-off slice with sign-off's parasitics
+     - pass: insertion 247.5 to 289.4 ps and spread 42.0 ps at SS, 151.6 to
+       179.2 ps and 27.6 ps at FF
+   * - scan shift, engine
+     - the top's first routed pass (sign-off's final netlist of 683f2c5) with
+       the signed-off slice, 108 chains
+     - fail: 105 chains shift, each one bit longer than its flops for the
+       input stage register; chains 83, 88 and 100 show 256 mismatches, the
+       three whose input net keeps its port's name
+   * - BIST
+     - the same final netlists
+     - pass, 42 of 42 clean, only ``u_slice3.u_tags`` with the fault
+   * - reset
+     - the same final netlists
+     - pass
+   * - flat timing
+     - the same, with sign-off's parasitics of both levels, 605,098
+       instances
+     - fail: ``func`` SS setup -596.4 ps, FF hold -17.7 ps; ``shift`` SS
+       setup -535.0 ps
+   * - layout targets, top
+     - the routed top
+     - fail: hold buffers 7.91% of cell area; aspect 1.503, every region at
+       most 11.664 um, SLVT 9.0% pass
+   * - clock tree, top
+     - the routed top with sign-off's parasitics
+     - fail: insertion 532.6 to 682.3 ps and spread 149.7 ps at SS, 344.6 to
+       456.8 ps and 112.2 ps at FF
 
 .. list-table:: Broken inputs and stand-ins
    :header-rows: 1

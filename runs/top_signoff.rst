@@ -107,4 +107,18 @@ What the failures say:
 - The drop misses by 0.25 points on VDD and 0.02 on VSS, with each slice
   counted at the 51.3 mW of its own run.
 
+Not reported when this record was written: the run had checked 122 of the
+453 windows of its DRC deck 76 minutes in, and mutants, routing, clocks,
+sdc, constrained, exceptions, levels and record had not printed a result.
+So the top has no DRC verdict and no sign-off verdict yet. The engine's
+mutant draw itself passes in CI (``signoff run --only mutants``, the
+rehearsal of 18fe8a7).
+
+The project's own checks on this layout (``doc/checks.rst``): 105 of the 108
+chains shift through the final netlists and the three named above fail, the
+BIST through the TAP passes on the final netlists with all 42 macros and
+finds the faulty one, the four-state reset check passes, and flat timing
+(func SS setup -596.4 ps, FF hold -17.7 ps), the clock tree (533 to 682 ps,
+spread 150 ps at SS) and the hold-buffer share (7.91%) fail.
+
 Every miss stands in ``signoff/pending`` with its figure.

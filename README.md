@@ -14,7 +14,8 @@ The slice is **signed off**: its whole sign-off run on 39223fb passes all 27
 checks in every mode (`runs/slice_signoff.rst`). The engine is **not**: its
 top level has been through its clock tree, a first detailed route and GDS,
 but the route ends with about 4,500 violations, shorts among them, and setup
-is missed by about 225 ps, so its first whole sign-off run fails
+is missed by about 225 ps, so its first whole sign-off run fails many of
+its checks, and its DRC had not finished when this was written
 (`runs/top_first_tree.rst`, `runs/top_signoff.rst`). What is open stands in
 `signoff/pending`, and the table below gives each target against its latest
 measured figure.

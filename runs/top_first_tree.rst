@@ -30,8 +30,9 @@ integrated clock gates stood 190 to 260 ps ahead of their registers:
 ::
 
    u_host_merge.gen_write[6].u_gate.u_icg/ENA   1031.89  1239.61  -207.73 (VIOLATED)
-   [INFO RSZ-0046] Found 10997 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 22339 hold buffers.
+
+Hold repair then found 10,997 endpoints short at FF and inserted 22,339
+buffers.
 
 .. list-table::
    :header-rows: 1
@@ -106,20 +107,20 @@ Every route stage so far stopped on congestion:
    * - aa89da3
      - after the tree stage put 557 repair buffers in the channel between
        slices 4 and 5
-     - ``GRT-1285`` 1,113 nets across 993 tracks there
+     - 1,113 nets to cross 993 tracks there
    * - dbc05c7 (repair kept out of the channels)
      - the north band east of the middle, the middle channel near x = 165 um
        and the south band over the middle column
      - 5% of the die over capacity, up to 149%
    * - 6b9ff41, pins in the middle 180 um
      - a vertical cut through the middle column
-     - ``GRT-1285`` 5,437 nets across 5,058 tracks
+     - 5,437 nets to cross 5,058 tracks
    * - 6b9ff41, pins spread, 10% layer reserve
      - first global route
      - 7% of the die over 115%, up to 136%, no edge short: passes
    * - the same, after the repair on the global routes
      - the middle channel near (212, 186) um
-     - 11% of the die over, up to 305% (``GRT-0232``)
+     - 11% of the die over, up to 305%, and the router stopped
 
 On the global routes the south row's relay wires to the north band read up to
 660 ps short, with a BUFx12f taking 784 ps into 46 fF, and the repair there

@@ -46,7 +46,7 @@ Layout
      - +22.7
      - 4,529 violations in the router's check, 188,784 um2
 
-Extraction in the final stage kept no parasitics (879 shorts, RCX-0577), so
+Extraction in the final stage kept no parasitics (879 shorts), so
 the stage timed nothing on extracted wires, and the figures of that row are
 the flow check's on estimated wires. The layout targets script gives the
 outline as 1.503:1, every channel at most 11.7 um, SLVT 9.0% of cells and

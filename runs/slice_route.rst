@@ -51,7 +51,8 @@ stopped with 787 violations after seven rounds, all on M4 at the left pins of
    violation type: Metal Spacing
    	srcs: net:u_stage_lo._022_ net:VSS
    	bbox = (74.8190, 1.9680) - (74.8380, 2.0160) on Layer M4
-   [WARNING DRT-9910] 787 violations are left after 7 rounds; this layout does not close.
+
+The router stopped with 787 violations left after seven rounds.
 
 The pins are 24 nm squares at the macro's edge, with the macro's own M4
 supply bars 24 nm inside. At that x an M5 track runs right over the pin

@@ -64,7 +64,9 @@ The route as a whole does not close. The report's final lines:
    M6             1043862       1251225          119.86%
    M7             4507395       1736937           38.54%
    Total         12228485       7558074           61.81%            35 / 69 / 1445103
-   [INFO GRT-9011] Tightest area (11.4, 157.3) (13.7, 159.6) um: 2546% of what detailed routing can fill; 67.0% of the die is above 100%.
+
+The tightest area, (11.4, 157.3) to (13.7, 159.6) um, asked for 2,546% of
+what detailed routing can fill, and 67.0% of the die was above 100%.
 
 The resources of M2 to M6 are those of the channels and bands, since the
 slices close M1 to M6. The channels are 10.8 to 11.7 um wide and hold the

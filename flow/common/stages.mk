@@ -106,7 +106,7 @@ $(OUT)/cts/key: FORCE
 
 $(OUT)/cts/cts.odb: $(OUT)/cts/key $(OUT)/place/placed.def
 	$(call run,cts,flow/common/cts.tcl)
-	@grep -E "^(tns|wns|worst slack)|CTS-0901|RSZ-0032" $(OUT)/cts/cts.log
+	@grep -E "^(tns|wns|worst slack)" $(OUT)/cts/cts.log
 
 # Global route, repair, fill and detailed route
 ROUTE_INPUTS = flow/common/route.tcl flow/common/corners.tcl $(SDC_FILE) $(COMMON)
@@ -116,7 +116,7 @@ $(OUT)/route/key: FORCE
 
 $(OUT)/route/routed.def: $(OUT)/route/key $(OUT)/cts/cts.odb
 	$(call run,route,flow/common/route.tcl)
-	@grep -E "^(tns|wns|worst slack)|^route:|GRT-0018" $(OUT)/route/route.log
+	@grep -E "^(tns|wns|worst slack)|^route:" $(OUT)/route/route.log
 
 # Final database and DEF, extracted parasitics and timing at both corners
 FINAL_INPUTS = flow/common/final.tcl flow/common/corners.tcl $(SDC_FILE) $(COMMON)

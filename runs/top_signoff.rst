@@ -107,9 +107,13 @@ What the failures say:
 - The drop misses by 0.25 points on VDD and 0.02 on VSS, with each slice
   counted at the 51.3 mW of its own run.
 
-Not reported when this record was written: the run had checked 122 of the
-453 windows of its DRC deck 76 minutes in, and mutants, routing, clocks,
-sdc, constrained, exceptions, levels and record had not printed a result.
+The routing check reported later, open against its pending row: 35 of its
+38 items fail, with the two open nets and about 5,100 rule findings, most of
+them end-of-line keep-outs and spacing on M2 and M4 and about 600 shorts.
+
+Not reported when this record was written: the run had checked 173 of the
+453 windows of its DRC deck 98 minutes in, and mutants, clocks, sdc,
+constrained, exceptions, levels and record had not printed a result.
 So the top has no DRC verdict and no sign-off verdict yet. The engine's
 mutant draw itself passes in CI (``signoff run --only mutants``, the
 rehearsal of 18fe8a7).

@@ -98,6 +98,12 @@ def last_stage(level):
 # Stages whose own log holds their last timing report
 SELF_TIMED = ("final", "place")
 
+# The final stage's word for a layout that its extraction refused
+NO_EXTRACTION = "final: no extraction"
+
+# Where each routed stage's log gives its router violation count
+VIOLATIONS = {"final": r"^final: (\d+) router violations", "route": r"Number of violations = (\d+)"}
+
 
 def self_timed(database):
     """Whether the stage's own log holds its last timing report."""
@@ -107,18 +113,13 @@ def self_timed(database):
     return not (stage == "final" and NO_EXTRACTION in (database.parent / "final.log").read_text())
 
 
-# The final stage's word for a layout that its extraction refused
-NO_EXTRACTION = "final: no extraction"
-
-
-def run_session(level, database, routed, log_path):
+def run_session(level, database, routed, timed, log_path):
     env = level_env(level)
     command = env.get("PNR", "").strip()
     if not command:
         raise SystemExit("check_flow: tools/flow.mk gives no PNR command")
     script = log_path.with_suffix(".tcl")
-    script.write_text(SESSION.format(database=database, routed=1 if routed else 0,
-                                     timed=0 if self_timed(database) else 1))
+    script.write_text(SESSION.format(database=database, routed=1 if routed else 0, timed=1 if timed else 0))
     env["CORNER"] = "SLOW"
     with open(log_path, "w") as log:
         result = subprocess.run(shlex.split(command) + [str(script)], cwd=ROOT, env=env,
@@ -149,8 +150,10 @@ def check_level(level, keys, work):
         return [f"{level}: no placed or routed database"]
     print(f"{level}: {stage} database {database.relative_to(ROOT)}")
 
+    # A stage whose log holds its own timing is read; any other is timed here
+    own_timing = self_timed(database)
     log_path = work / f"{level}.log"
-    code, text = run_session(level, database, routed, log_path)
+    code, text = run_session(level, database, routed, not own_timing, log_path)
     if code != 0 or "FLOW-CHECK end" not in text:
         return [f"{level}: the timing session failed (exit {code}), see {log_path}"]
     body = text.split("FLOW-CHECK begin", 1)[-1]
@@ -170,39 +173,27 @@ def check_level(level, keys, work):
     # Listed misses: slack, router violations and a flow that stops short of routing.
     # The placement and final stages time themselves (estimated wires as the
     # flow sets them, or extracted wires at both corners), so their own last
-    # report is read; a routed database without one is timed here.
-    violations = 0
-    extracted = True
-    if stage == "final" and not self_timed(database):
-        # No parasitics: timed here on estimated wires, the violations from its log
-        extracted = False
-        setup = float(re.search(r"FLOW-CHECK setup (\S+)", body).group(1))
-        hold = float(re.search(r"FLOW-CHECK hold (\S+)", body).group(1))
-        counts = re.findall(r"^final: (\d+) router violations", (database.parent / "final.log").read_text(), re.M)
-        if not counts:
-            return misses + [f"{level}: the final stage's log gives no violation count"]
-        violations = int(counts[-1])
-    elif stage in SELF_TIMED:
+    # report is read; a routed database without one, or a final stage whose
+    # extraction kept no parasitics, is timed here on estimated wires.
+    if own_timing:
         report = (database.parent / f"{stage}.log").read_text()
         patterns = [("setup", r"^wns max (\S+)"), ("hold", r"^worst slack min (\S+)")]
-        if stage == "final":
-            patterns.append(("violations", r"^final: (\d+) router violations"))
         found = {name: re.findall(pattern, report, re.M) for name, pattern in patterns}
         missing = [name for name, matches in found.items() if not matches]
         if missing:
             return misses + [f"{level}: the {stage} stage's report lacks {', '.join(missing)}"]
         setup = float(found["setup"][-1])
         hold = float(found["hold"][-1])
-        if stage == "final":
-            violations = int(found["violations"][-1])
     else:
         setup = float(re.search(r"FLOW-CHECK setup (\S+)", body).group(1))
         hold = float(re.search(r"FLOW-CHECK hold (\S+)", body).group(1))
-        if stage == "route":
-            counts = re.findall(r"Number of violations = (\d+)", (database.parent / "route.log").read_text())
-            if not counts:
-                return misses + [f"{level}: the route stage's log gives no violation count"]
-            violations = int(counts[-1])
+    violations = 0
+    if stage in VIOLATIONS:
+        counts = re.findall(VIOLATIONS[stage], (database.parent / f"{stage}.log").read_text(), re.M)
+        if not counts:
+            return misses + [f"{level}: the {stage} stage's log gives no violation count"]
+        violations = int(counts[-1])
+    extracted = stage != "final" or own_timing
     print(f"{level}: setup {setup:.1f} ps, hold {hold:.1f} ps, {violations} router violations, {stage}")
     listed = [
         (setup < 0, f"flow-setup-{level}", f"setup slack {setup:.1f} ps"),

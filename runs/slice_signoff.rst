@@ -1,8 +1,9 @@
 Slice: whole sign-off on the final floorplan
 ============================================
 
-The slice of 39223fb is signed off by its third whole run below. The first
-two runs led up to it.
+The slice is signed off by its third whole run below, on the layout that
+the flow of 7d00e2c built from the RTL of 39223fb. The first two runs led up
+to it.
 
 ``signoff run signoff/scatter_slice.toml -j 4 --record`` ran on the slice of
 aa89da3 (the RTL before the front-end latency changes of fb2d44d and
@@ -95,6 +96,14 @@ with the pending row gone, took 52 minutes:
 
 Its figures equal the second run's in the table below, and the same nine
 mutants survived.
+
+The signed-off layout comes from the flow of 7d00e2c. Later commits renamed
+the route stage's repair setting (``ROUTE_REPAIR = all`` for the slice, the
+same commands) and added options that the slice leaves empty, and CI's build
+of the slice from the head of main is not byte for byte the same layout: its
+final stage reads setup WNS 0.0 ps and hold +12.97 ps, against +11.85 ps for
+the signed-off one. That rebuilt layout has not had a whole run of its own,
+and why the two differ was not traced.
 
 .. list-table::
    :header-rows: 1

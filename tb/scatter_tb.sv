@@ -416,6 +416,16 @@ module scatter_tb;
     quiet = (!rst_n && low_run >= 4) || (rst_n && reset_armed && high_run < 3);
   end
 
+  // The design's own assertions wait for the first reset. A netlist run starts
+  // every register, the slices' reset synchronizers too, from a random value,
+  // and the state behind a synchronizer that starts released breaks the port
+  // rules until the reset has reached it.
+  initial begin
+    $assertoff(0, dut);
+    wait (low_run >= 4);
+    $asserton(0, dut);
+  end
+
   // Host and transport, one step a cycle
   always @(posedge clk) begin
     logic [LINE_ADDR_W-1:0] line;

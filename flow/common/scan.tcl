@@ -267,7 +267,10 @@ proc scan_stitch {description {by_leaf 0}} {
       if {$driver ne ""} {
         set stage [scan_stage_of $driver]
       }
+      # The net keeps the port's name until now. Written out with that name
+      # it would join the port again in the netlist, beside the latch.
       if {$stage ne ""} {
+        $old rename "scan_stage_$bit"
         set scan_in $old
       }
     }

@@ -6,13 +6,7 @@ if {[info exists ::env(WIRE_RC_LAYERS)]} {
   set_wire_rc -signal -layers $::env(WIRE_RC_LAYERS)
 }
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
-  # Trunk nets are priced on the layers that they will be routed on
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-} else {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
+source flow/common/layers.tcl
 
 # A buffer at each port that meets logic
 # Sign-off wants a buffer or inverter between every port and the logic behind

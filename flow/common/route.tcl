@@ -4,12 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(MIN_CLK_ROUTING_LAYER)]} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-} else {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
+source flow/common/layers.tcl
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 
 # Pin access at the macros

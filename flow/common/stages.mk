@@ -99,7 +99,7 @@ $(OUT)/place/placed.def: $(OUT)/place/key $(OUT)/scan/scan.odb
 	@test -s $(OUT)/place/placed.odb
 
 # Clock tree, with setup and hold repair at both corners
-CTS_INPUTS = flow/common/cts.tcl flow/common/corners.tcl flow/common/scan.tcl tools/cts_options.tcl $(SDC_FILE) $(COMMON)
+CTS_INPUTS = flow/common/cts.tcl flow/common/corners.tcl flow/common/layers.tcl flow/common/scan.tcl tools/cts_options.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/cts/key: FORCE
 	$(call key,$@,$(CTS_INPUTS))
@@ -109,7 +109,7 @@ $(OUT)/cts/cts.odb: $(OUT)/cts/key $(OUT)/place/placed.def
 	@grep -E "^(tns|wns|worst slack)" $(OUT)/cts/cts.log
 
 # Global route, repair, fill and detailed route
-ROUTE_INPUTS = flow/common/route.tcl flow/common/corners.tcl $(SDC_FILE) $(COMMON)
+ROUTE_INPUTS = flow/common/route.tcl flow/common/corners.tcl flow/common/layers.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/route/key: FORCE
 	$(call key,$@,$(ROUTE_INPUTS))

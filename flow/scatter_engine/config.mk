@@ -78,12 +78,15 @@ export HANDSHAKE_PIN_SPAN = 20
 
 # Power grid and bumps
 export PDN_TCL = flow/scatter_engine/pdn.tcl
-# Straps above the slices: width, spacing, pitch and offset in um. M8 and
-# M9 at 1.6 um on a 4 um pitch cover 80% of the die, which the trial drop
-# analysis of the placed top needed.
-export PDN_M7 = 0.544 0.32 5.4 1.08
-export PDN_M8 = 1.6 0.4 4.0 2.0
-export PDN_M9 = 1.6 0.4 4.0 2.0
+# Straps above the slices: width, spacing, pitch and offset in um. Most of
+# the drop lies between the M8 mesh and the slices' M6 pins, so the M7 straps
+# stand 2.7 um apart, which takes 40% of M7. M8 and M9 cover 86% of the die.
+# Straps of 0.5 um and wider need 0.5 to 1.0 um beside a long neighbour, so
+# the mesh is made of narrow straps 0.08 um apart. The first grid, 1.6 um
+# straps 0.4 um apart, broke that rule beside every strap.
+export PDN_M7 = 0.544 0.32 2.7 1.08
+export PDN_M8 = 0.48 0.08 1.12 1.0
+export PDN_M9 = 0.48 0.08 1.12 1.0
 export BUMP_PITCH = 50
 export BUMP_PAD = 16
 

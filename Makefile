@@ -140,8 +140,11 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; echo "checks: every check passed"
 
 # Whole sign-off of the top, on its last layout
+# The top's DRC deck runs on 453 windows of about two minutes each, so the
+# top runs eight jobs at a time. A timing session of the routed top peaks at
+# about 2.3 GB.
 signoff-top: gds-top
-	signoff run signoff/scatter_engine.toml -j 4 --record --out build/signoff/scatter_engine
+	signoff run signoff/scatter_engine.toml -j 8 --record --out build/signoff/scatter_engine
 
 # Every level from a clean checkout, then the project's own checks
 signoff: signoff-slice signoff-top

@@ -105,6 +105,14 @@ final stage reads setup WNS 0.0 ps and hold +12.97 ps, against +11.85 ps for
 the signed-off one. That rebuilt layout has not had a whole run of its own,
 and why the two differ was not traced.
 
+A fourth whole run, ``make signoff-slice`` from 4b43c07, went on the slice
+that the flow of that commit rebuilt after a change to the scan script that
+only the top uses. Its final stage reads hold +11.85 ps, as the signed-off
+layout's did, and the run passed all 27 checks with the same figures as the
+second and third runs (setup +25.8 ps, hold +12.0 ps, drop 0.52%, 51.3 mW,
+26 of 30 and 15 of 20 mutants caught). CI's cached build of the slice was
+replaced by this one.
+
 .. list-table::
    :header-rows: 1
 

@@ -10,10 +10,10 @@ TAP. The adapter carries one engine per port.
 
 ![The routed top, 578 by 384 um: the six slices with the top's M7 over them, and the bands and channels between (drawn by make image with the routed DEF)](doc/layout.png)
 
-The slice is **signed off**: its whole sign-off run on 39223fb passes all 27
-checks in every mode (`runs/slice_signoff.rst`), on the layout built by the
-flow of 7d00e2c. A rebuild by the flow at the head of main is slightly
-different (hold +12.97 ps against +11.85 ps) and has not had a run of its own. The engine is **not**: its
+The slice is **signed off**: its whole sign-off run from 4b43c07, on the
+layout that the flow of that commit builds, passes all 27 checks in every
+mode (`runs/slice_signoff.rst`), with the same figures as the earlier runs.
+The engine is **not**: its
 top level has been through its clock tree, a first detailed route and GDS,
 but the route ends with about 4,500 violations, shorts among them, and setup
 is missed by about 225 ps, so its first whole sign-off run fails many of

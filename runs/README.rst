@@ -315,12 +315,23 @@ that rest on the macros' typical views are estimates.
      - 8% of the die over 115% (first global route)
      - 4,529
      - 188,784
+   * - top, second routed pass: grid, scan net names
+     - top
+     - 9d24911
+     - final, GDS, sign-off
+     - -215.3
+     -
+     - +23.8
+     - 8% of the die over 115%, up to 152% (first global route)
+     - 1,402
+     - 188,347
 
 The top rows of aa89da3 and 6b9ff41 give the tree stage's own figures,
 with the built tree and estimated wires, and as overflow what stopped their
 global route (``top_first_tree.rst``). The routed top of 9060323 has no
 extracted parasitics, so its WNS and hold are on estimated wires
-(``top_signoff.rst``). "After 96efd6d" is the working tree of that commit with RTL changes that
+(``top_signoff.rst``), and so has the second pass of 9d24911
+(``top_second_pass.rst``). "After 96efd6d" is the working tree of that commit with RTL changes that
 were not yet committed. For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by
 170.64 um at 62% planned (58% placed), and the top 77,739 cells and a die of
 554.688 um by 403.92 um. ``make flow`` took both levels from synthesis to
@@ -366,6 +377,11 @@ Records
   stopped on congestion.
 - ``top_signoff.rst``: the top's first routed pass to GDS and its first
   whole sign-off run.
+- ``top_grid_trial.rst``: drop trials of four top grids on the first
+  routed top, which set the M7 pitch and the narrow M8 and M9 straps.
+- ``top_second_pass.rst``: where the first pass's setup misses and hold
+  buffers come from, an RTL trial on the host write register that was not
+  kept, and the second routed pass with its whole sign-off run.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the figures that later runs of each level are held to.

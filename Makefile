@@ -141,10 +141,11 @@ checks:
 
 # Whole sign-off of the top, on its last layout
 # The top's DRC deck runs on 453 windows of about two minutes each, so the
-# top runs eight jobs at a time. A timing session of the routed top peaks at
-# about 2.3 GB.
+# top runs six jobs at a time. A timing session of the routed top peaks at
+# about 2.3 GB, and the command's own process held 14 GB when a run of
+# eight jobs beside other work was stopped for want of memory.
 signoff-top: gds-top
-	signoff run signoff/scatter_engine.toml -j 8 --record --out build/signoff/scatter_engine
+	signoff run signoff/scatter_engine.toml -j 6 --record --out build/signoff/scatter_engine
 
 # Every level from a clean checkout, then the project's own checks
 signoff: signoff-slice signoff-top

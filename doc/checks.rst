@@ -205,7 +205,7 @@ Runs so far
 The first rows were run before any level had sign-off outputs or a final
 DEF, on the stages that existed: the RTL, both levels' synthesized netlists
 and their placed DEFs with stitched chains. The last rows are on the signed-off
-slice and the top's first routed pass. Each was also seen to fail on a broken copy
+slice and the top's second routed pass. Each was also seen to fail on a broken copy
 of its input. Before the slice RTL was written, a throw-away slice holding
 only the BIST controller, the seven wrappers and their macros stood in, and
 trial placements of a scratch slice and top served the layout scripts.
@@ -279,11 +279,11 @@ trial placements of a scratch slice and top served the layout scripts.
      - pass: insertion 247.5 to 289.4 ps and spread 42.0 ps at SS, 151.6 to
        179.2 ps and 27.6 ps at FF
    * - scan shift, engine
-     - the top's first routed pass (sign-off's final netlist of 683f2c5) with
-       the signed-off slice, 108 chains
-     - fail: 105 chains shift, each one bit longer than its flops for the
-       input stage register; chains 83, 88 and 100 show 256 mismatches, the
-       three whose input net keeps its port's name
+     - the top's second routed pass (sign-off's final netlist from 4214d37)
+       with the signed-off slice, 108 chains
+     - pass: every chain shifts, each one bit longer than its flops for the
+       input stage register (on the first pass chains 83, 88 and 100 failed,
+       whose input net kept its port's name)
    * - BIST
      - the same final netlists
      - pass, 42 of 42 clean, only ``u_slice3.u_tags`` with the fault
@@ -291,18 +291,20 @@ trial placements of a scratch slice and top served the layout scripts.
      - the same final netlists
      - pass
    * - flat timing
-     - the same, with sign-off's parasitics of both levels, 605,098
+     - the same, with sign-off's parasitics of both levels, 599,614
        instances
-     - fail: ``func`` SS setup -596.4 ps, FF hold -17.7 ps; ``shift`` SS
-       setup -535.0 ps
+     - fail: ``func`` SS setup -568.5 ps, FF hold -16.1 ps; ``shift`` SS
+       setup -493.1 ps (first pass -596.4, -17.7 and -535.0 ps)
    * - layout targets, top
-     - the routed top
-     - fail: hold buffers 7.91% of cell area; aspect 1.503, every region at
-       most 11.664 um, SLVT 9.0% pass
+     - the second routed top
+     - fail: the south band is 23.76 um against 12 um, as it was on the
+       first pass, when this table missed it; hold buffers 6.14% of cell
+       area (7.91% on the first pass), aspect 1.503, SLVT 8.2% and every
+       channel and the west strip at most 11.664 um pass
    * - clock tree, top
-     - the routed top with sign-off's parasitics
-     - fail: insertion 532.6 to 682.3 ps and spread 149.7 ps at SS, 344.6 to
-       456.8 ps and 112.2 ps at FF
+     - the second routed top with sign-off's parasitics
+     - fail: insertion 535.1 to 677.9 ps and spread 142.8 ps at SS, 330.3 to
+       446.7 ps and 116.4 ps at FF
 
 .. list-table:: Broken inputs and stand-ins
    :header-rows: 1

@@ -113,7 +113,7 @@ status column gives the state at the commit that last touched this table.
        Sources spread over each bump's pad, macro clocks gated when idle,
        register banks clock-gated.
      - trial IR runs at both levels, then sign-off's ir check
-     - open: the slice's signed-off run drops 0.52% against 0.6% (with the macros' M5 straps); the top's trial drop was 1.16% for 99% of cells and 4.84% at worst against 1.8%, and its first whole run is in ``runs/top_signoff.rst``
+     - closed: the slice's signed-off run drops 0.52% against 0.6% (with the macros' M5 straps), and the top's second whole run 1.36% on VDD and 1.43% on VSS against 1.8%, after its first had 2.05% and trials on it set the M7 pitch (``runs/top_grid_trial.rst``)
    * - 11
      - About 1,100 macro inputs a slice need 50 ps of hold, which at several
        buffers an input reaches 7.7 to 9.1% of cell area.

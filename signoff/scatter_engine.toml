@@ -2,6 +2,9 @@
 # The power sources are generated from the bump array by the layout flow.
 include = ["signoff/scatter_engine.limits.toml", "signoff/scatter_engine.power.toml"]
 design = "design.json"
+# The top's timing audit took 60 minutes a mode at SS beside the DRC windows,
+# where the default allows 60, so every time-out is six times the base.
+patience = 6
 
 [files]
 synth = "build/scatter_engine/synth/synth.v"

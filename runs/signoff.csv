@@ -1,4 +1,18 @@
 name,figure,value
+scatter_engine,bench_evict_stall_cycles,7
+scatter_engine,bench_first_field_cycles,24
+scatter_engine,bench_line_rate_pct,100
+scatter_engine,bench_workload_end_ns,3973.1
+scatter_engine,bench_workload_start_ns,26.2
+scatter_engine,cell_area_um2,24216
+scatter_engine,core_area_um2,220161
+scatter_engine,die_area_um2,222236
+scatter_engine,hold_slack_ns,-0.008184
+scatter_engine,period_ns,0.64
+scatter_engine,power_mw,352.827
+scatter_engine,setup_slack_ns,-0.567655
+scatter_engine,synth_cells,88460
+scatter_engine,wire_length_um,2.25415e+06
 scatter_slice,bench_evict_stall_cycles,7
 scatter_slice,bench_first_field_cycles,24
 scatter_slice,bench_line_rate_pct,100

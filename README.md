@@ -13,47 +13,47 @@ TAP. The adapter carries one engine per port.
 The slice is **signed off**: its whole sign-off run from 4b43c07, on the
 layout that the flow of that commit builds, passes all 27 checks in every
 mode (`runs/slice_signoff.rst`), with the same figures as the earlier runs.
-The engine is **not**: its
-top level has been through its clock tree, a first detailed route and GDS,
-but the route ends with about 4,500 violations, shorts among them, and setup
-is missed by about 225 ps, so its first whole sign-off run fails many of
-its checks, and its DRC had not finished when this was written
-(`runs/top_first_tree.rst`, `runs/top_signoff.rst`). What is open stands in
-`signoff/pending`, and the table below gives each target against its latest
-measured figure.
+The engine is **not**: its second routed pass (flow of 9d24911) ends with
+1,402 router violations, 125 shorts among them, and misses setup by 568 ps
+at SS, so its whole sign-off run from 4214d37 passes 17 checks (structure,
+crossings, gate-level runs, equivalence, coverage, mutants and the drop
+among them) and fails the rest (`runs/top_second_pass.rst`). What is open
+stands in `signoff/pending`, and the table below gives each target against
+its latest measured figure.
 
 **RTL freeze** is declared at 683cfc7, the last commit that changed the RTL
-(testbench changes up to 8fc6ed7). From here on an RTL change needs a reason
+(testbench changes up to a4c07c6). From here on an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit.
-The top's timing will need such changes: the host port's ready inputs and
-the south row's relay wires (see `signoff/pending`).
+The top's timing may need such changes at the host port's ready input (see
+`signoff/pending`).
 
 ## Targets and results
 
-Slice figures are from its signed-off run on 39223fb; top figures from the
-flow of 9060323 (the same top as 39223fb) unless another run is named. The
+Slice figures are from its signed-off run from 4b43c07; top figures from the
+flow of 9d24911 and its whole sign-off run from 4214d37 unless another run
+is named. The
 SRAM timing and power rest on typical-only macro views, so figures that depend
 on them are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, slice | 640 ps at SS, 5% OCV, every mode | setup +25.8 ps (SS), hold +12.0 ps (FF), all four modes pass | slice sign-off |
-| core clock, top | 640 ps at SS, 5% OCV | placed WNS -68.6 ps with ideal clocks; -124.9 ps after the tree stage; -225.5 ps on estimated wires of the routed top (missed) | top `place`, `cts` stages, `scripts/check_flow.py` |
-| port budgets, uncertainty, modes | 45%, 65%, 40%; 19/8 ps; four modes | slice passes sign-off's sdc, constrained and exceptions checks | slice sign-off |
+| core clock, top | 640 ps at SS, 5% OCV | placed WNS -75.0 ps with ideal clocks; -161.4 ps after the tree stage; sign-off setup -567.7 ps at SS and hold -8.2 ps at FF (missed) | top `place`, `cts` stages, top sign-off |
+| port budgets, uncertainty, modes | 45%, 65%, 40%; 19/8 ps; four modes | slice passes sign-off's sdc, constrained and exceptions checks; the top's audit of them ran past its time limit (`runs/top_second_pass.rst`) | slice and top sign-off |
 | line rate | a beat every cycle | `line_rate_pct` 100 | `test=line_rate` |
 | first-field latency | at most 18 cycles | bench 24 (missed: it counts to the first line's completion); a probe trace of the RTL puts the first field in the open line after 17 cycles for a loaded layout and 15 for a held one | `test=latency`, `signoff/pending` |
 | slice utilization | 62% | core sized for 61.9%; 61% routed (cells, taps and macros) | floorplan, slice `final` stage |
-| top channels | at most 12 um | middle 10.80 um, columns 11.66 um, west strip 11.66 um | floorplan check |
+| top channels | at most 12 um | middle 10.80 um, columns 11.66 um, west strip 11.66 um; the south band, 23.76 um, fails the plan's 12 um for every region | floorplan and layout targets checks |
 | outline | about 3:2 | 578.0 by 384.5 um, 1.50:1 | top floorplan |
-| routing | slice M1 to M6, top to M7, no router violations | slice 0 violations, DRC clean; top 4,529 violations after an eight-iteration route (missed) | slice sign-off, top `final` stage |
-| static drop | 0.6% slice, 1.8% top | slice 0.52% (estimate, typical macro views); top in its sign-off run | slice sign-off, `runs/top_signoff.rst` |
-| power at the workload | | slice 51.3 mW, of which the macros 34.0 mW (estimate) | slice sign-off |
+| routing | slice M1 to M6, top to M7, no router violations | slice 0 violations, DRC clean; top 1,402 violations after an eight-iteration route, 7 DRC rules broken (missed) | slice sign-off, top `final` stage, top sign-off |
+| static drop | 0.6% slice, 1.8% top | slice 0.52%; top 1.36% on VDD and 1.43% on VSS (estimates, typical macro views) | slice and top sign-off |
+| power at the workload | | slice 51.3 mW, of which the macros 34.0 mW; engine 352.8 mW (estimates) | slice and top sign-off |
 | scan chains | at most 1,500 flops, within 5% | slice 12 of 1,331 to 1,332; top 36 of 1,197 to 1,198, each after its input stage register | flow logs |
 | testbench | BENCH PASS | 12 of 12 runs | sign-off's bench check |
-| coverage | 90% lines and branches | slice 99.5% and 98.9% | slice sign-off |
-| mutants | 26 of 30, 14 of 20 | slice 26 of 30 and 15 of 20 | slice sign-off |
-| equivalence | last netlist equal to RTL | slice proved in its sign-off run | slice sign-off |
-| instances | about 50,000 a slice, 35,000 top | synthesized 61,321 a slice; top 87,900 at the first synthesis | slice sign-off, `runs/synthesis.rst` |
+| coverage | 90% lines and branches | slice 99.5% and 98.9%; engine 99.5% and 98.9% | slice and top sign-off |
+| mutants | 26 of 30, 14 of 20 | slice 26 of 30 and 15 of 20; engine 90% and 85% | slice and top sign-off |
+| equivalence | last netlist equal to RTL | both levels proved in their sign-off runs and in CI | slice and top sign-off, `make ci` |
+| instances | about 50,000 a slice, 35,000 top | synthesized 61,321 a slice and 88,460 at the top | slice and top sign-off, `runs/synthesis.rst` |
 
 ## Using the repository
 

@@ -67,7 +67,9 @@ The testbench drives ``clk`` at ``+period_ns`` and ``tck`` at 20 ns, and
 starts every run with both resets. It then plays two neighbours. Its inputs
 reach the pins 0.1 ns after the clock edge, because a flop on a gated clock
 that takes a pin directly would otherwise see the value driven at the same
-edge.
+edge. The design's own assertions are off until ``rst_n`` has been low for
+four cycles, since a gate-level run starts every register from a random
+value and a slice's port rules do not hold until its reset has arrived.
 
 The transport layer sends the beats of the case, holding each until it is
 accepted and driving random data whenever ``in_valid`` is low. After the last

@@ -14,10 +14,11 @@ The slice is **signed off**: its whole sign-off run from 4b43c07, on the
 layout that the flow of that commit builds, passes all 27 checks in every
 mode (`runs/slice_signoff.rst`), with the same figures as the earlier runs.
 The engine is **not**: its second routed pass (flow of 9d24911) ends with
-1,402 router violations, 125 shorts among them, and misses setup by 568 ps
-at SS, so its whole sign-off run from 4214d37 passes 17 checks (structure,
-crossings, gate-level runs, equivalence, coverage, mutants and the drop
-among them) and fails the rest (`runs/top_second_pass.rst`). What is open
+1,402 router violations, its GDS holds 125 shorts, and it misses setup by
+568 ps at SS, so its whole sign-off run from 4214d37 passes 17 checks
+(structure, crossings, gate-level runs, equivalence, coverage, mutants and
+the drop among them), and the rest fail or, for four timing checks, ran out
+of time (`runs/top_second_pass.rst`). What is open
 stands in `signoff/pending`, and the table below gives each target against
 its latest measured figure.
 

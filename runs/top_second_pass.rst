@@ -275,9 +275,10 @@ audit of func at SS took 60 minutes beside the DRC windows and finished,
 and those of shift, capture and bist were stopped at the 60-minute limit.
 The configuration now gives the top a patience of 6 (10dc2c9), and a run of
 those four checks alone was started from that commit after the whole run,
-with nothing else on the machine. Its audits of func and shift at SS had
-been running for an hour and had not finished when this record was
-written, so the four checks still have no verdict at the top.
+with nothing else on the machine. After an hour, its audits of func and
+shift at SS had run for 39 minutes without finishing, and the run was
+stopped to leave the machine to a rehearsal of CI, so the four checks still
+have no verdict at the top.
 
 The worst setup path now runs from the column stage into slice 0's relays
 through a weak delay cell that a repair left as a buffer on 60 fF of wire:

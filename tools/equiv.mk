@@ -8,8 +8,8 @@ EQUIV_SCRIPTS = tools/equiv.py tools/equiv.mk
 # Last stage of each level's flow: its DEF, with the database beside it
 EQUIV_SLICE_STAGE = final-slice
 EQUIV_SLICE_DEF = build/scatter_slice/final/final.def
-EQUIV_TOP_STAGE = route-top
-EQUIV_TOP_DEF = build/scatter_engine/route/routed.def
+EQUIV_TOP_STAGE = eco-top
+EQUIV_TOP_DEF = build/scatter_engine/eco/eco.def
 
 .PHONY: equiv-slice equiv-top
 

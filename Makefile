@@ -15,10 +15,10 @@ TOP = $(STAGES) LEVEL=scatter_engine
 .PHONY: ci-bench check-flow
 .PHONY: flow synth-slice synth-top floorplan-slice floorplan-top scan-slice scan-top \
   place-slice place-top cts-slice route-slice final-slice gds-slice views-slice signoff-slice \
-  cts-top route-top final-top gds-top views-top handoff \
+  cts-top route-top eco-top final-top gds-top views-top handoff \
   check-floorplan power-sources ir-trial groute-trial early image model ci
 
-flow: gds-slice route-top
+flow: gds-slice eco-top
 
 # Slice partition
 synth-slice:
@@ -59,6 +59,8 @@ cts-top: views-slice
 	$(TOP) cts
 route-top: views-slice
 	$(TOP) route
+eco-top: views-slice
+	$(TOP) eco
 final-top: views-slice
 	$(TOP) final
 gds-top: views-slice

@@ -87,7 +87,7 @@ def pending_keys():
 def last_stage(level):
     """The flow's last database of a level, and whether it is routed."""
     # A stage counts once make's target of it, the DEF, stands.
-    for stage, name, routed in (("final", "final.odb", True), ("route", "routed.odb", True),
+    for stage, name, routed in (("final", "final.odb", True), ("eco", "eco.odb", True), ("route", "routed.odb", True),
                                 ("place", "placed.odb", False)):
         path = ROOT / "build" / level / stage / name
         if path.exists() and path.with_suffix(".def").exists():
@@ -102,7 +102,8 @@ SELF_TIMED = ("final", "place")
 NO_EXTRACTION = "final: no extraction"
 
 # Where each routed stage's log gives its router violation count
-VIOLATIONS = {"final": r"^final: (\d+) router violations", "route": r"Number of violations = (\d+)"}
+VIOLATIONS = {"final": r"^final: (\d+) router violations", "eco": r"^eco: (\d+) router violations after",
+              "route": r"Number of violations = (\d+)"}
 
 
 def self_timed(database):

@@ -1,5 +1,6 @@
 source flow/common/corners.tcl
 read_db $::env(STAGE_IN)
+source tools/pnr_parts.tcl
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 if {[info exists ::env(WIRE_RC_LAYERS)]} {

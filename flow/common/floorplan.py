@@ -352,7 +352,8 @@ def engine_plan(sizes, instances):
         if column == 1:
             fifos += south_units + env_list("SOUTH_BAND_CELLS")
         groups.append((f"ingress{column}", fifos, x_low, margin, x_high, y0))
-    groups.append(("test", [f"{unit}." for unit in env_list("WEST_STRIP_UNITS")], core[0], y0, x0, top))
+    groups.append(("test", [f"{unit}." for unit in env_list("WEST_STRIP_UNITS")] + env_list("WEST_STRIP_CELLS"),
+                   core[0], y0, x0, top))
 
     # Pins by edge, and the west edge's single pins at the middle channel
     # where the clock trunk and reset start

@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 read_db $::env(STAGE_IN)
+source tools/pnr_parts.tcl
 source flow/common/timing.tcl
 source flow/common/scan.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,5 +1,6 @@
 source flow/common/corners.tcl
 read_db $::env(STAGE_IN)
+source tools/pnr_parts.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
@@ -91,6 +92,7 @@ if {[info exists ::env(ROUTE_END_ITERATION)]} {
   lappend detail_options -droute_end_iter $::env(ROUTE_END_ITERATION)
 }
 detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -verbose 1 {*}$detail_options
+source tools/route_finish.tcl
 foreach blockage $pin_blockages {
   odb::dbObstruction_destroy $blockage
 }

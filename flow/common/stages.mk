@@ -38,7 +38,7 @@ define run
 	  || { tail -n 30 $(OUT)/$(1)/$(1).log; echo "$(LEVEL): $(1) failed, see $(OUT)/$(1)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan scan place cts route final gds views handoff check power-sources ir groute image FORCE
+.PHONY: synth floorplan scan place cts route eco final gds views handoff check power-sources ir groute image FORCE
 
 synth: $(OUT)/synth/synth.v
 floorplan: $(OUT)/floorplan/floorplan.odb
@@ -46,6 +46,7 @@ scan: $(OUT)/scan/scan.odb
 place: $(OUT)/place/placed.def
 cts: $(OUT)/cts/cts.odb
 route: $(OUT)/route/routed.def
+eco: $(OUT)/eco/eco.def
 final: $(OUT)/final/final.def
 gds: $(OUT)/final/final.gds
 views: $(OUT)/views/done
@@ -89,7 +90,7 @@ $(OUT)/scan/scan.odb: $(OUT)/scan/key $(OUT)/floorplan/floorplan.odb
 	$(call run,scan,flow/common/scan_swap.tcl)
 
 # Global placement, chains, repair and legal placement
-PLACE_INPUTS = flow/common/place.tcl flow/common/scan.tcl $(SDC_FILE) $(COMMON)
+PLACE_INPUTS = tools/pnr_parts.tcl flow/common/place.tcl flow/common/scan.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/place/key: FORCE
 	$(call key,$@,$(PLACE_INPUTS))
@@ -99,7 +100,7 @@ $(OUT)/place/placed.def: $(OUT)/place/key $(OUT)/scan/scan.odb
 	@test -s $(OUT)/place/placed.odb
 
 # Clock tree, with setup and hold repair at both corners
-CTS_INPUTS = flow/common/cts.tcl flow/common/corners.tcl flow/common/layers.tcl flow/common/scan.tcl tools/cts_options.tcl $(SDC_FILE) $(COMMON)
+CTS_INPUTS = tools/pnr_parts.tcl flow/common/cts.tcl flow/common/corners.tcl flow/common/layers.tcl flow/common/scan.tcl tools/cts_options.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/cts/key: FORCE
 	$(call key,$@,$(CTS_INPUTS))
@@ -109,7 +110,7 @@ $(OUT)/cts/cts.odb: $(OUT)/cts/key $(OUT)/place/placed.def
 	@grep -E "^(tns|wns|worst slack)" $(OUT)/cts/cts.log
 
 # Global route, repair, fill and detailed route
-ROUTE_INPUTS = flow/common/route.tcl flow/common/corners.tcl flow/common/layers.tcl $(SDC_FILE) $(COMMON)
+ROUTE_INPUTS = tools/pnr_parts.tcl tools/route_finish.tcl flow/common/route.tcl flow/common/corners.tcl flow/common/layers.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/route/key: FORCE
 	$(call key,$@,$(ROUTE_INPUTS))
@@ -118,13 +119,30 @@ $(OUT)/route/routed.def: $(OUT)/route/key $(OUT)/cts/cts.odb
 	$(call run,route,flow/common/route.tcl)
 	@grep -E "^(tns|wns|worst slack)|^route:" $(OUT)/route/route.log
 
+# Repair on extracted parasitics of the routed layout, for a level that asks
+# for it; the final stage then starts from its database
+ECO_INPUTS = flow/common/eco.tcl tools/eco_repair.tcl tools/pnr_parts.tcl flow/common/corners.tcl flow/common/layers.tcl $(SDC_FILE) $(COMMON)
+
+$(OUT)/eco/key: FORCE
+	$(call key,$@,$(ECO_INPUTS))
+
+$(OUT)/eco/eco.def: $(OUT)/eco/key $(OUT)/route/routed.def
+	$(call run,eco,flow/common/eco.tcl)
+	@grep -E "^(tns|wns|worst slack)|^eco:" $(OUT)/eco/eco.log
+
+ifeq ($(ECO_ROUNDS),)
+FINAL_FROM = route/routed
+else
+FINAL_FROM = eco/eco
+endif
+
 # Final database and DEF, extracted parasitics and timing at both corners
 FINAL_INPUTS = flow/common/final.tcl flow/common/corners.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/final/key: FORCE
 	$(call key,$@,$(FINAL_INPUTS))
 
-$(OUT)/final/final.def: $(OUT)/final/key $(OUT)/route/routed.def
+$(OUT)/final/final.def: $(OUT)/final/key $(OUT)/$(FINAL_FROM).def
 	$(call run,final,flow/common/final.tcl)
 	@grep -E "^(tns|wns|worst slack)|^final:" $(OUT)/final/final.log
 
@@ -235,7 +253,8 @@ $(OUT)/scan/scan.odb: export STAGE_IN = $(OUT)/floorplan/floorplan.odb
 $(OUT)/place/placed.def: export STAGE_IN = $(OUT)/scan/scan.odb
 $(OUT)/cts/cts.odb: export STAGE_IN = $(OUT)/place/placed.odb
 $(OUT)/route/routed.def: export STAGE_IN = $(OUT)/cts/cts.odb
-$(OUT)/final/final.def: export STAGE_IN = $(OUT)/route/routed.odb
+$(OUT)/eco/eco.def: export STAGE_IN = $(OUT)/route/routed.odb
+$(OUT)/final/final.def: export STAGE_IN = $(OUT)/$(FINAL_FROM).odb
 $(OUT)/views/done: export STAGE_IN = $(OUT)/final/final.odb
 IMAGE_DEF ?= $(OUT)/place/placed.def
 IMAGE_PNG ?= $(OUT)/place/placed.png

@@ -3,6 +3,10 @@
 export DESIGN_NAME = scatter_engine
 export PLATFORM = asap7
 
+# The top's stages run on eight threads, the slice's on the four of tools/flow.mk.
+# Results repeat exactly at a fixed count.
+THREADS = 8
+
 # Synthesis, with the slice as a timing view
 export SDC_FILE = constraints/scatter_engine.sdc
 export BLOCK = scatter_slice
@@ -50,6 +54,10 @@ export SOUTH_BAND_CELLS = u_reset_sync.hold_q[1]
 # beat FIFOs' output registers
 export PIN_REGISTERS = gen_relay[ u_ingress_dispatch.gen_fifo[
 export WEST_STRIP_UNITS = u_jtag_tap
+# The registers of the scan inputs stand at their pins on the west edge. Placed
+# by their loads, beside the slices' scan inputs at the column channels, their
+# input ports were 200 to 400 um away, over 400 ps late in func and capture.
+export WEST_STRIP_CELLS = scan_in_q[
 
 export MACRO_HALO = 0.54 0.54
 export TAP_DISTANCE = 25
@@ -115,6 +123,13 @@ export PLACE_DENSITY = 0.65
 export WIRE_RC_LAYERS = M4 M7
 export REPAIR_KEEPOUTS = column_channel0 column_channel1
 export PLACE_SETUP_REPAIR = 1
+# No buffering against switching neighbours, which no limit asks for. On the
+# second pass's netlist these cures split the relay wires that cross the
+# slices, and their buffers stood beside the column channels and in the west
+# strip. Without them the first global route had 3 gcell edges short instead
+# of 183 (137% at most instead of 152%), hold repair took 9,484 buffers instead
+# of 14,898, and setup on the global routes read -343 ps instead of -459.
+export NOISE_CURES = 0
 
 # Clock tree. The builder balances each slice's clock pin against the
 # insertion delay in its timing view, so the pins are reached early by that
@@ -160,6 +175,14 @@ export ROUTE_ALLOW_CONGESTION = 1
 # four iterations (13 minutes), so it stops after eight and leaves the rest
 # to the rule check.
 export ROUTE_END_ITERATION = 8
+# The router's own mending of what the iterations leave
+export ROUTE_FINISH = 1
+
+# Repair on the routed layout's extracted parasitics, in two rounds, before
+# the final stage. Setup repair on the global routes filled the junction of
+# the middle channel and the first column channel again (3 gcell edges short,
+# 140% at most) for 5 ps of worst slack, so the route stage repairs only hold.
+export ECO_ROUNDS = 2
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 

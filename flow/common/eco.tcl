@@ -1,0 +1,34 @@
+# Repair of the routed layout on its extracted parasitics: setup at the slow
+# corner, hold at both, and slew and load, with the changed nets routed again.
+source flow/common/corners.tcl
+read_db $::env(STAGE_IN)
+source tools/pnr_parts.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_propagated_clock [all_clocks]
+source flow/common/layers.tcl
+
+puts "eco: [[[ord::get_db_block] findMarkerCategory DRC] getMarkerCount] router violations before"
+# A layout with shorts gets no parasitics, and so no repair: it goes on to the
+# final stage as it is, and the log says so.
+if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+  puts "eco: no extraction, so no repair: $message"
+} else {
+  puts "eco: before repair"
+  report_tns
+  report_wns
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+  source tools/eco_repair.tcl
+  puts "eco: after repair"
+  report_tns
+  report_wns
+  report_worst_slack -min
+  report_checks -path_delay max -fields {slew cap fanout}
+  report_check_types -max_slew -max_capacitance -violators
+}
+drt::check_drc -output_file $::env(STAGE_DIR)/drc.rpt
+puts "eco: [[[ord::get_db_block] findMarkerCategory DRC] getMarkerCount] router violations after"
+write_db $::env(STAGE_DIR)/eco.odb
+write_def $::env(STAGE_DIR)/eco.def

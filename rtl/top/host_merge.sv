@@ -215,6 +215,7 @@ module host_merge
   logic                                low_clk;
   logic [LINE_WORD_W-1:0]              write_word;
   logic                                write_load;
+  (* keep *) logic [1:0][LINE_WORD_W-1:0] write_next;
   logic                                intake_clk;
   logic                                beat_clk;
   logic                                landing;
@@ -937,13 +938,19 @@ module host_merge
   // The write register loads through a multiplexer rather than a clock
   // gate. host_wr_ready comes at 65% of the period, and the tree stands any
   // gate of these 576 flops 190 to 260 ps ahead of them, which left the
-  // ready no time to reach the gate's enable.
-  assign write_load = write_free && (pair_full[pair_head] || landing);
+  // ready no time to reach the gate's enable. Its next value is worked out
+  // from registered state for both values of host_wr_ready, which then
+  // selects between them as the last gate before each flop, so that the
+  // ready drives only a buffer tree into 576 selects.
+  assign write_load = pair_full[pair_head] || landing;
+
+  always_comb begin
+    write_next[1] = write_load ? out_word : write_word;
+    write_next[0] = !host_wr_valid && write_load ? out_word : write_word;
+  end
 
   always_ff @(posedge clk) begin
-    if (write_load) begin
-      write_word <= out_word;
-    end
+    write_word <= write_next[host_wr_ready];
   end
 
   assign {host_wr_addr, write_merge, write_tag, host_wr_data} = write_word;

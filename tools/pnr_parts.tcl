@@ -2,6 +2,6 @@
 # NOISE_CURES = 0 turns off its buffering of nets against switching neighbours,
 # which no limit of the specification asks for: at the top it split the long
 # relay wires over the slices and put their buffers beside the column channels.
-if {[info exists ::env(NOISE_CURES)]} {
+if {[info exists ::env(NOISE_CURES)] && $::env(NOISE_CURES) ne ""} {
   set_signoff_parts -noise_cures $::env(NOISE_CURES)
 }

@@ -16,7 +16,10 @@ endif
 
 include tools/flow.mk
 include flow/common/platform.mk
+VARIABLES_BEFORE_CONFIG := $(.VARIABLES)
 include flow/$(LEVEL)/config.mk
+# The level's own settings, which a sub-make for another level must not inherit
+LEVEL_VARIABLES := $(filter-out $(VARIABLES_BEFORE_CONFIG) VARIABLES_BEFORE_CONFIG,$(.VARIABLES))
 
 OUT ?= build/$(LEVEL)
 PYTHON ?= python3
@@ -239,11 +242,12 @@ image:
 # The top always builds on the slice's current views, unless BLOCK_FIXED=1
 # keeps them as they stand, for a trial of the top beside work on the slice
 ifeq ($(LEVEL)$(BLOCK_FIXED),scatter_engine)
+# The block's stages run without the top's settings in their environment.
 $(BLOCK_LEF): FORCE
-	@$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=$(BLOCK) OUT=build/$(BLOCK) views
+	@env $(addprefix -u ,$(LEVEL_VARIABLES)) $(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=$(BLOCK) OUT=build/$(BLOCK) views
 
 $(BLOCK_GDS): FORCE
-	@$(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=$(BLOCK) OUT=build/$(BLOCK) gds
+	@env $(addprefix -u ,$(LEVEL_VARIABLES)) $(MAKE) --no-print-directory -f flow/common/stages.mk LEVEL=$(BLOCK) OUT=build/$(BLOCK) gds
 endif
 
 # Stage inputs between the stages

@@ -286,7 +286,8 @@ def engine_plan(sizes, instances):
     # and the FIFOs' controls along it, whichever needs more
     south_units = [f"{unit}." for unit in env_list("SOUTH_BAND_UNITS")]
     south_cells = area(south_units)
-    south_for_cells = south_cells / utilization / core_width
+    south_utilization = env_float("SOUTH_BAND_UTILIZATION") / 100 if os.environ.get("SOUTH_BAND_UTILIZATION") else utilization
+    south_for_cells = south_cells / south_utilization / core_width
     south_for_tracks = env_float("SOUTH_CROSSING_WIRES") / per_um
     south = max(south_for_cells, south_for_tracks)
 

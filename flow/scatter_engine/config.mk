@@ -33,6 +33,11 @@ export PLACE_GROWTH_PCT = 14
 # column boundary.
 export SOUTH_BAND_UNITS = u_ingress_dispatch
 export SOUTH_CROSSING_WIRES = 572
+# The south band's cells at half of its area. Sized at the channels' 60%, the
+# band of 23.76 um stood at 70% to 76% of its area between x = 192 and 384 um
+# once the tree and the repairs had added their buffers, and the detailed
+# route left 3,025 of its 3,146 violations there (flow of a86c750).
+export SOUTH_BAND_UTILIZATION = 50
 export NORTH_BAND_UNITS = u_host_merge
 export NORTH_CROSSING_WIRES = 632
 # Share of each layer's tracks left for those wires after local wiring,

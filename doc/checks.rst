@@ -44,7 +44,9 @@ the top's input stage register, which adds one bit to each length and no
 inversion.
 
 Before simulating, the script traces every chain in the netlist from its
-lockup latch back to ``scan_in`` through buffers and inverters. The order
+lockup latch back to ``scan_in`` through buffers, delay cells and inverters,
+the kit's clock inverters (``CKINVDC``) among them, which the repair on
+extracted wires of the third routed top put on two chains. The order
 must match the description flop for flop, every scan flop must be in exactly
 one chain, and the inversion count must agree. The description is what test
 engineering receives, so a layout that drifts from it fails here even when

@@ -76,8 +76,9 @@ def trace_chain(cells, drivers, chain):
             order.append(name)
             inversions += 1
             net = pins.get("SI", "")
-        elif re.match(r"(BUF|HB|INV)", master):
-            inversions += master.startswith("INV")
+        elif re.match(r"(BUF|HB|INV|CKINV)", master):
+            # Repair on extracted wires may take the kit's clock inverters (CKINVDC) for data
+            inversions += master.startswith(("INV", "CKINV"))
             net = pins.get("A", "")
         elif master.startswith("DFFHQN") and "scan_in_q" in name:
             # The top's input stage register ahead of the chain

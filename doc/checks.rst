@@ -207,7 +207,7 @@ Runs so far
 The first rows were run before any level had sign-off outputs or a final
 DEF, on the stages that existed: the RTL, both levels' synthesized netlists
 and their placed DEFs with stitched chains. The last rows are on the signed-off
-slice and the top's second routed pass. Each was also seen to fail on a broken copy
+slice and the top's third routed pass. Each was also seen to fail on a broken copy
 of its input. Before the slice RTL was written, a throw-away slice holding
 only the BIST controller, the seven wrappers and their macros stood in, and
 trial placements of a scratch slice and top served the layout scripts.
@@ -281,11 +281,14 @@ trial placements of a scratch slice and top served the layout scripts.
      - pass: insertion 247.5 to 289.4 ps and spread 42.0 ps at SS, 151.6 to
        179.2 ps and 27.6 ps at FF
    * - scan shift, engine
-     - the top's second routed pass (sign-off's final netlist from 4214d37)
+     - the top's third routed pass (sign-off's final netlist from 32eacef)
        with the signed-off slice, 108 chains
      - pass: every chain shifts, each one bit longer than its flops for the
-       input stage register (on the first pass chains 83, 88 and 100 failed,
-       whose input net kept its port's name)
+       input stage register; the structure check first failed chains 76 and
+       105, whose input inverter the eco stage had sized to a clock inverter
+       (``CKINVDCx20``), until 599d1df counted that cell as an inverter (on
+       the first pass chains 83, 88 and 100 failed, whose input net kept its
+       port's name)
    * - BIST
      - the same final netlists
      - pass, 42 of 42 clean, only ``u_slice3.u_tags`` with the fault
@@ -293,20 +296,24 @@ trial placements of a scratch slice and top served the layout scripts.
      - the same final netlists
      - pass
    * - flat timing
-     - the same, with sign-off's parasitics of both levels, 599,614
+     - the same, with sign-off's parasitics of both levels, 601,810
        instances
-     - fail: ``func`` SS setup -568.5 ps, FF hold -16.1 ps; ``shift`` SS
-       setup -493.1 ps (first pass -596.4, -17.7 and -535.0 ps)
+     - fail: ``func`` SS setup -165.4 ps, FF setup -6.5 ps and hold -6.8 ps;
+       ``shift`` SS setup -642.1 ps, ``rst_n`` into slice 2 (second pass
+       -568.5, -16.1 ps hold and -493.1 ps; first pass -596.4, -17.7 and
+       -535.0 ps)
    * - layout targets, top
-     - the second routed top
-     - fail: the south band is 23.76 um against 12 um, as it was on the
-       first pass, when this table missed it; hold buffers 6.14% of cell
-       area (7.91% on the first pass), aspect 1.503, SLVT 8.2% and every
-       channel and the west strip at most 11.664 um pass
+     - the third routed top
+     - fail: the south band is 28.08 um against 12 um (23.76 um on the first
+       two passes, when this table missed it on the first); hold buffers
+       6.21% of cell area (6.14% on the second pass, 7.91% on the first),
+       aspect 1.487, SLVT 9.4% and every channel and the west strip at most
+       11.664 um pass
    * - clock tree, top
-     - the second routed top with sign-off's parasitics
-     - fail: insertion 535.1 to 677.9 ps and spread 142.8 ps at SS, 330.3 to
-       446.7 ps and 116.4 ps at FF
+     - the third routed top with sign-off's parasitics
+     - fail: insertion 539.2 to 715.8 ps and spread 176.6 ps at SS, 343.7 to
+       471.6 ps and 127.9 ps at FF (second pass 535.1 to 677.9 ps and
+       142.8 ps at SS)
 
 .. list-table:: Broken inputs and stand-ins
    :header-rows: 1

@@ -121,7 +121,7 @@ status column gives the state at the commit that last touched this table.
      - Macro clock pins hang on the register tree after it is built, write
        masks are tied high, delay cells used where they beat buffers.
      - hold-buffer share measured after the first clock tree
-     - closed: hold buffers 5.08% of cell area in the signed-off slice, and 6.14% in the top's second routed pass (7.91% in its first), by the layout targets script
+     - closed: hold buffers 5.08% of cell area in the signed-off slice, and 6.21% in the top's third routed pass (6.14% in its second, 7.91% in its first), by the layout targets script
    * - R1
      - Message A leaves a partial line L in a busy slice, a flush follows,
        and message B rewrites L on an idle slice. The idle slice writes L

@@ -325,6 +325,36 @@ that rest on the macros' typical views are estimates.
      - 8% of the die over 115%, up to 152% (first global route)
      - 1,402
      - 188,347
+   * - top, trial: no noise cures
+     - top
+     - 2bd113e (working tree)
+     - global route
+     - -67.1
+     - -27.3
+     -
+     - 3 gcell edges short, up to 137% (first global route)
+     -
+     -
+   * - top, third pass before the band: noise cures, write register, scan inputs
+     - top
+     - a86c750
+     - detailed route
+     - -26.7
+     - -6.1
+     - -18.2
+     - no gcell edge short (first global route)
+     - 3,146 (3,084 after mending)
+     -
+   * - top, third routed pass: south band 28.08 um, eco stage
+     - top
+     - 32eacef
+     - eco, final, GDS, views, sign-off
+     - -179.6
+     - -202.5
+     - +1.8
+     - no gcell edge short (first global route)
+     - 0
+     - 188,336
 
 The top rows of aa89da3 and 6b9ff41 give the tree stage's own figures,
 with the built tree and estimated wires, and as overflow what stopped their
@@ -382,6 +412,10 @@ Records
 - ``top_second_pass.rst``: where the first pass's setup misses and hold
   buffers come from, an RTL trial on the host write register that was not
   kept, and the second routed pass with its whole sign-off run.
+- ``top_third_pass.rst``: why the relay wires went round the slices (the
+  router's noise cures), trials at placement and global route, the south
+  band sized at half its area, and the third routed pass, the first with no
+  router violation, with its whole sign-off run.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the figures that later runs of each level are held to.

@@ -8,25 +8,24 @@ array of structs. It is built in ASAP7 at 1.5625 GHz as a top level,
 macros, full scan, at-speed March C- BIST of every macro and an IEEE 1149.1
 TAP. The adapter carries one engine per port.
 
-![The routed top, 578 by 384 um: the six slices with the top's M7 over them, and the bands and channels between (drawn by make image with the routed DEF)](doc/layout.png)
+![The routed top, 578 by 389 um: the six slices with the top's M7 over them, and the bands and channels between (drawn by make image with the third pass's final DEF)](doc/layout.png)
 
 The slice is **signed off**: its whole sign-off run from 4b43c07, on the
 layout that the flow of that commit builds, passes all 27 checks in every
-mode (`runs/slice_signoff.rst`), with the same figures as the earlier runs.
-The engine is **not**: its second routed pass (flow of 9d24911) ends with
-1,402 router violations, its GDS holds 125 shorts, and it misses setup by
-568 ps at SS, so its whole sign-off run from 4214d37 passes 17 checks
-(structure, crossings, gate-level runs, equivalence, coverage, mutants and
-the drop among them), and the rest fail or, for four timing checks, ran out
-of time (`runs/top_second_pass.rst`). What is open
-stands in `signoff/pending`, and the table below gives each target against
-its latest measured figure.
+mode (`runs/slice_signoff.rst`), with the same figures as the earlier runs;
+the head's flow rebuilds that layout byte for byte.
+The engine is **not**: its third routed pass (flow of 32eacef) is the first
+with no router violation, clean LVS, DRC and routing in sign-off and
+extracted parasitics, but it misses setup by 183 ps at SS on the host and
+ingress ports' inputs, and 20 pins exceed the slew limit. Its whole sign-off
+run from 32eacef is given in `runs/top_third_pass.rst`. What is open stands
+in `signoff/pending`, and the table below gives each target against its
+latest measured figure.
 
-**RTL freeze** is declared at 683cfc7, the last commit that changed the RTL
-(testbench changes up to a4c07c6). From here on an RTL change needs a reason
-from a report, a review finding or a failing test, written in its commit.
-The top's timing may need such changes at the host port's ready input (see
-`signoff/pending`).
+**RTL freeze** was declared at 683cfc7. The one RTL change since, 2bd113e,
+has the host write register take its next value for both values of
+`host_wr_ready` from registered state, with the ready selecting last; its
+reason is the placed path in its commit message (-75.0 to -62.8 ps).
 
 ## Targets and results
 

@@ -352,7 +352,8 @@ def check_chains(check, layout, settings, description):
                 kind = master(component)
                 if (pin == "SI" and kind.startswith("SDFH")) or (pin == "D" and kind.startswith(("DLL", "DFFHQN"))):
                     ends.append((component, pin))
-                elif pin == "A" and kind.startswith(("BUF", "HB", "INV")):
+                elif pin == "A" and kind.startswith(("BUF", "HB", "INV", "CKINV")):
+                    # Repair may take the kit's clock inverters (CKINVDC) for data
                     todo.append(net_of.get((component, "Y")))
         return ends[0] if len(ends) == 1 else None
 
@@ -441,7 +442,7 @@ def reaches_pin(loads, net_of, net, target, master):
         if target in loads.get(net, []):
             return True
         # Through buffers, inverters and the input stage register
-        hops = [(c, "Y") for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(("BUF", "HB", "INV"))]
+        hops = [(c, "Y") for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(("BUF", "HB", "INV", "CKINV"))]
         hops += [(c, "QN") for c, p in loads.get(net, []) if c != "PIN" and p == "D" and master(c).startswith("DFFHQN")]
         if len(hops) != 1:
             return False
@@ -450,12 +451,15 @@ def reaches_pin(loads, net_of, net, target, master):
 
 
 def next_port(loads, net_of, net, port, master):
+    """Whether the net reaches the port through buffers, or inverters in pairs."""
+    inversions = 0
     for _ in range(200):
         if ("PIN", port) in loads.get(net, []):
-            return True
-        buffers = [c for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(("BUF", "HB"))]
+            return inversions % 2 == 0
+        buffers = [c for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(("BUF", "HB", "INV", "CKINV"))]
         if len(buffers) != 1:
             return False
+        inversions += master(buffers[0]).startswith(("INV", "CKINV"))
         net = net_of.get((buffers[0], "Y"))
     return False
 

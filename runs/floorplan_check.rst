@@ -37,3 +37,11 @@ It exited with 1. On the undamaged DEF only the chain length fails.
 A FAIL line states the rule, not what was found, so "u_data_lo pins face
 east" above reads as that rule failing. The keep-outs, utilization and layer
 rules were not damaged in this test.
+
+On the third routed top (flow of 32eacef) the check first failed five chain
+rules, six chains, 2,395 flops and 29 slice outputs, where the repairs had
+put the kit's clock inverters (``CKINVDC``) on scan paths and the trace did
+not pass them. From af3994a the trace passes them, and a slice's scan
+output may reach its port through inverters in pairs; the top then passes
+45 of 45. The new rule that an odd number of inverters fails a slice's
+output has not been seen to fail on a damaged layout.

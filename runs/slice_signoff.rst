@@ -113,6 +113,14 @@ second and third runs (setup +25.8 ps, hold +12.0 ps, drop 0.52%, 51.3 mW,
 26 of 30 and 15 of 20 mutants caught). CI's cached build of the slice was
 replaced by this one.
 
+A fifth whole run, ``make signoff-slice`` from aaa4764 (four jobs, 78
+minutes), went on the slice that the head's flow rebuilt once the stage
+scripts had changed for the top: its final DEF and views are byte for byte
+those of the fourth run, but its GDS was written again, with new time stamps
+in its headers, which the top's levels check does not accept without a run
+of the slice on it. The run passed all 27 checks with the same figures as the
+fourth (``runs/top_third_pass.rst``).
+
 .. list-table::
    :header-rows: 1
 

@@ -208,6 +208,100 @@ with ``make eco-top gds-top views-top`` on eight threads.
      - -215.3 ps, +23.8 ps (estimated wires)
      - -179.6 ps, +1.8 ps (extracted)
 
+Sign-off
+--------
+
+``make signoff-top`` ran from 32eacef on this layout, six jobs at a time, in
+2 hours 43 minutes, DRC on 453 windows and the four timing audits (each about
+an hour a mode) included, with no time-out at a patience of 6.
+
+::
+
+   SIGNOFF FAIL scatter_engine (not signed off): 17 passed; failed: routing, drc, lvs,
+     parasitics, sdc, constrained, exceptions, levels; open: slack, clocks, electrical, goals
+   FAIL  parasitics   3 of 4 items passed, 1800 s
+           fail pending/*: nothing fails under the pending row scatter_engine:parasitics: remove the row
+   OPEN  slack        67 of 84 items passed, 1819 s
+           fail setup/func/SS: -0.183 ns (at least 0), host_rd_ready to u_host_merge.host_rd_valid$_DFFE_PP_/D;
+             3708 of 89045 endpoints miss, by 191 ns in all
+   FAIL  lvs          7 of 8 items passed, 2354 s
+           fail pending/*: nothing fails under the pending row scatter_engine:lvs: remove the row
+   PASS  ir           2 of 2 items passed, 4354 s
+   FAIL  routing      6 of 7 items passed, 5338 s
+           fail pending/*: nothing fails under the pending row scatter_engine:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 7539 s
+           fail pending/*: nothing fails under the pending row scatter_engine:drc: remove the row
+           note: 1699109 markers lie in 20 rules that stock blocks break too, and are not judged
+   OPEN  clocks       29 of 32 items passed, 9658 s
+           fail port_skew/func/SS/clk: 0.034509 ns (at most 0.032), scan_in_q[4]$_DFF_P_/CLK at 0.594,
+             mean 0.6285; 32 of 2326 port registers over
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail scatter_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second pass (4214d37)
+     - third pass (32eacef)
+   * - routing, DRC, LVS, parasitics
+     - open: 1,762 findings, 7 rules, 125 shorts and 1 open, 1 net
+     - pass (each fails only on its pending row, now removed)
+   * - sdc, constrained, exceptions
+     - time-out
+     - pass (each fails only on its pending row, now removed)
+   * - clocks
+     - time-out
+     - open: port skew 34.5 ps against 32 at SS (32 registers); clock-pin
+       slew 53.6 ps against 60 at TT
+   * - setup at SS, func
+     - -567.7 ps, 3,944 endpoints, 277.2 ns
+     - -183.0 ps, 3,708 endpoints, 191 ns
+   * - setup at TT and FF, func
+     - -334.9 ps, -280.9 ps
+     - -71.8 ps, -13.2 ps
+   * - hold at FF
+     - -8.2 ps
+     - +1.4 ps, every mode
+   * - shift: setup, output setup at SS
+     - -323.8 ps
+     - -374.7 ps (``rst_n``), -578.6 ps (``scan_out[78]``)
+   * - slew at SS
+     - 336 pins, 1.154 ns at worst; 5 over their load
+     - 20 pins, 418 ps at worst; none over its load
+   * - drop, VDD and VSS
+     - 1.36%, 1.43%
+     - 0.48%, 0.48%
+   * - gate-level runs, equivalence, coverage, mutants
+     - 24 of 24; pass; 99.5% and 98.9%; 90% and 85%
+     - 24 of 24; pass; 99.5% and 98.9%; 27 of 30 and 17 of 20
+   * - levels
+     - pass
+     - fail: the slice's GDS had been written again
+
+The slice's GDS is written by KLayout with the time of writing in its
+library and structure headers, so redoing the slice's final stage (to clear
+the eco stage that the top's make had run on it, a86c750) gave a GDS whose
+bytes differ from the judged one in 576 places, all time stamps, while its
+DEF and views are those of the signed-off slice byte for byte. The levels
+check asks for a run of the slice on the same GDS; ``make signoff-slice``
+was run again on it from aaa4764 (four jobs,
+78 minutes): ``SIGNOFF PASS scatter_slice: 27 passed``, with
+setup +25.8 ps at SS, hold +12.0 ps at FF, 51.3 mW and the other figures of
+its earlier runs, so ``runs/signoff.csv`` did not change. A run of the
+top's levels check alone then passed::
+
+   $ signoff run signoff/scatter_engine.toml --only levels --out build/signoff/engine_levels
+   PASS  levels       1 of 1 items passed, 16 s
+
+Own checks on this layout: every one of the 108 chains shifts through the
+final netlists (after 599d1df, see ``doc/checks.rst``), netlist BIST passes
+all 42 macros and finds the faulty one, the four-state reset check passes,
+and hold buffers take 6.21% of the cell area. Flat timing (func SS setup
+-165.4 ps, FF hold -6.8 ps, shift SS -642.1 ps), the clock tree (539.2 to
+715.8 ps, spread 176.6 ps at SS) and the south band's 28.08 um fail and are
+listed in ``signoff/pending``.
+
 Where the top's setup misses stand now
 --------------------------------------
 

@@ -10,15 +10,20 @@ TAP. The adapter carries one engine per port.
 
 ![The routed top, 578 by 389 um: the six slices with the top's M7 over them, and the bands and channels between (drawn by make image with the third pass's final DEF)](doc/layout.png)
 
-The slice is **signed off**: its whole sign-off run from 4b43c07, on the
-layout that the flow of that commit builds, passes all 27 checks in every
-mode (`runs/slice_signoff.rst`), with the same figures as the earlier runs;
-the head's flow rebuilds that layout byte for byte.
+The slice is **signed off**: its whole sign-off run from aaa4764, on the
+layout that the head's flow builds (its DEF and views byte for byte those of
+4b43c07's signed-off run, its GDS written again with new time stamps),
+passes all 27 checks in every mode with the same figures
+(`runs/slice_signoff.rst`, `runs/top_third_pass.rst`).
 The engine is **not**: its third routed pass (flow of 32eacef) is the first
 with no router violation, clean LVS, DRC and routing in sign-off and
 extracted parasitics, but it misses setup by 183 ps at SS on the host and
 ingress ports' inputs, and 20 pins exceed the slew limit. Its whole sign-off
-run from 32eacef is given in `runs/top_third_pass.rst`. What is open stands
+run from 32eacef (2 h 43 min) passes 17 checks and fails or leaves open
+slack, clocks (port skew), electrical and the first-field goal; its other
+failures are pending rows that the run showed to be passing, now removed,
+and the levels check, which passed in a run of its own once the slice's
+run had judged its rewritten GDS (`runs/top_third_pass.rst`). What is open stands
 in `signoff/pending`, and the table below gives each target against its
 latest measured figure.
 
@@ -29,8 +34,8 @@ reason is the placed path in its commit message (-75.0 to -62.8 ps).
 
 ## Targets and results
 
-Slice figures are from its signed-off run from 4b43c07; top figures from the
-flow of 9d24911 and its whole sign-off run from 4214d37 unless another run
+Slice figures are from its signed-off runs from 4b43c07 and aaa4764 (the same figures); top figures from the
+flow of 32eacef and its whole sign-off run from 32eacef unless another run
 is named. The
 SRAM timing and power rest on typical-only macro views, so figures that depend
 on them are estimates.
@@ -38,29 +43,29 @@ on them are estimates.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, slice | 640 ps at SS, 5% OCV, every mode | setup +25.8 ps (SS), hold +12.0 ps (FF), all four modes pass | slice sign-off |
-| core clock, top | 640 ps at SS, 5% OCV | placed WNS -75.0 ps with ideal clocks; -161.4 ps after the tree stage; sign-off setup -567.7 ps at SS and hold -8.2 ps at FF (missed) | top `place`, `cts` stages, top sign-off |
-| port budgets, uncertainty, modes | 45%, 65%, 40%; 19/8 ps; four modes | slice passes sign-off's sdc, constrained and exceptions checks; the top's audit of them ran past its time limit (`runs/top_second_pass.rst`) | slice and top sign-off |
+| core clock, top | 640 ps at SS, 5% OCV | placed WNS -42.9 ps with ideal clocks (-26.7 ps on the flow of a86c750, whose south band did not route); -118.9 ps after the tree stage; -179.6 ps in the final stage; sign-off setup -183.0 ps at SS, -13.2 ps at FF, hold passes in every mode (missed) | top `place`, `cts`, `final` stages, top sign-off |
+| port budgets, uncertainty, modes | 45%, 65%, 40%; 19/8 ps; four modes | both levels pass sign-off's sdc, constrained and exceptions checks; the top's port registers miss the 32 ps port skew at SS by 2.5 ps (32 of 2,326, the scan input registers) | slice and top sign-off |
 | line rate | a beat every cycle | `line_rate_pct` 100 | `test=line_rate` |
 | first-field latency | at most 18 cycles | bench 24 (missed: it counts to the first line's completion); a probe trace of the RTL puts the first field in the open line after 17 cycles for a loaded layout and 15 for a held one | `test=latency`, `signoff/pending` |
 | slice utilization | 62% | core sized for 61.9%; 61% routed (cells, taps and macros) | floorplan, slice `final` stage |
-| top channels | at most 12 um | middle 10.80 um, columns 11.66 um, west strip 11.66 um; the south band, 23.76 um, fails the plan's 12 um for every region | floorplan and layout targets checks |
-| outline | about 3:2 | 578.0 by 384.5 um, 1.50:1 | top floorplan |
-| routing | slice M1 to M6, top to M7, no router violations | slice 0 violations, DRC clean; top 1,402 violations after an eight-iteration route, 7 DRC rules broken (missed) | slice sign-off, top `final` stage, top sign-off |
-| static drop | 0.6% slice, 1.8% top | slice 0.52%; top 1.36% on VDD and 1.43% on VSS (estimates, typical macro views) | slice and top sign-off |
-| power at the workload | | slice 51.3 mW, of which the macros 34.0 mW; engine 352.8 mW (estimates) | slice and top sign-off |
+| top channels | at most 12 um | middle 10.80 um, columns 11.66 um, west strip 11.66 um; the south band, 28.08 um, fails the plan's 12 um for every region | floorplan and layout targets checks |
+| outline | about 3:2 | 578.0 by 388.8 um, 1.49:1 | top floorplan |
+| routing | slice M1 to M6, top to M7, no router violations | both levels 0 violations; sign-off's routing, DRC (the top on 453 of its 2,262 windows) and LVS pass at both levels | slice sign-off, top `final` stage, top sign-off |
+| static drop | 0.6% slice, 1.8% top | slice 0.52%; top 0.48% on VDD and VSS (estimates, typical macro views) | slice and top sign-off |
+| power at the workload | | slice 51.3 mW, of which the macros 34.0 mW; the top's run from 32eacef reports 43.9 mW, with its levels check failing, and the run from 4214d37, whose levels check passed, 352.8 mW (estimates) | slice and top sign-off |
 | scan chains | at most 1,500 flops, within 5% | slice 12 of 1,331 to 1,332; top 36 of 1,197 to 1,198, each after its input stage register | flow logs |
-| testbench | BENCH PASS | 12 of 12 runs | sign-off's bench check |
+| testbench | BENCH PASS | 12 of 12 runs; gate-level 24 of 24 on the top's netlists | sign-off's bench and gatesim checks |
 | coverage | 90% lines and branches | slice 99.5% and 98.9%; engine 99.5% and 98.9% | slice and top sign-off |
-| mutants | 26 of 30, 14 of 20 | slice 26 of 30 and 15 of 20; engine 90% and 85% | slice and top sign-off |
+| mutants | 26 of 30, 14 of 20 | slice 26 of 30 and 15 of 20; engine 27 of 30 and 17 of 20 | slice and top sign-off |
 | equivalence | last netlist equal to RTL | both levels proved in their sign-off runs and in CI | slice and top sign-off, `make ci` |
-| instances | about 50,000 a slice, 35,000 top | synthesized 61,321 a slice and 88,460 at the top | slice and top sign-off, `runs/synthesis.rst` |
+| instances | about 50,000 a slice, 35,000 top | synthesized 61,321 a slice and 90,633 at the top | slice and top sign-off, `runs/synthesis.rst` |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow of both levels at full size through detailed routing, the floorplan, flow and early checks and the equivalence proofs |
-| `make flow` | synthesis, floorplan, scan, placement, clock tree and routing of both levels; the slice on to GDS and views |
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow of both levels at full size through detailed routing (the top through its eco stage), the floorplan, flow and early checks and the equivalence proofs |
+| `make flow` | synthesis, floorplan, scan, placement, clock tree and routing of both levels, and the top's eco stage; the slice on to GDS and views |
 | `make gds-top`, `make handoff` | the top's GDS with the slice's merged; GDS, LEF, Liberty, netlist, SPEF and SDC of each level under `build/handoff` |
 | `make signoff-slice`, `make signoff-top`, `make signoff` | whole sign-off runs, and with `signoff` the project's own checks after them |
 | `make model` | the two Murphi models of the ordering protocol and the write-combine pipeline (outside CI; needs Debian's `rumur`) |

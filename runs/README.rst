@@ -361,7 +361,9 @@ with the built tree and estimated wires, and as overflow what stopped their
 global route (``top_first_tree.rst``). The routed top of 9060323 has no
 extracted parasitics, so its WNS and hold are on estimated wires
 (``top_signoff.rst``), and so has the second pass of 9d24911
-(``top_second_pass.rst``). "After 96efd6d" is the working tree of that commit with RTL changes that
+(``top_second_pass.rst``). The third pass of 32eacef gives the final
+stage's figures on extracted wires; the row of a86c750 gives its placement's,
+since its route did not finish (``top_third_pass.rst``). "After 96efd6d" is the working tree of that commit with RTL changes that
 were not yet committed. For 475affc the slice has 74,187 cells from synthesis and a die of 172.8 um by
 170.64 um at 62% planned (58% placed), and the top 77,739 cells and a die of
 554.688 um by 403.92 um. ``make flow`` took both levels from synthesis to

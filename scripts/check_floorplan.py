@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from sim_common import INVERTERS, REPEATERS
+
 def package_count(expression, package):
     """A count of the settings, as an expression of the RTL package's parameters."""
     with open(package) as text:
@@ -352,8 +354,7 @@ def check_chains(check, layout, settings, description):
                 kind = master(component)
                 if (pin == "SI" and kind.startswith("SDFH")) or (pin == "D" and kind.startswith(("DLL", "DFFHQN"))):
                     ends.append((component, pin))
-                elif pin == "A" and kind.startswith(("BUF", "HB", "INV", "CKINV")):
-                    # Repair may take the kit's clock inverters (CKINVDC) for data
+                elif pin == "A" and kind.startswith(REPEATERS):
                     todo.append(net_of.get((component, "Y")))
         return ends[0] if len(ends) == 1 else None
 
@@ -442,7 +443,7 @@ def reaches_pin(loads, net_of, net, target, master):
         if target in loads.get(net, []):
             return True
         # Through buffers, inverters and the input stage register
-        hops = [(c, "Y") for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(("BUF", "HB", "INV", "CKINV"))]
+        hops = [(c, "Y") for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(REPEATERS)]
         hops += [(c, "QN") for c, p in loads.get(net, []) if c != "PIN" and p == "D" and master(c).startswith("DFFHQN")]
         if len(hops) != 1:
             return False
@@ -456,10 +457,10 @@ def next_port(loads, net_of, net, port, master):
     for _ in range(200):
         if ("PIN", port) in loads.get(net, []):
             return inversions % 2 == 0
-        buffers = [c for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(("BUF", "HB", "INV", "CKINV"))]
+        buffers = [c for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(REPEATERS)]
         if len(buffers) != 1:
             return False
-        inversions += master(buffers[0]).startswith(("INV", "CKINV"))
+        inversions += master(buffers[0]).startswith(INVERTERS)
         net = net_of.get((buffers[0], "Y"))
     return False
 

@@ -12,6 +12,11 @@ BUILD = ROOT / "build" / "checks"
 LEVELS = ("scatter_slice", "scatter_engine")
 FLAVOURS = ("R", "L", "SL")
 MACROS = ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_256x32", "fakeram7_64x256")
+# Cells that repair puts on a scan path, passed through by the chain traces:
+# buffers, delay cells and inverters, the kit's clock inverters (CKINVDC)
+# among them, which repair also takes for data
+REPEATERS = ("BUF", "HB", "INV", "CKINV")
+INVERTERS = ("INV", "CKINV")
 
 
 class CheckError(Exception):

@@ -76,9 +76,8 @@ def trace_chain(cells, drivers, chain):
             order.append(name)
             inversions += 1
             net = pins.get("SI", "")
-        elif re.match(r"(BUF|HB|INV|CKINV)", master):
-            # Repair on extracted wires may take the kit's clock inverters (CKINVDC) for data
-            inversions += master.startswith(("INV", "CKINV"))
+        elif master.startswith(common.REPEATERS):
+            inversions += master.startswith(common.INVERTERS)
             net = pins.get("A", "")
         elif master.startswith("DFFHQN") and "scan_in_q" in name:
             # The top's input stage register ahead of the chain

@@ -202,6 +202,111 @@ if {[info exists ::env(PIN_REGISTERS)]} {
   puts "place: [llength $pinned] registers stand at their block pins"
 }
 
+# Register rows
+# A wide register whose every bit waits on one input port stands in name
+# order in the top rows of its box, over the share of each row that the plan
+# gives, with the gate that makes each bit's next value beside its flop, so
+# that the port's tree spans the box rather than the edge. They stay put
+# through global placement.
+if {[info exists register_rows]} {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach entry $register_rows {
+    lassign $entry name prefixes x0 y0 x1 y1 fill
+    set x0 [expr {round($x0 * $dbu)}]
+    set x1 [expr {round($x1 * $dbu)}]
+    set members {}
+    set width 0
+    foreach inst [$block getInsts] {
+      set plain [string map {\\ {}} [$inst getName]]
+      if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach prefix $prefixes {
+        set low 0
+        set high inf
+        regexp {^(.*\[)(\d+):(\d+)\]$} $prefix -> prefix low high
+        if {[string first $prefix $plain] != 0} {
+          continue
+        }
+        if {[string index $prefix end] eq "\["
+            && !([regexp {^(\d+)\]} [string range $plain [string length $prefix] end] -> bit]
+                 && $bit >= $low && $bit <= $high)} {
+          continue
+        }
+        lappend members [list $plain $inst]
+        incr width [[$inst getMaster] getWidth]
+        break
+      }
+    }
+    if {[llength $members] == 0} {
+      error "place: register rows $name hold nothing"
+    }
+
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] >= round($y0 * $dbu) && [$box yMax] <= round($y1 * $dbu)} {
+        lappend rows [$box yMin]
+      }
+    }
+    set rows [lsort -integer -decreasing -unique $rows]
+    set count [expr {int(ceil($width / $fill / ($x1 - $x0)))}]
+    if {$count > [llength $rows]} {
+      error "place: register rows $name need $count rows, the box has [llength $rows]"
+    }
+    set taken {}
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+
+    set members [lsort -dictionary -index 0 $members]
+    set per_row [expr {int(ceil(double([llength $members]) / $count))}]
+    for {set r 0} {$r < $count} {incr r} {
+      set y [lindex $rows $r]
+      set row_members [lrange $members [expr {$r * $per_row}] [expr {($r + 1) * $per_row - 1}]]
+      set pitch [expr {double($x1 - $x0) / [llength $row_members]}]
+      set cursor $x0
+      set i 0
+      foreach member $row_members {
+        set inst [lindex $member 1]
+        set size [[$inst getMaster] getWidth]
+        set x [expr {max($cursor, round($x0 + $i * $pitch) / $site_width * $site_width)}]
+        foreach span [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]] {
+          lassign $span low high
+          if {$x < $high && $x + $size > $low} {
+            set x [expr {($high + $site_width - 1) / $site_width * $site_width}]
+          }
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend pinned $inst
+        set cursor [expr {$x + $size}]
+        incr i
+
+        # Next value's gate
+        set driver {}
+        set net [[$inst findITerm D] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver ne "" && [$net getITermCount] == 2 && ![$driver isFixed]
+            && [[$driver getMaster] getType] eq "CORE"} {
+          $driver setLocation $cursor $y
+          $driver setPlacementStatus FIRM
+          lappend pinned $driver
+          set cursor [expr {$cursor + [[$driver getMaster] getWidth]}]
+        }
+      }
+    }
+    puts "place: [llength $members] registers of $name in $count rows"
+  }
+}
+
 # Wire estimates of the level's long runs
 if {[info exists ::env(WIRE_RC_LAYERS)]} {
   set_wire_rc -signal -layers $::env(WIRE_RC_LAYERS)

@@ -73,7 +73,10 @@ def main():
     if missing or unmatched:
         sys.exit(f"gds: no layout for {', '.join(missing + unmatched)}")
 
-    layout.write(args.out)
+    # Without the time of writing in the headers, so that a rerun gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     cells = sum(1 for _ in top.each_inst())
     print(f"gds: {design}, {cells} instances in the top cell, {len(used & drawn)} kit cells, "
           f"{len(emptied)} empty macros ({', '.join(emptied)}), unit {layout.dbu} um")

@@ -37,6 +37,8 @@ if {$sdc_mode in {func bist}} {
 if {$sdc_mode eq "shift"} {
     # Shift runs with the reset synchronizers bypassed; scan_en stays free, so its own paths are timed.
     set_case_analysis 1 [get_ports test_mode]
+    # The tester holds the reset inactive through shift as through capture, so the bypassed reset carries no transition.
+    set_case_analysis 1 [get_ports rst_n]
 }
 if {$sdc_mode eq "capture"} {
     # Capture pulses are functional cycles of the scan flops.
@@ -60,6 +62,8 @@ if {![info exists sdc_views] || !$sdc_views} {
 }
 set_load 10 [get_ports -filter "direction == output" host_*]
 set_load 5 [get_ports -filter "direction == output" {in_* scan_out* tdo}]
+# The cells' own slew limit at the outputs as well. A chain can end far from its scan_out pin, and only hold is timed there outside shift.
+set_max_transition 320 [all_outputs]
 
 # Port budgets, from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl

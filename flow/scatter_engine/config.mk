@@ -59,12 +59,6 @@ export SOUTH_BAND_CELLS = u_reset_sync.hold_q[1]
 # beat FIFOs' output registers
 export PIN_REGISTERS = gen_relay[ u_ingress_dispatch.gen_fifo[
 export WEST_STRIP_UNITS = u_jtag_tap
-# The host write register's data flops, in rows over 200 um of the merge
-# strip east of host_wr_ready's pin
-export WRITE_REGISTER_CELLS = u_host_merge.write_word[0:511]
-export WRITE_REGISTER_SPAN = 200
-export WRITE_REGISTER_ROWS = 8
-export WRITE_REGISTER_FILL = 0.5
 # The registers of the scan inputs stand at their pins on the west edge. Placed
 # by their loads, beside the slices' scan inputs at the column channels, their
 # input ports were 200 to 400 um away, over 400 ps late in func and capture.

@@ -176,10 +176,12 @@ export ROUTE_REPAIR = hold
 # channel at the first column boundary (138% at most), which the detailed
 # router is left to resolve.
 export ROUTE_ALLOW_CONGESTION = 1
-# The detailed route of that pass stalled at about 12,000 violations after
-# four iterations (13 minutes), so it stops after eight and leaves the rest
-# to the rule check.
-export ROUTE_END_ITERATION = 8
+# The detailed route of the first pass stalled at about 12,000 violations
+# after four iterations, so it stops after 24 at most and leaves the rest to
+# the rule check. Stopped after eight, a trial that placed the host write
+# register in rows still had 105 violations, still falling, and with more
+# iterations it ended with none.
+export ROUTE_END_ITERATION = 24
 # The router's own mending of what the iterations leave
 export ROUTE_FINISH = 1
 

@@ -688,6 +688,9 @@ the register of each top chain as its input stage.
      - 0
      - BIST
 
+The tester holds ``rst_n`` high through shift and capture, and ``test_mode``
+high through both, so the bypassed reset does not change during a scan test.
+
 Memory BIST
 ~~~~~~~~~~~
 

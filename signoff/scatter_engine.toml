@@ -76,12 +76,6 @@ reason = "the reset pin, asserted asynchronously, enters the top and each slice 
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets straight from the pin"
-
-[[crossing]]
-scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 reset: clears the TAP and the tck side of mbist_top asynchronously, and is released while tck is quiet"
 

@@ -143,7 +143,12 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export CTS_WIRE_LAYER = M5
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
-export CTS_MAX_SKEW = 25
+# The builder's own report advised a skew limit of about 78 ps: at 25 ps it
+# kept 67 ps back for what cells, legalizing and routing may add, which took
+# up the whole limit. With 78 ps the top's final database timed at -179.2 ps
+# and TNS -168.2 ns at SS, against -201.9 ps and -274.4 ns, with 13,308 hold
+# buffers on the global routes instead of 15,699.
+export CTS_MAX_SKEW = 78
 export CTS_MAX_SLEW = 60
 # Trunks on M5 to M7, with tree cells at most 150 um apart. With the clock
 # nets on the signal range alone, the top's registers were reached at a

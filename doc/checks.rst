@@ -315,6 +315,34 @@ trial placements of a scratch slice and top served the layout scripts.
        471.6 ps and 127.9 ps at FF (second pass 535.1 to 677.9 ps and
        142.8 ps at SS)
 
+The fourth routed top (flow of e2e7571), with sign-off's netlists and
+parasitics from its whole run:
+
+.. list-table:: Fourth routed top
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, engine
+     - pass: 108 chains, the top's 36 of 1,198 and 1,199 bits with their
+       input stage register
+   * - scan shift, slice
+     - pass, as before (the slice is unchanged)
+   * - BIST
+     - pass, 42 of 42 clean, only ``u_slice3.u_tags`` with the fault
+   * - reset
+     - pass
+   * - flat timing
+     - fail: ``func`` SS setup -199.6 ps, FF setup -0.8 ps and hold -8.6 ps;
+       ``shift`` SS setup -191.7 ps on five scan outputs (``scan_out[90]``
+       the worst), with ``rst_n`` now held in shift
+   * - layout targets, top
+     - fail: the south band of 28.08 um; hold buffers 5.97% of cell area
+       (19,938 cells), SLVT 7.0% and every channel pass
+   * - clock tree, top
+     - fail: insertion 507.7 to 661.8 ps and spread 154.2 ps at SS, 318.4 to
+       442.7 ps and 124.3 ps at FF
+
 .. list-table:: Broken inputs and stand-ins
    :header-rows: 1
 

@@ -355,6 +355,39 @@ that rest on the macros' typical views are estimates.
      - no gcell edge short (first global route)
      - 0
      - 188,336
+   * - top, write register's data flops in rows east of the handshake pins (not kept)
+     - top
+     - 5e25ad9 with 24 route iterations
+     - placement
+     - -14.2
+     - -0.6
+     - -16.8
+     -
+     -
+     -
+   * - the same, routed
+     - top
+     - 5e25ad9 with 24 route iterations
+     - eco, final
+     - -215.3
+     - -302.3
+     - +0.7
+     - no gcell edge short (1,110 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 188,706
+   * - top, fourth routed pass: shift and output-slew constraints, 24 route
+       iterations
+     - top
+     - 3496134
+     - eco, final, GDS, views, sign-off
+     - -177.3
+     - -236.1
+     - +6.4
+     - no gcell edge short (110 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 188,580
 
 The top rows of aa89da3 and 6b9ff41 give the tree stage's own figures,
 with the built tree and estimated wires, and as overflow what stopped their
@@ -418,6 +451,10 @@ Records
   router's noise cures), trials at placement and global route, the south
   band sized at half its area, and the third routed pass, the first with no
   router violation, with its whole sign-off run.
+- ``top_fourth_pass.rst``: trials on the host write register's tree at
+  placement, the rows that met the placed target and lost it routed, where
+  the routed top loses its time (clock skew and hold buffers), trials on the
+  clock tree, and the fourth routed pass with its whole sign-off run.
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds
 the figures that later runs of each level are held to.

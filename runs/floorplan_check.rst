@@ -43,5 +43,16 @@ rules, six chains, 2,395 flops and 29 slice outputs, where the repairs had
 put the kit's clock inverters (``CKINVDC``) on scan paths and the trace did
 not pass them. From af3994a the trace passes them, and a slice's scan
 output may reach its port through inverters in pairs; the top then passes
-45 of 45. The new rule that an odd number of inverters fails a slice's
-output has not been seen to fail on a damaged layout.
+45 of 45.
+
+The rule that an odd number of inverters fails a slice's output was then
+damaged on purpose. In a copy of the routed DEF of the flow of 3496134, the
+port buffer between slice 0's ``scan_out[0]`` and the top's ``scan_out[0]``
+was made an inverter of the same drive (``BUFx2`` to ``INVx2``):
+
+::
+
+   check_floorplan: scatter_engine: FAIL chains: every slice chain on top ports of its own (u_slice0 to scan_out[0], and 0 more)
+   check_floorplan: scatter_engine: 44 passed, 1 failed
+
+The undamaged DEF passes 45 of 45.

@@ -121,6 +121,16 @@ in its headers, which the top's levels check does not accept without a run
 of the slice on it. The run passed all 27 checks with the same figures as the
 fourth (``runs/top_third_pass.rst``).
 
+A sixth whole run, ``make signoff-slice`` from 795f8d3 (four jobs, 62
+minutes), went on the same DEF and views with a GDS written for the first
+time without time stamps (``gds.py``), so that a later rebuild of the slice
+gives the same bytes and the top's levels check keeps matching. It passed
+all 27 checks with the same figures and the same nine surviving mutants
+(``SIGNOFF PASS scatter_slice: 27 passed``). The slice was rebuilt after
+the run, once the place stage's scripts had changed and changed back for a
+trial at the top, and its DEF and GDS came out the same to the byte (GDS
+sha256 ``53f7337c``).
+
 .. list-table::
    :header-rows: 1
 

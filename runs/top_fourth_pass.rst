@@ -282,3 +282,122 @@ built on the slice's unchanged views, eight threads.
 The eco stage's hold repair is now what costs the routed top most: before
 it the extracted layout read -128.4 ps and TNS -36.4 ns, after it -170.1 ps
 and -165.2 ns, with hold met.
+
+Sign-off
+--------
+
+``make signoff-top`` ran from e2e7571 on this layout, six jobs at a time, in
+2 hours 27 minutes. A first run from df45556 on the layout of 3496134 was
+stopped after 20 minutes, once the skew limit had been taken; it had failed
+the crossings check on a reset entry for the test modes that matched
+nothing once ``rst_n`` was held in shift too, and that entry was removed
+(64aa535).
+
+::
+
+   SIGNOFF FAIL scatter_engine (not signed off): 25 passed; failed: clocks; open: slack, electrical, goals
+   OPEN  slack        73 of 84 items passed, 1706 s
+           fail setup/func/SS: -0.20123 ns (at least 0), u_reset_sync.rst_later$_DFF_P_/QN to
+             gen_relay[2].credit_q[1]$_DFF_P_/D; 2703 of 89045 endpoints miss, by 156.7 ns in all
+           fail setup/shift/SS: -0.048743 ns (at least 0), u_slice1/bist_fail[6] to u_mbist_top.fail_q[13]$_DFFE_PN0P_/D
+           fail output_setup/shift/SS: -0.10396 ns (at least 0), scan_lockup_90/Q to scan_out[90]; 5 of 748 endpoints miss
+   OPEN  electrical   13 of 25 items passed, 1684 s
+           fail slew/func/SS: 52 pins over; worst host_wr_be[3] 0.539 ns (at most 0.32)
+   FAIL  clocks       32 of 33 items passed, 8805 s
+           fail pending/*: nothing fails under the pending row scatter_engine:clocks: remove the row
+   PASS  levels       1 of 1 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - third pass (32eacef)
+     - fourth pass (e2e7571)
+   * - setup at SS, func
+     - -183.0 ps, 3,708 endpoints, 191 ns
+     - -201.2 ps, 2,703 endpoints, 156.7 ns
+   * - setup at TT and FF, func
+     - -71.8 ps, -13.2 ps
+     - -69.9 ps, -16.0 ps
+   * - hold at FF
+     - +1.4 ps, every mode
+     - +5.0 ps, every mode
+   * - shift: setup, output setup at SS
+     - -374.7 ps (``rst_n``), -578.6 ps (``scan_out[78]``)
+     - -48.7 ps (11 BIST fail flags into ``mbist_top``), -104.0 ps (five
+       scan outputs)
+   * - slew at SS
+     - 20 pins, 418 ps at worst
+     - 52 pins, 539 ps at worst: 31 ``host_wr_be`` outputs and 21 cell pins
+   * - port skew at SS, TT, FF
+     - 34.5 ps (32 registers over 32 ps), TT and FF pass
+     - 24.8, 28.2 and 30.8 ps, none over
+   * - clock-pin slew at TT
+     - 53.6 ps
+     - 58.4 ps (at most 60)
+   * - drop, VDD and VSS
+     - 0.48%, 0.48% (levels failing, so the slices counted little power)
+     - 1.37%, 1.43%
+   * - power at the workload
+     - 43.9 mW (levels failing)
+     - 352.2 mW (estimate)
+   * - routing, DRC (453 windows), LVS, crossings, sdc, constrained,
+       exceptions, levels
+     - pass, apart from stale pending rows and the rewritten slice GDS
+     - pass
+   * - gate-level runs, equivalence, coverage, mutants
+     - 24 of 24; pass; 99.5% and 98.9%; 27 of 30 and 17 of 20
+     - the same
+
+By start and end, from the run's timing facts (func, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - worst (ps)
+   * - ``host_wr_ready``
+     - ``write_word``
+     - 575
+     - -155.2
+   * - ``host_rd_ready``
+     - read register and skid
+     - 66
+     - -161.9
+   * - ``host_rsp_data``
+     - intake register
+     - 512
+     - -110.6
+   * - relays
+     - request queues
+     - 163
+     - -115.8
+   * - queue heads and read flags
+     - lock table and candidate addresses
+     - 395
+     - -84.2
+   * - ``in_data``
+     - head and skid registers
+     - 546
+     - -89.5 (the opcode decode into ``head_data_message``)
+   * - ``u_reset_sync.rst_later``
+     - relays' valid, credit and flush registers, the beat FIFOs' resets
+     - 20
+     - -201.2
+
+The ingress inputs missed by up to -140.6 ps before and now by -89.5 ps,
+and the worst path is new: the late stage of the reset synchronizer, in the
+middle channel, reaches the relays' credit registers of slice 2 through a
+tree of nine inverters and buffers and a gate, 605 ps of data path. The
+``host_wr_be`` outputs are tied high in the RTL; they reach their pins from
+tie cells over long wires, which the new slew limit at the outputs now
+counts. Both want a change in the flow (a tie cell at each pin, the reset
+tree's depth) and a new layout.
+
+Own checks on this layout: both scan shifts, netlist BIST and the reset
+check pass; hold buffers are 5.97% of the cell area. Flat timing (func SS
+-199.6 ps, FF hold -8.6 ps, shift SS -191.7 ps on five scan outputs), the
+clock tree (507.7 to 661.8 ps at SS, spread 154.2 ps) and the south band's
+28.08 um fail and stay listed in ``signoff/pending``.

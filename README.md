@@ -8,24 +8,25 @@ array of structs. It is built in ASAP7 at 1.5625 GHz as a top level,
 macros, full scan, at-speed March C- BIST of every macro and an IEEE 1149.1
 TAP. The adapter carries one engine per port.
 
-![The routed top, 578 by 389 um: the six slices with the top's M7 over them, and the bands and channels between (drawn by make image with the third pass's final DEF)](doc/layout.png)
+![The routed top, 578 by 389 um: the six slices with the top's M7 over them, and the bands and channels between (drawn by make image with the fourth pass's final DEF)](doc/layout.png)
 
-The slice is **signed off**: its whole sign-off run from aaa4764, on the
-layout that the head's flow builds (its DEF and views byte for byte those of
-4b43c07's signed-off run, its GDS written again with new time stamps),
-passes all 27 checks in every mode with the same figures
-(`runs/slice_signoff.rst`, `runs/top_third_pass.rst`).
-The engine is **not**: its third routed pass (flow of 32eacef) is the first
-with no router violation, clean LVS, DRC and routing in sign-off and
-extracted parasitics, but it misses setup by 183 ps at SS on the host and
-ingress ports' inputs, and 20 pins exceed the slew limit. Its whole sign-off
-run from 32eacef (2 h 43 min) passes 17 checks and fails or leaves open
-slack, clocks (port skew), electrical and the first-field goal; its other
-failures are pending rows that the run showed to be passing, now removed,
-and the levels check, which passed in a run of its own once the slice's
-run had judged its rewritten GDS (`runs/top_third_pass.rst`). What is open stands
-in `signoff/pending`, and the table below gives each target against its
-latest measured figure.
+The slice is **signed off**: its sixth whole sign-off run, from 795f8d3,
+passes all 27 checks in every mode with the figures of its earlier runs, on
+the layout that the head's flow builds, now with a GDS written without time
+stamps so that a rebuild gives the same bytes (`runs/slice_signoff.rst`).
+The engine is **not**. Its fourth routed pass (flow of e2e7571) has no router
+violation and passes LVS, routing, crossings and hold in every mode, but it
+misses setup by 201 ps at SS (2,703 endpoints, mostly on the host port's
+inputs, whose budgets count from a tree of about 600 ps with 5% derates and
+whose hold at FF took delay cells), five scan outputs miss their shift
+budget, and 52 pins exceed the slew limit, 31 of them the constant
+`host_wr_be` outputs. Its whole sign-off run from e2e7571 (2 h 27 min)
+passes 25 checks, port skew and levels among them, leaves slack,
+electrical and the first-field goal open, and fails clocks only on a pending
+row for port skew that the run showed to be passing, now removed
+(`runs/top_fourth_pass.rst`).
+What is open stands in `signoff/pending`, and the table below gives each
+target against its latest measured figure.
 
 **RTL freeze** was declared at 683cfc7. The one RTL change since, 2bd113e,
 has the host write register take its next value for both values of
@@ -34,25 +35,25 @@ reason is the placed path in its commit message (-75.0 to -62.8 ps).
 
 ## Targets and results
 
-Slice figures are from its signed-off runs from 4b43c07 and aaa4764 (the same figures); top figures from the
-flow of 32eacef and its whole sign-off run from 32eacef unless another run
-is named. The
+Slice figures are from its signed-off runs (those from 4b43c07, aaa4764 and
+795f8d3 give the same figures); top figures from the flow of e2e7571 and its
+whole sign-off run from e2e7571 unless another run is named. The
 SRAM timing and power rest on typical-only macro views, so figures that depend
 on them are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, slice | 640 ps at SS, 5% OCV, every mode | setup +25.8 ps (SS), hold +12.0 ps (FF), all four modes pass | slice sign-off |
-| core clock, top | 640 ps at SS, 5% OCV | placed WNS -42.9 ps with ideal clocks (-26.7 ps on the flow of a86c750, whose south band did not route); -118.9 ps after the tree stage; -179.6 ps in the final stage; sign-off setup -183.0 ps at SS, -13.2 ps at FF, hold passes in every mode (missed) | top `place`, `cts`, `final` stages, top sign-off |
-| port budgets, uncertainty, modes | 45%, 65%, 40%; 19/8 ps; four modes | both levels pass sign-off's sdc, constrained and exceptions checks; the top's port registers miss the 32 ps port skew at SS by 2.5 ps (32 of 2,326, the scan input registers) | slice and top sign-off |
+| core clock, top | 640 ps at SS, 5% OCV | placed WNS -40.4 ps with ideal clocks (-14.2 ps with the write register in rows, which routed worse and was not kept); -122.4 ps after the tree stage; -170.1 ps in the final stage; sign-off setup -201.2 ps at SS (2,703 endpoints), -16.0 ps at FF, hold passes in every mode, +5.0 ps at FF (missed) | top `place`, `cts`, `final` stages, top sign-off, `runs/top_fourth_pass.rst` |
+| port budgets, uncertainty, modes | 45%, 65%, 40%; 19/8 ps; four modes | both levels pass sign-off's sdc, constrained, exceptions and crossings checks; the top's 2,326 port registers lie within 24.8 ps (SS), 28.2 ps (TT) and 30.8 ps (FF) of their mean arrival, against 32 ps | slice and top sign-off |
 | line rate | a beat every cycle | `line_rate_pct` 100 | `test=line_rate` |
 | first-field latency | at most 18 cycles | bench 24 (missed: it counts to the first line's completion); a probe trace of the RTL puts the first field in the open line after 17 cycles for a loaded layout and 15 for a held one | `test=latency`, `signoff/pending` |
 | slice utilization | 62% | core sized for 61.9%; 61% routed (cells, taps and macros) | floorplan, slice `final` stage |
 | top channels | at most 12 um | middle 10.80 um, columns 11.66 um, west strip 11.66 um; the south band, 28.08 um, fails the plan's 12 um for every region | floorplan and layout targets checks |
 | outline | about 3:2 | 578.0 by 388.8 um, 1.49:1 | top floorplan |
 | routing | slice M1 to M6, top to M7, no router violations | both levels 0 violations; sign-off's routing, DRC (the top on 453 of its 2,262 windows) and LVS pass at both levels | slice sign-off, top `final` stage, top sign-off |
-| static drop | 0.6% slice, 1.8% top | slice 0.52%; top 0.48% on VDD and VSS (estimates, typical macro views) | slice and top sign-off |
-| power at the workload | | slice 51.3 mW, of which the macros 34.0 mW; the top's run from 32eacef reports 43.9 mW, with its levels check failing, and the run from 4214d37, whose levels check passed, 352.8 mW (estimates) | slice and top sign-off |
+| static drop | 0.6% slice, 1.8% top | slice 0.52%; top 1.37% on VDD and 1.43% on VSS (estimates, typical macro views) | slice and top sign-off |
+| power at the workload | | slice 51.3 mW, of which the macros 34.0 mW; engine 352.2 mW, each slice counted with its own run's figure (estimates) | slice and top sign-off |
 | scan chains | at most 1,500 flops, within 5% | slice 12 of 1,331 to 1,332; top 36 of 1,197 to 1,198, each after its input stage register | flow logs |
 | testbench | BENCH PASS | 12 of 12 runs; gate-level 24 of 24 on the top's netlists | sign-off's bench and gatesim checks |
 | coverage | 90% lines and branches | slice 99.5% and 98.9%; engine 99.5% and 98.9% | slice and top sign-off |

@@ -376,11 +376,11 @@ that rest on the macros' typical views are estimates.
        tracks)
      - 0
      - 188,706
-   * - top, fourth routed pass: shift and output-slew constraints, 24 route
-       iterations
+   * - top, rows taken out again, 25 ps skew limit (its whole sign-off run
+       was stopped after 20 minutes, once the limit below was taken)
      - top
      - 3496134
-     - eco, final, GDS, views, sign-off
+     - eco, final, GDS, views
      - -177.3
      - -236.1
      - +6.4
@@ -388,6 +388,28 @@ that rest on the macros' typical views are estimates.
        tracks)
      - 0
      - 188,580
+   * - top, five BUFx2 ahead of each slice's clock pin (not kept)
+     - top
+     - 3496134 with the cells added after the tree
+     - eco, final
+     - -288.8
+     - -270.6
+     - +4.1
+     -
+     -
+     -
+   * - top, fourth routed pass: shift and output-slew constraints, 24 route
+       iterations, 78 ps skew limit
+     - top
+     - e2e7571
+     - eco, final, GDS, views, sign-off
+     - -170.1
+     - -159.6
+     - +0.8
+     - no gcell edge short (150 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 188,160
 
 The top rows of aa89da3 and 6b9ff41 give the tree stage's own figures,
 with the built tree and estimated wires, and as overflow what stopped their

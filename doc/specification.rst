@@ -452,9 +452,13 @@ the macro a cycle later.
 
 A line that needs more fields than the first group completes later, and a half
 that fills leaves the pack shifter one cycle after its last field. The testbench
-counts to the first line's completion (Host merge). In the latency run, whose
-first lines take eight 1-byte fields widened to 8 bytes, that is cycle 17 with
-a held layout and 24 with a loaded one.
+counts to a line's completion at the ports (Host merge), and the latency run
+gives two figures. ``first_line_cycles`` counts to the completion of a first
+line of eight 1-byte fields widened to 8 bytes, which is cycle 17 with a held
+layout and 24 with a loaded one. For ``first_field_cycles`` each slice is first
+left with bytes 0 to 55 of a line, and the next message to that slice writes
+bytes 56 to 63 with its field 0, so the line completes as the first field
+arrives. That is cycle 15 with a held layout and 17 with a loaded one.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~

@@ -48,14 +48,16 @@ generator:
    * - ``NAME.beats.hex``
      - a 64-byte beat, its ``in_last`` and ``in_empty``, and control bits for
        the testbench (last beat of a flush, start of a segment, wait for an
-       idle engine, measure this message)
+       idle engine, measure this message, and whether it is a first-field
+       sample with a loaded or a held layout)
    * - ``NAME.rules.hex``
      - one value layer of a line: 64 data bytes, the bytes that a write may
        set to them, the bytes that may end with them, the line address, the
        flush that must leave the line final, and a flag for lines that a reset
        may leave unfinished
    * - ``NAME.info.hex``
-     - counts of beats, rule lines, flushes, messages and lines
+     - counts of beats, rule lines, flushes, messages and lines, and of the
+       measured messages of each kind
 
 Run ``python3 tests/cases/generate.py`` after changing the model or a case.
 The cases are committed so that the testbench needs nothing but the simulator.
@@ -164,9 +166,11 @@ Runs
      - ``line_rate_pct``
    * - ``test=latency``
      - ten messages on an idle engine, each with a first line of eight
-       1-byte fields widened to 8 bytes, which fills in two lane cycles
+       1-byte fields widened to 8 bytes, which fills in two lane cycles.
+       Then twelve messages whose field 0 completes a line that the slice
+       holds, six with a layout to load and six with the one just used
      -
-     - ``first_field_cycles``
+     - ``first_line_cycles``, ``first_field_cycles``
    * - ``test=workload``
      - the peak workload for power: back-to-back 1-byte fields widened to 8
        bytes, seven to a 64-byte struct, so every line is partial
@@ -202,12 +206,25 @@ Runs
 
 ``line_rate_pct`` is the share of cycles with a beat accepted between the
 first beats of messages 16 and 80, and the run fails below 100%.
-``first_field_cycles`` is the worst, over the run, of the cycles from a
-message's first beat handshake to ``host_wr_valid`` for its first line, less
-the fixed depth from a complete line in the open line to ``host_wr_valid``
-(``OPEN_LINE_TO_HOST`` in the testbench). The first line fills in two lane
-cycles, so the figure runs to the first line's completion, a lane cycle or
-more after the first field arrives.
+``first_line_cycles`` is the worst, over the first ten messages of the
+latency run, of the cycles from a message's first beat handshake to
+``host_wr_valid`` for its first line, less the fixed depth from a complete
+line in the open line to ``host_wr_valid`` (``OPEN_LINE_TO_HOST`` in the
+testbench). The first line fills in two lane cycles, so this figure runs to
+the first line's completion, a lane cycle or more after the first field
+arrives.
+
+``first_field_cycles`` is counted the same way over the twelve messages that
+follow, so it needs a line that the first field completes. Six one-record
+messages on an idle engine go to the six slices in turn, each leaving bytes 0
+to 55 of a line of its own in its slice. With no flush in between, six more
+go to the same slices in the same order once the engine is quiet, and each
+writes bytes 56 to 63 of that slice's line with its field 0, widened from one
+byte. The line then completes as the first field reaches the open line. In the
+first round the messages name a layout index that no slice has used, so each
+layout is loaded. After a flush the round is repeated with the index that the
+fills used, which each slice still holds. The testbench counts the samples of
+each kind and fails the run unless the counts are those of the case file.
 
 Two runs carry a case that the design review or the line model asked for.
 The random runs end with case R1 of the review. A message leaves bytes 8 to

@@ -19,9 +19,10 @@ module scatter_tb;
   localparam int HOLD_READ_LIMIT = 16;
 
   // Cycles from a line's completion in the open line to host_wr_valid of that line, with no
-  // contention, as the specification states it. The first-field figure is the port latency
-  // less this depth, so it counts to the line's completion, which is never before its first
-  // field's arrival.
+  // contention, as the specification states it. Both latency figures are the port latency
+  // less this depth, so they count to the completion of the message's first line. A
+  // first-field sample's line is complete but for the bytes of its field 0, so there the
+  // completion is that field's arrival.
   localparam int OPEN_LINE_TO_HOST = 11;
 
   // Case file layout
@@ -32,6 +33,8 @@ module scatter_tb;
   localparam logic [7:0] MEASURE = 8'h04;
   localparam logic [7:0] WAIT_QUIET = 8'h08;
   localparam logic [7:0] HOLD_WRITES = 8'h10;
+  localparam logic [7:0] FIRST_FIELD = 8'h20;
+  localparam logic [7:0] HELD_LAYOUT = 8'h40;
   localparam logic [15:0] NO_DUE = 16'hFFFF;
 
   // Design ports
@@ -223,11 +226,18 @@ module scatter_tb;
   logic [LINE_ADDR_W-1:0] rd_addr_before = '0;
   logic [TAG_W-1:0]       rd_tag_before = '0;
 
+  // Measured messages, in the order of their counts in the case file
+  typedef enum int {SAMPLE_FIRST_LINE, SAMPLE_LOADED, SAMPLE_HELD} sample_t;
+  localparam string SAMPLE_NAMES [3] = '{"first line", "first field, loaded layout", "first field, held layout"};
+
   int unsigned measure_start = 0;
   bit          measuring = 1'b0;
   logic [LINE_ADDR_W-1:0] measure_line = '0;
-  int          worst_latency = -1;
-  int          latency_samples = 0;
+  sample_t     measure_kind = SAMPLE_FIRST_LINE;
+  int          measure_message = 0;
+  int          worst_first_line = -1;
+  int          worst_first_field = -1;
+  int          samples [3] = '{0, 0, 0};
 
   int unsigned rate_start = 0;
   int unsigned rate_end = 0;
@@ -374,7 +384,9 @@ module scatter_tb;
   endfunction
 
   // Transport
-  function automatic bit beat_waits();
+  // A quiet beat also waits in a cycle with a handshake, which the idle count only
+  // shows a cycle later, so that it never follows the beat before it at once.
+  function automatic bit beat_waits(bit moving = 1'b0);
     logic [7:0] control;
     control = beats[beat_index][527:520];
     if (hold_transport || beat_index >= beat_count) begin
@@ -384,7 +396,7 @@ module scatter_tb;
       return 1'b1;
     end
     if (!mid_message && (control & WAIT_QUIET) != 0) begin
-      return flush_queue.size() != 0 || idle_cycles < 40;
+      return moving || flush_queue.size() != 0 || idle_cycles < 40;
     end
     return 1'b0;
   endfunction
@@ -480,6 +492,16 @@ module scatter_tb;
             measuring <= 1'b1;
             measure_start <= cycle;
             measure_line <= beats[beat_index][127:70];
+            measure_message <= messages_started;
+            if ((control & FIRST_FIELD) == 0) begin
+              measure_kind <= SAMPLE_FIRST_LINE;
+            end
+            else if ((control & HELD_LAYOUT) == 0) begin
+              measure_kind <= SAMPLE_LOADED;
+            end
+            else begin
+              measure_kind <= SAMPLE_HELD;
+            end
           end
         end
         if (messages_started >= rate_first && messages_started < rate_last) begin
@@ -520,10 +542,15 @@ module scatter_tb;
           int latency;
           latency = int'(cycle - measure_start) - OPEN_LINE_TO_HOST;
           measuring <= 1'b0;
-          latency_samples++;
-          $display("first line of message %0d after %0d cycles", messages_started, int'(cycle - measure_start));
-          if (latency > worst_latency) begin
-            worst_latency = latency;
+          samples[measure_kind]++;
+          if (measure_kind == SAMPLE_FIRST_LINE) begin
+            $display("first line of message %0d after %0d cycles", measure_message, int'(cycle - measure_start));
+            worst_first_line = latency > worst_first_line ? latency : worst_first_line;
+          end
+          else begin
+            $display("%s: line of message %0d after %0d cycles", SAMPLE_NAMES[measure_kind], measure_message,
+                     int'(cycle - measure_start));
+            worst_first_field = latency > worst_first_field ? latency : worst_first_field;
           end
         end
       end
@@ -709,7 +736,7 @@ module scatter_tb;
       in_valid <= 1'b0;
     end
     else if (!in_valid || (in_valid && in_ready && live)) begin
-      if (!beat_waits() && int'($urandom_range(99)) < valid_pct) begin
+      if (!beat_waits(progress) && int'($urandom_range(99)) < valid_pct) begin
         in_valid <= 1'b1;
         in_data <= beats[beat_index][511:0];
         in_last <= beats[beat_index][518];
@@ -1301,11 +1328,14 @@ module scatter_tb;
         end
       end
     end
-    if (test_name == "latency") begin
-      if (latency_samples != 10) begin
-        fail($sformatf("%0d of 10 latency samples taken", latency_samples));
+    for (int kind = 0; kind < 3; kind++) begin
+      if (samples[kind] != int'(info[5 + kind])) begin
+        fail($sformatf("%0d of %0d %s samples taken", samples[kind], info[5 + kind], SAMPLE_NAMES[kind]));
       end
-      $display("FIGURE first_field_cycles %0d", worst_latency);
+    end
+    if (test_name == "latency") begin
+      $display("FIGURE first_line_cycles %0d", worst_first_line);
+      $display("FIGURE first_field_cycles %0d", worst_first_field);
     end
     if (test_name == "evict") begin
       $display("FIGURE evict_stall_cycles %0d", stall_cycles);

@@ -11,6 +11,7 @@ sys.path.insert(0, str(HERE.parents[1] / "model"))
 import scatter_model as model  # noqa: E402
 
 BEAT_BYTES = 64
+SLICES = 6
 MADE_BY = "// Made by tests/cases/generate.py; run it again rather than editing this file"
 
 # Control flags carried beside each beat
@@ -19,6 +20,9 @@ SEGMENT_START = 0x02
 MEASURE = 0x04
 WAIT_QUIET = 0x08
 HOLD_WRITES = 0x10
+FIRST_FIELD = 0x20
+HELD_LAYOUT = 0x40
+FIRST_BEAT_FLAGS = SEGMENT_START | MEASURE | WAIT_QUIET | HOLD_WRITES | FIRST_FIELD | HELD_LAYOUT
 
 # Flags of a line's rule
 LOOSE = 0x01
@@ -93,7 +97,7 @@ class Case:
             for k in range(count):
                 last = k == count - 1
                 empty = count * BEAT_BYTES - len(message) if last else 0
-                control = flags & (SEGMENT_START | MEASURE | WAIT_QUIET | HOLD_WRITES) if k == 0 else 0
+                control = flags & FIRST_BEAT_FLAGS if k == 0 else 0
                 if last and flags & FLUSH_LAST and len(message) >= model.HEADER_BYTES:
                     control |= FLUSH_LAST
                 data = int.from_bytes(padded[k * BEAT_BYTES:(k + 1) * BEAT_BYTES], "little")
@@ -127,15 +131,21 @@ class Case:
                 flags = LOOSE if loose else 0
                 yield flags << 720 | due << 704 | line << 640 | final << 576 | allowed << 512 | data
 
+    def samples(self):
+        """Measured messages: first-line ones, then first-field ones with a loaded and with a held layout."""
+        kinds = [flags & (FIRST_FIELD | HELD_LAYOUT) for flags in self.flags if flags & MEASURE]
+        return [kinds.count(kind) for kind in (0, FIRST_FIELD, FIRST_FIELD | HELD_LAYOUT)]
+
     def write(self):
         result = model.run(self.messages)
         beats = list(self.beats())
         rules = list(self.rules(result))
         flushes = sum(1 for beat in beats if beat >> 520 & FLUSH_LAST)
         lines = len({rule >> 640 & ((1 << 64) - 1) for rule in rules})
+        counts = [len(beats), len(rules), flushes, len(self.messages), lines] + self.samples()
         _write_hex(HERE / f"{self.name}.beats.hex", beats, 132)
         _write_hex(HERE / f"{self.name}.rules.hex", rules, 182)
-        _write_hex(HERE / f"{self.name}.info.hex", [len(beats), len(rules), flushes, len(self.messages), lines], 8)
+        _write_hex(HERE / f"{self.name}.info.hex", counts, 8)
         print(f"{self.name}: {len(self.messages)} messages, {len(beats)} beats, {lines} lines, {len(rules)} rules, "
               f"{flushes} flushes, {result.dropped} dropped")
         return result
@@ -340,7 +350,7 @@ def line_rate_case():
 
 
 def latency_case():
-    """Single messages on an idle engine, each with a full first line after two lane cycles."""
+    """Single messages on an idle engine: ten with a full first line after two lane cycles, then first-field samples."""
     case = Case("latency", 15)
     wide = Layout(64, [(1, 8, 8 * k, False, k % 2 == 1) for k in range(8)])
     other = Layout(128, [(1, 8, 8 * k, k % 3 == 0, False) for k in range(8)] + [(2, 2, 70)])
@@ -355,7 +365,27 @@ def latency_case():
         index, layout = (100, wide) if message % 3 != 2 else (200, other)
         case.data(index, layout, 6, region + message * 0x1000, flags=WAIT_QUIET | MEASURE)
         case.flush()
+    first_field_samples(case, 0x6100_0000)
     case.write()
+
+
+def first_field_samples(case, region):
+    """Each slice holds bytes 0 to 55 of a line, and one message's field 0 then writes bytes 56 to 63."""
+    # Data messages on an idle engine go to the slices in turn, so the six messages after
+    # the six fills meet the same slices and lines, and each one's field 0 completes its
+    # line in the open line. Index 50 is new to every slice and must be loaded, and index
+    # 40 is the one that the slice's fill has just used. Both rounds start after a flush.
+    seven = Layout(64, [(1, 8, 8 * k, False, k % 2 == 0) for k in range(7)])
+    case.layout(40, seven)
+    case.layout(50, seven)
+    case.flush()
+    for round_, (index, kind) in enumerate(((50, FIRST_FIELD), (40, FIRST_FIELD | HELD_LAYOUT))):
+        lines = [region + round_ * 0x10_0000 + slice_ * 0x1000 for slice_ in range(SLICES)]
+        for base in lines:
+            case.data(40, seven, 1, base)
+        for base in lines:
+            case.data(index, seven, 1, base + 56, flags=WAIT_QUIET | MEASURE | kind)
+        case.flush()
 
 
 def workload_case():

@@ -622,7 +622,11 @@ each level are closed one cycle earlier, since they are registers that would
 otherwise show their last value in the first cycle of reset. The hold that
 closes them is a register of its own, so that it reaches the ports early in
 the cycle. The top has two copies of it, one at the north edge for the host
-port and one at the south edge for the ingress. In ``test_mode`` the
+port and one at the south edge for the ingress. The last of the top's reset
+registers has copies too, one beside each slice's relays and one in the south
+band for the ingress and its FIFOs, since a single register in the middle
+channel could not reach the relays at both ends and the FIFOs within a cycle.
+All copies load the same stage in the same cycle. In ``test_mode`` the
 synchronizer is bypassed and ``rst_n`` drives the reset directly.
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles. It clears every

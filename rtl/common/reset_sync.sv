@@ -6,6 +6,7 @@ module reset_sync #(
   input  logic                   rst_n,
   input  logic                   test_mode,
   output logic                   rst,
+  output logic                   rst_early,
   output logic [HOLD_COPIES-1:0] port_hold
 );
 
@@ -28,6 +29,9 @@ module reset_sync #(
 
   // In test mode the pin drives the reset directly, so scan controls it
   assign rst = test_mode ? ~rst_n : rst_later;
+
+  // The stage ahead of rst, for copies of rst_later next to far loads
+  assign rst_early = rst_late;
 
   // The port handshakes are registers that still show their last value in the
   // first cycle of reset. They are closed one cycle before the logic enters

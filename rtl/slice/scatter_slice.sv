@@ -59,6 +59,7 @@ module scatter_slice
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst       (rst),
+    .rst_early (),
     .port_hold (port_hold)
   );
 

@@ -50,6 +50,9 @@ module scatter_engine
   localparam int SLICE_SCAN_BITS = SLICES * SLICE_SCAN_CHAINS;
 
   logic                                 rst;
+  logic                                 rst_early;
+  logic                                 ingress_reset_q;
+  logic                                 ingress_rst;
 
   logic [SLICES-1:0]                    slice_in_valid;
   logic [SLICES-1:0]                    slice_in_ready;
@@ -107,8 +110,19 @@ module scatter_engine
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .rst      (rst),
+    .rst_early(rst_early),
     .port_hold(port_hold)
   );
+
+  // Ingress reset copy
+  // The beat FIFOs lie along the south band, too far from the synchronizer
+  // for its last stage to reach them within a cycle, so the ingress takes a
+  // copy of that stage from the band's middle.
+  always_ff @(posedge clk) begin
+    ingress_reset_q <= rst_early;
+  end
+
+  assign ingress_rst = test_mode ? ~rst_n : ingress_reset_q;
 
   // Port handshakes closed around reset, the host port by the north copy of
   // the hold and the ingress by the south copy
@@ -130,7 +144,7 @@ module scatter_engine
   // Ingress and dispatch
   ingress_dispatch u_ingress_dispatch (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (ingress_rst),
     .scan_en         (scan_en),
     .in_valid        (in_valid),
     .in_ready        (dispatch_in_ready),
@@ -201,12 +215,23 @@ module scatter_engine
     logic                   rsp_high_q;
     logic [HALF_W-1:0]      rsp_data_q;
     logic                   rsp_clk;
+    logic                   reset_q;
+    logic                   relay_rst;
+
+    // Relay reset copy
+    // Each relay takes its own copy of the reset's last stage, since the
+    // relays lie at both ends of the middle channel and along the north band.
+    always_ff @(posedge clk) begin
+      reset_q <= rst_early;
+    end
+
+    assign relay_rst = test_mode ? ~rst_n : reset_q;
 
     // Toward the host merge
     // These flops load every cycle: a clock gate on the slice's req_valid would need more setup
     // than the slice's output budget leaves.
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (relay_rst) begin
         req_valid_q <= 1'b0;
         flush_done_q <= 1'b0;
       end else begin
@@ -235,7 +260,7 @@ module scatter_engine
 
     // Toward the slice
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (relay_rst) begin
         credit_q <= '0;
         rsp_valid_q <= 1'b0;
       end else begin

@@ -211,8 +211,71 @@ if {[info exists ::env(WIRE_RC_LAYERS)]} {
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/common/pins.tcl
 
+# A tie cell for each constant output
+# Synthesis drives every constant output through a buffer of its own, but all
+# of them from one tie cell, and placement left the buffers beside it, up to
+# 200 um from their pins and over the outputs' slew limit. Each buffer gets a
+# tie cell of its own, and the pair is put next to its pin after global
+# placement.
+set tied_outputs {}
+if {[info exists ::env(OUTPUT_TIES)] && $::env(OUTPUT_TIES)} {
+  set output_ties 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set buffer_input ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer_input [[$iterm getInst] findITerm A]
+      }
+    }
+    if {$buffer_input eq "" || [$buffer_input getNet] eq "NULL"} {
+      continue
+    }
+    set tie_net [$buffer_input getNet]
+    set tie ""
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tie [$iterm getInst]
+        set tie_pin [[$iterm getMTerm] getName]
+      }
+    }
+    if {$tie eq "" || [llength [$tie_net getITerms]] <= 2} {
+      continue
+    }
+    incr output_ties
+    set own_tie [odb::dbInst_create $block [$tie getMaster] output_tie_$output_ties]
+    set own_net [odb::dbNet_create $block output_tie_net_$output_ties]
+    $buffer_input disconnect
+    $buffer_input connect $own_net
+    set buffer [$buffer_input getInst]
+    [$own_tie findITerm $tie_pin] connect $own_net
+    set_dont_touch [list [get_cells [$own_tie getName]] [get_cells [$buffer getName]]]
+    set_dont_touch [get_nets [$own_net getName]]
+    lappend tied_outputs [list $bterm $buffer $own_tie]
+  }
+  puts "place: $output_ties constant outputs got a tie cell of their own"
+}
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Each tied output's buffer and tie cell at the core's edge next to its pin
+set core [$block getCoreArea]
+foreach tied $tied_outputs {
+  lassign $tied bterm buffer tie
+  set pin [$bterm getBBox]
+  foreach inst [list $buffer $tie] {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
 foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
@@ -249,7 +312,11 @@ detailed_placement
 # buffers only for slew and load
 if {[info exists ::env(PLACE_SETUP_REPAIR)] && $::env(PLACE_SETUP_REPAIR)} {
   estimate_parasitics -placement
-  repair_timing -setup -skip_pin_swap
+  if {[info exists ::env(PLACE_PIN_SWAP)] && $::env(PLACE_PIN_SWAP)} {
+    repair_timing -setup
+  } else {
+    repair_timing -setup -skip_pin_swap
+  }
   detailed_placement
 }
 keepouts_remove $keepouts

@@ -54,7 +54,7 @@ export RELAY_STRIP = 4.32
 # whose handshakes it closes.
 export MIDDLE_CHANNEL_CELLS = u_ingress_dispatch.flush_complete_q u_reset_sync.u_sync. u_reset_sync.rst_late u_mbist_top.
 export NORTH_BAND_CELLS = u_reset_sync.hold_q[0]
-export SOUTH_BAND_CELLS = u_reset_sync.hold_q[1]
+export SOUTH_BAND_CELLS = u_reset_sync.hold_q[1] ingress_reset_q
 # Registers that stand at the slice pins that they serve: the relays and the
 # beat FIFOs' output registers
 export PIN_REGISTERS = gen_relay[ u_ingress_dispatch.gen_fifo[
@@ -125,9 +125,21 @@ export SCAN_SYNC_SECOND = second_stage
 # so wires are estimated on M4 and M7 rather than the platform's mean of all
 # layers, which would buffer every crossing into a column channel.
 export PLACE_DENSITY = 0.65
+# Constant outputs (host_wr_be) each get a tie cell of their own at the pin.
+# From one shared tie cell, 31 of them broke the outputs' slew limit at SS.
+export OUTPUT_TIES = 1
 export WIRE_RC_LAYERS = M4 M7
 export REPAIR_KEEPOUTS = column_channel0 column_channel1
 export PLACE_SETUP_REPAIR = 1
+# The setup repair at placement may swap pins and rebuild logic, and it may
+# spend up to 10% of area on 1% of the period, where the default price of
+# 1.2% stopped it with a fifth of the core still free. The placed WNS went
+# from -41.3 ps (pin swaps alone) to -25.5 ps. The later stages keep the
+# default price: with the higher price in every stage, the global routes
+# read -279.1 ps and the detailed route left 41 violations at the junction
+# of the middle channel and the first column channel.
+export PLACE_PIN_SWAP = 1
+export PLACE_AREA_PER_PERIOD = 10
 # No buffering against switching neighbours, which no limit asks for. On the
 # second pass's netlist these cures split the relay wires that cross the
 # slices, and their buffers stood beside the column channels and in the west

@@ -410,6 +410,73 @@ that rest on the macros' typical views are estimates.
        tracks)
      - 0
      - 188,160
+   * - top, setup repair at placement with pin swaps
+     - top
+     - 68f2ffc with pin swaps
+     - eco, final
+     - -148.2
+     - -144.3
+     - +0.4
+     - no gcell edge short (104 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 187,866
+   * - top, pin swaps and the higher area price in every stage, all reachable
+       ends repaired (not kept)
+     - top
+     - 68f2ffc with pin swaps
+     - route (no extraction)
+     - -26.0 placed
+     - -4.8 placed
+     - 
+     - 4 gcell edges short, at the junction of the middle channel and the
+       first column channel
+     - 58
+     - 188,937
+   * - top, pin swaps and the higher area price in every stage (not kept)
+     - top
+     - 68f2ffc with pin swaps
+     - route (no extraction)
+     - -27.3 placed
+     - -10.2 placed
+     - 
+     - 2 gcell edges short, at the same junction
+     - 41
+     - 188,130
+   * - top, pin swaps, reset copies, own tie cells where the placer put them
+     - top
+     - 40c8dd9 with pin swaps
+     - eco, final
+     - -192.4
+     - -221.8
+     - +2.3
+     - no gcell edge short (377 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 188,141
+   * - top, the same with the tie cells at their pins
+     - top
+     - 40c8dd9 with pin swaps
+     - eco, final
+     - -259.9
+     - -316.5
+     - +7.4
+     - no gcell edge short (420 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 188,016
+   * - top, fifth routed pass: the same with the higher area price at
+       placement alone (placed -25.5 ps, TNS -9.0 ns)
+     - top
+     - bf24c07
+     - eco, final, GDS, views, sign-off
+     - -180.5
+     - -189.6
+     - +7.4
+     - no gcell edge short (119 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 188,067
 
 The top rows of aa89da3 and 6b9ff41 give the tree stage's own figures,
 with the built tree and estimated wires, and as overflow what stopped their
@@ -434,6 +501,10 @@ and ``top_pin_registers.rst``. Their WNS and TNS come after a setup repair
 at placement as well, with wires estimated on M4 across and M7 up. The rows
 of d445134, 65a83ee, 6f90fb4 and 90d1f19 are ``make place-top`` and
 ``make groute-trial`` in a clean checkout, on the slice's routed views.
+
+The fifth pass's rows (``top_fifth_pass.rst``) start from the synthesis of
+the commit in their RTL column. The two whose detailed route left violations
+have no extracted parasitics, so their WNS and TNS are the placement's.
 
 Records
 -------
@@ -473,6 +544,9 @@ Records
   router's noise cures), trials at placement and global route, the south
   band sized at half its area, and the third routed pass, the first with no
   router violation, with its whole sign-off run.
+- ``top_fifth_pass.rst``: copies of the top's last reset stage, a tie cell
+  for each constant output, trials of the placement's setup repair, how far
+  one routed run ranks them, and why the host port's inputs miss.
 - ``top_fourth_pass.rst``: trials on the host write register's tree at
   placement, the rows that met the placed target and lost it routed, where
   the routed top loses its time (clock skew and hold buffers), trials on the

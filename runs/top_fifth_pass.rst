@@ -1,0 +1,153 @@
+Top fifth pass: reset copies, output ties and the placement's repair
+=====================================================================
+
+The fourth pass's whole sign-off run (e2e7571) left three kinds of miss that
+have a single cause each, and the placed WNS stayed at -40.4 ps against the
+target of about -32 ps. This pass takes them on in the RTL and the flow. All
+runs below are the top's flow on eight threads, on the slice's unchanged
+views, from placement to the final stage.
+
+Reset paths
+-----------
+
+The worst setup miss at SS, -201.2 ps, ran from ``u_reset_sync.rst_later``
+to ``gen_relay[2].credit_q[1]``. The register stands in the middle of the
+middle channel, and 20 of its paths missed, to the relays at both ends of
+the channel and to the beat FIFOs' reset registers in the south band::
+
+  u_reset_sync.rst_later$_DFF_P_/CLK   0.6756 (launch, late)
+  gen_relay[2].credit_q[1]$_DFF_P_/D   1.2803 (arrival, 605 ps of buffers and wire)
+  slack (VIOLATED)                    -0.2012
+
+Each relay now has its own copy of that register, and the ingress one in
+the middle of the south band, all loaded from the stage before in the same
+cycle (40c8dd9). The slice's synthesized netlist stayed the same to the byte.
+In the final stage of the flow of bf24c07 no reset path is among the worst.
+
+Constant outputs
+----------------
+
+Synthesis drives the 64 ``host_wr_be`` outputs, which are tied high, through
+a buffer each from one tie cell. Placement left the buffers beside that tie
+cell in the middle channel, so their outputs ran up to 200 um to the north
+edge and 31 of them broke the outputs' 320 ps slew limit (539 ps at worst).
+Each buffer now gets a tie cell of its own, and after global placement the
+pair is put at the core's edge by its pin (bf24c07). A first version left
+the new tie cells where the placer put them, in the middle channel again;
+the final stage then still read 416 ps on ``host_wr_be[27]``. With the pairs
+at their pins the final stage reports no slew miss on these outputs.
+
+Placement
+---------
+
+The placement's setup repair had stopped at -40.4 ps with a fifth of the
+core free, and advised a higher price of area for speed. It had also been
+run without pin swaps. Trials, each from the same synthesis and floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placed WNS (ps)
+     - TNS (ns)
+     - global routes WNS (ps)
+     - hold buffers
+     - detailed route
+     - final WNS (ps)
+     - final TNS (ns)
+   * - fourth pass, 68f2ffc
+     - -40.4
+     - -12.7
+     - -210.6
+     - 13,308
+     - clean
+     - -170.1
+     - -159.6
+   * - pin swaps
+     - -41.3
+     - -13.0
+     - -202.2
+     - 9,849
+     - clean
+     - -148.2
+     - -144.3
+   * - pin swaps, higher price in every stage, all reachable ends
+     - -26.0
+     - -4.8
+     - -227.3
+     - 16,866
+     - 58 left
+     - none
+     - none
+   * - pin swaps, higher price in every stage
+     - -27.3
+     - -10.2
+     - -279.1
+     - 11,268
+     - 41 left
+     - none
+     - none
+   * - pin swaps, reset copies, own tie cells left by the placer
+     - -48.8
+     - -11.7
+     - -246.8
+     - 9,302
+     - clean
+     - -192.4
+     - -221.8
+   * - the same with the tie cells at their pins
+     - -45.2
+     - -8.7
+     - -229.0
+     - 13,185
+     - clean
+     - -259.9
+     - -316.5
+   * - the same with the higher price at placement alone (bf24c07)
+     - -25.5
+     - -9.0
+     - -192.9
+     - 12,281
+     - clean
+     - -180.5
+     - -189.6
+
+The global routes' WNS is before the route stage's hold repair. The two
+trials with the higher price in every stage left their router violations at
+one place, x = 166 um and y = 180 to 188 um, where the middle channel meets
+the first column channel ("more nets than tracks"), and had no extraction.
+With the price at placement alone the route was clean.
+
+The placed WNS of -25.5 ps meets the target. Its worst path is again
+``host_wr_ready`` into the host write register, now through pin-swapped
+selects, and the lock compares follow.
+
+The routed figures move by tens of picoseconds between runs that should not
+differ much in timing: the two trials that differ only in where 64 tie cells
+stand read -192.4 and -259.9 ps in the final stage, with different worst
+paths (``host_rd_addr`` through the read register's ready in one,
+``host_wr_addr`` outputs in the other). So one routed run per setting does
+not rank these settings. The pin swaps' -148.2 ps against -170.1 ps is one
+draw of that kind, and bf24c07's -180.5 ps is within the same spread.
+
+Where the host port's time goes
+-------------------------------
+
+The host port's input paths cannot meet both setup and hold as the tree
+stands. In the fourth pass's sign-off run at SS, ``host_rd_ready`` into
+``read_skid_steer`` counts from the reference register that the port
+budgets use, reached at 626.3 ps with the late derate, while the capturing
+register is reached at 556.2 ps with the early one. Of the 224 ps that the
+65% input budget leaves, those 70 ps (about 60 of them the two derates on
+some 600 ps of tree each, which a port path shares with nothing), 19 ps of
+uncertainty and 35 ps of setup leave about 100 ps for the path. At FF the
+same derates ask the path for hold, and the repair met that with two delay
+cells of about 90 ps each at SS. The path read -183.6 ps. The same holds in
+varying degree for the 575 ``host_wr_ready`` and 512 ``host_rsp_data``
+endpoints.
+
+The tree is that deep because the builder balances the top's registers
+against the slices' 264 ps of inside insertion: it reaches the slices' clock
+pins at 247 to 272 ps and the top's registers at 285 to 587 ps. A shallower
+top tree, with the slices' pins reached earlier on a trunk of their own,
+would narrow the derates' window on every top path. It was not tried here.

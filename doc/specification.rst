@@ -725,8 +725,11 @@ The TAP's instruction register has 4 bits and captures 0b0001. It takes a new
 instruction on the rising edge of ``tck`` that leaves Update-IR, half a cycle
 after the falling edge that IEEE 1149.1 names. BYPASS and MBIST_RUN capture 0.
 ``tdo`` is low outside the shift states, and the engine has no ``tdo`` enable.
-A slice's done flag reaches MBIST_STATUS 3 ``tck`` edges after it rises, and
-``bist_start`` comes 3 to 4 ``clk`` cycles after the run request rises.
+The top registers each slice's done and fail flags once in ``clk`` beside the
+slice, so that their crossing into ``tck`` starts at the top. A slice's done
+flag reaches MBIST_STATUS one ``clk`` cycle and 3 ``tck`` edges after it
+rises, and ``bist_start`` comes 3 to 4 ``clk`` cycles after the run request
+rises.
 
 .. list-table:: TAP instructions
    :header-rows: 1

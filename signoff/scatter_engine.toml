@@ -87,15 +87,15 @@ reason = "the MBIST run request from the TAP, synchronized into clk before its e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_slice*"]
+from = ["gen_relay*.bist_done_q*"]
 to = ["u_mbist_top.u_done_sync.first_stage*"]
-reason = "each slice's done flag, synchronized into tck"
+reason = "each slice's done flag, registered in clk beside the slice, synchronized into tck"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_slice*"]
+from = ["gen_relay*.bist_fail_q*"]
 to = ["u_mbist_top.fail_q*"]
-reason = "the fail flags stand still before done rises and are sampled only in the tck cycle in which the synchronized done rises"
+reason = "the fail flags, registered in clk beside each slice in the same cycle as its done flag, stand still before done rises and are sampled only in the tck cycle in which the synchronized done rises"
 
 # Scan
 [[inserted]]

@@ -95,6 +95,8 @@ module scatter_engine
   logic                                 bist_start;
   logic [SLICES-1:0]                    bist_done;
   logic [SLICES*SLICE_MACROS-1:0]       bist_fail;
+  logic [SLICES-1:0]                    slice_bist_done;
+  logic [SLICES*SLICE_MACROS-1:0]       slice_bist_fail;
 
   logic [1:0]                           port_hold;
   logic [ENGINE_SCAN_CHAINS-1:0]        scan_in_q;
@@ -217,6 +219,8 @@ module scatter_engine
     logic                   rsp_clk;
     logic                   reset_q;
     logic                   relay_rst;
+    logic                   bist_done_q;
+    logic [SLICE_MACROS-1:0] bist_fail_q;
 
     // Relay reset copy
     // Each relay takes its own copy of the reset's last stage, since the
@@ -226,6 +230,19 @@ module scatter_engine
     end
 
     assign relay_rst = test_mode ? ~rst_n : reset_q;
+
+    // BIST flags
+    // The done and fail flags cross into tck at mbist_top within one clk
+    // period. Registered here, that bound starts at the top, and the slice's
+    // own clock insertion is no longer part of it. Both flags take the same
+    // cycle, so the fail flags still stand still before done rises.
+    always_ff @(posedge clk) begin
+      bist_done_q <= slice_bist_done[s];
+      bist_fail_q <= slice_bist_fail[s*SLICE_MACROS +: SLICE_MACROS];
+    end
+
+    assign bist_done[s] = bist_done_q;
+    assign bist_fail[s*SLICE_MACROS +: SLICE_MACROS] = bist_fail_q;
 
     // Toward the host merge
     // These flops load every cycle: a clock gate on the slice's req_valid would need more setup
@@ -335,8 +352,8 @@ module scatter_engine
     .rsp_high      (slice_rsp_high[0]),
     .rsp_data      (slice_rsp_data[0]),
     .bist_start    (bist_start),
-    .bist_done     (bist_done[0]),
-    .bist_fail     (bist_fail[6:0]),
+    .bist_done     (slice_bist_done[0]),
+    .bist_fail     (slice_bist_fail[6:0]),
     .scan_in       (scan_in_q[SLICE_SCAN_CHAINS*0 +: SLICE_SCAN_CHAINS]),
     .scan_out      (scan_out[SLICE_SCAN_CHAINS*0 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
@@ -365,8 +382,8 @@ module scatter_engine
     .rsp_high      (slice_rsp_high[1]),
     .rsp_data      (slice_rsp_data[1]),
     .bist_start    (bist_start),
-    .bist_done     (bist_done[1]),
-    .bist_fail     (bist_fail[13:7]),
+    .bist_done     (slice_bist_done[1]),
+    .bist_fail     (slice_bist_fail[13:7]),
     .scan_in       (scan_in_q[SLICE_SCAN_CHAINS*1 +: SLICE_SCAN_CHAINS]),
     .scan_out      (scan_out[SLICE_SCAN_CHAINS*1 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
@@ -395,8 +412,8 @@ module scatter_engine
     .rsp_high      (slice_rsp_high[2]),
     .rsp_data      (slice_rsp_data[2]),
     .bist_start    (bist_start),
-    .bist_done     (bist_done[2]),
-    .bist_fail     (bist_fail[20:14]),
+    .bist_done     (slice_bist_done[2]),
+    .bist_fail     (slice_bist_fail[20:14]),
     .scan_in       (scan_in_q[SLICE_SCAN_CHAINS*2 +: SLICE_SCAN_CHAINS]),
     .scan_out      (scan_out[SLICE_SCAN_CHAINS*2 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
@@ -425,8 +442,8 @@ module scatter_engine
     .rsp_high      (slice_rsp_high[3]),
     .rsp_data      (slice_rsp_data[3]),
     .bist_start    (bist_start),
-    .bist_done     (bist_done[3]),
-    .bist_fail     (bist_fail[27:21]),
+    .bist_done     (slice_bist_done[3]),
+    .bist_fail     (slice_bist_fail[27:21]),
     .scan_in       (scan_in_q[SLICE_SCAN_CHAINS*3 +: SLICE_SCAN_CHAINS]),
     .scan_out      (scan_out[SLICE_SCAN_CHAINS*3 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
@@ -455,8 +472,8 @@ module scatter_engine
     .rsp_high      (slice_rsp_high[4]),
     .rsp_data      (slice_rsp_data[4]),
     .bist_start    (bist_start),
-    .bist_done     (bist_done[4]),
-    .bist_fail     (bist_fail[34:28]),
+    .bist_done     (slice_bist_done[4]),
+    .bist_fail     (slice_bist_fail[34:28]),
     .scan_in       (scan_in_q[SLICE_SCAN_CHAINS*4 +: SLICE_SCAN_CHAINS]),
     .scan_out      (scan_out[SLICE_SCAN_CHAINS*4 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),
@@ -485,8 +502,8 @@ module scatter_engine
     .rsp_high      (slice_rsp_high[5]),
     .rsp_data      (slice_rsp_data[5]),
     .bist_start    (bist_start),
-    .bist_done     (bist_done[5]),
-    .bist_fail     (bist_fail[41:35]),
+    .bist_done     (slice_bist_done[5]),
+    .bist_fail     (slice_bist_fail[41:35]),
     .scan_in       (scan_in_q[SLICE_SCAN_CHAINS*5 +: SLICE_SCAN_CHAINS]),
     .scan_out      (scan_out[SLICE_SCAN_CHAINS*5 +: SLICE_SCAN_CHAINS]),
     .scan_en       (scan_en),

@@ -117,6 +117,12 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # Scan outputs
 # Outside shift nothing reads scan_out, and a slice's chain reaches it through a lockup latch that opens half a cycle late, so only its hold is kept there.
-if {$sdc_mode ne "shift"} {
+if {$sdc_mode in {func capture bist}} {
     set_false_path -setup -to [get_ports scan_out*]
+}
+# In shift a scan output has about 1000 ps from its lockup latch's opening, at the tester's clock. The flow times only clk at 640 ps, so it gives the scan outputs two cycles, which leaves them 704 ps after the latch opens, less than shift allows, so that the flow's repairs keep shift's budget.
+if {$sdc_mode eq "flow"} {
+    set_multicycle_path -setup 2 -to [get_ports scan_out*]
+    # The hold check stays at the launching edge.
+    set_multicycle_path -hold 1 -to [get_ports scan_out*]
 }

@@ -465,11 +465,11 @@ that rest on the macros' typical views are estimates.
        tracks)
      - 0
      - 188,016
-   * - top, fifth routed pass: the same with the higher area price at
-       placement alone (placed -25.5 ps, TNS -9.0 ns)
+   * - top, the same with the higher area price at placement alone
+       (placed -25.5 ps, TNS -9.0 ns)
      - top
      - bf24c07
-     - eco, final, GDS, views, sign-off
+     - eco, final, GDS, views
      - -180.5
      - -189.6
      - +7.4
@@ -477,6 +477,28 @@ that rest on the macros' typical views are estimates.
        tracks)
      - 0
      - 188,067
+   * - top, the same with higher area prices of 30 at placement (not kept)
+     - top
+     - aea9241
+     - placement
+     - -42.9
+     - -9.4
+     -
+     -
+     -
+     -
+   * - top, fifth routed pass: BIST flags registered beside each slice,
+       scan outputs timed in the flow (placed -41.0 ps, TNS -9.3 ns)
+     - top
+     - aea9241
+     - eco, final, GDS, views, sign-off
+     - -157.5
+     - -200.3
+     - +0.7
+     - no gcell edge short (264 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 188,044
 
 The top rows of aa89da3 and 6b9ff41 give the tree stage's own figures,
 with the built tree and estimated wires, and as overflow what stopped their

@@ -118,9 +118,21 @@ one place, x = 166 um and y = 180 to 188 um, where the middle channel meets
 the first column channel ("more nets than tracks"), and had no extraction.
 With the price at placement alone the route was clean.
 
-The placed WNS of -25.5 ps meets the target. Its worst path is again
+The placed WNS of -25.5 ps met the target. Its worst path is again
 ``host_wr_ready`` into the host write register, now through pin-swapped
-selects, and the lock compares follow.
+selects, and the lock compares follow. It did not hold: with the two RTL and
+constraint changes below, the same flow placed at -41.0 ps (aea9241), and a
+price of 30 instead of 10 on that netlist at -42.9 ps. Over this pass's
+placements the higher price gave -26.0, -27.3, -25.5, -41.0 and -42.9 ps,
+and the default price -40.4, -41.3, -48.8 and -45.2 ps. The ready's tree
+runs about six inverters long over the write register's 265 um before its
+last select, and where the placer puts those 576 flops moves the result by
+more than the repair's settings do::
+
+  host_wr_ready (in)                          429.82
+  rebuffer8720 .. rebuffer8707 (six stages)   597.40
+  u_host_merge._32947_/Y (AO22x1)             638.72
+  slack (VIOLATED)                            -40.99
 
 The routed figures move by tens of picoseconds between runs that should not
 differ much in timing: the two trials that differ only in where 64 tie cells
@@ -129,6 +141,60 @@ paths (``host_rd_addr`` through the read register's ready in one,
 ``host_wr_addr`` outputs in the other). So one routed run per setting does
 not rank these settings. The pin swaps' -148.2 ps against -170.1 ps is one
 draw of that kind, and bf24c07's -180.5 ps is within the same spread.
+
+BIST flags and scan outputs
+---------------------------
+
+The fourth pass's shift mode missed in two places. Eleven BIST fail flags
+crossed from the slices into ``tck`` at ``mbist_top`` 48.7 ps over their
+bound of one ``clk`` period, which counted from the slice's clock pin through
+the slice's own 264 ps of insertion. Each slice's done and fail flags are
+now registered in ``clk`` in its relay group, both in the same cycle, so the
+crossing starts at the top (3776fc9). Five scan outputs were 104.0 ps late
+in shift (``scan_out[90]``), on wires from the chains' DLLx1 lockup latches
+that the flow had never timed, since its constraints took no setup to
+``scan_out``. In the flow's own mode the scan outputs now have two cycles,
+704 ps after the latch opens, against about 1000 ps in shift (aea9241).
+
+Fifth pass
+----------
+
+The flow of aea9241 built the top from synthesis on the slice's unchanged
+views in 15 min 26 s on eight threads (``make gds-top views-top``). The
+slice's rebuild under the changed place script gave its final DEF, GDS, LEF
+and Liberty views byte for byte as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+   * - placement
+     - -41.0
+     - -9.3
+     -
+   * - tree
+     - -117.8
+     - -118.2
+     - -0.4
+   * - global routes, after hold repair (9,771 buffers)
+     - -173.2
+     - -258.4
+     - +0.3
+   * - eco stage, before and after its repair
+     - -133.1, -157.5
+     - -46.0, -206.2
+     - -37.9, +0.7
+   * - final
+     - -157.5
+     - -200.3
+     - +0.7
+
+The final stage reports no slew or load miss. Its worst paths are the
+``host_rsp_data`` inputs into the intake register. The equivalence proof of
+the eco stage's netlist against the RTL passes.
 
 Where the host port's time goes
 -------------------------------

@@ -56,3 +56,21 @@ was made an inverter of the same drive (``BUFx2`` to ``INVx2``):
    check_floorplan: scatter_engine: 44 passed, 1 failed
 
 The undamaged DEF passes 45 of 45.
+
+On the fifth routed top (flow of aea9241) the check failed four chain rules
+(2,819 flops on no chain). Each relay group's new ``bist_done_q`` is a chain
+flop whose output also feeds the first stage of ``mbist_top``'s done
+synchronizer, a plain flop, and the trace took every plain flop's ``D`` for
+a possible next stop, since the RTL's input stage ahead of each chain is
+one. It then found two and stopped. The trace now takes a plain flop only
+where its name matches the input stage (``SCAN_INPUT_STAGE``), and the top
+passes 45 of 45. A chain flop was then damaged on purpose: in a copy of the
+routed DEF, ``gen_relay[0].rsp_data_q[121]`` became a plain flop of the same
+size (``SDFHx1`` to ``DFFHQNx1``):
+
+::
+
+   check_floorplan: scatter_engine: FAIL chains: every chain from scan_in to a lockup latch at scan_out (chain 85 does not end in a lockup latch at scan_out[85], and 0 more)
+   check_floorplan: scatter_engine: FAIL chains: every scan flop on a chain (4 not)
+   check_floorplan: scatter_engine: FAIL chains: chain description matches the layout
+   check_floorplan: scatter_engine: 42 passed, 3 failed

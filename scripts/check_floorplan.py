@@ -327,6 +327,7 @@ def check_chains(check, layout, settings, description):
     first_bit = package_count(settings["SCAN_FIRST_BIT"], package)
     limit = int(settings["SCAN_MAX_LENGTH"])
     first_stage = settings["SCAN_SYNC_FIRST"]
+    input_stages = settings.get("SCAN_INPUT_STAGE", "").split()
 
     net_of = {}
     loads = {}
@@ -352,7 +353,12 @@ def check_chains(check, layout, settings, description):
                 if component == "PIN":
                     continue
                 kind = master(component)
-                if (pin == "SI" and kind.startswith("SDFH")) or (pin == "D" and kind.startswith(("DLL", "DFFHQN"))):
+                # A plain flop counts only as the RTL's input stage ahead of a
+                # chain. Others, such as a synchronizer's first stage that a
+                # chain flop also drives, are functional loads.
+                input_stage = kind.startswith("DFFHQN") and any(
+                    fnmatch.fnmatchcase(component.replace("\\", ""), pattern) for pattern in input_stages)
+                if (pin == "SI" and kind.startswith("SDFH")) or (pin == "D" and (kind.startswith("DLL") or input_stage)):
                     ends.append((component, pin))
                 elif pin == "A" and kind.startswith(REPEATERS):
                     todo.append(net_of.get((component, "Y")))

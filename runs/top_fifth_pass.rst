@@ -216,7 +216,7 @@ The tree is that deep because the builder balances the top's registers
 against the slices' 264 ps of inside insertion: it reaches the slices' clock
 pins at 247 to 272 ps and the top's registers at 285 to 587 ps (fourth pass,
 tree stage). On the fifth pass's final database the way from ``clk`` to
-``u_slice2/clk``, about 400 um, runs through six BUFx12f buffers 60 to 120 um
+``u_slice2/clk``, about 400 um, runs through the BUFx24 root and five BUFx12f 60 to 120 um
 apart along the middle channel, and reaches the pin at 237.3 to 272.7 ps at
 SS. A shallower top tree, with the slices' pins reached earlier on a faster
 trunk of their own, would let every register of the top come earlier and

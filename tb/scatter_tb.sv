@@ -25,6 +25,9 @@ module scatter_tb;
   // completion is that field's arrival.
   localparam int OPEN_LINE_TO_HOST = 11;
 
+  // First-field limit, in cycles from the first beat's handshake, with no contention
+  localparam int FIRST_FIELD_LIMIT = 18;
+
   // Case file layout
   localparam int BEAT_W = 528;
   localparam int RULE_W = 728;
@@ -1336,6 +1339,10 @@ module scatter_tb;
     if (test_name == "latency") begin
       $display("FIGURE first_line_cycles %0d", worst_first_line);
       $display("FIGURE first_field_cycles %0d", worst_first_field);
+      if (worst_first_field > FIRST_FIELD_LIMIT) begin
+        fail($sformatf("first field reached the open line after %0d cycles, over the limit of %0d",
+                       worst_first_field, FIRST_FIELD_LIMIT));
+      end
     end
     if (test_name == "evict") begin
       $display("FIGURE evict_stall_cycles %0d", stall_cycles);

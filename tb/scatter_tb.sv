@@ -769,7 +769,7 @@ module scatter_tb;
     else if (wr_windows) begin
       if (wr_window_left == 0) begin
         wr_window_low <= !wr_window_low;
-        wr_window_left <= wr_window_low ? $urandom_range(80, 30) : $urandom_range(10, 2);
+        wr_window_left <= wr_window_low ? $urandom_range(10, 2) : $urandom_range(80, 30);
         host_wr_ready <= wr_window_low;
       end
       else begin

@@ -221,6 +221,7 @@ def random_case(name, seed):
     overwrite_across_flush(case, 0x1100_0000 + 0x10_0000 * seed)
     wide_rotation(case, 0x1200_0000 + 0x10_0000 * seed)
     full_over_partial(case, 0x1300_0000 + 0x10_0000 * seed)
+    both_files(case, 0x1400_0000 + 0x10_0000 * seed)
     index = rng.choice(slots)
     case.descriptor(index, layouts[index].words + [0xFFFF_FFFF] * 3, count=len(layouts[index].words) + 5, tail=b"\xff\xff")
     case.flush()
@@ -267,6 +268,23 @@ def full_over_partial(case, base):
     case.flush()
     for message in range(6):
         case.data(60, layout, 1, base + 0x4000 * message)
+    case.flush()
+
+
+def both_files(case, base):
+    """Two layouts of 32 fields in turn on every slice, the second loaded while the first still runs."""
+    # A message of six 32-byte records enters its slice in 13 cycles and takes
+    # 48 lane cycles, so each slice still runs its first message when its second one
+    # arrives, and that layout goes to the other file. The last two rounds find both held.
+    first = Layout(32, [(1, 1, k) for k in range(32)])
+    second = Layout(128, [(1, 4, 4 * (31 - k), False, k % 2 == 0) for k in range(32)])
+    case.layout(130, first)
+    case.layout(200, second)
+    case.flush()
+    for round_ in range(4):
+        index, layout = (130, first) if round_ % 2 == 0 else (200, second)
+        for message in range(SLICES):
+            case.data(index, layout, 6, base + 0x1000 * (round_ * SLICES + message))
     case.flush()
 
 

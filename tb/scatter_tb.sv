@@ -38,6 +38,7 @@ module scatter_tb;
   localparam logic [7:0] HOLD_WRITES = 8'h10;
   localparam logic [7:0] FIRST_FIELD = 8'h20;
   localparam logic [7:0] HELD_LAYOUT = 8'h40;
+  localparam logic [7:0] RESET_INSIDE = 8'h80;
   localparam logic [15:0] NO_DUE = 16'hFFFF;
 
   // Design ports
@@ -1039,6 +1040,21 @@ module scatter_tb;
     end
   endtask
 
+  task automatic wait_beat(int index);
+    while (beat_index < index && beat_index < beat_count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic int first_beat_with(logic [7:0] flag);
+    for (int i = 0; i < beat_count; i++) begin
+      if ((beats[i][527:520] & flag) != 0) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
   task automatic wait_read_outstanding(int min_beats);
     bit outstanding;
     outstanding = 1'b0;
@@ -1226,6 +1242,8 @@ module scatter_tb;
   endtask
 
   task automatic run_reset();
+    int marked;
+
     // rst_n alone, with a response held through it and presented in the first cycle after
     segments_allowed = 1;
     latency_min = 60;
@@ -1248,6 +1266,10 @@ module scatter_tb;
     rsp_holding = 1'b1;
     latency_min = 2;
     latency_max = 40;
+
+    // From here on host writes stall in long windows, so that the request queues
+    // fill up behind every slice's credits.
+    wr_windows = 1'b1;
 
     // trst_n alone in mid-traffic, then a TAP access at once
     wait_beats(20);
@@ -1281,9 +1303,18 @@ module scatter_tb;
     end
     load_instruction(IR_IDCODE);
 
-    // The macros may have been overwritten: reset, then the last segment writes the table again
+    // The macros may have been overwritten: reset, then the last segments write the table again
     pulse_rst_n();
-    segments_allowed = 5;
+    segments_allowed = 6;
+
+    // rst_n alone while slice 0 takes the first data message after the reset
+    marked = first_beat_with(RESET_INSIDE);
+    if (marked < 0) begin
+      fail("the case has no message for a reset in mid-message");
+      finish_run();
+    end
+    wait_beat(marked + 6);
+    pulse_rst_n();
     wait_traffic();
   endtask
 

@@ -22,7 +22,8 @@ WAIT_QUIET = 0x08
 HOLD_WRITES = 0x10
 FIRST_FIELD = 0x20
 HELD_LAYOUT = 0x40
-FIRST_BEAT_FLAGS = SEGMENT_START | MEASURE | WAIT_QUIET | HOLD_WRITES | FIRST_FIELD | HELD_LAYOUT
+RESET_INSIDE = 0x80
+FIRST_BEAT_FLAGS = SEGMENT_START | MEASURE | WAIT_QUIET | HOLD_WRITES | FIRST_FIELD | HELD_LAYOUT | RESET_INSIDE
 
 # Flags of a line's rule
 LOOSE = 0x01
@@ -426,21 +427,34 @@ def reset_case():
     full = Layout(64, [(8, 8, 8 * k) for k in range(8)])
     region = 0x0800_0000
 
-    def segment(number, messages):
-        case.layout(10, head8, flags=SEGMENT_START)
-        case.layout(20, full)
+    def segment(number, messages, short=head8, whole=full):
+        case.layout(10, short, flags=SEGMENT_START)
+        case.layout(20, whole)
         for message in range(messages):
             base = region + number * 0x10_0000 + message * 0x1000
-            case.data(10, head8, rng.randint(3, 6), base + 8 * rng.randrange(8))
-            case.data(20, full, 2, base + 0x100)
+            case.data(10, short, rng.randint(3, 6), base + 8 * rng.randrange(8))
+            case.data(20, whole, 2, base + 0x100)
         case.flush()
 
-    # rst_n alone, trst_n alone, both, then one after the BIST crossings, and a last one
-    for number, loose in enumerate((True, False, True, False, False)):
+    # rst_n alone, trst_n alone, both, then one after the BIST crossings
+    for number, loose in enumerate((True, False, True, False)):
         start = len(case.messages)
-        segment(number, 12 if number < 4 else 6)
+        segment(number, 12)
         if loose:
             case.mark_loose(start)
+
+    # After the last rst_n slice 0 takes the first data message, and a reset lands
+    # while its chunks enter the slice. The next segment writes other layouts at the
+    # same indices, which every slice must apply.
+    start = len(case.messages)
+    case.layout(10, head8, flags=SEGMENT_START)
+    case.layout(20, full)
+    case.data(20, full, 24, region + 0x40_0000, flags=RESET_INSIDE)
+    case.flush()
+    case.mark_loose(start)
+    moved = Layout(64, [(8, 8, 16, True, False)])
+    backward = Layout(64, [(8, 8, 8 * (7 - k), k % 2 == 0, False) for k in range(8)])
+    segment(5, 6, moved, backward)
     case.write()
 
 

@@ -48,8 +48,9 @@ generator:
    * - ``NAME.beats.hex``
      - a 64-byte beat, its ``in_last`` and ``in_empty``, and control bits for
        the testbench (last beat of a flush, start of a segment, wait for an
-       idle engine, measure this message, and whether it is a first-field
-       sample with a loaded or a held layout)
+       idle engine, hold host writes, measure this message, whether it is a
+       first-field sample with a loaded or a held layout, and a reset inside
+       this message)
    * - ``NAME.rules.hex``
      - one value layer of a line: 64 data bytes, the bytes that a write may
        set to them, the bytes that may end with them, the line address, the
@@ -135,8 +136,8 @@ Runs
        and overlapping fields, padding, short payloads, stride 0, addresses
        that wrap past 2\ :sup:`64`), descriptor rewrites between them, flushes,
        unknown opcodes and short messages. Back-pressure on every channel and
-       read latency of 1 to 60 cycles. Then case R1, the wide layouts and the
-       full line over a parked one (see below)
+       read latency of 1 to 60 cycles. Then case R1, the wide layouts, the
+       full line over a parked one and both layout files (see below)
      - R1
      -
    * - ``test=share``
@@ -177,7 +178,9 @@ Runs
      -
      - ``workload_start_ns``, ``workload_end_ns``
    * - ``test=reset``
-     - resets in mid-traffic, each at its minimum length (see below)
+     - resets in mid-traffic, each at its minimum length, one of them while
+       slice 0 takes a message, and long host write stalls after the first
+       (see below)
      - 6
      -
    * - ``test=tap``
@@ -215,7 +218,8 @@ the first line's completion, a lane cycle or more after the first field
 arrives.
 
 ``first_field_cycles`` is counted the same way over the twelve messages that
-follow, so it needs a line that the first field completes. Six one-record
+follow, so it needs a line that the first field completes. The run fails if
+it is over the specification's limit of 18 cycles. Six one-record
 messages on an idle engine go to the six slices in turn, each leaving bytes 0
 to 55 of a line of its own in its slice. With no flush in between, six more
 go to the same slices in the same order once the engine is quiet, and each
@@ -238,11 +242,18 @@ The random runs then write three layouts of 17, 21 and 25 fields and send six
 messages of each in turn, four records apiece, so that fields 16 to 31 are
 checked in every slice and each layout loads over the entries of another.
 With 4n+1 fields the first record's last field goes in lane 0, next to the
-following record's first fields. Last, six messages write bytes 0 to 7 of a
+following record's first fields. Next, six messages write bytes 0 to 7 of a
 line ``L`` and then all of line ``L`` + 64, which takes the same slot. ``L`` is
 parked partial in that slot when the second line opens, and the second line's
 first 8 bytes are written 24 times over, so its lookup comes back with the
 slot held by another line before the line is full.
+
+Last, two layouts of 32 one-byte fields, which differ in every field, take
+turns for four rounds of six messages. A message of six records enters its
+slice in 13 cycles and keeps the lanes busy for 48, so each slice loads the
+second layout into its other layout file while the first message still runs.
+The third and fourth rounds find both layouts held, so an entry that a load
+wrote into the wrong file shows in the data.
 
 The share run starts with the line model's first counterexample. After reset
 slice 0 takes the first data message, which writes all of line ``L``. Five
@@ -263,7 +274,7 @@ the random runs fail the check at ``in_flush_done``, and without that check
 the only line that ends wrong in each run is the R1 line, with the first
 message's byte 8 over the second message's.
 
-The reset run works through five segments of traffic, each of which writes
+The reset run works through six segments of traffic, each of which writes
 its layouts first:
 
 1. ``rst_n`` alone for 4 cycles while reads are outstanding. One response is
@@ -280,7 +291,16 @@ its layouts first:
    the four cycles are swept from both edges. After ``rst_n`` MBIST_STATUS
    must read zero. After ``trst_n`` alone a run may or may not have started,
    so all six slices done without a fault and none done are both accepted.
-5. After a last ``rst_n`` the table is written again and the traffic checked.
+5. After a last ``rst_n`` the table is written again, and slice 0 takes the
+   first data message, 24 records long. ``rst_n`` falls again once six of its
+   beats have been taken, so the reset lands while its chunks enter the slice.
+6. The last segment writes other layouts at the same indices and its traffic
+   is checked. A slice that kept a chunk from before the reset would take it
+   as the start of a message and miss the first descriptor write.
+
+From the second segment on, ``host_wr_ready`` is held low for 30 to 80 cycles
+at a time, so the top's request queues fill up to every slice's credits after
+the first reset.
 
 Lines of the segments that a reset cuts short are only held to the write
 check, since the reset may lose what the slices held.
@@ -295,11 +315,10 @@ starts and from all ones, covered 99.5% of the lines and 98.9% of the
 branches, and caught 26 of 30 mutants and 15 of 20 in control logic; the
 nine survivors are listed in ``runs/slice_signoff.rst``. That run's figures
 are ``first_field_cycles`` 24, ``line_rate_pct`` 100, ``evict_stall_cycles``
-7 and ``workload_end_ns`` 3,973.1. The tables below come from earlier runs,
-as each one says. The table gives sign-off's bench runs and, last, the stuck-cell
-run from the same build. Times are for one thread, without the build, and add
-up to 29.0 s against the 40 s allowed, measured with the machine shared. Over
-the eleven runs before the wide layouts and the parked line were added,
+7 and ``workload_end_ns`` 3,973.1. The table gives sign-off's bench runs from
+the mutant check at 5f09245. Times are for one thread, without the build, and
+add up to 18.2 s against the 40 s allowed, measured with the machine shared.
+Over the eleven runs before the wide layouts and the parked line were added,
 sign-off's coverage check counted 99.5% of the RTL's lines (1,979 of 1,989)
 and 98.8% of its branches (819 of 829).
 
@@ -311,123 +330,121 @@ and 98.8% of its branches (819 of 829).
      - seconds
      - figure
    * - ``test=random,seed=1``
-     - 6,230
-     - 1.02
+     - 6,874
+     - 0.67
      -
    * - ``test=random,seed=2``
-     - 5,610
-     - 0.69
+     - 6,065
+     - 0.60
      -
    * - ``test=share``
-     - 2,167
-     - 0.35
+     - 3,583
+     - 0.33
      -
    * - ``test=flush_all``
      - 1,309
-     - 0.21
+     - 0.12
      -
    * - ``test=evict``
-     - 1,339
-     - 0.23
-     - ``evict_stall_cycles`` 6
+     - 1,341
+     - 0.14
+     - ``evict_stall_cycles`` 7
    * - ``test=line_rate``
-     - 653
-     - 0.13
+     - 654
+     - 0.08
      - ``line_rate_pct`` 100.0
    * - ``test=latency``
-     - 1,434
-     - 0.28
-     - ``first_field_cycles`` 25
+     - 2,475
+     - 0.23
+     - ``first_line_cycles`` 24, ``first_field_cycles`` 17
    * - ``test=workload``
-     - 6,245
-     - 1.03
-     - ``workload_start_ns`` 25.6, ``workload_end_ns`` 3,950.7
+     - 6,280
+     - 0.65
+     - ``workload_start_ns`` 26.2, ``workload_end_ns`` 3,973.1
    * - ``test=reset``
-     - 117,537
-     - 17.01
+     - 117,805
+     - 9.90
      -
    * - ``test=tap``
-     - 20,292
-     - 2.29
+     - 20,303
+     - 1.78
      -
    * - ``test=bist_fault`` (coupling)
-     - 20,292
-     - 3.05
+     - 20,303
+     - 1.78
      -
    * - ``test=bist_fault`` (stuck cells)
-     - 20,292
-     - 2.68
+     - 20,303
+     - 1.95
      -
 
-In that earlier run the first field took 25 cycles against the
-specification's 18; since b7dc382 it takes 24. At the ports a message's first
-line reaches ``host_wr_valid`` at most 35 cycles after its first beat, of
-which 11 are the depth from the open line that the specification states. The
-figure counts to the first line's completion, which for a layout that must
-be loaded comes seven cycles after the first field reaches the open line
-(17 cycles after the handshake in a probe trace of the RTL, 15 for a held
-layout), because a line needs eight field entries and the descriptor table
-returns one a cycle.
+The first field reaches the open line 17 cycles after the first beat's
+handshake with a loaded layout and 15 with a held one, as the specification's
+table gives, against its limit of 18. At the ports that line reaches
+``host_wr_valid`` 28 and 26 cycles after the handshake, of which 11 are the
+depth from the open line. A first line of eight fields completes 24 cycles
+after the handshake with a loaded layout, because the descriptor table returns
+one field entry a cycle, and reaches ``host_wr_valid`` after 35.
 
 Mutants
 -------
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
-control logic. With the eleven runs that the design description lists, 22 of the 30 are
-caught (26 are needed) and 18 of the 20 (14 are needed). The stuck-cell run is
-not in that list yet. Run on its own against the same mutant build, it catches
-four of the survivors, which brings the draw over all modules to 26 of 30.
+control logic, and needs 26 and 14 of them caught. At 5f09245 it catches 28 of
+the 30 (one more is proved equivalent) and all 20 in control logic. The same
+draw caught 27 and 17 before the first-field limit, the layout-file rounds,
+the reset in mid-message and the long write stalls were added. Each of the
+four that these catch was also seen to fail its run on the mutant build:
 
 .. list-table::
    :header-rows: 1
-
-   * - draw
-     - earlier cases
-     - eleven runs
-     - with the stuck-cell run
-   * - all modules
-     - 22 of 30
-     - 22 of 30
-     - 26 of 30
-   * - control logic
-     - 17 of 20
-     - 18 of 20
-     - 18 of 20
-
-The draw moved a little between the two mutant runs, so the numbers below are
-those of the second. The stuck-cell run catches a wrapper's BIST value stuck
-at 0 in ``u_slice1.u_data_hi`` (5) and at 1 in ``u_slice2.u_stage_lo`` (13), a
-wrapper's mismatch check stuck off in ``u_slice4.u_masks`` (20), and the TAP
-side clearing slice 1's fail flags once its done flag has crossed (24). The
-parked-line case in the random runs catches a full line that never leaves
-after its lookup finds another line in its slot (94), which hangs the run.
-
-These are left:
-
-.. list-table::
-   :header-rows: 1
+   :widths: 30 70
 
    * - mutant
-     - why no run catches it
-   * - 3, ``field_extractor`` clock-gate enable of ``dest_base``
-     - the enable is only lost when lane 2 holds the sole valid pick, and we
-       have not worked out whether any input leads there
-   * - 12, ``dispatch_slice_fifo`` reset value of ``out_valid``
-     - not analysed yet
-   * - 15, ``sram_sp_256x32`` ``read_issued``
-     - the output register also loads after a write, and the macro model
-       holds its output through writes, so the register keeps its value
-   * - 28, ``field_sequencer`` bit 4 of the field index in ``fields_loaded``
-     - the bit is only cut for lane 0, and the other lanes of a group hold
-       later fields unless the group wraps into the next record. Then the
-       group before it needed every field up to the one in lane 0, and the
-       table streams one field a cycle with the arriving field bypassed, so
-       that field is there in the next cycle either way
-   * - 95, ``descriptor_table`` clock-gate enable of entry 12 of file 0
-     - not analysed yet
-   * - 96, ``write_combine`` ``s0_same_line``
-     - the second half of a line is taken as a new line, and the open line
-       reloads its first half from the slot. The data, the reads and the
-       writes stay the same, and the line-rate run still takes a beat every
-       cycle. Only ``first_field_cycles`` in the latency run changes (25 to 29
-       cycles), and the bench holds no bound on it
+     - what it changes, and the run that catches it
+   * - 96, ``write_combine`` ``s0_same_line`` stuck at 0 (slice 4)
+     - The second half of a line is taken as a new line, and the open line
+       reloads its first half from the slot. The first field then takes 21
+       cycles instead of 17 (``first_line_cycles`` 29 instead of 24), and the
+       latency run fails against the limit of 18.
+   * - 95, ``descriptor_table`` ``load_file`` stuck at 0 in the clock-gate
+       enable of entry 12 of file 0 (slice 1)
+     - A load of field 12 into file 1 also writes it into file 0. When the
+       first layout is used again from file 0, its field 12 goes where the
+       second layout puts it, and the random runs fail the write check.
+   * - 12, ``dispatch_slice_fifo`` reset value of ``out_valid`` inverted
+       (slice 0)
+     - The register that drives slice 0's port stays valid through reset, so
+       the slice takes the chunk that it held as the start of a message. In the
+       reset run that chunk lies inside the cut message, slice 0 swallows the
+       rewrite of layout 10, and the last segment fails the write check.
+   * - 102, ``reset_sync`` test-mode select stuck at 1 (slice 3)
+     - Slice 3 is reset straight from the pin, four cycles ahead of the top,
+       and takes a credit that the top returned just before its own reset, so
+       it comes out of reset with five. Under the long write stalls its fifth
+       beat overruns the top's queue of four, and a line is written with half
+       of another.
+
+The catch of 102 depends on a credit reaching slice 3 in the first cycle
+after it leaves reset, before the top's own reset clears the relay stage. That
+is so at the reset run's first reset. With the same change made in a copy of the RTL,
+six of eight other bench seeds that we tried also caught it.
+
+The two survivors change nothing at the ports, so we added no test for them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no run can catch it
+   * - 3, ``field_extractor`` clock-gate enable of ``field_dest_base`` without
+       lane 2 (slice 5)
+     - Lane 2 is picked alone hundreds of times a run, but only after lanes 0
+       and 1 of its own group, which load the same struct base, so the register
+       already holds what it skips. A check in a copy of the RTL found no such
+       pick with a different base in any run.
+   * - 14, ``sram_sp_256x32`` ``read_issued`` also set after a write (slice 2)
+     - The table's output register then also loads in the cycle after a write.
+       The loader and the BIST compare use it only two cycles after a read,
+       when it holds that read's data either way.

@@ -343,6 +343,36 @@ parasitics from its whole run:
      - fail: insertion 507.7 to 661.8 ps and spread 154.2 ps at SS, 318.4 to
        442.7 ps and 124.3 ps at FF
 
+The fifth routed top (flow of aea9241), with sign-off's netlists and
+parasitics from its whole run:
+
+.. list-table:: Fifth routed top
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, engine
+     - pass: 108 chains, the top's 36 of 1,199 and 1,200 bits with their
+       input stage register (43,151 scan flops, the BIST flag registers
+       among them)
+   * - scan shift, slice
+     - pass, as before (the slice is unchanged)
+   * - BIST
+     - pass, 42 of 42 clean, only ``u_slice3.u_tags`` with the fault
+   * - reset
+     - pass
+   * - flat timing
+     - fail: ``func`` SS setup -165.6 ps, FF setup -43.3 ps (``in_flush_done``)
+       and hold -24.8 ps (``host_rsp_data`` into the intake register);
+       ``shift`` SS setup +109.5 ps, which now passes, since the flow times
+       the scan outputs
+   * - layout targets, top
+     - fail: the south band of 28.08 um; hold buffers 5.62% of cell area
+       (18,283 cells), SLVT 9.9% and every channel pass
+   * - clock tree, top
+     - fail: insertion 490.5 to 645.5 ps and spread 155.0 ps at SS, 310.0 to
+       443.4 ps and 133.4 ps at FF
+
 .. list-table:: Broken inputs and stand-ins
    :header-rows: 1
 

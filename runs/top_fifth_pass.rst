@@ -221,3 +221,78 @@ apart along the middle channel, and reaches the pin at 237.3 to 272.7 ps at
 SS. A shallower top tree, with the slices' pins reached earlier on a faster
 trunk of their own, would let every register of the top come earlier and
 narrow the derates' window on every top path. It was not tried here.
+
+Whole sign-off run
+------------------
+
+The top's whole run from aea9241 took 2 h 25 min on six jobs. It ended in
+SIGNOFF FAIL with 25 checks passed, among them DRC, LVS, routing,
+crossings, equivalence, IR drop, sdc, constrained, exceptions, goals (the
+first field at 17 cycles) and mutants::
+
+   OPEN  electrical   13 of 25 items passed
+           fail slew/func/SS: 15 pins over; worst load_slew67167/A 0.8731 ns (at most 0.32)
+   OPEN  slack        68 of 84 items passed
+           fail setup/func/SS: -0.15307 ns, host_rsp_data[144] to u_host_merge.intake_data[144]; 2873 of 89154 endpoints miss, by 177.9 ns in all
+           fail output_setup/func/SS: -0.071635 ns, u_ingress_dispatch.in_flush_done to in_flush_done; 4 of 640 endpoints miss
+           fail hold/func/FF: -0.004245 ns, host_rsp_data[123] to u_host_merge.intake_data[123]; 39 of 89139 endpoints miss
+   FAIL  clocks       23 of 32 items passed
+           fail port_skew/func/SS/clk: 0.041739 ns (at most 0.032), u_ingress_dispatch.flush_hold at 0.5195, mean 0.5613
+   FAIL  levels       0 of 1 items passed
+           fail scatter_slice: build/signoff/scatter_slice/report.json says PASS, but changed since: rtl/common/reset_sync.sv, rtl/slice/scatter_slice.sv, rtl/top/scatter_engine.sv
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fourth pass (e2e7571)
+     - fifth pass (aea9241)
+   * - setup at SS, func
+     - -201.2 ps, 2,703 endpoints, 156.7 ns
+     - -153.1 ps, 2,873 endpoints, 177.9 ns
+   * - setup at TT and FF, func
+     - -69.9 ps, -16.0 ps
+     - -44.7 ps, passes
+   * - output setup at SS, func
+     - passes
+     - -71.6 ps (``in_flush_done``, ``in_ready``)
+   * - hold at FF
+     - +5.0 ps, every mode
+     - -4.2 ps, 39 ``host_rsp_data`` inputs, every mode
+   * - shift: setup, output setup at SS
+     - -48.7 ps (BIST fail flags), -104.0 ps (five scan outputs)
+     - both pass
+   * - slew pins at SS, TT, FF
+     - 52, 22, 17 (31 of them ``host_wr_be``)
+     - 15, 6, 5
+   * - port skew at SS, TT, FF (at most 32 ps)
+     - 24.8, 28.2, 30.8 ps
+     - 41.7, 41.5, 43.3 ps
+   * - drop, VDD and VSS; power
+     - 1.37%, 1.43%; 352.2 mW
+     - 1.37%, 1.43%; 352.2 mW
+   * - mutants
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20; 28 of 30, 20 of 20 with the bench of cf64169
+
+The reset, BIST and tie-cell fixes did what they were for: no reset path,
+BIST flag or scan output misses, and the slew misses fell from 52 to 15.
+The host port's inputs are still the worst setup paths. Three things got
+worse on this placement. Port skew rose over its limit, since some port
+registers (``flush_hold`` in the south band, the intake register at the
+north edge) are reached 40 ps from the mean. Hold at FF misses by 4.2 ps on
+the intake register, where the flow's final stage, which reads its
+parasitics once with both corners loaded, read +0.7 ps; reading them for
+each corner is what the flow should do next. And ``in_flush_done`` and
+``in_ready`` leave the south band late.
+
+The testbench gained checks against this draw's surviving mutants after
+aea9241 (cf64169). Sign-off's bench, coverage, mutant, gate-level and goal
+checks were run again on their own from cf64169, with the same layout: all
+pass, with 28 of 30 and 20 of 20 mutants caught, 99.7% of lines and 98.9%
+of branches, 24 of 24 gate-level runs and the first field at 17 cycles.
+
+The levels check failed because the slice's sign-off run from 795f8d3
+predates the text of the reset synchronizer and the slice's instance of it,
+which changed here although the slice's netlist did not. The slice's
+seventh whole run answers that.

@@ -131,6 +131,16 @@ the run, once the place stage's scripts had changed and changed back for a
 trial at the top, and its DEF and GDS came out the same to the byte (GDS
 sha256 ``53f7337c``).
 
+A seventh whole run, ``signoff run signoff/scatter_slice.toml -j 4 --record``
+from cf64169 (four jobs, 73 minutes), went on the same DEF, views and GDS,
+after the reset synchronizer gained an output that the slice leaves open,
+the slice's instance of it named that output, and the testbench gained
+checks. The slice's synthesized netlist came out the same to the byte. The
+run passed all 27 checks with the same layout figures (setup +25.8 ps, hold
++12.0 ps, 51.3 mW), with 28 of 30 and 15 of 20 mutants caught and the first
+field at 17 cycles (``SIGNOFF PASS scatter_slice: 27 passed``). The top's
+levels check, run on its own from cf64169, then passed.
+
 .. list-table::
    :header-rows: 1
 

@@ -295,4 +295,6 @@ of branches, 24 of 24 gate-level runs and the first field at 17 cycles.
 The levels check failed because the slice's sign-off run from 795f8d3
 predates the text of the reset synchronizer and the slice's instance of it,
 which changed here although the slice's netlist did not. The slice's
-seventh whole run answers that.
+seventh whole run, from cf64169, passed all 27 checks, and the top's levels
+check, run on its own from cf64169 afterwards, passed
+(``runs/slice_signoff.rst``).

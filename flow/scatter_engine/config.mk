@@ -133,11 +133,12 @@ export REPAIR_KEEPOUTS = column_channel0 column_channel1
 export PLACE_SETUP_REPAIR = 1
 # The setup repair at placement may swap pins and rebuild logic, and it may
 # spend up to 10% of area on 1% of the period, where the default price of
-# 1.2% stopped it with a fifth of the core still free. The placed WNS went
-# from -41.3 ps (pin swaps alone) to -25.5 ps. The later stages keep the
-# default price: with the higher price in every stage, the global routes
-# read -279.1 ps and the detailed route left 41 violations at the junction
-# of the middle channel and the first column channel.
+# 1.2% stopped it with a fifth of the core still free. Over the placements
+# of runs/top_fifth_pass.rst the higher price gave -25.5 to -42.9 ps and the
+# default -40.4 to -48.8 ps. The later stages keep the default price: with
+# the higher price in every stage, the global routes read -279.1 ps and the
+# detailed route left 41 violations at the junction of the middle channel
+# and the first column channel.
 export PLACE_PIN_SWAP = 1
 export PLACE_AREA_PER_PERIOD = 10
 # No buffering against switching neighbours, which no limit asks for. On the

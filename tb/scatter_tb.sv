@@ -1033,11 +1033,7 @@ module scatter_tb;
   endtask
 
   task automatic wait_beats(int count);
-    int target;
-    target = beat_index + count;
-    while (beat_index < target && beat_index < beat_count) begin
-      @(posedge clk);
-    end
+    wait_beat(beat_index + count);
   endtask
 
   task automatic wait_beat(int index);

@@ -93,7 +93,7 @@ $(OUT)/scan/scan.odb: $(OUT)/scan/key $(OUT)/floorplan/floorplan.odb
 	$(call run,scan,flow/common/scan_swap.tcl)
 
 # Global placement, chains, repair and legal placement
-PLACE_INPUTS = tools/pnr_parts.tcl flow/common/place.tcl flow/common/scan.tcl $(SDC_FILE) $(COMMON)
+PLACE_INPUTS = tools/pnr_parts.tcl flow/common/place.tcl flow/common/pins.tcl flow/common/scan.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/place/key: FORCE
 	$(call key,$@,$(PLACE_INPUTS))

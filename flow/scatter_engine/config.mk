@@ -86,7 +86,11 @@ export INGRESS_PIN_SPAN = 240
 # write and read outputs gathered beside them in the middle 180 um, the wires
 # to those pins crossed the middle column 379 over the band's tracks, so
 # they spread over the whole edge again.
-export PINS_NORTH_MIDDLE = host_wr_valid host_wr_ready host_rd_valid host_rd_ready host_rsp_valid host_rsp_ready
+export PINS_NORTH_MIDDLE = host_rd_valid host_rd_ready host_rsp_valid host_rsp_ready
+# The write handshake stands at the middle of the write register's pins
+# instead, since the ready steers all 576 of its bits.
+export PINS_CENTRED = host_wr_valid host_wr_ready
+export PINS_CENTRED_ON = host_wr_data* host_wr_addr*
 export HANDSHAKE_PIN_SPAN = 20
 
 # Power grid and bumps

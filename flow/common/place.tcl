@@ -303,6 +303,14 @@ foreach region [$block getRegions] {
 source flow/common/keepouts.tcl
 set keepouts [keepouts_add]
 
+# Cells that the level keeps for hold repair alone. Setup repair at the
+# top's placement had put 903 hold buffers (HB1xp67, about 40 ps each at SS)
+# into late paths as plain buffers, one of them on the worst path. With this
+# setting 170 remained in a trial placement of the same netlist.
+if {[info exists ::env(SETUP_DONT_USE)] && $::env(SETUP_DONT_USE) ne ""} {
+  set_dont_use $::env(SETUP_DONT_USE)
+}
+
 # Electrical repair and legal placement
 estimate_parasitics -placement
 repair_design

@@ -144,6 +144,9 @@ export PLACE_SETUP_REPAIR = 1
 # detailed route left 41 violations at the junction of the middle channel
 # and the first column channel.
 export PLACE_PIN_SWAP = 1
+# Hold buffers are kept for hold repair. At placement the setup repair had
+# used 903 of them as plain buffers, one on the worst path (43 ps at SS).
+export SETUP_DONT_USE = HB*xp67_ASAP7_75t_*
 export PLACE_AREA_PER_PERIOD = 10
 # No buffering against switching neighbours, which no limit asks for. On the
 # second pass's netlist these cures split the relay wires that cross the

@@ -56,7 +56,12 @@ dict for {name count} $members {
 
 # Glue logic that synthesis left without a unit's name joins the fence of
 # most of the cells that it meets. Wide nets such as resets and scan_en are
-# not counted, since their loads are everywhere.
+# not counted, since their loads are everywhere, nor are the nets that a
+# level names in GLUE_SKIP_NETS.
+set glue_skip_nets {}
+if {[info exists ::env(GLUE_SKIP_NETS)]} {
+  set glue_skip_nets $::env(GLUE_SKIP_NETS)
+}
 set joined [llength $fences]
 while {$joined} {
   set joined 0
@@ -67,7 +72,8 @@ while {$joined} {
     set votes {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16
+          || [$net getName] in $glue_skip_nets} {
         continue
       }
       foreach other [$net getITerms] {

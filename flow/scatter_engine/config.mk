@@ -63,6 +63,11 @@ export WEST_STRIP_UNITS = u_jtag_tap
 # by their loads, beside the slices' scan inputs at the column channels, their
 # input ports were 200 to 400 um away, over 400 ps late in func and capture.
 export WEST_STRIP_CELLS = scan_in_q[
+# test_mode reaches the six slices and a gate at each band's outputs, so it
+# tells nothing of place. Counted, it took the gates that hold in_ready and
+# in_flush_done low in reset into the north band's fence, 350 um from their
+# south pins, and those outputs missed setup by 71.6 ps at sign-off.
+export GLUE_SKIP_NETS = test_mode
 
 export MACRO_HALO = 0.54 0.54
 export TAP_DISTANCE = 25

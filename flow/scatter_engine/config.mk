@@ -220,6 +220,12 @@ export ROUTE_FINISH = 1
 # the middle channel and the first column channel again (3 gcell edges short,
 # 140% at most) for 5 ps of worst slack, so the route stage repairs only hold.
 export ECO_ROUNDS = 2
+# The eco stage's slew repair keeps 10% of each limit in hand. Without it
+# the stage left no pin over the limit by its own extraction, and sign-off
+# found 10 at SS, 1 to 29 ps over, on a trial layout of the sixth pass. With it
+# the stage's second round repairs too, and setup and hold stay as they were
+# (-170.3 ps and +2.7 ps against -170.3 and +2.6).
+export ECO_SLEW_MARGIN = 10
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 

@@ -62,6 +62,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/common/budgets.tcl
+budgets_on_estimates -placement
 
 report_worst_slack -max
 report_worst_slack -min

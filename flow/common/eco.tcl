@@ -15,6 +15,9 @@ puts "eco: [[[ord::get_db_block] findMarkerCategory DRC] getMarkerCount] router 
 if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
   puts "eco: no extraction, so no repair: $message"
 } else {
+  write_spef $::env(STAGE_DIR)/routed.spef
+  source flow/common/budgets.tcl
+  budgets_on_spef $::env(STAGE_DIR)/routed.spef
   puts "eco: before repair"
   report_tns
   report_wns

@@ -26,9 +26,8 @@ write_spef $::env(STAGE_DIR)/final.spef
 # The parasitics go to each corner by name. Read once for both corners, the
 # fast corner's hold on the top's host response inputs read +0.7 ps here and
 # -4.2 ps at sign-off.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(STAGE_DIR)/final.spef
-}
+source flow/common/budgets.tcl
+budgets_on_spef $::env(STAGE_DIR)/final.spef
 
 # Timing on extracted wires, one corner after the other
 report_design_area

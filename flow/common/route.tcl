@@ -52,6 +52,8 @@ report_wire_length -summary
 
 # Repair on the global routes
 estimate_parasitics -global_routing
+source flow/common/budgets.tcl
+budgets_on_estimates -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental

@@ -103,7 +103,7 @@ $(OUT)/place/placed.def: $(OUT)/place/key $(OUT)/scan/scan.odb
 	@test -s $(OUT)/place/placed.odb
 
 # Clock tree, with setup and hold repair at both corners
-CTS_INPUTS = tools/pnr_parts.tcl flow/common/cts.tcl flow/common/corners.tcl flow/common/layers.tcl flow/common/scan.tcl tools/cts_options.tcl $(SDC_FILE) $(COMMON)
+CTS_INPUTS = flow/common/budgets.tcl tools/pnr_parts.tcl flow/common/cts.tcl flow/common/corners.tcl flow/common/layers.tcl flow/common/scan.tcl tools/cts_options.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/cts/key: FORCE
 	$(call key,$@,$(CTS_INPUTS))
@@ -113,7 +113,7 @@ $(OUT)/cts/cts.odb: $(OUT)/cts/key $(OUT)/place/placed.def
 	@grep -E "^(tns|wns|worst slack)" $(OUT)/cts/cts.log
 
 # Global route, repair, fill and detailed route
-ROUTE_INPUTS = tools/pnr_parts.tcl tools/route_finish.tcl flow/common/route.tcl flow/common/corners.tcl flow/common/layers.tcl $(SDC_FILE) $(COMMON)
+ROUTE_INPUTS = flow/common/budgets.tcl tools/pnr_parts.tcl tools/route_finish.tcl flow/common/route.tcl flow/common/corners.tcl flow/common/layers.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/route/key: FORCE
 	$(call key,$@,$(ROUTE_INPUTS))
@@ -124,7 +124,7 @@ $(OUT)/route/routed.def: $(OUT)/route/key $(OUT)/cts/cts.odb
 
 # Repair on extracted parasitics of the routed layout, for a level that asks
 # for it; the final stage then starts from its database
-ECO_INPUTS = flow/common/eco.tcl tools/eco_repair.tcl tools/pnr_parts.tcl flow/common/corners.tcl flow/common/layers.tcl $(SDC_FILE) $(COMMON)
+ECO_INPUTS = flow/common/budgets.tcl flow/common/eco.tcl tools/eco_repair.tcl tools/pnr_parts.tcl flow/common/corners.tcl flow/common/layers.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/eco/key: FORCE
 	$(call key,$@,$(ECO_INPUTS))
@@ -140,7 +140,7 @@ FINAL_FROM = eco/eco
 endif
 
 # Final database and DEF, extracted parasitics and timing at both corners
-FINAL_INPUTS = flow/common/final.tcl flow/common/corners.tcl $(SDC_FILE) $(COMMON)
+FINAL_INPUTS = flow/common/budgets.tcl flow/common/final.tcl flow/common/corners.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/final/key: FORCE
 	$(call key,$@,$(FINAL_INPUTS))

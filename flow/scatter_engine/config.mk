@@ -189,6 +189,12 @@ export CTS_BUF_DISTANCE = 150
 # its buffer limit, so the top keeps 5 ps beyond the SDC's uncertainty.
 export SETUP_MARGIN = 15
 export HOLD_MARGIN = 5
+# The port budgets' reference register is picked again once a stage's wires
+# are estimated or extracted. Picked from clock nets without wires, as the
+# stages read the constraints first, it left the final stage reading +2.7 ps
+# of hold at FF on the host response inputs where sign-off read -16.9 ps;
+# picked on the extracted wires the same database read -12.8 ps.
+export PORT_BUDGETS_ON_WIRES = 1
 
 # Routing: signals on M2 to M7, with M8 and M9 for power. The slice's 0.25
 # left 5% of the top over capacity, in the bands and the middle channel,

@@ -19,21 +19,34 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
-set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
-    continue
+# With drivers_only, only the outputs whose driver is no buffer or inverter:
+# after stitching, a chain may also take a scan input from an output's net
+# behind its port buffer, which sign-off accepts.
+proc buffer_ports {clock_ports {drivers_only 0}} {
+  set port_buffers 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {$drivers_only} {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set iterms [lmap iterm $iterms {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    }
+    set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+    if {[llength $masters] == 0 || [llength [lsearch -all -inline -not -regexp $masters {^(BUF|INV|HB)}]] == 0} {
+      continue
+    }
+    set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+      -buffer_name port_buffer -net_name port_net]
+    incr port_buffers
   }
-  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-  if {[llength $masters] == 0 || [llength [lsearch -all -inline -not -regexp $masters {^(BUF|INV|HB)}]] == 0} {
-    continue
-  }
-  set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
-    -buffer_name port_buffer -net_name port_net]
-  incr port_buffers
+  return $port_buffers
 }
-puts "cts: $port_buffers ports buffered"
+puts "cts: [buffer_ports $clock_ports] ports buffered"
 detailed_placement
 
 # Register tree
@@ -54,6 +67,8 @@ if {$::env(SCAN_STITCH_STAGE) eq "cts"} {
   source flow/common/scan.tcl
   scan_stitch $::env(STAGE_DIR)/scan_chains.json 1
   global_connect
+  # A chain that ends on a lockup latch drives its scan output directly
+  puts "cts: [buffer_ports $clock_ports 1] scan outputs buffered after stitching"
   detailed_placement
 }
 

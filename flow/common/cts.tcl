@@ -40,8 +40,20 @@ proc buffer_ports {clock_ports {drivers_only 0}} {
     if {[llength $masters] == 0 || [llength [lsearch -all -inline -not -regexp $masters {^(BUF|INV|HB)}]] == 0} {
       continue
     }
-    set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
       -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    if {$drivers_only} {
+      # At its pin, so that the wire from the chain's end stays open to repair
+      set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+      set pin [$bterm getBBox]
+      set core [[ord::get_db_block] getCoreArea]
+      set master [$inst getMaster]
+      $inst setLocation \
+        [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+        [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setPlacementStatus PLACED
+    }
     incr port_buffers
   }
   return $port_buffers

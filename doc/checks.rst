@@ -373,6 +373,35 @@ parasitics from its whole run:
      - fail: insertion 490.5 to 645.5 ps and spread 155.0 ps at SS, 310.0 to
        443.4 ps and 133.4 ps at FF
 
+The sixth routed top (flow of b89aca7), with sign-off's netlists and
+parasitics from its whole run:
+
+.. list-table:: Sixth routed top
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, engine
+     - pass: 108 chains, the top's 36 of 1,199 and 1,200 bits with their
+       input stage register (43,151 scan flops)
+   * - scan shift, slice
+     - pass, as before (the slice is unchanged)
+   * - BIST
+     - pass, 42 of 42 clean, only ``u_slice3.u_tags`` with the fault
+   * - reset
+     - pass
+   * - flat timing
+     - fail: ``func`` SS setup -238.6 ps (``rst_n`` into slice 5's reset
+       synchronizer, which sign-off, through the slice's view, passes by
+       0.8 ps; the intake register -159.5 ps), SS hold -4.2 ps, FF setup
+       +9.1 ps and hold -17.8 ps; ``shift`` SS setup +121.0 ps
+   * - layout targets, top
+     - fail: the south band of 28.08 um; hold buffers 4.72% of cell area
+       (15,626 cells), SLVT 8.2% and every channel pass
+   * - clock tree, top
+     - fail: insertion 486.6 to 641.6 ps and spread 155.0 ps at SS, 302.8 to
+       432.9 ps and 130.1 ps at FF
+
 .. list-table:: Broken inputs and stand-ins
    :header-rows: 1
 

@@ -499,6 +499,64 @@ that rest on the macros' typical views are estimates.
        tracks)
      - 0
      - 188,044
+   * - top, hold buffers out of the placement's setup repair (trial)
+     - top
+     - 8deb37a with that setting
+     - placement
+     - -47.0
+     - -11.9
+     -
+     -
+     -
+     - 186,105
+   * - top, the same with the write handshake at the middle of the write
+       register's pins (trial; placed -30.2 ps, TNS -1.46 ns)
+     - top
+     - 2198369 with the final stage of 25d6df6
+     - eco, final
+     - -192.0
+     - -221.9
+     - +0.7
+     - no gcell edge short (207 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 188,099
+   * - top, the same with test_mode out of the glue cells' fence vote and
+       a slew margin in the eco stage (placed -18.4 ps, TNS -1.40 ns;
+       partial sign-off run)
+     - top
+     - 04ead8a
+     - eco, final, GDS, views
+     - -170.3
+     - -244.8
+     - +2.7
+     - 2 gcell edges short at the first global route; after the hold
+       repair none (120 over the adjusted capacity, all with free tracks)
+     - 0
+     - 187,831
+   * - top, the same with port budgets picked on each stage's wires (trial)
+     - top
+     - 00c59fa
+     - eco, final
+     - -187.4
+     - -244.9
+     - +0.3
+     - no gcell edge short (88 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 187,814
+   * - top, sixth routed pass: the same with the scan outputs buffered at
+       their pins after stitching (placed -18.4 ps, TNS -1.40 ns)
+     - top
+     - b89aca7
+     - eco, final, GDS, views, sign-off
+     - -187.8
+     - -190.3
+     - +2.0
+     - no gcell edge short (136 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 187,851
 
 The top rows of aa89da3 and 6b9ff41 give the tree stage's own figures,
 with the built tree and estimated wires, and as overflow what stopped their
@@ -527,6 +585,10 @@ of d445134, 65a83ee, 6f90fb4 and 90d1f19 are ``make place-top`` and
 The fifth pass's rows (``top_fifth_pass.rst``) start from the synthesis of
 the commit in their RTL column. The two whose detailed route left violations
 have no extracted parasitics, so their WNS and TNS are the placement's.
+
+The sixth pass's rows (``top_sixth_pass.rst``) start from the synthesis of
+8deb37a, whose netlist is that of aea9241; the RTL column gives the commit
+of the flow scripts.
 
 Records
 -------
@@ -569,6 +631,11 @@ Records
 - ``top_fifth_pass.rst``: copies of the top's last reset stage, a tie cell
   for each constant output, trials of the placement's setup repair, how far
   one routed run ranks them, and why the host port's inputs miss.
+- ``top_sixth_pass.rst``: the write handshake's pins at the middle of the
+  write register's, hold buffers out of the placement's setup repair, glue
+  cells that ``test_mode`` no longer draws north, two tree trials, the eco
+  stage's slew margin, and the sixth routed pass with its whole sign-off
+  run.
 - ``top_fourth_pass.rst``: trials on the host write register's tree at
   placement, the rows that met the placed target and lost it routed, where
   the routed top loses its time (clock skew and hold buffers), trials on the

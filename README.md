@@ -8,24 +8,21 @@ array of structs. It is built in ASAP7 at 1.5625 GHz as a top level,
 macros, full scan, at-speed March C- BIST of every macro and an IEEE 1149.1
 TAP. The adapter carries one engine per port.
 
-![The routed top, 578 by 389 um: the six slices with the top's M7 over them, and the bands and channels between (drawn by make image with the fifth pass's final DEF)](doc/layout.png)
+![The routed top, 578 by 389 um: the six slices with the top's M7 over them, and the bands and channels between (drawn by make image with the sixth pass's final DEF)](doc/layout.png)
 
 The slice is **signed off**: its seventh whole sign-off run, from cf64169,
 passes all 27 checks in every mode with the layout figures of its earlier
 runs, after the reset synchronizer's text and the testbench changed; its
 netlist did not (`runs/slice_signoff.rst`).
-The engine is **not**. Its fifth routed pass (flow of aea9241) has no router
-violation and passes LVS, DRC, routing, crossings, equivalence, IR drop, the
-first-field goal and shift timing, but it misses setup by 153 ps at SS
-(2,873 endpoints, mostly the host port's inputs, whose budgets count from a
-tree of about 560 ps with 5% derates and whose hold at FF took delay cells),
-hold at FF by 4.2 ps on 39 `host_rsp_data` inputs, port skew by 10 ps, and
-15 pins exceed the slew limit. Its whole sign-off run from aea9241 (2 h
-25 min) passes 25 checks. Besides slack and electrical, which stay open, it
-failed clocks on that port skew, and levels, because the slice's sign-off
-run then predated the reset synchronizer's new text; the levels check,
-run on its own once the slice's seventh run had passed, passes
-(`runs/top_fifth_pass.rst`).
+The engine is **not**. Its sixth routed pass (flow of b89aca7) has no router
+violation and places at -18.4 ps, within the target. Its whole sign-off run
+from b89aca7 (2 h 25 min) passes 26 checks, among them LVS, DRC, routing,
+crossings, equivalence, IR drop, levels, the first-field goal and shift
+timing. It misses setup by 178 ps at SS (2,353 endpoints, mostly the host
+port's inputs, whose budgets count from a tree of about 570 ps with 5%
+derates and whose hold at FF takes delay cells on the same paths), hold at
+FF by 8.3 ps on 64 `host_rsp_data` inputs, port skew by 13 ps, and 6 pins
+exceed the slew limit (`runs/top_sixth_pass.rst`).
 What is open stands in `signoff/pending`, and the table below gives each
 target against its latest measured figure.
 
@@ -41,7 +38,7 @@ the paths that it was for.
 
 Slice figures are from its signed-off runs (those from 4b43c07, aaa4764,
 795f8d3 and cf64169 give the same layout figures); top figures from the flow
-of aea9241 and its whole sign-off run from aea9241 unless another run is
+of b89aca7 and its whole sign-off run from b89aca7 unless another run is
 named. The
 SRAM timing and power rest on typical-only macro views, so figures that depend
 on them are estimates.
@@ -49,8 +46,8 @@ on them are estimates.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, slice | 640 ps at SS, 5% OCV, every mode | setup +25.8 ps (SS), hold +12.0 ps (FF), all four modes pass | slice sign-off |
-| core clock, top | 640 ps at SS, 5% OCV | placed WNS -41.0 ps with ideal clocks (-25.5 ps on the netlist of bf24c07 with the same settings, routed but not signed off); -117.8 ps after the tree stage; -157.5 ps in the final stage; sign-off setup -153.1 ps at SS (2,873 endpoints), -44.7 ps at TT, FF passes; hold -4.2 ps at FF on 39 endpoints (missed) | top `place`, `cts`, `final` stages, top sign-off, `runs/top_fifth_pass.rst` |
-| port budgets, uncertainty, modes | 45%, 65%, 40%; 19/8 ps; four modes | both levels pass sign-off's sdc, constrained, exceptions and crossings checks; the top's 2,326 port registers lie within 41.7 ps (SS), 41.5 ps (TT) and 43.3 ps (FF) of their mean arrival, against 32 ps (missed; 24.8, 28.2 and 30.8 ps on the fourth pass) | slice and top sign-off |
+| core clock, top | 640 ps at SS, 5% OCV | placed WNS -18.4 ps with ideal clocks (TNS -1.40 ns); -97.6 ps after the tree stage; -187.8 ps in the final stage; sign-off setup -178.3 ps at SS (2,353 endpoints), -50.5 ps at TT, -2.2 ps at FF (16 endpoints); hold -8.3 ps at FF on 64 endpoints (missed) | top `place`, `cts`, `final` stages, top sign-off, `runs/top_sixth_pass.rst` |
+| port budgets, uncertainty, modes | 45%, 65%, 40%; 19/8 ps; four modes | both levels pass sign-off's sdc, constrained, exceptions and crossings checks; the top's 2,326 port registers lie within 45.0 ps (SS), 46.2 ps (TT) and 45.6 ps (FF) of their mean arrival, against 32 ps (missed; 24.8, 28.2 and 30.8 ps on the fourth pass) | slice and top sign-off |
 | line rate | a beat every cycle | `line_rate_pct` 100 | `test=line_rate` |
 | first-field latency | at most 18 cycles | bench 17 with a loaded layout and 15 with a held one, where the first field completes its line; 24 to the completion of a first line of eight fields (`first_line_cycles`) | `test=latency`, sign-off's goals check |
 | slice utilization | 62% | core sized for 61.9%; 61% routed (cells, taps and macros) | floorplan, slice `final` stage |
@@ -58,11 +55,11 @@ on them are estimates.
 | outline | about 3:2 | 578.0 by 388.8 um, 1.49:1 | top floorplan |
 | routing | slice M1 to M6, top to M7, no router violations | both levels 0 violations; sign-off's routing, DRC and LVS pass at both levels | slice sign-off, top `final` stage, top sign-off |
 | static drop | 0.6% slice, 1.8% top | slice 0.52%; top 1.37% on VDD and 1.43% on VSS (estimates, typical macro views) | slice and top sign-off |
-| power at the workload | | slice 51.3 mW, of which the macros 34.0 mW; engine 352.2 mW, each slice counted with its own run's figure (estimates) | slice and top sign-off |
+| power at the workload | | slice 51.3 mW, of which the macros 34.0 mW; engine 352.7 mW, each slice counted with its own run's figure (estimates) | slice and top sign-off |
 | scan chains | at most 1,500 flops, within 5% | slice 12 of 1,332 to 1,333; top 36 of 1,198 to 1,199, each after its input stage register | flow logs |
-| testbench | BENCH PASS | 12 of 12 runs (sign-off's bench check, 16 of 16 items); gate-level 24 of 24 on the top's netlists | sign-off's bench and gatesim checks, from cf64169 |
-| coverage | 90% lines and branches | slice 99.5% and 98.9%; engine 99.7% and 98.9% | slice and top sign-off, from cf64169 |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30 and 15 of 20; engine 28 of 30 and 20 of 20 | slice and top sign-off, from cf64169 |
+| testbench | BENCH PASS | 12 of 12 runs (sign-off's bench check, 16 of 16 items); gate-level 24 of 24 on the top's netlists | sign-off's bench and gatesim checks, top run from b89aca7 |
+| coverage | 90% lines and branches | slice 99.5% and 98.9%; engine 99.7% and 98.9% | slice sign-off from cf64169, top from b89aca7 |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30 and 15 of 20; engine 28 of 30 and 20 of 20 | slice sign-off from cf64169, top from b89aca7 |
 | equivalence | last netlist equal to RTL | both levels proved in their sign-off runs and in CI | slice and top sign-off, `make ci` |
 | instances | about 50,000 a slice, 35,000 top | synthesized 61,321 a slice and 90,726 at the top | slice and top sign-off, `runs/synthesis.rst` |
 

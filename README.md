@@ -18,8 +18,8 @@ The engine is **not**. Its sixth routed pass (flow of b89aca7) has no router
 violation and places at -18.4 ps, within the target. Its whole sign-off run
 from b89aca7 (2 h 25 min) passes 26 checks, among them LVS, DRC, routing,
 crossings, equivalence, IR drop, levels, the first-field goal and shift
-timing. It misses setup by 178 ps at SS (2,353 endpoints, mostly the host
-port's inputs, whose budgets count from a tree of about 570 ps with 5%
+timing. It misses setup by 178 ps at SS (2,353 endpoints, about half of them
+from the host port's inputs, whose budgets count from a tree of about 570 ps with 5%
 derates and whose hold at FF takes delay cells on the same paths), hold at
 FF by 8.3 ps on 64 `host_rsp_data` inputs, port skew by 13 ps, and 6 pins
 exceed the slew limit (`runs/top_sixth_pass.rst`).

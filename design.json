@@ -2,6 +2,7 @@
   "top": "scatter_engine",
   "files": [
     "rtl/common/scatter_pkg.sv",
+    "rtl/common/async_reset_sync.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_rf_128x64.sv",

@@ -100,9 +100,9 @@ port_budget $tck_reference 8000 {tms tdi tdo}
 set_max_delay 640 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizers settle the release of rst_n, so its hold is not checked.
 set_false_path -hold -from [get_ports rst_n]
-# trst_n clears the TAP asynchronously and is released while tck is quiet, so it is bounded to one clk cycle like rst_n.
+# trst_n clears the TAP and the BIST status register's reset synchronizer asynchronously, so it is bounded to one clk cycle like rst_n.
 set_max_delay 640 -ignore_clock_latency -from [get_ports trst_n]
-# The release of trst_n is not timed against tck, so its hold is not checked.
+# The status register leaves reset from the synchronizer on tck, where its release is timed. The TAP's registers keep their reset values in Test-Logic-Reset while tms is high, as IEEE 1149.1 asks of the tester while trst_n rises, so the pin's hold is not checked.
 set_false_path -hold -from [get_ports trst_n]
 
 # Crossings between clk and tck

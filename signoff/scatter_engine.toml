@@ -75,9 +75,15 @@ modes = ["func", "bist"]
 reason = "the reset pin, asserted asynchronously, enters the top and each slice through its own two-flop synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_mbist_top.u_trst_sync.*"]
+reason = "the JTAG reset into the BIST status register's two-flop reset synchronizer on tck, which clears asynchronously and releases on tck"
+
+[[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 reset: clears the TAP and the tck side of mbist_top asynchronously, and is released while tck is quiet"
+reason = "IEEE 1149.1 reset of the TAP: asserted asynchronously, and released while tms is high, when every TAP register's next value is its reset value"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -45,6 +45,8 @@ module descriptor_table
   output logic [STAGE_ADDR_W-1:0] word_entry,
   input  logic                    word_valid,
   input  logic [SLICE_IN_W-1:0]   read_data,
+  output logic                    load_desc,
+  output logic [7:0]              load_entry,
 
   // Jobs for the sequencer
   output logic                    job_valid,
@@ -236,6 +238,18 @@ module descriptor_table
 
   always_ff @(posedge clk) begin
     word_entry <= desc_entry[STAGE_ADDR_W-1:0];
+  end
+
+  // Ring entries behind the one being read are used up
+  // A descriptor write can span more entries than the ring holds, so the ring's
+  // tail follows the loader through it once nothing ahead of the write is left.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_desc <= 1'b0;
+    end else begin
+      load_desc <= (state == DESC_READ) | (state == DESC_WAIT) | (state == DESC_WRITE);
+    end
+    load_entry <= desc_entry;
   end
 
   // Loader state

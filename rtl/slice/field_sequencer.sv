@@ -32,6 +32,10 @@ module field_sequencer
   output logic                    file_release,
   output logic                    release_file,
 
+  // Descriptor write in the loader
+  input  logic                    load_desc,
+  input  logic [7:0]              load_entry,
+
   // Layout of the generator's file
   output logic                    head_file,
   input  logic [5:0]              head_fields,
@@ -209,6 +213,14 @@ module field_sequencer
   logic              desc_drain;
   logic [7:0]        jump_gap;
   logic [7:0]        jump_target;
+  logic [1:0]        bound_tag;
+  logic              bound_behind;
+  logic              bound_fetched;
+  logic              desc_skip;
+  logic              pipe_idle;
+  logic [7:0]        follow_gap;
+  logic [7:0]        follow_room;
+  logic              follow;
 
   // A job is taken into the generator, which starts on it in the next cycle
   assign job_take = job_valid & job_ready;
@@ -694,6 +706,20 @@ module field_sequencer
   assign desc_end = slot_end;
   assign desc_gap = desc_end - fetch_ptr;
 
+  // With nothing ahead of a descriptor write left in the sequencer, the tail
+  // follows the loader through the write's words, but never past the head.
+  assign pipe_idle = ~job_valid & ~gen_active & ~desc_valid & ~addr_valid & ~(|issue_valid) & ~guard_seen;
+  assign follow_gap = load_entry - fetch_ptr;
+  assign follow_room = stage_written - load_entry;
+  assign follow = load_desc & pipe_idle & (follow_gap != 8'd0) & ~follow_gap[7] & ~follow_room[7];
+
+  // A bound ends once its last entry is fetched, or once a descriptor write
+  // behind its message moves the tail past it. Kept longer, its end would fall
+  // more than half the ring behind the tail and read as ahead of it again.
+  assign bound_behind = (gen_active & (gen_tag == bound_tag)) | (desc_valid & (desc_tag == bound_tag));
+  assign bound_fetched = bound_done & (ahead == 8'd0) & ~take_data;
+  assign desc_skip = ((desc_retire & (desc_gap != 8'd0) & ~desc_gap[7]) | desc_drain) & ~bound_behind;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_ptr <= '0;
@@ -701,6 +727,7 @@ module field_sequencer
       ready_limit <= '0;
       bound_valid <= 1'b0;
       bound_slot <= '0;
+      bound_tag <= '0;
       bound_done <= 1'b0;
       bound_end <= '0;
     end else begin
@@ -710,6 +737,8 @@ module field_sequencer
         fetch_ptr <= desc_end;
       end else if (desc_drain) begin
         fetch_ptr <= stage_written;
+      end else if (follow) begin
+        fetch_ptr <= load_entry;
       end else if (fetch_jump) begin
         fetch_ptr <= jump_target;
       end else if (fetch_grant) begin
@@ -718,7 +747,10 @@ module field_sequencer
       if (take_data) begin
         bound_valid <= 1'b1;
         bound_slot <= job_slot;
+        bound_tag <= next_tag;
         bound_done <= 1'b0;
+      end else if (bound_fetched | desc_skip | follow) begin
+        bound_valid <= 1'b0;
       end else if (bound_valid & ~bound_done & msg_complete[bound_slot]) begin
         bound_done <= 1'b1;
         bound_end <= msg_end[8*bound_slot +: 8];

@@ -99,6 +99,8 @@ module scatter_slice
   logic                          word_read;
   logic                          word_valid;
   logic [STAGE_ADDR_W-1:0]       word_entry;
+  logic                          load_desc;
+  logic [7:0]                    load_entry;
   logic [SLICE_IN_W-1:0]         read_data;
   logic                          window_load;
   logic [1:0]                    window_slot;

@@ -96,6 +96,7 @@ module ingress_dispatch
   logic                     dispatch;
 
   logic                     flush_complete_q;
+  logic                     flush_early;
 
   // Ingress side
   assign accept = in_valid && in_ready;
@@ -313,13 +314,18 @@ module ingress_dispatch
   // Flush completion
   // The pulse comes from the north band and is registered halfway, in the
   // middle channel, before it reaches the port register here.
+  // The slices start a flush on its first beat, so with little to write back
+  // the pulse can come while the flush's later beats are still taken. It is
+  // kept until the last beat, since only one flush is ever outstanding.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       flush_complete_q <= 1'b0;
+      flush_early <= 1'b0;
       in_flush_done <= 1'b0;
     end else begin
       flush_complete_q <= flush_complete;
-      in_flush_done <= flush_hold && flush_complete_q;
+      flush_early <= !flush_hold && (flush_early || flush_complete_q);
+      in_flush_done <= flush_hold && (flush_complete_q || flush_early);
     end
   end
 

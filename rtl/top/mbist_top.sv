@@ -2,7 +2,8 @@
 // The run request from tck is synchronized into clk, and its rising edge
 // becomes one bist_start pulse for all slices. Each slice's done flag is
 // synchronized into tck, and its fail flags, which stand still before done
-// rises, are sampled only once the synchronized done is seen.
+// rises, are sampled only once the synchronized done is seen. trst_n clears the
+// status register at once and releases it through a synchronizer on tck.
 module mbist_top
   import scatter_pkg::*;
 (
@@ -23,6 +24,7 @@ module mbist_top
   logic [SLICES-1:0]              done_synced;
   logic [SLICES-1:0]              done_q;
   logic [SLICES*SLICE_MACROS-1:0] fail_q;
+  logic                           status_rst_n;
 
   // Run request into clk
   sync_2ff #(.WIDTH(1)) u_run_sync (
@@ -52,11 +54,20 @@ module mbist_top
     .q  (done_synced)
   );
 
+  // Release of trst_n
+  async_reset_sync u_trst_sync (
+    .clk         (tck),
+    .rst_n       (trst_n),
+    .rst_n_synced(status_rst_n)
+  );
+
   // Fail flags, qualified by done
   // bist_fail is sampled only in the tck cycle in which the synchronized
   // done rises. By then the flags have been still for over a tck period.
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // The done and fail registers must leave reset on the same edge, so their
+  // clear is released on tck, where its removal is timed.
+  always_ff @(posedge tck or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       done_q <= '0;
       fail_q <= '0;
     end else begin

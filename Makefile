@@ -112,8 +112,8 @@ check-flow: flow
 CI_STEPS = ci-bench flow check-floorplan check-flow early equiv-slice equiv-top
 
 ci-bench:
-	signoff run signoff/scatter_slice.toml --only lock,design --out build/ci/slice
-	signoff run signoff/scatter_engine.toml --only lock,design,bench,mutants --out build/ci/engine
+	signoff run signoff/scatter_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/slice
+	signoff run signoff/scatter_engine.toml --only lock,design,bench,mutants,coverage --out build/ci/engine
 
 ci:
 	@failed=""; for step in $(CI_STEPS); do \

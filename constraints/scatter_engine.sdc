@@ -126,3 +126,15 @@ if {$sdc_mode eq "flow"} {
     # The hold check stays at the launching edge.
     set_multicycle_path -hold 1 -to [get_ports scan_out*]
 }
+
+# Lockup latches into the slices' chains
+# Each feeds only the scan input of a slice chain's first flop, and opens on the falling edge. With scan_en held low the flop's scan enable deselects that input, and the slice's timing view does not carry the case analysis, so outside shift only hold is kept.
+set entry_lockups [get_cells -quiet scan_lockup_entry_*]
+if {[llength $entry_lockups] > 0 && $sdc_mode in {func capture bist}} {
+    set_false_path -setup -from $entry_lockups
+}
+# In shift the path has half of the tester's cycle. The flow gives it two clk cycles from the launching edge, as it does the scan outputs.
+if {[llength $entry_lockups] > 0 && $sdc_mode eq "flow"} {
+    set_multicycle_path -setup 2 -from $entry_lockups
+    set_multicycle_path -hold 1 -from $entry_lockups
+}

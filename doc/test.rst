@@ -162,12 +162,15 @@ shifted in at ``scan_in``, and a value ``v`` in it leaves at ``scan_out`` as
 ``v XOR i XOR n``.
 
 Each chain ends in one lockup latch (DLL, transparent while its clock is low)
-on the clock of its last flop. There is no other lockup. Each level's chains
-stay on that level's clock tree, and the top's flops were ordered by their
-tree leaf to keep shift hops between branches few, with their hold met by
-repair. At the engine, the hop from the top's input stage into a slice's first
-flop and the path from a slice's lockup to ``scan_out`` are ordinary wires,
-timed in shift at sign-off.
+on the clock of its last flop. At the engine, each slice chain also enters
+its slice through a lockup latch ``scan_lockup_entry_<b>`` behind the input
+stage, on the stage's clock and placed beside it, because the slice's tree is
+balanced apart from the top's. The latch passes the stage's bit at the falling
+edge and holds it through the next rising edge, so it adds no shift cycle.
+There is no other lockup. Each level's chains stay on that level's clock
+tree, and the top's flops were ordered by their tree leaf to keep shift hops
+between branches few, with their hold met by repair. The path from a slice's
+end lockup to ``scan_out`` is an ordinary wire, timed in shift at sign-off.
 
 Where the chains run
 ~~~~~~~~~~~~~~~~~~~~
@@ -261,7 +264,9 @@ TAP
 sampled on the rising edge, and ``tdo`` changes on the falling edge and is low
 outside Shift-IR and Shift-DR. The engine has no ``tdo`` enable. ``trst_n``
 resets the TAP asynchronously to Test-Logic-Reset with IDCODE selected, and
-must be low for at least one ``tck`` period. The instruction register has 4
+must be low for at least one ``tck`` period, with ``tms`` held high while it
+rises, as IEEE 1149.1 asks. It also clears MBIST_STATUS asynchronously, but
+releases it through a two-flop reset synchronizer on ``tck``. The instruction register has 4
 bits, captures 0001 and takes a new instruction on the rising edge that leaves
 Update-IR. Registers shift least significant bit first.
 
@@ -323,7 +328,7 @@ functional logic and their contents are lost.
 
 #. Hold ``rst_n`` low for at least 4 ``clk`` cycles with ``test_mode`` and
    ``scan_en`` low, and ``trst_n`` low for at least one ``tck`` period, then
-   release both. This clears every done and fail flag. Keep ``in_valid`` and
+   release both, ``trst_n`` with ``tms`` high. This clears every done and fail flag. Keep ``in_valid`` and
    ``host_rsp_valid`` low until the end of the run.
 #. One ``tck`` cycle with ``tms`` low takes the TAP to Run-Test/Idle. A DR
    scan there reads IDCODE.
@@ -345,8 +350,9 @@ functional logic and their contents are lost.
    the descriptor table again before traffic.
 
 The flags hold until the next run or ``rst_n``. ``trst_n`` alone clears the
-status register, but the slices keep their flags, and MBIST_STATUS shows them
-again from the first rising ``tck`` edge after ``trst_n`` rises. A second
+status register, but the slices keep their flags. The register leaves reset
+on the second rising ``tck`` edge after ``trst_n`` rises, and MBIST_STATUS
+shows the done and fail flags again, together, from the third. A second
 start during a run restarts it.
 
 March C-

@@ -34,16 +34,23 @@ def read_chains(path, first_bit, count):
             raise common.CheckError(f"{path}: chain {bit} lists {len(registers)} registers for length {chain['length']}")
         if [e["position"] for e in registers] != list(range(len(registers))):
             raise common.CheckError(f"{path}: chain {bit} numbers its registers out of order")
+        # A chain ends on a lockup latch, and one that enters a slice from the
+        # top's input stage has another right behind that stage.
         lockups = [e for e in elements if e["kind"] == "lockup"]
-        if len(lockups) != 1 or elements[-1] is not lockups[0]:
-            raise common.CheckError(f"{path}: chain {bit} does not end on one lockup latch")
+        entries = [e for e in lockups if e is not elements[-1]]
+        if not lockups or elements[-1] is not lockups[-1]:
+            raise common.CheckError(f"{path}: chain {bit} does not end on a lockup latch")
+        if len(entries) > 1 or (entries and (len(elements) < 2 or elements[0]["kind"] != "input_stage"
+                                             or elements[1] is not entries[0])):
+            raise common.CheckError(f"{path}: chain {bit} has a lockup latch other than at its end and behind its input stage")
         stages = [e["instance"] for e in elements if e["kind"] == "input_stage"]
         chains[bit] = {
             "length": chain["length"],
             "inverted": chain["inverted"],
             "flops": [e["instance"] for e in elements if e["kind"] == "scan_flop"],
-            "lockup": lockups[0]["instance"],
-            "lockup_inversion": lockups[0]["inversion"],
+            "lockup": lockups[-1]["instance"],
+            "lockup_inversion": lockups[-1]["inversion"],
+            "entry_lockup": entries[0]["instance"] if entries else "",
             "stage": stages[0] if stages else "",
             "slice": chain.get("slice"),
             "slice_chain": chain.get("slice_chain"),
@@ -215,15 +222,18 @@ def chain_description(level):
 
 
 def check_slice_parts(chains, slice_chains, slice_bits, per_slice):
-    """Each slice chain of the engine is the slice's own, behind the top's input stage."""
+    """Each slice chain of the engine is the slice's own, behind the top's input
+    stage and its lockup latch."""
     problems = []
     for bit in range(slice_bits):
         chain = chains[bit]
         index = bit % per_slice
         instance = f"u_slice{bit // per_slice}"
         inner = [(kind, f"{instance}/{name}") for kind, name in slice_chains[index]["elements"]]
-        if chain["slice"] != instance or chain["slice_chain"] != index or chain["elements"][1:] != inner:
-            problems.append(f"engine chain {bit} is not {instance}'s chain {index} behind its input stage")
+        if chain["slice"] != instance or chain["slice_chain"] != index or chain["elements"][2:] != inner:
+            problems.append(f"engine chain {bit} is not {instance}'s chain {index} behind its input stage and lockup latch")
+        if not chain["entry_lockup"]:
+            problems.append(f"engine chain {bit} enters {instance} without a lockup latch")
     return problems
 
 

@@ -338,6 +338,13 @@ def engine_chains(layout, directions, block_ports, slice_table, values):
         stages = [e for e in chain["elements"] if e["kind"] == "input_stage"]
         if len(stages) != 1 or chain["elements"][0] is not stages[0]:
             problems.append(f"scan_out[{bit}] does not start at one input stage register")
+        # A slice chain enters the slice through a lockup latch behind the input stage
+        entry = chain["elements"][1] if len(chain["elements"]) > 1 else {}
+        entered = entry.get("kind") == "lockup" and "/" not in entry.get("instance", "/")
+        if bit < slice_count * per_slice and not entered:
+            problems.append(f"scan_out[{bit}] enters its slice without a lockup latch behind the input stage")
+        if bit >= slice_count * per_slice and entered:
+            problems.append(f"the top's chain scan_out[{bit}] has a lockup latch behind its input stage")
         chains.append(chain)
     for instance in (f"u_slice{s}" for s in range(slice_count)):
         missing = [k for k in range(per_slice) if (instance, k) not in used]

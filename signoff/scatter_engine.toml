@@ -113,7 +113,7 @@ reason = "scan flops, chains and lockup latches are put in after placement"
 [[allow]]
 what = "latch"
 names = ["scan_lockup*"]
-reason = "DLLx1 lockup latches where a chain crosses clock branches that are not balanced together"
+reason = "DLLx1 lockup latches at the end of every chain, on its last flop's clock, and where each slice chain enters its slice, on the input stage's clock"
 
 [[allow]]
 what = "constant_output"

@@ -126,7 +126,7 @@ reason = "scan flops, chains and lockup latches are put in after placement"
 [[allow]]
 what = "latch"
 names = ["scan_lockup*"]
-reason = "DLLx1 lockup latches at the end of each chain and where a chain crosses clock branches"
+reason = "DLLx1 lockup latches, one at the end of each chain, on its last flop's clock"
 
 [power]
 workload = "test=workload"

@@ -82,6 +82,9 @@ set_propagated_clock [all_clocks]
 if {$::env(SCAN_STITCH_STAGE) eq "cts"} {
   source flow/common/scan.tcl
   scan_stitch $::env(STAGE_DIR)/scan_chains.json 1
+  if {[info exists ::env(BLOCK_SCAN_CHAINS)]} {
+    scan_entry_lockups
+  }
   global_connect
   # A chain that ends on a lockup latch drives its scan output directly
   puts "cts: [buffer_ports $clock_ports 1] scan outputs buffered after stitching"

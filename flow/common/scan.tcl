@@ -343,3 +343,48 @@ proc scan_stitch {description {by_leaf 0}} {
     puts "scan: chains of $longest flops are over the limit of $limit"
   }
 }
+
+# Lockup latches where the top's input stages enter a block's chains
+# The block's tree is balanced apart from the top's, so each entry gets a
+# latch on the input stage's own clock, placed beside it, that holds the bit
+# until the falling edge.
+proc scan_entry_lockups {} {
+  set block [ord::get_db_block]
+  set lockup [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^scan_in\[\d+\]$} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set driver [scan_driver [$iterm getNet]]
+      if {$driver eq ""} {
+        error "scan: [$inst getName]/[[$iterm getMTerm] getName] has no driver"
+      }
+      set stage [$block findInst [scan_stage_of $driver]]
+      if {![regexp {\[(\d+)\\?\]} [$stage getName] -> bit]} {
+        error "scan: no chain number in [$stage getName]"
+      }
+
+      # The stage's output now feeds the latch, which drives the old net
+      set output [$stage findITerm QN]
+      set net [$output getNet]
+      set name "scan_lockup_entry_$bit"
+      set latch_input [odb::dbNet_create $block "${name}_d"]
+      $output disconnect
+      $output connect $latch_input
+      set latch [odb::dbInst_create $block $lockup $name]
+      [$latch findITerm D] connect $latch_input
+      [$latch findITerm Q] connect $net
+      [$latch findITerm CLK] connect [[$stage findITerm CLK] getNet]
+      $latch setLocation {*}[$stage getLocation]
+      $latch setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "scan: $count lockup latches at the entries into the blocks' chains"
+  return $count
+}

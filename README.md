@@ -58,7 +58,7 @@ on them are estimates.
 | routing | slice M1 to M6, top to M7, no router violations | both levels 0 violations; sign-off's routing, DRC and LVS pass at both levels | slice sign-off, top `final` stage, top sign-off |
 | static drop | 0.6% slice, 1.8% top | slice 0.52%; top 1.37% on VDD and 1.43% on VSS (estimates, typical macro views) | slice and top sign-off |
 | power at the workload | | slice 51.3 mW, of which the macros 34.0 mW; engine 352.8 mW, each slice counted with its own run's figure (estimates) | slice and top sign-off |
-| scan chains | at most 1,500 flops, within 5% | slice 12 of 1,332 to 1,333; top 36 of 1,198 to 1,199, each after its input stage register | flow logs |
+| scan chains | at most 1,500 flops, within 5%; lockup latches wherever a chain crosses clock branches | slice 12 of 1,332 to 1,333; top 36 of 1,198 to 1,199, each after its input stage register; lockup latches at every chain end and where each slice chain enters its slice, none between leaf nets of one level's tree (missed, `signoff/pending`) | flow logs |
 | testbench | BENCH PASS | 12 of 12 runs (sign-off's bench check, 16 of 16 items); gate-level 24 of 24 on the top's netlists | sign-off's bench and gatesim checks, top run from ae4c7d6 |
 | coverage | 90% lines and branches | slice 99.5% and 98.9%; engine 99.7% and 98.9% | slice sign-off from f341f51, top from ae4c7d6 |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30 and 15 of 20; engine 28 of 30 and 20 of 20 | slice sign-off from f341f51, top from ae4c7d6 |

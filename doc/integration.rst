@@ -419,8 +419,9 @@ requests meet are in the interface document (Requests that meet).
   outstanding. Tags 24 to 31 are never issued.
 * The engine never has a read and a write of one line valid together on the
   port.
-* The engine takes a response at most every other cycle: ``host_rsp_ready``
-  is low in the cycle after each accepted response. A response whose tag has
+* The engine takes a response at most every other cycle. ``host_rsp_ready``
+  is low in the cycle after each accepted response and high in all other
+  cycles outside reset. A response whose tag has
   no read outstanding is dropped and sets ``host_rsp_stray``, which only
   ``rst_n`` clears.
 * Data reaches host memory when its line is written. A partial line can stay
@@ -433,8 +434,8 @@ A flush is a message with opcode 0x03 on the ingress. It writes back every
 line that any slice still holds from the messages ahead of it, and when the
 host has accepted the last of those writes the engine raises
 ``in_flush_done`` for one cycle. Flushes complete in order, one pulse each.
-The ingress takes no beat from the cycle after the flush's last beat until
-the cycle after ``in_flush_done``, so the time a flush takes depends on how
+The ingress takes no beat from the cycle after the flush's last beat through
+the cycle of ``in_flush_done``, so the time a flush takes depends on how
 fast the controller accepts writes. Two messages with a completed flush
 between them are ordered (the later one wins on a byte that both write).
 Without one, either may win.

@@ -274,7 +274,8 @@ through the TAP (the specification's TAP table).
      - set by
      - cleared by
    * - ``host_rsp_stray``
-     - a response whose tag is 24 to 31, or has no read outstanding
+     - a response whose tag is 24 to 31, or has no read outstanding. The flag
+       rises in the second cycle after that response's handshake
      - ``rst_n`` only
    * - ``in_flush_done``
      - one cycle, once every write of the messages ahead of a flush has been
@@ -311,7 +312,8 @@ Requests that meet
        descriptor writes ahead of it left it
    * - a flush and data messages
      - the flush writes back every line held from messages ahead of it, and
-       the ingress takes no beat after the flush until ``in_flush_done``
+       the ingress takes no beat from the cycle after the flush's last beat
+       through the cycle of ``in_flush_done``
    * - two lines of one slice that map to one slot (line address bits 5 to 0)
      - the later line evicts the earlier partial one through a merge buffer;
        no data is lost, and a full line never evicts

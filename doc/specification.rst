@@ -63,8 +63,9 @@ payload byte ``r * record_size``. Within a record, field ``j`` starts at the
 sum of the source sizes of fields 0 to ``j-1``. The sum of the source sizes
 must not exceed the record size, and bytes beyond the sum are skipped.
 
-Struct ``r`` is written at ``base + r * stride``, and field ``j`` of it at
-``base + r * stride + dst_offset[j]``, modulo 2\ :sup:`64`. A field takes its
+Struct ``r`` is written at ``base + r * stride``. The first byte of its field
+``j`` goes to ``base + r * stride + dst_offset[j]`` and the field's other bytes
+to the addresses after it, all modulo 2\ :sup:`64`. A field takes its
 source bytes ``b0`` (lowest address) to ``b(s-1)``. Without byte swap the value
 is little endian as it stands, and with byte swap the bytes are taken in
 reverse order. The value is then extended to the destination size ``d``: the
@@ -94,7 +95,8 @@ A flush writes back every line that any slice still holds from the messages
 ahead of it. When the last of those writes has been accepted on the host write
 channel, the engine raises ``in_flush_done`` for one cycle. Flushes complete in
 order, one pulse each. The ingress accepts no beat from the cycle after the
-flush's last beat until the cycle after ``in_flush_done``.
+flush's last beat through the cycle of ``in_flush_done``. A flush may be longer
+than its header, and every byte after its opcode is ignored.
 
 Field-descriptor table
 ----------------------
@@ -177,9 +179,14 @@ rules keep a read-merge-write from losing another slice's bytes.
    response merges.
 5. The host orders requests to one line by the cycle in which it accepted
    them, reads against writes included, and may return read responses in any
-   order (they are tagged). It is reset together with the engine. A response
+   order (they are tagged). It is reset together with the engine. A read is
+   outstanding from its grant into the host read output stage, before
+   ``host_rd_valid`` shows it, until its response is accepted. A response
    whose tag has no read outstanding is dropped by the top and sets the sticky
-   status output ``host_rsp_stray``.
+   status output ``host_rsp_stray``. A second response for one read is
+   therefore stray, also while the line's merged write still waits under its
+   lock. A response sent before its read is accepted, which the host must not
+   do, can be taken as that read's response.
 
 Messages are in flight from their acceptance until the next flush completes.
 Where two messages in flight write the same byte, the final value is either
@@ -249,11 +256,12 @@ to the host output registers, where lines are assembled. The top can grant a
 host write and a host read every cycle. The host outputs are registered at
 the north edge.
 
-Read responses arrive as 512-bit lines and are passed to the slice that the
-tag names as two 256-bit beats, low half first, in consecutive cycles. The
-top takes a host response at most every other cycle: ``host_rsp_ready`` is
-low in the cycle after each accepted response. A response whose tag is 24 to
-31, or has no read outstanding, is dropped without fan-out.
+Read responses arrive as 512-bit lines and are passed to the slice that the tag
+names as two 256-bit beats, low half first, in consecutive cycles. The top
+takes a host response at most every other cycle. ``host_rsp_ready`` is low in
+the cycle after each accepted response and high in all other cycles outside
+reset. A response whose tag is 24 to 31, or has no read outstanding, is dropped
+without fan-out.
 
 .. list-table:: Host merge timing with an idle engine
    :header-rows: 1
@@ -656,12 +664,14 @@ synchronizer is bypassed and ``rst_n`` drives the reset directly.
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles. It clears every
 ``clk`` register of the engine: queues, pointers, the write-combining buffer's
-slot valid bits, merge buffers, credits, the lock table and the stray
-response flag. Lines held in the write-combining buffer are lost. The table
-and the other macros keep their contents. While the logic behind them is in
-reset, ``in_ready`` and ``host_rsp_ready`` are low and no valid output is
-raised. A BIST run in progress is stopped and its done and fail flags clear.
-The TAP is not reset by ``rst_n``.
+slot valid bits, merge buffers, credits, the lock table and the stray response
+flag. Lines held in the write-combining buffer are lost, and so is a message
+that the reset cuts, apart from lines that it had already written. After the
+reset the source must start again with the first beat of a message, which the
+engine takes as a header. The table and the other macros keep their contents.
+While the logic behind them is in reset, ``in_ready`` and ``host_rsp_ready``
+are low and no valid output is raised. A BIST run in progress is stopped and
+its done and fail flags clear. The TAP is not reset by ``rst_n``.
 
 ``trst_n`` resets the TAP asynchronously to Test-Logic-Reset, with IDCODE in
 the instruction register, and clears the ``tck`` side of ``mbist_top``. It

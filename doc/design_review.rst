@@ -249,11 +249,17 @@ status column gives the state at the commit that last touched this table.
      - the seventh pass's tree against the sixth's
      - closed: the clocking section was rewritten
    * - C8
-     - Seven synchronizers sample one asynchronous ``rst_n`` edge, so a
-       level can leave reset one cycle apart from the others.
+     - Seven synchronizers sample one asynchronous ``rst_n`` edge. The
+       constraints bound ``rst_n`` to one cycle up to each slice's pin and
+       one more inside the slice, so a slice can enter or leave reset up to
+       two cycles after the top or one cycle before it.
      - minor
-     - The handshakes hold transfers in reset and in the cycle after; the
-       specification's "same cycle" is read as within one cycle.
-     - the reset bench runs and the reset X check
-     - open: the specification's wording stands
+     - The handshakes hold transfers in reset and in the cycle after, and
+       the specification states this bound.
+     - the reset bench runs, also in a copy of the RTL that delays each
+       level's ``rst_n`` by whole cycles, and the reset X check
+     - closed: in that copy the reset run passes with the slices up to four
+       cycles after the top or three before it, and with a slice's two edges
+       moved by up to three cycles against each other. It first fails with
+       the slices four cycles ahead of the top
 

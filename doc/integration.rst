@@ -233,13 +233,13 @@ Resets
 The ``clk`` logic resets synchronously, since ASAP7's scan flops have no
 asynchronous reset, so ``clk`` must run while ``rst_n`` is low. ``rst_n``
 enters the top and each slice through a two-flop synchronizer of its own and
-two more registers, so every level enters and leaves reset in the same
-cycle, four to five cycles after the pin changes. The ports close from the
-fourth rising edge of ``clk`` after ``rst_n`` falls (the fifth if the first
-synchronizer stage settles late). While they are closed ``in_ready`` and
-``host_rsp_ready`` are low and no valid output is raised. The first transfer
-after reset can come in the cycle after ``in_ready`` (or ``host_rsp_ready``)
-rises.
+two more registers, and the specification (Clocks and resets) gives the
+cycles in which each level enters and leaves reset. The ports close from the
+fourth rising edge of ``clk`` after ``rst_n`` falls (the fifth if the top's
+synchronizer takes the change a cycle late). While they are closed
+``in_ready`` and ``host_rsp_ready`` are low and no valid output is raised.
+The first transfer after reset can come in the cycle after ``in_ready`` (or
+``host_rsp_ready``) rises.
 
 At power-up both resets are asserted, since neither clears the other's
 logic. The descriptor table has no reset value, so after power-up descriptor
@@ -290,7 +290,8 @@ chip needs after the pin), and the minimum delay is 0 in both directions.
    * - ``rst_n``, ``trst_n``
      - west
      - asynchronous, no budget
-     - one ``clk`` cycle (640 ps) from the pin
+     - one ``clk`` cycle (640 ps) from the pin, for ``rst_n`` to the top's
+       synchronizer and the slices' pins
 
 Every input is driven by a BUFx2_ASAP7_75t_R, the host outputs see 10 fF and
 the others 5 fF, and every output is held to 320 ps of slew. The clocks carry

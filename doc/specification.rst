@@ -649,18 +649,27 @@ Clocks and resets
 The ``clk`` logic has synchronous resets, because the scan flops of ASAP7 have
 no asynchronous reset. ``rst_n`` is asserted asynchronously and enters the top
 and each slice through a two-flop synchronizer of its own and two more
-registers, so the logic enters and leaves reset four to five cycles after the
-pin changes, in the same cycle at every level. The valid and ready outputs of
-each level are closed one cycle earlier, since they are registers that would
-otherwise show their last value in the first cycle of reset. The hold that
-closes them is a register of its own, so that it reaches the ports early in
-the cycle. The top has two copies of it, one at the north edge for the host
-port and one at the south edge for the ingress. The last of the top's reset
-registers has copies too, one beside each slice's relays and one in the south
-band for the ingress and its FIFOs, since a single register in the middle
-channel could not reach the relays at both ends and the FIFOs within a cycle.
-All copies load the same stage in the same cycle. In ``test_mode`` the
-synchronizer is bypassed and ``rst_n`` drives the reset directly.
+registers. The constraints bound the pin's paths to one cycle (640 ps) up to
+the top's synchronizer and up to each slice's ``rst_n`` pin, and the slice's
+own constraints bound one more cycle from that pin to its synchronizer. The
+top's synchronizer therefore takes a change of the pin at the first or second
+rising edge of ``clk`` after it, and the top's logic enters and leaves reset
+four to five cycles after the pin changes. A slice's synchronizer takes the
+change at the first, second or third edge, and the slice's logic follows four
+to six cycles after the pin, so a slice can enter or leave reset up to two
+cycles after the top or one cycle before it. The valid and ready outputs of
+each level are closed one cycle before that level's logic enters reset, since
+they are registers that would otherwise show their last value in the first
+cycle of reset. The hold that closes them is a register of its own, so that it
+reaches the ports early in the cycle. The top has two copies of it, one at the
+north edge for the host port and one at the south edge for the ingress. The
+last of the top's reset registers has copies too, one beside each slice's
+relays and one in the south band for the ingress and its FIFOs, since a single
+register in the middle channel could not reach the relays at both ends and the
+FIFOs within a cycle. All copies load the same stage in the same cycle. In
+``test_mode`` the synchronizers are bypassed and ``rst_n`` drives the resets
+directly. The ports are then not closed ahead of the reset, so ``rst_n`` may
+change only while no transfer is offered on any port.
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles. It clears every
 ``clk`` register of the engine: queues, pointers, the write-combining buffer's

@@ -235,6 +235,20 @@ holds its FIFO for about ``4B`` cycles. With six slices the ingress keeps
 line rate for messages of up to five beats, and longer messages slow it to
 what their slice takes.
 
+This holds where the host port keeps up with the read-merge-writes of partial
+lines. The top takes a response at most every other cycle, so at most one
+read-merge-write completes every two cycles, and each slice has only its four
+merge buffers to cover the host's read latency. Traffic that needs more runs
+slower. For example, one-beat messages that each leave a partial line in the
+slot of their slice's previous one ran at 50% of line rate with read responses
+2 to 6 cycles after the reads were accepted, and at 36% with 20 to 60 cycles.
+Messages that write whole lines ran at 100%, both one-beat messages and
+five-beat ones with every packed mix of 1-, 2-, 4- and 8-byte fields that we
+tried down to 2.67 bytes on average. These were testbench runs outside the
+regression, counted in the steady state: up to 2,400 one-beat messages, and 400
+five-beat messages for each of 97 mixes in records of 16 to 128 bytes, two
+mixes in turn.
+
 The top itself drops a message with an unknown opcode or under 16 bytes (one
 beat with more than 48 empty bytes), so the slices never see one. A slice
 counts as empty when its FIFO holds no beat, even while its output register
@@ -384,8 +398,10 @@ Slice behaviour at its ports and between its units:
   return and the rest follow, so a field waits only for the head and its own
   entry. Up to two data messages hold layout files at once. Both files are
   dropped while BIST runs.
-* A descriptor write is applied after every earlier layout load, at about one
-  word a cycle and three cycles for each 16-byte entry.
+* A descriptor write is applied after every earlier layout load, one
+  16-byte entry (four table words) every nine cycles. In a testbench run
+  outside the regression, a write of 256 words took 598 cycles from its first
+  beat's handshake to ``in_flush_done`` of a flush behind it.
 * The same half-line address can come more than once in a row on the
   half-line stream, and ``write_combine`` merges in arrival order.
 * Eviction is lazy. A partial line stays in its slot until another partial
@@ -458,15 +474,20 @@ field ``k`` reaches the open line in cycle ``16 + k`` (17 for field 0). A
 ring entry can be fetched in the cycle it is written, since the read reaches
 the macro a cycle later.
 
-A line that needs more fields than the first group completes later, and a half
-that fills leaves the pack shifter one cycle after its last field. The testbench
-counts to a line's completion at the ports (Host merge), and the latency run
-gives two figures. ``first_line_cycles`` counts to the completion of a first
-line of eight 1-byte fields widened to 8 bytes, which is cycle 17 with a held
-layout and 24 with a loaded one. For ``first_field_cycles`` each slice is first
-left with bytes 0 to 55 of a line, and the next message to that slice writes
-bytes 56 to 63 with its field 0, so the line completes as the first field
-arrives. That is cycle 15 with a held layout and 17 with a loaded one.
+A line that needs more fields than the first group completes later. A half that
+fills leaves the pack shifter one cycle after its last field, or with that
+field when it is the message's last, since the end of a message drains the
+shifter at once. The testbench counts to a line's completion at the ports (Host
+merge), and the latency run gives two figures. ``first_line_cycles`` counts to
+the completion of a first line of eight 1-byte fields widened to 8 bytes, in
+messages of six such records, which is cycle 17 with a held layout and 24 with
+a loaded one. Where that line ends the message, as in a message of one such
+record, it completes a cycle earlier, in cycle 16 and 23 (measured at the ports
+in the same way, outside the regression, where messages of two records gave 17
+and 24). For ``first_field_cycles`` each slice is first left with bytes 0 to 55
+of a line, and the next message to that slice writes bytes 56 to 63 with its
+field 0, so the line completes as the first field arrives. That is cycle 15
+with a held layout and 17 with a loaded one.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~

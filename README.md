@@ -50,8 +50,8 @@ on them are estimates.
 | core clock, top | 640 ps at SS, 5% OCV | placed WNS -18.4 ps with ideal clocks (TNS -1.40 ns); -74.9 ps after the tree stage; -147.7 ps in the final stage; sign-off setup -144.8 ps at SS (2,972 endpoints), -42.5 ps at TT, FF passes; hold -6.3 ps at FF on 192 endpoints (missed) | top `place`, `cts`, `final` stages, top sign-off, `runs/top_seventh_pass.rst` |
 | port budgets, uncertainty, modes | 45%, 65%, 40%; 19/8 ps; four modes | both levels pass sign-off's sdc, constrained, exceptions and crossings checks; the top's 2,326 port registers lie within 27.7 ps (SS), 25.0 ps (TT) and 27.2 ps (FF) of their mean arrival, against 32 ps | slice and top sign-off |
 | clock trees (ours) | insertion at most 400 ps in a slice and 550 ps at the top, spread at most 50 ps | slice 247.5 to 289.4 ps (42.0 ps) at SS; top 498.9 to 669.9 ps (171.1 ps) at SS and 323.2 to 461.8 ps (138.6 ps) at FF (missed) | `make checks` with each level's sign-off parasitics, `runs/top_clock_structure.rst` |
-| line rate | a beat every cycle | `line_rate_pct` 100 | `test=line_rate` |
-| first-field latency | at most 18 cycles | bench 17 with a loaded layout and 15 with a held one, where the first field completes its line; 24 to the completion of a first line of eight fields (`first_line_cycles`) | `test=latency`, sign-off's goals check |
+| line rate | a beat every cycle | `line_rate_pct` 100, where the host port keeps up with the read-merge-writes of partial lines (specification, Dispatch) | `test=line_rate` |
+| first-field latency | at most 18 cycles | bench 17 with a loaded layout and 15 with a held one, where the first field completes its line; 24 to the completion of a first line of eight fields in a message of six records (`first_line_cycles`), 23 where that line ends the message | `test=latency`, sign-off's goals check; one-record messages measured the same way outside the regression |
 | slice utilization | 62% | core sized for 61.9%; 61% routed (cells, taps and macros) | floorplan, slice `final` stage |
 | top channels | at most 12 um between slices; bands sized from their tracks and cells | middle 10.80 um, columns 11.66 um, west strip 11.66 um, all within 12 um; the bands at their planned widths, south 28.08 um and north 47.52 um | floorplan and layout targets checks |
 | outline | about 3:2 | 578.0 by 388.8 um, 1.49:1 | top floorplan |

@@ -63,8 +63,9 @@ payload byte ``r * record_size``. Within a record, field ``j`` starts at the
 sum of the source sizes of fields 0 to ``j-1``. The sum of the source sizes
 must not exceed the record size, and bytes beyond the sum are skipped.
 
-Struct ``r`` is written at ``base + r * stride``, and field ``j`` of it at
-``base + r * stride + dst_offset[j]``, modulo 2\ :sup:`64`. A field takes its
+Struct ``r`` is written at ``base + r * stride``. The first byte of its field
+``j`` goes to ``base + r * stride + dst_offset[j]`` and the field's other bytes
+to the addresses after it, all modulo 2\ :sup:`64`. A field takes its
 source bytes ``b0`` (lowest address) to ``b(s-1)``. Without byte swap the value
 is little endian as it stands, and with byte swap the bytes are taken in
 reverse order. The value is then extended to the destination size ``d``: the
@@ -94,7 +95,8 @@ A flush writes back every line that any slice still holds from the messages
 ahead of it. When the last of those writes has been accepted on the host write
 channel, the engine raises ``in_flush_done`` for one cycle. Flushes complete in
 order, one pulse each. The ingress accepts no beat from the cycle after the
-flush's last beat until the cycle after ``in_flush_done``.
+flush's last beat through the cycle of ``in_flush_done``. A flush may be longer
+than its header, and every byte after its opcode is ignored.
 
 Field-descriptor table
 ----------------------
@@ -177,9 +179,14 @@ rules keep a read-merge-write from losing another slice's bytes.
    response merges.
 5. The host orders requests to one line by the cycle in which it accepted
    them, reads against writes included, and may return read responses in any
-   order (they are tagged). It is reset together with the engine. A response
+   order (they are tagged). It is reset together with the engine. A read is
+   outstanding from its grant into the host read output stage, before
+   ``host_rd_valid`` shows it, until its response is accepted. A response
    whose tag has no read outstanding is dropped by the top and sets the sticky
-   status output ``host_rsp_stray``.
+   status output ``host_rsp_stray``. A second response for one read is
+   therefore stray, also while the line's merged write still waits under its
+   lock. A response sent before its read is accepted, which the host must not
+   do, can be taken as that read's response.
 
 Messages are in flight from their acceptance until the next flush completes.
 Where two messages in flight write the same byte, the final value is either
@@ -228,6 +235,20 @@ holds its FIFO for about ``4B`` cycles. With six slices the ingress keeps
 line rate for messages of up to five beats, and longer messages slow it to
 what their slice takes.
 
+This holds where the host port keeps up with the read-merge-writes of partial
+lines. The top takes a response at most every other cycle, so at most one
+read-merge-write completes every two cycles, and each slice has only its four
+merge buffers to cover the host's read latency. Traffic that needs more runs
+slower. For example, one-beat messages that each leave a partial line in the
+slot of their slice's previous one ran at 50% of line rate with read responses
+2 to 6 cycles after the reads were accepted, and at 36% with 20 to 60 cycles.
+Messages that write whole lines ran at 100%, both one-beat messages and
+five-beat ones with every packed mix of 1-, 2-, 4- and 8-byte fields that we
+tried down to 2.67 bytes on average. These were testbench runs outside the
+regression, counted in the steady state: up to 2,400 one-beat messages, and 400
+five-beat messages for each of 97 mixes in records of 16 to 128 bytes, two
+mixes in turn.
+
 The top itself drops a message with an unknown opcode or under 16 bytes (one
 beat with more than 48 empty bytes), so the slices never see one. A slice
 counts as empty when its FIFO holds no beat, even while its output register
@@ -249,11 +270,12 @@ to the host output registers, where lines are assembled. The top can grant a
 host write and a host read every cycle. The host outputs are registered at
 the north edge.
 
-Read responses arrive as 512-bit lines and are passed to the slice that the
-tag names as two 256-bit beats, low half first, in consecutive cycles. The
-top takes a host response at most every other cycle: ``host_rsp_ready`` is
-low in the cycle after each accepted response. A response whose tag is 24 to
-31, or has no read outstanding, is dropped without fan-out.
+Read responses arrive as 512-bit lines and are passed to the slice that the tag
+names as two 256-bit beats, low half first, in consecutive cycles. The top
+takes a host response at most every other cycle. ``host_rsp_ready`` is low in
+the cycle after each accepted response and high in all other cycles outside
+reset. A response whose tag is 24 to 31, or has no read outstanding, is dropped
+without fan-out.
 
 .. list-table:: Host merge timing with an idle engine
    :header-rows: 1
@@ -376,8 +398,10 @@ Slice behaviour at its ports and between its units:
   return and the rest follow, so a field waits only for the head and its own
   entry. Up to two data messages hold layout files at once. Both files are
   dropped while BIST runs.
-* A descriptor write is applied after every earlier layout load, at about one
-  word a cycle and three cycles for each 16-byte entry.
+* A descriptor write is applied after every earlier layout load, one
+  16-byte entry (four table words) every nine cycles. In a testbench run
+  outside the regression, a write of 256 words took 598 cycles from its first
+  beat's handshake to ``in_flush_done`` of a flush behind it.
 * The same half-line address can come more than once in a row on the
   half-line stream, and ``write_combine`` merges in arrival order.
 * Eviction is lazy. A partial line stays in its slot until another partial
@@ -450,15 +474,20 @@ field ``k`` reaches the open line in cycle ``16 + k`` (17 for field 0). A
 ring entry can be fetched in the cycle it is written, since the read reaches
 the macro a cycle later.
 
-A line that needs more fields than the first group completes later, and a half
-that fills leaves the pack shifter one cycle after its last field. The testbench
-counts to a line's completion at the ports (Host merge), and the latency run
-gives two figures. ``first_line_cycles`` counts to the completion of a first
-line of eight 1-byte fields widened to 8 bytes, which is cycle 17 with a held
-layout and 24 with a loaded one. For ``first_field_cycles`` each slice is first
-left with bytes 0 to 55 of a line, and the next message to that slice writes
-bytes 56 to 63 with its field 0, so the line completes as the first field
-arrives. That is cycle 15 with a held layout and 17 with a loaded one.
+A line that needs more fields than the first group completes later. A half that
+fills leaves the pack shifter one cycle after its last field, or with that
+field when it is the message's last, since the end of a message drains the
+shifter at once. The testbench counts to a line's completion at the ports (Host
+merge), and the latency run gives two figures. ``first_line_cycles`` counts to
+the completion of a first line of eight 1-byte fields widened to 8 bytes, in
+messages of six such records, which is cycle 17 with a held layout and 24 with
+a loaded one. Where that line ends the message, as in a message of one such
+record, it completes a cycle earlier, in cycle 16 and 23 (measured at the ports
+in the same way, outside the regression, where messages of two records gave 17
+and 24). For ``first_field_cycles`` each slice is first left with bytes 0 to 55
+of a line, and the next message to that slice writes bytes 56 to 63 with its
+field 0, so the line completes as the first field arrives. That is cycle 15
+with a held layout and 17 with a loaded one.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -641,27 +670,38 @@ Clocks and resets
 The ``clk`` logic has synchronous resets, because the scan flops of ASAP7 have
 no asynchronous reset. ``rst_n`` is asserted asynchronously and enters the top
 and each slice through a two-flop synchronizer of its own and two more
-registers, so the logic enters and leaves reset four to five cycles after the
-pin changes, in the same cycle at every level. The valid and ready outputs of
-each level are closed one cycle earlier, since they are registers that would
-otherwise show their last value in the first cycle of reset. The hold that
-closes them is a register of its own, so that it reaches the ports early in
-the cycle. The top has two copies of it, one at the north edge for the host
-port and one at the south edge for the ingress. The last of the top's reset
-registers has copies too, one beside each slice's relays and one in the south
-band for the ingress and its FIFOs, since a single register in the middle
-channel could not reach the relays at both ends and the FIFOs within a cycle.
-All copies load the same stage in the same cycle. In ``test_mode`` the
-synchronizer is bypassed and ``rst_n`` drives the reset directly.
+registers. The constraints bound the pin's paths to one cycle (640 ps) up to
+the top's synchronizer and up to each slice's ``rst_n`` pin, and the slice's
+own constraints bound one more cycle from that pin to its synchronizer. The
+top's synchronizer therefore takes a change of the pin at the first or second
+rising edge of ``clk`` after it, and the top's logic enters and leaves reset
+four to five cycles after the pin changes. A slice's synchronizer takes the
+change at the first, second or third edge, and the slice's logic follows four
+to six cycles after the pin, so a slice can enter or leave reset up to two
+cycles after the top or one cycle before it. The valid and ready outputs of
+each level are closed one cycle before that level's logic enters reset, since
+they are registers that would otherwise show their last value in the first
+cycle of reset. The hold that closes them is a register of its own, so that it
+reaches the ports early in the cycle. The top has two copies of it, one at the
+north edge for the host port and one at the south edge for the ingress. The
+last of the top's reset registers has copies too, one beside each slice's
+relays and one in the south band for the ingress and its FIFOs, since a single
+register in the middle channel could not reach the relays at both ends and the
+FIFOs within a cycle. All copies load the same stage in the same cycle. In
+``test_mode`` the synchronizers are bypassed and ``rst_n`` drives the resets
+directly. The ports are then not closed ahead of the reset, so ``rst_n`` may
+change only while no transfer is offered on any port.
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles. It clears every
 ``clk`` register of the engine: queues, pointers, the write-combining buffer's
-slot valid bits, merge buffers, credits, the lock table and the stray
-response flag. Lines held in the write-combining buffer are lost. The table
-and the other macros keep their contents. While the logic behind them is in
-reset, ``in_ready`` and ``host_rsp_ready`` are low and no valid output is
-raised. A BIST run in progress is stopped and its done and fail flags clear.
-The TAP is not reset by ``rst_n``.
+slot valid bits, merge buffers, credits, the lock table and the stray response
+flag. Lines held in the write-combining buffer are lost, and so is a message
+that the reset cuts, apart from lines that it had already written. After the
+reset the source must start again with the first beat of a message, which the
+engine takes as a header. The table and the other macros keep their contents.
+While the logic behind them is in reset, ``in_ready`` and ``host_rsp_ready``
+are low and no valid output is raised. A BIST run in progress is stopped and
+its done and fail flags clear. The TAP is not reset by ``rst_n``.
 
 ``trst_n`` resets the TAP asynchronously to Test-Logic-Reset, with IDCODE in
 the instruction register, and clears the ``tck`` side of ``mbist_top``. It

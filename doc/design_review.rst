@@ -258,8 +258,9 @@ status column gives the state at the commit that last touched this table.
        the specification states this bound.
      - the reset bench runs, also in a copy of the RTL that delays each
        level's ``rst_n`` by whole cycles, and the reset X check
-     - closed: in that copy the reset run passes with the slices up to four
-       cycles after the top or three before it, and with a slice's two edges
-       moved by up to three cycles against each other. It first fails with
-       the slices four cycles ahead of the top
+     - open: the specification states the bound, but no committed run
+       holds the levels apart in reset. In a copy of the RTL that was not
+       kept, the reset run passed with the slices up to four cycles after
+       the top or three before it, and first failed with the slices four
+       cycles ahead of the top
 

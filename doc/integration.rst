@@ -224,7 +224,7 @@ Resets
        valid bits, merge buffers, credits, the lock table, the stray flag,
        a BIST run in progress and its done and fail flags
      - the descriptor table and every other macro's contents, the TAP
-   * - ``trst_n``, low, asserted asynchronously
+   * - ``trst_n``, low, asserted asynchronously, released with ``tms`` high
      - one ``tck`` period
      - the TAP (to Test-Logic-Reset, with IDCODE selected) and the ``tck``
        side of ``mbist_top``

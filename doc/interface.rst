@@ -339,5 +339,5 @@ cycles. The ports are closed from the fourth rising ``clk`` edge after the pin
 falls (the fifth if the top's synchronizer takes the change a cycle late),
 and the first transfer after reset can come in the cycle after ``in_ready``
 (or ``host_rsp_ready``) rises. ``trst_n`` resets the TAP asynchronously and
-must be held for one ``tck`` period. Each reset's effect on the other clock's
+must be held for one ``tck`` period, with ``tms`` high while it rises. Each reset's effect on the other clock's
 logic is in the specification.

@@ -94,8 +94,10 @@ Flush
 A flush writes back every line that any slice still holds from the messages
 ahead of it. When the last of those writes has been accepted on the host write
 channel, the engine raises ``in_flush_done`` for one cycle. Flushes complete in
-order, one pulse each. The ingress accepts no beat from the cycle after the
-flush's last beat through the cycle of ``in_flush_done``. A flush may be longer
+order, one pulse each. The pulse comes two cycles after the flush's last beat
+at the earliest, also where the write-backs end before that beat. The ingress
+accepts no beat from the cycle after the flush's last beat through the cycle
+of ``in_flush_done``. A flush may be longer
 than its header, and every byte after its opcode is ignored.
 
 Field-descriptor table
@@ -399,7 +401,10 @@ Slice behaviour at its ports and between its units:
   entry. Up to two data messages hold layout files at once. Both files are
   dropped while BIST runs.
 * A descriptor write is applied after every earlier layout load, one
-  16-byte entry (four table words) every nine cycles. In a testbench run
+  16-byte entry (four table words) every nine cycles. Its words may span
+  more entries than the staging ring holds, because once nothing ahead of
+  the write is left in the sequencer, the ring's tail follows the loader
+  through the write's words. In a testbench run
   outside the regression, a write of 256 words took 598 cycles from its first
   beat's handshake to ``in_flush_done`` of a flush behind it.
 * The same half-line address can come more than once in a row on the
@@ -705,8 +710,13 @@ its done and fail flags clear. The TAP is not reset by ``rst_n``.
 
 ``trst_n`` resets the TAP asynchronously to Test-Logic-Reset, with IDCODE in
 the instruction register, and clears the ``tck`` side of ``mbist_top``. It
-must be held low for at least one ``tck`` period. It does not reset the
-``clk`` logic, and a BIST run in progress goes on to its end.
+must be held low for at least one ``tck`` period, with ``tms`` high while it
+rises, as IEEE 1149.1 asks, so that every TAP register's next value is its
+reset value. The status register of ``mbist_top`` is released through a
+two-flop reset synchronizer on ``tck``: it leaves reset on the second rising
+``tck`` edge after ``trst_n`` rises and shows the slices' done and fail flags
+again from the third. ``trst_n`` does not reset the ``clk`` logic, and a BIST
+run in progress goes on to its end.
 
 Test
 ----

@@ -37,6 +37,9 @@ CONSTANTS = {"scan_en": 0, "test_mode": 0}
 # Ports that the RTL ties low and the layout drives from the chains
 SCAN_OUTPUTS = "scan_out"
 
+# Lockup latches where the top's input stages enter the slices' chains
+ENTRY_LOCKUPS = "scan_lockup_entry_*"
+
 # A netlist without the scan outputs. It loses every cell that served only
 # those outputs (lockup latches, the buffers behind them, the tie cells of the
 # synthesized netlist), and the cells without outputs (taps, fill), which hold
@@ -125,6 +128,31 @@ if {$ports == 0} {
   error "equiv: no port $::env(EQUIV_REMOVE)"
 }
 puts "equiv: removed $ports bits of $::env(EQUIV_REMOVE)"
+
+# Lockup latches into the blocks' chains
+# Each feeds only a block's scan input, which scan_en, held low here,
+# deselects, so the latch is taken out and its input joined to its loads. The
+# netlist scan simulation shifts through it.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match $::env(EQUIV_ENTRY_LOCKUPS) [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm D] getNet]
+  set output [[$inst findITerm Q] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  odb::dbNet_destroy $output
+  incr bypassed
+}
+puts "equiv: bypassed $bypassed lockup latches into the blocks' chains"
 
 # Physical cells
 set physical 0
@@ -224,14 +252,14 @@ def main():
     with open(script, "w") as out:
         out.write(NETLIST_TCL)
     pnr = ["laypnr", "-threads", "1", "-no_splash", "-exit", script]
-    env = dict(os.environ, EQUIV_REMOVE=SCAN_OUTPUTS, EQUIV_DB=db,
+    env = dict(os.environ, EQUIV_REMOVE=SCAN_OUTPUTS, EQUIV_ENTRY_LOCKUPS=ENTRY_LOCKUPS, EQUIV_DB=db,
                EQUIV_FULL=os.path.join(work, "layout_full.v"), EQUIV_OUT=os.path.join(inputs, "layout.v"))
     run(level, pnr, os.path.join(work, "netlist_layout.log"), env=env)
     lefs = [os.path.join(LEF_DIR, "asap7_tech_1x_201209.lef")]
     lefs += [os.path.join(LEF_DIR, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
     lefs += [os.path.join(LEF_DIR, f"{macro}.lef") for macro in MACROS]
     lefs += [os.path.realpath(lef) for lef in setting["block_lefs"]]
-    env = dict(os.environ, EQUIV_REMOVE=SCAN_OUTPUTS, EQUIV_LEFS=" ".join(lefs), EQUIV_TOP=level,
+    env = dict(os.environ, EQUIV_REMOVE=SCAN_OUTPUTS, EQUIV_ENTRY_LOCKUPS=ENTRY_LOCKUPS, EQUIV_LEFS=" ".join(lefs), EQUIV_TOP=level,
                EQUIV_VERILOG=os.path.join(synth, "synth.v"), EQUIV_OUT=os.path.join(inputs, "synth.v"))
     run(level, pnr, os.path.join(work, "netlist_synth.log"), env=env)
 

@@ -88,8 +88,12 @@ class Case:
             records = bytes(self.rng.randrange(256) for _ in range(max(0, size)))
         self.add(self.header(model.OP_DATA, index, count, base) + records, flags)
 
-    def flush(self, flags=0):
-        self.add(self.header(model.OP_FLUSH, self.rng.randrange(256), self.rng.randrange(1 << 16)), flags | FLUSH_LAST)
+    def flush(self, flags=0, beats=None, empty=0):
+        """A flush of its header alone, or of that many beats with random bytes after the header."""
+        message = self.header(model.OP_FLUSH, self.rng.randrange(256), self.rng.randrange(1 << 16))
+        if beats is not None:
+            message += bytes(self.rng.randrange(256) for _ in range(beats * BEAT_BYTES - empty - len(message)))
+        self.add(message, flags | FLUSH_LAST)
 
     def beats(self):
         for message, flags in zip(self.messages, self.flags):
@@ -472,6 +476,106 @@ def tap_case(name, seed):
     case.write()
 
 
+def table_image(rng, layouts):
+    """Words for all 256 entries: the layouts from their heads, random words elsewhere."""
+    words = [rng.randrange(1 << 32) for _ in range(model.TABLE_DEPTH)]
+    for index, layout in layouts.items():
+        for k, word in enumerate(layout.words):
+            words[(index + k) % model.TABLE_DEPTH] = word
+    return words
+
+
+def long_write(start, count, passes):
+    """Words of one descriptor write that passes the ring more than once: pass p takes its words from passes[p]."""
+    return [passes[k // model.TABLE_DEPTH][(start + k) % model.TABLE_DEPTH] for k in range(count)]
+
+
+def long_descriptor_case():
+    """Descriptor writes of 509 and 1,000 words, each followed by data on layouts that only its later words leave."""
+    case = Case("long_descriptor", 20)
+    rng = case.rng
+
+    # 509 words from entry 37. Entries 34 to 36 take one word each (253 to 255), every
+    # other entry two, of which the second must win. Layout 250 wraps past entry 255,
+    # and layout 31 comes from the last three words.
+    wrapped = Layout(64, [(k % 4 + 1, 8, 8 * k, k % 2 == 0, k % 3 == 0) for k in range(8)])
+    last = Layout(24, [(8, 8, 0, True, False), (3, 4, 12, False, True)])
+    once = Layout(16, [(4, 8, 0, False, True), (2, 4, 8, True, False)])
+    stale = {250: Layout(32, [(2, 2, 2 * k) for k in range(8)]), 31: Layout(8, [(1, 1, 0), (1, 1, 1)]), 34: once}
+    passes = [table_image(rng, stale), table_image(rng, {250: wrapped, 31: last})]
+    case.descriptor(37, long_write(37, 509, passes))
+    case.flush()
+    region = 0x0A00_0000
+    case.data(250, wrapped, 6, region)
+    case.data(31, last, 9, region + 0x1000)
+    case.data(34, once, 11, region + 0x2000)
+    case.flush()
+
+    # 1,000 words from entry 200, four passes. The last pass ends at entry 175, so
+    # entries 176 to 199 keep the third pass's words, and layout 198 takes two
+    # entries from the third pass and three from the fourth.
+    fourth = Layout(40, [(k + 1, 8, 8 * k, k % 2 == 1, True) for k in range(5)])
+    third = Layout(48, [(2, 8, 16 * k, True, k == 1) for k in range(3)])
+    across = Layout(32, [(1, 2, 2 * k, False, True) for k in range(4)])
+    decoys = [{120: Layout(8, [(1, 1, k) for k in range(5)]), 180: Layout(6, [(2, 2, 0), (2, 2, 2), (2, 2, 4)]),
+               198: Layout(4, [(1, 1, 3 - k) for k in range(4)])} for _ in range(2)]
+    passes = [table_image(rng, decoys[0]), table_image(rng, decoys[1]),
+              table_image(rng, {120: decoys[0][120], 180: third, 198: across}),
+              table_image(rng, {120: fourth, 198: across})]
+    case.descriptor(200, long_write(200, 1000, passes))
+    case.flush()
+    case.data(120, fourth, 7, region + 0x3000)
+    case.data(180, third, 5, region + 0x4000)
+    case.data(198, across, 12, region + 0x5000)
+    case.flush()
+    case.write()
+
+
+def descriptor_drift_case():
+    """Long descriptor payloads between data messages on a layout that they leave alone, in two segments."""
+    case = Case("descriptor_drift", 21)
+    rng = case.rng
+    six = Layout(32, [(4, 4, 0), (2, 4, 4, True, True), (1, 1, 8), (8, 8, 16, True, False), (3, 4, 24, False, True),
+                      (2, 2, 28, True, False)])
+
+    # Ten writes of 64 words to entries 200 to 7 after a flush, then messages of up to six beats
+    region = 0x0B00_0000
+    case.layout(100, six, flags=SEGMENT_START)
+    for message in range(3):
+        case.data(100, six, rng.randint(2, 5), region + 0x400 * message)
+    case.flush()
+    for write in range(10):
+        words = [rng.randrange(1 << 32) for _ in range(64)]
+        case.descriptor(200, words, flags=WAIT_QUIET if write == 0 else 0)
+    for message in range(5):
+        case.data(100, six, rng.randint(10, 18), region + 0x1000 + 0x400 * message)
+    case.flush()
+
+    # After a reset, a write of word count 0 with 636 words of payload (40 beats)
+    region = 0x0C00_0000
+    case.layout(12, six, flags=SEGMENT_START)
+    for message in range(3):
+        case.data(12, six, rng.randint(2, 5), region + 0x400 * message)
+    case.descriptor(200, [rng.randrange(1 << 32) for _ in range(636)], count=0)
+    for message in range(3):
+        case.data(12, six, rng.randint(2, 5), region + 0x1000 + 0x400 * message)
+    case.flush()
+    case.write()
+
+
+def flush_beats_case():
+    """Flushes of nine and twenty beats: after reset, after a completed flush, and with a partial line held."""
+    case = Case("flush_beats", 22)
+    case.flush(beats=9)
+    case.flush()
+    case.flush(beats=9)
+    head8 = Layout(64, [(8, 8, 8)])
+    case.layout(70, head8)
+    case.data(70, head8, 1, 0x0D00_0000)
+    case.flush(beats=20, empty=21)
+    case.write()
+
+
 def main():
     random_case("random1", 1)
     random_case("random2", 2)
@@ -484,6 +588,10 @@ def main():
     reset_case()
     tap_case("tap", 18)
     tap_case("bist_fault", 19)
+    long_descriptor_case()
+    descriptor_drift_case()
+    flush_beats_case()
+    tap_case("trst_release", 23)
 
 
 if __name__ == "__main__":

@@ -12,6 +12,12 @@ module scatter_tb;
   localparam int CYCLE_LIMIT = 200000;
   localparam real TCK_HALF_NS = 10.0;
 
+  // trst_n run: every slice done and slice 0's tag macro failing, and the tck edges
+  // allowed for the done flags to return after trst_n
+  localparam int TAG_MACRO = 5;
+  localparam logic [47:0] SLICE0_TAGS_FAILING = 48'h0000_0000_083F;
+  localparam int TRST_RETURN_EDGES = 16;
+
   // Held write: host_wr_ready stays low from the marked message's first beat until HOLD_CYCLES
   // after its line appears on host_wr_valid, and the read that waited behind it must follow
   // within HOLD_READ_LIMIT cycles of the write's acceptance.
@@ -27,6 +33,13 @@ module scatter_tb;
 
   // First-field limit, in cycles from the first beat's handshake, with no contention
   localparam int FIRST_FIELD_LIMIT = 18;
+
+  // Flush run: in_flush_done within FLUSH_DONE_LIMIT cycles of the flush's last beat
+  // handshake, and in_ready high within REOPEN_LIMIT cycles after it. Both bounds are
+  // ours. In_ready can come a cycle late, since in_flush_done may come while the flush's
+  // own last beats still wait in the ingress register for room in the FIFOs.
+  localparam int FLUSH_DONE_LIMIT = 100;
+  localparam int REOPEN_LIMIT = 8;
 
   // Case file layout
   localparam int BEAT_W = 528;
@@ -185,6 +198,9 @@ module scatter_tb;
   int  beat_index = 0;
   bit  mid_message = 1'b0;
   int  flush_queue [$];
+  int unsigned flush_taken [$];
+  bit  flush_timed = 1'b0;
+  int  reopen_wait = -1;
   int  flushes_sent = 0;
   int  flushes_done = 0;
   int  flushes_cancelled = 0;
@@ -513,6 +529,7 @@ module scatter_tb;
         end
         if ((control & FLUSH_LAST) != 0) begin
           flush_queue.push_back(flush_ordinal[beat_index]);
+          flush_taken.push_back(cycle);
           flushes_sent++;
         end
         if ((control & SEGMENT_START) != 0) begin
@@ -687,15 +704,36 @@ module scatter_tb;
       end
 
       // Flush completions
+      if (reopen_wait >= 0) begin
+        if (in_ready) begin
+          reopen_wait = -1;
+        end
+        else if (reopen_wait == REOPEN_LIMIT) begin
+          fail($sformatf("in_ready still low %0d cycles after in_flush_done", REOPEN_LIMIT));
+          reopen_wait = -1;
+        end
+        else begin
+          reopen_wait++;
+        end
+      end
       if (in_flush_done) begin
         progress = 1'b1;
         if (flush_queue.size() == 0) begin
           fail("in_flush_done with no flush open");
         end
         else begin
+          int unsigned taken;
           check_due(flush_queue.pop_front());
+          taken = flush_taken.pop_front();
           flushes_done++;
           workload_end <= cycle;
+          if (flush_timed) begin
+            $display("flush %0d done %0d cycles after its last beat", flushes_done, cycle - taken);
+            if (cycle - taken > FLUSH_DONE_LIMIT) begin
+              fail($sformatf("flush %0d done %0d cycles after its last beat", flushes_done, cycle - taken));
+            end
+            reopen_wait = 1;
+          end
         end
       end
 
@@ -716,6 +754,7 @@ module scatter_tb;
     if (!rst_n && low_run == 0) begin
       flushes_cancelled += flush_queue.size();
       flush_queue.delete();
+      flush_taken.delete();
       for (int t = 0; t < TAGS; t++) begin
         if (t != held_tag) begin
           pending[t] = 1'b0;
@@ -1314,6 +1353,72 @@ module scatter_tb;
     wait_traffic();
   endtask
 
+  // Two segments, each from its own reset
+  task automatic run_descriptor_drift();
+    segments_allowed = 1;
+    hold_transport <= 1'b0;
+    wait_segment_end();
+    pulse_rst_n();
+    wait_cycles(4);
+    segments_allowed = 2;
+    wait_traffic();
+  endtask
+
+  // The fail flags are held clear through the first tck edge at which the done flags leave
+  // zero, and set free before the next edge. This stands for a fail register that leaves
+  // trst_n's reset one edge after the done register, which a release near a rising tck edge
+  // can cause in silicon but zero-delay simulation never shows. The hold follows done_q
+  // rather than an edge count, since a synchronized release takes more edges.
+  task automatic pulse_trst_n_skewed();
+    int edges;
+    @(negedge tck);
+    trst_n = 1'b0;
+    tms = 1'b0;
+    @(negedge tck);
+    #(TCK_HALF_NS - 0.05);
+    trst_n = 1'b1;
+    force dut.u_mbist_top.fail_q = '0;
+    edges = 0;
+    @(negedge tck);
+    while (dut.u_mbist_top.done_q == '0 && edges < TRST_RETURN_EDGES) begin
+      edges++;
+      @(negedge tck);
+    end
+    release dut.u_mbist_top.fail_q;
+    if (edges == TRST_RETURN_EDGES) begin
+      fail($sformatf("no done flag back within %0d tck edges of trst_n", TRST_RETURN_EDGES));
+    end
+  endtask
+
+  task automatic run_trst_release();
+    logic [47:0] expected;
+    logic [47:0] status_before;
+    logic [47:0] status_after;
+    expected = bist_expected();
+    if (expected != SLICE0_TAGS_FAILING) begin
+      fail($sformatf("the run needs a fault in slice 0's tag macro alone, and its plusargs give %h", expected));
+      finish_run();
+    end
+    check_idcode("after trst_n");
+    run_bist(expected);
+    read_status(status_before);
+    pulse_trst_n_skewed();
+    read_status(status_after);
+    if (status_after[SLICES-1:0] != '1) begin
+      fail($sformatf("MBIST_STATUS after trst_n reads %h: not every slice done", status_after));
+    end
+    if (!status_after[SLICES + TAG_MACRO]) begin
+      fail($sformatf("MBIST_STATUS after trst_n reads %h: slice 0's macro 5 is not failing", status_after));
+    end
+    if (status_after != status_before) begin
+      fail($sformatf("MBIST_STATUS reads %h after trst_n and %h before it", status_after, status_before));
+    end
+    load_instruction(IR_IDCODE);
+    pulse_rst_n();
+    wait_cycles(4);
+    run_traffic();
+  endtask
+
   task automatic finish_run();
     int due;
     if (errors == 0) begin
@@ -1431,7 +1536,10 @@ module scatter_tb;
         rd_ready_pct = 90;
         wr_ready_pct = 90;
       end
-      "tap", "bist_fault", "line_rate", "latency": begin
+      "flush_beats": begin
+        flush_timed = 1'b1;
+      end
+      "tap", "bist_fault", "line_rate", "latency", "long_descriptor", "descriptor_drift", "trst_release": begin
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1443,6 +1551,8 @@ module scatter_tb;
 
     case (test_name)
       "reset": run_reset();
+      "descriptor_drift": run_descriptor_drift();
+      "trst_release": run_trst_release();
       "tap": run_tap(48'h0000_0000_003F);
       "bist_fault": begin
         if (bist_expected() == 48'h3F) begin

@@ -206,6 +206,50 @@ Runs
        (bits 17, 20 and 40)
      - 7
      -
+   * - ``test=long_descriptor``
+     - a descriptor write of 509 words from entry 37 (33 beats), then one of
+       1,000 words from entry 200 (63 beats), each followed by a flush and
+       by data on layouts that only the write's later words leave, at the
+       wrap of the table and across the end of the last pass
+     -
+     -
+   * - ``test=descriptor_drift``
+     - two segments, each after a reset. Ten back-to-back descriptor writes
+       of 64 words to entries 200 to 7 between data messages on layout 100,
+       then one write of word count 0 with 636 words of payload (40 beats)
+       between data messages on layout 12
+     -
+     -
+   * - ``test=flush_beats``
+     - flushes of nine beats after reset and after a completed flush, and
+       one of twenty beats with a partial line held. Each must complete
+       within 100 cycles of its last beat, and ``in_ready`` must return
+       within 8 cycles of ``in_flush_done``
+     -
+     -
+   * - ``test=trst_release``
+     - as ``test=bist_fault`` with ``+bist_fault=u_slice0.*u_tags.u_macro``,
+       then a ``trst_n`` pulse released near a rising ``tck`` edge with the
+       fail flags released one edge late (see below). MBIST_STATUS must read
+       as before the pulse, 0x83f
+     -
+     -
+
+The trst_release run stands in for a race that zero-delay simulation cannot
+show. ``mbist_top`` clears its done and fail registers from the ``trst_n``
+pin, and in silicon a release close to a rising ``tck`` edge can free the
+done register on that edge and the fail register one edge later. The
+testbench forces the fail register to zero from the release until the first
+edge at which the done register leaves zero has passed, and releases it
+before the next edge. It follows the done register rather than counting
+edges, because a synchronized release takes more edges. Without the force
+the run passes on the RTL as it stands. This is the only place where the
+testbench reaches inside the design.
+
+The flush run's two bounds are ours, since the specification gives no
+latency for a flush. ``in_ready`` may come back a cycle after the cycle that
+follows ``in_flush_done``, because the flush can complete while its own last
+beats still wait in the ingress register for room in the FIFOs.
 
 ``line_rate_pct`` is the share of cycles with a beat accepted between the
 first beats of messages 16 and 80, and the run fails below 100%.
@@ -308,8 +352,16 @@ check, since the reset may lose what the slices held.
 Results
 -------
 
-All runs pass on the current RTL, in Verilator with the whole engine and the
-macro models. In the slice's signed-off run (39223fb) the twelve runs also
+All runs before ``test=long_descriptor`` pass on the current RTL, in
+Verilator with the whole engine and the macro models. The last four runs were
+written ahead of the RTL's mends for them and fail on the RTL without those
+mends. The long descriptor write and the nine-beat flush each stop the
+ingress, and the watchdog fails the run. In the drift run the data messages
+behind the ten writes carry bytes that no field gives them, and the 40-beat
+payload leaves its flush open. In the trst_release run MBIST_STATUS reads
+0x03f after the pulse.
+
+In the slice's signed-off run (39223fb) the twelve runs then in the bench
 passed on the slice's synthesized and final netlists from three random
 starts and from all ones, covered 99.5% of the lines and 98.9% of the
 branches, and caught 26 of 30 mutants and 15 of 20 in control logic; the

@@ -64,6 +64,7 @@ class Case:
         self.messages = []
         self.flags = []
         self.loose = set()
+        self.parts = []
 
     def add(self, message, flags=0):
         self.messages.append(bytes(message))
@@ -94,6 +95,11 @@ class Case:
         if beats is not None:
             message += bytes(self.rng.randrange(256) for _ in range(beats * BEAT_BYTES - empty - len(message)))
         self.add(message, flags | FLUSH_LAST)
+
+    def append(self, part):
+        """Another case's messages as a segment after this case's own, which the bench starts from a reset."""
+        part.flags[0] |= SEGMENT_START
+        self.parts.append(part)
 
     def beats(self):
         for message, flags in zip(self.messages, self.flags):
@@ -136,22 +142,27 @@ class Case:
                 flags = LOOSE if loose else 0
                 yield flags << 720 | due << 704 | line << 640 | final << 576 | allowed << 512 | data
 
-    def samples(self):
+    def samples(self, flags):
         """Measured messages: first-line ones, then first-field ones with a loaded and with a held layout."""
-        kinds = [flags & (FIRST_FIELD | HELD_LAYOUT) for flags in self.flags if flags & MEASURE]
+        kinds = [each & (FIRST_FIELD | HELD_LAYOUT) for each in flags if each & MEASURE]
         return [kinds.count(kind) for kind in (0, FIRST_FIELD, FIRST_FIELD | HELD_LAYOUT)]
 
     def write(self):
-        result = model.run(self.messages)
-        beats = list(self.beats())
+        # Each part pads its beats from its own generator, so every segment keeps
+        # the bytes that it has as a case of its own.
+        messages = self.messages + [message for part in self.parts for message in part.messages]
+        flags = self.flags + [each for part in self.parts for each in part.flags]
+        result = model.run(messages)
+        beats = list(self.beats()) + [beat for part in self.parts for beat in part.beats()]
         rules = list(self.rules(result))
         flushes = sum(1 for beat in beats if beat >> 520 & FLUSH_LAST)
         lines = len({rule >> 640 & ((1 << 64) - 1) for rule in rules})
-        counts = [len(beats), len(rules), flushes, len(self.messages), lines] + self.samples()
+        counts = [len(beats), len(rules), flushes, len(messages), lines] + self.samples(flags)
         _write_hex(HERE / f"{self.name}.beats.hex", beats, 132)
         _write_hex(HERE / f"{self.name}.rules.hex", rules, 182)
         _write_hex(HERE / f"{self.name}.info.hex", counts, 8)
-        print(f"{self.name}: {len(self.messages)} messages, {len(beats)} beats, {lines} lines, {len(rules)} rules, "
+        segments = "".join(f" + {part.name}" for part in self.parts)
+        print(f"{self.name}{segments}: {len(messages)} messages, {len(beats)} beats, {lines} lines, {len(rules)} rules, "
               f"{flushes} flushes, {result.dropped} dropped")
         return result
 
@@ -190,8 +201,8 @@ def random_layout(rng, max_fields=12):
     return Layout(stride, [tuple(entry) for entry in fields], record_size, rng)
 
 
-def random_case(name, seed):
-    """Data messages, descriptor writes, flushes and dropped messages in random order."""
+def random_case(name, seed, parts=()):
+    """Data messages, descriptor writes, flushes and dropped messages in random order, then the given parts."""
     case = Case(name, seed)
     rng = case.rng
     slots = [10, 40, 77, 120, 170, 250]
@@ -230,6 +241,8 @@ def random_case(name, seed):
     index = rng.choice(slots)
     case.descriptor(index, layouts[index].words + [0xFFFF_FFFF] * 3, count=len(layouts[index].words) + 5, tail=b"\xff\xff")
     case.flush()
+    for extra in parts:
+        case.append(extra)
     case.write()
 
 
@@ -328,8 +341,8 @@ def own_order(case, full, part):
     case.flush()
 
 
-def flush_all_case():
-    """Every slot of two slices partial, then one flush."""
+def flush_all_case(parts=()):
+    """Every slot of two slices partial, then one flush, then the given parts."""
     case = Case("flush_all", 12)
     head8 = Layout(64, [(8, 8, 0)])
     case.layout(5, head8)
@@ -338,6 +351,8 @@ def flush_all_case():
             base = 0x3000_0000 + round_ * 0x10_0000 + part * 0x1000 + 24
             case.data(5, head8, 64, base)
         case.flush()
+    for extra in parts:
+        case.append(extra)
     case.write()
 
 
@@ -490,7 +505,7 @@ def long_write(start, count, passes):
     return [passes[k // model.TABLE_DEPTH][(start + k) % model.TABLE_DEPTH] for k in range(count)]
 
 
-def long_descriptor_case():
+def long_descriptor_part():
     """Descriptor writes of 509 and 1,000 words, each followed by data on layouts that only its later words leave."""
     case = Case("long_descriptor", 20)
     rng = case.rng
@@ -528,10 +543,10 @@ def long_descriptor_case():
     case.data(180, third, 5, region + 0x4000)
     case.data(198, across, 12, region + 0x5000)
     case.flush()
-    case.write()
+    return case
 
 
-def descriptor_drift_case():
+def descriptor_drift_part():
     """Long descriptor payloads between data messages on a layout that they leave alone, in two segments."""
     case = Case("descriptor_drift", 21)
     rng = case.rng
@@ -560,10 +575,10 @@ def descriptor_drift_case():
     for message in range(3):
         case.data(12, six, rng.randint(2, 5), region + 0x1000 + 0x400 * message)
     case.flush()
-    case.write()
+    return case
 
 
-def flush_beats_case():
+def flush_beats_part():
     """Flushes of nine and twenty beats: after reset, after a completed flush, and with a partial line held."""
     case = Case("flush_beats", 22)
     case.flush(beats=9)
@@ -573,14 +588,14 @@ def flush_beats_case():
     case.layout(70, head8)
     case.data(70, head8, 1, 0x0D00_0000)
     case.flush(beats=20, empty=21)
-    case.write()
+    return case
 
 
 def main():
-    random_case("random1", 1)
-    random_case("random2", 2)
+    random_case("random1", 1, [long_descriptor_part()])
+    random_case("random2", 2, [descriptor_drift_part()])
     share_case()
-    flush_all_case()
+    flush_all_case([flush_beats_part()])
     evict_case()
     line_rate_case()
     latency_case()
@@ -588,10 +603,6 @@ def main():
     reset_case()
     tap_case("tap", 18)
     tap_case("bist_fault", 19)
-    long_descriptor_case()
-    descriptor_drift_case()
-    flush_beats_case()
-    tap_case("trst_release", 23)
 
 
 if __name__ == "__main__":

@@ -74,12 +74,8 @@
       "+test=workload",
       "+test=reset",
       "+test=tap",
-      "+test=bist_fault +bist_fault=u_slice3.*u_tags.u_macro",
-      "+test=bist_fault +bist_fault=u_slice4.*u_masks.u_macro +bist_stuck0=u_slice1.*u_data_hi.u_macro +bist_stuck1=u_slice2.*u_stage_lo.u_macro",
-      "+test=long_descriptor",
-      "+test=descriptor_drift",
-      "+test=flush_beats",
-      "+test=trst_release +bist_fault=u_slice0.*u_tags.u_macro"
+      "+test=bist_fault +bist_fault=u_slice3.*u_tags.u_macro +trst_release",
+      "+test=bist_fault +bist_fault=u_slice4.*u_masks.u_macro +bist_stuck0=u_slice1.*u_data_hi.u_macro +bist_stuck1=u_slice2.*u_stage_lo.u_macro"
     ]
   },
   "spec": "doc/specification.rst",

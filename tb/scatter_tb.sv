@@ -12,11 +12,10 @@ module scatter_tb;
   localparam int CYCLE_LIMIT = 200000;
   localparam real TCK_HALF_NS = 10.0;
 
-  // trst_n run: every slice done and slice 0's tag macro failing, and the tck edges
-  // allowed for the done flags to return after trst_n
-  localparam int TAG_MACRO = 5;
-  localparam logic [47:0] SLICE0_TAGS_FAILING = 48'h0000_0000_083F;
-  localparam int TRST_RETURN_EDGES = 16;
+  // trst_n part: trst_n rises this close to a rising tck edge. With tms high through the
+  // first edge after it, a scan of MBIST_STATUS can capture no earlier than the 14th.
+  localparam real TRST_MARGIN_NS = 0.005;
+  localparam int TRST_CAPTURE_EDGE = 14;
 
   // Held write: host_wr_ready stays low from the marked message's first beat until HOLD_CYCLES
   // after its line appears on host_wr_valid, and the read that waited behind it must follow
@@ -208,6 +207,13 @@ module scatter_tb;
   int  segments_started = 0;
   int  segments_allowed = 1000;
 
+  // Parts of the run: the case's own traffic, the segments after it, and the trst_n part
+  string later_parts [$];
+  bit    trst_part = 1'b0;
+  string part_names [$];
+  int    part_errors [$];
+  bit    part_ended [$];
+
   logic [LINE_W-1:0] memory [logic [LINE_ADDR_W-1:0]];
   int  writes_seen = 0;
   int  reads_seen = 0;
@@ -277,12 +283,43 @@ module scatter_tb;
   int unsigned            hold_left = 0;
   int unsigned            hold_accepted = 0;
 
-  // Errors
+  // Errors, the first 20 of each part printed
+  int part_shown = 0;
+
   function automatic void fail(string text);
     errors++;
-    if (errors <= 20) begin
+    part_shown++;
+    if (part_shown <= 20) begin
       $display("ERROR cycle %0d: %s", cycle, text);
     end
+  endfunction
+
+  // Parts
+  function automatic void begin_part(string name);
+    part_names.push_back(name);
+    part_errors.push_back(errors);
+    part_ended.push_back(1'b0);
+    part_shown = 0;
+    $display("part %s started at cycle %0d", name, cycle);
+  endfunction
+
+  function automatic void end_part();
+    int last;
+    last = part_names.size() - 1;
+    part_errors[last] = errors - part_errors[last];
+    part_ended[last] = 1'b1;
+    $display("part %s %s at cycle %0d", part_names[last], part_errors[last] == 0 ? "passed" : "failed", cycle);
+  endfunction
+
+  function automatic int segment_count();
+    int count;
+    count = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      if ((beats[i][527:520] & SEGMENT_START) != 0) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   // Host memory before the run, as the model computes it
@@ -1252,6 +1289,30 @@ module scatter_tb;
     wait_traffic();
   endtask
 
+  function automatic void default_knobs();
+    valid_pct = 100;
+    wr_ready_pct = 100;
+    rd_ready_pct = 100;
+    rsp_gap_pct = 0;
+    latency_min = 2;
+    latency_max = 6;
+    wr_windows = 1'b0;
+  endfunction
+
+  // Segments after the case's own traffic, each from a reset and with the default knobs
+  task automatic run_later_parts();
+    foreach (later_parts[k]) begin
+      pulse_rst_n();
+      wait_cycles(4);
+      default_knobs();
+      flush_timed = later_parts[k] == "flush_beats";
+      begin_part(later_parts[k]);
+      segments_allowed = k + 1;
+      wait_segment_end();
+      end_part();
+    end
+  endtask
+
   task automatic run_tap(input logic [47:0] expected);
     logic [63:0] pattern;
     logic [63:0] value;
@@ -1353,74 +1414,71 @@ module scatter_tb;
     wait_traffic();
   endtask
 
-  // Two segments, each from its own reset
-  task automatic run_descriptor_drift();
-    segments_allowed = 1;
-    hold_transport <= 1'b0;
-    wait_segment_end();
-    pulse_rst_n();
-    wait_cycles(4);
-    segments_allowed = 2;
-    wait_traffic();
-  endtask
-
-  // The fail flags are held clear through the first tck edge at which the done flags leave
-  // zero, and set free before the next edge. This stands for a fail register that leaves
-  // trst_n's reset one edge after the done register, which a release near a rising tck edge
-  // can cause in silicon but zero-delay simulation never shows. The hold follows done_q
-  // rather than an edge count, since a synchronized release takes more edges.
-  task automatic pulse_trst_n_skewed();
-    int edges;
+  // trst_n pulse of one and a half tck periods, released close to a rising edge with tms
+  // high, then MBIST_STATUS read by the earliest scan that the reset TAP allows
+  task automatic pulse_trst_n_near_edge(bit after_edge, input logic [47:0] status_before);
+    logic [IR_W-1:0] captured;
+    logic [63:0]     value;
+    logic            unused;
+    string           release_at;
+    release_at = after_edge ? "5 ps after" : "5 ps before";
     @(negedge tck);
     trst_n = 1'b0;
-    tms = 1'b0;
+    tms = 1'b1;
     @(negedge tck);
-    #(TCK_HALF_NS - 0.05);
-    trst_n = 1'b1;
-    force dut.u_mbist_top.fail_q = '0;
-    edges = 0;
-    @(negedge tck);
-    while (dut.u_mbist_top.done_q == '0 && edges < TRST_RETURN_EDGES) begin
-      edges++;
-      @(negedge tck);
+    if (after_edge) begin
+      @(posedge tck);
+      #(TRST_MARGIN_NS);
     end
-    release dut.u_mbist_top.fail_q;
-    if (edges == TRST_RETURN_EDGES) begin
-      fail($sformatf("no done flag back within %0d tck edges of trst_n", TRST_RETURN_EDGES));
+    else begin
+      #(TCK_HALF_NS - TRST_MARGIN_NS);
+    end
+    trst_n = 1'b1;
+
+    // Edge 1 keeps Test-Logic-Reset, edge 2 enters Run-Test/Idle, edges 3 to 11 load
+    // MBIST_STATUS and edge 14 captures it
+    @(posedge tck);
+    tap_step(1'b0, 1'b0, unused);
+    tap_instruction_to_update(IR_MBIST_STATUS, captured);
+    tap_data(48, 64'h0, value);
+    if (captured != IR_IDCODE) begin
+      fail($sformatf("instruction register captured %b after trst_n", captured));
+    end
+    if (value[47:0] != status_before) begin
+      fail($sformatf("MBIST_STATUS captured on tck edge %0d after trst_n, released %s an edge, reads %h, and %h before",
+                     TRST_CAPTURE_EDGE, release_at, value[47:0], status_before));
     end
   endtask
 
+  // After the run's own checks: BIST again, since the reset ahead of the traffic cleared
+  // the status, then trst_n released before and after a rising tck edge
   task automatic run_trst_release();
     logic [47:0] expected;
+    logic [47:0] faults;
     logic [47:0] status_before;
     logic [47:0] status_after;
+    logic        unused;
     expected = bist_expected();
-    if (expected != SLICE0_TAGS_FAILING) begin
-      fail($sformatf("the run needs a fault in slice 0's tag macro alone, and its plusargs give %h", expected));
-      finish_run();
-    end
-    check_idcode("after trst_n");
+    faults = expected & ~48'h3F;
     run_bist(expected);
     read_status(status_before);
-    pulse_trst_n_skewed();
+    pulse_trst_n_near_edge(1'b0, status_before);
+    pulse_trst_n_near_edge(1'b1, status_before);
+    tap_step(1'b0, 1'b0, unused);
     read_status(status_after);
-    if (status_after[SLICES-1:0] != '1) begin
-      fail($sformatf("MBIST_STATUS after trst_n reads %h: not every slice done", status_after));
-    end
-    if (!status_after[SLICES + TAG_MACRO]) begin
-      fail($sformatf("MBIST_STATUS after trst_n reads %h: slice 0's macro 5 is not failing", status_after));
-    end
     if (status_after != status_before) begin
-      fail($sformatf("MBIST_STATUS reads %h after trst_n and %h before it", status_after, status_before));
+      fail($sformatf("MBIST_STATUS in Run-Test/Idle after trst_n reads %h, and %h before", status_after, status_before));
+    end
+    if ((status_after & faults) != faults) begin
+      fail($sformatf("MBIST_STATUS after trst_n reads %h without the injected faults %h", status_after, faults));
     end
     load_instruction(IR_IDCODE);
-    pulse_rst_n();
-    wait_cycles(4);
-    run_traffic();
   endtask
 
   task automatic finish_run();
     int due;
+    int before_end;
+    before_end = errors;
     if (errors == 0) begin
       for (int i = 0; i < rule_count; i++) begin
         if (rule_first[rule_line(i)] == i && !rule_loose(i)) begin
@@ -1483,6 +1541,26 @@ module scatter_tb;
       $display("FIGURE workload_start_ns %0.1f", real'(workload_start) * period_ns);
       $display("FIGURE workload_end_ns %0.1f", real'(workload_end) * period_ns);
     end
+    foreach (part_names[k]) begin
+      if (!part_ended[k]) begin
+        $display("part %s: did not finish", part_names[k]);
+      end
+      else if (part_errors[k] == 0) begin
+        $display("part %s: passed", part_names[k]);
+      end
+      else begin
+        $display("part %s: failed, %0d errors", part_names[k], part_errors[k]);
+      end
+    end
+    if (before_end != 0) begin
+      $display("checks at the end of the run: lines and counts left out after %0d errors", before_end);
+    end
+    else if (errors == 0) begin
+      $display("checks at the end of the run: passed");
+    end
+    else begin
+      $display("checks at the end of the run: failed, %0d errors", errors);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end
@@ -1536,23 +1614,36 @@ module scatter_tb;
         rd_ready_pct = 90;
         wr_ready_pct = 90;
       end
-      "flush_beats": begin
-        flush_timed = 1'b1;
-      end
-      "tap", "bist_fault", "line_rate", "latency", "long_descriptor", "descriptor_drift", "trst_release": begin
+      "tap", "bist_fault", "line_rate", "latency": begin
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
+    case (case_name)
+      "random1": later_parts = '{"long_descriptor"};
+      "random2": later_parts = '{"descriptor_drift A", "descriptor_drift B"};
+      "flush_all": later_parts = '{"flush_beats"};
+      default: begin
+      end
+    endcase
+    trst_part = $test$plusargs("trst_release");
+    if (trst_part && test_name != "bist_fault") begin
+      fail("+trst_release is only for test=bist_fault");
+      finish_run();
+    end
     load_case();
+    if (later_parts.size() != 0 && segment_count() != later_parts.size()) begin
+      fail($sformatf("case %s has %0d segments after its own traffic, and the bench names %0d",
+                     case_name, segment_count(), later_parts.size()));
+      finish_run();
+    end
     start_run();
 
+    begin_part(case_name);
     case (test_name)
       "reset": run_reset();
-      "descriptor_drift": run_descriptor_drift();
-      "trst_release": run_trst_release();
       "tap": run_tap(48'h0000_0000_003F);
       "bist_fault": begin
         if (bist_expected() == 48'h3F) begin
@@ -1560,8 +1651,24 @@ module scatter_tb;
         end
         run_tap(bist_expected());
       end
-      default: run_traffic();
+      default: begin
+        if (later_parts.size() != 0) begin
+          segments_allowed = 0;
+          hold_transport <= 1'b0;
+          wait_segment_end();
+        end
+        else begin
+          run_traffic();
+        end
+      end
     endcase
+    end_part();
+    run_later_parts();
+    if (trst_part) begin
+      begin_part("trst_release");
+      run_trst_release();
+      end_part();
+    end
     wait_cycles(50);
     finish_run();
   end

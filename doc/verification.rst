@@ -60,6 +60,13 @@ generator:
      - counts of beats, rule lines, flushes, messages and lines, and of the
        measured messages of each kind
 
+A case can carry other cases after its own messages, each as a segment whose
+first beat has the segment flag. The random cases carry the long descriptor
+writes and the descriptor drift in this way, and ``flush_all`` carries the
+long flushes. Every case pads its beats from its own random generator, so the
+beats of both halves are exactly those that each had as a case of its own,
+and one model run over all the messages gives the rules.
+
 Run ``python3 tests/cases/generate.py`` after changing the model or a case.
 The cases are committed so that the testbench needs nothing but the simulator.
 
@@ -104,6 +111,15 @@ writes must still hold their old value, and the counts of beats, flushes and
 stray responses must match. A watchdog fails a run that makes no progress for
 6,000 cycles while work is outstanding, or that passes 200,000 cycles.
 
+A run is made of parts: the case's own traffic, then each segment that the
+case carries, then, in one BIST run, the ``trst_n`` part. The testbench starts
+every carried segment with a 4-cycle ``rst_n`` pulse and with the default
+knobs (``in_valid`` and both ready signals always high, read latency 2 to 6
+cycles), as it ran on its own. The log names each part as it starts and ends,
+prints the first 20 errors of each, and lists the parts at the end as passed,
+failed or not finished, with the checks at the end of the run on a line of
+their own.
+
 The macro models in ``tb/macros`` can carry a fault for the BIST runs. Each
 fault plusarg gives part of an instance path, in which one ``*`` stands for
 any run of characters, and every model whose path contains it takes the
@@ -137,7 +153,16 @@ Runs
        that wrap past 2\ :sup:`64`), descriptor rewrites between them, flushes,
        unknown opcodes and short messages. Back-pressure on every channel and
        read latency of 1 to 60 cycles. Then case R1, the wide layouts, the
-       full line over a parked one and both layout files (see below)
+       full line over a parked one and both layout files (see below).
+       After a reset, seed 1 adds ``long_descriptor``: a descriptor write of
+       509 words from entry 37 (33 beats), then one of 1,000 words from entry
+       200 (63 beats), each followed by a flush and by data on layouts that
+       only the write's later words leave, at the wrap of the table and across
+       the end of the last pass. Seed 2 adds ``descriptor_drift A`` and ``B``,
+       each after a reset: ten back-to-back descriptor writes of 64 words to
+       entries 200 to 7 between data messages on layout 100, then one write of
+       word count 0 with 636 words of payload (40 beats) between data messages
+       on layout 12
      - R1
      -
    * - ``test=share``
@@ -149,7 +174,11 @@ Runs
      -
    * - ``test=flush_all``
      - two slices with all 64 slots partial, then a flush, with a one-cycle
-       read latency and responses back to back
+       read latency and responses back to back. After a reset,
+       ``flush_beats`` adds flushes of nine beats after the reset and after a
+       completed flush, and one of twenty beats with a partial line held. Each
+       of these must complete within 100 cycles of its last beat, and
+       ``in_ready`` must return within 8 cycles of ``in_flush_done``
      - 2
      -
    * - ``test=evict``
@@ -191,10 +220,12 @@ Runs
        again and traffic checked
      -
      -
-   * - ``test=bist_fault``
+   * - ``test=bist_fault`` with ``+trst_release``
      - as ``test=tap`` with ``+bist_fault=u_slice3.*u_tags.u_macro``, whose
        coupling fault only the last March element finds: MBIST_STATUS must
-       show exactly that macro failing (bit 32)
+       show exactly that macro failing (bit 32). Then the ``trst_release``
+       part, two ``trst_n`` pulses released close to a rising ``tck`` edge
+       (see below)
      - 7
      -
    * - ``test=bist_fault`` with stuck cells
@@ -206,47 +237,31 @@ Runs
        (bits 17, 20 and 40)
      - 7
      -
-   * - ``test=long_descriptor``
-     - a descriptor write of 509 words from entry 37 (33 beats), then one of
-       1,000 words from entry 200 (63 beats), each followed by a flush and
-       by data on layouts that only the write's later words leave, at the
-       wrap of the table and across the end of the last pass
-     -
-     -
-   * - ``test=descriptor_drift``
-     - two segments, each after a reset. Ten back-to-back descriptor writes
-       of 64 words to entries 200 to 7 between data messages on layout 100,
-       then one write of word count 0 with 636 words of payload (40 beats)
-       between data messages on layout 12
-     -
-     -
-   * - ``test=flush_beats``
-     - flushes of nine beats after reset and after a completed flush, and
-       one of twenty beats with a partial line held. Each must complete
-       within 100 cycles of its last beat, and ``in_ready`` must return
-       within 8 cycles of ``in_flush_done``
-     -
-     -
-   * - ``test=trst_release``
-     - as ``test=bist_fault`` with ``+bist_fault=u_slice0.*u_tags.u_macro``,
-       then a ``trst_n`` pulse released near a rising ``tck`` edge with the
-       fail flags released one edge late (see below). MBIST_STATUS must read
-       as before the pulse, 0x83f
-     -
-     -
 
-The trst_release run stands in for a race that zero-delay simulation cannot
-show. ``mbist_top`` clears its done and fail registers from the ``trst_n``
-pin, and in silicon a release close to a rising ``tck`` edge can free the
-done register on that edge and the fail register one edge later. The
-testbench forces the fail register to zero from the release until the first
-edge at which the done register leaves zero has passed, and releases it
-before the next edge. It follows the done register rather than counting
-edges, because a synchronized release takes more edges. Without the force
-the run passes on the RTL as it stands. This is the only place where the
-testbench reaches inside the design.
+The ``trst_release`` part checks how MBIST_STATUS comes back after
+``trst_n``. The part first runs BIST again, since the ``rst_n`` pulse ahead of
+the run's traffic cleared the status, and reads MBIST_STATUS (0x10000003f). It
+then pulses ``trst_n`` for about one and a half ``tck`` periods with ``tck``
+running and ``tms`` high, and releases it 5 ps before a rising edge. A second
+pulse is released 5 ps after a rising edge. After each release the TAP stays
+in Test-Logic-Reset on the first rising edge, enters Run-Test/Idle on the
+second, loads MBIST_STATUS on the third to the eleventh and captures it on the
+14th, and the value captured must equal the reading before the pulse. Last,
+MBIST_STATUS is read again from Run-Test/Idle and must equal that reading,
+with bit 32 set.
 
-The flush run's two bounds are ours, since the specification gives no
+Note that the part cannot see the edges at which the status register leaves
+reset. The specification (Clocks and resets) has it leave reset on the second
+rising ``tck`` edge after ``trst_n`` rises and show the done and fail flags
+again, together, from the third. The reset puts IDCODE in the instruction
+register, so no scan can capture MBIST_STATUS before the 14th edge, by which
+time the status is back either way. Only the status net inside the engine
+shows those edges, and sign-off's design check allows no reference into the
+design. The part does fail on a status register whose fail flags never come
+back after ``trst_n`` (a done register that resets to all ones) and on one
+that is released 16 edges after the pin, each tried in a copy of the RTL.
+
+The two bounds of ``flush_beats`` are ours, since the specification gives no
 latency for a flush. ``in_ready`` may come back a cycle after the cycle that
 follows ``in_flush_done``, because the flush can complete while its own last
 beats still wait in the ingress register for room in the FIFOs.
@@ -352,14 +367,21 @@ check, since the reset may lose what the slices held.
 Results
 -------
 
-All runs before ``test=long_descriptor`` pass on the current RTL, in
-Verilator with the whole engine and the macro models. The last four runs were
-written ahead of the RTL's mends for them and fail on the RTL without those
-mends. The long descriptor write and the nine-beat flush each stop the
-ingress, and the watchdog fails the run. In the drift run the data messages
-behind the ten writes carry bytes that no field gives them, and the 40-beat
-payload leaves its flush open. In the trst_release run MBIST_STATUS reads
-0x03f after the pulse.
+The runs are made in Verilator with the whole engine and the macro models.
+Nine of them pass on the current RTL. The other three pass their own parts
+and fail in the segments that they carry, which were written ahead of the
+RTL's mends for them. The 509-word descriptor write and the first nine-beat
+flush each stop the ingress, and the watchdog fails the run. In
+``descriptor_drift A`` the data messages behind the ten writes carry bytes
+that no field gives them, and in ``B`` the 40-beat payload leaves its flush
+open. The ``trst_release`` part passes, because the current RTL differs from
+the mend only in the edges that the part cannot reach. A trial that read
+``dut.u_mbist_top.mbist_status`` after each edge failed on the current RTL,
+where the status read 0x10000003f from the first edge after either release,
+and passed with the mend, where it read zero after the first two edges and
+0x10000003f from the third. Sign-off's design check fails that read under
+``bench/inside``, so it is not kept. With the RTL's mends, in a copy, every
+run and every part passes.
 
 In the slice's signed-off run (39223fb) the twelve runs then in the bench
 passed on the slice's synthesized and final netlists from three random
@@ -367,12 +389,17 @@ starts and from all ones, covered 99.5% of the lines and 98.9% of the
 branches, and caught 26 of 30 mutants and 15 of 20 in control logic; the
 nine survivors are listed in ``runs/slice_signoff.rst``. That run's figures
 are ``first_field_cycles`` 24, ``line_rate_pct`` 100, ``evict_stall_cycles``
-7 and ``workload_end_ns`` 3,973.1. The table gives sign-off's bench runs from
-the mutant check at 5f09245. Times are for one thread, without the build, and
-add up to 18.2 s against the 40 s allowed, measured with the machine shared.
+7 and ``workload_end_ns`` 3,973.1.
 Over the eleven runs before the wide layouts and the parked line were added,
 sign-off's coverage check counted 99.5% of the RTL's lines (1,979 of 1,989)
 and 98.8% of its branches (819 of 829).
+
+The table gives sign-off's bench check at 239e295 on a copy with the mends.
+Times are for one thread, without the build, and add up to 39.4 s against
+the 40 s allowed. They were measured while other work kept the machine's
+load average between 7 and 11, and the same check on the current RTL took
+41.1 s. The BIST run with the ``trst_release`` part takes about 1.6 s more
+than the other BIST run, mostly for its second BIST run.
 
 .. list-table::
    :header-rows: 1
@@ -382,52 +409,52 @@ and 98.8% of its branches (819 of 829).
      - seconds
      - figure
    * - ``test=random,seed=1``
-     - 6,874
-     - 0.67
+     - 10,552
+     - 1.86
      -
    * - ``test=random,seed=2``
-     - 6,065
-     - 0.60
+     - 8,243
+     - 1.38
      -
    * - ``test=share``
      - 3,583
-     - 0.33
+     - 0.64
      -
    * - ``test=flush_all``
-     - 1,309
-     - 0.12
+     - 1,503
+     - 0.31
      -
    * - ``test=evict``
      - 1,341
-     - 0.14
+     - 0.29
      - ``evict_stall_cycles`` 7
    * - ``test=line_rate``
      - 654
-     - 0.08
+     - 0.14
      - ``line_rate_pct`` 100.0
    * - ``test=latency``
      - 2,475
-     - 0.23
+     - 0.48
      - ``first_line_cycles`` 24, ``first_field_cycles`` 17
    * - ``test=workload``
      - 6,280
-     - 0.65
+     - 1.36
      - ``workload_start_ns`` 26.2, ``workload_end_ns`` 3,973.1
    * - ``test=reset``
      - 117,805
-     - 9.90
+     - 21.25
      -
    * - ``test=tap``
      - 20,303
-     - 1.78
+     - 3.32
      -
-   * - ``test=bist_fault`` (coupling)
-     - 20,303
-     - 1.78
+   * - ``test=bist_fault`` (coupling, ``trst_release``)
+     - 37,940
+     - 4.98
      -
    * - ``test=bist_fault`` (stuck cells)
      - 20,303
-     - 1.95
+     - 3.38
      -
 
 The first field reaches the open line 17 cycles after the first beat's

@@ -12,6 +12,11 @@ module scatter_tb;
   localparam int CYCLE_LIMIT = 200000;
   localparam real TCK_HALF_NS = 10.0;
 
+  // trst_n part: trst_n rises this close to a rising tck edge. With tms high through the
+  // first edge after it, a scan of MBIST_STATUS can capture no earlier than the 14th.
+  localparam real TRST_MARGIN_NS = 0.005;
+  localparam int TRST_CAPTURE_EDGE = 14;
+
   // Held write: host_wr_ready stays low from the marked message's first beat until HOLD_CYCLES
   // after its line appears on host_wr_valid, and the read that waited behind it must follow
   // within HOLD_READ_LIMIT cycles of the write's acceptance.
@@ -27,6 +32,13 @@ module scatter_tb;
 
   // First-field limit, in cycles from the first beat's handshake, with no contention
   localparam int FIRST_FIELD_LIMIT = 18;
+
+  // Flush run: in_flush_done within FLUSH_DONE_LIMIT cycles of the flush's last beat
+  // handshake, and in_ready high within REOPEN_LIMIT cycles after it. Both bounds are
+  // ours. In_ready can come a cycle late, since in_flush_done may come while the flush's
+  // own last beats still wait in the ingress register for room in the FIFOs.
+  localparam int FLUSH_DONE_LIMIT = 100;
+  localparam int REOPEN_LIMIT = 8;
 
   // Case file layout
   localparam int BEAT_W = 528;
@@ -185,12 +197,22 @@ module scatter_tb;
   int  beat_index = 0;
   bit  mid_message = 1'b0;
   int  flush_queue [$];
+  int unsigned flush_taken [$];
+  bit  flush_timed = 1'b0;
+  int  reopen_wait = -1;
   int  flushes_sent = 0;
   int  flushes_done = 0;
   int  flushes_cancelled = 0;
   int  messages_started = 0;
   int  segments_started = 0;
   int  segments_allowed = 1000;
+
+  // Parts of the run: the case's own traffic, the segments after it, and the trst_n part
+  string later_parts [$];
+  bit    trst_part = 1'b0;
+  string part_names [$];
+  int    part_errors [$];
+  bit    part_ended [$];
 
   logic [LINE_W-1:0] memory [logic [LINE_ADDR_W-1:0]];
   int  writes_seen = 0;
@@ -261,12 +283,43 @@ module scatter_tb;
   int unsigned            hold_left = 0;
   int unsigned            hold_accepted = 0;
 
-  // Errors
+  // Errors, the first 20 of each part printed
+  int part_shown = 0;
+
   function automatic void fail(string text);
     errors++;
-    if (errors <= 20) begin
+    part_shown++;
+    if (part_shown <= 20) begin
       $display("ERROR cycle %0d: %s", cycle, text);
     end
+  endfunction
+
+  // Parts
+  function automatic void begin_part(string name);
+    part_names.push_back(name);
+    part_errors.push_back(errors);
+    part_ended.push_back(1'b0);
+    part_shown = 0;
+    $display("part %s started at cycle %0d", name, cycle);
+  endfunction
+
+  function automatic void end_part();
+    int last;
+    last = part_names.size() - 1;
+    part_errors[last] = errors - part_errors[last];
+    part_ended[last] = 1'b1;
+    $display("part %s %s at cycle %0d", part_names[last], part_errors[last] == 0 ? "passed" : "failed", cycle);
+  endfunction
+
+  function automatic int segment_count();
+    int count;
+    count = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      if ((beats[i][527:520] & SEGMENT_START) != 0) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   // Host memory before the run, as the model computes it
@@ -513,6 +566,7 @@ module scatter_tb;
         end
         if ((control & FLUSH_LAST) != 0) begin
           flush_queue.push_back(flush_ordinal[beat_index]);
+          flush_taken.push_back(cycle);
           flushes_sent++;
         end
         if ((control & SEGMENT_START) != 0) begin
@@ -687,15 +741,36 @@ module scatter_tb;
       end
 
       // Flush completions
+      if (reopen_wait >= 0) begin
+        if (in_ready) begin
+          reopen_wait = -1;
+        end
+        else if (reopen_wait == REOPEN_LIMIT) begin
+          fail($sformatf("in_ready still low %0d cycles after in_flush_done", REOPEN_LIMIT));
+          reopen_wait = -1;
+        end
+        else begin
+          reopen_wait++;
+        end
+      end
       if (in_flush_done) begin
         progress = 1'b1;
         if (flush_queue.size() == 0) begin
           fail("in_flush_done with no flush open");
         end
         else begin
+          int unsigned taken;
           check_due(flush_queue.pop_front());
+          taken = flush_taken.pop_front();
           flushes_done++;
           workload_end <= cycle;
+          if (flush_timed) begin
+            $display("flush %0d done %0d cycles after its last beat", flushes_done, cycle - taken);
+            if (cycle - taken > FLUSH_DONE_LIMIT) begin
+              fail($sformatf("flush %0d done %0d cycles after its last beat", flushes_done, cycle - taken));
+            end
+            reopen_wait = 1;
+          end
         end
       end
 
@@ -716,6 +791,7 @@ module scatter_tb;
     if (!rst_n && low_run == 0) begin
       flushes_cancelled += flush_queue.size();
       flush_queue.delete();
+      flush_taken.delete();
       for (int t = 0; t < TAGS; t++) begin
         if (t != held_tag) begin
           pending[t] = 1'b0;
@@ -1213,6 +1289,30 @@ module scatter_tb;
     wait_traffic();
   endtask
 
+  function automatic void default_knobs();
+    valid_pct = 100;
+    wr_ready_pct = 100;
+    rd_ready_pct = 100;
+    rsp_gap_pct = 0;
+    latency_min = 2;
+    latency_max = 6;
+    wr_windows = 1'b0;
+  endfunction
+
+  // Segments after the case's own traffic, each from a reset and with the default knobs
+  task automatic run_later_parts();
+    foreach (later_parts[k]) begin
+      pulse_rst_n();
+      wait_cycles(4);
+      default_knobs();
+      flush_timed = later_parts[k] == "flush_beats";
+      begin_part(later_parts[k]);
+      segments_allowed = k + 1;
+      wait_segment_end();
+      end_part();
+    end
+  endtask
+
   task automatic run_tap(input logic [47:0] expected);
     logic [63:0] pattern;
     logic [63:0] value;
@@ -1314,8 +1414,71 @@ module scatter_tb;
     wait_traffic();
   endtask
 
+  // trst_n pulse of one and a half tck periods, released close to a rising edge with tms
+  // high, then MBIST_STATUS read by the earliest scan that the reset TAP allows
+  task automatic pulse_trst_n_near_edge(bit after_edge, input logic [47:0] status_before);
+    logic [IR_W-1:0] captured;
+    logic [63:0]     value;
+    logic            unused;
+    string           release_at;
+    release_at = after_edge ? "5 ps after" : "5 ps before";
+    @(negedge tck);
+    trst_n = 1'b0;
+    tms = 1'b1;
+    @(negedge tck);
+    if (after_edge) begin
+      @(posedge tck);
+      #(TRST_MARGIN_NS);
+    end
+    else begin
+      #(TCK_HALF_NS - TRST_MARGIN_NS);
+    end
+    trst_n = 1'b1;
+
+    // Edge 1 keeps Test-Logic-Reset, edge 2 enters Run-Test/Idle, edges 3 to 11 load
+    // MBIST_STATUS and edge 14 captures it
+    @(posedge tck);
+    tap_step(1'b0, 1'b0, unused);
+    tap_instruction_to_update(IR_MBIST_STATUS, captured);
+    tap_data(48, 64'h0, value);
+    if (captured != IR_IDCODE) begin
+      fail($sformatf("instruction register captured %b after trst_n", captured));
+    end
+    if (value[47:0] != status_before) begin
+      fail($sformatf("MBIST_STATUS captured on tck edge %0d after trst_n, released %s an edge, reads %h, and %h before",
+                     TRST_CAPTURE_EDGE, release_at, value[47:0], status_before));
+    end
+  endtask
+
+  // After the run's own checks: BIST again, since the reset ahead of the traffic cleared
+  // the status, then trst_n released before and after a rising tck edge
+  task automatic run_trst_release();
+    logic [47:0] expected;
+    logic [47:0] faults;
+    logic [47:0] status_before;
+    logic [47:0] status_after;
+    logic        unused;
+    expected = bist_expected();
+    faults = expected & ~48'h3F;
+    run_bist(expected);
+    read_status(status_before);
+    pulse_trst_n_near_edge(1'b0, status_before);
+    pulse_trst_n_near_edge(1'b1, status_before);
+    tap_step(1'b0, 1'b0, unused);
+    read_status(status_after);
+    if (status_after != status_before) begin
+      fail($sformatf("MBIST_STATUS in Run-Test/Idle after trst_n reads %h, and %h before", status_after, status_before));
+    end
+    if ((status_after & faults) != faults) begin
+      fail($sformatf("MBIST_STATUS after trst_n reads %h without the injected faults %h", status_after, faults));
+    end
+    load_instruction(IR_IDCODE);
+  endtask
+
   task automatic finish_run();
     int due;
+    int before_end;
+    before_end = errors;
     if (errors == 0) begin
       for (int i = 0; i < rule_count; i++) begin
         if (rule_first[rule_line(i)] == i && !rule_loose(i)) begin
@@ -1378,6 +1541,26 @@ module scatter_tb;
       $display("FIGURE workload_start_ns %0.1f", real'(workload_start) * period_ns);
       $display("FIGURE workload_end_ns %0.1f", real'(workload_end) * period_ns);
     end
+    foreach (part_names[k]) begin
+      if (!part_ended[k]) begin
+        $display("part %s: did not finish", part_names[k]);
+      end
+      else if (part_errors[k] == 0) begin
+        $display("part %s: passed", part_names[k]);
+      end
+      else begin
+        $display("part %s: failed, %0d errors", part_names[k], part_errors[k]);
+      end
+    end
+    if (before_end != 0) begin
+      $display("checks at the end of the run: lines and counts left out after %0d errors", before_end);
+    end
+    else if (errors == 0) begin
+      $display("checks at the end of the run: passed");
+    end
+    else begin
+      $display("checks at the end of the run: failed, %0d errors", errors);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end
@@ -1438,9 +1621,27 @@ module scatter_tb;
         finish_run();
       end
     endcase
+    case (case_name)
+      "random1": later_parts = '{"long_descriptor"};
+      "random2": later_parts = '{"descriptor_drift A", "descriptor_drift B"};
+      "flush_all": later_parts = '{"flush_beats"};
+      default: begin
+      end
+    endcase
+    trst_part = $test$plusargs("trst_release");
+    if (trst_part && test_name != "bist_fault") begin
+      fail("+trst_release is only for test=bist_fault");
+      finish_run();
+    end
     load_case();
+    if (later_parts.size() != 0 && segment_count() != later_parts.size()) begin
+      fail($sformatf("case %s has %0d segments after its own traffic, and the bench names %0d",
+                     case_name, segment_count(), later_parts.size()));
+      finish_run();
+    end
     start_run();
 
+    begin_part(case_name);
     case (test_name)
       "reset": run_reset();
       "tap": run_tap(48'h0000_0000_003F);
@@ -1450,8 +1651,24 @@ module scatter_tb;
         end
         run_tap(bist_expected());
       end
-      default: run_traffic();
+      default: begin
+        if (later_parts.size() != 0) begin
+          segments_allowed = 0;
+          hold_transport <= 1'b0;
+          wait_segment_end();
+        end
+        else begin
+          run_traffic();
+        end
+      end
     endcase
+    end_part();
+    run_later_parts();
+    if (trst_part) begin
+      begin_part("trst_release");
+      run_trst_release();
+      end_part();
+    end
     wait_cycles(50);
     finish_run();
   end

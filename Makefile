@@ -12,7 +12,7 @@ STAGES = $(MAKE) --no-print-directory -f flow/common/stages.mk
 SLICE = $(STAGES) LEVEL=scatter_slice
 TOP = $(STAGES) LEVEL=scatter_engine
 
-.PHONY: ci-bench check-flow
+.PHONY: unit ci-bench check-flow
 .PHONY: flow synth-slice synth-top floorplan-slice floorplan-top scan-slice scan-top \
   place-slice place-top cts-slice route-slice final-slice gds-slice views-slice signoff-slice \
   cts-top route-top eco-top final-top gds-top views-top handoff \
@@ -108,8 +108,17 @@ early: place-slice place-top
 check-flow: flow
 	python3 scripts/check_flow.py scatter_slice scatter_engine
 
+# Unit testbench of mbist_top, in the simulator. UNIT_RTL can name another
+# copy of the module and its file list.
+UNIT_RTL = rtl/common/scatter_pkg.sv rtl/common/sync_2ff.sv rtl/common/async_reset_sync.sv rtl/top/mbist_top.sv
+
+unit:
+	mkdir -p build/unit
+	cd build/unit && $(SIM) $(abspath $(UNIT_RTL) tb/unit/mbist_top_tb.sv) --top mbist_top_tb 2>&1 | tee mbist_top_tb.log
+	grep -q "mbist_top_tb: PASS" build/unit/mbist_top_tb.log
+
 # Continuous integration: every step runs, and any failure fails the whole
-CI_STEPS = ci-bench flow check-floorplan check-flow early equiv-slice equiv-top
+CI_STEPS = unit ci-bench flow check-floorplan check-flow early equiv-slice equiv-top
 
 ci-bench:
 	signoff run signoff/scatter_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/slice

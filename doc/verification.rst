@@ -261,6 +261,22 @@ design. The part does fail on a status register whose fail flags never come
 back after ``trst_n`` (a done register that resets to all ones) and on one
 that is released 16 edges after the pin, each tried in a copy of the RTL.
 
+The unit testbench ``mbist_top_tb`` (``tb/unit/mbist_top_tb.sv``) checks those
+edges on ``mbist_top`` alone. It runs ``clk`` at 640 ps and ``tck`` at 20 ns
+from an unrelated start, resets ``clk`` and holds every ``bist_done`` high,
+with macro 5 of slice 0, macro 2 of slice 3 and macro 6 of slice 5 failing, as
+after a finished run. ``trst_n`` is released 10 ns after a rising ``tck`` edge
+at power-up, and then after three pulses of 37 to 57 ns, released 5 ps before
+a rising edge, 5 ps after one and 10 ns after one. The status must read zero 1
+ps after ``trst_n`` falls, at every rising edge while it is low and at the
+first two edges after the release, and 0x80002000083f from the third edge on,
+so the done and fail flags must come back on the same edge. ``make unit`` runs
+it in the simulator and fails unless the simulator exits cleanly and prints
+``mbist_top_tb: PASS``. It is the first step of ``make ci`` and takes well
+under a second. The current module passes, and the module before the mend of
+the release fails at the first and second edges after every release, where it
+already shows 0x80002000083f.
+
 The two bounds of ``flush_beats`` are ours, since the specification gives no
 latency for a flush. ``in_ready`` may come back a cycle after the cycle that
 follows ``in_flush_done``, because the flush can complete while its own last

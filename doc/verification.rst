@@ -3,7 +3,8 @@ Scatter engine: verification
 
 The engine is checked at its own ports by one self-checking testbench,
 ``scatter_tb`` in ``tb/scatter_tb.sv``, against a reference model written from
-the specification. The testbench plays the transport layer and the host, and
+the specification. One unit testbench, ``tb/unit/mbist_top_tb.sv``, checks
+what the ports cannot show of the BIST status register's release. The testbench plays the transport layer and the host, and
 every run ends with ``BENCH PASS`` or ``BENCH FAIL``. The slice has no bench
 of its own: it is tested where it stands in the engine (``dut.u_slice0`` and
 its five copies).
@@ -384,20 +385,19 @@ Results
 -------
 
 The runs are made in Verilator with the whole engine and the macro models.
-Nine of them pass on the current RTL. The other three pass their own parts
-and fail in the segments that they carry, which were written ahead of the
-RTL's mends for them. The 509-word descriptor write and the first nine-beat
-flush each stop the ingress, and the watchdog fails the run. In
-``descriptor_drift A`` the data messages behind the ten writes carry bytes
-that no field gives them, and in ``B`` the 40-beat payload leaves its flush
-open. The ``trst_release`` part passes, because the current RTL differs from
-the mend only in the edges that the part cannot reach. A trial that read
-``dut.u_mbist_top.mbist_status`` after each edge failed on the current RTL,
-where the status read 0x10000003f from the first edge after either release,
-and passed with the mend, where it read zero after the first two edges and
-0x10000003f from the third. Sign-off's design check fails that read under
-``bench/inside``, so it is not kept. With the RTL's mends, in a copy, every
-run and every part passes.
+All twelve runs and every part pass on the RTL since b32c48f (sign-off's
+bench check at a213f1e). On the RTL before its repairs (784099a), nine runs
+passed and the three that carry the fault segments passed their own parts and
+failed in those segments. The 509-word descriptor write and the first
+nine-beat flush each stopped the ingress, and the watchdog failed the run. In
+``descriptor_drift A`` the data messages behind the ten writes carried bytes
+that no field gives them, and in ``B`` the 40-beat payload left its flush
+open. The ``trst_release`` part passed there too, because the two RTLs differ
+only in the edges that the part cannot reach; the unit testbench above fails
+on the old module at exactly those edges. A trial that read
+``dut.u_mbist_top.mbist_status`` after each edge showed the same, but
+sign-off's design check fails that read under ``bench/inside``, so it is not
+kept.
 
 In the slice's signed-off run (39223fb) the twelve runs then in the bench
 passed on the slice's synthesized and final netlists from three random
@@ -410,11 +410,11 @@ Over the eleven runs before the wide layouts and the parked line were added,
 sign-off's coverage check counted 99.5% of the RTL's lines (1,979 of 1,989)
 and 98.8% of its branches (819 of 829).
 
-The table gives sign-off's bench check at 239e295 on a copy with the mends.
-Times are for one thread, without the build, and add up to 39.4 s against
-the 40 s allowed. They were measured while other work kept the machine's
-load average between 7 and 11, and the same check on the current RTL took
-41.1 s. The BIST run with the ``trst_release`` part takes about 1.6 s more
+The table gives sign-off's bench check at 239e295 with the RTL's repairs,
+the RTL of b32c48f. Times are for one thread, without the build, and add up
+to 39.4 s against the 40 s allowed. They were measured while other work kept
+the machine's load average between 7 and 11, and the same check on the RTL
+before the repairs took 41.1 s. The BIST run with the ``trst_release`` part takes about 1.6 s more
 than the other BIST run, mostly for its second BIST run.
 
 .. list-table::

@@ -61,6 +61,10 @@ proc buffer_ports {clock_ports {drivers_only 0}} {
 puts "cts: [buffer_ports $clock_ports] ports buffered"
 detailed_placement
 
+if {[info exists ::env(CLOCK_GATE_CLONES_TCL)]} {
+  source $::env(CLOCK_GATE_CLONES_TCL)
+}
+
 # Register tree
 # Each macro clock pin sits behind its own clock gate. The builder balances
 # those gated branches against the registers, so the macros are clocked with

@@ -33,6 +33,9 @@ if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
   if {[info exists ::env(CLOCK_LEVEL_TCL)]} {
     source $::env(CLOCK_LEVEL_TCL)
   }
+  if {[info exists ::env(HOLD_TRIM_TCL)]} {
+    source $::env(HOLD_TRIM_TCL)
+  }
   source tools/eco_repair.tcl
   puts "eco: after repair"
   report_tns

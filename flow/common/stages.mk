@@ -105,7 +105,7 @@ $(OUT)/place/placed.def: $(OUT)/place/key $(OUT)/scan/scan.odb
 	@test -s $(OUT)/place/placed.odb
 
 # Clock tree, with setup and hold repair at both corners
-CTS_INPUTS = $(CLOCK_TREE_TCL) flow/common/budgets.tcl tools/pnr_parts.tcl flow/common/cts.tcl flow/common/corners.tcl flow/common/layers.tcl flow/common/scan.tcl tools/cts_options.tcl $(SDC_FILE) $(COMMON)
+CTS_INPUTS = $(CLOCK_TREE_TCL) $(CLOCK_GATE_CLONES_TCL) flow/common/budgets.tcl tools/pnr_parts.tcl flow/common/cts.tcl flow/common/corners.tcl flow/common/layers.tcl flow/common/scan.tcl tools/cts_options.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/cts/key: FORCE
 	$(call key,$@,$(CTS_INPUTS))
@@ -126,7 +126,7 @@ $(OUT)/route/routed.def: $(OUT)/route/key $(OUT)/cts/cts.odb
 
 # Repair on extracted parasitics of the routed layout, for a level that asks
 # for it; the final stage then starts from its database
-ECO_INPUTS = $(CLOCK_LEVEL_TCL) flow/common/budgets.tcl flow/common/eco.tcl tools/clock_repair.tcl tools/eco_repair.tcl tools/pnr_parts.tcl flow/common/corners.tcl flow/common/layers.tcl $(SDC_FILE) $(COMMON)
+ECO_INPUTS = $(CLOCK_LEVEL_TCL) $(HOLD_TRIM_TCL) flow/common/budgets.tcl flow/common/eco.tcl tools/clock_repair.tcl tools/eco_repair.tcl tools/pnr_parts.tcl flow/common/corners.tcl flow/common/layers.tcl $(SDC_FILE) $(COMMON)
 
 $(OUT)/eco/key: FORCE
 	$(call key,$@,$(ECO_INPUTS))

@@ -237,6 +237,14 @@ export ECO_ROUNDS = 2
 # the stage's second round repairs too, and setup and hold stay as they were
 # (-170.3 ps and +2.7 ps against -170.3 and +2.6).
 export ECO_SLEW_MARGIN = 10
+# Hold padding that the tree stage and the global routes left beyond need on
+# paths that miss setup comes out before the eco stage's repair, where the
+# hold slack through a buffer less its fast delay stays over 15 ps: the
+# sign-off read hold about 7 ps worse than the flow at FF. On the layout of
+# the RTL repairs this took 2,334 buffers out and the final stage from
+# -230.1 ps and -315.3 ns to -197.2 ps and -216.8 ns, hold +1.4 ps.
+export HOLD_TRIM_TCL = flow/scatter_engine/hold_trim.tcl
+export HOLD_TRIM_MARGIN = 15
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 

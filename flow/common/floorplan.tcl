@@ -40,6 +40,9 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # Power grid
 source $::env(PDN_TCL)
 pdngen
+if {[info exists ::env(RAIL_KEEPOUTS_TCL)]} {
+  source $::env(RAIL_KEEPOUTS_TCL)
+}
 
 # Pins
 source flow/common/pins.tcl

@@ -72,7 +72,7 @@ $(OUT)/synth/synth.v: $(OUT)/synth/key $(SYNTH_BLOCK_VIEWS)
 
 # Floorplan: sizes from the netlist, then die, macros, taps, grid and pins
 FLOORPLAN_INPUTS = flow/common/floorplan.py flow/common/floorplan.tcl flow/common/pins.tcl \
-  $(PDN_TCL) $(SDC_FILE) $(COMMON)
+  $(PDN_TCL) $(RAIL_KEEPOUTS_TCL) $(SDC_FILE) $(COMMON)
 
 $(OUT)/floorplan/key: FORCE
 	$(call key,$@,$(FLOORPLAN_INPUTS))

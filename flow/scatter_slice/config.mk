@@ -38,6 +38,7 @@ export PINS_WEST = clk rst_n scan_* test_mode bist_*
 
 # Power grid
 export PDN_TCL = flow/scatter_slice/pdn.tcl
+export RAIL_KEEPOUTS_TCL = flow/scatter_slice/rail_keepouts.tcl
 export SUPPLY_PIN_LAYER = M6
 
 # Scan

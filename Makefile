@@ -120,9 +120,14 @@ unit:
 # Continuous integration: every step runs, and any failure fails the whole
 CI_STEPS = unit ci-bench flow check-floorplan check-flow early equiv-slice equiv-top
 
+# The two levels' runs go side by side, the slice's log shown after the engine's
 ci-bench:
-	signoff run signoff/scatter_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/slice
-	signoff run signoff/scatter_engine.toml --only lock,design,bench,mutants,coverage --out build/ci/engine
+	@mkdir -p build/ci
+	@signoff run signoff/scatter_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/slice \
+	  > build/ci/slice.log 2>&1 & slice=$$!; \
+	signoff run signoff/scatter_engine.toml --only lock,design,bench,mutants,coverage --out build/ci/engine; \
+	engine=$$?; wait $$slice; status=$$?; cat build/ci/slice.log; \
+	test $$engine -eq 0 && test $$status -eq 0
 
 ci:
 	@failed=""; for step in $(CI_STEPS); do \

@@ -448,9 +448,10 @@ def reaches_pin(loads, net_of, net, target, master):
             return False
         if target in loads.get(net, []):
             return True
-        # Through buffers, inverters and the input stage register
+        # Through buffers, inverters, the input stage register and its lockup latch
         hops = [(c, "Y") for c, p in loads.get(net, []) if c != "PIN" and p == "A" and master(c).startswith(REPEATERS)]
         hops += [(c, "QN") for c, p in loads.get(net, []) if c != "PIN" and p == "D" and master(c).startswith("DFFHQN")]
+        hops += [(c, "Q") for c, p in loads.get(net, []) if c != "PIN" and p == "D" and master(c).startswith("DLL")]
         if len(hops) != 1:
             return False
         net = net_of.get(hops[0])

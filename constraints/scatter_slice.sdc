@@ -32,6 +32,8 @@ if {$sdc_mode in {func bist}} {
 if {$sdc_mode eq "shift"} {
     # Shift runs with the reset synchronizer bypassed; scan_en stays free, so its own paths are timed.
     set_case_analysis 1 [get_ports test_mode]
+    # The tester holds the reset inactive through shift as through capture, as the engine's shift mode has it, so the bypassed reset carries no transition.
+    set_case_analysis 1 [get_ports rst_n]
 }
 if {$sdc_mode eq "capture"} {
     # Capture pulses are functional cycles of the scan flops.

@@ -226,11 +226,16 @@ export ROUTE_END_ITERATION = 24
 # The router's own mending of what the iterations leave
 export ROUTE_FINISH = 1
 
-# Repair on the routed layout's extracted parasitics, in two rounds, before
+# Repair on the routed layout's extracted parasitics, in four rounds, before
 # the final stage. Setup repair on the global routes filled the junction of
 # the middle channel and the first column channel again (3 gcell edges short,
 # 140% at most) for 5 ps of worst slack, so the route stage repairs only hold.
-export ECO_ROUNDS = 2
+# With two, the layout of the slice's rows kept free at their ends had both
+# rounds undone for the setup that mending hold cost, and ended at -14.8 ps
+# of hold at FF with 79 pins at their limits; the repair's own report asked
+# for more rounds. With four, its third round was kept: hold +0.9 ps on its
+# parasitics and no pin at a limit, for 4 ps of setup (-147.1 ps).
+export ECO_ROUNDS = 4
 # The eco stage's slew repair keeps 10% of each limit in hand. Without it
 # the stage left no pin over the limit by its own extraction, and sign-off
 # found 10 at SS, 1 to 29 ps over, on a trial layout of the sixth pass. With it

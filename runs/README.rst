@@ -570,6 +570,77 @@ that rest on the macros' typical views are estimates.
        tracks)
      - 0
      - 187,886
+   * - slice, RTL repairs of long descriptor writes and the ring's pointers
+       (its sign-off run failed the static drop)
+     - slice
+     - b32c48f
+     - final, GDS, views, sign-off
+     - 0.0
+     - 0.000
+     - +13.2
+     - no gcell edge short (5 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 16,303
+   * - slice, the same with the rows' one-sided ends blocked
+     - slice
+     - a13c9e5
+     - final, GDS, views, sign-off
+     - 0.0
+     - 0.000
+     - +6.5
+     - no gcell edge short (6 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 16,288
+   * - top, eighth routed pass: RTL repairs and the lockup latches into the
+       slices' chains, the flow of the seventh pass (placed -63.9 ps, TNS
+       -3.09 ns; tree stage -137.7 ps, TNS -80.7 ns)
+     - top
+     - e2e0944
+     - eco, final
+     - -230.1
+     - -315.3
+     - +1.1
+     - no gcell edge short
+     - 0
+     -
+   * - top, eighth routed pass: the same with hold padding beyond need taken
+       out before the eco stage's repair
+     - top
+     - 2efa6c2
+     - eco, final, GDS
+     - -197.2
+     - -216.8
+     - +1.4
+     - no gcell edge short (729 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 187,769
+   * - top, trial: clock gates cloned along their registers, with the trim
+       (tree stage -71.6 ps, TNS -73.1 ns)
+     - top
+     - 2efa6c2
+     - eco, final
+     - -186.7
+     - -188.8
+     - +0.4
+     - no gcell edge short
+     - 0
+     - 186,664
+   * - top, eighth routed pass on the slice with its rows' ends blocked, the
+       trim and four eco rounds (placed -21.5 ps, TNS -0.42 ns; tree stage
+       -85.0 ps, TNS -72.9 ns)
+     - top
+     - fe78e53
+     - eco, final, GDS, views, sign-off
+     - -143.1
+     - -200.8
+     - -0.2
+     - no gcell edge short (192 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 187,054
 
 The top rows of aa89da3 and 6b9ff41 give the tree stage's own figures,
 with the built tree and estimated wires, and as overflow what stopped their
@@ -604,6 +675,9 @@ The sixth pass's rows (``top_sixth_pass.rst``) start from the synthesis of
 of the flow scripts.
 The seventh pass's row (``top_seventh_pass.rst``) starts from the same
 synthesis and placement, and its trials are in ``top_clock_structure.rst``.
+The eighth pass's rows (``top_eighth_pass.rst``) start from the synthesis of
+the RTL repairs of b32c48f, so their placement is new; all but the last are
+on the slice's first layout of that RTL.
 
 Records
 -------
@@ -661,6 +735,10 @@ Records
 - ``top_seventh_pass.rst``: the seventh routed pass, with its tree on M6 and
   M7, by stage, by class of endpoint and by clock arrival, and its whole
   sign-off run.
+- ``top_eighth_pass.rst``: the layout of both levels after the RTL repairs,
+  with the lockup latches into the slices' chains, the hold padding taken
+  out before the eco stage, a trial of cloned clock gates, and the whole
+  sign-off runs of both levels.
 - ``size.rst``: placed instances of each level's final stage and the
   engine's total against the statement of work's estimate.
 - ``handoff.rst``: the hand-off views of both levels, as built and read back,

@@ -110,12 +110,6 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "the engine's reset pin, asserted asynchronously, enters through the slice's own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizer, so the tester drives the resets straight from the pin"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

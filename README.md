@@ -32,7 +32,12 @@ target against its latest measured figure.
 40c8dd9 (a copy of the top's last reset stage beside each relay and for the
 ingress) and 3776fc9 (each slice's BIST done and fail flags registered
 beside the slice before they cross into `tck`); each commit message gives
-the paths that it was for.
+the paths that it was for. b32c48f mends four faults that tests showed at
+the ports: descriptor writes whose words span more than 127 staging
+entries, fetch bounds left from old data messages after long descriptor
+payloads, a flush whose write-back ends before its last beat, and the
+release of `trst_n` into MBIST_STATUS, now through a reset synchronizer on
+`tck`.
 
 ## Targets and results
 
@@ -73,6 +78,7 @@ on them are estimates.
 | `make flow` | synthesis, floorplan, scan, placement, clock tree and routing of both levels, and the top's eco stage; the slice on to GDS and views |
 | `make gds-top` | the top's GDS with the slice's merged |
 | `make handoff` | for each level under `build/handoff/LEVEL`: the final database and DEF, GDS (the top's with the slice's merged), LEF, Liberty at SS, TT and FF, netlist, one SPEF for every corner, and the SDC of func, shift, capture and bist; then reads them back in fresh sessions (`scripts/check_handoff.py`, logs in `build/handoff/logs`) |
+| `make unit` | the unit testbench of the BIST status register's release after `trst_n` (first step of `make ci`) |
 | `make test-descriptions` | chain order of both levels and the BIST register map, read from the final DEFs, under `build/handoff/test` |
 | `make signoff-slice`, `make signoff-top`, `make signoff` | whole sign-off runs, and with `signoff` the project's own checks after them |
 | `make model` | the two Murphi models of the ordering protocol and the write-combine pipeline (outside CI; needs Debian's `rumur`) |

@@ -41,6 +41,34 @@ no router violation and 6 gcell edges over the adjusted capacity, all with
 free tracks, on 16,288 um2. Its DEF has SHA-256 ``44ea571a``, its GDS
 ``024848bd``.
 
+The second whole run, on that layout, passed the drop check (0.38% on VDD
+and 0.40% on VSS, from the run's own drop maps; 22.6 mW in all by its
+instance powers) and every other check that finished but one:
+
+.. code-block:: text
+
+   FAIL  slack        71 of 72 items passed, 1286 s
+           fail setup/shift/SS: -0.072496 ns (at least 0), rst_n to u_pack.hl_data[231]$_DFF_P_/D; 891 of 49011 endpoints miss, by 32.02 ns in all
+
+In shift the reset synchronizer is bypassed, and the path from ``rst_n``
+through the reset logic into the pack shifter's registers is held to the
+640 ps bound on ``rst_n``. The flow times ``test_mode`` at 0 and never sees
+it, and the engine's shift mode holds ``rst_n`` at 1, because the tester
+holds the reset inactive through shift and capture (test document, Shift and
+capture). The slice's shift mode now does the same, as its capture mode
+already did (fe78e53); the slice's layout, GDS and views came out the same to
+the byte. The third whole run then passed slack in every mode but failed
+the crossings check on its own configuration:
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 10 items passed, 1435 s
+           fail other/rst_n: rst_n: matches no crossing that an earlier entry has not taken; ...
+
+The entry that took ``rst_n`` in the test modes had nothing left to take,
+and was removed as the engine's configuration has none (b4505be). Both runs
+were stopped once their verdict was known.
+
 The top by stage
 ----------------
 

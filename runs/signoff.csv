@@ -24,16 +24,16 @@ scatter_slice,bench_first_line_cycles,24
 scatter_slice,bench_line_rate_pct,100
 scatter_slice,bench_workload_end_ns,3973.1
 scatter_slice,bench_workload_start_ns,26.2
-scatter_slice,cell_area_um2,11686.9
-scatter_slice,core_area_um2,26591.1
-scatter_slice,die_area_um2,27303.1
-scatter_slice,excepted_endpoints,2601
-scatter_slice,exceptions,11
-scatter_slice,hold_slack_ns,0.011974
+scatter_slice,cell_area_um2,11702.1
+scatter_slice,core_area_um2,26398
+scatter_slice,die_area_um2,27107.1
+scatter_slice,excepted_endpoints,42
+scatter_slice,exceptions,12
+scatter_slice,hold_slack_ns,0.006408
 scatter_slice,max_delays_ns,0.64
 scatter_slice,period_ns,0.64
-scatter_slice,power_mw,51.3023
-scatter_slice,setup_slack_ns,0.025845
-scatter_slice,synth_cells,61321
-scatter_slice,timed_endpoints,142931
-scatter_slice,wire_length_um,538816
+scatter_slice,power_mw,50.6306
+scatter_slice,setup_slack_ns,0.02797
+scatter_slice,synth_cells,60378
+scatter_slice,timed_endpoints,142953
+scatter_slice,wire_length_um,548892

@@ -147,7 +147,14 @@ limits gained the outline goals (at most 27,400 um2 for a slice). It passed
 all 28 checks, the goals check with the die at 27,303 um2 among them, with
 the same figures as the seventh run (setup +25.8 ps, hold +12.0 ps,
 51.3 mW, first field at 17 cycles) and the same seven surviving mutants
-(``SIGNOFF PASS scatter_slice: 28 passed``). This run signs the slice off.
+(``SIGNOFF PASS scatter_slice: 28 passed``). It signed off the slice of
+the RTL before b32c48f.
+
+The slice of the RTL repairs (b32c48f) was laid out again and signed off
+by a later whole run, from b4505be, after three runs that failed on the
+static drop, on shift setup of the bypassed reset and on a crossing entry
+left with nothing to take; ``runs/top_eighth_pass.rst`` gives those runs,
+their fixes and the signed-off figures. That run signs the slice off.
 
 .. list-table::
    :header-rows: 1

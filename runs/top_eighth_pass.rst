@@ -42,8 +42,8 @@ free tracks, on 16,288 um2. Its DEF has SHA-256 ``44ea571a``, its GDS
 ``024848bd``.
 
 The second whole run, on that layout, passed the drop check (0.38% on VDD
-and 0.40% on VSS, from the run's own drop maps; 22.6 mW in all by its
-instance powers) and every other check that finished but one:
+and 0.40% on VSS, from the run's own drop maps) and every other check that
+finished but one:
 
 .. code-block:: text
 
@@ -68,6 +68,52 @@ the crossings check on its own configuration:
 The entry that took ``rst_n`` in the test modes had nothing left to take,
 and was removed as the engine's configuration has none (b4505be). Both runs
 were stopped once their verdict was known.
+
+The fourth whole run, ``make signoff-slice`` from b4505be (four jobs, 64
+min 44 s), on the same layout, passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS scatter_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eighth run (f341f51)
+     - this run (b4505be)
+   * - die
+     - 27,303 um2
+     - 27,107 um2 (179.28 by 151.2 um)
+   * - setup slack, SS
+     - +25.8 ps
+     - +28.0 ps (shift +772.9 ps)
+   * - hold slack, FF
+     - +12.0 ps
+     - +6.4 ps
+   * - clock arrival at the registers, SS
+     - 266 ps
+     - 261 ps, port skew 15.1 ps
+   * - static drop
+     - 0.52%
+     - 0.40% (2.77 mV)
+   * - power at the workload
+     - 51.3 mW
+     - 50.6 mW, of which the macros 34.0 mW
+   * - lines and branches covered
+     - 99.5% and 98.9%
+     - 99.7% and 99.1%
+   * - mutants caught, all and control
+     - 28 of 30, 15 of 20
+     - 28 of 30, 15 of 20
+   * - synthesized and placed cells
+     - 61,321 and 78,054
+     - 60,378 and 78,635
+
+The bench's figures are unchanged (first field 17 cycles, first line 24,
+line rate 100%, evict stall 7 cycles). The seven surviving mutants are those
+of the eighth run. This run signs the slice off; its figures are in
+``runs/signoff.csv`` (``--record``).
 
 The top by stage
 ----------------

@@ -15,16 +15,20 @@ it names its run. "Sixth pass" is the top's sixth routed pass, the flow of
 b89aca7, and "sign-off b89aca7" is that layout's whole sign-off run from
 b89aca7. "Seventh pass" is the flow of ae4c7d6, with the same floorplan, pins
 and placement and the clock tree on M6 and M7, and "sign-off ae4c7d6" its
-whole run. Slice figures come from the slice's signed-off layout and its seventh
-whole sign-off run from cf64169 ("slice sign-off cf64169"); its eighth run,
-from f341f51, gave the same figures. Figures that rest
-on the SRAMs' typical-only views are estimates and are marked so.
+whole run. Slice figures come from the slice's layout before the RTL repairs
+of b32c48f and its seventh whole sign-off run from cf64169 ("slice sign-off
+cf64169"); its eighth run, from f341f51, gave the same figures. "Eighth pass"
+is the layout of both levels after the RTL repairs, the flow of fe78e53, whose
+slice is signed off by its whole run from b4505be; its outline and regions are
+given below, and the figures of the earlier passes stand for the layout
+before the repairs. Figures that rest on the SRAMs' typical-only views are
+estimates and are marked so.
 
 Outline and placement
 ---------------------
 
-The engine is 578.016 um wide and 388.8 um tall (1.49:1, 224,733 um\
-:sup:`2`), with a core margin of 1.08 um on every side (sixth pass). It is
+The engine is 574.128 um wide and 390.96 um tall (1.47:1, 224,461 um\
+:sup:`2`), with a core margin of 1.08 um on every side (eighth pass). It is
 budgeted for the transport layer abutting its south edge and the host
 interface controller lying beyond its north edge. The abstract blocks M1 to
 M9 over the whole outline, because the top routes signals up to M7 and its
@@ -35,7 +39,7 @@ Inside, the slices stand in three columns and two rows on a 0.432 um by
 2.16 um grid, all R0. The regions between them follow the data flow from
 south to north.
 
-.. list-table:: Slices and regions (sixth pass, lower left corners in um)
+.. list-table:: Slices and regions (eighth pass, lower left corners in um)
    :header-rows: 1
 
    * - item
@@ -43,33 +47,33 @@ south to north.
      - y
      - size or width (um)
    * - ``u_slice0`` to ``u_slice2`` (south row)
-     - 11.664, 203.904, 396.144
-     - 28.08
-     - 180.576 by 151.2
+     - 11.664, 202.608, 393.552
+     - 30.24
+     - 179.28 by 151.2
    * - ``u_slice3`` to ``u_slice5`` (north row)
-     - 11.664, 203.904, 396.144
-     - 190.08
-     - 180.576 by 151.2
+     - 11.664, 202.608, 393.552
+     - 192.24
+     - 179.28 by 151.2
    * - south band (ingress register, six beat FIFOs)
      - 0
      - 0
-     - 28.08
+     - 30.24
    * - middle channel (south row's relays, reset synchronizer,
        ``mbist_top``)
      - 11.664
-     - 179.28
+     - 181.44
      - 10.8
    * - column channels (repeaters)
-     - 192.24, 384.48
-     - 28.08
+     - 190.944, 381.888
+     - 30.24
      - 11.664
    * - west strip (TAP)
      - 0
-     - 28.08
+     - 30.24
      - 11.664
    * - north band (north row's relays, host merge, host output registers)
      - 0
-     - 341.28
+     - 343.44
      - 47.52
 
 Pins

@@ -199,14 +199,16 @@ status column gives the state at the commit that last touched this table.
        slice chain starts at the top's input stage register, from another
        tree.
      - serious
-     - A lockup latch at each hop between branches that the tree does not
-       balance together, and at each entry into a slice's chain. Not done:
-       it changes both levels' scan stitching and the slice's signed-off
-       layout.
-     - sign-off's shift hold at both corners, the netlist shift simulation,
-       and a count of crossings against latches
-     - open: shift hold passes sign-off at both levels with hold buffers
-       on the hops, but the requirement is not met as written
+     - A lockup latch at each entry into a slice's chain, on the input
+       stage's clock (e2e0944), and at each hop between branches that the
+       tree does not balance together. The hops between leaf nets of one
+       level's tree, which the builder balances as one tree, have none.
+     - the test descriptions and the netlist shift simulation, which require
+       the entry latches and shift through them; sign-off's shift hold at
+       both corners
+     - open in part: the 72 entry latches stand in the eighth pass, the hops
+       between leaf nets have no latch (``signoff/pending``), and shift hold
+       there rests on hold buffers
    * - C4
      - The slice's tree is mostly cells and the top's partly wire, so a
        balance made at SS leaves the slices' registers early at FF; every

@@ -37,6 +37,11 @@ if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
     source $::env(HOLD_TRIM_TCL)
   }
   source tools/eco_repair.tcl
+  # The trim leaves the sites of the buffers that it took out empty, and a
+  # filler of one site between two such holes broke the well's minimum width
+  # at sign-off's DRC. Fillers go into every site that is still empty.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   puts "eco: after repair"
   report_tns
   report_wns

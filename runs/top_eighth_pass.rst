@@ -299,3 +299,68 @@ entry names only ports, a pattern of slice pins is refused ("matches no
 port of the final netlist"), and with their clock pins held at 0 the latches
 still count as unpaired registers, so it fails on the 72 slice inputs
 (``signoff/pending``, a 'tool:' row).
+
+The top's whole sign-off run
+----------------------------
+
+``make signoff-top`` from 43390d1 (six jobs, 2 h 24 min) on the layout of the
+flow of fe78e53 and the slice signed off from b4505be:
+
+.. code-block:: text
+
+   SIGNOFF FAIL scatter_engine (not signed off): 22 passed; failed: rtl, drc, lvs, clocks; open: equiv, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   fail setup/func/SS: -0.13824 ns (at least 0), host_wr_ready to u_host_merge.write_word[506]$_DFF_P_/D; 2976 of 89157 endpoints miss, by 159.8 ns in all
+   fail hold/func/FF: -0.006526 ns (at least 0), host_rsp_data[461] to u_host_merge.intake_data[461]$_DFF_P_/D; 163 of 89214 endpoints miss, by 0.4641 ns in all
+   fail port_skew/func/SS/clk: 0.043657 ns (at most 0.032), u_host_merge.write_word[463]$_DFF_P_/CLK at 0.6098, mean 0.5662; 5 of 2326 port registers over
+   fail rule/FIN.W.2: 10 of 'Min. horizontal width of WELL : 108nm' at (199.99, 9.19) in scatter_engine, ...
+   fail wells: 1 n-wells reach no tap (fill every row): 221.778,26.19 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - seventh pass (ae4c7d6)
+     - eighth pass (43390d1)
+   * - setup at SS, func
+     - -144.8 ps, 2,972 endpoints, 143.0 ns
+     - -138.2 ps, 2,976 endpoints, 159.8 ns
+   * - setup at TT, func
+     - -42.5 ps, 691 endpoints
+     - -45.9 ps, 505 endpoints
+   * - hold at FF
+     - -6.3 ps, 192 endpoints
+     - -6.5 ps, 163 endpoints
+   * - output setup at SS
+     - passes
+     - -25.4 ps on ``host_rsp_ready`` (3 endpoints)
+   * - port skew at SS, TT, FF (at most 32 ps)
+     - 27.7, 25.0, 27.2 ps
+     - 43.7 ps at SS (5 write register flops), TT and FF pass
+   * - pins over the slew limit at SS
+     - 12 (327.4 ps)
+     - 1 (321 ps)
+   * - static drop, power
+     - 1.43%, 352.8 mW
+     - 1.44%, 347.8 mW
+   * - coverage, mutants
+     - 99.7% and 98.9%; 28 of 30, 20 of 20
+     - 99.8% and 99.1%; 28 of 30, 20 of 20
+   * - DRC, LVS
+     - pass
+     - fail (below)
+
+The DRC markers and the untapped n-well lie where the eco stage's trim took
+hold buffers out after the route stage had placed its fillers: the repair
+filled some of the holes and left others, and a one-site filler between two
+empty stretches is narrower than the well's minimum width. A count of empty
+row sites in the final DEF (a script that was not kept) found 1,008
+stretches and 5,423 sites. The eco stage now places fillers into every
+empty site after its repair (93f2f8b); from the same routed database that
+left none, with the same final-stage timing and no router violation, but
+that layout has not been through a whole run.
+
+The RTL comparison and the equivalence check fail on the 72 slice scan
+inputs behind the entry lockup latches (``signoff/pending``, 'tool:' rows);
+the project's proof passes. The levels check passes on the slice's run from
+b4505be, and the goals check on the die of 224,461 um2. The run's figures are
+in ``runs/signoff.csv``.

@@ -20,7 +20,8 @@ crossings, the gate-level runs, coverage, mutants and the test modes'
 timing. It misses setup by 138 ps at SS (2,976 endpoints, 160 ns in all, most
 on the host port's handshake and data inputs, whose budgets leave 224 ps
 inside the engine and count from a tree of about 570 ps with 5% derates) and
-46 ps at TT, hold by 6.5 ps at FF on 163 `host_rsp_data` inputs, the port
+46 ps at TT, hold by 6.5 ps at FF on 163 `host_rsp_data` inputs, output
+setup by 25 ps on `host_rsp_ready`, the port
 skew by 12 ps on five write register flops, and one pin's slew by 1 ps. Its
 DRC and LVS failed where the eco stage's hold trim had emptied sites after
 the route stage's fill; the eco stage now fills them (93f2f8b), and that
@@ -77,7 +78,7 @@ them are estimates.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow of both levels at full size through detailed routing (the top through its eco stage), the floorplan, flow and early checks and the equivalence proofs |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow of both levels at full size through detailed routing (the top through its eco stage), the floorplan, flow and early checks and the equivalence proofs; 40 min 42 s on a clean checkout of f867a64 with nothing else running, over the 30 minutes aimed at |
 | `make flow` | synthesis, floorplan, scan, placement, clock tree and routing of both levels, and the top's eco stage; the slice on to GDS and views |
 | `make gds-top` | the top's GDS with the slice's merged |
 | `make handoff` | for each level under `build/handoff/LEVEL`: the final database and DEF, GDS (the top's with the slice's merged), LEF, Liberty at SS, TT and FF, netlist, one SPEF for every corner, and the SDC of func, shift, capture and bist; then reads them back in fresh sessions (`scripts/check_handoff.py`, logs in `build/handoff/logs`) |

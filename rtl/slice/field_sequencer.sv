@@ -221,6 +221,9 @@ module field_sequencer
   logic [7:0]        follow_gap;
   logic [7:0]        follow_room;
   logic              follow;
+  logic [7:0]        stall_entry;
+  logic [7:0]        stall_gap;
+  logic              stall_hold;
 
   // A job is taken into the generator, which starts on it in the next cycle
   assign job_take = job_valid & job_ready;
@@ -639,10 +642,10 @@ module field_sequencer
 
   // Window guard: the earliest entry that a waiting field may still read
   // It is used a cycle late, which is safe because it never moves back and the
-  // fetch can move only one entry while it is out of date. An issued field that
-  // moves on reads the window in the next cycle, at least three cycles before a
-  // fetch decided after it can overwrite its slot, so it holds the guard only
-  // while the extractor is stalled.
+  // fetch can move only one entry while it is out of date. A field issued in this
+  // cycle reads the window in the next one unless the extractor stalls, and a
+  // fetch overwrites its slot four cycles after it is decided, so issued fields
+  // leave the guard at once and hold the fetch only while they stall.
   always_comb begin
     guard_valid = 1'b0;
     guard = '0;
@@ -652,10 +655,10 @@ module field_sequencer
     end
     if (desc_valid & (desc_kind == KIND_DATA) & ~dying(desc_tag)) begin
       guard_valid = 1'b1;
-      guard = desc_stage[0][11:4];
+      guard = 8'((desc_stage[0] + {3'd0, desc_entry[0][31:23]}) >> 4);
     end
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (addr_valid & addr_pending[l] & (~dying(addr_tag) | issue_mask[l])) begin
+      if (addr_valid & addr_pending[l] & ~issue_mask[l] & ~dying(addr_tag)) begin
         guard_valid = 1'b1;
         guard = addr_pos[l][11:4];
       end
@@ -689,6 +692,20 @@ module field_sequencer
     end
   end
 
+  // Fields that stall in the issue register read the window late, so they hold
+  // the fetch at once. The registered guard takes them from the next cycle on.
+  always_comb begin
+    stall_entry = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (issue_valid[l]) begin
+        stall_entry = issue_entry[l];
+      end
+    end
+  end
+
+  assign stall_gap = fetch_ptr - stall_entry;
+  assign stall_hold = ~advance & (|issue_valid) & (stall_gap > 8'd3);
+
   assign guard_gap = fetch_ptr - guard_entry;
   assign fetch_jump = guard_seen & guard_gap[7];
   assign jump_gap = limit - guard_entry;
@@ -696,7 +713,7 @@ module field_sequencer
   // Skip only what has been written, so the tail never passes the head
   assign jump_target = (jump_gap >= 8'd128) ? limit : guard_entry;
   assign fetch_valid = (((bound_valid | take_data) & (ahead != 8'd0) & ~ahead[7]) | take_written) & ~fetch_jump &
-                       (~guard_seen | (guard_gap <= 8'd3)) & ~bist_active;
+                       (~guard_seen | (guard_gap <= 8'd3)) & ~stall_hold & ~bist_active;
   assign fetch_entry = fetch_ptr[STAGE_ADDR_W-1:0];
   assign stage_tail = fetch_ptr;
 

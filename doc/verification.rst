@@ -47,7 +47,8 @@ generator:
    * - file
      - one line holds
    * - ``NAME.beats.hex``
-     - a 64-byte beat, its ``in_last`` and ``in_empty``, and control bits for
+     - a 64-byte beat, its ``in_last`` and ``in_empty``, a flag for the beats
+       of a round, and control bits for
        the testbench (last beat of a flush, start of a segment, wait for an
        idle engine, hold host writes, measure this message, whether it is a
        first-field sample with a loaded or a held layout, and a reset inside
@@ -59,7 +60,8 @@ generator:
        may leave unfinished
    * - ``NAME.info.hex``
      - counts of beats, rule lines, flushes, messages and lines, and of the
-       measured messages of each kind
+       measured messages of each kind, then the passes and the step in lines
+       of each round
 
 A case can carry other cases after its own messages, each as a segment whose
 first beat has the segment flag. The random cases carry the long descriptor
@@ -67,6 +69,18 @@ writes and the descriptor drift in this way, and ``flush_all`` carries the
 long flushes. Every case pads its beats from its own random generator, so the
 beats of both halves are exactly those that each had as a case of its own,
 and one model run over all the messages gives the rules.
+
+A run of data messages can also form a round, which the testbench sends over
+and over. At each pass it moves the base address of every header by the
+round's step, the lines that one pass writes, so the passes fill one dense
+array. The case files hold the first pass only, and a line of a later pass is
+checked against the rules of the line a whole number of steps below it. The
+generator fails if any other line of the case lies where the later passes
+write. The ``packed23`` parts of the line-rate run are rounds of twelve
+messages, because written out in full their 6,400 beats each would take about
+7 MB of case files. The rates do not depend on the record bytes. In a trial
+outside the regression with 1,610 different messages per part in place of the
+rounds, the RTL of b32c48f gave the same four figures to the cycle.
 
 Run ``python3 tests/cases/generate.py`` after changing the model or a case.
 The cases are committed so that the testbench needs nothing but the simulator.
@@ -192,9 +206,15 @@ Runs
        beat), two layouts in turn, unwidened fields of 2.67 bytes on average,
        dense line-aligned arrays, ``in_valid`` always high and a host that
        never stalls. No host read may be issued and every line is written
-       exactly once
+       exactly once. Then, each after a reset, ``packed23 A five-beat``,
+       ``packed23 A four-beat``, ``packed23 B five-beat`` and ``packed23 B
+       four-beat``: a 64-byte record of 23 unwidened fields packed in order
+       (six of 1 byte, nine of 2, six of 4 and two of 8, so 2.78 bytes on
+       average), smallest first in A and largest first in B, at stride 64.
+       Data messages of four records (five beats) or three (four beats) follow
+       back to back, each 256 or 192 bytes above the one before
      - 3, 5
-     - ``line_rate_pct``
+     - ``line_rate_pct``, and a line rate for each ``packed23`` part
    * - ``test=latency``
      - ten messages on an idle engine, each with a first line of eight
        1-byte fields widened to 8 bytes, which fills in two lane cycles.
@@ -285,6 +305,15 @@ beats still wait in the ingress register for room in the FIFOs.
 
 ``line_rate_pct`` is the share of cycles with a beat accepted between the
 first beats of messages 16 and 80, and the run fails below 100%.
+
+Each ``packed23`` part prints its own line rate over the steady state of its
+round. The window opens at the first beat of the message that starts once 400
+beats of the round have been taken, and closes at the first beat of the
+message that starts 6,000 beats later. The part fails unless every cycle of
+the window takes a beat. These lines are not printed as figures, because
+sign-off's record check fails on a figure that is not among the recorded
+ones.
+
 ``first_line_cycles`` is the worst, over the first ten messages of the
 latency run, of the cycles from a message's first beat handshake to
 ``host_wr_valid`` for its first line, less the fixed depth from a complete
@@ -385,8 +414,9 @@ Results
 -------
 
 The runs are made in Verilator with the whole engine and the macro models.
-All twelve runs and every part pass on the RTL since b32c48f (sign-off's
-bench check at a213f1e). On the RTL before its repairs (784099a), nine runs
+All twelve runs and every part passed on the RTL since b32c48f (sign-off's
+bench check at a213f1e) until the ``packed23`` parts were added, which fail
+there (below). On the RTL before its repairs (784099a), nine runs
 passed and the three that carry the fault segments passed their own parts and
 failed in those segments. The 509-word descriptor write and the first
 nine-beat flush each stopped the ingress, and the watchdog failed the run. In
@@ -472,6 +502,40 @@ than the other BIST run, mostly for its second BIST run.
      - 20,303
      - 3.38
      -
+
+The ``packed23`` parts were then added to the line-rate run, on the same RTL.
+In sign-off's bench check with them the line-rate run fails in both B parts,
+and every other run and part passes. Layout A keeps line rate. Layout B, with
+its 8-byte fields first, does not, although the specification (Dispatch) gives
+100% for five-beat messages of packed fields down to 2.67 bytes on average.
+
+.. list-table:: Line rate of the ``packed23`` parts on the RTL of b32c48f
+   :header-rows: 1
+
+   * - part
+     - beats
+     - cycles
+     - line rate
+   * - ``packed23 A five-beat``
+     - 6,000
+     - 6,000
+     - 100.00%
+   * - ``packed23 A four-beat``
+     - 6,000
+     - 6,000
+     - 100.00%
+   * - ``packed23 B five-beat``
+     - 6,000
+     - 6,353
+     - 94.44%
+   * - ``packed23 B four-beat``
+     - 6,000
+     - 6,224
+     - 96.40%
+
+The parts make the line-rate run 27,574 cycles long instead of 654. In two
+such checks, run four at a time with load averages of up to 5, it took 4.1 and
+4.4 s, and the twelve runs took 36.8 and 38.5 s together.
 
 The first field reaches the open line 17 cycles after the first beat's
 handshake with a loaded layout and 15 with a held one, as the specification's

@@ -6,6 +6,7 @@ module scatter_tb;
 
   localparam int MAX_BEATS = 1024;
   localparam int MAX_RULES = 4096;
+  localparam int MAX_ROUNDS = 8;
   localparam int TAGS = 32;
   localparam int ISSUED_TAGS = SLICES * MERGE_BUFFERS;
   localparam int IDLE_LIMIT = 6000;
@@ -40,6 +41,12 @@ module scatter_tb;
   localparam int FLUSH_DONE_LIMIT = 100;
   localparam int REOPEN_LIMIT = 8;
 
+  // Steady state of a round: the beats after the first RATE_WARM_BEATS, up to the first beat
+  // of a message at RATE_WARM_BEATS + RATE_WINDOW_BEATS or later, counted across its passes.
+  // Every cycle of that window must take a beat.
+  localparam int RATE_WARM_BEATS = 400;
+  localparam int RATE_WINDOW_BEATS = 6000;
+
   // Case file layout
   localparam int BEAT_W = 528;
   localparam int RULE_W = 728;
@@ -52,6 +59,9 @@ module scatter_tb;
   localparam logic [7:0] HELD_LAYOUT = 8'h40;
   localparam logic [7:0] RESET_INSIDE = 8'h80;
   localparam logic [15:0] NO_DUE = 16'hFFFF;
+
+  // Bit of every beat of a round, beside the control byte
+  localparam int ROUND = 519;
 
   // Design ports
   logic                          clk = 1'b0;
@@ -179,7 +189,7 @@ module scatter_tb;
 
   logic [BEAT_W-1:0] beats [MAX_BEATS];
   logic [RULE_W-1:0] rules [MAX_RULES];
-  logic [31:0]       info [8];
+  logic [31:0]       info [8 + 2 * MAX_ROUNDS];
   int                beat_count = 0;
   int                rule_count = 0;
   int                flush_total = 0;
@@ -187,6 +197,15 @@ module scatter_tb;
 
   int rule_first [logic [LINE_ADDR_W-1:0]];
   int rule_lines [logic [LINE_ADDR_W-1:0]];
+
+  // Rounds: runs of beats sent once for each pass, with the addresses of pass p moved on by
+  // p * round_step lines. The lines of later passes are checked against those of the first.
+  int                     round_count = 0;
+  int                     round_first_beat [MAX_ROUNDS];
+  int                     round_last_beat [MAX_ROUNDS];
+  int                     round_passes [MAX_ROUNDS];
+  logic [LINE_ADDR_W-1:0] round_step [MAX_ROUNDS];
+  logic [LINE_ADDR_W-1:0] round_first_line [MAX_ROUNDS];
 
   // Bench state
   int unsigned cycle = 0;
@@ -270,6 +289,14 @@ module scatter_tb;
   int          rate_beats = 0;
   int          rate_first = 16;
   int          rate_last = 80;
+
+  typedef enum {WINDOW_BEFORE, WINDOW_OPEN, WINDOW_CLOSED} window_t;
+  int          round_pass = 0;
+  int          round_beats = 0;
+  window_t     window_state = WINDOW_BEFORE;
+  int unsigned window_start = 0;
+  int unsigned window_end = 0;
+  int          window_beats = 0;
 
   int unsigned workload_start = 0;
   int unsigned workload_end = 0;
@@ -382,15 +409,30 @@ module scatter_tb;
     return 1'b0;
   endfunction
 
+  // The line whose rules hold a line's values: the line itself, or its copy in the first pass
+  // of a round
+  function automatic logic [LINE_ADDR_W-1:0] rule_line_of(logic [LINE_ADDR_W-1:0] line);
+    logic [LINE_ADDR_W-1:0] offset;
+    for (int n = 0; n < round_count; n++) begin
+      offset = line - round_first_line[n];
+      if (offset >= round_step[n] && offset < round_step[n] * LINE_ADDR_W'(round_passes[n])) begin
+        return round_first_line[n] + offset % round_step[n];
+      end
+    end
+    return line;
+  endfunction
+
   function automatic void check_write(logic [LINE_ADDR_W-1:0] line, logic [LINE_W-1:0] data);
-    int first;
-    int count;
-    if (!rule_first.exists(line)) begin
+    logic [LINE_ADDR_W-1:0] source;
+    int                     first;
+    int                     count;
+    source = rule_line_of(line);
+    if (!rule_first.exists(source)) begin
       fail($sformatf("write of line %h, which no message touches", line));
       return;
     end
-    first = rule_first[line];
-    count = rule_lines[line];
+    first = rule_first[source];
+    count = rule_lines[source];
     for (int b = 0; b < LINE_BYTES; b++) begin
       if (!byte_allowed(first, count, b, data[8*b +: 8], {line, 6'(b)})) begin
         fail($sformatf("write of line %h byte %0d is %h, which no field gives it", line, b, data[8*b +: 8]));
@@ -400,15 +442,13 @@ module scatter_tb;
   endfunction
 
   // Final content: one of the values the model allows, or the old byte where nothing wrote
-  function automatic void check_final(int first);
-    logic [LINE_ADDR_W-1:0] line;
+  function automatic void check_final(int first, logic [LINE_ADDR_W-1:0] line);
     logic [LINE_W-1:0]      data;
     int                     count;
     bit                     has_final;
     bit                     matched;
     bit                     touched;
-    line = rule_line(first);
-    count = rule_lines[line];
+    count = rule_lines[rule_line(first)];
     data = memory_line(line);
     for (int b = 0; b < LINE_BYTES; b++) begin
       has_final = 1'b0;
@@ -432,10 +472,24 @@ module scatter_tb;
     end
   endfunction
 
+  // A line of the rules, and its copies where it lies in the first pass of a round
+  function automatic void check_copies(int first);
+    logic [LINE_ADDR_W-1:0] line;
+    line = rule_line(first);
+    check_final(first, line);
+    for (int n = 0; n < round_count; n++) begin
+      if (line - round_first_line[n] < round_step[n]) begin
+        for (int p = 1; p < round_passes[n]; p++) begin
+          check_final(first, line + LINE_ADDR_W'(p) * round_step[n]);
+        end
+      end
+    end
+  endfunction
+
   function automatic void check_due(int ordinal);
     for (int i = 0; i < rule_count; i++) begin
       if (rule_first[rule_line(i)] == i && !rule_loose(i) && rule_due(i) == 16'(ordinal)) begin
-        check_final(i);
+        check_copies(i);
       end
     end
   endfunction
@@ -467,6 +521,73 @@ module scatter_tb;
       beat_index++;
     end
     mid_message = 1'b0;
+    round_pass = 0;
+  endfunction
+
+  // Rounds
+  function automatic int round_at(int beat);
+    for (int n = 0; n < round_count; n++) begin
+      if (beat >= round_first_beat[n] && beat <= round_last_beat[n]) begin
+        return n;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void next_pass();
+    int n;
+    n = round_at(beat_index - 1);
+    if (n < 0 || beat_index - 1 != round_last_beat[n]) begin
+      return;
+    end
+    if (round_pass + 1 < round_passes[n]) begin
+      round_pass++;
+      beat_index = round_first_beat[n];
+    end
+    else begin
+      round_pass = 0;
+    end
+  endfunction
+
+  function automatic void take_round_beat();
+    if (!mid_message && window_state == WINDOW_OPEN && round_beats >= RATE_WARM_BEATS + RATE_WINDOW_BEATS) begin
+      window_state = WINDOW_CLOSED;
+      window_end = cycle;
+    end
+    if (!mid_message && window_state == WINDOW_BEFORE && round_beats >= RATE_WARM_BEATS) begin
+      window_state = WINDOW_OPEN;
+      window_start = cycle;
+    end
+    if (window_state == WINDOW_OPEN) begin
+      window_beats++;
+    end
+    round_beats++;
+  endfunction
+
+  function automatic bit segment_has_round();
+    for (int i = beat_index; i < beat_count; i++) begin
+      if (i > beat_index && (beats[i][527:520] & SEGMENT_START) != 0) begin
+        break;
+      end
+      if (beats[i][ROUND]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_window(string name);
+    int cycles;
+    if (window_state != WINDOW_CLOSED) begin
+      fail($sformatf("%s ended before the steady state was measured (%0d beats)", name, round_beats));
+      return;
+    end
+    cycles = int'(window_end - window_start);
+    $display("line rate of %s: %0d beats in %0d cycles, %0.2f%%", name, window_beats, cycles,
+             100.0 * real'(window_beats) / real'(cycles));
+    if (window_beats != cycles) begin
+      fail($sformatf("%s took %0d beats in %0d cycles of the steady state", name, window_beats, cycles));
+    end
   endfunction
 
   // Reset window: the logic is in reset from a few cycles after the pin falls to a few after it rises
@@ -498,6 +619,7 @@ module scatter_tb;
   // Host and transport, one step a cycle
   always @(posedge clk) begin
     logic [LINE_ADDR_W-1:0] line;
+    logic [IN_W-1:0] beat_data;
     bit progress;
     int choice;
     int ready_count;
@@ -576,8 +698,12 @@ module scatter_tb;
           hold_state = HOLD_ARMED;
           hold_line = beats[beat_index][127:70];
         end
+        if (beats[beat_index][ROUND]) begin
+          take_round_beat();
+        end
         mid_message = !beats[beat_index][518];
         beat_index++;
+        next_pass();
         in_valid <= 1'b0;
       end
       if (in_valid && !in_ready) begin
@@ -680,7 +806,7 @@ module scatter_tb;
           fail($sformatf("read tag %0d reused while outstanding", t));
         end
         else begin
-          if (!rule_first.exists(line)) begin
+          if (!rule_first.exists(rule_line_of(line))) begin
             fail($sformatf("read of line %h, which no message touches", line));
           end
           pending[t] = 1'b1;
@@ -817,8 +943,12 @@ module scatter_tb;
     end
     else if (!in_valid || (in_valid && in_ready && live)) begin
       if (!beat_waits(progress) && int'($urandom_range(99)) < valid_pct) begin
+        beat_data = beats[beat_index][511:0];
+        if (!mid_message && beats[beat_index][ROUND]) begin
+          beat_data[127:64] += 64'(round_pass) * {round_step[round_at(beat_index)], 6'b0};
+        end
         in_valid <= 1'b1;
-        in_data <= beats[beat_index][511:0];
+        in_data <= beat_data;
         in_last <= beats[beat_index][518];
         in_empty <= beats[beat_index][517:512];
       end
@@ -903,6 +1033,27 @@ module scatter_tb;
     $readmemh({path, ".beats.hex"}, beats, 0, beat_count - 1);
     if (rule_count > 0) begin
       $readmemh({path, ".rules.hex"}, rules, 0, rule_count - 1);
+    end
+    round_count = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      if (beats[i][ROUND] && (i == 0 || !beats[i - 1][ROUND])) begin
+        if (round_count == MAX_ROUNDS) begin
+          fail($sformatf("case %s has more than %0d rounds", case_name, MAX_ROUNDS));
+          finish_run();
+        end
+        round_first_beat[round_count] = i;
+        round_first_line[round_count] = beats[i][127:70];
+        round_passes[round_count] = int'(info[8 + 2 * round_count]);
+        round_step[round_count] = LINE_ADDR_W'(info[9 + 2 * round_count]);
+        if (round_passes[round_count] == 0 || round_step[round_count] == 0) begin
+          fail($sformatf("case %s: round %0d has no passes or no step", case_name, round_count));
+          finish_run();
+        end
+        round_count++;
+      end
+      if (beats[i][ROUND]) begin
+        round_last_beat[round_count - 1] = i;
+      end
     end
     ordinal = 0;
     for (int i = 0; i < beat_count; i++) begin
@@ -1301,14 +1452,22 @@ module scatter_tb;
 
   // Segments after the case's own traffic, each from a reset and with the default knobs
   task automatic run_later_parts();
+    bit measured;
     foreach (later_parts[k]) begin
       pulse_rst_n();
       wait_cycles(4);
       default_knobs();
       flush_timed = later_parts[k] == "flush_beats";
       begin_part(later_parts[k]);
+      measured = segment_has_round();
+      round_beats = 0;
+      window_state = WINDOW_BEFORE;
+      window_beats = 0;
       segments_allowed = k + 1;
       wait_segment_end();
+      if (measured) begin
+        check_window(later_parts[k]);
+      end
       end_part();
     end
   endtask
@@ -1482,7 +1641,7 @@ module scatter_tb;
     if (errors == 0) begin
       for (int i = 0; i < rule_count; i++) begin
         if (rule_first[rule_line(i)] == i && !rule_loose(i)) begin
-          check_final(i);
+          check_copies(i);
         end
       end
       due = flushes_sent - flushes_cancelled;
@@ -1625,6 +1784,8 @@ module scatter_tb;
       "random1": later_parts = '{"long_descriptor"};
       "random2": later_parts = '{"descriptor_drift A", "descriptor_drift B"};
       "flush_all": later_parts = '{"flush_beats"};
+      "line_rate": later_parts = '{"packed23 A five-beat", "packed23 A four-beat", "packed23 B five-beat",
+                                   "packed23 B four-beat"};
       default: begin
       end
     endcase

@@ -25,6 +25,10 @@ HELD_LAYOUT = 0x40
 RESET_INSIDE = 0x80
 FIRST_BEAT_FLAGS = SEGMENT_START | MEASURE | WAIT_QUIET | HOLD_WRITES | FIRST_FIELD | HELD_LAYOUT | RESET_INSIDE
 
+# Message flag, carried as bit 519 of each of its beats: the message belongs to a round that
+# the bench sends again and again, moving its addresses on at each pass
+ROUND = 0x100
+
 # Flags of a line's rule
 LOOSE = 0x01
 NO_DUE = 0xFFFF
@@ -65,6 +69,7 @@ class Case:
         self.flags = []
         self.loose = set()
         self.parts = []
+        self.rounds = []
 
     def add(self, message, flags=0):
         self.messages.append(bytes(message))
@@ -89,6 +94,16 @@ class Case:
             records = bytes(self.rng.randrange(256) for _ in range(max(0, size)))
         self.add(self.header(model.OP_DATA, index, count, base) + records, flags)
 
+    def round(self, index, layout, count, messages, passes, base):
+        """Data messages of count records each, packed from base upward, that the bench sends passes times."""
+        # A round is a run of flagged beats, so two rounds need another message between them
+        assert not self.flags or not self.flags[-1] & ROUND
+        span = count * layout.stride
+        assert base % model.LINE_BYTES == 0 and messages * span % model.LINE_BYTES == 0
+        for message in range(messages):
+            self.data(index, layout, count, base + span * message, flags=ROUND)
+        self.rounds.append((passes, messages * span // model.LINE_BYTES, base // model.LINE_BYTES))
+
     def flush(self, flags=0, beats=None, empty=0):
         """A flush of its header alone, or of that many beats with random bytes after the header."""
         message = self.header(model.OP_FLUSH, self.rng.randrange(256), self.rng.randrange(1 << 16))
@@ -112,7 +127,7 @@ class Case:
                 if last and flags & FLUSH_LAST and len(message) >= model.HEADER_BYTES:
                     control |= FLUSH_LAST
                 data = int.from_bytes(padded[k * BEAT_BYTES:(k + 1) * BEAT_BYTES], "little")
-                yield control << 520 | int(last) << 518 | empty << 512 | data
+                yield control << 520 | int(bool(flags & ROUND)) << 519 | int(last) << 518 | empty << 512 | data
 
     def rules(self, result):
         """One entry a value layer of each line: data, bytes it may hold at a write, bytes it may end with."""
@@ -156,14 +171,21 @@ class Case:
         beats = list(self.beats()) + [beat for part in self.parts for beat in part.beats()]
         rules = list(self.rules(result))
         flushes = sum(1 for beat in beats if beat >> 520 & FLUSH_LAST)
-        lines = len({rule >> 640 & ((1 << 64) - 1) for rule in rules})
+        touched = {rule >> 640 & ((1 << 64) - 1) for rule in rules}
+        lines = len(touched)
+        rounds = self.rounds + [each for part in self.parts for each in part.rounds]
+        for passes, step, first in rounds:
+            if any(first + step <= line < first + passes * step for line in touched):
+                raise ValueError(f"{self.name}: a line of the case lies where a round's later passes write")
         counts = [len(beats), len(rules), flushes, len(messages), lines] + self.samples(flags)
+        counts += [value for passes, step, first in rounds for value in (passes, step)]
         _write_hex(HERE / f"{self.name}.beats.hex", beats, 132)
         _write_hex(HERE / f"{self.name}.rules.hex", rules, 182)
         _write_hex(HERE / f"{self.name}.info.hex", counts, 8)
         segments = "".join(f" + {part.name}" for part in self.parts)
+        repeated = "".join(f", a round of {step} lines sent {passes} times" for passes, step, first in rounds)
         print(f"{self.name}{segments}: {len(messages)} messages, {len(beats)} beats, {lines} lines, {len(rules)} rules, "
-              f"{flushes} flushes, {result.dropped} dropped")
+              f"{flushes} flushes, {result.dropped} dropped{repeated}")
         return result
 
     def mark_loose(self, start):
@@ -368,8 +390,8 @@ def evict_case():
     case.write()
 
 
-def line_rate_case():
-    """Five-beat messages of 256 bytes of records, two layouts in turn, line-aligned dense arrays."""
+def line_rate_case(parts=()):
+    """Five-beat messages of 256 bytes of records, two layouts in turn, line-aligned dense arrays, then the given parts."""
     case = Case("line_rate", 14)
     sizes_a = [4, 2, 2, 4, 2, 2]
     sizes_b = [8, 1, 1, 2, 4, 2, 2, 4, 2, 2, 2, 2]
@@ -384,7 +406,28 @@ def line_rate_case():
         layout = layouts[index]
         case.data(index, layout, 256 // layout.record_size, region + message * 256)
     case.flush()
+    for extra in parts:
+        case.append(extra)
     case.write()
+
+
+def packed_part(order, beats, seed, region):
+    """Twenty-three unwidened fields packed in a 64-byte record, in back-to-back messages of four or five beats."""
+    # Six 1-byte, nine 2-byte, six 4-byte and two 8-byte fields average 2.78 bytes. The bench
+    # measures beats 400 to 6,400 of the round, so the round must run past 6,400 beats.
+    sizes = [1] * 6 + [2] * 9 + [4] * 6 + [8] * 2
+    if order == "B":
+        sizes.reverse()
+    offsets = [sum(sizes[:k]) for k in range(len(sizes))]
+    layout = Layout(64, [(size, size, offset) for size, offset in zip(sizes, offsets)])
+    name = {5: "five", 4: "four"}[beats]
+    case = Case(f"packed23 {order} {name}-beat", seed)
+    case.layout(150, layout)
+    messages = 12
+    passes = 6400 // (messages * beats) + 1
+    case.round(150, layout, beats - 1, messages, passes, region)
+    case.flush()
+    return case
 
 
 def latency_case():
@@ -597,7 +640,8 @@ def main():
     share_case()
     flush_all_case([flush_beats_part()])
     evict_case()
-    line_rate_case()
+    line_rate_case([packed_part("A", 5, 23, 0x5100_0000), packed_part("A", 4, 24, 0x5140_0000),
+                    packed_part("B", 5, 25, 0x5180_0000), packed_part("B", 4, 26, 0x51C0_0000)])
     latency_case()
     workload_case()
     reset_case()

@@ -244,12 +244,24 @@ merge buffers to cover the host's read latency. Traffic that needs more runs
 slower. For example, one-beat messages that each leave a partial line in the
 slot of their slice's previous one ran at 50% of line rate with read responses
 2 to 6 cycles after the reads were accepted, and at 36% with 20 to 60 cycles.
-Messages that write whole lines ran at 100%, both one-beat messages and
-five-beat ones with every packed mix of 1-, 2-, 4- and 8-byte fields that we
-tried down to 2.67 bytes on average. These were testbench runs outside the
-regression, counted in the steady state: up to 2,400 one-beat messages, and 400
-five-beat messages for each of 97 mixes in records of 16 to 128 bytes, two
-mixes in turn.
+Messages that write whole lines run at 100%. The regression's line-rate run
+measures five-beat messages of two packed mixes in turn (2.67 bytes a field on
+average), and a 64-byte record of 23 packed fields (six of 1 byte, nine of 2,
+six of 4 and two of 8) in ascending and in descending order of size, with
+five- and four-beat messages. Outside the regression, 120 further packed mixes
+of 1-, 2-, 4- and 8-byte fields in random, ascending and descending order ran
+at 100% with five-beat messages, in records of 16, 32, 64 and 128 bytes with
+as many fields as 2.67 or 2.7 bytes a field allow (32 at most), counted over
+400 messages in the steady state.
+
+Line rate rests on the window's fetch running far enough ahead of the fields.
+A slice issues a group of four fields a cycle, and a group can issue three
+cycles after the entry of its last field was fetched. The fetch of entry ``n``
+overwrites entry ``n - 4``, so it waits only for the fields that may still read
+that entry: those not yet issued a cycle before, and issued ones that stall in
+the issue register. A group therefore issues without waiting when it and
+the three before it (16 fields, about 43 bytes at 2.7 bytes a field) lie within
+the four entries from the one that holds their first field.
 
 The top itself drops a message with an unknown opcode or under 16 bytes (one
 beat with more than 48 empty bytes), so the slices never see one. A slice

@@ -7,7 +7,9 @@ export PLATFORM = asap7
 export SDC_FILE = constraints/scatter_slice.sdc
 
 # Floorplan
-export CORE_UTILIZATION = 62
+# 62.5% keeps the slice at 179.28 um wide, so that the engine stays within its
+# die area; at 62% the window guard's logic took it one step wider.
+export CORE_UTILIZATION = 62.5
 # Height over width. A square slice of this size made the engine 1.28:1
 # against the statement of work's 3:2, since the bands above and below the
 # slices are wider than the plan's 12 um; a slice 1.19 times as wide as tall

@@ -105,10 +105,10 @@ reason = "the fail flags, registered in clk beside each slice in the same cycle 
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are put in after placement"
+reason = "scan flops, chains and lockup latches are put in after placement; a slice's scan inputs reach it through the lockup latches that the stitching puts in front of them, and are read only in shift, as the slice's own comparison with scan_en at 0 shows"
 
 [[allow]]
 what = "latch"

@@ -37,6 +37,33 @@ if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
     source $::env(HOLD_TRIM_TCL)
   }
   source tools/eco_repair.tcl
+
+  # Hold alone, where the repair's rounds leave it short
+  # The rounds are taken back when the setup that their hold padding costs
+  # outweighs the hold that they mend, and the host port's inputs and the north
+  # relays then miss hold at FF. A hold miss fails at any clock period, so hold
+  # is padded here even where that breaks setup. The margin covers the 4 to
+  # 6 ps by which sign-off's FF hold read below the flow's on the host port.
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set hold_eco_margin [expr {$::env(HOLD_MARGIN) + 5}]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts "eco: hold $hold_slack ps on extracted wires after the repair"
+  if {$hold_slack < $hold_eco_margin} {
+    source flow/common/keepouts.tcl
+    remove_fillers
+    global_route -start_incremental
+    set keepouts [keepouts_add]
+    repair_timing -hold -hold_margin $hold_eco_margin -allow_setup_violations
+    detailed_placement
+    keepouts_remove $keepouts
+    global_route -end_incremental
+    detailed_route -output_drc $::env(STAGE_DIR)/hold_drc.rpt -verbose 1
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    puts "eco: after the hold pass"
+    report_tns
+    report_wns
+    report_worst_slack -min
+  }
   # The trim leaves the sites of the buffers that it took out empty, and a
   # filler of one site between two such holes broke the well's minimum width
   # at sign-off's DRC. Fillers go into every site that is still empty.

@@ -414,9 +414,11 @@ Results
 -------
 
 The runs are made in Verilator with the whole engine and the macro models.
-All twelve runs and every part passed on the RTL since b32c48f (sign-off's
-bench check at a213f1e) until the ``packed23`` parts were added, which fail
-there (below). On the RTL before its repairs (784099a), nine runs
+All twelve runs and every part pass on the RTL of 977d9a3 (sign-off's bench
+check at a6a9e3e). On the RTL before it (b32c48f) the line-rate run fails in
+its two ``packed23 B`` parts, at 94.44% and 96.40% of line rate, and every
+other run and part passes (``runs/line_rate_guard.rst``). On the RTL before
+the repairs of b32c48f (784099a), nine runs
 passed and the three that carry the fault segments passed their own parts and
 failed in those segments. The 509-word descriptor write and the first
 nine-beat flush each stopped the ingress, and the watchdog failed the run. In
@@ -440,12 +442,11 @@ Over the eleven runs before the wide layouts and the parked line were added,
 sign-off's coverage check counted 99.5% of the RTL's lines (1,979 of 1,989)
 and 98.8% of its branches (819 of 829).
 
-The table gives sign-off's bench check at 239e295 with the RTL's repairs,
-the RTL of b32c48f. Times are for one thread, without the build, and add up
-to 39.4 s against the 40 s allowed. They were measured while other work kept
-the machine's load average between 7 and 11, and the same check on the RTL
-before the repairs took 41.1 s. The BIST run with the ``trst_release`` part takes about 1.6 s more
-than the other BIST run, mostly for its second BIST run.
+The table gives sign-off's bench check at a6a9e3e. Times are for one thread,
+without the build, and add up to 32.3 s against the 40 s allowed. They were
+measured while a layout run and a whole sign-off run kept the machine's load
+average between 9 and 14. The BIST run with the ``trst_release`` part takes
+about 2.2 s more than the other BIST run, mostly for its second BIST run.
 
 .. list-table::
    :header-rows: 1
@@ -455,87 +456,53 @@ than the other BIST run, mostly for its second BIST run.
      - seconds
      - figure
    * - ``test=random,seed=1``
-     - 10,552
-     - 1.86
+     - 10,571
+     - 1.61
      -
    * - ``test=random,seed=2``
-     - 8,243
-     - 1.38
+     - 8,195
+     - 1.10
      -
    * - ``test=share``
-     - 3,583
-     - 0.64
+     - 3,692
+     - 0.41
      -
    * - ``test=flush_all``
      - 1,503
-     - 0.31
+     - 0.30
      -
    * - ``test=evict``
-     - 1,341
-     - 0.29
+     - 1,339
+     - 0.21
      - ``evict_stall_cycles`` 7
    * - ``test=line_rate``
-     - 654
-     - 0.14
-     - ``line_rate_pct`` 100.0
+     - 26,728
+     - 4.03
+     - ``line_rate_pct`` 100.0, and 100.00% in each ``packed23`` part
    * - ``test=latency``
      - 2,475
-     - 0.48
+     - 0.39
      - ``first_line_cycles`` 24, ``first_field_cycles`` 17
    * - ``test=workload``
      - 6,280
-     - 1.36
+     - 0.95
      - ``workload_start_ns`` 26.2, ``workload_end_ns`` 3,973.1
    * - ``test=reset``
-     - 117,805
-     - 21.25
+     - 117,844
+     - 14.15
      -
    * - ``test=tap``
      - 20,303
-     - 3.32
+     - 2.36
      -
    * - ``test=bist_fault`` (coupling, ``trst_release``)
      - 37,940
-     - 4.98
+     - 4.52
      -
    * - ``test=bist_fault`` (stuck cells)
      - 20,303
-     - 3.38
+     - 2.28
      -
-
-The ``packed23`` parts were then added to the line-rate run, on the same RTL.
-In sign-off's bench check with them the line-rate run fails in both B parts,
-and every other run and part passes. Layout A keeps line rate. Layout B, with
-its 8-byte fields first, does not, although the specification (Dispatch) gives
-100% for five-beat messages of packed fields down to 2.67 bytes on average.
-
-.. list-table:: Line rate of the ``packed23`` parts on the RTL of b32c48f
-   :header-rows: 1
-
-   * - part
-     - beats
-     - cycles
-     - line rate
-   * - ``packed23 A five-beat``
-     - 6,000
-     - 6,000
-     - 100.00%
-   * - ``packed23 A four-beat``
-     - 6,000
-     - 6,000
-     - 100.00%
-   * - ``packed23 B five-beat``
-     - 6,000
-     - 6,353
-     - 94.44%
-   * - ``packed23 B four-beat``
-     - 6,000
-     - 6,224
-     - 96.40%
-
-The parts make the line-rate run 27,574 cycles long instead of 654. In two
-such checks, run four at a time with load averages of up to 5, it took 4.1 and
-4.4 s, and the twelve runs took 36.8 and 38.5 s together.
 
 The first field reaches the open line 17 cycles after the first beat's
 handshake with a loaded layout and 15 with a held one, as the specification's

@@ -7,8 +7,8 @@ export PLATFORM = asap7
 export SDC_FILE = constraints/scatter_slice.sdc
 
 # Floorplan
-# 62.5% keeps the slice at 179.28 um wide, so that the engine stays within its
-# die area; at 62% the window guard's logic took it one step wider.
+# At 62% the window guard's logic took the slice one step wider and the engine
+# over its die area; 62.5% gives 181.44 by 149.04 um.
 export CORE_UTILIZATION = 62.5
 # Height over width. A square slice of this size made the engine 1.28:1
 # against the statement of work's 3:2, since the bands above and below the

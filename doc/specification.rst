@@ -251,8 +251,8 @@ six of 4 and two of 8) in ascending and in descending order of size, with
 five- and four-beat messages. Outside the regression, 120 further packed mixes
 of 1-, 2-, 4- and 8-byte fields in random, ascending and descending order ran
 at 100% with five-beat messages, in records of 16, 32, 64 and 128 bytes with
-as many fields as 2.67 or 2.7 bytes a field allow (32 at most), counted over
-400 messages in the steady state.
+5, 11, 23 and 32 fields or with 6, 12, 24 and 32 (down to 2.67 bytes a
+field), counted over 400 messages in the steady state.
 
 Line rate rests on the window's fetch running far enough ahead of the fields.
 A slice issues a group of four fields a cycle, and a group can issue three

@@ -596,6 +596,38 @@ sign-off's netlists and parasitics from its whole run, by ``make checks``
      - fail: 498.9 to 669.9 ps and a spread of 171.1 ps at SS, 323.2 to
        461.8 ps and 138.6 ps at FF
 
+.. list-table:: Ninth routed top (flow of d64b3d6) on the slice of 72f7e1d,
+   with the slice's sign-off run from a6a9e3e and the parasitics of the
+   top's whole run, ``make checks`` beside that run (5 min 24 s)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - test descriptions
+     - pass: 12 slice chains of 1,333 and 1,334 flops (16,003), 108 engine
+       chains of 1,199 to 1,335 (139,170 scan flops), 42 macros in the map
+   * - scan shift, slice and engine
+     - pass: every chain as described
+   * - BIST
+     - pass: 42 of 42 clean, the three faults found, and each macro faulty
+       on its own raises exactly its own flag
+   * - reset
+     - pass
+   * - flat timing
+     - fail: ``func`` SS setup -136.8 ps (TNS -133.5 ns), capture and BIST
+       as func; FF hold +8.1 ps and ``shift`` SS setup +192.3 ps pass
+   * - layout targets, slice
+     - pass: 61.9% of the core, hold buffers 5.39% of cell area, SLVT 14.9%
+   * - layout targets, top
+     - pass: every channel within 12 um, the bands at their planned 28.08 and
+       47.52 um, hold buffers 4.80% of cell area (16,804 cells), SLVT 9.7%
+   * - clock tree, slice
+     - pass: 262.6 to 304.2 ps (41.6 ps) at SS, 159.7 to 185.5 ps (25.8 ps)
+       at FF
+   * - clock tree, top
+     - fail: 462.1 to 597.0 ps and a spread of 134.9 ps at SS, 288.1 to
+       395.4 ps and 107.4 ps at FF
+
 The same layouts once the simulations read the test descriptions, written by
 ``make test-descriptions`` from the signed-off slice's final DEF and the sixth
 top's (flow of b89aca7), with the slice's sign-off netlist from cf64169 and

@@ -27,8 +27,8 @@ estimates and are marked so.
 Outline and placement
 ---------------------
 
-The engine is 574.128 um wide and 390.96 um tall (1.47:1, 224,461 um\
-:sup:`2`), with a core margin of 1.08 um on every side (eighth pass). It is
+The engine is 580.608 um wide and 384.48 um tall (1.51:1, 223,233 um\
+:sup:`2`), with a core margin of 1.08 um on every side (ninth pass). It is
 budgeted for the transport layer abutting its south edge and the host
 interface controller lying beyond its north edge. The abstract blocks M1 to
 M9 over the whole outline, because the top routes signals up to M7 and its
@@ -39,7 +39,7 @@ Inside, the slices stand in three columns and two rows on a 0.432 um by
 2.16 um grid, all R0. The regions between them follow the data flow from
 south to north.
 
-.. list-table:: Slices and regions (eighth pass, lower left corners in um)
+.. list-table:: Slices and regions (ninth pass, lower left corners in um)
    :header-rows: 1
 
    * - item
@@ -47,33 +47,33 @@ south to north.
      - y
      - size or width (um)
    * - ``u_slice0`` to ``u_slice2`` (south row)
-     - 11.664, 202.608, 393.552
-     - 30.24
-     - 179.28 by 151.2
+     - 11.664, 204.768, 397.872
+     - 28.08
+     - 181.44 by 149.04
    * - ``u_slice3`` to ``u_slice5`` (north row)
-     - 11.664, 202.608, 393.552
-     - 192.24
-     - 179.28 by 151.2
+     - 11.664, 204.768, 397.872
+     - 187.92
+     - 181.44 by 149.04
    * - south band (ingress register, six beat FIFOs)
      - 0
      - 0
-     - 30.24
+     - 28.08
    * - middle channel (south row's relays, reset synchronizer,
        ``mbist_top``)
      - 11.664
-     - 181.44
+     - 177.12
      - 10.8
    * - column channels (repeaters)
-     - 190.944, 381.888
-     - 30.24
+     - 193.104, 386.208
+     - 28.08
      - 11.664
    * - west strip (TAP)
      - 0
-     - 30.24
+     - 28.08
      - 11.664
    * - north band (north row's relays, host merge, host output registers)
      - 0
-     - 343.44
+     - 336.96
      - 47.52
 
 Pins

@@ -626,13 +626,13 @@ million tracks). The slices route on M1 to M6, and the top routes over them on
 M7, north to south, where the south row's streams take 1 to 13% of a slice's
 tracks.
 
-A slice is 1.19 times as wide as tall. Its core is sized for 62% utilization counting
+A slice is about 1.2 times as wide as tall. Its core is sized for 62.5% utilization counting
 cells, taps and macros, from the synthesized netlist with the growth of scan,
 clock tree and repair added. The two staging macros stand back to back on the
 south centre line, the descriptor table inboard beside them, and each side
 edge holds one data macro and one tag or mask macro at the north end below a
 strip for the host request logic, pins turned toward the logic. The slice came
-to about 180 by 151 um against the plan's 133 um square, because it holds
+to about 181 by 149 um against the plan's 133 um square, because it holds
 about 60,000 synthesized cells rather than 50,000 placed instances. The plan's
 square slice would have made the engine 1.28:1 with the bands that the top
 needs, so the slice is wider than tall and the engine comes near 3:2. The derivation of each size, the macro

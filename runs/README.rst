@@ -641,6 +641,53 @@ that rest on the macros' typical views are estimates.
        tracks)
      - 0
      - 187,054
+   * - slice, the window guard's RTL, planned at 62.5%
+     - slice
+     - 72f7e1d
+     - final, GDS, views, sign-off
+     - 0.0
+     - 0.000
+     - +10.7
+     - no gcell edge short (12 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 16,312
+   * - top, ninth routed pass on that slice, eco rounds all taken back
+       (placed -58.0 ps, TNS -2.27 ns; tree stage -73.8 ps, TNS -61.5 ns)
+     - top
+     - 72f7e1d
+     - eco, final, GDS
+     - -97.4
+     - -72.4
+     - -16.1
+     - no gcell edge short (120 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     -
+   * - top, ninth routed pass with the eco stage's hold pass (sign-off's
+       slack and electrical checks only)
+     - top
+     - d8898ea
+     - eco, final, GDS
+     - -136.8
+     - -135.8
+     - +10.3
+     - no gcell edge short (120 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     -
+   * - top, ninth routed pass with the hold pass, then the repair of slew
+       and load
+     - top
+     - d64b3d6
+     - eco, final, GDS, views, sign-off
+     - -136.5
+     - -137.7
+     - +10.0
+     - no gcell edge short (120 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 186,371
 
 The top rows of aa89da3 and 6b9ff41 give the tree stage's own figures,
 with the built tree and estimated wires, and as overflow what stopped their
@@ -678,6 +725,9 @@ synthesis and placement, and its trials are in ``top_clock_structure.rst``.
 The eighth pass's rows (``top_eighth_pass.rst``) start from the synthesis of
 the RTL repairs of b32c48f, so their placement is new; all but the last are
 on the slice's first layout of that RTL.
+The ninth pass's rows (``line_rate_guard.rst``) start from the synthesis of
+the window guard's RTL (977d9a3); the RTL column gives the commit of the
+settings and flow scripts, and both top rows share one placement and route.
 
 Records
 -------
@@ -739,6 +789,9 @@ Records
   with the lockup latches into the slices' chains, the hold padding taken
   out before the eco stage, a trial of cloned clock gates, and the whole
   sign-off runs of both levels.
+- ``line_rate_guard.rst``: the window guard that kept 23 packed fields from
+  line rate, its tests, and the ninth pass of both levels with the eco
+  stage's hold pass and their whole sign-off runs.
 - ``size.rst``: placed instances of each level's final stage and the
   engine's total against the statement of work's estimate.
 - ``handoff.rst``: the hand-off views of both levels, as built and read back,

@@ -214,3 +214,75 @@ runs and passed every check:
    * - mutants caught
      - 28 of 30, 15 of 20
      - 28 of 30, 15 of 20
+
+Sign-off of the top
+-------------------
+
+The whole run (``signoff run signoff/scatter_engine.toml -j 6 --record``,
+from d296bd6 on the layout of d64b3d6) took 2 h 45 min and ends in SIGNOFF
+FAIL with 24 checks passed. DRC and LVS fail only on their pending rows,
+which the filled rows of 93f2f8b had left with nothing to hold: every other
+item of both passes, and ``--only lvs`` after the row was removed passes 7
+of 7 items (609 s). Slack, clocks and electrical stay open on their rows.
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 1890 s
+           fail pending/*: nothing fails under the pending row scatter_engine:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 7764 s
+           fail pending/*: nothing fails under the pending row scatter_engine:drc: remove the row
+   OPEN  slack        87 of 96 items passed, 1722 s
+           fail setup/func/SS: -0.13404 ns (at least 0), host_wr_ready to u_host_merge.write_word[427]$_DFF_P_/D; 1640 of 89157 endpoints miss, by 125.3 ns in all
+           fail output_setup/func/SS: -0.035065 ns (at least 0), u_reset_sync.hold_q[0]$_DFF_P_/QN to host_wr_valid; 3 of 640 endpoints miss
+   OPEN  clocks       29 of 32 items passed, 9893 s
+           fail port_skew/func/SS/clk: 0.040928 ns (at most 0.032), u_host_merge.host_rd_addr[35]$_DFFE_PP_/CLK at 0.5729, mean 0.532; 42 of 2326 port registers over
+   OPEN  electrical   17 of 25 items passed, 1704 s
+           fail slew/func/SS: 9 pins over; worst u_host_merge._31349_/A 0.3459 ns (at most 0.32)
+   SIGNOFF FAIL scatter_engine (not signed off): 24 passed; failed: drc, lvs; open: slack, clocks, electrical
+
+.. list-table:: The top's whole runs
+   :header-rows: 1
+
+   * - figure
+     - eighth pass (43390d1)
+     - ninth pass (d296bd6)
+   * - setup at SS, TT (ps)
+     - -138.2 (2,976 endpoints), -45.9
+     - -134.0 (1,640 endpoints), -40.9
+   * - hold at FF (ps)
+     - -6.5 on 163 endpoints
+     - +8.1
+   * - output setup at SS (ps)
+     - -25.4 (``host_rsp_ready``)
+     - -35.1 (``host_wr_valid``)
+   * - port skew at SS (ps)
+     - 43.7 (5 registers over)
+     - 40.9 (42 registers over)
+   * - pins over the slew limit at SS
+     - 1 (321 ps)
+     - 9 (346 ps)
+   * - DRC, LVS
+     - fail (emptied sites)
+     - pass
+   * - equivalence, RTL comparison
+     - fail on the 72 entry latches
+     - pass
+   * - static drop
+     - 1.44%
+     - 1.51%
+   * - power at the workload (mW)
+     - 347.8
+     - 355.7
+   * - die (um2)
+     - 224,461
+     - 223,232
+   * - lines and branches covered
+     - 99.8%, 99.1%
+     - 99.8%, 99.1%
+   * - mutants caught
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Not done: the top's whole run was not repeated with the two rows removed,
+so the DRC pass rests on that run's items and the LVS pass on the run of
+``--only lvs``.

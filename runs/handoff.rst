@@ -24,6 +24,13 @@ and 50 s for the reading. ``make handoff`` from
 a clean checkout, which first runs the whole flow of both levels, was not
 run.
 
+On the ninth pass (the slice of 5709521 and the top of d64b3d6), ``make
+handoff THREADS=8`` took 3 min 46 s. The slice's stages from placement on
+ran again after a comment change in its settings, its GDS came out unchanged,
+and no stage of the top ran again. Every view of both levels read back
+without a message (``check_handoff: PASS``); the top's func SDC reads setup
+-136.5 ps and hold +10.0 ps as written and as read.
+
 What is handed off
 ------------------
 

@@ -40,37 +40,34 @@ if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
 
   # Hold, then slew and load, where the repair's rounds leave them short
   # The rounds are taken back when the setup that their hold padding costs
-  # outweighs the hold that they mend, and with them their repair of slew and
-  # load; hold then missed at FF on the host port's inputs and the north
-  # relays. A hold miss fails at any clock period, so hold is padded here even
-  # where that breaks setup. The margin covers the 4 to 6 ps by which
-  # sign-off's FF hold read below the flow's on the host port. Slew and load
-  # are mended after hold: before it, the hold padding came where it cost the
-  # host port's setup 25 ps more.
+  # outweighs the hold that they mend, and their slew repair goes with them.
+  # A hold miss fails at any clock period, so hold is padded here even where
+  # that breaks setup, with 5 ps more for the gap to sign-off's FF hold. Slew
+  # repair ahead of it moved the padding onto the host port's ready input.
   source flow/common/keepouts.tcl
+  proc routed_pass {name repair} {
+    global_route -start_incremental
+    set keepouts [keepouts_add]
+    uplevel 1 $repair
+    detailed_placement
+    keepouts_remove $keepouts
+    global_route -end_incremental
+    detailed_route -output_drc $::env(STAGE_DIR)/${name}_drc.rpt -verbose 1
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
   set hold_eco_margin [expr {$::env(HOLD_MARGIN) + 5}]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   puts "eco: hold after the repair"
   report_worst_slack -min
   remove_fillers
-  global_route -start_incremental
-  set keepouts [keepouts_add]
-  repair_timing -hold -hold_margin $hold_eco_margin -allow_setup_violations
-  detailed_placement
-  keepouts_remove $keepouts
-  global_route -end_incremental
-  detailed_route -output_drc $::env(STAGE_DIR)/hold_drc.rpt -verbose 1
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  routed_pass hold {
+    repair_timing -hold -hold_margin $hold_eco_margin -allow_setup_violations
+  }
   puts "eco: slew and load after the hold pass"
   report_check_types -max_slew -max_capacitance -violators
-  global_route -start_incremental
-  set keepouts [keepouts_add]
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-  detailed_placement
-  keepouts_remove $keepouts
-  global_route -end_incremental
-  detailed_route -output_drc $::env(STAGE_DIR)/limits_drc.rpt -verbose 1
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  routed_pass limits {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  }
   # The trim leaves the sites of the buffers that it took out empty, and a
   # filler of one site between two such holes broke the well's minimum width
   # at sign-off's DRC. Fillers go into every site that is still empty.

@@ -676,6 +676,28 @@ that rest on the macros' typical views are estimates.
        tracks)
      - 0
      -
+   * - top, ninth route, trial: repair of slew and load, then the hold pass
+       (a hold cell on host_wr_ready; not taken)
+     - top
+     - d8898ea, modified
+     - eco
+     - -161.2
+     - -145.6
+     - +10.3
+     - no gcell edge short
+     - 0
+     -
+   * - top, ninth route, trial: both passes ahead of the repair's rounds
+       (one round kept; not taken)
+     - top
+     - d8898ea, modified
+     - eco
+     - -190.4
+     - -152.7
+     - +10.4
+     - no gcell edge short
+     - 0
+     -
    * - top, ninth routed pass with the hold pass, then the repair of slew
        and load
      - top

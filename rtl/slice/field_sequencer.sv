@@ -224,6 +224,7 @@ module field_sequencer
   logic [7:0]        stall_entry;
   logic [7:0]        stall_gap;
   logic              stall_hold;
+  logic              issue_stall;
   logic              gen_past;
   logic              desc_past;
 
@@ -551,7 +552,10 @@ module field_sequencer
   end
 
   // Retire in message order
-  assign desc_retire = addr_valid & (addr_kind == KIND_DESC) & slot_complete;
+  // A descriptor write's retirement moves the fetch past the whole write, so
+  // it waits while fields of the message ahead stall in the issue register
+  // (see the window guard below).
+  assign desc_retire = addr_valid & (addr_kind == KIND_DESC) & slot_complete & ~issue_stall;
   assign msg_retire = message_end | desc_retire | flush_finish;
   assign file_release = message_end;
   assign release_file = addr_file;
@@ -649,11 +653,17 @@ module field_sequencer
   assign desc_past = desc_complete & ((desc_record[0] + 25'(desc_entry[0][31:23])) >= desc_length);
 
   // Window guard: the earliest entry that a waiting field may still read
-  // It is used a cycle late, which is safe because it never moves back and the
-  // fetch can move only one entry while it is out of date. A field issued in this
-  // cycle reads the window in the next one unless the extractor stalls, and a
-  // fetch overwrites its slot four cycles after it is decided, so issued fields
-  // leave the guard at once and hold the fetch only while they stall. A job's
+  // It is used a cycle late. A field issued in this cycle reads the window in
+  // the next one unless the extractor stalls, and a fetch overwrites its slot
+  // four cycles after it is decided, so issued fields leave the guard at once
+  // and hold the fetch only while they stall; the guard takes them a cycle
+  // later. Pointers compare within half of their 256 values, so the fetch may
+  // never stand 128 or more entries past an entry that a field still reads.
+  // A fetch moves one entry. The steps of more than one entry (a descriptor
+  // write's retirement and drain, the follow through a write's words, the
+  // jump over entries that no field reads) are taken only while no field
+  // stalls in the issue register, so the entries of every field still to
+  // read the window are in the guard of the cycle before the step. A job's
   // first entry is held from its take, a cycle before its generator starts.
   always_comb begin
     guard_valid = 1'b0;
@@ -718,10 +728,11 @@ module field_sequencer
   end
 
   assign stall_gap = fetch_ptr - stall_entry;
-  assign stall_hold = ~advance & (|issue_valid) & (stall_gap > 8'd3);
+  assign issue_stall = ~advance & (|issue_valid);
+  assign stall_hold = issue_stall & (stall_gap > 8'd3);
 
   assign guard_gap = fetch_ptr - guard_entry;
-  assign fetch_jump = guard_seen & guard_gap[7];
+  assign fetch_jump = guard_seen & guard_gap[7] & ~issue_stall;
   assign jump_gap = limit - guard_entry;
 
   // Skip only what has been written, so the tail never passes the head

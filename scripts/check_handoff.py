@@ -15,14 +15,15 @@ FIGURES = ("worst slack max", "worst slack min", "tns max", "tns min")
 
 # Warnings that the kit's own views and the design's known features give,
 # each told by the objects that it names and the steps where it may stand.
-# The macros have one typical Liberty, read once for each corner; three arcs
-# of the kit's FF Liberty have no group of the linked cell, and the timer
-# names them where it first times them; fill, decap and tap cells have no
-# Liberty. The engine's 64 byte enables are constant, since every host write
-# is a whole line, so its Liberty has no arc to them.
+# The macros have one typical Liberty, read once for each corner; the kit's FF
+# Liberty gives each two-input XOR and XNOR cell six timing groups against the
+# linked cell's four, and the timer names such an arc where it first times it;
+# fill, decap and tap cells have no Liberty. The engine's 64 byte enables are
+# constant, since every host write is a whole line, so its Liberty has no arc
+# to them.
 KNOWN = (
     (("kit",), r"/(fakeram7|fakeregfile)_\w+\.lib\b"),
-    (("kit", "link", "spef", "sdc", "timing"), r"asap7sc7p5t_SIMPLE_RVT_FF_nldm_\w+/(XNOR2xp5|XOR2x2|XOR2xp5)_ASAP7_75t_R\b"),
+    (("kit", "link", "spef", "sdc", "timing"), r"asap7sc7p5t_SIMPLE_RVT_FF_nldm_\w+/X(N)?OR2(x1|x2|xp5)_ASAP7_75t_R\b"),
     (("link",), r"\b(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_ASAP7_75t_(R|L|SL)\b"),
     (("liberty",), r"\bhost_wr_be\[\d+\]"),
 )

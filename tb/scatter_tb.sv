@@ -69,6 +69,17 @@ module scatter_tb;
   localparam int HOLD_HOST = 528;
   localparam int RELEASE_LSB = 536;
 
+  // Slow release (write_behind): from each release the host takes writes in 30% of cycles
+  // and reads in 50%, with responses 1 to 8 cycles after the read, for SLOW_CYCLES, and then
+  // both in every cycle. A flush must be done within RELEASE_DONE_LIMIT cycles of the
+  // release. The bound is ours, about five times what a round takes, so a slice that stops
+  // taking beats fails here well before the idle watchdog.
+  localparam int SLOW_WRITE_PCT = 30;
+  localparam int SLOW_READ_PCT = 50;
+  localparam int SLOW_LATENCY_MAX = 8;
+  localparam int SLOW_CYCLES = 200;
+  localparam int RELEASE_DONE_LIMIT = 2000;
+
   // Design ports
   logic                          clk = 1'b0;
   logic                          rst_n = 1'b0;
@@ -318,6 +329,11 @@ module scatter_tb;
 
   bit          host_held = 1'b0;
   int unsigned release_left = 0;
+  bit          slow_release = 1'b0;
+  int unsigned slow_left = 0;
+  int unsigned release_due = 0;
+  int unsigned release_cycle = 0;
+  int unsigned last_beat_cycle = 0;
 
   // Errors, the first 20 of each part printed
   int part_shown = 0;
@@ -505,7 +521,9 @@ module scatter_tb;
 
   // Transport
   // A quiet beat also waits in a cycle with a handshake, which the idle count only
-  // shows a cycle later, so that it never follows the beat before it at once.
+  // shows a cycle later, so that it never follows the beat before it at once. In a part
+  // with a slow release it also waits until the host takes every request again, because
+  // a held host leaves the engine idle.
   function automatic bit beat_waits(bit moving = 1'b0);
     logic [7:0] control;
     control = beats[beat_index][527:520];
@@ -516,7 +534,7 @@ module scatter_tb;
       return 1'b1;
     end
     if (!mid_message && (control & WAIT_QUIET) != 0) begin
-      return moving || flush_queue.size() != 0 || idle_cycles < 40;
+      return moving || flush_queue.size() != 0 || idle_cycles < 40 || (slow_release && (host_held || slow_left != 0));
     end
     return 1'b0;
   endfunction
@@ -717,6 +735,7 @@ module scatter_tb;
           take_round_beat();
         end
         mid_message = !beats[beat_index][518];
+        last_beat_cycle = cycle;
         beat_index++;
         next_pass();
         in_valid <= 1'b0;
@@ -904,6 +923,10 @@ module scatter_tb;
           check_due(flush_queue.pop_front());
           taken = flush_taken.pop_front();
           flushes_done++;
+          if (release_due != 0) begin
+            $display("flush %0d done %0d cycles after the host's release", flushes_done, cycle - release_cycle);
+            release_due = 0;
+          end
           workload_end <= cycle;
           if (flush_timed) begin
             $display("flush %0d done %0d cycles after its last beat", flushes_done, cycle - taken);
@@ -941,6 +964,8 @@ module scatter_tb;
       rmw_tag.delete();
       host_held = 1'b0;
       release_left = 0;
+      slow_left = 0;
+      release_due = 0;
       host_rsp_valid <= 1'b0;
       rsp_holding = 1'b0;
       stray_expected <= 1'b0;
@@ -988,6 +1013,22 @@ module scatter_tb;
       release_left--;
       if (release_left == 0) begin
         host_held = 1'b0;
+        if (slow_release) begin
+          wr_ready_pct = SLOW_WRITE_PCT;
+          rd_ready_pct = SLOW_READ_PCT;
+          latency_min = 1;
+          latency_max = SLOW_LATENCY_MAX;
+          slow_left = SLOW_CYCLES;
+          release_cycle = cycle;
+          release_due = cycle + RELEASE_DONE_LIMIT;
+        end
+      end
+    end
+    if (slow_left != 0) begin
+      slow_left--;
+      if (slow_left == 0) begin
+        wr_ready_pct = 100;
+        rd_ready_pct = 100;
       end
     end
     if (!rst_n) begin
@@ -1021,6 +1062,11 @@ module scatter_tb;
         fail($sformatf("no progress for %0d cycles at beat %0d of %0d", IDLE_LIMIT, beat_index, beat_count));
         finish_run();
       end
+    end
+    if (release_due != 0 && cycle == release_due) begin
+      fail($sformatf("no flush done %0d cycles after the host's release: %0d of %0d beats taken, the last %0d cycles ago",
+                     RELEASE_DONE_LIMIT, beat_index, beat_count, cycle - last_beat_cycle));
+      finish_run();
     end
     if (cycle == CYCLE_LIMIT) begin
       fail("run did not finish");
@@ -1481,6 +1527,7 @@ module scatter_tb;
       wait_cycles(4);
       default_knobs();
       flush_timed = later_parts[k] == "flush_beats";
+      slow_release = later_parts[k] == "write_behind";
       begin_part(later_parts[k]);
       measured = segment_has_round();
       round_beats = 0;
@@ -1804,7 +1851,7 @@ module scatter_tb;
       end
     endcase
     case (case_name)
-      "random1": later_parts = '{"long_descriptor", "cut_short"};
+      "random1": later_parts = '{"long_descriptor", "cut_short", "write_behind"};
       "random2": later_parts = '{"descriptor_drift A", "descriptor_drift B", "queued_short"};
       "flush_all": later_parts = '{"flush_beats"};
       "line_rate": later_parts = '{"packed23 A five-beat", "packed23 A four-beat", "packed23 B five-beat",

@@ -85,10 +85,10 @@ class Case:
         garbage = bytes(self.rng.randrange(256) for _ in range(4))
         return bytes([opcode, index]) + count.to_bytes(2, "little") + garbage + (base % (1 << 64)).to_bytes(8, "little")
 
-    def descriptor(self, start, words, count=None, tail=b"", flags=0):
+    def descriptor(self, start, words, count=None, tail=b"", flags=0, release=0):
         count = len(words) if count is None else count
         payload = b"".join(word.to_bytes(4, "little") for word in words) + tail
-        self.add(self.header(model.OP_DESC, start, count) + payload, flags)
+        self.add(self.header(model.OP_DESC, start, count) + payload, flags, release)
 
     def layout(self, index, layout, flags=0):
         self.descriptor(index, layout.words, flags=flags)
@@ -748,8 +748,50 @@ def queued_short_part():
     return case
 
 
+# Four 1-byte fields widened to 8 bytes in a 4-byte record at a stride of 64 lines, so that every
+# record's line takes the slot of the record before it and evicts that one
+FOUR_WIDE = Layout(4096, [(1, 8, 8 * k, k % 2 == 0, k == 3) for k in range(4)])
+FOUR_WIDE_INDEX = 0x20
+
+
+def write_behind_part():
+    """On every slice, a stalled message with a long tail and a descriptor write right behind it."""
+    # With the host held a slice takes 14 of the stalled message's four-field groups past its
+    # issue register, so the last group of 15 or 16 records stalls there after the write has
+    # arrived. In nine variants the payload puts the write's end 128 to 131 staging entries
+    # past that group's entry. The other three differ in one point: 127 entries, 14 records or
+    # 10 records.
+    case = Case("write_behind", 29)
+    rng = case.rng
+    eight = Layout(48, [(2, 4, 0, True, True), (1, 8, 8, False, True), (4, 4, 16), (8, 8, 24, True, False), (1, 2, 32),
+                        (3, 4, 36, False, True), (2, 2, 40, True, False), (1, 1, 42)])
+    six = Layout(32, [(4, 8, 0, True, False), (1, 1, 8), (2, 4, 12, False, True), (8, 8, 16), (1, 2, 24, True, True),
+                      (3, 4, 28)])
+
+    # Stalled messages as (record count, payload bytes), one for each slice, then the write's
+    # layout, its words in all and the release delay
+    rounds = [
+        ([(15, 896), (16, 875), (15, 919), (16, 912), (15, 864), (16, 914)], eight, 304, 200),
+        ([(16, 909), (15, 896), (16, 944), (15, 917), (14, 912), (10, 880)], six, 300, 400),
+    ]
+    region = 0x1600_0000
+    for number, (stalled, layout, words, release) in enumerate(rounds):
+        base = region + 0x20_0000 * number
+        case.layout(FOUR_WIDE_INDEX, FOUR_WIDE)
+        for slice_, (count, length) in enumerate(stalled):
+            case.data(FOUR_WIDE_INDEX, FOUR_WIDE, count, base + 0x2_0000 * slice_,
+                      extra=length - count * FOUR_WIDE.record_size, flags=HOLD_HOST if slice_ == 0 else 0)
+        padding = [rng.randrange(1 << 32) for _ in range(words - len(layout.words))]
+        case.descriptor(FOUR_WIDE_INDEX, layout.words + padding, count=len(layout.words), release=release)
+        for slice_ in range(SLICES):
+            case.data(FOUR_WIDE_INDEX, layout, 4, base + 0x10_0000 + 0x1000 * slice_,
+                      flags=WAIT_QUIET if slice_ == 0 else 0)
+        case.flush()
+    return case
+
+
 def main():
-    random_case("random1", 1, [long_descriptor_part(), cut_short_part()])
+    random_case("random1", 1, [long_descriptor_part(), cut_short_part(), write_behind_part()])
     random_case("random2", 2, [descriptor_drift_part(), queued_short_part()])
     share_case()
     flush_all_case([flush_beats_part()])

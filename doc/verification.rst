@@ -183,7 +183,10 @@ Runs
        word count 0 with 636 words of payload (40 beats) between data messages
        on layout 12. Last, after another reset, seed 1 adds ``cut_short`` and
        seed 2 ``queued_short``, messages cut short ahead of others in a slice's
-       staging ring (see Messages cut short)
+       staging ring (see Messages cut short). After one more reset, seed 1
+       adds ``write_behind``, a long descriptor write right behind a message
+       that waits for the host (see Descriptor write behind a stalled
+       message)
      - R1
      -
    * - ``test=share``
@@ -629,6 +632,114 @@ ahead of the packed message and at most two entries between, and a
 not at every such cut (four-field records cut after six records passed). The
 cuts depend on ``LANES`` through the groups of four fields, so they need new
 lengths if the lane count changes.
+
+Descriptor write behind a stalled message
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor write takes effect between the data messages around it
+(specification, Descriptor writes), and its payload may run on far past its
+counted words. The ``write_behind`` part, the last part of seed 1, puts such a
+write right behind a data message whose last fields still wait for the host,
+so that the two fill nearly all of a slice's staging ring.
+
+Each of its two rounds first writes layout 32: four 1-byte fields widened to
+8 bytes in a 4-byte record at stride 4096, so every record's line takes the
+slot of the record before it and evicts that line. The host is held from the
+first data message on, and each slice takes one message on this layout, of 10
+to 16 records, whose payload runs on for 800 to 880 bytes after its last
+record. A descriptor write to all six slices follows at once. It rewrites
+layout 32 with eight fields in the first round and six in the second, and its
+payload holds 304 or 300 words, of which only the first 9 or 7 are counted.
+With the host held, a slice takes 14 of the message's four-field groups past
+its issue register, so with 15 or 16 records the last group stalls there
+once the write has arrived behind it. In nine of the twelve variants the
+write ends 128 to 131 staging entries after the entry that this group reads,
+which is half of the ring pointers' 256 values or up to three entries more.
+The other three differ from those in one point each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round, slice
+     - records
+     - payload bytes
+     - entries of message and write
+     - entries from the last group to the write's end
+   * - 0, 0
+     - 15
+     - 896
+     - 132
+     - 129
+   * - 0, 1
+     - 16
+     - 875
+     - 131
+     - 128
+   * - 0, 2
+     - 15
+     - 919
+     - 134
+     - 131
+   * - 0, 3
+     - 16
+     - 912
+     - 133
+     - 130
+   * - 0, 4
+     - 15
+     - 864
+     - 130
+     - 127
+   * - 0, 5
+     - 16
+     - 914
+     - 134
+     - 131
+   * - 1, 0
+     - 16
+     - 909
+     - 132
+     - 129
+   * - 1, 1
+     - 15
+     - 896
+     - 131
+     - 128
+   * - 1, 2
+     - 16
+     - 944
+     - 134
+     - 131
+   * - 1, 3
+     - 15
+     - 917
+     - 133
+     - 130
+   * - 1, 4
+     - 14
+     - 912
+     - 132
+     - 129
+   * - 1, 5
+     - 10
+     - 880
+     - 130
+     - 128
+
+The host is released 200 cycles (first round) or 400 cycles (second) after the
+write's last beat. For the next 200 cycles it takes writes in 30% of cycles
+and reads in 50%, with each response 1 to 8 cycles after its read, and from
+then on both in every cycle. Only then, after 40 quiet cycles, does every
+slice take a data message of four records on the new layout, and a flush
+ends the round. Every write is checked as usual, and the flush checks the
+round's lines against the model, which gives the stalled messages the old
+layout and the later ones the new. The flush must also be done within 2,000
+cycles of the release, about five times the 300 to 420 cycles that a round
+takes from there, so a slice that stops taking beats fails the run with ``no
+flush done 2000 cycles after the host's release`` long before the idle
+watchdog. The part adds about 2,150 cycles to the run of seed 1. Its record
+counts rest on the depth of the slice's pipeline and on ``LANES``, so they
+need new values if either changes.
 
 Results
 -------

@@ -21,14 +21,16 @@ cf64169"); its eighth run, from f341f51, gave the same figures. "Eighth pass"
 is the layout of both levels after the RTL repairs, the flow of fe78e53, whose
 slice is signed off by its whole run from b4505be; its outline and regions are
 given below, and the figures of the earlier passes stand for the layout
-before the repairs. Figures that rest on the SRAMs' typical-only views are
+before the repairs. "Eleventh pass" is the layout of both levels from the
+synthesis of the field sequencer of 6d40893, whose slice is 0.432 um
+narrower. Figures that rest on the SRAMs' typical-only views are
 estimates and are marked so.
 
 Outline and placement
 ---------------------
 
-The engine is 580.608 um wide and 384.48 um tall (1.51:1, 223,233 um\
-:sup:`2`), with a core margin of 1.08 um on every side (ninth pass). It is
+The engine is 579.312 um wide and 384.48 um tall (1.51:1, 222,734 um\
+:sup:`2`), with a core margin of 1.08 um on every side (eleventh pass). It is
 budgeted for the transport layer abutting its south edge and the host
 interface controller lying beyond its north edge. The abstract blocks M1 to
 M9 over the whole outline, because the top routes signals up to M7 and its
@@ -39,7 +41,7 @@ Inside, the slices stand in three columns and two rows on a 0.432 um by
 2.16 um grid, all R0. The regions between them follow the data flow from
 south to north.
 
-.. list-table:: Slices and regions (ninth pass, lower left corners in um)
+.. list-table:: Slices and regions (eleventh pass, lower left corners in um)
    :header-rows: 1
 
    * - item
@@ -47,13 +49,13 @@ south to north.
      - y
      - size or width (um)
    * - ``u_slice0`` to ``u_slice2`` (south row)
-     - 11.664, 204.768, 397.872
+     - 11.664, 204.336, 397.008
      - 28.08
-     - 181.44 by 149.04
+     - 181.008 by 149.04
    * - ``u_slice3`` to ``u_slice5`` (north row)
-     - 11.664, 204.768, 397.872
+     - 11.664, 204.336, 397.008
      - 187.92
-     - 181.44 by 149.04
+     - 181.008 by 149.04
    * - south band (ingress register, six beat FIFOs)
      - 0
      - 0
@@ -64,7 +66,7 @@ south to north.
      - 177.12
      - 10.8
    * - column channels (repeaters)
-     - 193.104, 386.208
+     - 192.672, 385.344
      - 28.08
      - 11.664
    * - west strip (TAP)

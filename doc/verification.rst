@@ -745,28 +745,37 @@ Results
 -------
 
 The runs are made in Verilator with the whole engine and the macro models.
-On the RTL of 15525ff the two random runs fail in ``cut_short`` and
-``queued_short``, nine variants of each (see Messages cut short), and every
-other run and part passes with the figures below. With the field sequencer
-of f838688, which keeps every staging entry of a taken message in the window
-until its fields have read it, all twelve runs and every part pass, with the
-same figures and cycles. Before those two parts, all twelve runs and every
-part passed on the RTL of 977d9a3 (sign-off's bench check at a6a9e3e). On the
-RTL before it (b32c48f) the line-rate run fails in its two ``packed23 B``
-parts, at 94.44% and 96.40% of line rate, and every other run and part passes
-(``runs/line_rate_guard.rst``). On the RTL before
-the repairs of b32c48f (784099a), nine runs
-passed and the three that carry the fault segments passed their own parts and
-failed in those segments. The 509-word descriptor write and the first
-nine-beat flush each stopped the ingress, and the watchdog failed the run. In
-``descriptor_drift A`` the data messages behind the ten writes carried bytes
-that no field gives them, and in ``B`` the 40-beat payload left its flush
-open. The ``trst_release`` part passed there too, because the two RTLs differ
+On the RTL of 6d40893 all twelve runs and every part pass with the figures
+below. Each of the later parts fails on the RTL before the change that it
+tests, and passes on that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - RTL on which it fails
+     - failure there
+   * - ``write_behind``
+     - e6bc0c3 (fixed by 6d40893)
+     - no flush done 2,000 cycles after the host's release
+   * - ``cut_short``, ``queued_short``
+     - 15525ff (fixed by f838688)
+     - nine variants of each write bytes that no field gives
+   * - ``packed23 B`` five- and four-beat
+     - b32c48f (fixed by 977d9a3)
+     - 94.44% and 96.40% of line rate
+   * - ``long_descriptor``, ``flush_beats``
+     - 784099a (fixed by b32c48f)
+     - the ingress stops, and the watchdog fails the run
+   * - ``descriptor_drift A`` and ``B``
+     - 784099a (fixed by b32c48f)
+     - bytes that no field gives, and a flush left open
+
+The ``trst_release`` part passes on 784099a too, because the two RTLs differ
 only in the edges that the part cannot reach; the unit testbench above fails
-on the old module at exactly those edges. A trial that read
-``dut.u_mbist_top.mbist_status`` after each edge showed the same, but
-sign-off's design check fails that read under ``bench/inside``, so it is not
-kept.
+on the old module at exactly those edges. A read of
+``dut.u_mbist_top.mbist_status`` after each edge would show them, but
+sign-off's design check fails that read under ``bench/inside``.
 
 In the slice's signed-off run (39223fb) the twelve runs then in the bench
 passed on the slice's synthesized and final netlists from three random
@@ -785,6 +794,8 @@ measured while a layout run and a whole sign-off run kept the machine's load
 average between 9 and 14. The BIST run with the ``trst_release`` part takes
 about 2.2 s more than the other BIST run, mostly for its second BIST run.
 The random rows are those from before ``cut_short`` and ``queued_short``.
+With its three later parts the run of seed 1 now takes 14,812 cycles and
+1.78 s (the slice's bench check on 27ba798).
 
 .. list-table::
    :header-rows: 1

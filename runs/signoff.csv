@@ -24,16 +24,16 @@ scatter_slice,bench_first_line_cycles,24
 scatter_slice,bench_line_rate_pct,100
 scatter_slice,bench_workload_end_ns,3973.1
 scatter_slice,bench_workload_start_ns,26.2
-scatter_slice,cell_area_um2,11756.5
-scatter_slice,core_area_um2,26332.6
-scatter_slice,die_area_um2,27041.8
-scatter_slice,excepted_endpoints,43
+scatter_slice,cell_area_um2,11746.7
+scatter_slice,core_area_um2,26269.2
+scatter_slice,die_area_um2,26977.4
+scatter_slice,excepted_endpoints,42
 scatter_slice,exceptions,12
-scatter_slice,hold_slack_ns,0.010954
+scatter_slice,hold_slack_ns,0.012172
 scatter_slice,max_delays_ns,0.64
 scatter_slice,period_ns,0.64
-scatter_slice,power_mw,50.8813
-scatter_slice,setup_slack_ns,0.025779
-scatter_slice,synth_cells,60787
-scatter_slice,timed_endpoints,142966
-scatter_slice,wire_length_um,541844
+scatter_slice,power_mw,51.8928
+scatter_slice,setup_slack_ns,0.030838
+scatter_slice,synth_cells,60604
+scatter_slice,timed_endpoints,143008
+scatter_slice,wire_length_um,550442

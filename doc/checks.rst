@@ -596,9 +596,9 @@ sign-off's netlists and parasitics from its whole run, by ``make checks``
      - fail: 498.9 to 669.9 ps and a spread of 171.1 ps at SS, 323.2 to
        461.8 ps and 138.6 ps at FF
 
-.. list-table:: Ninth routed top (flow of d64b3d6) on the slice of 72f7e1d,
-   with the slice's sign-off run from a6a9e3e and the parasitics of the
-   top's whole run, ``make checks`` beside that run (5 min 24 s)
+.. list-table:: Eleventh routed pass (flow of 6d40893), with the
+   parasitics of both levels' whole sign-off runs (slice from d475774, top
+   from c316dab), ``make checks`` run script by script
    :header-rows: 1
 
    * - check
@@ -614,19 +614,21 @@ sign-off's netlists and parasitics from its whole run, by ``make checks``
    * - reset
      - pass
    * - flat timing
-     - fail: ``func`` SS setup -136.8 ps (TNS -133.5 ns), capture and BIST
-       as func; FF hold +8.1 ps and ``shift`` SS setup +192.3 ps pass
+     - fail: ``func`` SS setup -132.3 ps (TNS -165.9 ns), capture and BIST
+       as func; FF hold +2.9 ps and ``shift`` SS setup +33.7 ps pass
    * - layout targets, slice
-     - pass: 61.9% of the core, hold buffers 5.39% of cell area, SLVT 14.9%
+     - fail: 62.2% of the core against 62%; hold buffers 4.88% of cell
+       area, SLVT 13.6%
    * - layout targets, top
-     - pass: every channel within 12 um, the bands at their planned 28.08 and
-       47.52 um, hold buffers 4.80% of cell area (16,804 cells), SLVT 9.7%
+     - fail: hold buffers 7.16% of cell area (24,698 cells) against 7%;
+       every channel within 12 um, the bands at their planned 28.08 and
+       47.52 um, SLVT 6.1%
    * - clock tree, slice
-     - pass: 262.6 to 304.2 ps (41.6 ps) at SS, 159.7 to 185.5 ps (25.8 ps)
+     - pass: 264.8 to 309.2 ps (44.5 ps) at SS, 160.4 to 187.7 ps (27.3 ps)
        at FF
    * - clock tree, top
-     - fail: 462.1 to 597.0 ps and a spread of 134.9 ps at SS, 288.1 to
-       395.4 ps and 107.4 ps at FF
+     - fail: 469.9 to 621.5 ps and a spread of 151.7 ps at SS, 288.6 to
+       409.7 ps and 121.1 ps at FF
 
 The same layouts once the simulations read the test descriptions, written by
 ``make test-descriptions`` from the signed-off slice's final DEF and the sixth

@@ -710,6 +710,50 @@ that rest on the macros' typical views are estimates.
        tracks)
      - 0
      - 186,371
+   * - slice, tenth pass: the fetch at message boundaries
+     - slice
+     - f838688
+     - final, GDS, views, sign-off
+     - 0.0
+     - 0.000
+     - +10.9
+     - not kept
+     - 0
+     - 16,341
+   * - top, tenth routed pass on that slice, with the eco stage's second
+       hold pass
+     - top
+     - f4ae3ad
+     - eco, final, GDS, views, sign-off
+     - -199.3
+     - -288.2
+     - +10.1
+     - no gcell edge short (695 over the adjusted capacity)
+     - 0
+     - 186,775
+   * - slice, eleventh pass: multi-entry steps of the fetch held while
+       fields stall
+     - slice
+     - 6d40893
+     - final, GDS, views, sign-off
+     - 0.0
+     - 0.000
+     - +11.9
+     - no gcell edge short (18 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 16,331
+   * - top, eleventh routed pass on that slice
+     - top
+     - 6d40893
+     - eco, final, GDS, views, sign-off
+     - -262.1
+     - -179.2
+     - +9.7
+     - no gcell edge short (237 over the adjusted capacity, all with free
+       tracks)
+     - 0
+     - 186,454
 
 The top rows of aa89da3 and 6b9ff41 give the tree stage's own figures,
 with the built tree and estimated wires, and as overflow what stopped their
@@ -750,6 +794,11 @@ on the slice's first layout of that RTL.
 The ninth pass's rows (``line_rate_guard.rst``) start from the synthesis of
 the window guard's RTL (977d9a3); the RTL column gives the commit of the
 settings and flow scripts, and both top rows share one placement and route.
+The tenth and eleventh passes' rows (``window_fetch.rst``,
+``fetch_stall.rst``) each start from the synthesis of their RTL. The
+eleventh top's WNS is the flow's, which gives the scan outputs two cycles of
+clk; sign-off times them only in shift, at 100 MHz, and the worst path to a
+register or a host port read -150.5 ps on the same database.
 
 Records
 -------
@@ -814,6 +863,12 @@ Records
 - ``line_rate_guard.rst``: the window guard that kept 23 packed fields from
   line rate, its tests, and the ninth pass of both levels with the eco
   stage's hold pass and their whole sign-off runs.
+- ``window_fetch.rst``: the window's fetch at message boundaries (data
+  messages cut short by their payload, and short messages), its tests, a
+  trial of frozen slice pins, and the tenth pass of both levels.
+- ``fetch_stall.rst``: the fetch's steps of more than one entry while
+  fields stall, its test, and the eleventh pass of both levels with their
+  whole sign-off runs.
 - ``size.rst``: placed instances of each level's final stage and the
   engine's total against the statement of work's estimate.
 - ``handoff.rst``: the hand-off views of both levels, as built and read back,

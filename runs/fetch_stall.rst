@@ -129,7 +129,11 @@ coverage (99.8% and 99.1%), mutants (28 of 30, 20 of 20), the goals and the
 test modes' timing pass, and hold passes at every corner (+3.4 ps at FF,
 -2.9 ps in the tenth pass's run). The ``levels`` check failed because the
 slice's own run of this GDS had not yet been made, and without it the run
-counts no slice power (44.5 mW) and no slice current in its drop (0.75%).
+counts no slice power (44.5 mW) and no slice current in its drop (0.75%). A run of
+``levels``, ``power`` and ``ir`` alone from 589f656, after the slice's run,
+passes all three in 45 min: the engine draws 355.8 mW with each slice at its
+own run's 51.9 mW, and drops 1.56% on VDD (1.54% on VSS, limit 1.8%; ninth
+pass 1.51%).
 
 .. code-block:: text
 

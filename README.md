@@ -23,8 +23,9 @@ registers, on a tree of about 500 to 600 ps with 5% derates) and 34 ps at
 TT, output setup by 3 ps on `host_rd_valid`, port skew (49.7 ps at SS
 against 32), the clock slew limit on one pin at TT and the slew limit on 7
 pins at SS. Its `levels` check failed because the slice's own run of this
-GDS came after it; without that run it counted no slice power or current, so its power and drop figures leave the slices out. What is open stands in `signoff/pending`,
-and the table below gives each target against its latest measured figure.
+GDS came after it. A run of `levels`, power and IR drop alone after the
+slice's run passes all three (355.8 mW, drop 1.56%). What is open stands in
+`signoff/pending`, and the table below gives each target against its latest measured figure.
 
 **RTL freeze** was declared at 683cfc7. The RTL changes since are 2bd113e
 (the host write register takes its next value for both values of
@@ -66,8 +67,8 @@ typical-only macro views, so figures that depend on them are estimates.
 | top channels | at most 12 um between slices; bands sized from their tracks and cells | middle 10.80 um, columns 11.66 um, west strip 11.66 um, all within 12 um; the bands at their planned widths, south 28.08 um and north 47.52 um | floorplan of 6d40893 |
 | outline | about 3:2 | 579.3 by 384.5 um, 1.51:1 (222,734 um2); a slice 181.008 by 149.04 um (26,977 um2) | top and slice floorplans of 6d40893 |
 | routing | slice M1 to M6, top to M7, no router violations | both levels 0 router violations; sign-off's routing, DRC and LVS pass on both levels | both levels' sign-off runs of the eleventh pass |
-| static drop | 0.6% slice, 1.8% top | slice 0.41%; top 0.75% without the slices' current (estimates, typical macro views) | slice sign-off from d475774, top sign-off from c316dab |
-| power at the workload | | slice 51.9 mW; engine 44.5 mW without the slices (estimates) | slice sign-off from d475774, top sign-off from c316dab |
+| static drop | 0.6% slice, 1.8% top | slice 0.41%; top 1.56% (estimates, typical macro views) | slice sign-off from d475774, top `--only levels,power,ir` from 589f656 |
+| power at the workload | | slice 51.9 mW; engine 355.8 mW, each slice counted with its own run's 51.9 mW (estimates) | slice sign-off from d475774, top `--only levels,power,ir` from 589f656 |
 | scan chains | at most 1,500 flops, within 5%; lockup latches wherever a chain crosses clock branches | slice 12 of 1,333 to 1,334; top 36 of 1,198 to 1,199, each after its input stage register; lockup latches at every chain end and where each slice chain enters its slice, none between leaf nets of one level's tree (missed, `signoff/pending`) | flow logs, test descriptions of the eleventh pass (`make checks`) |
 | testbench | BENCH PASS | 12 of 12 runs with every part, `write_behind` among them (sign-off's bench check); gate-level 24 of 24 on each level's netlists; the unit testbench of the BIST status register passes | slice sign-off from d475774, top sign-off from c316dab, `make unit` |
 | coverage | 90% lines and branches | slice 99.7% and 99.1%; engine 99.8% and 99.1%; both levels pass the coverage check in CI | slice sign-off from d475774, top sign-off from c316dab, `make ci` |

@@ -122,6 +122,13 @@ PASS with all 28 checks: setup +30.8 ps at SS, hold +12.2 ps at FF, drop
 99.1%, mutants 28 of 30 and 15 of 20, the bench's 15 items (tenth pass:
 +25.8 ps, +11.0 ps, 0.44%, 50.9 mW, 8.6 ps).
 
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 581 s
+   PASS  clocks       20 of 20 items passed, 2564 s
+   PASS  mutants      2 of 2 items passed, 1944 s
+   SIGNOFF PASS scatter_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The engine's whole run from c316dab (1 h 58 min, nine jobs) ends in
 SIGNOFF FAIL with 25 checks passed. DRC, LVS, routing, equivalence and the
 RTL comparison, crossings, the bench's 16 items, the gate-level runs,

@@ -1526,7 +1526,7 @@ module scatter_tb;
       pulse_rst_n();
       wait_cycles(4);
       default_knobs();
-      flush_timed = later_parts[k] == "flush_beats";
+      flush_timed = later_parts[k] == "flush_beats" || later_parts[k] == "read_after_write";
       slow_release = later_parts[k] == "write_behind";
       begin_part(later_parts[k]);
       measured = segment_has_round();
@@ -1853,7 +1853,7 @@ module scatter_tb;
     case (case_name)
       "random1": later_parts = '{"long_descriptor", "cut_short", "write_behind"};
       "random2": later_parts = '{"descriptor_drift A", "descriptor_drift B", "queued_short"};
-      "flush_all": later_parts = '{"flush_beats"};
+      "flush_all": later_parts = '{"flush_beats", "read_after_write"};
       "line_rate": later_parts = '{"packed23 A five-beat", "packed23 A four-beat", "packed23 B five-beat",
                                    "packed23 B four-beat"};
       default: begin

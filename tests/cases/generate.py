@@ -642,6 +642,32 @@ def flush_beats_part():
     return case
 
 
+def read_after_write_part():
+    """Reads of the line that the host accepted last, with no other line in flight."""
+    # The host write register keeps the address of the last line that it sent. A message
+    # writes line L, whole or by a read-merge-write at the flush after it, and the next
+    # message leaves other bytes of L partial. The eviction read of L at the second flush
+    # then comes while that register still shows L, no longer valid, and no write follows.
+    case = Case("read_after_write", 30)
+    full = Layout(64, [(8, 8, 8 * k, k % 2 == 0, False) for k in range(8)])
+    low = Layout(64, [(8, 8, 8)])
+    high = Layout(64, [(4, 8, 16, False, True), (8, 8, 40, True, False)])
+    layouts = {0x40: full, 0x50: low, 0x60: high}
+    for index, layout in layouts.items():
+        case.layout(index, layout)
+    region = 0x1700_0000
+    for number in range(SLICES):
+        line = region + 0x1000 * number
+        if number % 2 == 0:
+            case.data(0x40, full, 1, line)
+        else:
+            case.data(0x50, low, 1, line)
+        case.flush()
+        case.data(0x60, high, 1, line)
+        case.flush()
+    return case
+
+
 # Twelve 1-byte fields widened to 8 bytes at a stride of 64 lines, so that the partial second
 # line of every record takes the slot of the record before it and evicts that one
 STALL = Layout(4096, [(1, 8, 8 * k, k % 3 == 0, k % 2 == 0) for k in range(12)])
@@ -794,7 +820,7 @@ def main():
     random_case("random1", 1, [long_descriptor_part(), cut_short_part(), write_behind_part()])
     random_case("random2", 2, [descriptor_drift_part(), queued_short_part()])
     share_case()
-    flush_all_case([flush_beats_part()])
+    flush_all_case([flush_beats_part(), read_after_write_part()])
     evict_case()
     line_rate_case([packed_part("A", 5, 23, 0x5100_0000), packed_part("A", 4, 24, 0x5140_0000),
                     packed_part("B", 5, 25, 0x5180_0000), packed_part("B", 4, 26, 0x51C0_0000)])

@@ -67,9 +67,10 @@ generator:
 A case can carry other cases after its own messages, each as a segment whose
 first beat has the segment flag. The random cases carry the long descriptor
 writes and the descriptor drift in this way, and ``flush_all`` carries the
-long flushes. Every case pads its beats from its own random generator, so the
-beats of both halves are exactly those that each had as a case of its own,
-and one model run over all the messages gives the rules.
+long flushes and the reads of the last line written. Every case pads its
+beats from its own random generator, so the beats of both halves are exactly
+those that each had as a case of its own, and one model run over all the
+messages gives the rules.
 
 A run of data messages can also form a round, which the testbench sends over
 and over. At each pass it moves the base address of every header by the
@@ -200,9 +201,11 @@ Runs
      - two slices with all 64 slots partial, then a flush, with a one-cycle
        read latency and responses back to back. After a reset,
        ``flush_beats`` adds flushes of nine beats after the reset and after a
-       completed flush, and one of twenty beats with a partial line held. Each
-       of these must complete within 100 cycles of its last beat, and
-       ``in_ready`` must return within 8 cycles of ``in_flush_done``
+       completed flush, and one of twenty beats with a partial line held.
+       After another reset, ``read_after_write`` reads the line that the host
+       accepted last (see below). Each flush of these two parts must complete
+       within 100 cycles of its last beat, and ``in_ready`` must return within
+       8 cycles of ``in_flush_done``
      - 2
      -
    * - ``test=evict``
@@ -307,10 +310,27 @@ under a second. The current module passes, and the module before the mend of
 the release fails at the first and second edges after every release, where it
 already shows 0x80002000083f.
 
-The two bounds of ``flush_beats`` are ours, since the specification gives no
-latency for a flush. ``in_ready`` may come back a cycle after the cycle that
-follows ``in_flush_done``, because the flush can complete while its own last
-beats still wait in the ingress register for room in the FIFOs.
+The two bounds of ``flush_beats`` and ``read_after_write`` are ours, since the
+specification gives no latency for a flush. ``in_ready`` may come back a cycle
+after the cycle that follows ``in_flush_done``, because the flush can complete
+while its own last beats still wait in the ingress register for room in the
+FIFOs.
+
+The host write register keeps the address of the last line that it sent after
+``host_wr_valid`` falls, and the host merge checks a read against that
+register only while it is valid. ``read_after_write`` makes a read meet a
+stale address there with nothing else in flight. On six lines in turn, a
+message writes line ``L`` (all of it for three lines, bytes 8 to 15 for the
+other three, which the flush writes back by a read-merge-write), a flush
+follows, then a message writes bytes 16 to 23 and 40 to 47 of ``L`` and
+another flush evicts it. That eviction read comes while the register still
+holds ``L`` and no write follows, so a check that took the stale address as a
+write in flight would hold the read for good. The flushes of the part
+complete 38 to 78 cycles after their last beat on the RTL of 01955e3. On a
+copy whose check ignores ``host_wr_valid`` the part hangs (see Results). That
+copy also holds back every read that meets a valid write at the port, and its
+workload run ends at 4,058.9 ns instead of 3,973.1 ns, but no limit bounds
+that figure, so only this part fails there.
 
 ``line_rate_pct`` is the share of cycles with a beat accepted between the
 first beats of messages 16 and 80, and the run fails below 100%.
@@ -745,9 +765,10 @@ Results
 -------
 
 The runs are made in Verilator with the whole engine and the macro models.
-On the RTL of 6d40893 all twelve runs and every part pass with the figures
-below. Each of the later parts fails on the RTL before the change that it
-tests, and passes on that change:
+On the RTL of 6d40893, unchanged since, all twelve runs and every part pass
+with the figures below (sign-off's bench check at 14f75b2). Each of the later
+parts fails on the RTL before the change that it tests, or on a copy of the
+RTL with the fault that it was written for, and passes on the RTL without it:
 
 .. list-table::
    :header-rows: 1
@@ -755,6 +776,11 @@ tests, and passes on that change:
    * - part
      - RTL on which it fails
      - failure there
+   * - ``read_after_write``
+     - 01955e3 with one fault put in: the check of a read against the host
+       write register's address joined to ``host_wr_valid`` by OR, not AND
+     - the eviction read at the eighth flush is never issued: no progress for
+       6,000 cycles at beat 88 of 110
    * - ``write_behind``
      - e6bc0c3 (fixed by 6d40893)
      - no flush done 2,000 cycles after the host's release

@@ -64,6 +64,7 @@ typical-only macro views, so figures that depend on them are estimates.
 | line rate | a beat every cycle | `line_rate_pct` 100, where the host port keeps up with the read-merge-writes of partial lines (specification, Dispatch); 100% in each of the four `packed23` parts, 23 packed fields of 2.78 bytes on average in both orders of size with four- and five-beat messages | `test=line_rate`, sign-off's bench checks from d475774 and c316dab |
 | first-field latency | at most 18 cycles | bench 17 with a loaded layout and 15 with a held one, where the first field completes its line; 24 to the completion of a first line of eight fields in a message of six records (`first_line_cycles`), 23 where that line ends the message | `test=latency`, sign-off's goals check; one-record messages measured the same way outside the regression |
 | slice utilization | 62% | core sized for 62.5% of the planned cells, which count estimated growth; 62.2% routed (cells, taps and macros; missed by 0.2 points, `signoff/pending`) | floorplan, `make checks` on the slice of 6d40893 |
+| SLVT, hold buffers | SLVT at most 32% of cells; hold buffers under 7% of cell area, at each level | slice SLVT 13.6%, hold buffers 4.88%; top SLVT 6.1%, hold buffers 7.16% of cell area (1,738.3 of 24,272.8 um2; missed, `signoff/pending`) | `make checks` on the eleventh pass |
 | top channels | at most 12 um between slices; bands sized from their tracks and cells | middle 10.80 um, columns 11.66 um, west strip 11.66 um, all within 12 um; the bands at their planned widths, south 28.08 um and north 47.52 um | floorplan of 6d40893 |
 | outline | about 3:2 | 579.3 by 384.5 um, 1.51:1 (222,734 um2); a slice 181.008 by 149.04 um (26,977 um2) | top and slice floorplans of 6d40893 |
 | routing | slice M1 to M6, top to M7, no router violations | both levels 0 router violations; sign-off's routing, DRC and LVS pass on both levels | both levels' sign-off runs of the eleventh pass |

@@ -652,9 +652,9 @@ def read_after_write_part():
     full = Layout(64, [(8, 8, 8 * k, k % 2 == 0, False) for k in range(8)])
     low = Layout(64, [(8, 8, 8)])
     high = Layout(64, [(4, 8, 16, False, True), (8, 8, 40, True, False)])
-    layouts = {0x40: full, 0x50: low, 0x60: high}
-    for index, layout in layouts.items():
-        case.layout(index, layout)
+    case.layout(0x40, full)
+    case.layout(0x50, low)
+    case.layout(0x60, high)
     region = 0x1700_0000
     for number in range(SLICES):
         line = region + 0x1000 * number

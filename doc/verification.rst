@@ -766,9 +766,10 @@ Results
 
 The runs are made in Verilator with the whole engine and the macro models.
 On the RTL of 6d40893, unchanged since, all twelve runs and every part pass
-with the figures below (sign-off's bench check at 14f75b2). Each of the later
-parts fails on the RTL before the change that it tests, or on a copy of the
-RTL with the fault that it was written for, and passes on the RTL without it:
+with the figures below (sign-off's bench check in a local ``make ci`` of
+91c7710). Each of the later parts fails on the RTL before the change that it
+tests, or on a copy of the RTL with the fault that it was written for, and
+passes on the RTL without it:
 
 .. list-table::
    :header-rows: 1

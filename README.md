@@ -81,7 +81,7 @@ typical-only macro views, so figures that depend on them are estimates.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow of both levels at full size through detailed routing (the top through its eco stage), the floorplan, flow and early checks and the equivalence proofs; CI's run of 01955e3 took 39 min 47 s and a local run of 91c7710 from an empty build folder 38 min 14 s, over the 30 minutes aimed at |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow of both levels at full size through detailed routing (the top through its eco stage), the floorplan, flow and early checks and the equivalence proofs; CI's run of c8d6d1c took 35 min 15 s and a local run of 91c7710 from an empty build folder 38 min 14 s, over the 30 minutes aimed at |
 | `make flow` | synthesis, floorplan, scan, placement, clock tree and routing of both levels, and the top's eco stage; the slice on to GDS and views |
 | `make gds-top` | the top's GDS with the slice's merged |
 | `make handoff` | for each level under `build/handoff/LEVEL`: the final database and DEF, GDS (the top's with the slice's merged), LEF, Liberty at SS, TT and FF, netlist, one SPEF for every corner, and the SDC of func, shift, capture and bist; then reads them back in fresh sessions (`scripts/check_handoff.py`, logs in `build/handoff/logs`) |
